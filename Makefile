@@ -1,13 +1,14 @@
 BUILD ?= build
 TOP := sector_processor
 JOBS ?= 8
+COMPILE_JOBS ?= 4
 
 include flow/settings.mk
 
 RTL_FILES := $(shell sed -e 's/#.*//' rtl/files.f)
 LPF := constraints/sector_processor.lpf
 
-.PHONY: all ci ci-checks ci-tests ci-synth link-test model-test protocol-cases simmodels test lint constraints tables-check model-bin synth pack faults model release pnr seeds crossings bridge bitstream sim-full clean
+.PHONY: all ci ci-checks ci-tests ci-synth link-test sram-test model-test protocol-cases simmodels test lint constraints tables-check model-bin synth pack faults model release pnr seeds crossings bridge bitstream sim-full clean
 
 all: ci
 
@@ -17,7 +18,7 @@ ci:
 	$(MAKE) faults
 
 ci-checks: constraints tables-check model-test protocol-cases
-ci-tests: test simmodels link-test
+ci-tests: test simmodels link-test sram-test
 ci-synth: pack
 
 constraints:
@@ -35,11 +36,14 @@ model-test: model-bin
 link-test:
 	python3 tests/link/run.py --build $(abspath $(BUILD))/linktest
 
+sram-test:
+	python3 tests/sram/run.py --build $(abspath $(BUILD))/sramtest
+
 simmodels:
 	SIMMODELS_BUILD=$(abspath $(BUILD))/simmodels tests/simmodels/run.sh
 
 test: model-bin
-	python3 tests/run_tests.py --short --jobs $(JOBS)
+	python3 tests/run_tests.py --short --jobs $(JOBS) --compile-jobs $(COMPILE_JOBS)
 
 lint:
 	verilator --lint-only -Wall --timing --top-module $(TOP) sim/ecp5/*.sv $(RTL_FILES)

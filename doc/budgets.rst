@@ -26,22 +26,22 @@ Margin each side after training                              493         half th
 
 The tap scan and the probes compare 8 crossing words, 112 bits per pair, so they see an eye edge where the error rate is near 1e-2, not 1e-12. For Gaussian random jitter the two points lie 4.7 σ apart, which is 47 ps for an assumed σ of 10 ps, so the opening at 1e-2 is 1036 + 2 × 47 = 1130 ps.
 
-While tracking, a pair moves its centre only when a probe at ``probe_taps`` from the centre fails. With the reset value of 4 taps (100 ps) the centre can sit anywhere within 1130 / 2 − 100 = 465 ps of the middle of the eye without being corrected, and the worst margin to the 1e-12 edge in that band is 1036 / 2 − 465 = **53 ps** (2 taps). A probe offset of 8 taps (200 ps) gives 153 ps. A probe offset larger than 565 ps (22 taps) would fail on both sides and make the centre oscillate.
+While tracking, a pair moves its centre only when a probe at ``probe_taps`` from the centre fails. With the reset value of 8 taps (200 ps) the centre can sit anywhere within 1130 / 2 − 200 = 365 ps of the middle of the eye without being corrected, and the worst margin to the 1e-12 edge in that band is 1036 / 2 − 365 = **153 ps** (6 taps). A probe offset of 4 taps (100 ps) would leave only 53 ps. A probe offset larger than 565 ps (22 taps) would fail on both sides and make the centre oscillate.
 
 Delay range and the one-UI move
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The DELAYF has 128 settings (0 to 127) of about 25 ps each (assumed), a range of 3.175 ns.
 
-* The scan accepts a centre only between ``probe_taps`` and 127 − ``probe_taps``, which is 119 taps with the reset value of 4. The eyes of successive bits repeat every 71.4 taps, so that span always holds the centre of some eye, with 48 taps (1.2 ns) to spare, or 40 taps with 8.
-* When tracking would push the centre below ``probe_taps``, the pair moves it up by ``ui_taps`` (71) and ages the word by one bit, and the other way round at the top. The new centre lands inside the span as long as 2 × ``probe_taps`` + ``ui_taps`` ≤ 127, which with 4 and 71 leaves 48 taps.
-* The range covers one UI and both probes for any tap of at least 1786 / (127 − 8) = 15.0 ps.
+* The scan accepts a centre only between ``probe_taps`` and 127 − ``probe_taps``, which is 111 taps with the reset value of 8. The eyes of successive bits repeat every 71.4 taps, so that span always holds the centre of some eye, with 40 taps (1.0 ns) to spare.
+* When tracking would push the centre below ``probe_taps``, the pair moves it up by ``ui_taps`` (71) and ages the word by one bit, and the other way round at the top. The new centre lands inside the span as long as 2 × ``probe_taps`` + ``ui_taps`` ≤ 127, which with 8 and 71 leaves 40 taps.
+* The range covers one UI and both probes for any tap of at least 1786 / (127 − 16) = 16.1 ps.
 * The move equals one UI only for a tap of 25.2 ps. With 25 ps taps it is 11 ps short. A tap size off by 10% leaves the sample point 178 ps from where it was after the move, which takes the margin after training from 493 to about 315 ps until the probes walk the centre back at one tap per two orbits (7 taps in 1.25 ms). The RTL does not measure the tap size, so ``ui_taps`` must be set from the tap size of the device.
 
 Drift between gaps
 ~~~~~~~~~~~~~~~~~~
 
-Each pair probes one side of its eye in every orbit gap, so each side is probed every two orbits (178 µs) and the centre can follow a drift of one tap per two orbits, 0.14 ps/µs. The phase drift between the upstream sender and this receiver, from temperature in the interconnect and the two PLLs, is assumed to stay below 0.01 ps/µs (10 ps per ms), which leaves a factor of 14. At that rate the eye moves 1.8 ps between two probes of one side, against the 53 ps margin. A testbench drift above 0.14 ps/µs must lose the link.
+Each pair probes one side of its eye in every orbit gap, so each side is probed every two orbits (178 µs) and the centre can follow a drift of one tap per two orbits, 0.14 ps/µs. The phase drift between the upstream sender and this receiver, from temperature in the interconnect and the two PLLs, is assumed to stay below 0.01 ps/µs (10 ps per ms), which leaves a factor of 14. At that rate the eye moves 1.8 ps between two probes of one side, against the 153 ps margin. A testbench drift above 0.14 ps/µs must lose the link.
 
 Skew between pairs
 ~~~~~~~~~~~~~~~~~~
@@ -282,8 +282,8 @@ Margins
 Interface                                              Margin                              Limited by
 =====================================================  ==================================  ====================================================
 Input links, sample point after training               493 ps each side                    assumed sender jitter and receiver aperture
-Input links, sample point in tracking                  53 ps (153 ps with 8 probe taps)    probe dead band of 4 taps
-Input links, delay range                               48 taps (1.2 ns)                    one UI and two probes in 127 taps
+Input links, sample point in tracking                  153 ps                              probe dead band of 8 taps
+Input links, delay range                               40 taps (1.0 ns)                    one UI and two probes in 127 taps
 Input links, drift tracking                            14 times the assumed drift          one tap per two orbits
 Input links, bank 2 to bank 3 edge clocks              none given                          no figure for the IDDR71B transfer, known issue
 Output link at the sorter                              493 ps each side                    assumed sorter receiver

@@ -20,6 +20,7 @@ The sector processor image of the forward-muon track finder finds up to three tr
    model_files
    sim_models
    test_plan
+   unit_benches
    design_review
    *
 

@@ -76,9 +76,7 @@ Link behaviour at the pins
 
 Each input link is expected to send the training pattern in its orbit gap and continuously while it is in training mode, and frames in every other crossing. A link arrives up to one crossing after the earliest of the five. A link that sends nothing, or sends frames that fail their checks, contributes no stubs.
 
-The output link sends, for every input crossing N, one frame in local crossing N + ``latency`` (reset value 21). The first bit leaves 7 bit periods (12.5 ns) after the marker edge that starts the crossing, on the same edge clock edge after every lock. The link sends the training pattern in the frame slots of input crossings 3444 to 3563, in every crossing while ``launch_ok`` is clear or its crossing number is not valid, and in every crossing while ``force_training`` is set. A frame whose entry is missing from the TX buffer, or holds another crossing, is sent with its header, three zero tracks and a valid CRC, and from 32 crossings after the link came up it sets ``late`` or ``bx_error``. A track whose Pt word is missing is sent with valid set and charge, quality and pt zero. While the tx domain is in reset, and during each attempt of the launch alignment, the output pairs are driven low.
-
-Note that the reset value of ``latency`` is 21, one crossing above the limit of 20, although the latency derivation of Specification finds that 20 closes with 3.0 ns of margin at the bound of the toggle route.
+The output link sends, for every input crossing N, one frame in local crossing N + ``latency`` (reset value 20). The first bit leaves 7 bit periods (12.5 ns) after the marker edge that starts the crossing, on the same edge clock edge after every lock. The link sends the training pattern in the frame slots of input crossings 3444 to 3563, in every crossing while ``launch_ok`` is clear or its crossing number is not valid, and in every crossing while ``force_training`` is set. A frame whose entry is missing from the TX buffer, or holds another crossing, is sent with its header, three zero tracks and a valid CRC, and from 32 crossings after the link came up it sets ``late`` or ``bx_error``. A track whose Pt word is missing is sent with valid set and charge, quality and pt zero. While the tx domain is in reset, and during each attempt of the launch alignment, the output pairs are driven low.
 
 bc0 and resync
 ~~~~~~~~~~~~~~
@@ -212,10 +210,10 @@ Crossing counter
      - control reset
      - moves the buffer reads at once
    * - ``arrival_offset[l]``
-     - 0
+     - 127
      - control
      - control reset
-     - moves the gap window of link ``l`` at once. The reset value puts data frames inside the window (Specification, Alignment buffers)
+     - moves the gap window of link ``l`` at the next orbit position 1782. The value 127 places the window from the link's recorded slack
    * - ``counter_command``
      - reads 0
      - domain
@@ -245,7 +243,7 @@ Links and alignment buffers
      - Cleared by
      - Side effects
    * - ``probe_taps``
-     - 4
+     - 8
      - control
      - control reset
      - used from the next probe
@@ -255,7 +253,7 @@ Links and alignment buffers
      - control reset
      - used from the next one-UI move
    * - ``crc_error_limit``, ``crossing_error_limit``
-     - 8, 8
+     - 4, 4
      - control
      - control reset
      - used from the next frame
@@ -284,6 +282,8 @@ Links and alignment buffers
      - domain
      - core reset
      - the recorded slack is taken again at the first arrival after the link is aligned in the core view
+
+With ``arrival_offset`` at 127 the gap window of a link runs 9 core cycles behind the counter until the link's slack is recorded, and ``read_offset`` − recorded slack − 7 cycles (at least 0) behind it from then on, which places it over the link's training frames at every arrival phase. Any other value is used as written.
 
 The reset values of the slack limits accept every arrival phase of links up to one crossing apart, and do not catch a read schedule one crossing late (Specification, Write-to-read slack). For that, each link's limits are set to the commissioning value of its recorded slack, less one and plus one.
 
@@ -393,7 +393,7 @@ Output link
      - Cleared by
      - Side effects
    * - ``latency``
-     - 21
+     - 20
      - control
      - control reset
      - moves the launch at once
@@ -482,4 +482,4 @@ The last case is the limit of the scheme. Its likelihood is set by the bc0 sampl
 Configuration writes in running
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A write of ``bc0_preset`` in running makes the following bc0s mismatch, and after two of them the full recovery sets the counter with the new value. A write of ``read_offset`` moves the reads at once. The crossings around the change can be read twice or not at all, entries turn late and the slack leaves its recorded value, so busy stays high until the links are aligned again in the core view, for example after a core reset. A write of ``arrival_offset`` moves the gap window at once and can put data frames into it for one orbit. A write of ``latency`` moves the launch at once, so frames around the change are sent twice or not at all. A write of ``domain_hold`` adds to the sequencer's own holds, and a domain is released only when both have released it.
+A write of ``bc0_preset`` in running makes the following bc0s mismatch, and after two of them the full recovery sets the counter with the new value. A write of ``read_offset`` moves the reads at once. The crossings around the change can be read twice or not at all, entries turn late and the slack leaves its recorded value, so busy stays high until the links are aligned again in the core view, for example after a core reset. A write of ``arrival_offset`` moves the gap window at the next orbit position 1782. A write of ``latency`` moves the launch at once, so frames around the change are sent twice or not at all. A write of ``domain_hold`` adds to the sequencer's own holds, and a domain is released only when both have released it.

@@ -147,7 +147,7 @@ Each link writes its frames into a buffer of 16 entries in the rx word domain an
 
 A late or error entry on a link that reads inside its slack window raises error.
 
-Each link also has a gap window in which it runs its eye probe and masks its checks. The window is open while the local counter, taken ``arrival_offset`` core cycles back, lies in 3444 to 3563, and it reaches the link through a synchronizer. Frames that the link itself counts in the gap are never written. A data frame assembled while the window is open is written as an error entry and counted in ``window_error_count``, so the offset must place the window over the link's training frames as the link sees them. The link assembles a frame 2.7 to 3.7 crossings after the start of its arrival crossing (from the front-end lines of the table below), and the window reaches it about four core cycles after it leaves the counter. The Link receiver unit document sets the offset from the recorded slack as ``read_offset`` − ``slack_recorded`` − 7, which comes to about 4 to 11 core cycles with the reset values, and the Crossing counter unit document names 9 as its reset value. The top level still sets 0, which opens the window while the last one to three data frames before the gap are still being assembled.
+Each link also has a gap window in which it runs its eye probe and masks its checks. The window is open while the local counter, taken ``arrival_offset`` core cycles back, lies in 3444 to 3563, and it reaches the link through a synchronizer. Frames that the link itself counts in the gap are never written. A data frame assembled while the window is open is written as an error entry and counted in ``window_error_count``, so the offset must place the window over the link's training frames as the link sees them. The link assembles a frame 2.7 to 3.7 crossings after the start of its arrival crossing (from the front-end lines of the table below), and the window reaches it about four core cycles after it leaves the counter. The Link receiver unit document derives the offset from the recorded slack as ``read_offset`` − ``slack_recorded`` − 7, which comes to about 2 to 11 core cycles over the arrival phases. At its reset value of 127 the register leaves the offset to the top level, which uses 9 until the link's slack is recorded and the derived value from then on. A new offset is taken up only at orbit position 1782, far from every window edge.
 
 Note that the synchronizer (up to one word cycle) and the word clock phase, which moves the frame write by up to 10.7 ns from lock to lock, together take 23 of the 25 ns between two writes. The offset moves the window in steps of 8.33 ns, so an offset set for one lock can put a data frame at one end of the window after another lock. This is an open point of the link receiver.
 
@@ -175,7 +175,7 @@ The output link takes the local crossing number from the core. The core publishe
 Latency derivation
 ~~~~~~~~~~~~~~~~~~
 
-The table follows one input crossing from the worst arrival phase to the output pins, with the RTL as it stands and its configuration defaults (``read_offset`` 19, ``latency`` 21). The latest link arrives one crossing after the earliest, and its first bit reaches the pins at the very end of that crossing. Times are measured from the start of the arrival crossing (local crossing N, written R below). Each line gives the figure it adds with its source, and figures marked assumed are not confirmed by any data sheet or measurement here. The unit latencies are those of the unit documents, which agree with the ``LATENCY`` parameters of the RTL.
+The table follows one input crossing from the worst arrival phase to the output pins, with the RTL as it stands and its configuration defaults (``read_offset`` 19, ``latency`` 20). The latest link arrives one crossing after the earliest, and its first bit reaches the pins at the very end of that crossing. Times are measured from the start of the arrival crossing (local crossing N, written R below). Each line gives the figure it adds with its source, and figures marked assumed are not confirmed by any data sheet or measurement here. The unit latencies are those of the unit documents, which agree with the ``LATENCY`` parameters of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -277,27 +277,27 @@ The table follows one input crossing from the worst arrival phase to the output 
      - 473.2, 498.2
      -
      - met by 12.9 ns for 20 (6.6 ns with the route at its bound) and 37.9 ns for 21
-   * - First output bit, ``latency`` 20, and 21 as at reset
-     - 512.5, 537.5
-     - R+20, R+21
+   * - First output bit, ``latency`` 20
+     - 512.5
+     - R+20
      - serializer words loaded into the ODDR71B on the word clock edge that ends crossing N + L − 1, first bit one edge clock period after the word clock edge that opens N + L (Output link unit document)
 
 The result by stage, against the plan:
 
-========================================================  ==========  ===============  ==========
-Stage                                                     Plan        RTL, L of 21     L of 20
-========================================================  ==========  ===============  ==========
-Front end, latest link, to the stub strobe                6           7                7
-Angle conversion                                          1           1                1
-Road matching, best three per zone, stub selection        4           4                4
-Ghost cancellation and sort                               2           2                2
-Track builder and address compression                     1           1                1
-Pt lookup, output frame, TX buffer and serializer         5           6                5
-Reserve                                                   1           −1               0
-Pins to pins                                              20          21               20
-========================================================  ==========  ===============  ==========
+========================================================  ==========  ==========
+Stage                                                     Plan        RTL
+========================================================  ==========  ==========
+Front end, latest link, to the stub strobe                6           7
+Angle conversion                                          1           1
+Road matching, best three per zone, stub selection        4           4
+Ghost cancellation and sort                               2           2
+Track builder and address compression                     1           1
+Pt lookup, output frame, TX buffer and serializer         5           5
+Reserve                                                   1           0
+Pins to pins                                              20          20
+========================================================  ==========  ==========
 
-The limit of 20 crossings is not met by the RTL defaults, which set ``latency`` to 21. By this table the RTL closes at 20, with the reserve of the plan spent on a seventh crossing of the front end, where ``read_offset`` 19 leaves room for drift and a one-UI move. The TX buffer read then has 12.9 ns of margin with the assumed route of the written toggle, and 6.6 ns with the route at the 8.33 ns bound of the crossing check. The top level checks the latency at elaboration in whole core cycles. It takes the read at the earliest word clock phase of the earlier launch alignment, rounds the time that the toggle needs before the crossing start up to two cycles and counts two cycles for the TX buffer write, where ``link_tx`` takes one, so it asks for 21 (Top level unit document). The marker phase against the core crossing is assumed, not measured, and it enters the TX buffer margin directly. ``read_offset`` 18 leaves only 1.9 ns of margin in the front end and gains nothing at the output, because the Pt lookup then waits for its launch edge.
+The RTL default of ``latency`` is 20, the limit. By this table the RTL closes at 20, with the reserve of the plan spent on a seventh crossing of the front end, where ``read_offset`` 19 leaves room for drift and a one-UI move. The TX buffer read then has 12.9 ns of margin with the assumed route of the written toggle, and 6.6 ns with the route at the 8.33 ns bound of the crossing check. The top level checks the latency at elaboration in whole core cycles, with the time that the toggle needs before the crossing start rounded up to two cycles, and 20 is the smallest latency it accepts (Top level unit document). The marker phase against the core crossing is assumed, not measured, and it enters the TX buffer margin directly. ``read_offset`` 18 leaves only 1.9 ns of margin in the front end and gains nothing at the output, because the Pt lookup then waits for its launch edge.
 
 The simulation models of IDDR71B and ODDR71B take one edge clock period where the table assumes one word clock cycle, so the front end is about 11 ns faster in simulation, but the read time is fixed by ``read_offset`` and the output schedule is the same. A latency measured in simulation therefore equals the configured one, and shows neither margin.
 

@@ -16,6 +16,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build" / "tb"
 MODEL_BUILD = ROOT / "build" / "model"
 TFMODEL = MODEL_BUILD / "tfmodel"
+COMPILE_JOBS = 1
 TABLES = ROOT / "rtl" / "tables"
 MISSES = ROOT / "tests" / "expected_misses.txt"
 UNIT_CASES = ROOT / "tests" / "cases" / "unit"
@@ -126,7 +127,7 @@ def verilate(name, top, sources, main, extra=(), timeout=3600):
     shutil.rmtree(out, ignore_errors=True)
     out.mkdir(parents=True)
     command = ["verilator", "--cc", "--exe", "--build"] if main.endswith(".cc") else ["verilator", "--binary"]
-    command += ["-j", "1", "-Wno-fatal", "--x-assign", "unique", "--x-initial", "unique", "--top-module", top,
+    command += ["-j", str(COMPILE_JOBS), "-Wno-fatal", "--x-assign", "unique", "--x-initial", "unique", "--top-module", top,
                 "-Mdir", out, "-o", name, "-CFLAGS", f"-std=c++17 -I{ROOT / 'tb' / 'unit'}", "+libext+.sv"]
     if "-MAKEFLAGS" not in extra:
         command += ["-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O2"]
@@ -150,9 +151,11 @@ UNIT_BUILDS = {
 }
 
 
-def unit_test_names():
+def unit_test_names(only_build=None):
     names = []
     for build, (_, _, instances) in UNIT_BUILDS.items():
+        if only_build and build != only_build:
+            continue
         base = "unit." + build.replace("_p10", ".p10").replace("_p11", ".p11")
         names += [f"{base}.{instance}" if len(instances) > 1 else base for instance in instances]
     return names
@@ -161,8 +164,7 @@ def unit_test_names():
 def build_unit(build):
     top, extra, _ = UNIT_BUILDS[build]
     sources = PACKAGES + [f"tb/unit/{top}.sv"]
-    # the zone matchers compile six times faster at -O0 and still run their short length in seconds
-    extra = list(extra) + ["-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O2"]
+    extra = list(extra)
     if build in ("stub_converter", "track_builder"):
         extra.append(f'-GTABLE_DIR="{TABLES}"')
     return verilate(build, top, sources, f"tb/unit/{top}.cc", extra)
@@ -409,9 +411,22 @@ def main():
     length.add_argument("--full", action="store_true", help="release length")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--only", help="regular expression on test names")
+    parser.add_argument("--only", help="regular expression on test names; builds and runs only what they need")
+    parser.add_argument("--build", type=pathlib.Path, help="build folder (default build/tb, model in build/model)")
+    parser.add_argument("--compile-jobs", type=int,
+                        help="parallel compile jobs of each Verilator build (default: cores shared by --jobs)")
     arguments = parser.parse_args()
     jobs = max(1, arguments.jobs)
+
+    global BUILD, MODEL_BUILD, TFMODEL, COMPILE_JOBS
+    if arguments.build:
+        BUILD = arguments.build.resolve()
+        MODEL_BUILD = BUILD / "model"
+        TFMODEL = MODEL_BUILD / "tfmodel"
+    COMPILE_JOBS = max(1, arguments.compile_jobs or (os.cpu_count() or 1) // jobs)
+
+    def wanted(*names):
+        return not arguments.only or any(re.search(arguments.only, name) for name in names)
     BUILD.mkdir(parents=True, exist_ok=True)
     start = time.time()
 
@@ -440,9 +455,13 @@ def main():
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
         # longest builds first
-        top_future = pool.submit(top_tests.build, BUILD, run, verilate, rtl_files, arguments.full)
-        builds = {build: pool.submit(build_unit, build) for build in UNIT_BUILDS}
-        lint_future = pool.submit(lint)
+        top_names = [f"top.{path.stem}" for path in sorted(TOP_CASES.glob("*.txt"))]
+        top_wanted = wanted(*top_names, "selfcheck.top.bit", "selfcheck.top.latency")
+        top_future = pool.submit(top_tests.build, BUILD, run, verilate, rtl_files, arguments.full) \
+            if top_wanted else None
+        builds = {build: pool.submit(build_unit, build) for build in UNIT_BUILDS
+                  if wanted(*unit_test_names(build), f"selfcheck.{build}.bit", "selfcheck.missing_file")}
+        lint_future = pool.submit(lint) if wanted("lint.sector_processor") else None
 
         binaries = {}
         unit_futures = []
@@ -466,11 +485,15 @@ def main():
             results += self_checks(binaries, data)
         for future in unit_futures:
             results += future.result()
-        results.append(lint_future.result())
+        if lint_future:
+            results.append(lint_future.result())
 
-        top_binary, top_error = top_future.result()
-        results += top_tests.run_all(pool, BUILD, run, top_binary, top_error or model_error, TFMODEL,
-                                     TOP_CASES, arguments.full, arguments.seed)
+        if top_future:
+            top_binary, top_error = top_future.result()
+            results += top_tests.run_all(pool, BUILD, run, top_binary, top_error or model_error, TFMODEL,
+                                         TOP_CASES, arguments.full, arguments.seed,
+                                         lambda name: wanted(f"top.{name}", "selfcheck.top.bit",
+                                                             "selfcheck.top.latency"))
 
     if arguments.only:
         results = [r for r in results if re.search(arguments.only, r.name)]

@@ -113,9 +113,9 @@ Until the register bus exists, every configuration value is a parameter of ``sec
      - ``bx_counter`` ``read_offset``
      - core cycles from the start of local crossing N to the buffer read of N
    * - ``ARRIVAL_OFFSET``
-     - 9 for every link
-     - ``bx_counter`` ``arrival_offset``
-     - core cycles by which the gap window of each link lags the counter
+     - 127 for every link
+     - ``bx_counter`` ``arrival_offset``, through the window offsets below
+     - core cycles by which the gap window of each link lags the counter, 127 to derive them from the slack
    * - ``PROBE_TAPS``
      - 8
      - ``rx_frontend``
@@ -137,7 +137,7 @@ Until the register bus exists, every configuration value is a parameter of ``sec
      - ``rx_frontend``
      - allowed drift of the slack from its recorded value, core cycles
    * - ``SLACK_LOW``, ``SLACK_HIGH``
-     - 1, 8 for every link
+     - 1, 12 for every link
      - ``rx_frontend``
      - slack window in core cycles
    * - ``CLOCK_PRESENT_CYCLES``
@@ -157,7 +157,14 @@ Until the register bus exists, every configuration value is a parameter of ``sec
      - ``status``
      - 134.2 ms of error after the last fault
 
-The last four are times of the control domain (8 ns cycles), which a testbench may shorten. ``pt_lookup`` gets ``STROBE_PHASE`` from the read offset, as described below, and ``bx_counter`` gets ``arm`` tied low, so only a core reset and a resync arm the counter.
+The last four are times of the control domain (8 ns cycles), which a testbench may shorten.
+
+The slack window of 1 to 12 cycles is the one of the specification, which accepts every arrival phase of links up to one crossing apart. The earliest links of the top-level testbench record a slack of 10, outside the 1 to 8 that the top level set before.
+
+Window offsets
+--------------
+
+The gap window of a link must lie over its training frames as the link sees them, and that place moves with the arrival phase of the link by up to two crossings (Specification, Alignment buffers). A single reset value cannot serve every phase: with 9 cycles, the earliest links of the top-level testbench saw the first one or two data frames after every gap inside the window and wrote them as error entries. The top level therefore keeps one window offset per link. A link whose ``ARRIVAL_OFFSET`` is 127 starts at 9 cycles, enough for the training, whose steps all start between window positions 4 and 99, and after its slack is recorded takes ``READ_OFFSET`` − slack − 7 cycles (at least 0), the setting that the link receiver document derives. Any other value is used as given. The offsets change only in the cycle at orbit position 1782, phase 0, far from both window edges, and a core reset returns them to their start values. ``pt_lookup`` gets ``STROBE_PHASE`` from the read offset, as described below, and ``bx_counter`` gets ``arm`` tied low, so only a core reset and a resync arm the counter.
 
 Latency
 -------

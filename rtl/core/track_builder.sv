@@ -152,7 +152,9 @@ module track_builder
   logic [6:0] pending_data;
   logic       commit;
 
-  assign commit = pending && !strobe_d1;
+  // no commit while rst is high, since pending holds its power-up value until the
+  // first clock edge of the reset
+  assign commit = pending && !strobe_d1 && !rst;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)

@@ -8,7 +8,7 @@ module sector_processor
   parameter int                     LATENCY         = 20,
   parameter logic [11:0]            BC0_PRESET      = 12'd0,
   parameter logic [6:0]             READ_OFFSET     = 7'd19,
-  parameter logic [NUM_LINKS*7-1:0] ARRIVAL_OFFSET  = {NUM_LINKS{7'd9}},
+  parameter logic [NUM_LINKS*7-1:0] ARRIVAL_OFFSET  = {NUM_LINKS{7'd127}},
   parameter logic [4:0]             PROBE_TAPS      = 5'd8,
   parameter logic [6:0]             UI_TAPS         = 7'd71,
   parameter logic [3:0]             CRC_ERROR_LIMIT = 4'd4,
@@ -16,7 +16,7 @@ module sector_processor
   parameter logic [3:0]             LOCK_FRAMES     = 4'd8,
   parameter logic [2:0]             SLACK_MARGIN    = 3'd2,
   parameter logic [NUM_LINKS*6-1:0] SLACK_LOW       = {NUM_LINKS{6'd1}},
-  parameter logic [NUM_LINKS*6-1:0] SLACK_HIGH      = {NUM_LINKS{6'd8}},
+  parameter logic [NUM_LINKS*6-1:0] SLACK_HIGH      = {NUM_LINKS{6'd12}},
 
   // control-domain times in oscillator cycles, which a testbench may shorten
   parameter int CLOCK_PRESENT_CYCLES = 125_000,
@@ -274,6 +274,41 @@ module sector_processor
   logic                 core_busy;
   logic                 phase_error;
 
+  // gap window offsets
+  // A link left at AUTO_OFFSET places its window from its recorded slack, once there is one.
+  // A new offset is taken only in mid-orbit, far from every window edge, so that no
+  // window opens or closes twice.
+  localparam logic [6:0] AUTO_OFFSET  = 7'd127;
+  localparam logic [6:0] START_OFFSET = 7'd9;
+  localparam int         WRITE_LEAD   = 7;
+
+  logic [NUM_LINKS-1:0][6:0] window_offset;
+
+  function automatic logic [6:0] derived_offset(input logic [5:0] recorded);
+    if (int'(recorded) > 24)
+      return START_OFFSET;
+    else if (int'(recorded) + WRITE_LEAD >= int'(READ_OFFSET))
+      return 7'd0;
+    else
+      return 7'(int'(READ_OFFSET) - WRITE_LEAD - int'(recorded));
+  endfunction
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      for (int link = 0; link < NUM_LINKS; link++)
+        window_offset[link] <= ARRIVAL_OFFSET[7*link +: 7] == AUTO_OFFSET ? START_OFFSET
+                                                                         : ARRIVAL_OFFSET[7*link +: 7];
+    end else if (bx_valid && bx == 12'(ORBIT_LENGTH / 2) && phase == 2'd0) begin
+      for (int link = 0; link < NUM_LINKS; link++)
+        if (ARRIVAL_OFFSET[7*link +: 7] != AUTO_OFFSET)
+          window_offset[link] <= ARRIVAL_OFFSET[7*link +: 7];
+        else if (slack_valid[link])
+          window_offset[link] <= derived_offset(slack_recorded[link]);
+        else
+          window_offset[link] <= START_OFFSET;
+    end
+  end
+
   bx_counter counter (
     .clk               (core_clk),
     .rst               (core_rst),
@@ -284,7 +319,7 @@ module sector_processor
     .arm               (1'b0),
     .bc0_preset        (BC0_PRESET),
     .read_offset       (READ_OFFSET),
-    .arrival_offset    (ARRIVAL_OFFSET),
+    .arrival_offset    (window_offset),
     .bx,
     .phase,
     .bx_valid,

@@ -104,14 +104,18 @@ module sram_model #(
       memory[i] = pattern(mode, 22'(i));
   endtask
 
+  // a load from the testbench at time 0 may run before or after the fill below
+  bit loaded = 1'b0;
+
   task automatic load_file(input string path);
     $readmemh(path, memory);
+    loaded = 1'b1;
   endtask
 
   initial begin
     if (MEM_FILE != "")
       load_file(MEM_FILE);
-    else
+    else if (!loaded)
       fill_pattern(FILL);
   end
 

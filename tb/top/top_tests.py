@@ -218,8 +218,8 @@ def check(out, frames, alternative, run, result_file, checks=None):
     return status, (text[-1] if len(text) > 1 else "no checker output")
 
 
-def run_all(pool, build_dir, run, binary, error, tfmodel, cases, full, seed):
-    lengths = scenario_lengths(cases)
+def run_all(pool, build_dir, run, binary, error, tfmodel, cases, full, seed, wanted=lambda name: True):
+    lengths = {name: runs for name, runs in scenario_lengths(cases).items() if wanted(name)}
     if not lengths:
         return [Result("top.scenarios", "fail", f"no scenario in {cases}")]
     length = "full" if full else "short"

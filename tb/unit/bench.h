@@ -1,5 +1,6 @@
 #pragma once
 
+#include <algorithm>
 #include <cstdint>
 #include <cstdio>
 #include <deque>
@@ -426,9 +427,12 @@ public:
             top_->clk = 0;
             top_->eval();
 
-            if (cycle.rst)
+            // a reset discards the crossings in flight and ends the hold of the last output
+            if (cycle.rst) {
                 for (auto& queue : pending)
                     queue.clear();
+                std::fill(hold.begin(), hold.end(), 0);
+            }
 
             Bits out_data = take(top_->out_data, out_width());
             Bits out_bx = take(top_->out_bx, 12 * int(instances_.size()));

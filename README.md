@@ -18,11 +18,12 @@ The reference manual is in `doc/` (start at `doc/index.rst`). The bit-exact C++ 
 
 ## Build and test
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the constraint checks with their must-fail cases, the table check, the model tests, the protocol cases, the unit and top-level testbenches (`tests/run_tests.py --short`), the link benches, the simulation model self-checks, Yosys synthesis and nextpnr packing of the whole design, and the planted-fault check (`tests/faults/faults.csv`). Tests listed in `tests/expected_misses.txt` and `tests/link/expected_misses.txt` run and are reported as misses, and the run fails if one of them passes.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the constraint checks with their must-fail cases, the table check, the model tests, the protocol cases, the unit and top-level testbenches (`tests/run_tests.py --short`), the link benches, the Pt lookup and table write benches (`tests/sram/run.py`), the simulation model self-checks, Yosys synthesis and nextpnr packing of the whole design, and the planted-fault check (`tests/faults/faults.csv`). Tests listed in `tests/expected_misses.txt`, `tests/link/expected_misses.txt` and `tests/sram/expected_misses.txt` run and are reported as misses, and the run fails if one of them passes.
 
 | Command | What it does |
 |---|---|
 | `make ci` | everything above |
+| `make sram-test` | Pt lookup bench and table write benches |
 | `make model` | Murphi models of the register protocol (needs the Debian package rumur), outside CI |
 | `make synth pack` | synthesis and packing only |
 | `make pnr` | place and route on the committed seed, skipped when its inputs are unchanged in content |
@@ -57,7 +58,7 @@ Each entry gives what is missed or weak and why. Figures name their run.
 1. **Core clock not met.** The core reaches 109.55, 106.48, 100.56 and 104.11 MHz on seeds 1, 7, 19 and 42 against 120 MHz, and the control clock misses on seeds 1 (124.78 MHz) and 19 (120.19 MHz), so no seed meets every clock and no bitstream was packed (`runs/pnr_seeds/README.md`). The worst core paths are inside the zone matchers, mostly routing. The zone matcher alone reaches 138 to 140 MHz out of context against the 160 MHz aim (`runs/ooc/zone_matcher.md`).
 2. **Clock crossings over their bounds.** The routed sram capture to sram transfer takes 4.88 to 5.38 ns against its 4.39 ns bound, 28 paths go from sram to sram capture, which the clock plan does not allow, and the tx word to tx sample path of the launch decode takes 0.92 to 1.45 ns where the decode assumes 0.23 to 0.74 ns (`runs/pnr_seeds/README.md`).
 3. **Latency margin.** The latency of 20 crossings holds with no core cycle to spare, and the front end reads the latest link with 10.3 ns of margin at `read_offset` 19 (`doc/units/top.rst`, `doc/specification.rst`).
-4. **Top-level bench not bit-exact.** `top.main` and `top.late` are listed misses: 15,485 of 19,467 and 13,613 of 17,433 compared frames differ from the model. The bench names the Pt words missing with the SRAM mode at its reset value (access), busy never falling and the link sink dropping every other training crossing (`tests/expected_misses.txt`). In `top.main`, 15,146 of the differing crossings differ only in the Pt word, which is missing from every valid track because the SRAM mode resets to access and nothing can set lookup until the register bus exists. The link sink model also drops every other training crossing in the gap, because it checks the word boundary before the bit position wraps. The 10,000-crossing bit-exact comparison at the top level is therefore not met.
+4. **Top-level bench not bit-exact.** `top.main` and `top.late` are listed misses. With the SRAM model loaded after its power-up fill (it was filled with zeros after the testbench loaded it, so every Pt word read as zero) and the per-link window offsets, 325 of 19,467 and 240 of 17,433 compared frames differ, all of them gap crossings that the link sink loses (it drops every other training crossing) except 21 crossings of `main` just before its tx restart, which its compare window still takes in (run of this commit's top-level tests in a separate build folder, `tests/expected_misses.txt`).
 5. **Size above the estimates.** The four zone matchers take 44,619 LUT4 cells (CCU2C counted twice) against 22,000, and the five link receivers 14,720 against 7,000 before their spy and playback memories. The packed image fills 85.0% of the logic cells before the spy, playback, Ethernet and memory test units are built (`runs/synth_first.md`), so those units will not fit without a smaller matcher or link receiver.
 6. **Units not built.** Spy and playback memories, Ethernet MAC and register protocol RTL, register bridges with tags and timeouts (R6), memory test (R7) and table load, SRAM read calibration (S2), link monitors. Their pins are driven idle (`doc/units/top.rst`).
 7. **Release checks not built.** Line coverage, the four-state Icarus run (Icarus 13 does not accept the unpacked array parameters of `patterns_pkg`), and the smoke test of the synthesized netlist.
@@ -67,12 +68,12 @@ Each entry gives what is missed or weak and why. Figures name their run.
 11. **Link bench misses.** The slack after a frame written into the gap window, a read fired just before a one-cycle core reset, and a read dropped after a resync when `read_offset` is 2 modulo 3 (`tests/link/expected_misses.txt`).
 12. **Link training takes about 23 orbits** (2.1 ms), since the tap scan runs only inside the gap windows.
 13. **Assumed figures.** DELAYF tap of 25 ps, PLL output-to-output skew of 0.30 ns, the bank 2 to bank 3 edge clock skew (200 ps, not measured by any tool here), SRAM and board delays, IDDR71B sampling window, the board delay of the tx launch decode (`doc/budgets.rst`, `doc/sim_models.rst`).
-14. **Thin budgets.** bc0 hold margin of -0.1 ns if the source changes bc0 1 to 3 ns after the clock, RGMII transmit 0.1 ns, input drift tracking 53 ps with `probe_taps` 4 (`doc/budgets.rst`).
+14. **Thin budgets.** bc0 hold margin of -0.1 ns if the source changes bc0 1 to 3 ns after the clock, RGMII transmit 0.1 ns (`doc/budgets.rst`).
 15. **Drive strength.** nextpnr cannot set drive strength on 2.5 V outputs, so they run at the device default.
-16. **Table writes untested.** No bench writes the angle or compression tables through their write ports.
+16. **Pt lookup from random power-up contents.** With the register start values of Verilator seed 2, `core_locked` rises one crossing early and one forwarded SRAM clock edge reaches the SRAMs during the sram reset (`tests/sram/expected_misses.txt`). The table writes of the converters and builders are tested (`doc/unit_benches.rst`).
 17. **Pattern 10.** With 11 patterns, a key whose best road is pattern 10 rarely survives neighbour suppression, so the growth changes mostly which neighbour survives (`doc/model.rst`).
-18. **Per-link arrival offsets** come from the slack measured in a simulation and must be set per link at commissioning.
+18. **Window offsets from the slack.** The gap window of each link is placed from its recorded slack (`doc/units/top.rst`, Window offsets), which the top-level bench has run at the early and late arrival phases of `main` and `late` only.
 19. **Short crossing clock interruptions.** The crossing counter raises a recovery request on two consecutive bc0 mismatches and the sequencer starts recovery on a latched loss of PLL lock, but no top-level test yet interrupts the crossing clock from one missing edge upwards, and recovery at the top level with upstream links that never enter training mode is not yet tested.
 20. **TX buffer toggles after a late read.** In `link_tx`, one late read leaves that slot's written and read toggles one flip out of step, so every later read of the slot takes its entry before the toggle has passed the synchronizer. Its sticky `late`, `bx_error` and `publish_error` flags also set during normal bring-up, so `status` does not use them (`doc/units/top.rst`).
-21. **Documents out of step.** `doc/interface.rst` gives reset values (read offset 18, probe taps 4, error limits 8, slack high 12, arrival offset 0) that differ from the unit documents and the top level, and `doc/specification.rst` still derives a latency of 22 crossings where the top level closes 20 (`doc/units/top.rst`, Latency). The tx word and marker domains are released before the others, unlike the order of `doc/clock_reset_plan.rst`, because the launch alignment runs in them.
+21. **Reset release order.** The tx word and marker domains are released before the others, unlike the order of `doc/clock_reset_plan.rst`, because the launch alignment runs in them.
 22. **Pt word check bits unused.** Nothing reads the `check` nibble of the Pt word, so synthesis removes the capture of SRAM data bits 17:14.
