@@ -409,10 +409,12 @@ A routed path of delay D (clock to output, logic and routing, plus setup as next
      - no path allowed
      - no path allowed
 
+The sram capture to sram transfer starts at the input register of each data pin's I/O cell, where the read timing of the interface budget puts the capture, and ends at a register of ``sram_io`` that a BEL attribute places in the logic tile beside the pad (Pt lookup unit document, Crossing registers). The route is then the short one from the I/O cell into the fabric, whatever the rest of the placement. Without it the sram side register went next to its loads, and the transfer took 4.88 to 5.38 ns on the four seeds of the full image (``runs/pnr_seeds/README.md``). With it, the full image takes 0.86 to 1.28 ns on seed 1 (``runs/ooc/crossings.md``).
+
 Launch phase sampling
 ---------------------
 
-The tx PLL outputs share the 560 MHz VCO, whose period of 1.786 ns is one bit period of the links. Counted from a rising marker edge, the edge clock has an edge (rising or falling) every bit period, the tx word clock rises d and d + 7 bit periods later for a divider phase d from 0 to 6, and the sample clock rises after 2.232 ns and then every 3.571 ns, always 0.446 ns (a quarter bit period) after an edge clock edge. A crossing holds seven sample periods but 14 bit periods, so its seven sample edges fall on seven different phases of the 3.5 divider, and a toggle of the word domain sampled on them gives the word clock phase to one bit period. ``tx_launch`` samples a marker toggle and a word toggle this way (Output link unit document, Launch alignment).
+The tx PLL outputs share the 560 MHz VCO, whose period of 1.786 ns is one bit period of the links. Counted from a rising marker edge, the edge clock has an edge (rising or falling) every bit period, the tx word clock rises d and d + 7 bit periods later for a divider phase d from 0 to 6, and the sample clock rises after 2.232 ns and then every 3.571 ns, always 0.446 ns (a quarter bit period) after an edge clock edge. A crossing holds seven sample periods but 14 bit periods, so its seven sample edges fall on seven different phases of the 3.5 divider, and a toggle of the word domain sampled on them gives the word clock phase to one bit period. ``tx_launch`` samples a marker toggle and a copy of a word toggle this way (Output link unit document, Launch alignment).
 
 .. list-table::
    :header-rows: 1
@@ -425,10 +427,14 @@ The tx PLL outputs share the 560 MHz VCO, whose period of 1.786 ns is one bit pe
      - marker toggle taken on the first sample edge after the marker edge, with 2.232 ns of setup and 1.339 ns of hold window on the VCO grid
      - 1.93 maximum
    * - tx word to tx sample
-     - word toggle sampled as data, seven samples per crossing, clean while it changes at least S from a sample point
-     - 1.19 maximum
+     - copy of the word toggle sampled as data, seven samples per crossing, clean while it changes at least S from a sample point. The copy and the sampler are placed in neighbouring tiles
+     - 0.52 minimum, 1.19 maximum
 
-The marker transfer is bounded like the edge plan of the core PLL, with the same S. The word toggle changes after the grid instant of its word clock edge by the divider delay plus the toggle route. The divider delay is the insertion delay of the edge clock sync and the divider ahead of the word clock tree, against a PLL output on a primary clock, and no timing data at hand covers it. The toggle route is the routed delay from the toggle flip-flop to the sampler, clock to output included. A sample is clean when their sum, taken modulo one bit period, lies outside 0.146 to 0.746 ns, which keeps S from the sample point. The simulation models have no delay, and the sampler reads the divider phase d. On the board the divider delay is assumed between 0.23 and 0.74 ns. With the toggle route between 0.52 ns (the clock to output of 0.40 ns and a route of 0.12 ns inside one tile, as nextpnr 0.11.1 reports them) and the bound of 1.19 ns, the sum lies between 0.75 and 1.93 ns and the sampler reads d + 1. The chosen phase is then met with the word clock one bit period earlier than in simulation, the same on every lock. A board whose sum falls next to a sample point reads a changing pattern, which shows as repeated attempts and ``launch_failed``. ``CLKOS2_FPHASE`` moves the sample point in steps of 0.223 ns, together with ``clocks.csv``.
+The marker transfer is bounded like the edge plan of the core PLL, with the same S. The copy of the word toggle changes after the grid instant of its word clock edge by the divider delay plus the route. The divider delay is the insertion delay of the edge clock sync and the divider ahead of the word clock tree, against a PLL output on a primary clock, and no timing data at hand covers it. It is assumed between 0.23 and 0.74 ns. The route is the routed delay from the copy to the sampler, clock to output included. A sample is clean when their sum, taken modulo one bit period, lies outside 0.146 to 0.746 ns, which keeps S from the sample point, and every sum from 0.746 to 1.932 ns reads d + 1. The route must therefore lie between 0.746 − 0.23 = 0.52 ns and 1.932 − 0.74 = 1.19 ns, the two bounds of the crossing check.
+
+Left to the placer, the route took 0.92 to 1.45 ns on the four seeds of the full image (``runs/pnr_seeds/README.md``), over the bound on seed 1, and nothing kept it from moving between builds. The copy (``word_copy_xfer_q``) and the sampler (``word_sample_q``) therefore carry BEL attributes that put them in the neighbouring tiles X6/Y20 and X7/Y20, where nextpnr 0.11.1 reports 0.79 to 0.85 ns for the route. The sum then lies between 1.02 and 1.59 ns, 0.27 ns above the lower end and 0.34 ns below the upper end of the range that reads d + 1. nextpnr-ecp5 honours absolute placement through the BEL attribute of a cell and placement from a script of its Python interface, and its LPF reader places only ports (nextpnr documentation, Constraints, sections on IO and absolute placement constraints). Two restrictions of nextpnr 0.11.1 shape the arrangement. A BEL on a flip-flop that its own LUT feeds is not kept, so the toggle feeds a plain copy, which changes on the same word clock edges. Two flip-flops of different clocks fixed in one tile fail its post-placement check, so the copy and the sampler sit in two tiles.
+
+The simulation models have no delay, and the sampler reads d. On the board it reads d + 1, so the chosen phase is met with the word clock one bit period earlier than in simulation, the same on every lock. A board whose divider delay falls outside the assumed range can read a changing pattern, which shows as repeated attempts and ``launch_failed``. ``CLKOS2_FPHASE`` moves the sample point in steps of 0.223 ns, together with ``clocks.csv``.
 
 Asynchronous crossings
 ----------------------
@@ -446,7 +452,13 @@ Every other pair of domains is asynchronous. The rx and tx PLLs share the crossi
      - alignment buffer indexed by crossing number, with the memory on a port of each clock and per-entry written and read toggles through two-flop synchronizers. The read comes at least one crossing after the write, which the slack window checks.
      - 8.33
    * - core to tx word
-     - TX buffer indexed by crossing number, read from the marker-aligned launch crossing, with toggles as above
+     - TX buffer indexed by crossing number, read from the marker-aligned launch crossing, with a lap tag per entry through two-flop synchronizers that changes in one bit on every write
+     - 8.33
+   * - core to tx marker
+     - crossing number and its valid bit, published on the edge that ends core phase 0 and taken by the marker edge about half a crossing later, with the marker within 4 ns of the crossing reference edge (assumed)
+     - 8.33
+   * - core to rx word
+     - gap window and counter valid levels through two-flop synchronizers in each link receiver
      - 8.33
    * - tx marker to tx word
      - same VCO. The marker toggle is taken on the first word clock edge of the crossing, which the chosen phase puts 4 to 6 bit periods after the marker edge, so every word clock edge stays at least one bit period (1.79 ns) from it, less S.
@@ -470,10 +482,47 @@ Every other pair of domains is asynchronous. The rx and tx PLLs share the crossi
      - two-flop synchronizer, lock loss latched in control
      - none, a static level
    * - control to every domain reset
-     - reset synchronizer in the destination domain
-     - none, asynchronous assertion
+     - reset synchronizer in the destination domain, asserted asynchronously. Its release path is held to the shorter period like every other path between the two domains, which for the crossing and tx marker domains is the only path from control.
+     - 8.00 for crossing and tx marker, else the bridge bound
 
 ``constraints/crossings.csv`` holds the same crossings with their bounds for the crossing check. ``check_constraints.py`` recomputes every edge-plan bound from the clock table, the launch phases and S, and every asynchronous bound from the two periods.
+
+Crossing check
+--------------
+
+``python3 scripts/timing_check.py REPORT --require-all-clocks`` reads the report that ``flow/pnr.sh`` has nextpnr write with ``--detailed-timing-report``. For every routed net it takes the launch clock from the driver's event and the capture clock from each endpoint's event, and names both domains from the nets of ``clocks.csv``. The run fails on any of these:
+
+* a clock below its target, or with ``--require-all-clocks`` a clock of the table without a result,
+* a same-clock path faster than the hold requirement of 0.15 ns (assumed, skew within one clock tree included),
+* a pair of domains with a path and no row in ``crossings.csv``, or with a row of kind none,
+* a path over the maximum or under the minimum of its row,
+* a path into a delay line over one period of the clock that drives it.
+
+The report lists every clock, the worst same-clock hold per domain, every pair of domains with its path count and worst minimum and maximum, and the paths into delay lines by driving domain.
+
+nextpnr 0.11.1 times every input of an I/O logic cell against the cell's clock. The LOADN, MOVE and DIRECTION inputs of each read DELAYF therefore appear as paths from the sram clock to the sram capture clock, 28 on each seed of ``runs/pnr_seeds/README.md``, which are LOADN of the 14 data bits per SRAM that synthesis keeps (MOVE is constant there, because the top level ties the trims to zero). They are not crossings. They end in the delay line, which has no clock. It loads on a level of LOADN and steps on an edge of MOVE (ECP5 and ECP5-5G High-Speed I/O Interface, section on the input and output delays, as the cell models of ``sim/ecp5`` assume). They do not pass through the pad from the write data either. The write data leaves from fabric registers, which nextpnr does not time into the pad, and the input register takes its data from the delay line of its own cell. The check recognises exactly these endpoints, a LOADN, MOVE or DIRECTION port of a cell whose name ends in ``$IOL``, the suffix that nextpnr 0.11.1 gives the I/O logic cell it packs at a pad. It keeps them in the domain that drives them and holds them to one period of it (6.25 ns from the sram clock, 12.5 ns for the rx word clock into its own input cells). In ``sram_port`` LOADN and each MOVE level last at least two cycles, so that bound keeps them in order at every bit. Any other path between the sram clock and the sram capture clock still fails the check, one into the data input of the same I/O cell included.
+
+``tests/cases/timing/`` holds handmade fragments of a report, each with the outcome it must give (``reports/`` for the fragments). ``tests/constraints/run.py`` runs them with the other must-fail cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Case
+     - Content
+     - Outcome
+   * - ``within_bound``
+     - sram capture to sram at 1.20 and 1.28 ns, LOADN and MOVE paths from the sram clock, tx word to tx sample at 0.79 to 0.85 ns
+     - pass
+   * - ``over_bound``
+     - the same with one sram capture to sram path at 4.60 ns and one rgmii rx to core path, which the table does not list
+     - both fail
+   * - ``sram_to_capture``
+     - ``within_bound`` with one sram register that feeds a capture-clock register and the data input of an I/O cell
+     - not allowed
+   * - ``delay_control_over``
+     - ``within_bound`` with one LOADN path at 6.98 ns
+     - over the sram period
 
 Resets
 ------
@@ -522,14 +571,16 @@ Constraints and checks
      - in addition, that nextpnr applied every ``FREQUENCY`` line and ignored no constraint
    * - ``python3 scripts/check_bridge.py CONFIG``
      - that banks 2 and 3 take ECLK0 from the bridge in a routed text configuration
+   * - ``python3 scripts/timing_check.py REPORT --require-all-clocks``
+     - every clock, same-clock hold and crossing of a routed report against ``clocks.csv`` and ``crossings.csv`` (Crossing check)
    * - ``python3 tests/constraints/run.py``
-     - all of the above on the tree, a routed build of ``tests/constraints/clock_top.sv`` on the planned pins, and every must-fail case in ``tests/cases/constraints/``
+     - all of the above on the tree, a routed build of ``tests/constraints/clock_top.sv`` on the planned pins, and every must-fail case in ``tests/cases/constraints/`` and ``tests/cases/timing/``
 
 Assumed figures and open points
 -------------------------------
 
 * S = 0.30 ns between two outputs of one PLL is assumed. Neither the data sheet figures at hand nor nextpnr give it.
 * The skew between the edge clock trees of banks 2 and 3 behind the bridge is unmodelled and enters the link budget as an assumed figure.
-* The insertion delay of the tx edge clock sync and divider against the sample clock is assumed between 0.23 and 0.74 ns. Outside that range the board can read the launch phase one bit period off the simulation, or not at all when the word toggle meets a sample point.
+* The insertion delay of the tx edge clock sync and divider against the sample clock is assumed between 0.23 and 0.74 ns. Outside that range the board can read the launch phase one bit period off the simulation, or not at all when the word toggle meets a sample point. The placed route of 0.79 to 0.85 ns is nextpnr's figure, and the silicon delay of that route is not known either.
 * The sram capture phase of 90 degrees rests on the assumed board and SRAM delays listed above.
-* The cell sites are nextpnr 0.11.1 bel names. Another nextpnr version may name them differently, and the build will then stop with an unknown bel.
+* The cell sites, and the sites of the launch sampler and of the SRAM read registers, are nextpnr 0.11.1 bel names. Another nextpnr version may name them differently, and the build will then stop with an unknown bel.

@@ -9,6 +9,17 @@ import sys
 # assumed: same-clock hold requirement including skew within one global clock tree
 HOLD_NS = 0.15
 
+# Inputs of the delay line inside an I/O logic cell. nextpnr 0.11.1 times every input of
+# the cell against the cell's clock, but the delay line has no clock: it loads on a level
+# of LOADN and steps on an edge of MOVE. Paths to these ports stay in the domain that
+# drives them and are held to one period of it.
+DELAY_CONTROL_PORTS = ("LOADN", "MOVE", "DIRECTION")
+IO_LOGIC_SUFFIX = "$IOL"
+
+
+def is_delay_control(endpoint):
+    return endpoint["port"] in DELAY_CONTROL_PORTS and endpoint["cell"].endswith(IO_LOGIC_SUFFIX)
+
 
 def load_csv(path):
     with open(path, newline="") as handle:
@@ -25,6 +36,13 @@ def domain_of(event, clocks):
         if net == target or re.search(r"(^|\$)%s(\$|$)" % re.escape(target), net):
             return row["domain"]
     return "unknown:" + net
+
+
+def period_ns(domain, clocks):
+    for row in clocks:
+        if row["domain"] == domain and row["frequency_mhz"]:
+            return 1000.0 / float(row["frequency_mhz"])
+    return None
 
 
 def main():
@@ -67,15 +85,22 @@ def main():
         sys.exit("no detailed_net_timings in %s (run nextpnr with --detailed-timing-report)" % args.report)
     worst_hold = {}
     crossing_worst = {}
+    delay_worst = {}
     for net in nets:
         launch = domain_of(net["event"], clocks)
         if launch is None:
             continue
         for endpoint in net["endpoints"]:
+            low, high = endpoint["delay"]
+            if is_delay_control(endpoint):
+                entry = delay_worst.setdefault(launch, [-1e9, 0, ""])
+                entry[1] += 1
+                if high > entry[0]:
+                    entry[0], entry[2] = high, "%s.%s" % (endpoint["cell"], endpoint["port"])
+                continue
             capture = domain_of(endpoint["event"], clocks)
             if capture is None:
                 continue
-            low, high = endpoint["delay"]
             if capture == launch:
                 if low < worst_hold.get(launch, (1e9,))[0]:
                     worst_hold[launch] = (low, endpoint["cell"])
@@ -118,6 +143,20 @@ def main():
             verdict = "FAIL"
         print("%-40s %6d %8.3f %8s %8.3f %8s %s" % (name, count, low, rule["min_ns"] or "-", high,
                                                     rule["max_ns"] or "-", verdict))
+
+    print()
+    print("%-40s %6s %8s %8s" % ("delay line control", "paths", "max ns", "bound"))
+    for launch, (high, count, cell) in sorted(delay_worst.items()):
+        bound = period_ns(launch, clocks)
+        verdict = ""
+        if bound is None:
+            failures.append("delay line control from %s has no clock period to bound it" % launch)
+            verdict = "FAIL"
+        elif high > bound:
+            failures.append("delay line control from %s max %.3f ns over %.3f at %s" % (launch, high, bound, cell))
+            verdict = "FAIL"
+        print("%-40s %6d %8.3f %8s %s" % (launch + " -> delay line", count, high,
+                                          "%.2f" % bound if bound else "-", verdict))
 
     print()
     for failure in failures:

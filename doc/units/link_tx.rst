@@ -27,40 +27,42 @@ The tx word clock has two rising edges per crossing, d and d + 7 VCO periods (1.
 
 Pair j carries frame bit 111 − (56w + 7j + i) in word w at position i, position 0 first. The training words are those of ``tf_pkg`` on every pair. Training is sent in the slot of an input crossing in the orbit gap (3444 to 3563), while ``training`` is set, and while the link is not up, which is until ``launch_ok`` has been seen and the crossing number is valid.
 
-The local crossing number reaches the word domain through the marker domain. The core registers ``bx_counter`` on the edge that ends core phase 0, 8.333 ns after the crossing reference edge, and the marker samples it on its rising edge. The marker domain checks that the number advances by one per crossing, sets ``publish_error`` if it does not, and passes the number of the crossing now starting to the word domain, which takes it on its first word clock edge. The crossing number is valid after four consistent crossings.
+The local crossing number reaches the word domain through the marker domain. The core registers ``bx_counter`` on the edge that ends core phase 0, 8.333 ns after the crossing reference edge, and the marker samples it on its rising edge. The marker domain checks that the number advances by one per crossing, sets ``publish_error`` if it does not, and passes the number of the crossing now starting to the word domain, which takes it on its first word clock edge. The crossing number is valid after four consistent crossings. The core publishes ``bx_valid`` with the number. A number that is not valid, before the counter's first bc0 load or in a core reset, clears the count without an error, so the load at bring-up is no publish error.
 
 TX buffer
 ---------
 
-The buffer is distributed RAM with the write port on the core clock and the read in the word domain. Each entry holds the frame and ``N[11:8]``. The core flips a written toggle per entry on the same edge as it writes the entry, and the toggles reach the word domain through two-flop synchronizers, a word cycle or more after the entry has settled. The word domain keeps a read toggle per entry and takes an entry when the two differ and its crossing number equals N. It then copies the written toggle into the read toggle.
+The buffer is distributed RAM with the write port on the core clock and the read in the word domain. Each entry holds the frame and ``N[11:8]``. On the edge that writes an entry, the core also writes the entry's tag (``written_tag_xfer_q``), three bits that hold the lap of the crossing, ``N[5:4]`` in Gray code, and a spare bit. Every write changes the tag in exactly one bit. Writes one lap apart differ in one bit of the lap code. A write whose lap the tag already shows, which takes three laps or more without a write to the slot, flips the spare bit instead. The tags reach the word domain through two-flop synchronizers, a word cycle or more after the entry has settled. The word domain keeps the tag that it saw at the previous read of each slot (``tag_seen``). It takes the entry for crossing N when the synchronized tag shows the lap of N and has changed since that read, and the entry holds crossing N.
 
-* An entry not written since its last read is sent as an empty frame (header of N, three zero tracks, CRC) and sets ``late``.
-* An entry written for another crossing is sent as an empty frame and sets ``bx_error``.
-* Neither toggle has a reset, so a reset on one side keeps the pairing of written and read. After the word domain has stopped, the entries written meanwhile pair up within two laps of the buffer, so ``late`` and ``bx_error`` count only from 32 crossings after the link came up.
+* An entry whose tag does not show the lap of N, or has not changed since the previous read, is sent as an empty frame (header of N, three zero tracks, CRC) and sets ``late``.
+* An entry whose tag shows the lap of N but which holds another crossing is sent as an empty frame and sets ``bx_error``.
+* No count of writes and reads has to stay in step, so a late write or a late read touches only its own crossing. A write that lands after its read is never sent, and the next lap's entry is taken as soon as its own tag has passed the synchronizers. A write that lands while its read is in progress is not taken either.
+* The tags and ``tag_seen`` have no reset, so a reset on either side leaves them valid.
+* ``late`` and ``bx_error`` count once a read has found its slot's tag changed, by a write on time or late, after the link came up, because the core may start to write well after the tx side is up.
 
-Input crossings in the gap are not written.
+Input crossings in the gap are not written. The last entries written before the gap (crossings 3428 to 3443) show laps 2 and 3, and crossings 0 to 15 show lap 0, so the first frames of an orbit are taken as usual. The lap code changes in two bits from lap 2 to lap 0, which happens only across the 120 crossings of the gap.
 
 Latency
 -------
 
-The core side writes the entry, with its CRC, and flips its toggle on the edge that samples ``in_strobe``. The toggle must reach the first synchronizer flop before the word clock edge 1.79 ns ahead of the marker edge that opens crossing M − 1 (for d = 6), the second flop takes it one word cycle later, and the first bit leaves 12.5 ns after the marker edge of M.
+The core side writes the entry, with its CRC, and its tag on the edge that samples ``in_strobe``. The tag must reach the first synchronizer flop before the word clock edge 1.79 ns ahead of the marker edge that opens crossing M − 1 (for d = 6), the second flop takes it one word cycle later, and the first bit leaves 12.5 ns after the marker edge of M.
 
 =======================================================  =======================
 Step                                                     ns
 =======================================================  =======================
-edge that samples the strobe, entry and toggle written   0.0
-toggle at the first synchronizer flop                    2.0 (route, assumed)
+edge that samples the strobe, entry and tag written      0.0
+tag at the first synchronizer flop                       2.0 (route, assumed)
 first bit of the frame                                   41.3
 =======================================================  =======================
 
-The last line adds 1.79 + 12.5 + 25.0, from the synchronizer edge to the marker of crossing M − 1, through one crossing, to the first bit in crossing M. With the marker on the crossing reference edge (assumed), a strobe sampled on the edge that ends core phase 0 or 1 of crossing K may launch in crossing K + 2, and one that ends phase 2 in crossing K + 3. With the crossing bound of 8.33 ns on the toggle route in place of the assumed 2.0 ns, the figure becomes 47.6 ns. A unit simulation with the models of ``sim/ecp5`` placed the limit between 37.5 ns (late frames) and 45.8 ns (every frame on time), against 39.3 ns derived without a route. ``launch_latency`` must leave at least this time and at most 15 crossings more, the depth of the buffer.
+The last line adds 1.79 + 12.5 + 25.0, from the synchronizer edge to the marker of crossing M − 1, through one crossing, to the first bit in crossing M. With the marker on the crossing reference edge (assumed), a strobe sampled on the edge that ends core phase 0 or 1 of crossing K may launch in crossing K + 2, and one that ends phase 2 in crossing K + 3. With the crossing bound of 8.33 ns on the tag route in place of the assumed 2.0 ns, the figure becomes 47.6 ns. A unit simulation with the models of ``sim/ecp5`` placed the limit between 37.5 ns (late frames) and 45.8 ns (every frame on time), against 39.3 ns derived without a route. ``launch_latency`` must leave at least this time and at most 15 crossings more, the depth of the buffer.
 
 Launch alignment
 ----------------
 
 ``tx_launch`` restarts the tx edge clock and divider until the tx word clock rises exactly ``LAUNCH_PHASE`` bit periods after the marker edge, as read by the sampler below. The frame of a crossing is launched from the word cycle that opens it, so its first bit then leaves on the same edge clock edge after every lock, ``LAUNCH_PHASE`` + 1 bit periods (12.5 ns) after the marker edge in simulation.
 
-The word domain flips ``word_toggle_xfer_q`` on every rising word clock edge, and the marker domain flips ``marker_toggle_xfer_q`` on every marker edge. The sample domain runs on ``tx_sample_clk`` (280 MHz, 0.446 ns after each edge clock edge, Clock and reset plan, Launch phase sampling) and holds 18 flip-flops and one LUT:
+The word domain flips ``word_toggle_q`` on every rising word clock edge and copies it into ``word_copy_xfer_q`` on the next, and the marker domain flips ``marker_toggle_xfer_q`` on every marker edge. The copy and its sampler ``word_sample_q`` carry BEL attributes that place them in neighbouring tiles (X6/Y20 and X7/Y20), so the route between them is the same in every build, and the phase that the sampler reads does not move with the placement (Clock and reset plan, Launch phase sampling). The sample domain runs on ``tx_sample_clk`` (280 MHz, 0.446 ns after each edge clock edge, Clock and reset plan, Launch phase sampling) and holds 18 flip-flops and one LUT:
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +75,7 @@ The word domain flips ``word_toggle_xfer_q`` on every rising word clock edge, an
    * - ``capture_q``
      - set for the sample period after a change of the marker toggle, the one LUT of the domain
    * - ``word_sample_q``, ``word_history_q[6:0]``
-     - word toggle on every sample edge, then the last seven samples
+     - copy of the word toggle on every sample edge, then the last seven samples
    * - ``word_pattern_xfer_q[6:0]``
      - the seven samples of the crossing, loaded while ``capture_q`` is set
 
@@ -131,9 +133,9 @@ The chosen phase must keep the first word clock edge of a crossing 4 to 6 bit pe
    * - ``marker_toggle_xfer_q``, marker
      - sample, ``marker_sample_q``
      - same VCO, bound 1.93 ns
-   * - ``word_toggle_xfer_q``, word
+   * - ``word_copy_xfer_q``, word
      - sample, ``word_sample_q``
-     - sampled as data, bound 1.19 ns
+     - sampled as data from the neighbouring tile, bounds 0.52 and 1.19 ns
    * - ``word_pattern_xfer_q``, sample
      - control, ``pattern_sync1``
      - two-flop synchronizers, used only after 16 unchanged reads, bound 3.57 ns
@@ -144,9 +146,7 @@ The chosen phase must keep the first word clock edge of a crossing 4 to 6 bit pe
      - ``clock_gen``
      - inputs of ECLKSYNCB and CLKDIVF, asynchronous
 
-``tx_launch`` timed alone with ``flow/ooc.sh`` uses 210 TRELLIS_COMB cells and 98 flip-flops. At 374 MHz, a third above 280 MHz, the sample clock reaches 816.3 MHz, and at 167 MHz the control clock reaches 224.5 MHz, the word clock 565.9 MHz and the marker 1154.7 MHz (run record ``runs/ooc/tx_launch.md``).
-
-A testbench outside the repository, with ``clock_gen`` and the models of ``sim/ecp5``, restarted the tx PLL and the alignment 16 times and decoded every frame on the pairs. In the first seven restarts the testbench held each divider release until a chosen edge clock edge, so that the attempts started the divider on phases k, k + 1 and so on up to phase 6 for k from 0 to 6, and in the other nine it released the divider at a random instant within a crossing. Every forced attempt measured its own phase, the random attempts spread over all seven phases, and all 4,828 data frames left with their first bit 77 bit periods after the start of their input crossing (``launch_latency`` 5), in Verilator 5.046 and in Icarus 13. Four copies of ``tx_launch`` with the phase compare or the sampler broken on purpose each failed it in Verilator, and the one with the decode a phase off also in Icarus.
+``tx_launch`` timed alone with ``flow/ooc.sh`` uses 199 TRELLIS_COMB cells and 97 flip-flops. At 374 MHz, a third above 280 MHz, the sample clock reaches 487.6 MHz, and at 167 MHz the control clock reaches 193.1 MHz, the word clock 591.7 MHz and the marker 1154.7 MHz. The copy reaches the sampler in 0.79 to 0.85 ns (run record ``runs/ooc/tx_launch.md``).
 
 Parameters and ports
 --------------------
@@ -170,6 +170,9 @@ Parameters and ports
    * - ``bx_counter``, ``bx_phase``
      - in
      - local crossing counter and core phase, phase 0 starting on the crossing reference edge
+   * - ``bx_valid``
+     - in
+     - the counter has been loaded by bc0, low in a core reset
    * - ``spy_strobe``, ``spy_bx``, ``spy_frame``
      - out
      - each frame as written into the buffer, for the output spy memory
@@ -211,50 +214,58 @@ Clock domain crossings
    * - Launch
      - Capture
      - Method and window
-   * - ``write_toggle_xfer_q``, core
-     - word, ``toggle_sync1``
-     - two-flop synchronizer per entry, the entries are read only after it
-   * - ``bx_publish_xfer_q``, core, 8.333 ns
-     - marker, ``bx_marker_q``
-     - changes once per crossing. With the marker within 4 ns of the crossing reference edge (assumed) the sample sees at least 10.7 ns of setup (2 ns route assumed) and 4.3 ns of hold
+   * - ``written_tag_xfer_q``, core
+     - word, ``tag_sync1``
+     - two-flop synchronizers per entry. An entry is read only after its tag has passed them, and each write changes one bit of the tag
+   * - ``bx_publish_xfer_q``, ``bx_publish_valid_xfer_q``, core, 8.333 ns
+     - marker, ``bx_marker_q``, ``bx_marker_valid_q``
+     - changes once per crossing. With the marker within 4 ns of the crossing reference edge (assumed) the sample sees at least 10.7 ns of setup (2 ns route assumed) and 4.3 ns of hold. Bound 8.33 ns
    * - ``crossing_xfer_q``, ``crossing_valid_xfer_q``, marker
      - word, first word clock edge
      - same VCO, d periods of setup (at least 7.14 ns) and 7 − d of hold (at least 1.79 ns)
-   * - ``marker_toggle_xfer_q``, marker
-     - word, rising and falling edge samplers
-     - measurement only
-   * - ``word_rise_xfer_q``, ``word_fall_xfer_q``, word
-     - marker, level samplers
-     - measurement only
-   * - measure request, control
-     - word and marker
-     - two-flop synchronizers, and back to control the same way
    * - ``launch_ok``, control
-     - word
+     - word, ``link_up_sync1``
      - two-flop synchronizer
-   * - divider reset request, control
-     - marker
-     - three flops, used on the marker-edge attempts
+   * - launch alignment
+     - sample, word and control
+     - as in the table of Launch alignment
 
 Resets
 ------
 
-A core reset writes nothing more and keeps the written toggles. A word domain reset takes the link down, so training is sent until the crossing number is valid again, and clears ``late`` and ``bx_error``. A control domain reset restarts the alignment, during which the serializers are held in reset.
+A core reset writes nothing more and keeps the tags. Its counter is not valid meanwhile, so the tx domains see no valid crossing number and send training until the counter has been loaded again and four crossings have agreed. A word domain reset takes the link down, so training is sent until the crossing number is valid again, and clears ``late`` and ``bx_error``. A control domain reset restarts the alignment, during which the serializers are held in reset.
 
 Resources and timing
 --------------------
 
-The ODDR71B cells cannot be placed out of context, so the out-of-context runs replace ``tx_serializer`` by fabric registers (run record ``runs/ooc/path.md``). With ``flow/ooc.sh link_tx 107`` the unit uses 956 TRELLIS_COMB cells (29 of them distributed RAM for the TX buffer), 529 flip-flops and no block RAM, and routes at 142.0 MHz on the tx word clock against 107 MHz. The CRC and the buffer write start from the input ports, which an out-of-context run does not time, so the core clock was timed behind a register on every input, as the Pt lookup feeds it, and routes at 171.8 MHz against 160 MHz. The estimate was 900 LUT4s and 8 block RAMs with the spy memory, which is not built yet. In the placed build with the SRAM controllers all eight ODDR71B cells sit on their A sites in bank 7.
+The ODDR71B cells cannot be placed out of context, so the out-of-context runs replace ``tx_serializer`` by fabric registers (run record ``runs/ooc/path.md``). With ``flow/ooc.sh link_tx 107`` the unit uses 1,071 TRELLIS_COMB cells, 671 flip-flops and no block RAM, and routes at 128.6 MHz on the tx word clock, 133.0 MHz on the marker and 172.0 MHz on the control clock against 107 MHz. The tags take 192 flip-flops where the toggles took 64. The CRC and the buffer write start from the input ports, which an out-of-context run does not time, so the core clock was timed behind a register on every input, as the Pt lookup feeds it, and routes at 188.0 MHz against 160 MHz (run record ``runs/ooc/crossings.md``). The estimate was 900 LUT4s and 8 block RAMs with the spy memory, which is not built yet. In the placed build with the SRAM controllers all eight ODDR71B cells sit on their A sites in bank 7.
 
 Verification
 ------------
 
-A unit simulation outside the repository (Icarus, with ``clock_gen`` and the PLL, ECLKSYNCB, CLKDIVF and ODDR71B models) decoded the pairs and compared every frame with ``frames.txt`` of ``tfmodel gen`` (3000 crossings from orbit position 3300). Over nine alignments 1,292 frames and the gap training matched, and the first bit left 7 VCO periods after the marker edge every time. With the divider release moved by one to seven VCO periods, the check rejected d = 0, 1 and 2, but accepted d = 3 to 6, so the first bit left 4 to 7 periods after the marker. The review asks for one edge at every divider phase, and that test is not met.
+``tb/link/tb_link_tx.sv`` drives ``clock_gen``, ``link_tx`` and ``tx_launch`` with the models of ``sim/ecp5``, an ideal 40 MHz crossing clock, a 125 MHz control clock and one frame per crossing on the core side with ``launch_latency`` 5. It decodes every frame on the eight pairs and requires each data frame to leave with its first bit 77 bit periods after the start of its input crossing (5 crossings and 7 bit periods). It compares the outcome at that position, a data frame or an empty frame, with the case for every crossing in a window. Each case is selected with ``+case=NAME`` and prints ``RESULT link_tx.NAME PASS`` or ``FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Case
+     - Content
+   * - ``restarts``
+     - the tx PLL and the alignment restarted 16 times. In restarts 0 to 6 each divider release is held until a chosen edge clock edge, so that the attempts of restart k start the divider on phases k to 6, and every forced attempt must measure its own phase in 7 − k attempts. Restarts 7 to 15 release the divider at a random instant. Every crossing outside the gap in a window of 300 crossings after each restart is sent, and the flags stay clear
+   * - ``late_read``
+     - one crossing written 8.3 ns into crossing N + 5, after its read. It leaves empty and sets ``late``, and every other crossing of the 110 around it, the same slot one and two laps later included, is sent
+   * - ``race``
+     - as ``late_read``, and the same slot's next write lands 16.7 ns into crossing N + 20, inside its read cycle. Both leave empty, and the lap after is sent
+   * - ``bringup``
+     - the tx side up first, the crossing counter loaded 150 crossings later and written from then on. Every crossing of a window from 30 crossings after the load is sent, and ``late``, ``bx_error`` and ``publish_error`` stay clear
+
+The bench builds in 45 s with one Verilator job, as the link test runner builds it, and runs all four cases in 2 s (run record ``runs/ooc/crossings.md``). With the previous TX buffer, whose read toggle was copied only from an entry that was taken, ``late_read`` sent the slot's next lap empty, ``race`` sent the write that landed during its read, and ``bringup`` ended with ``late`` and ``publish_error`` set. Four copies of ``tx_launch`` with the phase compare or the sampler broken on purpose each fail ``restarts``.
 
 Open points
 -----------
 
-* The launch phase is resolved to three edge clock edges, not one. A tx PLL output at the edge clock rate on a primary clock, a quarter period off the marker, would let the word domain sample the marker at every edge clock phase, and ``clock_gen`` does not provide one.
 * ``bx_counter`` must change on the edge that starts core phase 0, and the marker must rise within 4 ns of the crossing reference, for the crossing number to reach the marker domain with the margins above. Both are assumptions about other units and the PLLs.
-* After the word domain restarts, up to 32 crossings can leave as empty frames without a flag, while the buffer pairs up.
+* The placement of the launch sampler uses nextpnr 0.11.1 bel names. Another version may name them differently, and the build then stops with an unknown bel.
+* A slot that receives two writes of the same crossing between two of its reads shows no change and is sent empty.
 * The spy memory is not built. Its port carries each frame as written.

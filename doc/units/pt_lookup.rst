@@ -3,7 +3,7 @@ Pt lookup
 
 ``pt_lookup`` takes the three Pt addresses of a crossing in the core domain, reads them from the two SRAMs in the sram domain and returns three ``pt_word_t`` at a fixed latency. Track 0 reads SRAM A, track 1 SRAM B, and track 2 reads SRAM A in an even crossing and SRAM B in an odd one (``in_bx[0]``), so each port carries at most two reads in the four sram cycles of a crossing. A track whose address is not valid is not read and leaves as a zero word.
 
-The unit holds both SRAM controllers. ``sram_port`` sequences the commands, the write data, the read pipeline and the delay trims of one SRAM, and ``sram_io`` holds its I/O cells: the forwarded clock, the address and control registers and, per data bit, the DELAYF and the capture register.
+The unit holds both SRAM controllers. ``sram_port`` sequences the commands, the write data, the read pipeline and the delay trims of one SRAM, and ``sram_io`` holds its I/O cells: the forwarded clock, the address and control registers and, per data bit, the DELAYF, the capture register and the register that takes the read data into the sram domain.
 
 Clock phases
 ------------
@@ -107,19 +107,21 @@ Every transfer between the core, crossing reference, sram and sram capture domai
      - core phase 2 edge
    * - ``dq_xfer_q`` (``sram_io``)
      - sram capture, 1.563 after each sram edge
-     - ``read_data`` (``sram_port``), next sram edge
+     - ``dq_read_q`` (``sram_io``), next sram edge
      - 4.688
      - 1.563
      - every edge
 
 Note that the phase learning paths are captured on every edge, so the reference toggle is also taken on the core edge at 0 ns, where it must arrive after the hold time. This is the zero-hold window of the crossing reference row in the clock and reset plan.
 
+``dq_xfer_q`` is the input register of the I/O cell, and each bit of ``dq_read_q`` carries a BEL attribute that places it in the logic tile beside its pad: tile X/Y2 for a pad of SRAM A in column X of the top edge, tile X2/Y for a pad of SRAM B in row Y of the left edge, with PIO A, B, C and D on FF0 and FF1 of slices A and B. ``pt_lookup`` lists the 36 sites (``SRAM_A_SITES``, ``SRAM_B_SITES``) from the pins of the pin table. Without the placement the sram side register went next to its loads, up to 97 columns from its pad, and the transfer took 4.88 to 5.38 ns routed on the four seeds of the full image against its bound of 4.39 ns (``runs/pnr_seeds/README.md``). With it, every bit takes 0.86 to 1.28 ns, in a placed build on the planned pins and in the full image on seed 1 (run record ``runs/ooc/crossings.md``).
+
 SRAM port
 ---------
 
 A command given in cycle c is registered at the end of c, and the address, CE# and WE# change in the I/O cells on the falling edge half a cycle later. The SRAM clock leaves through an ODDRX1F in phase with the sram clock, so the SRAM takes the command on the sram edge one cycle after c, with half a cycle of setup and hold. ADV/LD# is held low, OE# is low outside reset and ZZ is low. An idle cycle deselects with CE# high. The forwarded clock runs only outside the sram reset, so the SRAM sees no edge while the address and control registers, which have no reset, still hold their power-up state. A reset routed to those registers would have half a cycle to reach the I/O cells from the reset synchronizer.
 
-Read data is taken in the I/O cell by the sram capture clock, ``CAPTURE_EDGE`` capture edges after the SRAM edge of the command, and registered in the sram domain at the next sram edge. ``read_valid``, ``read_tag`` and ``read_data`` therefore come ``CAPTURE_EDGE`` + 3 cycles after the command (5 cycles for the default 2).
+Read data is taken in the I/O cell by the sram capture clock, ``CAPTURE_EDGE`` capture edges after the SRAM edge of the command, and registered in the sram domain at the next sram edge by ``dq_read_q`` beside the pad. ``read_valid``, ``read_tag`` and ``read_data`` therefore come ``CAPTURE_EDGE`` + 3 cycles after the command (5 cycles for the default 2).
 
 The write data of a command goes out from fabric registers two cycles after the command, one cycle before the SRAM takes it, and is held for two cycles. Maintenance commands on one port must keep these distances.
 
@@ -232,7 +234,7 @@ A reset of the core domain drops the lookups in flight and their output strobes.
 Resources and timing
 --------------------
 
-I/O cells cannot be placed out of context, so the out-of-context runs replace ``sram_io`` by fabric registers (run record ``runs/ooc/path.md``). With ``flow/ooc.sh pt_lookup 213`` the two controllers use 743 TRELLIS_COMB cells and 1,084 flip-flops, no block RAM, and route at 235.2 MHz on the sram clock against the 213 MHz target and at 207.2 MHz on the core clock against its 160 MHz target. The estimate was 1,400 LUT4s and 2 block RAMs. A placed and routed build with both controllers on their planned pins, together with the output link and the clock cells, packs every address, control and data register into its I/O cell and reaches 200.4 MHz on the sram clock. The two SRAMs take 84 of its 92 I/O logic cells, since WE# needs no register in a build that never writes.
+I/O cells cannot be placed out of context, so the out-of-context runs replace ``sram_io`` by fabric registers (run record ``runs/ooc/path.md``). With ``flow/ooc.sh pt_lookup 213`` the two controllers use 743 TRELLIS_COMB cells and 1,084 flip-flops, no block RAM, and route at 262.3 MHz on the sram clock against the 213 MHz target and at 194.3 MHz on the core clock against its 160 MHz target (run record ``runs/ooc/crossings.md``). The estimate was 1,400 LUT4s and 2 block RAMs. A placed and routed build with both controllers on their planned pins, together with the output link and the clock cells, packs every address, control and data register into its I/O cell and reaches 200.4 MHz on the sram clock. The two SRAMs take 84 of its 92 I/O logic cells, since WE# needs no register in a build that never writes.
 
 Verification
 ------------
@@ -245,4 +247,6 @@ Open points
 * Under Verilator 5.046 ``sim/board/sram_model.sv`` drives each read one cycle late, while Icarus runs the same bench correctly. The fault is in the model or the simulator and was left to the owner of the model.
 * The write data path (fabric registers to the data pins) is not timed by any tool here. The two-cycle hold above is chosen so that its routing has a whole cycle, but the memory test must confirm it.
 * ``CAPTURE_EDGE`` and the trims describe one capture point and must be calibrated together.
-* The crossing check must bound every path of the crossing table from the routed design.
+* ``sram_io`` takes its sites as an unpacked array of strings, which Icarus 13 does not accept, so the unit no longer elaborates in Icarus. Verilator and Yosys read it.
+* The sites are nextpnr 0.11.1 bel names and follow the frozen pinout. A moved data pin leaves its register in the old tile, which only the crossing check would show.
+* The LOADN and MOVE inputs of the read delays are reached from the sram clock in up to 4.7 ns routed. The crossing check holds them to one sram period, which keeps their order because ``sram_port`` changes them at most once every two cycles (Clock and reset plan, Crossing check).

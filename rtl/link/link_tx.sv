@@ -11,6 +11,7 @@ module link_tx
   input  track_t [NUM_TRACKS-1:0]      in_tracks,
   input  logic [11:0]                  bx_counter,
   input  logic [1:0]                   bx_phase,
+  input  logic                         bx_valid,
 
   // spy port, core domain
   output logic                         spy_strobe,
@@ -121,28 +122,48 @@ module link_tx
     end
   end
 
-  // written toggles, flipped with the entry. The read side sees a flip only after its
-  // two-flop synchronizer, a word cycle or more later, when the entry has settled.
-  // The toggles on both sides have no reset, so a reset on one side keeps the pairing.
-  logic [DEPTH-1:0] write_toggle_xfer_q;
+  // written tag per entry: the lap of its crossing, N[5:4] in Gray code, and a spare bit
+  // The tag is written with the entry and changes in exactly one bit on every write. A
+  // write whose lap the slot already shows, after three laps or more without a write,
+  // flips the spare bit instead. The read side sees a change only after its two-flop
+  // synchronizers, a word cycle or more later, when the entry has settled. The tags
+  // have no reset, so a reset on either side leaves them valid.
+  typedef logic [2:0] tag_t;
 
-  initial write_toggle_xfer_q = '0;
+  function automatic logic [1:0] gray(input logic [1:0] value);
+    return value ^ {1'b0, value[1]};
+  endfunction
+
+  tag_t [DEPTH-1:0] written_tag_xfer_q;
+  logic [1:0]       write_lap;
+  tag_t             write_previous;
+
+  initial written_tag_xfer_q = '0;
+
+  assign write_lap      = gray(in_bx[SLOT_BITS+1 -: 2]);
+  assign write_previous = written_tag_xfer_q[write_slot];
 
   always_ff @(posedge core_clk)
     if (write)
-      write_toggle_xfer_q[write_slot] <= !write_toggle_xfer_q[write_slot];
+      written_tag_xfer_q[write_slot] <= write_previous[1:0] == write_lap ? {!write_previous[2], write_lap}
+                                                                         : {write_previous[2], write_lap};
 
   // local crossing number for the marker domain, taken on the edge that ends core
   // phase 0, half a crossing away from the marker edge
   logic [11:0] bx_publish_xfer_q;
+  logic        bx_publish_valid_xfer_q;
 
   always_ff @(posedge core_clk)
-    if (bx_phase == 2'd0)
-      bx_publish_xfer_q <= bx_counter;
+    if (bx_phase == 2'd0) begin
+      bx_publish_xfer_q       <= bx_counter;
+      bx_publish_valid_xfer_q <= bx_valid;
+    end
 
   // marker domain: local crossing number of each marker crossing
-  // bx_marker_q holds the number of the crossing before the previous one.
+  // bx_marker_q holds the number of the crossing before the previous one. A counter that
+  // is not valid yet, as before its first bc0 or in a core reset, is no publish error.
   logic [11:0] bx_marker_q;
+  logic        bx_marker_valid_q;
   logic [11:0] bx_marker_previous;
   logic [1:0]  marker_count;
   logic        marker_valid;
@@ -157,6 +178,7 @@ module link_tx
 
   always_ff @(posedge tx_marker_clk) begin
     bx_marker_q        <= bx_publish_xfer_q;
+    bx_marker_valid_q  <= bx_publish_valid_xfer_q;
     bx_marker_previous <= bx_marker_q;
     crossing_xfer_q    <= crossing_add(bx_marker_q, 2'd2);
   end
@@ -169,7 +191,10 @@ module link_tx
       publish_error         <= 1'b0;
     end else begin
       crossing_valid_xfer_q <= marker_valid;
-      if (bx_marker_q == crossing_add(bx_marker_previous, 2'd1)) begin
+      if (!bx_marker_valid_q) begin
+        marker_count <= '0;
+        marker_valid <= 1'b0;
+      end else if (bx_marker_q == crossing_add(bx_marker_previous, 2'd1)) begin
         if (marker_count == 2'd3)
           marker_valid <= 1'b1;
         else
@@ -238,21 +263,22 @@ module link_tx
     if (!word_zero)
       launch_bx <= launch_sum[11:0];
 
-  // toggles into the word domain
-  logic [DEPTH-1:0] toggle_sync1;
-  logic [DEPTH-1:0] toggle_sync2;
-  logic [DEPTH-1:0] read_toggle;
+  // tags into the word domain
+  tag_t [DEPTH-1:0] tag_sync1;
+  tag_t [DEPTH-1:0] tag_sync2;
+  tag_t [DEPTH-1:0] tag_seen;
 
-  initial read_toggle = '0;
+  initial tag_seen = '0;
 
   always_ff @(posedge tx_word_clk) begin
-    toggle_sync1 <= write_toggle_xfer_q;
-    toggle_sync2 <= toggle_sync1;
+    tag_sync1 <= written_tag_xfer_q;
+    tag_sync2 <= tag_sync1;
   end
 
   // entry for the launch crossing
   logic [SLOT_BITS-1:0]      read_slot;
   logic [ENTRY_BITS-1:0]     entry;
+  logic                      entry_changed;
   logic                      entry_written;
   logic                      entry_current;
   logic                      gap;
@@ -262,9 +288,13 @@ module link_tx
   logic [OUT_FRAME_BITS-1:0] empty_frame;
   logic [OUT_FRAME_BITS-1:0] frame;
 
+  // An entry is taken only when its tag shows the lap of the crossing and has changed
+  // since the slot was last read. A late write therefore never stands in for the next
+  // lap, and a late read leaves nothing behind that could fall out of step.
   assign read_slot     = launch_bx[SLOT_BITS-1:0];
   assign entry         = buffer[read_slot];
-  assign entry_written = toggle_sync2[read_slot] != read_toggle[read_slot];
+  assign entry_changed = tag_sync2[read_slot] != tag_seen[read_slot];
+  assign entry_written = entry_changed && tag_sync2[read_slot][1:0] == gray(launch_bx[SLOT_BITS+1 -: 2]);
   assign entry_current = entry[ENTRY_BITS-1 -: 4] == launch_bx[11:8] &&
                          entry[OUT_FRAME_BITS-1 -: 8] == launch_bx[7:0];
   assign gap           = launch_bx >= 12'(GAP_FIRST);
@@ -283,31 +313,27 @@ module link_tx
   end
 
   always_ff @(posedge tx_word_clk)
-    if (word_zero && entry_written)
-      read_toggle[read_slot] <= toggle_sync2[read_slot];
+    if (word_zero)
+      tag_seen[read_slot] <= tag_sync2[read_slot];
 
-  // After the word domain restarts, the toggles of entries written while it was
-  // stopped pair up again within two passes through the buffer. The flags wait
-  // that long before they count.
-  logic [SLOT_BITS+1:0] settle;
-  logic                 settled;
-
-  assign settled = settle[SLOT_BITS+1];
+  // The flags count once a read has seen a write after the link came up, because the
+  // core may start to write well after the tx side is up.
+  logic writes_seen;
 
   always_ff @(posedge tx_word_clk or posedge word_rst) begin
     if (word_rst)
-      settle <= '0;
+      writes_seen <= 1'b0;
     else if (!link_up)
-      settle <= '0;
-    else if (word_zero && !settled)
-      settle <= settle + 1'b1;
+      writes_seen <= 1'b0;
+    else if (word_zero && !gap && entry_changed)
+      writes_seen <= 1'b1;
   end
 
   always_ff @(posedge tx_word_clk or posedge word_rst) begin
     if (word_rst) begin
       late     <= 1'b0;
       bx_error <= 1'b0;
-    end else if (word_zero && settled && !gap) begin
+    end else if (word_zero && writes_seen && !gap) begin
       if (!entry_written)
         late <= 1'b1;
       else if (!entry_current)

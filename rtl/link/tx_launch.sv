@@ -30,18 +30,29 @@ module tx_launch #(
 
   // one toggle per marker edge and per word clock edge
   logic marker_toggle_xfer_q;
-  logic word_toggle_xfer_q;
+  logic word_toggle_q;
+  logic word_copy_xfer_q;
 
   initial begin
     marker_toggle_xfer_q = 1'b0;
-    word_toggle_xfer_q   = 1'b0;
+    word_toggle_q        = 1'b0;
+    word_copy_xfer_q     = 1'b0;
   end
 
   always_ff @(posedge tx_marker_clk)
     marker_toggle_xfer_q <= !marker_toggle_xfer_q;
 
   always_ff @(posedge tx_word_clk)
-    word_toggle_xfer_q <= !word_toggle_xfer_q;
+    word_toggle_q <= !word_toggle_q;
+
+  // The sampled copy and its sampler are fixed in neighbouring tiles, so the route
+  // between them is the same in every build, because the phase that the sampler reads
+  // depends on it. The copy is a plain register, since nextpnr 0.11.1 does not hold a
+  // flip-flop fed by its own LUT to its BEL, and the two sit in different tiles, since
+  // it rejects two clocks in one tile of this placement.
+  (* BEL = "X6/Y20/SLICEA.FF0" *)
+  always_ff @(posedge tx_word_clk)
+    word_copy_xfer_q <= word_toggle_q;
 
   // word domain: the marker toggle on the rising word clock edge
   // At the launch phase the first word clock edge of a crossing comes 4 to 6 bit
@@ -94,11 +105,14 @@ module tx_launch #(
     marker_sample_q <= marker_toggle_xfer_q;
     marker_last_q   <= marker_sample_q;
     capture_q       <= marker_sample_q != marker_last_q;
-    word_sample_q   <= word_toggle_xfer_q;
     word_history_q  <= {word_history_q[5:0], word_sample_q};
     if (capture_q)
       word_pattern_xfer_q <= word_history_q;
   end
+
+  (* BEL = "X7/Y20/SLICEA.FF0" *)
+  always_ff @(posedge tx_sample_clk)
+    word_sample_q <= word_copy_xfer_q;
 
   // control domain: pattern through two-flop synchronizers
   logic [6:0] pattern_sync1;

@@ -306,13 +306,33 @@ module pt_lookup
   end
 
   // SRAM ports
+  // The sites are the logic tiles beside the data pads of the pin table, for bits 0 to 17.
+  localparam string SRAM_A_SITES [18] = '{
+    "X85/Y2/SLICEA.FF0", "X85/Y2/SLICEA.FF1", "X103/Y2/SLICEA.FF0",
+    "X105/Y2/SLICEA.FF0", "X105/Y2/SLICEA.FF1", "X107/Y2/SLICEA.FF0",
+    "X107/Y2/SLICEA.FF1", "X110/Y2/SLICEA.FF0", "X110/Y2/SLICEA.FF1",
+    "X112/Y2/SLICEA.FF1", "X114/Y2/SLICEA.FF0", "X114/Y2/SLICEA.FF1",
+    "X116/Y2/SLICEA.FF0", "X116/Y2/SLICEA.FF1", "X119/Y2/SLICEA.FF0",
+    "X119/Y2/SLICEA.FF1", "X121/Y2/SLICEA.FF0", "X121/Y2/SLICEA.FF1"
+  };
+
+  localparam string SRAM_B_SITES [18] = '{
+    "X2/Y47/SLICEA.FF0", "X2/Y47/SLICEA.FF1", "X2/Y47/SLICEB.FF0",
+    "X2/Y47/SLICEB.FF1", "X2/Y50/SLICEA.FF0", "X2/Y50/SLICEA.FF1",
+    "X2/Y50/SLICEB.FF0", "X2/Y50/SLICEB.FF1", "X2/Y53/SLICEA.FF0",
+    "X2/Y53/SLICEA.FF1", "X2/Y53/SLICEB.FF0", "X2/Y53/SLICEB.FF1",
+    "X2/Y56/SLICEA.FF1", "X2/Y56/SLICEB.FF0", "X2/Y56/SLICEB.FF1",
+    "X2/Y77/SLICEA.FF0", "X2/Y83/SLICEA.FF0", "X2/Y83/SLICEA.FF1"
+  };
+
   logic [1:0]       read_valid;
   logic [1:0][1:0]  read_tag;
   logic [1:0][17:0] read_data;
 
   sram_port #(
     .CAPTURE_EDGE(CAPTURE_EDGE),
-    .TAG_BITS    (2)
+    .TAG_BITS    (2),
+    .DQ_SITES    (SRAM_A_SITES)
   ) port_a (
     .clk        (sram_clk),
     .capture_clk(sram_capture_clk),
@@ -341,7 +361,8 @@ module pt_lookup
 
   sram_port #(
     .CAPTURE_EDGE(CAPTURE_EDGE),
-    .TAG_BITS    (2)
+    .TAG_BITS    (2),
+    .DQ_SITES    (SRAM_B_SITES)
   ) port_b (
     .clk        (sram_clk),
     .capture_clk(sram_capture_clk),

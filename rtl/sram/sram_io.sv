@@ -1,4 +1,9 @@
-module sram_io (
+module sram_io #(
+  // logic tile beside each data pad, as nextpnr 0.11.1 names its flip-flops
+  /* verilator lint_off UNUSEDPARAM */
+  parameter string DQ_SITES [18] = '{default: ""}
+  /* verilator lint_on UNUSEDPARAM */
+) (
   input  logic        clk,
   input  logic        capture_clk,
   input  logic        rst,
@@ -10,7 +15,7 @@ module sram_io (
 
   input  logic [17:0] dq_out,
   input  logic [17:0] dq_oe,
-  output logic [17:0] dq_capture,
+  output logic [17:0] dq_read,
 
   input  logic        delay_loadn,
   input  logic [17:0] delay_move,
@@ -108,6 +113,19 @@ module sram_io (
       dq_xfer_q[i] <= dq_delayed[i];
   end
 
-  assign dq_capture = dq_xfer_q;
+  // read data into the sram domain
+  // Each bit is registered in the logic tile beside its pad. The route from the capture
+  // register is then the short one in every build, which keeps the transfer well inside
+  // its window of 4.69 ns. Left to the placer, these registers went next to their loads,
+  // up to a hundred columns away.
+  logic [17:0] dq_read_q;
+
+  for (genvar i = 0; i < 18; i++) begin : read
+    (* BEL = DQ_SITES[i] *)
+    always_ff @(posedge clk)
+      dq_read_q[i] <= dq_xfer_q[i];
+  end
+
+  assign dq_read = dq_read_q;
 
 endmodule

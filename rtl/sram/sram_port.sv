@@ -1,6 +1,7 @@
 module sram_port #(
-  parameter int CAPTURE_EDGE = 2,
-  parameter int TAG_BITS     = 2
+  parameter int    CAPTURE_EDGE = 2,
+  parameter int    TAG_BITS     = 2,
+  parameter string DQ_SITES [18] = '{default: ""}
 ) (
   input  logic                      clk,
   input  logic                      capture_clk,
@@ -90,9 +91,10 @@ module sram_port #(
   logic        delay_move;
   logic [17:0] move_bit;
   logic [17:0] limit;
-  logic [17:0] dq_capture;
 
-  sram_io io (
+  sram_io #(
+    .DQ_SITES(DQ_SITES)
+  ) io (
     .clk        (clk),
     .capture_clk(capture_clk),
     .rst        (rst),
@@ -101,7 +103,7 @@ module sram_port #(
     .cmd_addr   (cmd_addr_q),
     .dq_out     (dq_out_q),
     .dq_oe      (dq_oe_q),
-    .dq_capture (dq_capture),
+    .dq_read    (read_data),
     .delay_loadn(delay_loadn),
     .delay_move (move_bit),
     .delay_limit(limit),
@@ -116,6 +118,7 @@ module sram_port #(
   );
 
   // read pipeline, READ_CYCLES from the command to the read data in the sram domain
+  // The last stage of the data is the register of sram_io beside the pads.
   logic [READ_CYCLES-2:0]               read_pipe;
   logic [READ_CYCLES-2:0][TAG_BITS-1:0] tag_pipe;
 
@@ -130,9 +133,8 @@ module sram_port #(
   end
 
   always_ff @(posedge clk) begin
-    tag_pipe  <= {tag_pipe[READ_CYCLES-3:0], cmd_tag};
-    read_tag  <= tag_pipe[READ_CYCLES-2];
-    read_data <= dq_capture;
+    tag_pipe <= {tag_pipe[READ_CYCLES-3:0], cmd_tag};
+    read_tag <= tag_pipe[READ_CYCLES-2];
   end
 
   // trim loading

@@ -596,6 +596,7 @@ module sector_processor
     .in_tracks       (tracks),
     .bx_counter      (bx),
     .bx_phase        (phase),
+    .bx_valid        (bx_valid),
     .spy_strobe      (spy_out_strobe),
     .spy_bx          (spy_out_bx),
     .spy_frame       (spy_out_frame),

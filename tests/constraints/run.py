@@ -11,12 +11,14 @@ from pathlib import Path
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[1]
 CASES = ROOT / 'tests' / 'cases' / 'constraints'
+TIMING_CASES = ROOT / 'tests' / 'cases' / 'timing'
 TREE = ['constraints', 'rtl', 'flow', 'scripts', 'Makefile']
 CHECKS = {
     'pins': 'check_pins.py',
     'constraints': 'check_constraints.py',
     'bridge': 'check_bridge.py',
     'pnr_log': 'check_constraints.py',
+    'timing': 'timing_check.py',
 }
 
 
@@ -26,6 +28,9 @@ def run_check(check, root, extra=None):
         arguments = [str(extra)]
     elif check == 'pnr_log':
         arguments = [str(root), '--pnr-log', str(extra)]
+    elif check == 'timing':
+        arguments = [str(extra), '--clocks', str(root / 'constraints' / 'clocks.csv'),
+                     '--crossings', str(root / 'constraints' / 'crossings.csv')]
     else:
         arguments = [str(root)]
     result = subprocess.run([sys.executable, str(script)] + arguments, capture_output=True, text=True, timeout=300)
@@ -65,13 +70,17 @@ def run_case(path):
         elif case['check'] == 'pnr_log':
             extra = ROOT / case['log']
             tree = ROOT
+        elif case['check'] == 'timing':
+            extra = ROOT / case['report']
+            tree = ROOT
         else:
             copy_tree(tree)
             apply_case(case, tree)
         code, output = run_check(case['check'], tree, extra)
     if expect is None:
         return code == 0, output
-    return code == 1 and expect in output, output
+    expects = expect if isinstance(expect, list) else [expect]
+    return code == 1 and all(item in output for item in expects), output
 
 
 def flow_settings():
@@ -140,7 +149,7 @@ def main():
         except (OSError, KeyError, subprocess.SubprocessError) as error:
             results.append(('clock_top', False, f'cannot run: {error}'))
 
-    folders = [CASES] + [Path(folder) for folder in args.case_dir]
+    folders = [CASES, TIMING_CASES] + [Path(folder) for folder in args.case_dir]
     paths = sorted(path for folder in folders for path in folder.glob('*.json'))
     if not paths:
         results.append(('cases', False, 'no cases found'))

@@ -17,6 +17,11 @@ BX_COUNTER = ["rtl/core/bx_counter.sv"]
 LINK = ["rtl/link/link_rx_pair.sv", "rtl/link/link_rx.sv", "rtl/link/align_buffer.sv", "rtl/link/rx_frontend.sv",
         "rtl/core/bx_counter.sv"]
 BOARD = ["sim/board/board_pkg.sv", "sim/board/link_source.sv", "sim/board/bx_clock_source.sv"]
+TX_CELLS = ["sim/ecp5/EHXPLLL.sv", "sim/ecp5/CLKDIVF.sv", "sim/ecp5/ECLKSYNCB.sv", "sim/ecp5/ECLKBRIDGECS.sv",
+            "sim/ecp5/DCCA.sv", "sim/ecp5/ODDR71B.sv"]
+TX = ["rtl/control/reset_sync.sv", "rtl/top/clock_gen.sv", "rtl/link/tx_launch.sv", "rtl/link/tx_serializer.sv",
+      "rtl/link/link_tx.sv"]
+TX_CASES = ["restarts", "late_read", "race", "bringup"]
 
 LINK_GROUPS = ["unset_counter", "training_window", "alignment", "delivery", "slot_order"]
 LINK_RUNS = {"bringup": [], "silent": ["+silent"]}
@@ -251,6 +256,29 @@ def link_run(results, build, binary, mode, extra, needed=False):
         results.report(t, ok is True and found.get("tb_link_rx") is not None, note)
 
 
+def link_tx_bench(results, build):
+    """Build the output link bench once and run each of its cases."""
+    tests = [f"link_tx.{case}" for case in TX_CASES]
+    if not any(results.wanted(t) for t in tests):
+        return
+    out = build / "vl_link_tx"
+    out.mkdir(parents=True, exist_ok=True)
+    command = ["verilator", "--binary", "--timing", "--timescale", "1ps/1ps", "-O2", "-j", "1", "-Wno-fatal",
+               "-Wno-lint", "-Wno-style", "--top-module", "tb_link_tx", "-Mdir", str(out), "-o", "tb_link_tx"]
+    command += [str(ROOT / s) for s in TX_CELLS + PACKAGE + TX] + [str(ROOT / "tb" / "link" / "tb_link_tx.sv")]
+    status, _ = run(command, out / "build.log", ROOT, 900)
+    for case, test in zip(TX_CASES, tests):
+        if not results.wanted(test):
+            continue
+        if status != 0:
+            results.report(test, False, f"build failed, see {out / 'build.log'}")
+            continue
+        log = build / f"{test}.log"
+        _, seconds = run([str(out / "tb_link_tx"), f"+case={case}"], log, build, 300)
+        ok = results_of(log).get(test)
+        results.report(test, ok is True, f"{seconds:.1f} s" if ok is not None else f"no result line, see {log}")
+
+
 def planted_link_run(build, entry):
     """Build the link bench with a planted copy and run it until its first failure."""
     name, _, path, old, new, catcher = entry
@@ -315,6 +343,7 @@ def main():
                                     ROOT / "tb" / "link" / f"{top}_tb.cc", args.seed, 1))
         for entry in unit_plants:
             planted_unit(results, build, entry, clean, args.seed)
+        link_tx_bench(results, build)
 
         # bad inputs of the link bench, each must fail its group
         for test, extra, group in SELFCHECKS:

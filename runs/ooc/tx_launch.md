@@ -73,6 +73,36 @@ Warning: net 'tx_sample_clk' does not exist in design, ignoring clock constraint
 
 On a copy of the tree in which `clock_top` connects `tx_sample_clk` to two flip-flops, the same command gave 25 of 25, with `constraining clock net 'tx_sample_clk' to 280.00 MHz` in the routed log. In the same copy `link_tx` passes `tx_sample_clk` to `tx_launch` and the top connects it. `make pack` there synthesized and packed the whole design in 10 min 29 s, nextpnr applied the constraint and put the clock on a global (`promoting clock net tx_sample_clk to global network`), and `scripts/check_constraints.py --pnr-log` passed on the pack log. Copies of the tree with the sample clock's DCCA fed from CLKOP, with FPHASE 4 in `clock_gen`, with 270 degrees in `clocks.csv`, and with 2.38 ns as the marker bound each failed `scripts/check_constraints.py`.
 
+## Placement of the word sampler
+
+The four seeds of the full image (`runs/pnr_seeds/README.md`) routed the word toggle to the sampler in 0.92 to 1.45 ns, against the 0.52 to 1.19 ns in which the sampler reads d + 1 with the assumed divider delay (Clock and reset plan, Launch phase sampling). The toggle flip-flop and the sampler had been placed 11 rows apart on seed 1 (X6/Y12 and X6/Y23), and nothing held them together.
+
+The word toggle now feeds a plain copy, `word_copy_xfer_q`, and the copy and `word_sample_q` carry BEL attributes for the neighbouring tiles X6/Y20 and X7/Y20. Two trials in small designs shaped this. A BEL on the toggle itself, a flip-flop fed by its own LUT, was not kept: nextpnr placed it one tile away and printed `ERROR: post-placement validity check failed for Bel 'X4/Y50/SLICEA.K0' (no cell)`, with exit status 0. Both flip-flops in one tile, on their two clocks, gave the same message for every pair of slices tried, while neighbouring tiles gave none.
+
+| Placement of copy and sampler | Route, ns | Validity message |
+|---|---|---|
+| one tile, slices A and B | 0.645 to 0.711 | yes |
+| one tile, slices C and D | 0.721 to 0.787 | yes |
+| X6/Y20 and X7/Y20 | 0.787 to 0.853 | no |
+| X6/Y20 and X6/Y21 | 0.848 to 0.914 | no |
+
+```
+build/xing/ooc.sh tx_launch 374 OUT rtl/link/tx_launch.sv
+```
+
+`build/xing/ooc.sh` is `flow/ooc.sh` with `--detailed-timing-report` added, so that the crossing delays can be read from `report.json`. The "before" column is the previous `tx_launch.sv` run the same way with the same tools, which gives other figures than the table above. The copy costs one flip-flop, and the fixed sampler pulls the sample domain apart, so the sample clock drops but keeps its margin:
+
+| Figure | Before | After |
+|---|---|---|
+| word toggle to sampler, ns | 0.87 to 0.94 out of context, 0.92 to 1.45 in the full image | 0.79 to 0.85 |
+| TRELLIS_COMB cells | 200 | 199 |
+| Flip-flops | 96 | 97 |
+| control clock, MHz (target 167) | 182.0 | 193.1 |
+| tx word clock, MHz (target 167) | 570.5 | 591.7 |
+| tx sample clock, MHz (target 374) | 848.9 | 487.6 |
+
+The restart testbench is now `tb/link/tb_link_tx.sv`, case `restarts`, with the checks described above, and runs in Verilator 5.046 only, since Icarus 13 does not accept its associative arrays. It builds in 45 s with one Verilator job and runs in 1.2 s: every forced attempt measured its own phase, the random attempts read 10, 11, 10, 6, 8, 7 and 9 times phases 0 to 6, and all 5,506 data frames left 77 bit periods after the start of their input crossing. The four broken copies of `tx_launch` above, made again from the new file, each fail it.
+
 ## Not checked
 
-The divider delay on the board is assumed, so the phase that the board reads, and its distance from a sample point, are not known until a board is measured. The two crossings into the sample clock were bounded only in the out-of-context run, not in a routed build of the full design, and only seed 1 was run.
+The divider delay on the board is assumed, so the phase that the board reads, and its distance from a sample point, are not known until a board is measured. The placed route is nextpnr's figure for the neighbouring tiles, and its spread on silicon is not known either.
