@@ -71,7 +71,7 @@ The plan was reviewed against the requirements before design work, for ordinary 
      - Only this board loses its crossing clock. Upstream boards send training only in the gap, but recovery retrained the links before bc0 had set the counter, so the tap scan compared data with the training pattern and never finished.
      - serious
      - The armed bc0 sets the crossing counter before link training. Links train only inside their gap windows and carry the tap scan over successive orbits.
-     - Front-end bench ``link_rx.bringup`` in ``tests/link/run.py``: with upstream links that send training only in the gap, no training happens before the armed bc0 sets the counter, and every link aligns inside its gap windows over about 23 orbits. Recovery at the top level is not yet covered.
+     - Front-end bench ``link_rx.bringup`` in ``tests/link/run.py``: with upstream links that send training only in the gap, no training happens before the armed bc0 sets the counter, and every link aligns inside its gap windows, within 6 of them (``link_rx.*.training_time``). Recovery at the top level is not yet covered.
    * - S2
      - Read calibration after a clock loss either wrote its pattern over live Pt table words (the table fills the SRAM) or was skipped with the trims lost in the reset domain.
      - major

@@ -140,7 +140,7 @@ Alignment buffers
 Each link writes its frames into a buffer of 16 entries in the rx word domain and the core reads them. An entry holds the stubs, the full 12-bit crossing number and an error bit, and the write flips a written toggle per entry that reaches the core through a two-flop synchronizer.
 
 * The write side numbers frames by its own frame count, which is set from the 4-bit crossing field of the first good frame after the gap and then advances by one per frame. The entry index is the low four bits of that count.
-* A frame that fails its CRC, carries the wrong crossing field or arrives inside the link's gap window is written as an empty entry with the error bit set, into the slot that its frame count predicts.
+* A frame that fails its CRC, carries the wrong crossing field or arrives inside the link's gap window is written as an entry with the error bit set, which gives no stubs, into the slot that its frame count predicts.
 * The core reads crossing N in the read cycle set by ``read_offset``. The entry is used only when its toggle has flipped since the last read of the slot, its stored crossing number equals N, and the slot is not refused. Its stubs then go to the converter, and an error entry gives no stubs and is flagged.
 * An entry that fails these tests outside the gap is late. It gives no stubs and is flagged and counted in ``late_count``. A slot whose own entry was not written in time is refused for one more lap of the buffer, so a write that arrives after its read time can never be taken for a newer crossing.
 * When the crossing read lies in the orbit gap (3444 to 3563), the read passes empty stubs without a late flag, and an entry found written there is flagged.
@@ -313,7 +313,7 @@ The output link sends the training pattern in the frame slots of input crossings
 Link alignment
 --------------
 
-Each pair scans its DELAYF over all 128 taps against the training pattern, one tap per step, and only inside its gap window, starting at gap positions 4 to 99. A step takes about 35 word clock cycles (8 to settle, 8 crossing words to compare, and the move), so a gap holds 5 or 6 steps and the scan is carried over about 23 orbits (2.0 ms), as the Link receiver unit document derives. All six pairs of a link step together, and each takes the centre of its longest run of equal stable words. A centre closer than ``probe_taps`` to either end of the range is moved by ``ui_taps``, and a pair whose eye is narrower than 8 taps, or whose centre fits neither way, sends the link back to the start of the scan. The pairs then slip one bit at a time together until each sees word 0 followed by word 1, which takes one or two more gaps.
+Each pair scans its DELAYF against the training pattern, only inside its gap window, with its looks between gap positions 4 and 115. A coarse scan looks at every eighth tap, and a fine scan at the seven taps on each side of the longest coarse run, so the pair takes the centre of its longest run of equal stable words as a scan of every tap would. The training ends within 6 gap windows and the link is aligned at most 5 orbits and 131 crossings (449 µs) after the start of its first, as the Link receiver unit document derives. All six pairs of a link step together. A centre closer than ``probe_taps`` to either end of the range is moved by ``ui_taps``, and a pair whose eye is narrower than 8 taps, or whose centre fits neither way, sends the link back to the start of the scan. The pairs then slip one bit at a time together until each sees word 0 followed by word 1, which takes one or two more gaps.
 
 When all six pairs have found the pattern, the link sets every pair's age (bit slip and word delay) to the youngest value that keeps each pair at least 2 bits from the ends of its range of 0 to 20 bits. Because the pattern repeats every 14 bits, a pair's skew is known only from 7 bits before to 6 bits after pair 0, and the link accepts at most 10 bits between its earliest and latest pair. The first good frame outside the gap sets the frame count, and after ``lock_frames`` good frames the link is aligned.
 

@@ -11,7 +11,7 @@ The buffer has 16 slots, indexed by the low four bits of the crossing number. Si
 =================  =======  ===========================  =============================================
 Field              Bits     Memory                       Written from
 =================  =======  ===========================  =============================================
-stubs              72       block RAM (2 DP16KD)         frame bits 83:12, zero for an error entry
+stubs              72       block RAM (2 DP16KD)         frame bits 83:12 as received
 crossing number    12       LUT RAM (4 DPR16X4)          the link's frame count
 error              1        LUT RAM                      CRC, crossing field or window check failed
 written toggle     1        flip-flop per slot           flips on every write
@@ -47,7 +47,7 @@ The first crossings after a link aligns are late, because the link writes only f
 Slack
 -----
 
-When a toggle arrives in the core, the buffer measures how many core cycles remain until the read of that slot. The slot gives the crossing modulo 16. A slot that would point into the gap belongs to the crossing after the orbit wrap, because 3564 is 12 modulo 16 and the low bits of the crossing number jump there. The measurement runs over six pipeline stages and is reported modulo 48 cycles. Only one slot arrives per crossing, so the slot is encoded as the OR of the arrived slots that have each bit set. A toggle seen in the read cycle itself has a slack of 0 and is still taken. Negative slack shows as 46 or 47.
+When a toggle arrives in the core, the buffer measures how many core cycles remain until the read of that slot. The slot gives the crossing modulo 16. A slot that would point into the gap belongs to the crossing after the orbit wrap, because 3564 is 12 modulo 16 and the low bits of the crossing number jump there, so its distance in crossings is the slot less the low bits of the crossing read, plus 12, modulo 16. The measurement runs over six pipeline stages and is reported modulo 48 cycles, three per crossing of that distance less the read phase. Only one slot arrives per crossing, so the slot is encoded as the OR of the arrived slots that have each bit set. A toggle seen in the read cycle itself has a slack of 0 and is still taken. Negative slack shows as 46 or 47.
 
 The first measurement after the link is aligned in the core view is recorded. Every later one must lie within ``slack_margin`` of the recorded value and inside ``slack_low`` to ``slack_high``. The first one is held against the window only. A measurement outside drops ``slack_in_window`` and adds one to ``slack_error_count``, and the next good one raises it again. The slack of a link moves by up to one cycle between measurements because of the synchronizer, and by up to one raw word (10.7 ns) from lock to lock. A read schedule one crossing off moves it by 3 cycles, so the window catches it only when it is set from the commissioning value to at most one cycle each side.
 
@@ -61,7 +61,7 @@ Port                     Dir    Clock     Function
 ``wr_en``                in     rx word   write one entry
 ``wr_crossing``          in     rx word   [11:0] crossing number, the slot is bits 3:0
 ``wr_error``             in     rx word   error bit of the entry
-``wr_stubs``             in     rx word   [71:0] stubs, zero for an error entry
+``wr_stubs``             in     rx word   [71:0] stubs, never read out for an error entry
 ``clk``, ``rst``         in     core      read clock and reset
 ``link_aligned``         in     any       aligned flag of the link, synchronized here
 ``read_valid``           in     core      read schedule running
@@ -69,7 +69,7 @@ Port                     Dir    Clock     Function
 ``read_phase``           in     core      [1:0] phase of the read schedule
 ``slack_margin``         in     static    [2:0] core cycles, reset value 2
 ``slack_low``            in     static    [5:0] core cycles, reset value 1
-``slack_high``           in     static    [5:0] core cycles, reset value 8
+``slack_high``           in     static    [5:0] core cycles, reset value 12
 ``strobe``               out    core      one cycle per crossing read
 ``bx``                   out    core      [11:0] crossing of the stubs
 ``stubs``                out    core      3 ``stub_t``, slot 0 in element 0
@@ -104,9 +104,9 @@ stubs, crossing and error, rx to core   memory written in rx, read in      cover
 Resets
 ------
 
-A reset of the rx word domain clears the written toggles. The core sees toggles flip and takes them as writes of old entries, which the crossing check and the refusal reject. A core reset clears the read copies, the refusals, the outputs, the counters and the recorded slack, and the next measurement after the reset is recorded again. The memories have no reset and start at zero after configuration.
+A reset of the rx word domain clears the written toggles. The core sees toggles flip and takes them as writes of old entries, which the crossing check and the refusal reject. A core reset clears the read copies, the refusals, the outputs, the counters and the recorded slack, and the next measurement after the reset is recorded again. A read made in the reset or in the two cycles before it gives no strobe, since its strobe would fall in a cycle with ``rst`` high or in the first cycle after it, and a read in the first cycle after the reset gives its strobe two cycles later. The memories have no reset and start at zero after configuration.
 
 Resources and timing
 --------------------
 
-``flow/ooc.sh align_buffer 160 build/linkrx/ooc_align_buffer rtl/pkg/tf_pkg.sv rtl/link/align_buffer.sv`` times both clocks at 160 MHz and gives 170.2 MHz for the core clock and 298.9 MHz for the write clock, with 259 LUT4, 81 CCU2C, 4 DPR16X4, 2 DP16KD and 379 flip-flops. The runs are recorded in ``runs/ooc/link_rx.md``.
+``flow/ooc.sh align_buffer 160 build/lnk/ooc/align_buffer_160 rtl/pkg/tf_pkg.sv rtl/link/align_buffer.sv`` times both clocks at 160 MHz and gives 164.3 MHz for the core clock and 259.5 MHz for the write clock, with 235 LUT4, 67 CCU2C, 4 DPR16X4, 2 DP16KD and 367 flip-flops. The runs are recorded in ``runs/ooc/link_rx.md``.

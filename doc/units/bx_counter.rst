@@ -26,7 +26,7 @@ bc0 is high during crossing ``bc0_preset`` and is sampled by the reference edge 
 Read schedule and gap windows
 -----------------------------
 
-The read schedule runs ``read_offset`` core cycles behind the counter, so that ``3 * read_bx + read_phase`` equals ``3 * bx + phase - read_offset`` modulo one orbit of 10,692 cycles. Crossing N is read in the cycle in which ``read_bx`` is N and ``read_phase`` is 0. ``read_valid`` follows ``bx_valid`` and is low in the cycle of a bc0 load. The gap window of link ``l`` is high while ``3 * bx + phase - arrival_offset[l]`` lies in crossings 3444 to 3563. Both are registered from the counter with the offset reduced by one cycle, so an offset of 0 acts as 1. Neither offset has a use below about 9 cycles, because no frame can be written so early.
+The read schedule runs ``read_offset`` core cycles behind the counter, so that ``3 * read_bx + read_phase`` equals ``3 * bx + phase - read_offset`` modulo one orbit of 10,692 cycles. Crossing N is read in the cycle in which ``read_bx`` is N and ``read_phase`` is 0. ``read_valid`` follows ``bx_valid`` and is low in the cycle of a bc0 load that moves the counter. A load that agrees with the counter, as after a resync when bc0 has not moved, keeps the schedule, so no read is lost or repeated at any ``read_offset``. The gap window of link ``l`` is high while ``3 * bx + phase - arrival_offset[l]`` lies in crossings 3444 to 3563. Both are registered from the counter with the offset reduced by one cycle, so an offset of 0 acts as 1. Neither offset has a use below about 9 cycles, because no frame can be written so early.
 
 Each offset is split into whole crossings and cycles with ``x * 43 / 128``, which equals ``x / 3`` for every 7-bit ``x``, and the thresholds of the comparisons are registered from the configuration. A position that falls below 0 lands at the end of the orbit, which always lies in the gap for offsets up to 42 crossings.
 
@@ -68,4 +68,4 @@ A core reset clears the counter, ``bx_valid``, the counters and flags, stops the
 Resources and timing
 --------------------
 
-``flow/ooc.sh bx_counter 160 build/linkrx/ooc_bx_counter rtl/pkg/tf_pkg.sv rtl/core/bx_counter.sv`` gives 382 LUT4, 306 CCU2C and 319 flip-flops, and 202.9 MHz for the core clock against 160 MHz. The runs of this unit are recorded in ``runs/ooc/link_rx.md``.
+``flow/ooc.sh bx_counter 160 build/lnk/ooc/bx_counter_160 rtl/pkg/tf_pkg.sv rtl/core/bx_counter.sv`` gives 383 LUT4, 306 CCU2C and 319 flip-flops, and 196.0 MHz for the core clock against 160 MHz. The runs of this unit are recorded in ``runs/ooc/link_rx.md``.

@@ -8,7 +8,7 @@ Module                  Clock                              Function
 ======================  =================================  =====================================================================
 ``rx_frontend``         rx edge, rx word, core             the 30 pair cells, five links, five buffers
 ``link_rx``             rx word                            training, tracking, frame assembly and checks, frame count, spy port
-``link_rx_pair``        rx word                            bit slip and word delay, delay line steps, looks, eye run, word match
+``link_rx_pair``        rx word                            bit slip and word delay, delay steps, looks, coarse run, fine counts
 ``align_buffer``        rx word, core                      see Alignment buffer
 ``bx_counter``          core, crossing reference           see Crossing counter
 ======================  =================================  =====================================================================
@@ -18,39 +18,73 @@ Port ``link_rx_p[n]`` is pair ``n mod 6`` of link ``n / 6``. Each pin drives its
 Pair datapath
 -------------
 
-Q0 of the IDDR71B holds the first of the seven bits of a word, and the fabric carries every word with its first bit in the most significant position. Each pair keeps the previous word and three earlier aligned words. A bit slip of 0 to 6 takes seven bits out of the last two words, and a word delay of 0 to 2 picks the pair of aligned words that forms the crossing word. The two together give the pair's age, 0 to 20 bits, which is how many bits the last bit of the crossing word lies before the newest bit received. The link takes a crossing word from every pair on one strobe, every second word clock cycle.
+Q0 of the IDDR71B holds the first of the seven bits of a word, and the fabric carries every word with its first bit in the most significant position. A bit slip of 0 to 6 takes seven bits out of the last two raw words, in three shifts of one, two and four bits, and the slipped word and the one before it form a crossing word. A word delay of 0 to 2 picks which of them the pair takes: with 0 it takes the crossing word on the link strobe, with 1 one cycle before the strobe, and with 2 the word it took on the strobe before. Slip and delay together give the pair's age, 0 to 20 bits, which is how many bits the last bit of the crossing word lies before the newest bit received. The link reads a crossing word from every pair in the cycle after its strobe, every second word clock cycle. The link works the age out into slip and delay and loads it into the pair, which keeps the age for its status.
 
 The frame is assembled without logic, word 0 of pair ``j`` in frame bits ``83 - 7j`` down to ``77 - 7j`` and word 1 in bits ``41 - 7j`` down to ``35 - 7j``, as Link format places them.
 
 Training
 --------
 
-Training runs only while the link's gap window is open, so it needs a counter set by bc0 and it waits for ``bx_valid``. The window is synchronized into the rx word domain, and its rising edge sets a local view of the crossing (3444) that advances every second word clock cycle. The view places every step of the training inside the window.
+Training needs the link's gap window, so it needs a counter set by bc0 and waits for ``bx_valid``. The window is synchronized into the rx word domain, and its rising edge starts a count of the crossings in the gap (the position, 0 to 119) and sets a local view of the crossing (3444) that advances every second word clock cycle. Every delay step is taken only while the window is open, and a look takes its words only from positions 4 to 115, so four crossings are left at each end of the gap for the uncertainty of the window edges. A look that does not fit before position 115 waits for the next gap.
 
-#. All six pairs load tap 0 and step through the 128 taps together. At each tap the control waits 8 word clock cycles for the delay line and the word pipeline to settle and then looks at 8 crossing words. A step starts only at window positions 4 to 99, and one step takes about 35 word clock cycles, so a gap holds 5 or 6 steps and the scan takes about 23 orbits (2.0 ms).
-#. For every tap each pair records whether the 8 words were equal, and keeps the longest run of taps with the same stable word. A run ends where the sample point crosses a bit edge, because the word then shifts by one bit, or where the words are unstable.
-#. The centre of each pair's longest run becomes its sample point. A centre closer than ``probe_taps`` to either end of the delay range is moved by ``ui_taps`` into the next eye, which lies in range because 2 × ``probe_taps`` + ``ui_taps`` is at most 127. An eye narrower than 8 taps, or a centre that cannot be moved into range, restarts the scan.
-#. All pairs move to their centres, which may happen outside the window, and then try the ages 0 to 13 together, one look of 2 words per age inside the window, until every pair has seen word 0 followed by word 1. Each pair records the first age at which it saw them. A pair without a match restarts the scan.
-#. The link places the pairs against pair 0. Because the pattern repeats every 14 bits, a pair's age is known only modulo 14, and it is taken within 7 bits before and 6 bits after pair 0. The link then chooses the youngest age of pair 0 that keeps every pair at least 2 bits from either end of the age range, and moves the strobe by one word when that age lies an odd number of words from the one found. The pairs may therefore differ by at most 10 bits. A link that does not fit starts training again.
+A look takes 8 crossing words from every pair at once, and a pair passes it when the 8 words are equal. Its first word waits for the delay lines and the word pipeline to settle (derivation below). All pairs step together, one MOVE pulse every second word clock cycle, and a pair can also move on its own towards a tap of its own.
 
-After the ages are set, the link waits for the first frame that is not training and passes its CRC outside the window. That frame sets the frame count (below). The link is aligned after ``lock_frames`` good frames in a row, counting the first one. A frame that fails its CRC or carries the wrong crossing field before that starts the count again from the next good frame.
+#. All pairs load tap 0 and age 0.
+#. In the coarse scan all pairs look at taps 7, 15, 23 up to 127, 16 taps 8 apart. Each pair keeps the longest run of coarse taps that show the same stable word, and the first of equal runs. The 8-tap step to the next coarse tap starts as soon as the fifth word of a look is taken, because the last three words are then already inside the pipeline. A pair without any stable coarse tap restarts the scan, since an eye of 8 taps or more always holds a coarse tap.
+#. In the fine scan each pair looks at the seven taps on each side of its run, between the run and the coarse taps on either side of it. It starts from the nearer end of the range, so a pair whose run is in the lower half (first plus last coarse index at most 14) reloads tap 0 and goes up, and the others come down from 127. The side it reaches first is looked at from outside towards the run and the other from the run outwards, one tap per look, and each pair counts the taps next to the run that show the run's word.
+#. The run and the counts give the eye. Its width is 8 × (last − first) + 1 + below + above taps, and its centre, the middle of the run as in a scan of every tap, is 4 × (first + last) + 7 − below + (below + above) / 2, rounded down. A centre closer than ``probe_taps`` to either end of the delay range is moved by ``ui_taps`` into the next eye, which lies in range because 2 × ``probe_taps`` + ``ui_taps`` is at most 127. An eye narrower than 8 taps, or a centre that cannot be moved into range, restarts the scan. All pairs then move to their centres.
+#. All pairs try the ages 0 to 13 together, one look of 2 words per age, until every pair has seen word 0 followed by word 1. Each pair records the first age at which it saw them. The next age is set as soon as the last word of a look is registered. A pair without a match restarts the scan.
+#. The link places the pairs against pair 0. Because the pattern repeats every 14 bits, a pair's age is known only modulo 14, and it is taken within 7 bits before and 6 bits after pair 0. The link then chooses the youngest age of pair 0 that keeps every pair at least 2 bits from either end of the age range, and moves the strobe by one word when that age lies an odd number of words from the one found. The pairs may therefore differ by at most 10 bits. A link that does not fit starts training again. The aligned ages are loaded one pair per cycle.
+
+After the ages are set and have settled, the link waits for the first frame that is not training and passes its CRC outside the window. That frame sets the frame count (below). The link is aligned after ``lock_frames`` good frames in a row, counting the first one. A frame that fails its CRC or carries the wrong crossing field before that starts the count again from the next good frame. Frames taken while the ages are still being loaded are not counted, because a training that ends at the end of a gap would otherwise see several bad frames and start again.
+
+Settling
+~~~~~~~~
+
+The DELAYF takes a step on the falling MOVE edge at word clock edge ``f``. The IDDR71B presents at each word clock edge the samples of the seven edge clock edges before it, so the word of edge ``f + 1`` mixes both delays and the word of ``f + 2`` is the first clean one. A crossing word taken at edge ``e`` holds the raw words of edges ``e − 2`` and ``e − 1`` at age 0, and goes back to edge ``e − 5`` at a word delay of 2 with a slip. It is therefore clean for ``e ≥ f + 4`` at age 0, which is the case in the scans, and for ``e ≥ f + 7`` at any age. A look waits 6 word clock cycles after the last step in the scans and 9 otherwise. The two extra cycles cover one more cycle of IDDR71B output latency than the simulation model has (assumed, as in Latency below) and the settling of the delay cell after the MOVE edge (assumed). An age change is fabric only and needs 4 cycles, the time the slipped word takes through the aligned words and the held crossing word.
+
+The next step may start while a look still runs, as long as its MOVE edge comes at or after the edge that registers the last word, since that word holds raw words up to the edge before it. Requested when the fifth of 8 words is taken, the first MOVE edge of the next step comes 6 or 7 cycles later, at or after the eighth word.
+
+Training time
+~~~~~~~~~~~~~
+
+The figures below count crossings of the gap (positions), one crossing word each, and one delay step per position. They follow from the settling above and the control, and the positions of every look were checked in a simulation of the link bench.
+
+=======================================  ===========================================================================
+Step                                     Positions
+=======================================  ===========================================================================
+coarse look                              17 apart: 8 words, an 8-tap step from the fifth word on, 3 to settle
+first coarse look                        first word at position 10, after the step from tap 0 to 7
+coarse scan, 16 looks                    6 in the first gap, 7 in the second and 3 in the third, ending at 46
+fine scan                                6 for the first starts and the order, then the move to the first side
+                                         (m1, the longest of the six pairs) and 3 to settle, 7 looks 10 apart, the
+                                         move to the second side (m2), 7 looks: m1 + m2 + 146 in all
+centre                                   15 to work out the six centres, then the move to them, at most half the
+                                         eye and 7 taps
+age search                               5 to settle after that move, then 4 per age (2 words, 4 cycles for the
+                                         next age), at most 14 ages
+=======================================  ===========================================================================
+
+A pair whose run spans coarse taps ``first`` to ``last`` moves ``m1`` = min(8 × first, 113 − 8 × last) taps to its first side and ``m2`` = 8 × (last − first) + 2 taps to its second. For eyes of 48 to 71 taps (one UI is 71 taps, and the eyes of the link bench are 55 to 60) ``m1`` is at most 36 and ``m2`` at most 66 positions. After the coarse scan, which ends at position 46 of the third gap, the training then needs at most 36 + 66 + 146 + 15 + 35 + 5 + 56 = 359 positions, and at most three looks lose up to 8 positions each where a gap ends. That is 383 positions against the 70 left in the third gap and 112 in each later one, so the training ends in the sixth gap. The link locks in the data that follows it.
+
+The training time is therefore at most 6 gap windows, counted from the first gap after the counter is set or after a drop to training. The link aligns in the data after the sixth, with ``lock_frames`` 8 at most 5 orbits and 131 crossings after the start of the first (17,951 crossings, 449 µs). The link bench measures it for every link (``link_rx.*.training_time``): 5 gap windows for link 0, whose moves are short, and 6 for the other links, which align exactly that long after the start of their first training gap. Before, every tap was looked at and the scan alone took about 23 orbits (2.0 ms).
 
 Tracking
 --------
 
-While the link is locking or aligned, its pairs probe the eye once in every gap, at window position 4. All pairs move ``probe_taps`` to one side, look at 8 words, return to the centre and look again. The side changes from gap to gap. The look at the centre must show the training pattern on every pair, or the link drops to training. A pair whose probe failed moves its centre one tap away from that side. When that tap would leave the range between ``probe_taps`` and 127 − ``probe_taps``, the pair is instead marked for a move of ``ui_taps`` in the opposite direction at the start of the next gap. The move changes the pair's age by one bit, down for a move to more delay and up for a move to less, and the look after the move must show the pattern. The strobe and so the write time of the link do not change.
+While the link is locking or aligned, its pairs probe the eye once in every gap, at window position 4. All pairs move ``probe_taps`` to one side, look at 8 words, return to the centre and look again. The side changes from gap to gap. The look at the centre must show the training pattern on every pair, or the link drops to training. A pair whose probe failed moves its centre one tap away from that side. When that tap would leave the range between ``probe_taps`` and 127 − ``probe_taps``, the pair is instead marked for a move of ``ui_taps`` in the opposite direction at the start of the next gap. The move changes the pair's age by one bit, down for a move to more delay and up for a move to less, and the look after the move must show the pattern. The strobe and so the write time of the link do not change. The decisions for the centre of an eye in training and for a failed probe take the same arithmetic.
 
-A pair can therefore follow a drift of one tap every two orbits, 12.5 ps per orbit (0.14 ps/µs). A probe with its return, both looks and the corrections takes about 115 word clock cycles (58 crossings), and a move of 71 taps with its look about 175 (88 crossings), so both end inside the gap.
+A pair can therefore follow a drift of one tap every two orbits, 12.5 ps per orbit (0.14 ps/µs). A probe with its return, both looks and the corrections takes about 120 word clock cycles (60 crossings) from position 4, and a move of 71 taps with the new ages and its look about 185 (93 crossings), so both end inside the gap. The link bench follows a drift of 300 ps this way (``link_rx.tracking.tracking``).
 
 Frame count and checks
 ----------------------
 
-The frame count numbers the frames by their crossing. The first good frame after the gap gets the crossing whose low four bits equal its crossing field and which lies within 8 below and 7 above the local view. The count then advances by one per frame. The view lags the local counter by ``arrival_offset``, so the link's own delay falls inside that range as long as the offset is set to within a few crossings.
+The frame count numbers the frames by their crossing. The first good frame after the gap and after the ages have settled gets the crossing whose low four bits equal its crossing field and which lies within 8 below and 7 above the local view. The count then advances by one per frame. The view lags the local counter by ``arrival_offset``, so the link's own delay falls inside that range as long as the offset is set to within a few crossings.
 
 Every frame is checked in the cycle its crossing word is registered, and the entry is written in the next edge.
 
 * A frame whose count lies in 3444 to 3563 is training and is not written, and its checks are masked.
-* Every other frame of an aligned link is written into the slot of its count. It is written as an error entry with zero stubs when its CRC fails, when its crossing field differs from the low four bits of its count, or when the gap window is open (counted in ``window_error_count``).
+* Every other frame of an aligned link is written into the slot of its count. It is written as an error entry when its CRC fails, when its crossing field differs from the low four bits of its count, or when the gap window is open (counted in ``window_error_count``). Its stubs are written as received, and the buffer never reads out the stubs of an error entry.
 * The CRC is computed as eight parity trees, one per CRC bit, with the masks worked out at elaboration from ``crc8_step``.
 * ``crc_error_limit`` CRC failures in a row, or ``crossing_error_limit`` wrong crossing fields in a row among frames that pass their CRC, send the link back to training. A limit of 0 disables it. A pair that fails its look at the centre does the same.
 
@@ -143,15 +177,17 @@ The plan books 6 crossings (150 ns) from the first bit at the pins to the buffer
 Resources and timing
 --------------------
 
-======================================  ==========  =======  =====  ==========  ======  ================
-Run                                     LUT4        CCU2C    FF     LUT RAM     EBR     Fmax (target)
-======================================  ==========  =======  =====  ==========  ======  ================
-``link_rx``, one link                   1885        356      1275   0           0       116.6 (107) MHz
-``align_buffer``, one link              259         81       379    4 DPR16X4   2       170.2 (160) MHz
-``rx_frontend``, all five links         10,400      2160     8022   20 DPR16X4  10      not placed
-======================================  ==========  =======  =====  ==========  ======  ================
+==============================================  ==========  =======  =====  ==========  ======  ================
+Run                                             LUT4        CCU2C    FF     LUT RAM     EBR     Fmax (target)
+==============================================  ==========  =======  =====  ==========  ======  ================
+``link_rx``, one link                           1946        283      1589   0           0       136.3 (106) MHz
+``align_buffer``, one link                      235         67       367    4 DPR16X4   2       164.3 (160) MHz
+one ``link_rx`` with its ``align_buffer``                                                        138.8 (106) and
+                                                                                                172.7 (160) MHz
+``rx_frontend``, all five links                 10,658      1715     9532   20 DPR16X4  10      not placed
+==============================================  ==========  =======  =====  ==========  ======  ================
 
-The first two lines come from ``flow/ooc.sh`` as recorded in ``runs/ooc/link_rx.md``. The last line comes from ``yosys -p "read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v --top rx_frontend rtl/pkg/tf_pkg.sv rtl/link/link_rx_pair.sv rtl/link/link_rx.sv rtl/link/align_buffer.sv rtl/link/rx_frontend.sv; synth_ecp5 -top rx_frontend -abc9 -nowidelut; stat"``. A CCU2C takes two LUT4 sites, so the five links use about 14,700 LUT4 sites without the spy and playback memories, against the plan's estimate of 7,000 with them. The six pair datapaths account for about 1,300 of the 2,600 sites of one link, and the training control, the CRC and the frame checks for the rest. The EBR count is 10 of the 65 estimated, and the spy and playback memories are still to come.
+The first two lines come from ``flow/ooc.sh`` and the third from a placement of both units with the rx word clock at 106 MHz and the core clock at 160 MHz, as recorded in ``runs/ooc/link_rx.md``. The last line comes from ``yosys -p "read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v --top rx_frontend rtl/pkg/tf_pkg.sv rtl/link/link_rx_pair.sv rtl/link/link_rx.sv rtl/link/align_buffer.sv rtl/link/rx_frontend.sv; synth_ecp5 -top rx_frontend -abc9 -nowidelut; stat"``. A CCU2C takes two LUT4 sites, so the five links use about 14,100 LUT4 sites without the spy and playback memories, against the plan's estimate of 7,000 with them. With the hierarchy kept, a pair datapath takes 188 sites and the control, CRC and frame checks of one link about 1,400. The EBR count is 10 of the 65 estimated, and the spy and playback memories are still to come.
 
 Known limitations
 -----------------
@@ -160,3 +196,6 @@ Known limitations
 * ``ui_taps`` must match the tap size of the device. The RTL does not measure it, and a wrong value leaves the sample point off centre after a one-UI move until the probes walk it back.
 * A frame that arrives after its read costs that crossing and the same slot one and two laps later.
 * The 6 crossings booked for the front end hold only with ``read_offset`` 18 and 1.9 ns of margin.
+* The coarse scan picks the longest run by its number of coarse taps, and only that run is measured to the tap. Of two eyes whose widths differ by less than about 14 taps, for example two whole eyes one unit interval apart in the 128 taps, either can be chosen where a scan of every tap would take the wider or the first. Both centres lie in an eye of about the same width, and the age search then places the word on either.
+* The fine scan takes the taps between two coarse taps of a run as part of it. An unstable tap inside an eye, which a scan of every tap would take as the end of a run, is not seen.
+* The training time of 6 gap windows holds for eyes of 48 to 71 taps. A narrower eye can need longer moves to the fine scan sides, and a training that restarts (no eye, a narrow eye, no word boundary) starts again from the coarse scan.

@@ -205,6 +205,7 @@ module bx_counter
   end
 
   // read schedule, read_offset core cycles behind the counter
+  // A bc0 load that agrees with the counter keeps read_valid, so a resync loses no read.
   logic read_borrow;
 
   assign read_borrow = phase < read_cycles;
@@ -215,7 +216,7 @@ module bx_counter
       read_bx <= '0;
       read_phase <= '0;
     end else begin
-      read_valid <= bx_valid && !bc0_load;
+      read_valid <= bx_valid && !(bc0_load && !bc0_match);
       read_phase <= read_borrow ? phase + 2'd3 - read_cycles : phase - read_cycles;
       if (bx >= 12'(read_less[read_borrow]))
         read_bx <= bx - 12'(read_less[read_borrow]);

@@ -224,14 +224,14 @@ module align_buffer
     arrival_phase <= arrived_phase;
   end
 
-  // a slot that would point into the gap belongs to the crossing after the orbit wrap
+  // a slot that would point into the gap belongs to the crossing after the orbit wrap, 12 crossings on modulo 16
   logic        reaching;
   logic [3:0]  lead_plain;
+  logic [3:0]  lead_wrapped;
   logic [12:0] reach;
-  logic [12:0] lead_wrapped;
   logic [1:0]  reach_phase;
   logic        leading;
-  logic [4:0]  lead;
+  logic [3:0]  lead;
   logic [1:0]  lead_phase;
 
   always_ff @(posedge clk) begin
@@ -240,8 +240,8 @@ module align_buffer
     else
       reaching <= arrival;
     lead_plain <= arrival_slot - arrival_bx[3:0];
+    lead_wrapped <= arrival_slot - arrival_bx[3:0] + 4'(ORBIT_LENGTH);
     reach <= {1'b0, arrival_bx} + 13'(4'(arrival_slot - arrival_bx[3:0]));
-    lead_wrapped <= 13'(ORBIT_LENGTH) - {1'b0, arrival_bx} + 13'(arrival_slot);
     reach_phase <= arrival_phase;
   end
 
@@ -251,31 +251,22 @@ module align_buffer
     else
       leading <= reaching;
     lead_phase <= reach_phase;
-    if (reach < 13'(GAP_FIRST))
-      lead <= {1'b0, lead_plain};
-    else if (lead_wrapped < 13'd31)
-      lead <= 5'(lead_wrapped);
-    else
-      lead <= 5'd31;
+    lead <= reach < 13'(GAP_FIRST) ? lead_plain : lead_wrapped;
   end
 
-  logic [7:0] lead_cycles;
+  // three cycles per crossing less the phase, modulo one lap
+  logic [6:0] lead_cycles;
   logic       measuring;
   logic [5:0] measured;
 
-  assign lead_cycles = {2'b00, lead, 1'b0} + {3'b000, lead} - 8'(lead_phase);
+  assign lead_cycles = {2'b00, lead, 1'b0} + {3'b000, lead} - 7'(lead_phase);
 
   always_ff @(posedge clk) begin
     if (rst)
       measuring <= 1'b0;
     else
       measuring <= leading;
-    if (lead_cycles[7])
-      measured <= 6'(lead_cycles + 8'd48);
-    else if (lead_cycles > 8'd63)
-      measured <= 6'd63;
-    else
-      measured <= 6'(lead_cycles);
+    measured <= lead_cycles[6] ? 6'(lead_cycles + 7'd48) : 6'(lead_cycles);
   end
 
   logic       record_pending;

@@ -52,12 +52,22 @@ module link_rx
   localparam int LAST_TAP = 127;
   localparam int AGE_MARGIN = 2;
   localparam int MAX_AGE = 20;
-  localparam int SCAN_FIRST = 4;
-  localparam int SCAN_END = 100;
-  localparam int SETTLE_CYCLES = 8;
-  localparam int SCAN_WORDS = 8;
+  localparam int LOOK_WORDS = 8;
   localparam int WORD_WORDS = 2;
   localparam int MIN_EYE_TAPS = 8;
+  localparam int COARSE_STEP = 8;
+  localparam int FINE_TAPS = COARSE_STEP - 1;
+
+  // looks take their words from gap positions 4 to 115, four crossings clear of the window edges
+  localparam int SCAN_FIRST = 4;
+  localparam int SCAN_LAST = 115;
+
+  // settling before the first word of a look
+  // After a delay step 7 cycles clear the word pipeline at any age and 4 at age 0, and two more cover the IDDR71B
+  // latency and the delay cell. An age change is fabric only.
+  localparam int SETTLE = 9;
+  localparam int SCAN_SETTLE = 6;
+  localparam int AGE_SETTLE = 4;
 
   // gap window and counter state from the core
   (* async_reg = "true" *) logic [1:0] window_sync;
@@ -84,13 +94,14 @@ module link_rx
 
   state_t      state;
 
-  // word phase, link strobe and the local crossing seen from the window edge
+  // word phase, strobe, local view and gap position
+  // The position wraps rather than stops, so a window stuck open lets the scan run outside the gap, where the
+  // checks see it.
   logic        word_phase;
   logic        strobe_parity;
   logic        strobe;
   logic [11:0] view_bx;
-  logic [11:0] position;
-  logic        scan_ok;
+  logic [6:0]  position;
   logic        probe_start;
 
   always_ff @(posedge clk) begin
@@ -98,227 +109,332 @@ module link_rx
       word_phase <= 1'b0;
       window_last <= 1'b0;
       view_bx <= '0;
+      position <= '1;
     end else begin
       word_phase <= !word_phase;
       window_last <= window;
-      if (window && !window_last)
+      if (window && !window_last) begin
         view_bx <= 12'(GAP_FIRST);
-      else if (!word_phase)
+        position <= '0;
+      end else if (!word_phase) begin
         view_bx <= view_bx == 12'(LAST_BX) ? 12'd0 : view_bx + 12'd1;
+        position <= position + 7'd1;
+      end
     end
   end
 
   assign strobe = word_phase == strobe_parity;
-  assign position = view_bx - 12'(GAP_FIRST);
-  assign scan_ok = window && view_bx >= 12'(GAP_FIRST) &&
-                   position >= 12'(SCAN_FIRST) && position < 12'(SCAN_END);
-  assign probe_start = window && view_bx == 12'(GAP_FIRST + SCAN_FIRST) && !word_phase;
+  assign probe_start = window && window_last && position == 7'(SCAN_FIRST) && !word_phase;
 
   // pairs
   logic                           load;
   logic                           step;
-  logic                           step_down;
+  logic                           reload;
+  logic                           relative;
   logic [IN_PAIRS-1:0]            step_mask;
-  logic [IN_PAIRS-1:0]            goal_load;
-  logic [6:0]                     goal_value;
-  logic                           to_goal;
+  logic                           step_down;
+  logic                           step_own;
+  logic                           aim_point;
+  logic [IN_PAIRS-1:0]            up_load;
+  logic                           up_value;
+  logic [IN_PAIRS-1:0]            point_load;
+  logic [6:0]                     point_value;
   logic                           look_first;
   logic                           look_next;
-  logic                           scan_clear;
-  logic                           scan_update;
-  logic                           scan_best;
-  logic                           age_load;
-  logic [IN_PAIRS-1:0][4:0]       age_value;
-  logic                           age_up;
-  logic                           age_down;
-  logic [IN_PAIRS-1:0]            age_mask;
+  logic                           coarse_clear;
+  logic                           coarse_update;
+  logic [3:0]                     coarse_index;
+  logic                           fine_update;
+  logic                           fine_region;
+  logic [2:0]                     fine_index;
+  logic [IN_PAIRS-1:0]            age_load;
+  logic [4:0]                     load_age;
+  logic [2:0]                     slip_value;
+  logic [1:0]                     delay_value;
   logic                           match_clear;
   logic                           match_check;
+  logic [3:0]                     search_age;
+  logic [3:0]                     checked_age;
+  logic [IN_PAIRS-1:0]            eye_load;
+  logic [6:0]                     eye_value;
   logic [IN_PAIRS-1:0][13:0]      crossing_word;
   logic [IN_PAIRS-1:0]            word_valid;
   logic [IN_PAIRS-1:0]            is_training;
   logic [IN_PAIRS-1:0]            look_pattern;
   logic [IN_PAIRS-1:0][3:0]       match_age;
-  logic [IN_PAIRS-1:0][6:0]       pair_centre;
+  logic [IN_PAIRS-1:0]            at_goal;
+  logic [IN_PAIRS-1:0][6:0]       point;
+  logic [IN_PAIRS-1:0]            has_run;
+  logic [IN_PAIRS-1:0]            fine_up;
+  logic [IN_PAIRS-1:0][3:0]       run_first;
+  logic [IN_PAIRS-1:0][3:0]       run_last;
+  logic [IN_PAIRS-1:0][2:0]       count_first;
+  logic [IN_PAIRS-1:0][2:0]       count_second;
   logic [IN_PAIRS-1:0][6:0]       eye_width;
 
   for (genvar pair = 0; pair < IN_PAIRS; pair++) begin : pairs
     link_rx_pair receiver (
       .clk,
       .rst,
-      .raw_word        (raw_words[pair]),
-      .delay_loadn     (delay_loadn[pair]),
-      .delay_move      (delay_move[pair]),
-      .delay_direction (delay_direction[pair]),
+      .raw_word         (raw_words[pair]),
+      .delay_loadn      (delay_loadn[pair]),
+      .delay_move       (delay_move[pair]),
+      .delay_direction  (delay_direction[pair]),
       .strobe,
       .load,
+      .reload,
       .step,
-      .step_enable     (step_mask[pair]),
+      .relative,
+      .step_enable      (step_mask[pair]),
       .step_down,
-      .goal_load       (goal_load[pair]),
-      .goal_value,
-      .to_goal,
+      .step_own,
+      .aim_point,
+      .point_load       (point_load[pair]),
+      .point_value,
+      .up_load          (up_load[pair]),
+      .up_value,
       .look_first,
       .look_next,
-      .scan_clear,
-      .scan_update,
-      .scan_best,
-      .age_load,
-      .age_value       (age_value[pair]),
-      .age_up,
-      .age_down,
-      .age_enable      (age_mask[pair]),
+      .coarse_clear,
+      .coarse_update,
+      .coarse_index,
+      .fine_update,
+      .fine_region,
+      .age_load         (age_load[pair]),
+      .age_value        (load_age),
+      .slip_value,
+      .delay_value,
       .match_clear,
       .match_check,
-      .crossing_word   (crossing_word[pair]),
-      .word_valid      (word_valid[pair]),
-      .is_training     (is_training[pair]),
-      .look_pattern    (look_pattern[pair]),
-      .found           (pair_found[pair]),
-      .match_age       (match_age[pair]),
-      .tap             (pair_tap[pair]),
-      .age             (pair_age[pair]),
-      .centre          (pair_centre[pair]),
-      .eye_width       (eye_width[pair])
+      .match_value      (checked_age),
+      .eye_load         (eye_load[pair]),
+      .eye_value,
+      .crossing_word    (crossing_word[pair]),
+      .word_valid       (word_valid[pair]),
+      .is_training      (is_training[pair]),
+      .look_pattern     (look_pattern[pair]),
+      .found            (pair_found[pair]),
+      .match_age        (match_age[pair]),
+      .age              (pair_age[pair]),
+      .tap              (pair_tap[pair]),
+      .at_goal          (at_goal[pair]),
+      .point            (point[pair]),
+      .has_run          (has_run[pair]),
+      .fine_up          (fine_up[pair]),
+      .run_first        (run_first[pair]),
+      .run_last         (run_last[pair]),
+      .fine_count_first (count_first[pair]),
+      .fine_count_second(count_second[pair]),
+      .eye_width        (eye_width[pair])
     );
 
     assign pair_eye_width[pair] = {1'b0, eye_width[pair]};
   end
 
-  // delay steps, one every two cycles after the direction has settled
-  logic [6:0] steps_left;
-  logic [1:0] step_wait;
-  logic       step_busy;
-  logic       move_start;
+  // delay steps inside the window, a count for a mask of pairs or towards each goal
+  logic       move_request;
   logic [6:0] move_count;
-  logic       move_down;
-  logic [IN_PAIRS-1:0] move_mask;
-  logic       move_to_goal;
-
-  assign step_busy = steps_left != 7'd0 || step_wait != 2'd0 || load;
+  logic [6:0] steps_left;
+  logic       step_phase;
+  logic       commanded;
+  logic       settled;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      step_phase <= 1'b0;
+      commanded <= 1'b1;
+      relative <= 1'b0;
       steps_left <= '0;
-      step_wait <= '0;
-      step <= 1'b0;
-      step_down <= 1'b0;
-      step_mask <= '0;
-      to_goal <= 1'b0;
     end else begin
-      step <= 1'b0;
-      if (move_start) begin
+      step_phase <= !step_phase;
+      commanded <= load || move_request || aim_point;
+      if (move_request) begin
+        relative <= 1'b1;
         steps_left <= move_count;
-        step_down <= move_down;
-        step_mask <= move_mask;
-        to_goal <= move_to_goal;
-        step_wait <= 2'd3;
-      end else if (step_wait != 2'd0) begin
-        step_wait <= step_wait - 2'd1;
-      end else if (steps_left != 7'd0) begin
-        step <= 1'b1;
+      end else if (load || aim_point) begin
+        relative <= 1'b0;
+        steps_left <= '0;
+      end else if (step && relative) begin
         steps_left <= steps_left - 7'd1;
-        step_wait <= 2'd1;
       end
     end
   end
 
-  // settle, then look at a number of crossing words
-  logic       look_start;
+  assign step = step_phase && window && !commanded && (!relative || steps_left != 7'd0);
+  assign settled = !commanded && (relative ? steps_left == 7'd0 : &at_goal);
+
+  // age to slip and word delay
+  assign delay_value = load_age >= 5'd14 ? 2'd2 : load_age >= 5'd7 ? 2'd1 : 2'd0;
+  assign slip_value = 3'(load_age - (load_age >= 5'd14 ? 5'd14 : load_age >= 5'd7 ? 5'd7 : 5'd0));
+
+  // cycles since the last delay or age change
+  logic [3:0] quiet;
+
+  always_ff @(posedge clk) begin
+    if (rst || |delay_move || !(&delay_loadn))
+      quiet <= '0;
+    else if (|age_load)
+      quiet <= quiet >= 4'(SETTLE - AGE_SETTLE) ? 4'(SETTLE - AGE_SETTLE) : quiet + 4'd1;
+    else if (quiet != '1)
+      quiet <= quiet + 4'd1;
+  end
+
+  // looks
+  logic       look_request;
   logic [3:0] look_words;
+  logic [3:0] look_settle;
   logic       look_busy;
-  logic [3:0] settle_count;
-  logic [3:0] look_count;
+  logic [3:0] look_left;
   logic       look_started;
+  logic [6:0] look_limit;
+  logic       look_take;
+  logic       look_ahead;
   logic       look_last;
   logic       look_done;
   logic       look_abort;
   logic       frame_valid;
 
   assign frame_valid = &word_valid;
+  // the position is only reset at the end of the first cycle of the window, so that cycle starts no look
+  assign look_take = look_busy && window && frame_valid &&
+                     (look_started || (settled && quiet >= look_settle && window_last &&
+                                       position >= 7'(SCAN_FIRST) && position <= look_limit));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       look_busy <= 1'b0;
+      look_first <= 1'b0;
+      look_next <= 1'b0;
+      look_ahead <= 1'b0;
       look_last <= 1'b0;
       look_done <= 1'b0;
       look_abort <= 1'b0;
-      look_first <= 1'b0;
-      look_next <= 1'b0;
     end else begin
+      look_first <= look_take && !look_started;
+      look_next <= look_take && look_started;
+      look_ahead <= look_take && look_left == 4'(LOOK_WORDS - 4);
+      look_last <= look_take && look_left == 4'd1;
       // done follows the last compare by a cycle, so the pairs have taken that word
-      look_last <= 1'b0;
       look_done <= look_last;
-      look_abort <= 1'b0;
-      look_first <= 1'b0;
-      look_next <= 1'b0;
-      if (look_start) begin
+      look_abort <= look_busy && look_started && !window;
+      if (look_request) begin
         look_busy <= 1'b1;
-        settle_count <= 4'(SETTLE_CYCLES);
-        look_count <= look_words;
+        look_left <= look_words;
         look_started <= 1'b0;
+        look_limit <= 7'(SCAN_LAST + 1) - 7'(look_words);
       end else if (look_busy) begin
-        if (!window) begin
+        if (look_started && !window) begin
           look_busy <= 1'b0;
-          look_abort <= 1'b1;
-        end else if (settle_count != 4'd0) begin
-          settle_count <= settle_count - 4'd1;
-        end else if (frame_valid) begin
+        end else if (look_take) begin
           look_started <= 1'b1;
-          look_first <= !look_started;
-          look_next <= look_started;
-          look_count <= look_count - 4'd1;
-          if (look_count == 4'd1) begin
+          look_left <= look_left - 4'd1;
+          if (look_left == 4'd1)
             look_busy <= 1'b0;
-            look_last <= 1'b1;
-          end
         end
       end
     end
   end
 
-  // one pair at a time for the centre and the probe decisions, taken into registers first
+  // one pair at a time for the decisions, taken into registers first
   logic [2:0] index;
-  logic       fetched;
-  logic [6:0] index_tap;
+  logic [2:0] stage;
+  logic [6:0] index_point;
   logic [4:0] index_age;
-  logic [6:0] index_centre;
-  logic       index_narrow;
-  logic [7:0] centre;
-  logic [7:0] probe_low;
-  logic [7:0] probe_high;
-  logic [7:0] want;
+  logic [3:0] index_first;
+  logic [3:0] index_last;
+  logic       index_up;
+  logic [2:0] index_count_first;
+  logic [2:0] index_count_second;
+  logic [2:0] below;
+  logic [2:0] above;
+
+  assign below = index_up ? index_count_first : index_count_second;
+  assign above = index_last == 4'd15 ? 3'd0 : index_up ? index_count_second : index_count_first;
 
   always_ff @(posedge clk) begin
-    index_tap <= pair_tap[0];
+    index_point <= point[0];
     index_age <= pair_age[0];
-    index_centre <= pair_centre[0];
-    index_narrow <= eye_width[0] < 7'(MIN_EYE_TAPS);
+    index_first <= run_first[0];
+    index_last <= run_last[0];
+    index_up <= fine_up[0];
+    index_count_first <= count_first[0];
+    index_count_second <= count_second[0];
     for (int pair = 1; pair < IN_PAIRS; pair++) begin
       if (index == 3'(pair)) begin
-        index_tap <= pair_tap[pair];
+        index_point <= point[pair];
         index_age <= pair_age[pair];
-        index_centre <= pair_centre[pair];
-        index_narrow <= eye_width[pair] < 7'(MIN_EYE_TAPS);
+        index_first <= run_first[pair];
+        index_last <= run_last[pair];
+        index_up <= fine_up[pair];
+        index_count_first <= count_first[pair];
+        index_count_second <= count_second[pair];
       end
     end
   end
 
-  assign centre = {1'b0, index_centre};
+  // eye width and centre
+  // The run covers taps 8 first + 7 to 8 last + 7 and the fine scan adds below and above, so the centre is
+  // 4 (first + last) + 7 - below + (below + above) / 2.
+  logic [3:0] sides;
+  logic [3:0] middle;
+  logic [7:0] width;
+  logic [7:0] centre;
+  logic       narrow;
+  logic [7:0] probe_low;
+  logic [7:0] probe_high;
+
+  assign sides = 4'(below) + 4'(above);
+  assign middle = 4'd7 - 4'(below) + 4'(sides[3:1]);
+
+  always_ff @(posedge clk) begin
+    width <= {1'b0, index_last - index_first, 3'd0} + 8'(sides) + 8'd1;
+    centre <= {1'b0, 5'(index_first) + 5'(index_last), 2'd0} + 8'(middle);
+    narrow <= index_last == index_first && sides < 4'(MIN_EYE_TAPS - 1);
+  end
+
   assign probe_low = 8'(probe_taps);
   assign probe_high = 8'(LAST_TAP) - 8'(probe_taps);
+
+  // fine scan order and starts
+  logic       up_first;
+  logic [6:0] first_start;
+  logic [6:0] second_start;
+
+  assign up_first = 5'(index_first) + 5'(index_last) <= 5'd14;
+  assign first_start = up_first ? {index_first, 3'd0} : index_last == 4'd15 ? 7'd127 : {index_last + 4'd1, 3'd6};
+  assign second_start = index_up ? {index_last + 4'd1, 3'd0} : {index_first, 3'd6};
+
+  // placement near the range ends, for eye centres and tracking corrections
+  // The checks take place, the move by one unit interval takes base.
+  logic [7:0] place;
+  logic [7:0] base;
+  logic       place_low;
+  logic       place_high;
+  logic       place_bad;
+  logic [6:0] placed;
+
+  always_ff @(posedge clk) begin
+    place_low <= place < probe_low;
+    place_high <= place > probe_high;
+    place_bad <= place < probe_low ? place + 8'(ui_taps) > probe_high :
+                 place > probe_high && place < probe_low + 8'(ui_taps);
+    placed <= place < probe_low ? 7'(base + 8'(ui_taps)) : place > probe_high ? 7'(base - 8'(ui_taps)) : 7'(place);
+  end
 
   // training and tracking control
   typedef enum logic [4:0] {
     S_IDLE,
     S_LOAD,
-    S_SCAN_WAIT,
-    S_SCAN_LOOK,
-    S_SCAN_UPDATE,
-    S_SCAN_BEST,
+    S_COARSE_FIRST,
+    S_COARSE_LOOK,
+    S_COARSE_NEXT,
+    S_COARSE_END,
+    S_FINE_FIRST,
+    S_FINE_SECOND,
+    S_FINE_LOOK,
+    S_FINE_NEXT,
     S_CENTRE,
     S_CENTRE_MOVE,
-    S_WORD_WAIT,
     S_WORD_LOOK,
     S_WORD_CHECK,
     S_WORD_NEXT,
@@ -327,28 +443,40 @@ module link_rx
     S_PROBE_LOOK,
     S_RETURN,
     S_DECIDE,
-    S_ADJUST_UP,
-    S_ADJUST_DOWN,
+    S_ADJUST,
+    S_AGES,
+    S_JUMP_AGES,
     S_JUMP_LOOK,
     S_FAILED
   } control_t;
 
-  control_t           control;
+  control_t            control;
   logic                train;
   logic                trained;
   logic                pair_lost;
-  logic [6:0]          scan_tap;
-  logic [3:0]          search_age;
+  logic                ahead;
   logic                side;
   logic [IN_PAIRS-1:0] probe_error;
-  logic [IN_PAIRS-1:0] adjust_up;
-  logic [IN_PAIRS-1:0] adjust_down;
+  logic [IN_PAIRS-1:0] adjust;
   logic [IN_PAIRS-1:0] jump_up;
   logic [IN_PAIRS-1:0] jump_down;
   logic [IN_PAIRS-1:0] jumping;
   logic                tracking;
+  logic                ages_request;
+  logic                jump_later;
+  logic [4:0]          aligned_age;
 
-  assign want = side ? {1'b0, index_tap} - 8'd1 : {1'b0, index_tap} + 8'd1;
+  // value placed: an eye centre, or one tap away from a failed probe side
+  always_ff @(posedge clk) begin
+    if (control == S_CENTRE) begin
+      place <= centre;
+      base <= centre;
+    end else begin
+      place <= side ? {1'b0, index_point} - 8'd1 : {1'b0, index_point} + 8'd1;
+      base <= {1'b0, index_point};
+    end
+  end
+
   assign pair_tracking = {IN_PAIRS{tracking}} & pair_found;
   assign trained = control == S_TRAINED;
 
@@ -356,35 +484,41 @@ module link_rx
     if (rst) begin
       control <= S_IDLE;
       load <= 1'b0;
-      move_start <= 1'b0;
-      look_start <= 1'b0;
-      scan_clear <= 1'b0;
-      scan_update <= 1'b0;
-      scan_best <= 1'b0;
+      move_request <= 1'b0;
+      aim_point <= 1'b0;
+      reload <= 1'b0;
+      point_load <= '0;
+      up_load <= '0;
+      look_request <= 1'b0;
+      coarse_clear <= 1'b0;
+      coarse_update <= 1'b0;
+      fine_update <= 1'b0;
       match_clear <= 1'b0;
       match_check <= 1'b0;
-      goal_load <= '0;
-      age_up <= 1'b0;
-      age_down <= 1'b0;
-      age_mask <= '0;
+      eye_load <= '0;
+      age_load <= '0;
       pair_lost <= 1'b0;
       tracking <= 1'b0;
       jump_up <= '0;
       jump_down <= '0;
       side <= 1'b0;
+      search_age <= '0;
       jump_count <= '0;
     end else begin
       load <= 1'b0;
-      move_start <= 1'b0;
-      look_start <= 1'b0;
-      scan_clear <= 1'b0;
-      scan_update <= 1'b0;
-      scan_best <= 1'b0;
+      move_request <= 1'b0;
+      aim_point <= 1'b0;
+      reload <= 1'b0;
+      point_load <= '0;
+      up_load <= '0;
+      look_request <= 1'b0;
+      coarse_clear <= 1'b0;
+      coarse_update <= 1'b0;
+      fine_update <= 1'b0;
       match_clear <= 1'b0;
       match_check <= 1'b0;
-      goal_load <= '0;
-      age_up <= 1'b0;
-      age_down <= 1'b0;
+      eye_load <= '0;
+      age_load <= '0;
 
       if (train) begin
         tracking <= 1'b0;
@@ -394,101 +528,177 @@ module link_rx
         case (control)
           S_IDLE: ;
 
+          // tap 0 and age 0 on every pair
           S_LOAD: begin
             load <= 1'b1;
-            scan_clear <= 1'b1;
+            coarse_clear <= 1'b1;
             match_clear <= 1'b1;
-            scan_tap <= '0;
+            search_age <= '0;
             jump_up <= '0;
             jump_down <= '0;
             side <= 1'b0;
-            control <= S_SCAN_WAIT;
+            coarse_index <= '0;
+            control <= S_COARSE_FIRST;
           end
 
-          // every pair steps through all taps together, one tap per look, inside the gap only
-          S_SCAN_WAIT: begin
-            if (!step_busy && !move_start && scan_ok) begin
-              look_start <= 1'b1;
-              look_words <= 4'(SCAN_WORDS);
-              control <= S_SCAN_LOOK;
+          S_COARSE_FIRST: begin
+            move_request <= 1'b1;
+            move_count <= 7'(COARSE_STEP - 1);
+            step_mask <= '1;
+            step_down <= 1'b0;
+            step_own <= 1'b0;
+            look_request <= 1'b1;
+            look_words <= 4'(LOOK_WORDS);
+            look_settle <= 4'(SCAN_SETTLE);
+            control <= S_COARSE_LOOK;
+          end
+
+          // coarse scan at taps 7, 15 up to 127, the next step starting while the last words are still compared
+          S_COARSE_LOOK: begin
+            if (look_ahead && coarse_index != 4'd15) begin
+              move_request <= 1'b1;
+              move_count <= 7'(COARSE_STEP);
+            end
+            if (look_abort) begin
+              control <= S_LOAD;
+            end else if (look_done) begin
+              coarse_update <= 1'b1;
+              control <= coarse_index == 4'd15 ? S_COARSE_END : S_COARSE_NEXT;
             end
           end
 
-          S_SCAN_LOOK: begin
-            if (look_abort)
-              control <= S_SCAN_WAIT;
-            else if (look_done)
-              control <= S_SCAN_UPDATE;
+          S_COARSE_NEXT: begin
+            coarse_index <= coarse_index + 4'd1;
+            look_request <= 1'b1;
+            control <= S_COARSE_LOOK;
           end
 
-          S_SCAN_UPDATE: begin
-            scan_update <= 1'b1;
-            control <= S_SCAN_BEST;
+          // a pair without any stable word restarts the scan, since no eye of 8 taps can fall between two points
+          S_COARSE_END: begin
+            index <= '0;
+            stage <= '0;
+            control <= &has_run ? S_FINE_FIRST : S_LOAD;
           end
 
-          S_SCAN_BEST: begin
-            scan_best <= 1'b1;
-            if (scan_tap == 7'(LAST_TAP)) begin
-              index <= '0;
-              fetched <= 1'b0;
-              control <= S_CENTRE;
-            end else begin
-              scan_tap <= scan_tap + 7'd1;
-              move_start <= 1'b1;
-              move_count <= 7'd1;
-              move_down <= 1'b0;
-              move_mask <= '1;
-              move_to_goal <= 1'b0;
-              control <= S_SCAN_WAIT;
-            end
-          end
-
-          // centre of the longest run, moved by one unit interval when it leaves no room for a probe
-          S_CENTRE: begin
-            fetched <= !fetched;
-            if (fetched) begin
-              goal_load <= IN_PAIRS'(1) << index;
-              if (centre < probe_low)
-                goal_value <= 7'(centre + 8'(ui_taps));
-              else if (centre > probe_high)
-                goal_value <= 7'(centre - 8'(ui_taps));
-              else
-                goal_value <= 7'(centre);
-              if (index_narrow ||
-                  (centre < probe_low && centre + 8'(ui_taps) > probe_high) ||
-                  (centre > probe_high && centre < probe_low + 8'(ui_taps))) begin
-                control <= S_LOAD;
-              end else if (index == 3'(IN_PAIRS - 1)) begin
-                move_start <= 1'b1;
-                move_count <= 7'(LAST_TAP);
-                move_down <= 1'b1;
-                move_mask <= '1;
-                move_to_goal <= 1'b1;
-                control <= S_CENTRE_MOVE;
+          // start of the first side and order of each pair, then the fine move, then the start of the second side
+          S_FINE_FIRST: begin
+            stage <= {2'b00, !stage[0]};
+            if (stage[0]) begin
+              point_load <= IN_PAIRS'(1) << index;
+              up_load <= IN_PAIRS'(1) << index;
+              up_value <= up_first;
+              point_value <= first_start;
+              if (index == 3'(IN_PAIRS - 1)) begin
+                index <= '0;
+                control <= S_FINE_SECOND;
               end else begin
                 index <= index + 3'd1;
               end
             end
           end
 
-          S_CENTRE_MOVE: begin
-            search_age <= '0;
-            if (!step_busy && !move_start)
-              control <= S_WORD_WAIT;
-          end
-
-          // all pairs slip one bit at a time until word 0 and word 1 sit in place
-          S_WORD_WAIT: begin
-            if (scan_ok) begin
-              look_start <= 1'b1;
-              look_words <= 4'(WORD_WORDS);
-              control <= S_WORD_LOOK;
+          S_FINE_SECOND: begin
+            stage <= {2'b00, !stage[0]};
+            if (index == '0 && !stage[0]) begin
+              aim_point <= 1'b1;
+              reload <= 1'b1;
+              step_mask <= '1;
+              step_own <= 1'b1;
+              fine_region <= 1'b0;
+              fine_index <= '0;
+              look_request <= 1'b1;
+              ahead <= 1'b0;
+            end
+            if (stage[0]) begin
+              point_load <= IN_PAIRS'(1) << index;
+              point_value <= second_start;
+              if (index == 3'(IN_PAIRS - 1)) begin
+                control <= S_FINE_LOOK;
+              end else begin
+                index <= index + 3'd1;
+              end
             end
           end
 
-          S_WORD_LOOK: begin
+          // seven taps on the first side, then seven on the second, one tap apart
+          S_FINE_LOOK: begin
+            if (look_ahead && !ahead) begin
+              ahead <= 1'b1;
+              if (fine_index != 3'(FINE_TAPS - 1)) begin
+                move_request <= 1'b1;
+                move_count <= 7'd1;
+              end else if (!fine_region) begin
+                aim_point <= 1'b1;
+              end
+            end
             if (look_abort) begin
-              control <= S_WORD_WAIT;
+              control <= S_LOAD;
+            end else if (look_done) begin
+              fine_update <= 1'b1;
+              if (fine_region && fine_index == 3'(FINE_TAPS - 1)) begin
+                index <= '0;
+                stage <= '0;
+                control <= S_CENTRE;
+              end else begin
+                control <= S_FINE_NEXT;
+              end
+            end
+          end
+
+          S_FINE_NEXT: begin
+            if (fine_index == 3'(FINE_TAPS - 1)) begin
+              fine_region <= 1'b1;
+              fine_index <= '0;
+            end else begin
+              fine_index <= fine_index + 3'd1;
+            end
+            look_request <= 1'b1;
+            ahead <= 1'b0;
+            control <= S_FINE_LOOK;
+          end
+
+          // centre of each eye, moved by one unit interval when it leaves no room for a probe
+          S_CENTRE: begin
+            stage <= stage + 3'd1;
+            if (stage == 3'd4) begin
+              stage <= '0;
+              point_load <= IN_PAIRS'(1) << index;
+              eye_load <= IN_PAIRS'(1) << index;
+              eye_value <= width[7] ? 7'd127 : 7'(width);
+              point_value <= placed;
+              if (narrow || place_bad)
+                control <= S_LOAD;
+              else if (index == 3'(IN_PAIRS - 1))
+                control <= S_CENTRE_MOVE;
+              else
+                index <= index + 3'd1;
+            end
+          end
+
+          S_CENTRE_MOVE: begin
+            aim_point <= 1'b1;
+            step_mask <= '1;
+            step_own <= 1'b0;
+            search_age <= '0;
+            look_request <= 1'b1;
+            look_words <= 4'(WORD_WORDS);
+            look_settle <= 4'(SETTLE);
+            control <= S_WORD_LOOK;
+          end
+
+          // all pairs slip one bit at a time until word 0 and word 1 sit in place, the next age set as soon as
+          // the last word of a look is in its register
+          S_WORD_LOOK: begin
+            if (look_take && !look_started)
+              checked_age <= search_age;
+            if (look_take && look_left == 4'd1 && search_age != 4'd13) begin
+              search_age <= search_age + 4'd1;
+              load_age <= 5'(search_age) + 5'd1;
+              age_load <= '1;
+              look_request <= 1'b1;
+            end
+            if (look_abort) begin
+              control <= S_LOAD;
             end else if (look_done) begin
               match_check <= 1'b1;
               control <= S_WORD_CHECK;
@@ -498,81 +708,77 @@ module link_rx
           S_WORD_CHECK: control <= S_WORD_NEXT;
 
           S_WORD_NEXT: begin
-            if (&pair_found) begin
+            if (&pair_found)
               control <= S_TRAINED;
-            end else if (search_age == 4'd13) begin
+            else if (checked_age == 4'd13)
               control <= S_LOAD;
-            end else begin
-              search_age <= search_age + 4'd1;
-              control <= S_WORD_WAIT;
-            end
+            else
+              control <= S_WORD_LOOK;
           end
 
           // the frame side sets the ages and starts the tracking
           S_TRAINED: begin
-            if (age_load) begin
+            look_settle <= 4'(SETTLE);
+            look_words <= 4'(LOOK_WORDS);
+            index <= '0;
+            if (ages_request)
+              control <= S_AGES;
+          end
+
+          // the aligned ages, one pair per cycle
+          S_AGES: begin
+            load_age <= aligned_age;
+            age_load <= IN_PAIRS'(1) << index;
+            if (index == 3'(IN_PAIRS - 1)) begin
               tracking <= 1'b1;
               control <= S_TRACK;
+            end else begin
+              index <= index + 3'd1;
             end
           end
 
-          // one probe side per gap, or a pending move of one unit interval
+          // one probe side per gap, or a pending move of one unit interval to the points set in the decision
           S_TRACK: begin
             if (probe_start) begin
               if (|jump_up || |jump_down) begin
                 jumping <= |jump_up ? jump_up : jump_down;
-                age_mask <= |jump_up ? jump_up : jump_down;
-                age_down <= |jump_up;
-                age_up <= !(|jump_up);
-                move_start <= 1'b1;
-                move_count <= ui_taps;
-                move_down <= !(|jump_up);
-                move_mask <= |jump_up ? jump_up : jump_down;
-                move_to_goal <= 1'b0;
+                jump_later <= !(|jump_up);
                 if (|jump_up)
                   jump_up <= '0;
                 else
                   jump_down <= '0;
                 if (jump_count != '1)
                   jump_count <= jump_count + 8'd1;
-                control <= S_JUMP_LOOK;
+                index <= '0;
+                stage <= '0;
+                control <= S_JUMP_AGES;
               end else begin
-                move_start <= 1'b1;
+                look_request <= 1'b1;
+                move_request <= 1'b1;
                 move_count <= 7'(probe_taps);
-                move_down <= !side;
-                move_mask <= '1;
-                move_to_goal <= 1'b0;
+                step_mask <= '1;
+                step_down <= !side;
                 control <= S_PROBE_LOOK;
               end
             end
           end
 
           S_PROBE_LOOK: begin
-            if (!step_busy && !move_start && !look_start && !(look_busy || look_last || look_done)) begin
-              look_start <= 1'b1;
-              look_words <= 4'(SCAN_WORDS);
-            end else if (look_abort || look_done) begin
+            if (look_abort || look_done) begin
               probe_error <= look_abort ? '0 : ~look_pattern;
-              move_start <= 1'b1;
-              move_count <= 7'(probe_taps);
-              move_down <= side;
-              move_mask <= '1;
-              move_to_goal <= 1'b0;
+              aim_point <= 1'b1;
+              look_request <= !look_abort;
               control <= look_abort ? S_TRACK : S_RETURN;
             end
           end
 
           S_RETURN: begin
-            if (!step_busy && !move_start && !look_start && !(look_busy || look_last || look_done)) begin
-              look_start <= 1'b1;
-              look_words <= 4'(SCAN_WORDS);
-            end else if (look_abort) begin
+            if (look_abort) begin
               control <= S_TRACK;
             end else if (look_done) begin
               index <= '0;
-              fetched <= 1'b0;
-              adjust_up <= '0;
-              adjust_down <= '0;
+              stage <= '0;
+              adjust <= '0;
               if (&look_pattern) begin
                 control <= S_DECIDE;
               end else begin
@@ -584,62 +790,64 @@ module link_rx
 
           // a failed side moves the centre one tap away from it, or one unit interval at the next gap
           S_DECIDE: begin
-            fetched <= !fetched;
-            if (fetched) begin
+            stage <= stage + 3'd1;
+            if (stage == 3'd3) begin
+              stage <= '0;
               if (probe_error[index]) begin
-                if (want < probe_low) begin
+                point_load <= IN_PAIRS'(1) << index;
+                point_value <= placed;
+                if (place_low) begin
                   jump_up[index] <= 1'b1;
-                  if (want + 8'(ui_taps) > probe_high || index_age == 5'd0)
+                  if (place_bad || index_age == 5'd0)
                     pair_lost <= 1'b1;
-                end else if (want > probe_high) begin
+                end else if (place_high) begin
                   jump_down[index] <= 1'b1;
-                  if (want < probe_low + 8'(ui_taps) || index_age == 5'(MAX_AGE))
+                  if (place_bad || index_age == 5'(MAX_AGE))
                     pair_lost <= 1'b1;
-                end else if (side) begin
-                  adjust_down[index] <= 1'b1;
                 end else begin
-                  adjust_up[index] <= 1'b1;
+                  adjust[index] <= 1'b1;
                 end
               end
               if (index == 3'(IN_PAIRS - 1)) begin
                 side <= !side;
-                control <= S_ADJUST_UP;
+                control <= S_ADJUST;
               end else begin
                 index <= index + 3'd1;
               end
             end
           end
 
-          S_ADJUST_UP: begin
+          S_ADJUST: begin
             if (pair_lost) begin
               control <= S_FAILED;
             end else begin
-              move_start <= 1'b1;
-              move_count <= 7'(|adjust_up);
-              move_down <= 1'b0;
-              move_mask <= adjust_up;
-              move_to_goal <= 1'b0;
-              control <= S_ADJUST_DOWN;
-            end
-          end
-
-          S_ADJUST_DOWN: begin
-            if (!step_busy && !move_start) begin
-              move_start <= 1'b1;
-              move_count <= 7'(|adjust_down);
-              move_down <= 1'b1;
-              move_mask <= adjust_down;
-              move_to_goal <= 1'b0;
+              aim_point <= 1'b1;
+              step_mask <= adjust;
               control <= S_TRACK;
             end
           end
 
           // more delay shows every bit one position later, so the age of a pair moved up drops by one
+          S_JUMP_AGES: begin
+            stage <= {2'b00, !stage[0]};
+            if (stage[0]) begin
+              if (jumping[index]) begin
+                load_age <= jump_later ? index_age + 5'd1 : index_age - 5'd1;
+                age_load <= IN_PAIRS'(1) << index;
+              end
+              if (index == 3'(IN_PAIRS - 1)) begin
+                aim_point <= 1'b1;
+                step_mask <= jumping;
+                look_request <= 1'b1;
+                control <= S_JUMP_LOOK;
+              end else begin
+                index <= index + 3'd1;
+              end
+            end
+          end
+
           S_JUMP_LOOK: begin
-            if (!step_busy && !move_start && !look_start && !(look_busy || look_last || look_done)) begin
-              look_start <= 1'b1;
-              look_words <= 4'(SCAN_WORDS);
-            end else if (look_abort) begin
+            if (look_abort) begin
               control <= S_TRACK;
             end else if (look_done) begin
               if ((look_pattern & jumping) != jumping) begin
@@ -660,17 +868,6 @@ module link_rx
       end
     end
   end
-
-  // ages for the search, then from the link alignment
-  logic                     ages_ready;
-  logic [IN_PAIRS-1:0][4:0] aligned_age;
-
-  always_comb begin
-    for (int pair = 0; pair < IN_PAIRS; pair++)
-      age_value[pair] = ages_ready ? aligned_age[pair] : 5'(search_age);
-  end
-
-  assign age_load = control == S_WORD_WAIT || control == S_LOAD || ages_ready;
 
   // relative ages of the pairs against pair 0, one pair per cycle
   typedef logic signed [5:0] offset_t;
@@ -703,13 +900,14 @@ module link_rx
   end
 
   always_ff @(posedge clk) begin
-    if (state != AGES) begin
+    // kept after the ages state, since the aligned ages are loaded from these once the link locks
+    if (state == TRAIN) begin
       age_index <= '0;
       fetched_valid <= 1'b0;
       circular_valid <= 1'b0;
       offset_low <= '0;
       offset_high <= '0;
-    end else begin
+    end else if (state == AGES) begin
       if (age_index < 3'(IN_PAIRS))
         age_index <= age_index + 3'd1;
       fetched_valid <= age_index < 3'(IN_PAIRS);
@@ -751,12 +949,12 @@ module link_rx
     moved <= chosen - offset_t'({2'b00, match_age[0]});
   end
 
+  assign aligned_age = 5'(chosen + offset[index]);
+
   // an odd number of words between the found and chosen ages moves the strobe by one word
   always_ff @(posedge clk) begin
     flip <= moved == 6'sd7 || moved == -6'sd7;
     base_ok <= chosen + offset_high <= offset_t'(MAX_AGE - AGE_MARGIN);
-    for (int pair = 0; pair < IN_PAIRS; pair++)
-      aligned_age[pair] <= 5'(chosen + offset[pair]);
   end
 
   // frame assembly
@@ -817,15 +1015,29 @@ module link_rx
   assign expected_gap = expected >= 12'(GAP_FIRST);
   assign crossing_ok = field == expected[3:0];
 
+  // 12-bit crossing from the 4-bit field, nearest to the local view, registered with the checks
+  logic [3:0]  delta;
+  logic [12:0] extended;
+
+  assign delta = field - view_bx[3:0];
+
+  always_comb begin
+    extended = {1'b0, view_bx} + {{9{delta[3]}}, delta};
+    if (extended[12])
+      extended = extended + 13'(ORBIT_LENGTH);
+    else if (extended >= 13'(ORBIT_LENGTH))
+      extended = extended - 13'(ORBIT_LENGTH);
+  end
+
   logic        checked_valid;
   logic        checked_data;
   logic        checked_crc;
   logic        checked_crossing;
   logic        checked_window;
   logic        checked_training;
+  logic        checked_settled;
   logic        checked_gap;
-  logic [3:0]  checked_field;
-  logic [11:0] checked_view;
+  logic [11:0] checked_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -837,24 +1049,10 @@ module link_rx
       checked_crossing <= crossing_ok;
       checked_window <= window;
       checked_training <= all_training;
+      checked_settled <= tracking && quiet >= 4'(SETTLE);
       checked_gap <= expected_gap;
-      checked_field <= field;
-      checked_view <= view_bx;
+      checked_count <= extended[11:0];
     end
-  end
-
-  // 12-bit crossing from the 4-bit field, nearest to the local view
-  logic [3:0]  delta;
-  logic [12:0] extended;
-
-  assign delta = checked_field - checked_view[3:0];
-
-  always_comb begin
-    extended = {1'b0, checked_view} + {{9{delta[3]}}, delta};
-    if (extended[12])
-      extended = extended + 13'(ORBIT_LENGTH);
-    else if (extended >= 13'(ORBIT_LENGTH))
-      extended = extended - 13'(ORBIT_LENGTH);
   end
 
   logic [3:0]  settle;
@@ -877,7 +1075,7 @@ module link_rx
     if (rst) begin
       state <= IDLE;
       train <= 1'b0;
-      ages_ready <= 1'b0;
+      ages_request <= 1'b0;
       strobe_parity <= 1'b0;
       expected <= '0;
       good_run <= '0;
@@ -887,7 +1085,7 @@ module link_rx
       retrain_count <= '0;
     end else begin
       train <= 1'b0;
-      ages_ready <= 1'b0;
+      ages_request <= 1'b0;
 
       if (state >= LOCK && retrain) begin
         train <= 1'b1;
@@ -916,7 +1114,7 @@ module link_rx
             settle <= settle + 4'd1;
             if (settle == 4'd15) begin
               if (base_ok) begin
-                ages_ready <= 1'b1;
+                ages_request <= 1'b1;
                 strobe_parity <= strobe_parity ^ flip;
                 state <= LOCK;
               end else begin
@@ -928,11 +1126,11 @@ module link_rx
             end
           end
 
-          // first data frame after the gap sets the frame count
+          // first data frame after the gap and after the aligned ages have settled sets the frame count
           LOCK: begin
-            if (checked_valid && !checked_window && !checked_training) begin
+            if (checked_valid && !checked_window && !checked_training && checked_settled) begin
               if (checked_crc) begin
-                expected <= extended[11:0] == 12'(LAST_BX) ? 12'd0 : extended[11:0] + 12'd1;
+                expected <= checked_count == 12'(LAST_BX) ? 12'd0 : checked_count + 12'd1;
                 good_run <= 4'd1;
                 crc_run <= '0;
                 state <= CONFIRM;
@@ -977,10 +1175,11 @@ module link_rx
   end
 
   // buffer write, straight from the crossing words
+  // The stubs of an error entry are written as received, since the buffer never reads them out.
   assign wr_en = state == ALIGNED && frame_valid && !expected_gap;
   assign wr_crossing = expected;
   assign wr_error = !crc_ok || !crossing_ok || window;
-  assign wr_stubs = wr_error ? 72'd0 : frame[IN_FRAME_BITS - 1 -: 72];
+  assign wr_stubs = frame[IN_FRAME_BITS - 1 -: 72];
 
   // error counters
   always_ff @(posedge clk) begin

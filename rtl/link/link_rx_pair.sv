@@ -1,85 +1,98 @@
 module link_rx_pair
   import tf_pkg::*;
 (
-  input  logic        clk,
-  input  logic        rst,
+  input  logic              clk,
+  input  logic              rst,
 
-  input  logic [6:0]  raw_word,
+  input  logic [6:0]        raw_word,
 
-  output logic        delay_loadn,
-  output logic        delay_move,
-  output logic        delay_direction,
+  output logic              delay_loadn,
+  output logic              delay_move,
+  output logic              delay_direction,
 
-  input  logic        strobe,
+  input  logic              strobe,
 
-  input  logic        load,
-  input  logic        step,
-  input  logic        step_enable,
-  input  logic        step_down,
-  input  logic        goal_load,
-  input  logic [6:0]  goal_value,
-  input  logic        to_goal,
+  input  logic              load,
+  input  logic              reload,
+  input  logic              step,
+  input  logic              relative,
+  input  logic              step_enable,
+  input  logic              step_down,
+  input  logic              step_own,
+  input  logic              aim_point,
+  input  logic              point_load,
+  input  logic [6:0]        point_value,
+  input  logic              up_load,
+  input  logic              up_value,
 
-  input  logic        look_first,
-  input  logic        look_next,
-  input  logic        scan_clear,
-  input  logic        scan_update,
-  input  logic        scan_best,
+  input  logic              look_first,
+  input  logic              look_next,
+  input  logic              coarse_clear,
+  input  logic              coarse_update,
+  input  logic [3:0]        coarse_index,
+  input  logic              fine_update,
+  input  logic              fine_region,
 
-  input  logic        age_load,
-  input  logic [4:0]  age_value,
-  input  logic        age_up,
-  input  logic        age_down,
-  input  logic        age_enable,
-  input  logic        match_clear,
-  input  logic        match_check,
+  input  logic              age_load,
+  input  logic [4:0]        age_value,
+  input  logic [2:0]        slip_value,
+  input  logic [1:0]        delay_value,
+  input  logic              match_clear,
+  input  logic              match_check,
+  input  logic [3:0]        match_value,
 
-  output logic [13:0] crossing_word,
-  output logic        word_valid,
-  output logic        is_training,
-  output logic        look_pattern,
-  output logic        found,
-  output logic [3:0]  match_age,
-  output logic [6:0]  tap,
-  output logic [4:0]  age,
-  output logic [6:0]  centre,
-  output logic [6:0]  eye_width
+  input  logic              eye_load,
+  input  logic [6:0]        eye_value,
+
+  output logic [13:0]       crossing_word,
+  output logic              word_valid,
+  output logic              is_training,
+  output logic              look_pattern,
+  output logic              found,
+  output logic [3:0]        match_age,
+  output logic [4:0]        age,
+  output logic [6:0]        tap,
+  output logic              at_goal,
+  output logic [6:0]        point,
+  output logic              has_run,
+  output logic              fine_up,
+  output logic [3:0]        run_first,
+  output logic [3:0]        run_last,
+  output logic [2:0]        fine_count_first,
+  output logic [2:0]        fine_count_second,
+  output logic [6:0]        eye_width
 );
 
   localparam logic [13:0] PATTERN = {TRAIN_WORD0, TRAIN_WORD1};
 
-  // bit slip and word delay
+  // bit slip, as three shifts of one, two and four bits
   logic [6:0]  raw_last;
   logic [13:0] raw_pair;
   logic [2:0]  slip;
   logic [1:0]  word_delay;
+  logic [12:0] shift_1;
+  logic [10:0] shift_2;
   logic [6:0]  slipped;
-  logic [6:0]  aligned_1;
-  logic [6:0]  aligned_2;
-  logic [6:0]  aligned_3;
-  logic [13:0] window;
+  logic [6:0]  aligned;
+  logic [13:0] earlier;
 
   assign raw_pair = {raw_last, raw_word};
-  assign slipped = raw_pair[{1'b0, slip} +: 7];
+  assign shift_1 = slip[0] ? raw_pair[13:1] : raw_pair[12:0];
+  assign shift_2 = slip[1] ? shift_1[12:2] : shift_1[10:0];
+  assign slipped = slip[2] ? shift_2[10:4] : shift_2[6:0];
 
   always_ff @(posedge clk) begin
     raw_last <= raw_word;
-    aligned_1 <= slipped;
-    aligned_2 <= aligned_1;
-    aligned_3 <= aligned_2;
+    aligned <= slipped;
   end
 
-  always_comb begin
-    case (word_delay)
-      2'd0:    window = {aligned_1, slipped};
-      2'd1:    window = {aligned_2, aligned_1};
-      default: window = {aligned_3, aligned_2};
-    endcase
-  end
-
+  // a word delay of one takes the word one cycle before the strobe, and a delay of two the word of the strobe
+  // before, so no word is selected after the registers
   always_ff @(posedge clk) begin
-    if (strobe)
-      crossing_word <= window;
+    if (strobe ^ word_delay[0]) begin
+      earlier <= {aligned, slipped};
+      crossing_word <= word_delay[1] ? earlier : {aligned, slipped};
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -91,58 +104,112 @@ module link_rx_pair
 
   assign is_training = crossing_word == PATTERN;
 
-  // age in bits, as a slip of 0 to 6 and a delay of 0 to 2 words
-  always_comb begin
-    case (word_delay)
-      2'd0:    age = 5'(slip);
-      2'd1:    age = 5'(slip) + 5'd7;
-      default: age = 5'(slip) + 5'd14;
-    endcase
-  end
-
+  // age in bits as a slip of 0 to 6 and a delay of 0 to 2 words, worked out by the link
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || load) begin
       slip <= '0;
       word_delay <= '0;
+      age <= '0;
     end else if (age_load) begin
-      if (age_value >= 5'd14) begin
-        word_delay <= 2'd2;
-        slip <= 3'(age_value - 5'd14);
-      end else if (age_value >= 5'd7) begin
-        word_delay <= 2'd1;
-        slip <= 3'(age_value - 5'd7);
-      end else begin
-        word_delay <= 2'd0;
-        slip <= 3'(age_value);
-      end
-    end else if (age_enable && age_up) begin
-      if (slip == 3'd6) begin
-        slip <= '0;
-        word_delay <= word_delay + 2'd1;
-      end else begin
-        slip <= slip + 3'd1;
-      end
-    end else if (age_enable && age_down) begin
-      if (slip == 3'd0) begin
-        slip <= 3'd6;
-        word_delay <= word_delay - 2'd1;
-      end else begin
-        slip <= slip - 3'd1;
+      slip <= slip_value;
+      word_delay <= delay_value;
+      age <= age_value;
+    end
+  end
+
+  // coarse scan: taps 8k + 7, the longest run of one stable word, the first of equal runs kept
+  logic [13:0] look_word;
+  logic        look_stable;
+  logic [13:0] run_word;
+  logic [3:0]  run_start;
+  logic [4:0]  run_count;
+  logic [13:0] best_word;
+  logic [4:0]  best_count;
+  logic        same;
+  logic        better;
+  logic [4:0]  grown;
+
+  // the decisions are registered in every cycle, so the update after a look takes them from flip-flops
+  always_ff @(posedge clk) begin
+    same <= look_stable && run_count != 5'd0 && look_word == run_word;
+    grown <= look_stable && run_count != 5'd0 && look_word == run_word ? run_count + 5'd1 : 5'(look_stable);
+  end
+
+  assign better = grown > best_count;
+
+  always_ff @(posedge clk) begin
+    if (coarse_clear) begin
+      run_count <= '0;
+      best_count <= '0;
+    end else if (coarse_update) begin
+      run_count <= grown;
+      run_word <= look_word;
+      if (!same)
+        run_start <= coarse_index;
+      if (better) begin
+        best_count <= grown;
+        best_word <= look_word;
+        run_first <= same ? run_start : coarse_index;
+        run_last <= coarse_index;
       end
     end
   end
 
-  // delay line: LOADN to tap 0, or one MOVE pulse per step, which the cell takes on its falling edge
-  logic [6:0] goal;
-  logic       moving;
+  assign has_run = best_count != 5'd0;
+
+  // fine scan: seven taps on each side of the run, the first side from outside towards the run and the second
+  // from the run outwards, each counting the taps next to the run that show its word
+  logic fine_pass;
+  logic fine_broken;
+
+  always_ff @(posedge clk)
+    fine_pass <= look_stable && look_word == best_word;
 
   always_ff @(posedge clk) begin
-    if (goal_load)
-      goal <= goal_value;
+    if (coarse_clear) begin
+      fine_count_first <= '0;
+      fine_count_second <= '0;
+      fine_broken <= 1'b0;
+    end else if (fine_update && !fine_region) begin
+      fine_count_first <= fine_pass ? fine_count_first + 3'd1 : 3'd0;
+    end else if (fine_update) begin
+      if (fine_pass && !fine_broken)
+        fine_count_second <= fine_count_second + 3'd1;
+      else
+        fine_broken <= 1'b1;
+    end
+  end
+
+  // order of the fine scan, set by the link: up from tap 0 to the lower side first, or down from 127
+  always_ff @(posedge clk) begin
+    if (up_load)
+      fine_up <= up_value;
+  end
+
+  // delay line: steps of the link for the pairs of the mask, or steps towards a goal of its own, one MOVE pulse
+  // per step, which the cell takes on its falling edge
+  logic [6:0] goal;
+  logic       down;
+  logic       enabled;
+
+  always_ff @(posedge clk) begin
+    if (rst || load)
+      goal <= '0;
+    else if (aim_point && step_enable)
+      goal <= point;
   end
 
   always_ff @(posedge clk) begin
-    if (rst || load) begin
+    if (point_load)
+      point <= point_value;
+  end
+
+  assign at_goal = tap == goal;
+  assign down = relative ? (step_own ? !fine_up : step_down) : goal < tap;
+  assign enabled = (relative ? step_enable : !at_goal) && !(down ? tap == 7'd0 : tap == 7'd127);
+
+  always_ff @(posedge clk) begin
+    if (rst || load || (reload && fine_up)) begin
       delay_loadn <= 1'b0;
       delay_move <= 1'b0;
       tap <= '0;
@@ -151,23 +218,18 @@ module link_rx_pair
       delay_move <= 1'b0;
       if (delay_move)
         tap <= delay_direction ? tap - 7'd1 : tap + 7'd1;
-      else if (step && step_enable && !(to_goal && tap == goal))
+      else if (step && enabled)
         delay_move <= 1'b1;
     end
   end
 
-  // the direction follows the sequencer, which holds it steady around every pulse
-  assign moving = delay_move;
-
+  // the link starts no step in the cycle after a new move, so the direction is settled around every pulse
   always_ff @(posedge clk) begin
-    if (!moving)
-      delay_direction <= step_down;
+    if (!delay_move)
+      delay_direction <= down;
   end
 
   // one look: the first word, then every later word must equal it
-  logic [13:0] look_word;
-  logic        look_stable;
-
   always_ff @(posedge clk) begin
     if (look_first) begin
       look_word <= crossing_word;
@@ -179,36 +241,6 @@ module link_rx_pair
 
   assign look_pattern = look_stable && look_word == PATTERN;
 
-  // longest run of taps with the same stable word
-  logic [13:0] run_word;
-  logic [6:0]  run_start;
-  logic [6:0]  run_len;
-  logic [6:0]  best_start;
-
-  always_ff @(posedge clk) begin
-    if (rst || scan_clear) begin
-      run_len <= '0;
-      eye_width <= '0;
-      best_start <= '0;
-    end else if (scan_update) begin
-      if (look_stable && run_len != 7'd0 && look_word == run_word) begin
-        if (run_len != '1)
-          run_len <= run_len + 7'd1;
-      end else if (look_stable) begin
-        run_word <= look_word;
-        run_start <= tap;
-        run_len <= 7'd1;
-      end else begin
-        run_len <= '0;
-      end
-    end else if (scan_best && run_len > eye_width) begin
-      best_start <= run_start;
-      eye_width <= run_len;
-    end
-  end
-
-  assign centre = best_start + ((eye_width - 7'd1) >> 1);
-
   // word boundary
   always_ff @(posedge clk) begin
     if (rst || match_clear) begin
@@ -216,8 +248,15 @@ module link_rx_pair
       match_age <= '0;
     end else if (match_check && look_pattern && !found) begin
       found <= 1'b1;
-      match_age <= 4'(age);
+      match_age <= match_value;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      eye_width <= '0;
+    else if (eye_load)
+      eye_width <= eye_value;
   end
 
 endmodule

@@ -129,6 +129,12 @@ module pt_lookup
 
   assign ref_seen = ref_sample_q != ref_previous_q;
 
+  // equal start values, so that power-up counts no crossing
+  initial begin
+    ref_sample_q   = 1'b0;
+    ref_previous_q = 1'b0;
+  end
+
   always_ff @(posedge core_clk) begin
     ref_sample_q   <= ref_toggle_xfer_q;
     ref_previous_q <= ref_sample_q;
@@ -211,6 +217,11 @@ module pt_lookup
   logic [1:0] sram_count;
 
   assign mark_seen = mark_sample_q != mark_previous_q;
+
+  initial begin
+    mark_sample_q   = 1'b0;
+    mark_previous_q = 1'b0;
+  end
 
   always_ff @(posedge sram_clk) begin
     mark_sample_q   <= phase_mark_xfer_q;

@@ -35,7 +35,11 @@ module sram_io #(
   // It only runs out of reset, so the SRAM never takes the power-up state of the
   // control registers below, which have no reset of their own. A reset routed to
   // the I/O cells would have to arrive within half a cycle of the falling edge.
+  // off from power-up, since an asynchronous reset that is high from the start acts
+  // only from its first edge in simulation
   logic clock_on_q;
+
+  initial clock_on_q = 1'b0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)

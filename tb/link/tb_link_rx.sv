@@ -16,6 +16,9 @@ module tb_link_rx;
   parameter int SILENT_CROSSINGS = 60;
   parameter int MAX_ORBITS = 60;
 
+  // gap windows from the start of a training to the alignment, the bound derived in the link receiver chapter
+  parameter int TRAIN_GAPS = 6;
+
   // arrival offsets from read_offset - slack_recorded - 7, with the slack each link records (links 4 to 0)
   parameter logic [NUM_LINKS-1:0][6:0] ARRIVAL_OFFSET = {7'd5, 7'd5, 7'd4, 7'd4, 7'd2};
 
@@ -28,6 +31,12 @@ module tb_link_rx;
   localparam logic [5:0] SLACK_LOW = 6'd1;
   localparam logic [5:0] SLACK_HIGH = 6'd12;
 
+  // the tracking run probes 24 taps from the centre, so a few taps of drift fail a probe and a centre near 27
+  // reaches the lower limit and moves by one unit interval
+  localparam logic [4:0] TRACK_PROBE_TAPS = 5'd24;
+  parameter int TRACK_ORBITS = 30;
+  parameter int TRACK_STEP_PS = 20;
+
   int errors = 0;
   bit stop_on_error = 1'b0;
   int reported [string];
@@ -35,6 +44,8 @@ module tb_link_rx;
   function automatic string mode_name();
     if ($test$plusargs("silent"))
       return "silent";
+    if ($test$plusargs("tracking"))
+      return "tracking";
     return "bringup";
   endfunction
 
@@ -45,6 +56,8 @@ module tb_link_rx;
       "timeout", "bc0", "offset": return "alignment";
       "slot order": return "slot_order";
       "silent": return "silent";
+      "training time": return "training_time";
+      "tracking": return "tracking";
       default: return "delivery";
     endcase
   endfunction
@@ -309,7 +322,7 @@ module tb_link_rx;
     .read_valid          (read_valid),
     .read_bx             (read_bx),
     .read_phase          (read_phase),
-    .probe_taps          (PROBE_TAPS),
+    .probe_taps          (tracking_test ? TRACK_PROBE_TAPS : PROBE_TAPS),
     .ui_taps             (UI_TAPS),
     .crc_error_limit     (CRC_LIMIT),
     .crossing_error_limit(CROSSING_LIMIT),
@@ -556,17 +569,37 @@ module tb_link_rx;
 
   longint first_aligned [NUM_LINKS];
 
-  // alignment times, in gaps after the counter was set
-  always @(tick)
+  // alignment times, in gaps after the counter was set, and in gaps after the training began for the training time
+  int train_gaps = TRAIN_GAPS;
+  int trained_from [NUM_LINKS];
+  logic [NUM_LINKS-1:0][2:0] state_seen;
+
+  initial begin
+    void'($value$plusargs("train_gaps=%d", train_gaps));
     for (int l = 0; l < NUM_LINKS; l++)
+      trained_from[l] = 0;
+  end
+
+  always @(tick) begin
+    for (int l = 0; l < NUM_LINKS; l++) begin
+      // a drop from aligned to training counts from the windows seen so far, the first training from the counter set
+      if (link_state[l] == 3'd1 && state_seen[l] == 3'd5)
+        trained_from[l] = window_count[l];
       if (aligned[l] === 1'b1 && first_aligned[l] < 0) begin
         first_aligned[l] = crossing;
-        $display("link %0d aligned in crossing %0d (position %0d), %0d gap windows after the counter was set", l,
-                 crossing, position, window_count[l]);
+        $display("%s, %0d gap windows after the counter was set, %0d after its training began",
+                 $sformatf("link %0d aligned in crossing %0d (position %0d)", l, crossing, position), window_count[l],
+                 window_count[l] - trained_from[l]);
         check(valid_seen_ps >= 0, "early", $sformatf("link %0d aligned before the counter was set", l));
+        check(window_count[l] - trained_from[l] <= train_gaps, "training time",
+              $sformatf("link %0d took %0d gap windows to align, more than %0d", l, window_count[l] - trained_from[l],
+                        train_gaps));
       end else if (aligned[l] !== 1'b1) begin
         first_aligned[l] = -1;
       end
+    end
+    state_seen <= link_state;
+  end
 
   task automatic report_links();
     for (int l = 0; l < NUM_LINKS; l++) begin
@@ -582,8 +615,17 @@ module tb_link_rx;
     end
   endtask
 
+  bit tracking_test;
+
+  initial tracking_test = $test$plusargs("tracking");
+
   initial begin : run
     longint limit;
+    int track_orbits = TRACK_ORBITS;
+    logic [7:0] retrains_before;
+    logic [7:0] jumps_before;
+    logic [IN_PAIRS-1:0][6:0] taps_before;
+    bit dropped;
     longint silent_start;
     logic [5:0] slack_before;
     logic [15:0] errors_before;
@@ -596,6 +638,9 @@ module tb_link_rx;
     silent_test = $test$plusargs("silent");
     if (silent_test)
       link_active = NUM_LINKS'((1 << SILENT_LINK) | 1);
+    if (tracking_test)
+      link_active = NUM_LINKS'(1);
+    void'($value$plusargs("track_orbits=%d", track_orbits));
     for (int l = 0; l < NUM_LINKS; l++)
       first_aligned[l] = -1;
     void'($value$plusargs("max_orbits=%d", max_orbits));
@@ -648,6 +693,31 @@ module tb_link_rx;
                       slack_before));
       check(retrain_count[SILENT_LINK] != 8'd0, "silent", "silent link did not count a retrain");
     end
+    // link 0 arrives later by a step every two orbits, below the rate the probes follow, and must stay aligned
+    if (tracking_test && active_strict()) begin
+      retrains_before = retrain_count[0];
+      jumps_before = jump_count[0];
+      taps_before = pair_tap[0];
+      dropped = 1'b0;
+      $display("link 0 later by %0d ps every two orbits from crossing %0d for %0d orbits, probes at %0d taps",
+               TRACK_STEP_PS, crossing, track_orbits, TRACK_PROBE_TAPS);
+      for (int k = 1; k <= track_orbits; k++) begin
+        if (k % 2 == 0)
+          link[0].source.set_link_delay(longint'(LINK_DELAY_PS[0] + TRACK_STEP_PS * k / 2));
+        repeat (ORBIT) begin
+          @(tick);
+          if (aligned[0] !== 1'b1)
+            dropped = 1'b1;
+        end
+      end
+      $display("link 0 after %0d ps of drift: %0d one-UI moves, %0d retrains", TRACK_STEP_PS * track_orbits / 2,
+               jump_count[0] - jumps_before, retrain_count[0] - retrains_before);
+      for (int p = 0; p < IN_PAIRS; p++)
+        $display("  pair %0d: tap %0d before, %0d after", p, taps_before[p], pair_tap[0][p]);
+      check(!dropped && retrain_count[0] == retrains_before, "tracking", "link 0 lost its alignment while drifting");
+      check(jump_count[0] != jumps_before, "tracking", "no pair of link 0 moved by one unit interval");
+      check(pair_tap[0] != taps_before, "tracking", "no centre of link 0 followed the drift");
+    end
     repeat (200) @(tick);
 
     report_links();
@@ -664,13 +734,14 @@ module tb_link_rx;
     $display("simulated %0.3f ms, %0d crossings, %0.1f orbits", real'($time) / 1.0e9, crossing,
              real'(crossing) / real'(ORBIT));
     begin
-      string groups [6];
+      string groups [8];
       int counts [string];
-      groups = '{"unset_counter", "training_window", "alignment", "delivery", "slot_order", "silent"};
+      groups = '{"unset_counter", "training_window", "alignment", "delivery", "slot_order", "training_time", "silent",
+                 "tracking"};
       foreach (reported[kind])
         counts[group_of(kind)] = (counts.exists(group_of(kind)) ? counts[group_of(kind)] : 0) + reported[kind];
       foreach (groups[g])
-        if (g < 5 || silent_test)
+        if (g < 6 || (g == 6 && silent_test) || (g == 7 && tracking_test))
           $display("RESULT link_rx.%s.%s %s", mode_name(), groups[g],
                    counts.exists(groups[g]) ? "FAIL" : "PASS");
     end

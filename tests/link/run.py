@@ -23,14 +23,18 @@ TX = ["rtl/control/reset_sync.sv", "rtl/top/clock_gen.sv", "rtl/link/tx_launch.s
       "rtl/link/link_tx.sv"]
 TX_CASES = ["restarts", "late_read", "race", "bringup"]
 
-LINK_GROUPS = ["unset_counter", "training_window", "alignment", "delivery", "slot_order"]
-LINK_RUNS = {"bringup": [], "silent": ["+silent"]}
+LINK_GROUPS = ["unset_counter", "training_window", "alignment", "delivery", "slot_order", "training_time"]
+LINK_RUNS = {"bringup": [], "silent": ["+silent"], "tracking": ["+tracking"]}
+# groups that only one run reports
+RUN_GROUPS = {"silent": ["silent"], "tracking": ["tracking"]}
 LINK_TIMEOUT = 900
 
 # bad inputs of the link bench, with the group of checks that must fail
 SELFCHECKS = [
     ("selfcheck.link_rx_timeout", ["+max_orbits=2"], "link_rx.bringup.alignment"),
     ("selfcheck.link_rx_early", ["+bad_early", "+stop_on_error", "+max_orbits=1"], "link_rx.bringup.unset_counter"),
+    ("selfcheck.link_rx_training_time", ["+train_gaps=4", "+stop_on_error"], "link_rx.bringup.training_time"),
+    ("selfcheck.link_rx_tracking", ["+tracking", "+track_orbits=2"], "link_rx.tracking.tracking"),
 ]
 
 # one-line faults planted in copies of the RTL, with the test that must catch each
@@ -237,7 +241,7 @@ def planted_unit(results, build, entry, clean, seed):
 
 
 def link_run(results, build, binary, mode, extra, needed=False):
-    tests = [f"link_rx.{mode}.{group}" for group in LINK_GROUPS + (["silent"] if mode == "silent" else [])]
+    tests = [f"link_rx.{mode}.{group}" for group in LINK_GROUPS + RUN_GROUPS.get(mode, [])]
     if not needed and not any(results.wanted(t) for t in tests):
         return
     if binary is None:
@@ -319,7 +323,7 @@ def main():
         print(f"{results.passed} passed, {results.failed} failed")
         return 1
 
-    link_tests = [f"link_rx.{m}.{g}" for m in LINK_RUNS for g in LINK_GROUPS + (["silent"] if m == "silent" else [])]
+    link_tests = [f"link_rx.{m}.{g}" for m in LINK_RUNS for g in LINK_GROUPS + RUN_GROUPS.get(m, [])]
     link_wanted = any(results.wanted(t) for t in link_tests + [check[0] for check in SELFCHECKS])
     link_plants = [p for p in PLANTS if p[1] == "link_rx" and results.wanted(f"planted.{p[0]}")]
     unit_plants = [p for p in PLANTS if p[1] != "link_rx"]
@@ -335,6 +339,8 @@ def main():
         if link_wanted or link_plants:
             # a planted fault is judged against this run, so it runs whenever one is wanted
             link_run(results, build, binary["path"], "bringup", [], needed=bool(link_plants))
+        if link_wanted:
+            link_run(results, build, binary.get("path"), "tracking", LINK_RUNS["tracking"])
 
     def chain_units():
         clean = {}

@@ -56,24 +56,24 @@ Open: see the known issues below.
 Each entry gives what is missed or weak and why. Figures name their run.
 
 1. **Core clock not met.** The core reaches 109.55, 106.48, 100.56 and 104.11 MHz on seeds 1, 7, 19 and 42 against 120 MHz, and the control clock misses on seeds 1 (124.78 MHz) and 19 (120.19 MHz), so no seed meets every clock and no bitstream was packed (`runs/pnr_seeds/README.md`). The worst core paths are inside the zone matchers, mostly routing. The zone matcher alone reaches 138 to 140 MHz out of context against the 160 MHz aim (`runs/ooc/zone_matcher.md`).
-2. **Clock crossings over their bounds.** The routed sram capture to sram transfer takes 4.88 to 5.38 ns against its 4.39 ns bound, 28 paths go from sram to sram capture, which the clock plan does not allow, and the tx word to tx sample path of the launch decode takes 0.92 to 1.45 ns where the decode assumes 0.23 to 0.74 ns (`runs/pnr_seeds/README.md`).
+2. **Clock crossings placed by hand.** The SRAM read registers and the launch decode's toggle copy and sampler are pinned to nextpnr 0.11.1 sites, which follow the frozen pinout (`runs/ooc/crossings.md`). On seed 1 of the full image every crossing was inside its bound after that. The delay-line control inputs are bounded by their structure (a LOADN, MOVE or DIRECTION port of an I/O logic cell), since nextpnr times them against a clock they do not have.
 3. **Latency margin.** The latency of 20 crossings holds with no core cycle to spare, and the front end reads the latest link with 10.3 ns of margin at `read_offset` 19 (`doc/units/top.rst`, `doc/specification.rst`).
 4. **Top-level bench not bit-exact.** `top.main` and `top.late` are listed misses. With the SRAM model loaded after its power-up fill (it was filled with zeros after the testbench loaded it, so every Pt word read as zero) and the per-link window offsets, 325 of 19,467 and 240 of 17,433 compared frames differ, all of them gap crossings that the link sink loses (it drops every other training crossing) except 21 crossings of `main` just before its tx restart, which its compare window still takes in (run of this commit's top-level tests in a separate build folder, `tests/expected_misses.txt`).
 5. **Size above the estimates.** The four zone matchers take 44,619 LUT4 cells (CCU2C counted twice) against 22,000, and the five link receivers 14,720 against 7,000 before their spy and playback memories. The packed image fills 85.0% of the logic cells before the spy, playback, Ethernet and memory test units are built (`runs/synth_first.md`), so those units will not fit without a smaller matcher or link receiver.
 6. **Units not built.** Spy and playback memories, Ethernet MAC and register protocol RTL, register bridges with tags and timeouts (R6), memory test (R7) and table load, SRAM read calibration (S2), link monitors. Their pins are driven idle (`doc/units/top.rst`).
 7. **Release checks not built.** Line coverage, the four-state Icarus run (Icarus 13 does not accept the unpacked array parameters of `patterns_pkg`), and the smoke test of the synthesized netlist.
 8. **CI time.** The test runner took 2,104 s of the `make ci` run of commit e3e460c, with the top-level scenarios at 821 and 852 s each, so CI takes about 45 minutes against the 20-minute aim.
-9. **Crossing table incomplete.** `scripts/timing_check.py` reports crossings missing from `constraints/crossings.csv`: control to crossing, control to tx marker, core to rx word and core to tx marker. The check has not yet been seen to fail on a path planted outside its bound, only on the real ones of item 2.
+9. **Crossing check by name.** The delay-line rule of `scripts/timing_check.py` relies on nextpnr's `$IOL` cell suffix, because its report carries no cell types. The check has been seen to fail on the planted reports of `tests/cases/timing/`.
 10. **Lint.** Verilator `-Wall` on the top level gives one VARHIDDEN warning (listed miss).
-11. **Link bench misses.** The slack after a frame written into the gap window, a read fired just before a one-cycle core reset, and a read dropped after a resync when `read_offset` is 2 modulo 3 (`tests/link/expected_misses.txt`).
-12. **Link training takes about 23 orbits** (2.1 ms), since the tap scan runs only inside the gap windows.
+11. **Link bench miss.** `align_buffer.read_reset_1_cycles` is a bench fault: the bench expects a strobe in the reset cycle and fails any strobe there (`tests/link/expected_misses.txt`).
+12. **Link training in 6 gap windows.** The coarse and fine tap scan aligns a link at most 5 orbits and 131 crossings (449 µs) after the start of its first training gap (`doc/units/link_rx.rst`). Between two eyes whose widths differ by less than about 14 taps, the coarse scan may pick either one.
 13. **Assumed figures.** DELAYF tap of 25 ps, PLL output-to-output skew of 0.30 ns, the bank 2 to bank 3 edge clock skew (200 ps, not measured by any tool here), SRAM and board delays, IDDR71B sampling window, the board delay of the tx launch decode (`doc/budgets.rst`, `doc/sim_models.rst`).
 14. **Thin budgets.** bc0 hold margin of -0.1 ns if the source changes bc0 1 to 3 ns after the clock, RGMII transmit 0.1 ns (`doc/budgets.rst`).
 15. **Drive strength.** nextpnr cannot set drive strength on 2.5 V outputs, so they run at the device default.
-16. **Pt lookup from random power-up contents.** With the register start values of Verilator seed 2, `core_locked` rises one crossing early and one forwarded SRAM clock edge reaches the SRAMs during the sram reset (`tests/sram/expected_misses.txt`). The table writes of the converters and builders are tested (`doc/unit_benches.rst`).
+16. **Power-up start values.** The Pt lookup and the SRAM clock enable now start from initial values, since a reset that is high from the start acts only from its first edge in simulation. The device sets every flip-flop to its initial value at configuration, which no bench here checks.
 17. **Pattern 10.** With 11 patterns, a key whose best road is pattern 10 rarely survives neighbour suppression, so the growth changes mostly which neighbour survives (`doc/model.rst`).
 18. **Window offsets from the slack.** The gap window of each link is placed from its recorded slack (`doc/units/top.rst`, Window offsets), which the top-level bench has run at the early and late arrival phases of `main` and `late` only.
 19. **Short crossing clock interruptions.** The crossing counter raises a recovery request on two consecutive bc0 mismatches and the sequencer starts recovery on a latched loss of PLL lock, but no top-level test yet interrupts the crossing clock from one missing edge upwards, and recovery at the top level with upstream links that never enter training mode is not yet tested.
-20. **TX buffer toggles after a late read.** In `link_tx`, one late read leaves that slot's written and read toggles one flip out of step, so every later read of the slot takes its entry before the toggle has passed the synchronizer. Its sticky `late`, `bx_error` and `publish_error` flags also set during normal bring-up, so `status` does not use them (`doc/units/top.rst`).
+20. **TX buffer lap tags.** Two writes of the same crossing between two reads of a slot show no change, and that frame leaves empty (`doc/units/link_tx.rst`).
 21. **Reset release order.** The tx word and marker domains are released before the others, unlike the order of `doc/clock_reset_plan.rst`, because the launch alignment runs in them.
 22. **Pt word check bits unused.** Nothing reads the `check` nibble of the Pt word, so synthesis removes the capture of SRAM data bits 17:14.

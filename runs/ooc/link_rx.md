@@ -1,58 +1,90 @@
 # Out-of-context runs: link receiver, alignment buffer, crossing counter
 
-Each unit was timed alone with `flow/ooc.sh` about a third above its clock: `link_rx` (one link, rx word clock) at 107 MHz, `align_buffer` at 160 MHz for both of its clocks, which judges the 80 MHz write side far harder than it runs, and `bx_counter` at 160 MHz. The pair cells (DELAYF, IDDR71B) sit in `rx_frontend`, outside `link_rx`, so no wrapper was needed. Because `flow/ooc.sh` leaves ports untimed, the path from the crossing words through the CRC into the buffer memories crosses the boundary between the two units and is timed by neither run. A combined run of one `link_rx` with its `align_buffer` covered it, with the rx clock at 107 MHz and the core clock at 160 MHz set by a pre-pack script.
+Each unit is timed alone with `flow/ooc.sh` about a third above its clock: `link_rx` (one link, rx word clock of 80 MHz) at 106 MHz, `align_buffer` at 160 MHz for both of its clocks, which judges the 80 MHz write side far harder than it runs, and `bx_counter` at 160 MHz. The pair cells (DELAYF, IDDR71B) sit in `rx_frontend`, outside `link_rx`, and their timing belongs to the link budget. `flow/ooc.sh` leaves ports untimed, so the path from the crossing words through the CRC into the buffer memories crosses the boundary between two runs. A combined run of one `link_rx` with its `align_buffer` covers it, with the rx clock at 106 MHz and the core clock at 160 MHz set by a pre-pack script. Tools were Yosys 0.69 and nextpnr-ecp5 0.11.1, seed 1 only.
 
 ```
-flow/ooc.sh link_rx 107 build/linkrx/ooc_link_rx rtl/pkg/tf_pkg.sv rtl/link/link_rx_pair.sv rtl/link/link_rx.sv
-flow/ooc.sh align_buffer 160 build/linkrx/ooc_align_buffer rtl/pkg/tf_pkg.sv rtl/link/align_buffer.sv
-flow/ooc.sh bx_counter 160 build/linkrx/ooc_bx_counter rtl/pkg/tf_pkg.sv rtl/core/bx_counter.sv
+flow/ooc.sh link_rx 106 build/lnk/ooc/link_rx_106f rtl/pkg/tf_pkg.sv rtl/link/link_rx_pair.sv rtl/link/link_rx.sv
+flow/ooc.sh link_rx 80 build/lnk/ooc/link_rx_80 rtl/pkg/tf_pkg.sv rtl/link/link_rx_pair.sv rtl/link/link_rx.sv
+flow/ooc.sh align_buffer 160 build/lnk/ooc/align_buffer_160 rtl/pkg/tf_pkg.sv rtl/link/align_buffer.sv
+flow/ooc.sh bx_counter 160 build/lnk/ooc/bx_counter_160 rtl/pkg/tf_pkg.sv rtl/core/bx_counter.sv
 ```
 
-## link_rx
+The sizes of all five links come from a flat synthesis of `rx_frontend` with the options of the full build, and the split by module from the same run with the hierarchy kept:
 
-The first version gave every pair its own training state machine and missed badly, at 31.2 MHz with 5,299 TRELLIS_COMB cells and six MULT18X18D for one link. Multiplications by 7 for the pair age, which Yosys sent to the multipliers, sat on the path of a six-way minimum of the pair offsets. Writing the age arithmetic out removed the multipliers (52.7 MHz). Moving the training and tracking into one control per link, with the six pairs in lockstep and their per-pair decisions taken one pair at a time, cut the link to 2,992 sites (74.8 MHz). The CRC, written as a bit-serial loop, then set the path at about ten LUT levels. It is now eight parity trees whose masks are computed at elaboration, and the frame checks feed the link state one cycle after the write, which itself still takes them in its own cycle (91.4 MHz). The last path was the pair offsets: a multiplexer, a subtraction and the running minimum in one cycle. It now runs over three registered stages.
+```
+yosys -p "read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v --top rx_frontend rtl/pkg/tf_pkg.sv rtl/link/link_rx_pair.sv rtl/link/link_rx.sv rtl/link/align_buffer.sv rtl/link/rx_frontend.sv; synth_ecp5 -top rx_frontend -abc9 -nowidelut; stat"
+yosys -p "read_slang --keep-hierarchy -v $(yosys-config --datdir)/ecp5/cells_bb.v --top rx_frontend (same files); synth_ecp5 -top rx_frontend -nowidelut -noflatten; stat"
+```
+
+`flow/ooc.sh rx_frontend 80 ...` stops at elaboration (`unknown module 'DELAYF'`, `'IDDR71B'`), since it reads no cell library, so the front end was only synthesized, not placed. The before figures are the same commands on the files of commit 6d333dc.
+
+## First runs
+
+The first `link_rx` gave every pair its own training state machine and missed badly, at 31.2 MHz with 5,299 TRELLIS_COMB cells and six MULT18X18D for one link. The age arithmetic, which Yosys sent to the multipliers, was written out, the training moved into one control per link with the pairs in lockstep, the CRC became eight parity trees with masks computed at elaboration, and the pair offsets ran over three registered stages (116.63 MHz at 107 MHz). In `align_buffer` the slack measurement was spread over five stages, the crossing number and error bit moved to LUT RAM so the read compares them in its own cycle, and the slot encoder became an OR of the arrived slots (170.24 MHz at 160 MHz). In `bx_counter` the read schedule and the gap windows were registered from the counter with thresholds registered from the configuration (202.92 MHz at 160 MHz).
 
 ```
 Info: Max frequency for clock 'clk': 31.24 MHz (FAIL at 107.00 MHz)
-Info: Max frequency for clock 'clk': 116.63 MHz (PASS at 107.00 MHz)
-```
-
-## align_buffer
-
-The slack measurement was one cycle from the written toggles through the slot encoder, the orbit-wrap correction and the window compares (55.2 MHz at 160 MHz). It now runs over five stages, since nothing waits for it. The read then hit the block RAM output, which arrives 4.1 ns after the clock, and compared the stored crossing number after it (102.3 MHz). The crossing number and error bit moved to LUT RAM, whose read is combinational, so the comparison happens in the read cycle and the block RAM data go only through one AND gate into the stub register. This also saves one DP16KD per link. Splitting the wrap correction of the slack from its subtraction closed the last path of the unit alone (175.8 MHz). The combined run with `link_rx` then failed the core clock at 155.0 MHz on the slot encoder of the arrived toggles, a chain of ten LUTs from the loop that picks the lowest slot. Only one slot arrives per crossing, so the encoder is now the OR of the slots that have each bit set, one stage after the toggles are compared.
-
-```
 ERROR: Max frequency for clock    'clk': 55.16 MHz (FAIL at 160.00 MHz)
-ERROR: Max frequency for clock 'core_clk': 155.04 MHz (FAIL at 160.00 MHz)
-Info: Max frequency for clock    'clk': 170.24 MHz (PASS at 160.00 MHz)
-Info: Max frequency for clock 'wr_clk': 298.86 MHz (PASS at 160.00 MHz)
-Info: Max frequency for clock 'core_clk': 195.08 MHz (PASS at 160.00 MHz)
-Info: Max frequency for clock   'rx_clk': 108.70 MHz (PASS at 107.01 MHz)
-```
-
-The last two lines are the combined run.
-
-## bx_counter
-
-The read schedule and the five gap windows were computed from the next state of the counter, so the bc0 load, the increment, a subtraction with wrap and a comparison made one path (86.9 MHz, which fails even the 120 MHz core clock). They are now registered from the counter with the offset reduced by one cycle, and the wrap is folded into thresholds registered from the configuration. An offset of 0 therefore acts as 1. The divisions by 3 of the offsets became a multiplication by 43 and a shift.
-
-```
 ERROR: Max frequency for clock     'clk': 86.88 MHz (FAIL at 160.00 MHz)
-Info: Max frequency for clock     'clk': 202.92 MHz (PASS at 160.00 MHz)
+```
+
+## Coarse and fine scan
+
+The scan of all 128 taps took about 23 orbits. It now looks at every eighth tap and then at the seven taps on each side of each pair's longest coarse run (`doc/units/link_rx.rst`, Training). The first version of the new control put the fine scan order, the start taps, a clipping adder for every move and the age decoder into each pair, and one link grew from 2,757 to 3,472 LUT4 sites with the hierarchy kept (a CCU2C counted twice). The link bench passed, in 6.1 orbits instead of 24.1.
+
+Where the LUTs went was found by synthesizing one pair and one link with one function removed at a time. The three-way word delay multiplexer after the aligned words cost 48 LUT4 per pair and the bit slip 36, because `-nowidelut` leaves no wide multiplexers. The delay now moves the capture of the crossing word instead: one cycle before the strobe for a delay of one, and the word of the strobe before for a delay of two, so a two-way multiplexer before the register remains, and the slip is three shifts of one, two and four bits. The coarse run tracker cost 81 LUT4 per pair, mostly copies of the word compare that ABC made for every register it fed. Its decisions are now registered one cycle before the update that uses them. The fine start taps, the order, the age decoder and the age copy moved to the link, where one pair at a time is worked out. The moves became either counted steps for a mask of pairs or steps to a goal per pair, which removed the adder from every pair. The centre and the tracking corrections share one placement stage, and the centre is worked out as 4 (first + last) + 7 − below + (below + above) / 2 instead of three wide adders in a chain.
+
+One pair now takes 156 LUT4 and 16 CCU2C (188 sites) against 191 and 25 (241) before. The rest of one link (the control, the CRC, the frame checks and counters) takes 1,010 to 1,022 LUT4 and 187 CCU2C against 898 and 207, since the two-stage scan, its goal computations and the pipelined age search are new. Removing one function at a time from the final link gives what each costs:
+
+| Function of one link | LUT4 | CCU2C |
+|---|---|---|
+| pair ages against pair 0 and the chosen base (AGES) | 99 | 44 |
+| probes, corrections and one-UI moves | 161 | 10 |
+| CRC | 97 | 0 |
+| frame count from the crossing field | 29 | 26 |
+| CRC, crossing and window error counters | 19 | 23 |
+
+The AGES block is the largest single item left. It does its comparisons in parallel on 6-bit values and could be made serial, which was not done.
+
+In `align_buffer` the distance of a slot after the orbit wrap is now taken modulo 16 crossings, which fixes the slack after a frame written into the gap (`align_buffer.gap_write`) and drops a 13-bit subtraction and the saturation at 63: 235 LUT4 and 67 CCU2C against 262 and 81. `bx_counter` changed by one term (a load that agrees with the counter keeps `read_valid`).
+
+## Timing
+
+The first placement of the new link reached 109.00 MHz at 106 MHz. The path ran from the registered crossing field through the 13-bit extension of the frame count, its orbit wrap, the increment and its wrap into `expected` (9.17 ns, 5.53 ns of it routing). The extension is now worked out from the field and the view in the cycle the frame is checked and registered with the checks, and the lock state only adds one (141.44 MHz). The worst path of the final link is in the choice of the base age (`start`, `target`, `chosen`), 7.3 ns.
+
+```
+Info: Max frequency for clock 'clk': 109.00 MHz (PASS at 106.00 MHz)
+Info: Max frequency for clock 'clk': 136.28 MHz (PASS at 106.00 MHz)
+```
+
+The combined run synthesized a wrapper of one `link_rx` and one `align_buffer`, connected as in `rx_frontend` with every other signal on its ports, with the settings of `flow/ooc.sh`, and placed it with `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --seed 1 --pre-pack clocks.py`, where `clocks.py` calls `ctx.addClock("rx_clk", 106)` and `ctx.addClock("core_clk", 160)`. The wrapper is not part of the tree.
+
+```
+Info: Max frequency for clock 'core_clk': 172.71 MHz (PASS at 160.00 MHz)
+Info: Max frequency for clock   'rx_clk': 138.75 MHz (PASS at 106.01 MHz)
 ```
 
 ## Results
 
-| Run | Target MHz | Before MHz | After MHz | LUT4 | CCU2C | FF | Other |
-|---|---|---|---|---|---|---|---|
-| `link_rx` | 107 | 31.24 | 116.63 | 1885 | 356 | 1275 | |
-| `align_buffer`, core clock | 160 | 55.16 | 170.24 | 259 | 81 | 379 | 2 DP16KD, 4 DPR16X4 |
-| `align_buffer`, write clock | 160 | 305.62 | 298.86 | | | | |
-| `bx_counter` | 160 | 86.88 | 202.92 | 382 | 306 | 319 | |
-| `link_rx` with `align_buffer`, rx / core | 107 / 160 | 115.45 / 155.04 | 108.70 / 195.08 | | | | |
+| Figure | Before | After | Command |
+|---|---|---|---|
+| `link_rx` LUT4, CCU2C, FF | 1,885, 356, 1,275 | 1,946, 283, 1,589 | `flow/ooc.sh link_rx 106 ...` |
+| `link_rx` at 106 MHz | 116.63 MHz | 136.28 MHz | same |
+| `align_buffer` LUT4, CCU2C, FF | 262, 81, 379 | 235, 67, 367 | `flow/ooc.sh align_buffer 160 ...` |
+| `align_buffer` core, write clock at 160 MHz | 169.66, 260.15 MHz | 164.28, 259.54 MHz | same |
+| `bx_counter` LUT4, CCU2C, FF | 382, 306, 319 | 383, 306, 319 | `flow/ooc.sh bx_counter 160 ...` |
+| `bx_counter` at 160 MHz | 202.92 MHz | 196.00 MHz | same |
+| combined rx, core clock | not run on this commit | 138.75, 172.71 MHz | wrapper with `clocks.py`, above |
+| `rx_frontend` LUT4, CCU2C | 10,407, 2,159 | 10,658, 1,715 | flat `yosys ... stat`, above |
+| `rx_frontend` LUT4 sites (CCU2C twice) | 14,725 | 14,088 | same |
+| `rx_frontend` FF, DP16KD, DPR16X4 | 8,022, 10, 20 | 9,532, 10, 20 | same |
+| one pair, LUT4 sites with hierarchy | 241 | 188 | hierarchical `yosys ... stat`, above |
+| link bench bring-up, simulated | 24.1 orbits (2.152 ms) | 6.1 orbits (0.548 ms) | `python3 tests/link/run.py --build build/lnk/run5` |
+| link bench silent run, simulated | 46.1 orbits (4.112 ms) | 12.1 orbits (1.083 ms) | same |
+| link benches, wall time | 368 s | 340 s, with the tracking run (35.2 orbits) added | same |
 
-LUT4, CCU2C and flip-flop counts are the Yosys `stat` of each run. The combined run synthesized a small wrapper of one `link_rx` and one `align_buffer` with the settings of `flow/ooc.sh` and placed it with `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --seed 1 --pre-pack clocks.py`, where `clocks.py` calls `ctx.addClock("rx_clk", 107)` and `ctx.addClock("core_clk", 160)`. The wrapper is not part of the tree, so this line cannot be repeated from a checkout.
+The five links take about 14,100 LUT4 sites without the spy and playback memories, against the plan's 7,000 with them. With the hierarchy kept (14,465 sites) the 30 pairs take about 5,600, the five link controls about 7,000 and the five buffers about 1,850.
 
 ## Not covered
 
-Only seed 1 was run. The rx clock of the combined run passes by 1.6 MHz only, so another seed or a full placement may miss it. The IDDR71B, the DELAYF and the paths from the pins are outside every run here, and their timing belongs to the link budget. nextpnr does not time the paths between the rx word and core domains. The written toggles and their synchronizers are listed in the alignment buffer document for the crossing check.
+Only seed 1 was run. The IDDR71B, the DELAYF and the paths from the pins are outside every run here, and nextpnr does not time the paths between the rx word and core domains, which the crossing check bounds from the alignment buffer document. The `align_buffer` core clock has 4.28 MHz of margin alone and 12.7 MHz in the combined run, so a full placement may still miss it.
