@@ -12,46 +12,48 @@ module match_select
   output logic [4:0]          head_from_third
 );
 
-  // an entry is {score[5:0], key[6:0]}, and an empty entry has a zero score
+  // an entry is {score[5:0], key[6:0]}, and an empty entry is zero
   localparam int GROUPS = (BLOCK + 3) / 4;
   localparam int LISTS  = 3;
 
-  typedef logic [12:0]           entry_t;
-  typedef logic [1:0][12:0]      pair_t;
+  typedef logic [12:0] entry_t;
 
   initial assert (GROUPS <= 4 * LISTS);
 
   // comparisons are written as the sign of a difference, which maps onto a bare carry chain
-  function automatic logic less(logic [5:0] a, logic [5:0] b);
+  function automatic logic score_below(logic [5:0] a, logic [5:0] b);
     return 1'(({1'b0, a} - {1'b0, b}) >> 6);
   endfunction
 
-  // neighbour suppression and one sorted pair per group of four keys
-  // two neighbours never both survive, so a group holds at most one survivor in each half
-  logic [5:0]           last_score;
-  logic [5:0]           left_score;
-  logic [BLOCK:0]       rises;
-  logic [BLOCK-1:0]     survives;
-  pair_t [GROUPS-1:0]   pair_next;
-  pair_t [GROUPS-1:0]   pair;
-  logic [1:0]           pair_block;
+  // neighbour suppression
+  // the left neighbour of the first key is the last key of the previous block, and zero for the
+  // first block, so it is cleared here unless another block of the crossing follows
+  logic [5:0]       left_score;
+  logic [BLOCK:0]   rises;
+  logic [BLOCK-1:0] survives;
 
   always_ff @(posedge clk)
-    last_score <= score[BLOCK-1];
-
-  assign left_score = (score_block == 2'd0) ? 6'd0 : last_score;
+    left_score <= (score_block == 2'd0 || score_block == 2'd1) ? score[BLOCK-1] : '0;
 
   for (genvar j = 0; j <= BLOCK; j++) begin : g_rise
     if (j == 0) begin : g_first
-      assign rises[j] = less(left_score, score[j]);
+      assign rises[j] = score_below(left_score, score[j]);
     end else begin : g_next
-      assign rises[j] = less(score[j-1], score[j]);
+      assign rises[j] = score_below(score[j-1], score[j]);
     end
   end
 
   for (genvar j = 0; j < BLOCK; j++) begin : g_survive
     assign survives[j] = rises[j] & ~rises[j+1];
   end
+
+  // one sorted pair per group of four keys
+  // two neighbours never both survive, so each half of a group holds at most one survivor, and the
+  // halves are ordered by comparisons of the raw scores made alongside the suppression
+  typedef logic [1:0][12:0] pair_t;
+
+  pair_t [GROUPS-1:0] pair_next, pair;
+  logic [1:0]         pair_block;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     localparam int A = 4 * g;
@@ -79,20 +81,14 @@ module match_select
       end
     end
 
-    assign lower = alive[0] ? {value[0], key[0]} : alive[1] ? {value[1], key[1]} : '0;
-    assign upper = alive[2] ? {value[2], key[2]} : alive[3] ? {value[3], key[3]} : '0;
+    assign lower = (alive[0] ? {value[0], key[0]} : '0) | (alive[1] ? {value[1], key[1]} : '0);
+    assign upper = (alive[2] ? {value[2], key[2]} : '0) | (alive[3] ? {value[3], key[3]} : '0);
 
-    always_comb begin
-      upper_wins = 1'b0;
-      if (alive[2] || alive[3]) begin
-        if (alive[0])
-          upper_wins = alive[2] ? less(value[0], value[2]) : less(value[0], value[3]);
-        else if (alive[1])
-          upper_wins = less(value[1], value[3]);
-        else
-          upper_wins = 1'b1;
-      end
-    end
+    // keys 1 and 2 are neighbours, so that case needs no comparison
+    assign upper_wins = (alive[2] | alive[3]) & (~(alive[0] | alive[1]) |
+                        (alive[0] & alive[2] & score_below(value[0], value[2])) |
+                        (alive[0] & alive[3] & score_below(value[0], value[3])) |
+                        (alive[1] & alive[3] & score_below(value[1], value[3])));
 
     assign pair_next[g] = upper_wins ? {lower, upper} : {upper, lower};
   end
@@ -105,11 +101,11 @@ module match_select
     else     pair_block <= score_block;
 
   // pairs to three lists of three
-  logic [GROUPS-1:0][12:0]     pair_late;
-  logic [4*LISTS-1:0][12:0]    pair_heads, pair_seconds;
-  logic [LISTS-1:0][12:0]      octet_first_next, octet_second_next, octet_third_next;
-  logic [LISTS-1:0][12:0]      octet_first, octet_second, octet_third;
-  logic [1:0]                  octet_block;
+  logic [GROUPS-1:0][12:0]  pair_late;
+  logic [4*LISTS-1:0][12:0] pair_heads, pair_seconds;
+  logic [LISTS-1:0][12:0]   octet_first_next, octet_second_next, octet_third_next;
+  logic [LISTS-1:0][12:0]   octet_first, octet_second, octet_third;
+  logic [1:0]               octet_block;
 
   always_ff @(posedge clk)
     for (int g = 0; g < GROUPS; g++)
@@ -125,7 +121,9 @@ module match_select
   end
 
   for (genvar i = 0; i < LISTS; i++) begin : g_octet
-    match_merge octet_merge (
+    match_merge #(
+      .THIRDS(1'b0)
+    ) octet_merge (
       .clk    (clk),
       .heads  (pair_heads[4*i +: 4]),
       .seconds(pair_seconds[4*i +: 4]),
@@ -151,7 +149,9 @@ module match_select
   logic [12:0] first, second, third;
   logic [1:0]  second_block, third_block;
 
-  match_merge running (
+  match_merge #(
+    .THIRDS(1'b1)
+  ) running (
     .clk    (clk),
     .heads  ({octet_first, best0}),
     .seconds({octet_second, best1}),

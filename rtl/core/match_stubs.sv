@@ -110,7 +110,7 @@ module match_stubs
 
         // distance 32*offset + phi[4:0] - 16*(lo + hi + 1), kept modulo the distance range
         assign offset    = $signed({2'b00, stubs[n].phi[11:5]}) - key_signed;
-        assign in_window = stubs[n].present & ~offset_less(offset, low) & ~offset_less(high, offset);
+        assign in_window = valid & stubs[n].present & ~offset_less(offset, low) & ~offset_less(high, offset);
         assign above     = (DIST_BITS + 1)'({offset, stubs[n].phi[4:0]}) - (DIST_BITS + 1)'({sum, 4'b0000});
         assign below     = DIST_BITS'((DIST_BITS + 1)'({sum, 4'b0000}) - (DIST_BITS + 1)'({offset, stubs[n].phi[4:0]}));
 
@@ -123,9 +123,9 @@ module match_stubs
     stub_rank    <= rank_next;
     stub_data    <= stubs;
     head_valid   <= valid;
-    head_rank    <= {head[12:11] + 3'd1, head[10:7]};
+    head_rank    <= valid ? {head[12:11] + 3'd1, head[10:7]} : '0;
     head_key     <= key;
-    head_pattern <= pattern_of(code);
+    head_pattern <= valid ? pattern_of(code) : '0;
   end
 
   // nearest stub per station, the lower position winning a tie
@@ -181,16 +181,14 @@ module match_stubs
     assign chosen[s] = picked;
   end
 
-  always_comb begin
-    cand = '0;
-    if (head_valid) begin
-      cand.valid   = 1'b1;
-      cand.rank    = head_rank;
-      cand.zone    = 2'(ZONE);
-      cand.key     = head_key;
-      cand.pattern = head_pattern;
-      cand.stubs   = chosen;
-    end
-  end
+  // the stubs of an empty head are never in the window, so only the record fields need the valid bit
+  assign cand = '{
+    valid:   head_valid,
+    rank:    head_rank,
+    zone:    head_valid ? 2'(ZONE) : 2'd0,
+    key:     head_key,
+    pattern: head_pattern,
+    stubs:   chosen
+  };
 
 endmodule

@@ -76,7 +76,7 @@ The mapper of `synth_ecp5` (`abc9 -W 300`) maps every cone to the delay of its d
 
 Runs r5 to r7 (108.8, 97.3 and 117.2 MHz) were steps of the stub selection rework with `keep` on the window pieces of the roads and on the selection signals. Run zm_final repeats zm_r12 after edits of comments only. In zm_final2 the block tags that travel with the data are reset to idle, a functional fix: the unit testbench `tb/unit/zone_matcher_tb` showed that a crossing strobed in the first cycle after a reset of one cycle could merge with the best three of the crossing that the reset cut. With 11 patterns zm_final2 lost 14 MHz on the register that selects between the two block sources of the hit map, which drives 120 multiplexers (6.5 of 7.8 ns in routing), so that register now has one copy per stub (zm_final3). The committed RTL is that of zm_final3. Seeds 2, 3 and 4 of the zm_r12 netlist (nextpnr alone, same options) routed at 141.0, 137.2 and 135.4 MHz, and those of zm_final3 at 139.5, 140.2 and 137.3 MHz. The matcher uses about 11,300 LUT4s against the estimate of 5,500.
 
-## Open
+## Open after zm_final3
 
 The target of 160 MHz is not met. The committed RTL routes at 138.3 MHz with 10 patterns and 139.1 MHz with 11, seed 1 (zm_final3). The best figure of all runs is 142.8 MHz (zm_final2). Most of each critical path is routing:
 
@@ -91,3 +91,96 @@ ERROR: Max frequency for clock 'clk': 138.31 MHz (FAIL at 160.00 MHz)
 The latency of 12 cycles leaves no stage to spare: the roads take three cycles for the last block, the suppression and the two merges three more, and the stub selection four, one candidate per cycle. The stub selection has two carry chains in one cycle, the offset of a stub from the key and its comparison with the window, and the mapper stretches the other cones to its depth.
 
 The size is the second open point. Four matchers take about 45,000 LUT4s against 22,000, which with the estimates of the other units (28,700) comes to about 74,000 of the 83,640 LUT4s of the device, 88% against the 61% of the plan. No logic was cut to reach the estimate. The roads with their hit maps take about 6,000 LUT4s of each matcher, the suppression and best three about 3,200 and the stub selection about 1,400 (each part synthesized alone with `synth_ecp5 -nowidelut`).
+
+## Comparator levels of the merges (zm_m1, zm_m2)
+
+The runs from here on were made with the commands of `flow/ooc.sh` on sources in `build/zm/`, and each register input was also checked against 6.25 ns by a longest-path pass over the delays that nextpnr writes with `--sdf` (a helper in `build/zm/`, outside the committed flow). zm_final3 had 232 register inputs over 6.25 ns. The worst 121 were the sorted pairs of `match_select`, fed from the score registers through the neighbour comparison, the survivor flags and a nest of multiplexers, five LUT levels after the carry chain:
+
+```
+Info:   clk-to-q  0.40  0.40 Source roads.score_TRELLIS_FF_Q_139.Q
+Info:      setup  0.00  7.23 Source select.pair_TRELLIS_FF_Q_128.DI
+Info: 2.09 ns logic, 5.14 ns routing
+ERROR: Max frequency for clock 'clk': 138.31 MHz (FAIL at 160.00 MHz)
+```
+
+The next groups were the head registers of the stub selection (57 inputs, through the second and third cycles of the running merge), the nearest-stub stage (41), the window stage (11) and the third place of the running merge (2). The merge of `match_merge` compared every second and third twice, once for a tie won and once for a tie lost, and selected between the two results by the list order, so each of its cycles had two comparator results and a multiplexer before the selection.
+
+In zm_m1 the tie bit of the list order is appended below the score, so that one carry chain decides a comparison with either tie rule. The second cycle compares each second once with the runner head and once with the third head, and the seconds with each other. The decisions for the third place are held as two bits, so the third cycle has one chain, for the winner's third against the runner head, and a selection. The octet merges take pairs, whose third entry is always empty, and a parameter removes that chain for them. The halves of a group of four keys are formed as AND-OR of their survivor flags, the pair is ordered by an expression of the flags and three score comparisons (keys 1 and 2 are neighbours and never both survive), and the left neighbour of the first key of a block is cleared in its register instead of by a multiplexer in front of the first chain. The valid bit of the candidate moved into the window test of the stub selection, which removes the gating from the nearest-stub stage. The comparison functions got names of their own in each module, which removes the Verilator warning (VARHIDDEN, `less` of `match_merge` hiding the one of `match_select`).
+
+zm_m1 routed at 143.7 MHz with 11,001 LUT4s. In zm_m2 the tie bit sits on one side of the subtraction only (`{b, 0} - {a, tie}`), which removes an inverter that synthesis had put in front of the chains where the tie bit is a register. The committed RTL is that of zm_m2:
+
+```
+Info:   clk-to-q  0.40  0.40 Source select.octet_first_TRELLIS_FF_Q_21.Q
+Info:      setup  0.00  6.90 Source select.head_early_TRELLIS_FF_Q_43.M
+Info: 1.91 ns logic, 4.99 ns routing
+ERROR: Max frequency for clock 'clk': 145.01 MHz (FAIL at 160.00 MHz)
+```
+
+121 register inputs of zm_m2 are over 6.25 ns: the pairs (72, worst 6.83 ns), the head of the stub selection through the first cycle of the running merge (34, 6.90 ns), the window stage (5, 6.81 ns), the nearest-stub stage (9, 6.52 ns) and one held decision of the running merge (6.27 ns). Every road stage is below 6.1 ns.
+
+## Depth of the mapper (zm_m3 to zm_m5)
+
+The mapper of `synth_ecp5` logs its delay target (`Del`), and every cone is mapped up to that target (see Depth added in synthesis). The target was 3,629 for zm_final3 and 3,466 for zm_m2. Synthesized alone with the same flow, the parts of zm_m2 reach 2,815 (roads), 3,129 (suppression and best three) and 3,375 (stub selection), so the second attempt cut the cones that set the target. In zm_m3 the map of block 0 is decoded from the input and those of blocks 1 and 2 from the held positions as separate terms, with no multiplexer between the input and the decoder; the mapper had stretched that path to seven LUT levels, and it now maps to six. The head register of the stub selection takes each place gated by the tag of its own merge cycle, so the window stage reads one register and loses its multiplexer. The target fell to 3,214, but the head now carried the merge, the OR of the three gated places and a route of 1.57 ns to the copy of its station:
+
+```
+Info:   clk-to-q  0.40  0.40 Source select.octet_first_TRELLIS_FF_Q_25.Q
+Info:      setup  0.00  7.10 Source select.head_TRELLIS_FF_Q_50.M
+Info: 1.91 ns logic, 5.19 ns routing
+ERROR: Max frequency for clock 'clk': 140.83 MHz (FAIL at 160.00 MHz)
+```
+
+zm_m4 gated the places inside the merge, left the list of earlier blocks out of the first block of a crossing instead of clearing it, and chose the pair by the four cases of rises 1 and 3 of the group. It routed at 143.4 MHz with 12,755 LUT4s. zm_m5 kept the merge of zm_m4 with the pair of zm_m1 and the map of zm_final3 and routed at 139.1 MHz. A mapping of the selection alone without area recovery (`&if -W 300 -F 0 -A 0`, outside the flow) still gives 3,214, with the gated head and the held third-place decisions five LUT levels after a carry chain, so that is where this structure sits for the mapper, not a result of area recovery. None of the three was kept: the window stage gained up to 0.8 ns (6.81 to 6.01 ns against zm_m2), the head register lost 0.2 to 0.3 ns, and zm_m3 and zm_m4 cost 700 and 1,800 LUT4s more than zm_m2.
+
+## Kept decision wires (zm_m6, zm_m7)
+
+The third attempt bounded the mapper inside zm_m5 instead: `keep` on the winner, runner and third-head selections, on the flag that the winner list gives the second place, on the third-place decision and on the survivor flags of the pairs (zm_m6), and the three raw comparisons held for the third cycle instead of the two decisions (zm_m7). zm_m6 routed at 143.4 MHz on seed 1 and 147.1 MHz on seed 2, and zm_m7 at 144.1 MHz on seed 1, against 145.0 and 139.2 MHz for zm_m2. The kept wires moved the worst path between the head, the pairs and the nearest-stub stage without shortening any of them, and the selection alone still maps to 3,214, so zm_m7 was not kept either.
+
+## Checks outside the flow
+
+These runs used nextpnr options or synthesis commands that the committed flow does not use, to find where the time goes. The netlist of zm_m3 placed with `--placer heap` routed at 134.0 MHz, below the static placer. zm_m5 kept inside a rectangle of 50 by 45 tiles (x 30 to 80, y 15 to 60, a `--pre-place` script) routed at 140.4 MHz against 139.1 MHz unconstrained, with 66 register inputs over 6.25 ns instead of 100. zm_m5 read with `read_slang --keep-hierarchy` and `keep_hierarchy` on its three parts, so that each part is mapped to its own target (2,815, 3,129 and 3,054), routed at 128.1 MHz: the head path through the running merge grew to 7.81 ns, and every other register input was below 6.47 ns. zm_m8, zm_m4 with the window stage cut to one chain and no window test (not functional), routed at 143.1 MHz, so the window stage does not set the frequency.
+
+## Seeds and pattern counts
+
+Seed 1 of each row is the run of `flow/ooc.sh`, with `-G NUM_PATTERNS=11` in front of the file list for 11 patterns:
+
+```
+flow/ooc.sh zone_matcher 160 build/zm/zm_m2 rtl/pkg/tf_pkg.sv rtl/pkg/patterns_pkg.sv \
+  rtl/core/match_roads.sv rtl/core/match_merge.sv rtl/core/match_select.sv \
+  rtl/core/match_stubs.sv rtl/core/zone_matcher.sv
+```
+
+Seeds 2 to 4 placed and routed the same netlist with the options of the flow (`build/zm/zm_p11_m2` for 11 patterns):
+
+```
+nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --freq 160 \
+  --seed N --json build/zm/zm_m2/zone_matcher.json --report build/zm/zm_m2/report_sN.json \
+  -l build/zm/zm_m2/pnr_sN.log
+```
+
+The zm_final3 rows were made again from its sources (`build/zm/base_p10`, `build/zm/base_p11`).
+
+| Run | NUM_PATTERNS | TRELLIS_COMB | TRELLIS_FF | Seed 1, MHz | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|
+| zm_final3 | 10 | 11,309 | 5,539 | 138.31 | 139.51 | 140.21 | 137.31 |
+| zm_p11_final3 | 11 | 11,986 | 5,675 | 139.14 | 134.03 | 140.35 | 139.98 |
+| zm_m2 | 10 | 10,980 | 5,524 | 145.01 | 139.24 | 141.86 | 148.61 |
+| zm_p11_m2 | 11 | 11,678 | 5,660 | 144.36 | 143.33 | 144.76 | 144.43 |
+
+| Run | Change | TRELLIS_COMB | TRELLIS_FF | Fmax, MHz (seed 1) | LATENCY |
+|---|---|---|---|---|---|
+| zm_m1 | merges with one chain per comparison, pair as AND-OR | 11,001 | 5,524 | 143.68 | 12 |
+| zm_m2 | tie bit on one side of the chain | 10,980 | 5,524 | 145.01 | 12 |
+| zm_m3 | map without multiplexer, head gated by stage | 11,669 | 5,456 | 140.83 | 12 |
+| zm_m4 | places gated in the merge, pair by cases | 12,755 | 5,456 | 143.35 | 12 |
+| zm_m5 | zm_m4 with the pair of zm_m1 and the map of zm_final3 | 11,012 | 5,470 | 139.10 | 12 |
+| zm_m6 | zm_m5 with kept decision wires | 11,030 | 5,470 | 143.37 | 12 |
+| zm_m7 | zm_m6 with the raw comparisons held | 11,012 | 5,474 | 144.11 | 12 |
+| zm_m8 | zm_m4 without the window test, not functional | 12,021 | 5,456 | 143.06 | 12 |
+
+## Open
+
+The target of 160 MHz is not met after three attempts, and the work stops here. The committed RTL (zm_m2) routes at 145.0 MHz on seed 1 with 10 patterns and 144.4 MHz with 11, and the best seed reaches 148.6 MHz. About 70% of each critical path is routing (4.99 of 6.90 ns), with 0.5 to 1.2 ns per connection, and each of the three late stages keeps a carry chain and four or five LUT levels after mapping. Those are the ordering of the pairs, the first cycle of the running merge into the head of the stub selection, and the nearest-stub stage of station 1, which has to AND five comparisons for each of six stubs and then select among them. Every road stage is within 6.25 ns on seed 1.
+
+Reaching 160 MHz would need about one LUT level and one connection less in each of these stages. The latency of 12 cycles leaves none to add, because the third candidate closes in cycle 9 and needs two cycles of stub selection. The checks above point at the mapper and the spread of the placement as the two causes, and neither is under the control of the RTL in this flow.
+
+The matcher now uses 10,980 LUT4s with 10 patterns, 3% fewer than zm_final3. Four matchers take about 43,900 against the estimate of 22,000 (each part synthesized alone with `synth_ecp5 -nowidelut`: the roads about 6,000 LUT4s, the suppression and best three about 2,900 and the stub selection about 1,400).
