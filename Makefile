@@ -13,8 +13,9 @@ LPF := constraints/sector_processor.lpf
 all: ci
 
 # ci
+# the long runs first, so that they start together
 ci:
-	$(MAKE) -j 3 ci-checks ci-tests ci-synth
+	$(MAKE) -j 4 ci-synth ci-tests ci-checks
 	$(MAKE) faults
 
 ci-checks: constraints tables-check model-test protocol-cases

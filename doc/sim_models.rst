@@ -192,7 +192,9 @@ Task or function                                            Effect
 link_sink
 ~~~~~~~~~
 
-The sink receives the output link of ``PAIRS`` pairs (8). For each pair it recovers the bit phase from the transitions, using the known bit period of 25 ns / 14, and samples at the middle of each bit. The sampling is lazy: the bits between two transitions are filled in when the next transition or a once-a-crossing poll comes, so a quiet pair costs no events. After ``LOCK_TRANSITIONS`` transitions (32) it searches the training sequence to find the crossing boundary and word order of each pair. Crossings of the pairs whose first bits lie within half a crossing of each other form one frame. A crossing in which every pair carries the training words is delivered as a training mark, any other as a frame with its CRC-8 checked (the link format's polynomial 0x07, start 0xFF, over bits 111 to 8). If the training sequence appears off the boundary in two successive crossings, the pair moves its boundary and ``realignments`` counts it.
+The sink receives the output link of ``PAIRS`` pairs (8). For each pair it recovers the bit phase from the transitions, using the known bit period of 25 ns / 14, and samples at the middle of each bit. The sampling is lazy: the bits between two transitions are filled in when the next transition or a once-a-crossing poll comes, so a quiet pair costs no events. After ``LOCK_TRANSITIONS`` transitions (32) it searches the training sequence to find the crossing boundary and word order of each pair. Crossings of the pairs whose first bits lie within half a crossing of each other form one frame. A crossing in which every pair carries the training words is delivered as a training mark, any other as a frame with its CRC-8 checked (the link format's polynomial 0x07, start 0xFF, over bits 111 to 8). A crossing without transitions is delivered like any other, as the bits that the pins held. If the training sequence appears off the boundary in two successive crossings, the pair moves its boundary and ``realignments`` counts it. The two crossings that a one-bit shift of the sender spans are delivered as frames, usually with a bad CRC, and the boundary has moved for the third.
+
+On the boundary the training sequence completes with the last bit of a crossing, while the bit position still reads 13. Up to commit 6d333dc the sink expected the sequence at position 0, so it took every aligned training crossing for a misplaced one, moved the boundary at the second and dropped that crossing. It delivered a training mark for every other training crossing only, and every output gap of the top-level testbench showed missing crossings.
 
 ================================================================  ==============================================================
 Task or function                                                  Effect
@@ -302,6 +304,9 @@ Self-checks
    * - ``tb_link_loop``
      - 300 random frames, one with a planted CRC error, over an 8-pair link_source (31 ns delay, −150 ps skew steps, 200 ps jitter, 40 ps/µs drift bounded at 500 ps) into link_sink: every frame back in order, exactly the planted CRC error flagged, first-bit times within 260 ps of the sender's record, training marks after the frames
      - jitter of 1 ns peak
+   * - ``tb_link_sink``
+     - an 8-pair link_source (31 ns delay, −150 ps skew steps, 200 ps jitter, 40 ps/µs drift bounded at 500 ps) into link_sink alone: 30 training crossings, 60 frames, 120 training crossings, frames with a crossing that has no queue entry (sent as training) and a silent crossing, 21 training crossings with a one-UI delay step at the eleventh, 40 frames and 11 training crossings. From the first crossing delivered, every crossing is delivered once and in order, every training crossing as a mark, every frame unchanged with a good CRC, the silent crossing with a bad CRC, and each pair realigns exactly once
+     - the delay step moved among the frames, where the sink cannot follow it until the next training
    * - ``tb_sram``
      - an ODDRX1F-forwarded 160 MHz controller: 64 writes over the address space read back with latency two, alternating write and read of one address, data not yet valid one edge early, the fill pattern, a ``$readmemh`` file and a read of a loaded word, a stuck data bit, a stuck A20, no violations and no contention
      - address and control launched 450 ps before the SRAM edge, a setup violation
@@ -315,7 +320,7 @@ Self-checks
 Results
 ~~~~~~~
 
-The run of ``tests/simmodels/run.sh`` gave ``simmodels: all passed``: 26 runs, each testbench on good and bad input in both simulators, in 3 min 50 s of wall time from an empty build folder with three cores. Lines from its logs in ``build/simmodels``:
+The run of ``tests/simmodels/run.sh`` gave ``simmodels: all passed``: 30 runs, each testbench on good and bad input in both simulators, in 4 min 27 s of wall time from an empty build folder with ``SIMMODELS_JOBS=2`` on a shared machine. Lines from its logs in ``build/simmodels``:
 
 ==================================  =========================================================================
 Log                                 Line
@@ -324,8 +329,12 @@ Log                                 Line
 ``tb_gearing.verilator.log``        ``loopback offset 9 bits``
 ``tb_link_align.icarus.log``        ``pair 0: eye taps 14 to 68, centre 41, worst tap 5 with 32 errors``
 ``tb_link_align.icarus.log``        ``pair 0 transition tap: 206 errors``
-``tb_link_loop.verilator.log``      ``received 300 frames, 14 training marks, 1 CRC errors flagged``
+``tb_link_loop.verilator.log``      ``received 300 frames, 27 training marks, 1 CRC errors flagged``
+``tb_link_sink.icarus.log``         ``delivered 340 crossings from 9 to 348: 176 training marks of 176, 159 frames of 159, 3 damaged``
+``tb_link_sink.icarus.bad1.log``    ``delivered 340 crossings from 9 to 348: 176 training marks of 178, 139 frames of 157, 3 damaged``
 ==================================  =========================================================================
+
+Built against the sink of commit 6d333dc instead (``git show 6d333dc:sim/board/link_sink.sv``), ``tb_link_sink`` fails in both simulators with ``delivered 263 crossings from 9 to 348: 79 training marks of 176, 119 frames of 159, 3 damaged`` and 616 realignments, so the check catches the fault that it was written for.
 
 The eyes of the six pairs were 54 to 56 taps (1.35 to 1.4 ns) in both simulators. That is the UI of 1786 ps less the 300 ps of jitter span and the 120 ps sampling window. Icarus and Verilator differ in the random value of a sample inside the window, so the eye edges can differ by one tap, and in the starting word of a capture, so the fabric slip can differ by seven bits. Verilator ran ``tb_link_align`` (96 µs of simulated time) in 0.68 s.
 

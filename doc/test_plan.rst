@@ -84,7 +84,7 @@ Top-level testbench
 The testbench only drives and records. It writes every received output crossing with the time of its first bit, every frame sent with the time of its earliest first bit, every change of ``status`` and every scenario event. ``tb/top/check_top.py`` then judges the records.
 
 * Each output data frame with a good CRC is assigned to the latest input crossing N, at most 63 crossings back, whose orbit position modulo 256 equals its header. Its latency is the crossing of its first bit at the output pins less the crossing in which the earliest of the five input frames of N reached the input pins. All frames of the compared windows must show one latency, at most ``latency_max`` (20, the limit of the specification).
-* The first output bit must sit on one bit position of its crossing in every compared frame, so a launch that moves by one edge clock edge or by one crossing fails.
+* The first output bit must sit on one bit position of its crossing in every compared frame, so a launch that moves by one edge clock edge or by one crossing fails. The position, in bit periods from the crossing start, must lie in the ``launch_bits`` range. Interface (Link behaviour at the pins) puts the first bit 7 bit periods (12.5 ns) after the marker edge that starts the crossing, and in the testbench the marker rises on the crossing start, because the PLL models align their 0° outputs with the reference edge, so every scenario gives ``launch_bits 7 7``.
 * For every input crossing N of a compare window, exactly one record must lie in output crossing N + latency, it must equal line N of the model's ``frames.txt`` (a training mark where the model has ``T``), and the sink must find its CRC good. A missing, extra or different frame fails.
 * Status expectations name a signal (busy, ready, error, link_ok), a window and a level or an edge. An unknown status value fails.
 
@@ -96,23 +96,64 @@ Scenarios are the files of ``tests/cases/top/``. ``tb/top/top_tests.py`` generat
 Scenario        CI    Content
 ==============  ====  ===================================================================================
 ``main``        yes   mixed load with bursts, links early in their crossing and one crossing apart, jitter
-                      and drift. Single dropped frames (CRC and crossing number, two in a row), data three
-                      crossings late after two gaps, bc0 one crossing late in one orbit and early in a later
-                      one, a tx divider restart, then link 2 silent for 40 crossings
+                      and drift. Single dropped frames (CRC and crossing number, two in a row), training
+                      instead of the first two or three frames after two gaps, bc0 one crossing late in one
+                      orbit and early in a later one, a tx divider restart, then link 2 silent for 40
+                      crossings
 ``late``        yes   every link late in its crossing and one crossing apart. Link 4 is then moved one
                       crossing later in each of four orbit gaps (73.5 to 148.5 ns), so its frames come
                       after their read time. Each output frame must equal the model with or without link 4,
                       never a mix with an older crossing, and after the last step the model without it
 ``tx_restart``  no    the tx divider restarted at each of the seven edge clock phases after the marker and
-                      at two release instants off the edge grid
+                      at two release instants off the edge grid. Every restart raises busy, which must fall
+                      again before the next compare window
 ``retrain``     no    link 1 silent for 60 crossings, then trained again in its gap windows. The output must
                       equal the model without link 1 until it has trained, and the model with it at the end
+``clock_loss``  no    the crossing clock interrupted by 1, 2, 3, 10 and 1000 missing edges and by a stop
+                      of 1 ms, 40 orbits apart (52 after the stop). One missing edge must change nothing.
+                      Every other case must raise busy and clear ready and link_ok within 100 crossings,
+                      run the full recovery and come back running, with frames equal to the model at the
+                      same latency and launch position. The sources send training only in the gap
+                      throughout, as the upstream boards of S1 (Design review) do
 ==============  ====  ===================================================================================
+
+The expectations rest on these sections.
+
+=============================================  ======================================================================
+Expectation                                    Source
+=============================================  ======================================================================
+busy low, ready and link_ok high once up       Specification, Status outputs (state table, running with all links
+                                               aligned)
+a CRC error, a wrong crossing field or a few   Specification, Alignment buffers (error entry without stubs), Link
+training frames give no stubs, and busy stays  alignment (a link retrains only after ``crc_error_limit`` or
+low                                            ``crossing_error_limit`` errors in a row) and Status outputs (a single
+                                               late entry does not raise busy)
+bc0 one crossing off once: busy until the      Interface, bc0 shifted by one crossing, and Specification, Crossing
+next bc0 agrees, frames and latency unchanged  counter and bc0
+tx divider restart: busy up until the launch   Specification, Output launch phase, and Interface, Link behaviour at
+phase is aligned again, frames at the same     the pins
+latency and bit position, ready high
+a stopped link: link_ok falls, busy high,      Specification, Link alignment and Clock loss and recovery (the loss of
+output equal to the model without the link     one link starts no recovery)
+until it has trained again, ready high
+a link moved past its read time: busy rises,   Specification, Write-to-read slack (a shift of 3 cycles leaves the
+its stubs missing, never an older crossing     margin) and Alignment buffers (late entry, slot refused for one lap)
+training in the frame slots of input           Interface, Link behaviour at the pins, and Link format, Output frame
+crossings 3444 to 3563
+latency at most 20 crossings and the same in   Specification, Fixed latency, and the limit of the requirements
+every run
+crossing clock interrupted: busy rises, ready  Specification, Clock loss and recovery (causes and steps) and Status
+and link_ok fall, error stays high, running    outputs (state Recovery, error for 134.2 ms after a recovery starts),
+again with the counter set by the armed bc0    Interface, Status outputs (busy within 2.2 µs of the last edge and
+                                               about 40 ns of a lock drop)
+=============================================  ======================================================================
+
+One missing edge leaves the PLL models locked, because they drop lock only when no reference edge has come for more than two periods (Simulation models, EHXPLLL), and the crossing clock monitor needs 256 silent control cycles. Nothing in the specification then starts a recovery, so the case must leave the output, the latency and the status unchanged. Whether a device PLL rides through one missing edge is not known here.
 
 Scenario file
 ~~~~~~~~~~~~~
 
-Every line is a key and its values, and ``#`` starts a comment. A crossing is a number of the time base, or ``end`` (the length less 100) with an optional ``-N``.
+Every line is a key and its values, and ``#`` starts a comment. A crossing is a number of the time base, ``end`` (the length less 100) with an optional ``-N``, or ``up`` (the first crossing after the bring-up, below) with an optional ``+N`` or ``+O:P``, which is O orbits and P crossings later, so that P is the orbit position. A scenario that names a crossing after ``end`` fails before it runs, because its event would never happen and its check would see nothing.
 
 ====================================================  ===============================================================
 Line                                                  Meaning
@@ -140,12 +181,14 @@ Line                                                  Meaning
 Bring-up
 ~~~~~~~~
 
-Before tracks flow the design runs its bring-up: crossing clock present, PLL locks, launch alignment, the armed bc0 and the tap scans of the links in about 21 orbit gaps. The links train only in their gap windows, so the bring-up takes about 2.2 ms of simulated time, and every compare window starts at orbit 27 (crossing 96,228). The testbench sets ``CLOCK_PRESENT_CYCLES`` to 12,500 (100 µs) instead of 125,000 for the short length, and keeps the reset value at release length. No other parameter differs from its reset value.
+Before tracks flow the design runs its bring-up: crossing clock present, PLL locks, launch alignment, the armed bc0 and the tap scans of the links, which end within 6 gap windows. The links train only in their gap windows, so in ``main`` busy falls at 0.713 ms of simulated time (orbit 8). The testbench sets ``CLOCK_PRESENT_CYCLES`` to 12,500 (100 µs) instead of 125,000 for the short length, and keeps the reset value at release length. No other parameter differs from its reset value.
+
+``up`` is orbit 10 (crossing 35,640) at CI length, two orbits after busy falls. The release length waits 0.9 ms (10.1 orbits) longer for the crossing clock and keeps its earlier margin, so ``up`` is orbit 38 (crossing 135,432) there, and every scenario is written relative to ``up`` so that its events keep their orbit positions at both lengths.
 
 Checks of the checkers
 ----------------------
 
-Every checker is seen to fail on a bad input in every run of ``tests/run_tests.py``. These are tests of their own, which pass when the checker fails.
+The comparisons with the model, the latency bound and the launch range are seen to fail on a bad input in every run of ``tests/run_tests.py``. These are tests of their own, which pass when the checker fails.
 
 ==============================  ========================================================================================
 Test                            Bad input and pass condition
@@ -159,9 +202,15 @@ Test                            Bad input and pass condition
                                  with the most matching crossings. The checker must report that crossing
 ``selfcheck.top.latency``       the same run's checks with ``latency_max`` at the measured latency, which must not
                                  fail on the bound, and one below it, which must
+``selfcheck.top.launch``        the same run's checks with ``launch_bits`` on the measured bit position only, which
+                                 must not fail on the launch, and on the next bit position only, which must
 ==============================  ========================================================================================
 
 Because each bad input is compared with the good one, a checker is shown to catch its fault also while the design fails other checks.
+
+The bus rules of the unit harness were seen to fail once each on copies of a behavioural converter built against ``stub_converter_tb`` outside the repository: an output strobe in the first cycle after ``rst`` falls, an output strobe dropped once, data valid only in the strobe cycle, and one crossing at a latency of one cycle.
+
+The output link sink is checked alone by ``tb_link_sink`` in ``tests/simmodels`` (Simulation models, Self-checks), which counts every crossing that it delivers.
 
 Lint
 ----
@@ -175,42 +224,46 @@ Lengths
 Test                                   Short (CI)                                      Full (release)
 =====================================  ==============================================  ==============================================
 each unit instance                     about 12,000 crossings and the six cases         about 750,000 crossings and the six cases
-``top.main``                           117,600 crossings simulated, 19,773 compared     300,000 simulated, 202,173 compared
-``top.late``                           114,000 simulated, 17,673 compared               160,000 simulated, 63,673 compared
-``top.tx_restart``                     not run                                          126,000 simulated, 10,782 compared
-``top.retrain``                        not run                                          200,000 simulated, 103,673 compared
+``top.main``                           57,024 crossings simulated, 19,756 compared      156,804 simulated, 19,744 compared
+``top.late``                           53,412 simulated, 17,673 compared                199,204 simulated, 63,673 compared
+``top.tx_restart``                     not run                                          165,204 simulated, 10,782 compared
+``top.retrain``                        not run                                          239,204 simulated, 103,673 compared
+``top.clock_loss``                     not run                                          901,792 simulated, 15,198 compared
 =====================================  ==============================================  ==============================================
 
-The short run took 2,252 s of wall time with three jobs on a shared machine (``python3 tests/run_tests.py --short --jobs 3``, the run of the results below). Three builds set that time: each zone matcher wrapper (``zone_matcher_p10``, ``zone_matcher_p11``) and the top level took 19 to 21 minutes to verilate and compile at ``-O1``, most of it in the zone matchers (at ``-O0`` a zone matcher wrapper compiles in 10 minutes but its short run takes 9.5 minutes instead of seconds). The top-level simulation runs at about 150 crossings per second (117,600 crossings in 792 s for ``main``), and about 96,000 of its crossings are the bring-up. The CI aim of about ten minutes is therefore not met by the top level alone, and no setting of the testbench brings it there, because the links train only in their gap windows.
+``main`` runs the same events at both lengths. ``clock_loss`` does not fit in CI, because every one of its recoveries ends with the link training after the armed bc0. A simulation is stopped as failed after its length in crossings divided by 50 seconds, and never before 2,400 s, which ends a hung run while a loaded machine (80 to 240 crossings per second in the runs below) still finishes.
+
+The short top-level run of the results below took 925 s with three jobs: about 8 minutes for the build with six compile jobs, and about 400 s for each scenario at about 140 crossings per second, of which the bring-up up to orbit 10 takes about 36,000 crossings. The unit run took 861 s with four jobs of three compile jobs each, most of it in the zone matcher builds.
 
 Results
 -------
 
-The last complete short run (``python3 tests/run_tests.py --short --jobs 3``, 2,252 s) gave ``32 passed, 5 failed, 2 skipped`` on the checkout of that time. The runner then also reported the four converter instances that had been listed as misses as passing, so the run failed until the list was corrected, as intended. The remaining misses, each listed in ``tests/expected_misses.txt``:
+The unit benches and lint were last run with ``python3 tests/run_tests.py --only 'unit\.|selfcheck\.(?!top)|cases\.|lint' --jobs 4 --compile-jobs 3`` on commit 4a8dddf, in 861 s: every unit instance matched the model on every crossing (12,015 to 12,056 crossings each, zone matchers 11,957), in all three schedules and with both pattern counts, and every checker failed on its bad input. The only miss of that run, the VARHIDDEN lint warning, went with the zone matcher rework of the next commits, whose eight matcher instances again matched on every crossing (runs/ooc/zone_matcher.md).
 
-=================================  =======================================================================================
-Test                               Finding
-=================================  =======================================================================================
-``lint.sector_processor``          one warning under ``-Wall`` (VARHIDDEN, a function ``less`` in ``match_merge`` hides
-                                   the one of ``match_select``)
-``unit.zone_matcher.*.zone0``      both builds give a wrong candidate list for a crossing strobed in the first cycle after
-                                   ``rst`` falls (2 of 11,957 crossings, reset schedule only), for example a candidate of
-                                   rank 77 with no station present
-``top.main``, ``top.late``         pins-to-pins latency 21 crossings against the limit of 20, from the top level's
-                                   ``latency`` default of 21, and the first output bit 7 bit periods after the crossing
-                                   start against 4 to 6. Every valid track has its Pt word missing, since the SRAM
-                                   ``mode`` reset value is access and nothing sets lookup before the register bus
-                                   exists. ``link_sink`` drops every other training crossing (below). In ``main`` the
-                                   first crossing after each gap leaves without tracks and the second with some stubs
-                                   missing, which the top level's ``arrival_offset`` of 0 explains, and busy never falls
-                                   after the bring-up, while ``late`` brings it down at 2.317 ms
-=================================  =======================================================================================
+The top-level tests were last run with ``python3 tests/run_tests.py --only 'top\.|selfcheck\.top' --jobs 3 --compile-jobs 6`` on commit c5a3481 with the testbench and scenario changes of the following commit, before the zone matcher rework. It gave ``7 passed, 0 failed, 3 skipped`` in 925 s, about 8 minutes of it for the build.
 
-Apart from these, the top level matches the model. In ``main`` 19,440 crossings were compared, and 15,146 of the 15,459 that differ differ only in the Pt fields and the CRC. The rest are the 304 gap crossings lost by the sink, the crossings after the gap and two crossings at a window edge of the scenario, since corrected. In ``late`` the only other differences are the lost gap crossings, so link 4 was used while on time and never after its frames came late, and the busy and link_ok expectations held. ``top.same.arrival`` and ``top.same.launch`` passed: both runs show latency 21 and the first bit on bit 7 of its crossing.
+=========================  ======  ==========================================================================================
+Test                       Result  Figures
+=========================  ======  ==========================================================================================
+``top.main``               pass    19,756 crossings compared with no difference, at latency 20, first bit 7 bit periods into
+                                   the crossing. Every busy, ready and link_ok expectation holds
+``top.late``               pass    17,673 crossings compared with no difference, at latency 20, first bit 7. Every status
+                                   expectation holds
+``top.same.arrival``       pass    2 runs at latency 20, first bit 7
+``top.same.launch``        pass    2 runs at latency 20, first bit 7
+``selfcheck.top.bit``      pass    the changed frame of crossing 35,640 of ``main`` reported
+``selfcheck.top.latency``  pass    bound 20 accepted, bound 19 refused
+``selfcheck.top.launch``   pass    range 7 to 7 accepted, 8 to 8 refused
+``top.tx_restart``,        skip    release length only
+``top.retrain``,
+``top.clock_loss``
+=========================  ======  ==========================================================================================
 
-``tx_restart`` was run once with the short build outside the runner (``CLOCK_PRESENT_CYCLES`` 12,500). After each of the nine divider restarts the output came back at latency 21 with its first bit on bit 7 (10,658 crossings compared, one latency and one bit position over all windows). The other differences were of the kinds above, and busy stayed high from the bring-up on, as in ``main``. ``retrain`` and the release lengths have not been run.
+In ``main`` busy fell at 0.713 ms (crossing 28,527), once every link had trained, and followed both bc0 shifts, the tx restart and the stopped link as the scenario expects. Each scenario took about 400 s for its 53,000 to 57,000 crossings.
 
-``link_sink`` delivers a training mark for only every other training crossing, so every gap shows missing output crossings. A 40-crossing training burst from ``link_source`` into ``link_sink`` alone gives 20 marks: at the 14th bit of a crossing the sink compares its history with the pattern before its bit position wraps, takes the boundary for misplaced and drops the crossing. This is in the board model, not in the design, and it fails the top-level tests until it is fixed.
+Three causes kept the top level from matching the model before, each shown by this bench. The SRAM models were filled with zeros after the testbench had loaded the table, so every track left with its Pt word zero. The slack window of the top level was 1 to 8 cycles, and the earliest links of ``main`` record a slack of 10, so busy never fell. A gap window offset of 9 cycles for every link put the first one or two frames after each gap of the earliest links inside the window, so they were written as error entries. ``link_sink`` also delivered only every other training crossing, which a standalone check of the sink now covers (``tests/simmodels``).
+
+``tx_restart``, ``retrain`` and ``clock_loss`` run at release length only, and none of them has been run to completion on the current RTL.
 
 Planned tests
 -------------
@@ -240,11 +293,6 @@ Clock loss in an access (R6)               for each domain, its clock stopped be
                                             reset, then an access in the first cycle after its reset ends. The access ends with
                                             the bus error status, is never executed later, and no late acknowledge completes the
                                             next access
-Crossing clock interruptions (S3)          1, 2, 3, 10 and 1000 missing edges, and a stop of 1 ms. Every case raises busy, runs
-                                            the full recovery and comes back at the same latency and launch position
-Upstream without training (S1)             recovery after a crossing clock stop of this board alone, with the sources sending
-                                            data outside the gap and never entering training mode. The links train in their gap
-                                            windows and the latency is unchanged
 SRAM read trims (S2)                       trims written, a crossing clock loss and recovery, then the trims read back unchanged
                                             and the lookups bit-exact, with no calibration pattern written into the table
 bc0 shifted in recovery (R2)               the armed bc0 one crossing early and one late after a recovery, with the outcomes of

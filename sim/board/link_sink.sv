@@ -165,9 +165,10 @@ module link_sink #(
       return;
     end
 
-    // training seen off the boundary in two successive crossings moves the boundary
+    // training seen off the boundary in two successive crossings moves the boundary. On the
+    // boundary the pattern completes with the last bit of a crossing, before the position wraps.
     bit_count[j]++;
-    if (history[j] == TRAINING && position[j] != 0) begin
+    if (history[j] == TRAINING && position[j] != CROSSING_BITS - 1) begin
       if (bit_count[j] - misplaced[j] == longint'(CROSSING_BITS)) begin
         realignments++;
         position[j] = 0;

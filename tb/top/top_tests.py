@@ -4,7 +4,6 @@ import json
 import pathlib
 import re
 import shutil
-import subprocess
 import sys
 import time
 
@@ -13,6 +12,11 @@ CHECKER = ROOT / "tb" / "top" / "check_top.py"
 
 # crossing clock present before the bring-up goes on, in control cycles
 PRESENT_CYCLES = {False: 12_500, True: 125_000}
+
+# first orbit after the bring-up. The release length waits 0.9 ms longer for the crossing clock,
+# which is 10.1 orbits, so its scenarios start 11 orbits later.
+ORBIT = 3564
+UP_ORBIT = {False: 10, True: 38}
 
 
 class Result:
@@ -53,17 +57,24 @@ def build(build_dir, run, verilate, rtl_files, full=False):
     return verilate("tb_top", "tb_top", sources, "tb/top/tb_top.sv", extra)
 
 
-def crossing_value(text, length):
-    match = re.fullmatch(r"end(-\d+)?|\d+", text)
+def crossing_value(text, scenario):
+    """A crossing of the time base: a number, end[-N], up[+N] or up+ORBITS:POSITION."""
+    match = re.fullmatch(r"(\d+)|end(-\d+)?|up(?:\+(\d+)(?::(\d+))?)?", text)
     if not match:
         raise ScenarioError(f"bad crossing '{text}'")
+    number, back, after, position = match.groups()
+    if number:
+        return int(number)
     if text.startswith("end"):
-        return length - 100 + (int(match.group(1)) if match.group(1) else 0)
-    return int(text)
+        return scenario["length"] - 100 + (int(back) if back else 0)
+    up = UP_ORBIT[scenario["full"]] * ORBIT
+    if position is not None:
+        return up + int(after) * ORBIT + int(position)
+    return up + (int(after) if after else 0)
 
 
 def parse_scenario(path, full):
-    scenario = {"links": [], "corrupt": [], "absent": [], "events": [], "checks": [], "groups": []}
+    scenario = {"links": [], "corrupt": [], "absent": [], "events": [], "checks": [], "groups": [], "full": full}
     for number, text in enumerate(path.read_text().splitlines(), 1):
         parts = text.split("#")[0].split()
         if not parts:
@@ -108,14 +119,14 @@ def crc8(value, top):
     return crc
 
 
-def rewrite_links(source, target, corrupt, absent, length):
+def rewrite_links(source, target, corrupt, absent, scenario):
     """Apply corrupted frames and absent links to a model links file."""
     lines = source.read_text().splitlines()
     out = []
     changes = {}
     for link, crossing, kind in corrupt:
-        changes[(int(link), crossing_value(crossing, length))] = kind
-    windows = [(int(l), crossing_value(a, length), crossing_value(b, length)) for l, a, b in absent]
+        changes[(int(link), crossing_value(crossing, scenario))] = kind
+    windows = [(int(l), crossing_value(a, scenario), crossing_value(b, scenario)) for l, a, b in absent]
     for text in lines:
         if text.startswith("#"):
             out.append(text)
@@ -142,11 +153,23 @@ def rewrite_links(source, target, corrupt, absent, length):
     target.write_text("\n".join(out) + "\n")
 
 
-def prepare(name, scenario, out, tfmodel, run, pttable):
+def prepare(scenario, out, tfmodel, run):
     """Stimulus, expected frames, events and checks of one scenario."""
     shutil.rmtree(out, ignore_errors=True)
     out.mkdir(parents=True)
     length = scenario["length"]
+
+    # a crossing past the end would leave its event unrun or its check empty
+    named = [values[1] for values in scenario["corrupt"]] + [v for values in scenario["absent"] for v in values[1:3]]
+    named += [values[0] for values in scenario["events"]]
+    named += [v for key, *values in scenario["checks"] if key in ("compare", "either", "alternative")
+              for v in values[:2]]
+    named += [v for key, *values in scenario["checks"] if key == "expect" for v in values[2:4]]
+    for text in named:
+        if not 0 <= crossing_value(text, scenario) <= length - 100:
+            raise ScenarioError(f"crossing {text} ({crossing_value(text, scenario)}) lies after the end of "
+                                f"the run ({length - 100})")
+
     model = out / "model"
     status = run([tfmodel, "gen", "--crossings", length, "--seed", scenario.get("seed", 1), "--load",
                   scenario["load"], "--first-orbit-pos", 0, "--out", model], out / "gen.log")
@@ -156,13 +179,13 @@ def prepare(name, scenario, out, tfmodel, run, pttable):
     frames = model / "frames.txt"
     if scenario["corrupt"]:
         links = out / "links.txt"
-        rewrite_links(model / "links.txt", links, scenario["corrupt"], [], length)
+        rewrite_links(model / "links.txt", links, scenario["corrupt"], [], scenario)
         if run([tfmodel, "run", "--links", links, "--out", out / "expected"], out / "run.log") != 0:
             raise ScenarioError("tfmodel run failed")
         frames = out / "expected" / "frames.txt"
     alternative = None
     if scenario["absent"]:
-        rewrite_links(links, out / "links_absent.txt", [], scenario["absent"], length)
+        rewrite_links(links, out / "links_absent.txt", [], scenario["absent"], scenario)
         if run([tfmodel, "run", "--links", out / "links_absent.txt", "--out", out / "absent"],
                out / "run_absent.log") != 0:
             raise ScenarioError("tfmodel run failed")
@@ -174,7 +197,7 @@ def prepare(name, scenario, out, tfmodel, run, pttable):
         events.append((0, action, [int(link)] + [int(v) for v in numbers]))
     for values in scenario["events"]:
         when, action, *numbers = values
-        events.append((crossing_value(when, length), action, [int(v) for v in numbers]))
+        events.append((crossing_value(when, scenario), action, [int(v) for v in numbers]))
     events.append((length - 2, "end", []))
     events.sort(key=lambda e: e[0])
     with open(out / "events.txt", "w") as handle:
@@ -189,14 +212,14 @@ def prepare(name, scenario, out, tfmodel, run, pttable):
             elif key == "launch_bits":
                 handle.write(f"launch_bits {int(values[0])} {int(values[1])}\n")
             elif key == "expect":
-                handle.write(f"expect {values[0]} {values[1]} {crossing_value(values[2], length)} "
-                             f"{crossing_value(values[3], length)}\n")
+                handle.write(f"expect {values[0]} {values[1]} {crossing_value(values[2], scenario)} "
+                             f"{crossing_value(values[3], scenario)}\n")
             else:
-                handle.write(f"{key} {crossing_value(values[0], length)} {crossing_value(values[1], length)}\n")
+                handle.write(f"{key} {crossing_value(values[0], scenario)} {crossing_value(values[1], scenario)}\n")
     return links, frames, alternative
 
 
-def simulate(name, binary, out, links, pttable, run, seed, timeout):
+def simulate(binary, out, links, pttable, run, seed, timeout):
     records = out / "records"
     records.mkdir(exist_ok=True)
     log = out / "sim.log"
@@ -241,10 +264,11 @@ def run_all(pool, build_dir, run, binary, error, tfmodel, cases, full, seed, wan
         out = top_dir / name
         try:
             scenario = parse_scenario(cases / f"{name}.txt", full)
-            links, frames, alternative = prepare(name, scenario, out, tfmodel, run, pttable)
+            links, frames, alternative = prepare(scenario, out, tfmodel, run)
         except (ScenarioError, OSError) as failure:
             return Result(f"top.{name}", "fail", str(failure)), None, None
-        status, seconds = simulate(name, binary, out, links, pttable, run, seed, 10800 if full else 2400)
+        # a time-out is there to end a hung run, so it allows 50 crossings per second on a loaded machine
+        status, seconds = simulate(binary, out, links, pttable, run, seed, max(2400, scenario["length"] // 50))
         if status != 0:
             return Result(f"top.{name}", "fail", f"simulation exit {status}, see {out / 'sim.log'}", seconds), \
                 None, scenario
@@ -289,7 +313,7 @@ def run_all(pool, build_dir, run, binary, error, tfmodel, cases, full, seed, wan
 
 
 def self_checks(top_dir, done, run):
-    """The top checker finds one changed frame bit and a latency one above its bound."""
+    """The top checker finds one changed frame bit, a latency one above its bound and a launch outside its range."""
     finished = []
     for candidate, data in done.items():
         try:
@@ -300,8 +324,8 @@ def self_checks(top_dir, done, run):
             pass
     name = max(finished)[1] if finished else None
     if name is None:
-        return [Result("selfcheck.top.bit", "fail", "no finished top-level run"),
-                Result("selfcheck.top.latency", "fail", "no finished top-level run")]
+        return [Result(f"selfcheck.top.{check_name}", "fail", "no finished top-level run")
+                for check_name in ("bit", "latency", "launch")]
     out, frames, alternative = done[name]
     results = []
     summary = json.loads((out / "result.json").read_text())
@@ -355,4 +379,22 @@ def self_checks(top_dir, done, run):
     results.append(Result("selfcheck.top.latency", "pass" if caught else "fail",
                           f"bound {summary['latency']} accepted {not outcomes[0]}, bound {summary['latency'] - 1} "
                           f"refused {outcomes[1]} in {name}"))
+
+    # the launch range on the measured bit period and one period beside it
+    outcomes = []
+    phase = summary["phase_bits"]
+    for low, high in ((phase, phase), (phase + 1, phase + 1)):
+        bad_checks = bad_dir / f"checks_launch_{low}.txt"
+        kept = [l for l in checks if not l.startswith("launch_bits")]
+        bad_checks.write_text("\n".join(kept + [f"launch_bits {low} {high}"]) + "\n")
+        check(out, frames, alternative, run, bad_dir / f"launch_{low}.json", checks=bad_checks)
+        try:
+            failures = json.loads((bad_dir / f"launch_{low}.json").read_text())["failures"]
+            outcomes.append(any("first output bit" in f and "outside" in f for f in failures))
+        except (OSError, ValueError, KeyError):
+            outcomes.append(None)
+    caught = outcomes == [False, True]
+    results.append(Result("selfcheck.top.launch", "pass" if caught else "fail",
+                          f"launch range {phase} to {phase} accepted {outcomes[0] is False}, {phase + 1} to "
+                          f"{phase + 1} refused {outcomes[1]} in {name}"))
     return results

@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${SIMMODELS_BUILD:-$root/build/simmodels}
 jobs=${SIMMODELS_JOBS:-3}
 limit=${SIMMODELS_TIMEOUT:-900}
-tests=${*:-tb_pll tb_gearing tb_link_align tb_link_loop tb_sram tb_rgmii}
+tests=${*:-tb_pll tb_gearing tb_link_align tb_link_loop tb_link_sink tb_sram tb_rgmii}
 
 mkdir -p "$out"
 cd "$root"
