@@ -16,22 +16,22 @@ The plan was reviewed against the requirements before design work, for ordinary 
      - The tx word divider can start on any of seven edge-clock phases and the tx side saw the crossing start only through a synchronizer, so a restart could move the output by one crossing without notice.
      - serious
      - A 40 MHz marker from the tx PLL (VCO / 14). After each lock the divider is restarted until the word clock sits on the chosen marker phase, frames launch from the marker, and busy stays up until the check passes. The output link sends training in its gap.
-     - A bench of the launch logic with the cell models restarted the tx clocks 16 times, seven forced through every divider phase and nine at random instants, and put the first bit of all 4,828 frames on the same bit period (``runs/ooc/tx_launch.md``). That bench is not committed. The committed top-level test ``top.tx_restart`` runs at release length only and has not been run to completion.
+     - A bench of the launch logic with the cell models restarted the tx clocks 16 times, seven forced through every divider phase and nine at random instants, and put the first bit of all 4,828 frames on the same bit period (``runs/ooc/tx_launch.md``). The committed bench ``link_tx.restarts`` in ``tests/link/run.py`` restarts the tx clocks through the launch alignment and requires the same launch edge. The top-level test ``top.tx_restart`` runs at release length only and has not been run to completion on the current RTL, and ``top.main`` restarts the tx divider once at CI length.
    * - R2
      - A bc0 one crossing off (a glitch, or a relock sampling bc0 near its edge) re-set the crossing counter and moved every read by one crossing without any late entry.
      - serious
      - bc0 sets the counter only when armed (power-up, resync, recovery). In running it is compared, a mismatch is counted and raises busy, and the counter stays. Each link's write-to-read slack is recorded at alignment and checked in a two-sided window.
-     - ``bx_counter`` benches in ``tests/link/run.py``: bc0 one crossing early or late in running is counted and flagged with the counter unchanged, and two consecutive mismatches raise the recovery request. The top-level case with bc0 shifted in running is not yet covered.
+     - ``bx_counter`` benches in ``tests/link/run.py``: bc0 one crossing early or late in running is counted and flagged with the counter unchanged, and two consecutive mismatches raise the recovery request. ``top.main`` shifts bc0 one crossing late and then early in running: the frames and the latency stay those of the model, and busy rises and falls as the specification gives.
    * - R3
      - Buffer slots indexed by a 4-bit crossing number replayed a frame 16 crossings old after a CRC drop, and the 120-crossing gap either replayed stale frames or sent every link back to training.
      - serious
      - Written flag per entry, set by the write and cleared by the read. A CRC failure writes an empty error entry into its predicted slot. A per-link gap window masks the checks, runs the eye probe and passes empty frames without a late flag.
-     - ``align_buffer`` benches in ``tests/link/run.py``: a dropped frame, a CRC-error entry, a link stopped longer than the buffer depth, the gap window with a frame written inside it, and two orbits in the front-end bench.
+     - ``align_buffer`` benches in ``tests/link/run.py``: a dropped frame, a CRC-error entry, a link stopped longer than the buffer depth, the gap window with a frame written inside it, and two orbits in the front-end bench. At the top level ``top.main`` drops single frames, replaces the first frames after two gaps by training and stops one link past the buffer depth, and every compared frame equals the model.
    * - R4
      - The latency table booked 4 crossings from arrival to buffer read, while the latest link needs 5 to 6, which spent the reserve before the matcher was built.
      - major
      - Front end booked at 6 crossings, Pt lookup with output at 5, reserve 1. Every stage is derived in nanoseconds in the specification with its assumed figures marked.
-     - The top-level bench measures the latency at the earliest and latest arrival phase (``top.same.arrival``, ``top.same.launch``): 20 crossings in both runs, first bit on the same bit period. Its frames still differ from the model, so ``top.main`` and ``top.late`` are listed misses.
+     - The top-level bench measures the latency at the earliest and latest arrival phase (``top.same.arrival``, ``top.same.launch``): 20 crossings in both runs, first bit on the same bit period, and ``top.main`` and ``top.late`` equal the model on every one of 19,756 and 17,673 compared crossings (``doc/test_plan.rst``, Results).
    * - R5
      - One stored reply keyed on the sequence number alone executed a reordered retransmission twice, dropped the first write of a restarted tool and let two clients overwrite each other's reply.
      - major
@@ -51,7 +51,7 @@ The plan was reviewed against the requirements before design work, for ordinary 
      - Core and sram share a 480 MHz VCO, so some launch and capture edges are 2.08 ns apart, and nextpnr times no path between two PLL outputs.
      - serious
      - Transfers only on the wide phase pairs (core to sram from core phases 0 and 1, sram to core from sram phases 0, 2 and 3). A crossing check bounds these routed paths, hold included with PLL output skew.
-     - ``scripts/timing_check.py`` on the routed image of run 1 reported every crossing against ``constraints/crossings.csv`` and failed on crossings missing from the table. It has not yet been seen to fail on a planted path outside its bound.
+     - ``scripts/timing_check.py`` bounds every routed crossing against ``constraints/crossings.csv``. It fails on the planted reports of ``tests/cases/timing/`` (a path over its bound, an unlisted pair of domains, an sram to capture path and a delay-line control over its period), which ``tests/constraints/run.py`` runs in CI. On seed 1 of the full image with the crossing fixes of commit 50ff7bf every crossing was inside its bound (``runs/ooc/crossings.md``).
    * - R9
      - Bank 3 holds 13 of the 30 input pairs, and a second edge clock or divider gives an edge-to-word skew set by two unrelated routes that no timing data here covers.
      - serious
@@ -71,7 +71,7 @@ The plan was reviewed against the requirements before design work, for ordinary 
      - Only this board loses its crossing clock. Upstream boards send training only in the gap, but recovery retrained the links before bc0 had set the counter, so the tap scan compared data with the training pattern and never finished.
      - serious
      - The armed bc0 sets the crossing counter before link training. Links train only inside their gap windows and carry the tap scan over successive orbits.
-     - Front-end bench ``link_rx.bringup`` in ``tests/link/run.py``: with upstream links that send training only in the gap, no training happens before the armed bc0 sets the counter, and every link aligns inside its gap windows, within 6 of them (``link_rx.*.training_time``). Recovery at the top level is not yet covered.
+     - Front-end bench ``link_rx.bringup`` in ``tests/link/run.py``: with upstream links that send training only in the gap, no training happens before the armed bc0 sets the counter, and every link aligns inside its gap windows, within 6 of them (``link_rx.*.training_time``). The top-level scenario ``clock_loss`` runs the recovery with upstream links that send training only in the gap, at release length only, and has not been run to completion.
    * - S2
      - Read calibration after a clock loss either wrote its pattern over live Pt table words (the table fills the SRAM) or was skipped with the trims lost in the reset domain.
      - major
@@ -81,7 +81,7 @@ The plan was reviewed against the requirements before design work, for ordinary 
      - A crossing clock that misses a few edges relocks the PLLs before the monitors see a loss, and the counter, now off, is never re-armed, so busy stays up until a resync.
      - serious
      - Full clock recovery starts on any loss of PLL lock, latched in the control domain, and on two consecutive bc0 mismatches.
-     - The ``bx_counter`` bench covers the recovery request on two consecutive mismatches. The sequencer starts recovery on a latched lock loss and on that request, which was simulated only outside the committed benches, so the top-level case with one missing edge upwards is not yet covered.
+     - The ``bx_counter`` bench covers the recovery request on two consecutive mismatches. The sequencer starts recovery on a latched lock loss and on that request, which was simulated only outside the committed benches, so the top-level scenario ``clock_loss`` interrupts the crossing clock with 1, 2, 3, 10 and 1000 missing edges and a 1 ms stop and compares the frames after every recovery with the model. It runs at release length only and has not been run to completion.
    * - S4
      - A frame that arrives just after its read time sets its written flag, and the read one buffer lap later takes its stubs for a newer crossing.
      - serious

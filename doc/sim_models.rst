@@ -238,7 +238,8 @@ Between tDOH and tCO the output carries random data, so a capture outside the wi
 =========================================  ===============================================================
 Task or function                           Effect
 =========================================  ===============================================================
-``load_file(path)``                        ``$readmemh``, 5 hex digits a word, 4M words in address order
+``load_file(path)``                        ``$readmemh``, 5 hex digits a word, 4M words in address order.
+                                           A load at time 0 replaces the start pattern, whichever runs first
 ``fill_pattern(mode)``                     fills all 4M words as ``FILL`` does
 ``peek(address)``, ``poke(address, v)``    direct access to the array
 ``set_stuck_data(bit, value)``             data bit stuck on every write and read, −1 for none

@@ -154,8 +154,18 @@ module reset_sequencer #(
   logic                   clock_lost;
   logic                   lock_drop;
 
+  // The monitor's level also feeds the status outputs and tends to be placed far from
+  // here, so the sequencer takes its own copy, a cycle later.
+  logic present_local;
+
+  always_ff @(posedge clk)
+    if (control_rst)
+      present_local <= 1'b0;
+    else
+      present_local <= clock_present;
+
   assign lock_clear = state == LOCK;
-  assign clock_lost = state != HOLD && !clock_present;
+  assign clock_lost = state != HOLD && !present_local;
   assign lock_drop = state != HOLD && state != LOCK && |dropped;
 
   always_ff @(posedge clk) begin

@@ -85,12 +85,19 @@ module status
   // stretched so that a single event is seen on the connector
   localparam int HOLD_BITS = $clog2(ERROR_HOLD_CYCLES + 1);
 
+  // The fault is registered first, because the hold counter tends to be placed by the
+  // status pins, far from the fault sources.
+  logic                 fault_q;
   logic [HOLD_BITS-1:0] error_time;
+
+  always_ff @(posedge clk)
+    if (rst) fault_q <= 1'b0;
+    else     fault_q <= fault;
 
   always_ff @(posedge clk) begin
     if (rst)
       error_time <= '0;
-    else if (fault)
+    else if (fault_q)
       error_time <= HOLD_BITS'(ERROR_HOLD_CYCLES);
     else if (error_time != '0)
       error_time <= error_time - 1'b1;
