@@ -16,7 +16,7 @@ The plan was reviewed against the requirements before design work, for ordinary 
      - The tx word divider can start on any of seven edge-clock phases and the tx side saw the crossing start only through a synchronizer, so a restart could move the output by one crossing without notice.
      - serious
      - A 40 MHz marker from the tx PLL (VCO / 14). After each lock the divider is restarted until the word clock sits on the chosen marker phase, frames launch from the marker, and busy stays up until the check passes. The output link sends training in its gap.
-     - A bench of the launch logic with the cell models restarted the tx clocks 16 times, seven forced through every divider phase and nine at random instants, and put the first bit of all 4,828 frames on the same bit period (``runs/ooc/tx_launch.md``). The committed bench ``link_tx.restarts`` in ``tests/link/run.py`` restarts the tx clocks through the launch alignment and requires the same launch edge. The top-level test ``top.tx_restart`` runs at release length only and has not been run to completion on the current RTL, and ``top.main`` restarts the tx divider once at CI length.
+     - A bench of the launch logic with the cell models restarted the tx clocks 16 times, seven forced through every divider phase and nine at random instants, and put the first bit of all 4,828 frames on the same bit period (``runs/ooc/tx_launch.md``). The committed bench ``link_tx.restarts`` in ``tests/link/run.py`` restarts the tx clocks through the launch alignment and requires the same launch edge. The top-level test ``top.tx_restart``, at release length, passed on commit bf3d0d6 with the first bit on bit 7 and latency 20 after every restart and 10,782 crossings equal to the model, and ``top.main`` restarts the tx divider once at CI length.
    * - R2
      - A bc0 one crossing off (a glitch, or a relock sampling bc0 near its edge) re-set the crossing counter and moved every read by one crossing without any late entry.
      - serious
@@ -51,7 +51,7 @@ The plan was reviewed against the requirements before design work, for ordinary 
      - Core and sram share a 480 MHz VCO, so some launch and capture edges are 2.08 ns apart, and nextpnr times no path between two PLL outputs.
      - serious
      - Transfers only on the wide phase pairs (core to sram from core phases 0 and 1, sram to core from sram phases 0, 2 and 3). A crossing check bounds these routed paths, hold included with PLL output skew.
-     - ``scripts/timing_check.py`` bounds every routed crossing against ``constraints/crossings.csv``. It fails on the planted reports of ``tests/cases/timing/`` (a path over its bound, an unlisted pair of domains, an sram to capture path and a delay-line control over its period), which ``tests/constraints/run.py`` runs in CI. On seed 1 of the full image with the crossing fixes of commit 50ff7bf every crossing was inside its bound (``runs/ooc/crossings.md``).
+     - ``scripts/timing_check.py`` bounds every routed crossing against ``constraints/crossings.csv``. It fails on the planted reports of ``tests/cases/timing/`` (a path over its bound, an unlisted pair of domains, an sram to capture path and a delay-line control over its period), which ``tests/constraints/run.py`` runs in CI. On the four seeds of commit a88f037 every crossing was inside its bound but one marker to word transfer on seed 1, 1.607 ns against 1.49 (``runs/pnr_a88f037/README.md``).
    * - R9
      - Bank 3 holds 13 of the 30 input pairs, and a second edge clock or divider gives an edge-to-word skew set by two unrelated routes that no timing data here covers.
      - serious

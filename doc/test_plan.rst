@@ -263,7 +263,7 @@ In ``main`` busy fell at 0.713 ms (crossing 28,527), once every link had trained
 
 Three causes kept the top level from matching the model before, each shown by this bench. The SRAM models were filled with zeros after the testbench had loaded the table, so every track left with its Pt word zero. The slack window of the top level was 1 to 8 cycles, and the earliest links of ``main`` record a slack of 10, so busy never fell. A gap window offset of 9 cycles for every link put the first one or two frames after each gap of the earliest links inside the window, so they were written as error entries. ``link_sink`` also delivered only every other training crossing, which a standalone check of the sink now covers (``tests/simmodels``).
 
-``tx_restart``, ``retrain`` and ``clock_loss`` run at release length only, and none of them has been run to completion on the current RTL.
+The release-length scenarios ``tx_restart`` and ``retrain`` were run with ``python3 tests/run_tests.py --full --only 'top\.(tx_restart|retrain)$' --jobs 2 --compile-jobs 6`` on commit bf3d0d6, in 1,878 s, and both passed. ``top.tx_restart`` compared 10,782 crossings with no difference, at latency 20 and with the first bit 7 bit periods into the crossing after every divider restart (790 s). ``top.retrain`` compared 103,673 crossings with no difference (1,401 s). ``clock_loss`` has not been run to completion on the current RTL.
 
 Planned tests
 -------------

@@ -13,8 +13,8 @@ CHECKER = ROOT / "tb" / "top" / "check_top.py"
 # crossing clock present before the bring-up goes on, in control cycles
 PRESENT_CYCLES = {False: 12_500, True: 125_000}
 
-# first orbit after the bring-up. The release length waits 0.9 ms longer for the crossing clock,
-# which is 10.1 orbits, so its scenarios start 11 orbits later.
+# first orbit after the bring-up. The release length waits 0.9 ms (10.1 orbits) longer for the
+# crossing clock, and orbit 38 keeps the margin that it had with the slower link training.
 ORBIT = 3564
 UP_ORBIT = {False: 10, True: 38}
 

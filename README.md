@@ -34,20 +34,20 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 
 ## Status
 
-The figures below come from commit e3e460c: its `make ci` run from a fresh clone with an empty HOME, and its place and route on all four seeds (`runs/pnr_seeds/README.md`). Later commits change no RTL.
+The figures below come from commit a88f037: its `make ci` run from a fresh clone with an empty HOME (1,479 s of wall time, on a machine shared with the place and route below), its place and route on all four seeds (`runs/pnr_a88f037/README.md`), and the runs named with each item.
 
 Met:
 
-* Pin and bank plan of 199 pins, checked against the package data, with the LPF generated from it. The constraint checks pass and their 20 must-fail cases fail (`tests/constraints/run.py`, 25 of 25 as expected).
+* Pin and bank plan of 199 pins, checked against the package data, with the LPF generated from it. The constraint and crossing checks pass their cases, 29 of 29 as expected, the must-fail ones included (`tests/constraints/run.py`).
 * Edge clock bridge selected in banks 2 and 3 in the text configuration of every routed seed.
 * Model: efficiency 0.9584 and ghosts 0.00001 per muon at 7.03 stubs per crossing over 100,000 crossings (`doc/model.rst`, `make -C model figures`). Model tests 200 passed, 0 failed.
 * Murphi models of the register protocol finish without error (1.88 and 1.89 million states, about 90 s each), and 17 planted rule bugs are each caught (`doc/register_protocol.rst`).
-* Unit benches of the converters, zone matchers (10 and 11 patterns), ghost cancellation and track builders compare every crossing with the model, 11,957 to 12,056 crossings each, with no mismatch. Link benches 65 of 68, the other three listed misses.
-* Pins-to-pins latency measured at 20 crossings by the top-level bench.
-* Output launch on one edge clock edge after every tx restart, in a bench of the launch logic with the cell models (`runs/ooc/tx_launch.md`).
-* Every clock but the core and control clocks meets its target on all four seeds, and same-clock hold slack is positive in every domain (worst 0.463 ns).
-* Synthesis and packing of the whole image: 64,418 of 83,640 logic cells (77%), 36 block RAMs.
-* Planted faults: four of five caught, the fifth shown equivalent and listed (`tests/faults/faults.csv`).
+* The top-level bench matches the model bit for bit through the real pins: `top.main` (mixed load with bursts, dropped frames, training after the gap, bc0 shifts, a tx restart and a stopped link) on 19,756 compared crossings and `top.late` on 17,673, with every status expectation holding, at a pins-to-pins latency of 20 crossings and the first output bit 7 bit periods into the crossing at the earliest and latest arrival phase (`doc/test_plan.rst`, Results).
+* Unit benches of the converters, zone matchers (10 and 11 patterns), ghost cancellation and track builders compare every crossing with the model, 11,957 to 12,056 crossings each, with no mismatch. Link benches 82 passed and one listed bench fault, with link training measured within 6 gap windows. Pt lookup and table write benches 123 passed, 0 failed (`doc/unit_benches.rst`).
+* Every clock crossing of the routed image lies inside its bound on seeds 7, 19 and 42, and all but one on seed 1 (known issue 2). The crossing check fails on its planted reports (`tests/cases/timing/`).
+* Every clock but the core clock meets its target on all four seeds, and same-clock hold slack is positive in every domain (worst 0.463 ns).
+* Synthesis and packing of the whole image: 63,666 of 83,640 logic cells (76%), 29,923 flip-flops, 36 block RAMs, 3 PLLs.
+* Planted faults: 4 of 4 caught, and one earlier draw shown equivalent stays listed (`tests/faults/faults.csv`).
 
 Open: see the known issues below.
 
@@ -55,25 +55,23 @@ Open: see the known issues below.
 
 Each entry gives what is missed or weak and why. Figures name their run.
 
-1. **Core clock not met.** The core reaches 109.55, 106.48, 100.56 and 104.11 MHz on seeds 1, 7, 19 and 42 against 120 MHz, and the control clock misses on seeds 1 (124.78 MHz) and 19 (120.19 MHz), so no seed meets every clock and no bitstream was packed (`runs/pnr_seeds/README.md`). The worst core paths are inside the zone matchers, mostly routing. The zone matcher alone reaches 138 to 140 MHz out of context against the 160 MHz aim (`runs/ooc/zone_matcher.md`).
-2. **Clock crossings placed by hand.** The SRAM read registers and the launch decode's toggle copy and sampler are pinned to nextpnr 0.11.1 sites, which follow the frozen pinout (`runs/ooc/crossings.md`). On seed 1 of the full image every crossing was inside its bound after that. The delay-line control inputs are bounded by their structure (a LOADN, MOVE or DIRECTION port of an I/O logic cell), since nextpnr times them against a clock they do not have.
+1. **Core clock not met.** The core reaches 106.09, 110.61, 109.22 and 112.87 MHz on seeds 1, 7, 19 and 42 against 120 MHz (`runs/pnr_a88f037/README.md`), up from 109.55, 106.48, 100.56 and 104.11 at commit e3e460c, so no seed meets every clock and no bitstream was packed. The worst paths run from the best-three merge of a zone matcher into its stub selection, mostly routing. Alone, the matcher reaches 145.0 MHz on seed 1 against the 160 MHz aim after three attempts, with three stages of a carry chain and four or five LUT levels and no cycle to spare in its latency of 12 (`runs/ooc/zone_matcher.md`).
+2. **One crossing over its bound on seed 1.** The marker-domain sample of the counter-valid level in `link_tx` (`transmitter.valid_sample_q`) is routed 1.607 ns from its source against the 1.49 ns bound of the tx marker to tx word transfer. The other seeds give 1.12 to 1.32 ns. The crossings with placed cells give the same figures on every seed: the SRAM read registers and the launch decode's toggle copy and sampler are pinned to nextpnr 0.11.1 sites, which follow the frozen pinout (`runs/ooc/crossings.md`). The delay-line control inputs are bounded by their structure (a LOADN, MOVE or DIRECTION port of an I/O logic cell), since nextpnr times them against a clock they do not have, and the rule relies on nextpnr's `$IOL` cell suffix.
 3. **Latency margin.** The latency of 20 crossings holds with no core cycle to spare, and the front end reads the latest link with 10.3 ns of margin at `read_offset` 19 (`doc/units/top.rst`, `doc/specification.rst`).
-4. **Top-level bench not bit-exact.** `top.main` and `top.late` are listed misses. With the SRAM model loaded after its power-up fill (it was filled with zeros after the testbench loaded it, so every Pt word read as zero) and the per-link window offsets, 325 of 19,467 and 240 of 17,433 compared frames differ, all of them gap crossings that the link sink loses (it drops every other training crossing) except 21 crossings of `main` just before its tx restart, which its compare window still takes in (run of this commit's top-level tests in a separate build folder, `tests/expected_misses.txt`).
-5. **Size above the estimates.** The four zone matchers take 44,619 LUT4 cells (CCU2C counted twice) against 22,000, and the five link receivers 14,720 against 7,000 before their spy and playback memories. The packed image fills 85.0% of the logic cells before the spy, playback, Ethernet and memory test units are built (`runs/synth_first.md`), so those units will not fit without a smaller matcher or link receiver.
-6. **Units not built.** Spy and playback memories, Ethernet MAC and register protocol RTL, register bridges with tags and timeouts (R6), memory test (R7) and table load, SRAM read calibration (S2), link monitors. Their pins are driven idle (`doc/units/top.rst`).
-7. **Release checks not built.** Line coverage, the four-state Icarus run (Icarus 13 does not accept the unpacked array parameters of `patterns_pkg`), and the smoke test of the synthesized netlist.
-8. **CI time.** The test runner took 2,104 s of the `make ci` run of commit e3e460c, with the top-level scenarios at 821 and 852 s each, so CI takes about 45 minutes against the 20-minute aim.
-9. **Crossing check by name.** The delay-line rule of `scripts/timing_check.py` relies on nextpnr's `$IOL` cell suffix, because its report carries no cell types. The check has been seen to fail on the planted reports of `tests/cases/timing/`.
-10. **Lint.** Verilator `-Wall` on the top level gives one VARHIDDEN warning (listed miss).
-11. **Link bench miss.** `align_buffer.read_reset_1_cycles` is a bench fault: the bench expects a strobe in the reset cycle and fails any strobe there (`tests/link/expected_misses.txt`).
-12. **Link training in 6 gap windows.** The coarse and fine tap scan aligns a link at most 5 orbits and 131 crossings (449 µs) after the start of its first training gap (`doc/units/link_rx.rst`). Between two eyes whose widths differ by less than about 14 taps, the coarse scan may pick either one.
-13. **Assumed figures.** DELAYF tap of 25 ps, PLL output-to-output skew of 0.30 ns, the bank 2 to bank 3 edge clock skew (200 ps, not measured by any tool here), SRAM and board delays, IDDR71B sampling window, the board delay of the tx launch decode (`doc/budgets.rst`, `doc/sim_models.rst`).
-14. **Thin budgets.** bc0 hold margin of -0.1 ns if the source changes bc0 1 to 3 ns after the clock, RGMII transmit 0.1 ns (`doc/budgets.rst`).
-15. **Drive strength.** nextpnr cannot set drive strength on 2.5 V outputs, so they run at the device default.
-16. **Power-up start values.** The Pt lookup and the SRAM clock enable now start from initial values, since a reset that is high from the start acts only from its first edge in simulation. The device sets every flip-flop to its initial value at configuration, which no bench here checks.
-17. **Pattern 10.** With 11 patterns, a key whose best road is pattern 10 rarely survives neighbour suppression, so the growth changes mostly which neighbour survives (`doc/model.rst`).
-18. **Window offsets from the slack.** The gap window of each link is placed from its recorded slack (`doc/units/top.rst`, Window offsets), which the top-level bench has run at the early and late arrival phases of `main` and `late` only.
-19. **Short crossing clock interruptions.** The crossing counter raises a recovery request on two consecutive bc0 mismatches and the sequencer starts recovery on a latched loss of PLL lock, but no top-level test yet interrupts the crossing clock from one missing edge upwards, and recovery at the top level with upstream links that never enter training mode is not yet tested.
-20. **TX buffer lap tags.** Two writes of the same crossing between two reads of a slot show no change, and that frame leaves empty (`doc/units/link_tx.rst`).
-21. **Reset release order.** The tx word and marker domains are released before the others, unlike the order of `doc/clock_reset_plan.rst`, because the launch alignment runs in them.
-22. **Pt word check bits unused.** Nothing reads the `check` nibble of the Pt word, so synthesis removes the capture of SRAM data bits 17:14.
+4. **Size above the estimates.** The four zone matchers take about 43,900 LUT4 against 22,000 and the five link receivers about 14,100 against 7,000 before their spy and playback memories (`runs/ooc/zone_matcher.md`, `runs/ooc/link_rx.md`). The packed image fills 76% of the logic cells before the spy, playback, Ethernet and memory test units are built, so those units will not fit without a smaller matcher or link receiver.
+5. **Units not built.** Spy and playback memories, Ethernet MAC and register protocol RTL, register bridges with tags and timeouts (R6), memory test (R7) and table load, SRAM read calibration (S2), link monitors. Their pins are driven idle (`doc/units/top.rst`).
+6. **Release checks not built.** Line coverage, the four-state Icarus run (Icarus 13 does not accept the unpacked array parameters of `patterns_pkg`, the array of site names of `sram_io` or `tb_link_tx.sv`), and the smoke test of the synthesized netlist.
+7. **CI time.** `make ci` took 1,479 s from a fresh clone against the 20-minute aim, 1,200 s of it in the test runner, where the zone matcher and top-level builds and the two top-level scenarios of 300 to 400 s each set the time.
+8. **Release-length top-level tests.** `top.tx_restart` and `top.retrain` passed at release length on commit bf3d0d6 (10,782 and 103,673 crossings equal to the model, `doc/test_plan.rst`), and `top.clock_loss` has not been run to completion.
+9. **Link bench miss.** `align_buffer.read_reset_1_cycles` is a bench fault: the bench expects a strobe in the reset cycle and fails any strobe there (`tests/link/expected_misses.txt`).
+10. **Link training choice.** Between two eyes whose widths differ by less than about 14 taps, the coarse scan may pick either one, and unstable taps between two coarse taps inside an eye are not seen (`doc/units/link_rx.rst`).
+11. **Assumed figures.** DELAYF tap of 25 ps, PLL output-to-output skew of 0.30 ns, the bank 2 to bank 3 edge clock skew (200 ps, not measured by any tool here), SRAM and board delays, IDDR71B sampling window, the divider delay of the tx launch decode (0.23 to 0.74 ns) (`doc/budgets.rst`, `doc/sim_models.rst`).
+12. **Thin budgets.** bc0 hold margin of -0.1 ns if the source changes bc0 1 to 3 ns after the clock, RGMII transmit 0.1 ns (`doc/budgets.rst`).
+13. **Drive strength.** nextpnr cannot set drive strength on 2.5 V outputs, so they run at the device default.
+14. **Power-up start values.** The Pt lookup and the SRAM clock enable start from initial values, since a reset that is high from the start acts only from its first edge in simulation. The device sets every flip-flop to its initial value at configuration, which no bench here checks.
+15. **Pattern 10.** With 11 patterns, a key whose best road is pattern 10 rarely survives neighbour suppression, so the growth changes mostly which neighbour survives (`doc/model.rst`).
+16. **Window offsets from the slack.** The gap window of each link is placed from its recorded slack (`doc/units/top.rst`, Window offsets), which the top-level bench has run at the arrival phases of `main` and `late` only.
+17. **Crossing clock interruptions at the top level.** The scenario `clock_loss` interrupts the crossing clock with 1 to 1000 missing edges and a 1 ms stop and runs at release length only (901,792 crossings). It has not been run to completion on the current RTL, so recovery after a short interruption is shown only by the unit benches of the counter and sequencer parts (`doc/design_review.rst`, S3).
+18. **TX buffer lap tags.** Two writes of the same crossing between two reads of a slot show no change, and that frame leaves empty (`doc/units/link_tx.rst`).
+19. **Reset release order.** The tx word and marker domains are released before the others, unlike the order of `doc/clock_reset_plan.rst`, because the launch alignment runs in them.
+20. **Pt word check bits unused.** Nothing reads the `check` nibble of the Pt word, so synthesis removes the capture of SRAM data bits 17:14.
