@@ -71,7 +71,7 @@ The plan was reviewed against the requirements before design work, for ordinary 
      - Only this board loses its crossing clock. Upstream boards send training only in the gap, but recovery retrained the links before bc0 had set the counter, so the tap scan compared data with the training pattern and never finished.
      - serious
      - The armed bc0 sets the crossing counter before link training. Links train only inside their gap windows and carry the tap scan over successive orbits.
-     - Front-end bench ``link_rx.bringup`` in ``tests/link/run.py``: with upstream links that send training only in the gap, no training happens before the armed bc0 sets the counter, and every link aligns inside its gap windows, within 6 of them (``link_rx.*.training_time``). The top-level scenario ``clock_loss`` runs the recovery with upstream links that send training only in the gap, at release length only, and has not been run to completion.
+     - Front-end bench ``link_rx.bringup`` in ``tests/link/run.py``: with upstream links that send training only in the gap, no training happens before the armed bc0 sets the counter, and every link aligns inside its gap windows, within 6 of them (``link_rx.*.training_time``). The top-level scenario ``clock_loss`` runs the recovery with upstream links that send training only in the gap, and passed at release length on commit bf3d0d6.
    * - S2
      - Read calibration after a clock loss either wrote its pattern over live Pt table words (the table fills the SRAM) or was skipped with the trims lost in the reset domain.
      - major
@@ -81,7 +81,7 @@ The plan was reviewed against the requirements before design work, for ordinary 
      - A crossing clock that misses a few edges relocks the PLLs before the monitors see a loss, and the counter, now off, is never re-armed, so busy stays up until a resync.
      - serious
      - Full clock recovery starts on any loss of PLL lock, latched in the control domain, and on two consecutive bc0 mismatches.
-     - The ``bx_counter`` bench covers the recovery request on two consecutive mismatches. The sequencer starts recovery on a latched lock loss and on that request, which was simulated only outside the committed benches, so the top-level scenario ``clock_loss`` interrupts the crossing clock with 1, 2, 3, 10 and 1000 missing edges and a 1 ms stop and compares the frames after every recovery with the model. It runs at release length only and has not been run to completion.
+     - The ``bx_counter`` bench covers the recovery request on two consecutive mismatches. The sequencer starts recovery on a latched lock loss and on that request, which was simulated only outside the committed benches, so the top-level scenario ``clock_loss`` interrupts the crossing clock with 1, 2, 3, 10 and 1000 missing edges and a 1 ms stop and compares the frames after every recovery with the model. At release length it passed on commit bf3d0d6: 15,198 crossings equal to the model at latency 20, the counter set again by the armed bc0 after each recovery, and every status expectation held (``doc/test_plan.rst``, Results). The one missing edge relies on the PLL model's assumed ride-through.
    * - S4
      - A frame that arrives just after its read time sets its written flag, and the read one buffer lap later takes its stubs for a newer crossing.
      - serious

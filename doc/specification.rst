@@ -383,13 +383,13 @@ The sequencer then holds the crossing reference, core, sram, rx and tx domains i
    * - Armed bc0 sets the counter
      - at most one orbit (89.1 µs), and the output link's crossing number is valid four crossings later
    * - Links trained in their gap windows
-     - about 25 orbits (2.2 ms), since links start training only once the counter is valid
+     - at most 6 gap windows and the lock, about 6.5 orbits (0.6 ms), since links start training only once the counter is valid
    * - Busy dropped
      - when every link reads inside its slack window
 
 A recovery therefore takes about 3.4 ms plus the PLL lock time after the crossing clock returns, and needs no new configuration. Error stays high for 134.2 ms after the recovery starts. The SRAM read trims are held in the control domain and loaded into the delay cells after every release of the sram domain. The pattern calibration that finds them writes into the SRAM, so it runs only at the host's request before a table load and never in a recovery.
 
-The loss of one link does not start a recovery. The link drops to training, busy rises and ``link_ok`` clears, the other links and the track finder go on, and the link trains again in its gap windows within about 25 orbits of receiving training from upstream.
+The loss of one link does not start a recovery. The link drops to training, busy rises and ``link_ok`` clears, the other links and the track finder go on, and the link trains again in its gap windows within 6 of them after it receives training from upstream.
 
 Pt table memory
 ---------------

@@ -231,7 +231,7 @@ each unit instance                     about 12,000 crossings and the six cases 
 ``top.clock_loss``                     not run                                          901,792 simulated, 15,198 compared
 =====================================  ==============================================  ==============================================
 
-``main`` runs the same events at both lengths. ``clock_loss`` does not fit in CI, because every one of its recoveries ends with the link training after the armed bc0. A simulation is stopped as failed after its length in crossings divided by 50 seconds, and never before 2,400 s, which ends a hung run while a loaded machine (80 to 240 crossings per second in the runs below) still finishes.
+``main`` runs the same events at both lengths. ``clock_loss`` does not fit in CI, because every one of its recoveries ends with the link training after the armed bc0. A simulation is stopped as failed after its length in crossings divided by 50 seconds, and never before 2,400 s, which ends a hung run while a loaded machine (80 to 240 crossings per second in the runs below, 158 for ``clock_loss``) still finishes.
 
 The short top-level run of the results below took 925 s with three jobs: about 8 minutes for the build with six compile jobs, and about 400 s for each scenario at about 140 crossings per second, of which the bring-up up to orbit 10 takes about 36,000 crossings. The unit run took 861 s with four jobs of three compile jobs each, most of it in the zone matcher builds.
 
@@ -263,7 +263,19 @@ In ``main`` busy fell at 0.713 ms (crossing 28,527), once every link had trained
 
 Three causes kept the top level from matching the model before, each shown by this bench. The SRAM models were filled with zeros after the testbench had loaded the table, so every track left with its Pt word zero. The slack window of the top level was 1 to 8 cycles, and the earliest links of ``main`` record a slack of 10, so busy never fell. A gap window offset of 9 cycles for every link put the first one or two frames after each gap of the earliest links inside the window, so they were written as error entries. ``link_sink`` also delivered only every other training crossing, which a standalone check of the sink now covers (``tests/simmodels``).
 
-The release-length scenarios ``tx_restart`` and ``retrain`` were run with ``python3 tests/run_tests.py --full --only 'top\.(tx_restart|retrain)$' --jobs 2 --compile-jobs 6`` on commit bf3d0d6, in 1,878 s, and both passed. ``top.tx_restart`` compared 10,782 crossings with no difference, at latency 20 and with the first bit 7 bit periods into the crossing after every divider restart (790 s). ``top.retrain`` compared 103,673 crossings with no difference (1,401 s). ``clock_loss`` has not been run to completion on the current RTL.
+The release-length scenarios ``tx_restart`` and ``retrain`` were run with ``python3 tests/run_tests.py --full --only 'top\.(tx_restart|retrain)$' --jobs 2 --compile-jobs 6`` on commit bf3d0d6, in 1,878 s, and both passed. ``top.tx_restart`` compared 10,782 crossings with no difference, at latency 20 and with the first bit 7 bit periods into the crossing after every divider restart (790 s). ``top.retrain`` compared 103,673 crossings with no difference (1,401 s). ``clock_loss`` was run with ``python3 tests/run_tests.py --full --only 'top\.clock_loss' --build build/tbh/full3 --jobs 1 --compile-jobs 3`` on commit bf3d0d6, in 6,587 s (5,715 s for 901,792 crossings), and passed. It compared 15,198 crossings with no difference, at latency 20 and with the first bit 7 bit periods into the crossing in every window after a recovery, so the armed bc0 set the counter to the model's crossing number each time, and every status expectation held. The one missing edge at crossing 139,996 changed nothing on the status pins. Busy fell at 1.604 ms (crossing 64,167) after the bring-up, and the interruptions gave these times, counted from the crossing of the event.
+
+=======================  ==========  ========================  ========================  ========================
+Interruption             Crossing    busy high, ready low      ready high again          busy low again
+=======================  ==========  ========================  ========================  ========================
+2 missing edges          143,560     3 crossings (75 ns)       941 crossings (23.5 µs)   23,963 crossings (0.60 ms)
+3 missing edges          286,120     3                         941                       23,963
+10 missing edges         428,680     3                         941                       23,963
+1000 missing edges       571,240     3                         43,740 (1.09 ms)          66,731 (1.67 ms)
+stopped for 1 ms         713,800     3                         82,059 (2.05 ms)          105,935 (2.65 ms)
+=======================  ==========  ========================  ========================  ========================
+
+In every case busy fell 0.58 to 0.60 ms (6.5 to 6.7 orbits) after ready rose, which agrees with the training bound of 6 gap windows (Specification, Link alignment, and Clock loss and recovery). The busy windows of the scenario were written for the slower training of about 25 orbits and are looser than that bound.
 
 Planned tests
 -------------

@@ -456,7 +456,7 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
         # longest builds first
         top_names = [f"top.{path.stem}" for path in sorted(TOP_CASES.glob("*.txt"))]
-        top_wanted = wanted(*top_names, "selfcheck.top.bit", "selfcheck.top.latency")
+        top_wanted = wanted(*top_names, "selfcheck.top.bit", "selfcheck.top.latency", "selfcheck.top.launch")
         top_future = pool.submit(top_tests.build, BUILD, run, verilate, rtl_files, arguments.full) \
             if top_wanted else None
         builds = {build: pool.submit(build_unit, build) for build in UNIT_BUILDS
@@ -493,7 +493,7 @@ def main():
             results += top_tests.run_all(pool, BUILD, run, top_binary, top_error or model_error, TFMODEL,
                                          TOP_CASES, arguments.full, arguments.seed,
                                          lambda name: wanted(f"top.{name}", "selfcheck.top.bit",
-                                                             "selfcheck.top.latency"))
+                                                             "selfcheck.top.latency", "selfcheck.top.launch"))
 
     if arguments.only:
         results = [r for r in results if re.search(arguments.only, r.name)]

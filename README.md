@@ -62,7 +62,7 @@ Each entry gives what is missed or weak and why. Figures name their run.
 5. **Units not built.** Spy and playback memories, Ethernet MAC and register protocol RTL, register bridges with tags and timeouts (R6), memory test (R7) and table load, SRAM read calibration (S2), link monitors. Their pins are driven idle (`doc/units/top.rst`).
 6. **Release checks not built.** Line coverage, the four-state Icarus run (Icarus 13 does not accept the unpacked array parameters of `patterns_pkg`, the array of site names of `sram_io` or `tb_link_tx.sv`), and the smoke test of the synthesized netlist.
 7. **CI time.** `make ci` took 1,479 s from a fresh clone against the 20-minute aim, 1,200 s of it in the test runner, where the zone matcher and top-level builds and the two top-level scenarios of 300 to 400 s each set the time.
-8. **Release-length top-level tests.** `top.tx_restart` and `top.retrain` passed at release length on commit bf3d0d6 (10,782 and 103,673 crossings equal to the model, `doc/test_plan.rst`), and `top.clock_loss` has not been run to completion.
+8. **Release-length top-level tests.** `top.tx_restart`, `top.retrain` and `top.clock_loss` passed at release length on commit bf3d0d6 (10,782, 103,673 and 15,198 crossings equal to the model, `doc/test_plan.rst`), and were not rerun on a88f037.
 9. **Link bench miss.** `align_buffer.read_reset_1_cycles` is a bench fault: the bench expects a strobe in the reset cycle and fails any strobe there (`tests/link/expected_misses.txt`).
 10. **Link training choice.** Between two eyes whose widths differ by less than about 14 taps, the coarse scan may pick either one, and unstable taps between two coarse taps inside an eye are not seen (`doc/units/link_rx.rst`).
 11. **Assumed figures.** DELAYF tap of 25 ps, PLL output-to-output skew of 0.30 ns, the bank 2 to bank 3 edge clock skew (200 ps, not measured by any tool here), SRAM and board delays, IDDR71B sampling window, the divider delay of the tx launch decode (0.23 to 0.74 ns) (`doc/budgets.rst`, `doc/sim_models.rst`).
@@ -71,7 +71,7 @@ Each entry gives what is missed or weak and why. Figures name their run.
 14. **Power-up start values.** The Pt lookup and the SRAM clock enable start from initial values, since a reset that is high from the start acts only from its first edge in simulation. The device sets every flip-flop to its initial value at configuration, which no bench here checks.
 15. **Pattern 10.** With 11 patterns, a key whose best road is pattern 10 rarely survives neighbour suppression, so the growth changes mostly which neighbour survives (`doc/model.rst`).
 16. **Window offsets from the slack.** The gap window of each link is placed from its recorded slack (`doc/units/top.rst`, Window offsets), which the top-level bench has run at the arrival phases of `main` and `late` only.
-17. **Crossing clock interruptions at the top level.** The scenario `clock_loss` interrupts the crossing clock with 1 to 1000 missing edges and a 1 ms stop and runs at release length only (901,792 crossings). It has not been run to completion on the current RTL, so recovery after a short interruption is shown only by the unit benches of the counter and sequencer parts (`doc/design_review.rst`, S3).
+17. **Crossing clock interruptions at the top level.** `top.clock_loss` interrupts the crossing clock with 1 to 1000 missing edges and a 1 ms stop at release length only (901,792 crossings, about 1.8 h). It passed on commit bf3d0d6, before the control-domain registers of a88f037, with 15,198 crossings equal to the model after every recovery. That the PLLs ride through one missing edge is an assumption of the PLL model, and the busy windows of the scenario are looser than the 6-gap training bound.
 18. **TX buffer lap tags.** Two writes of the same crossing between two reads of a slot show no change, and that frame leaves empty (`doc/units/link_tx.rst`).
 19. **Reset release order.** The tx word and marker domains are released before the others, unlike the order of `doc/clock_reset_plan.rst`, because the launch alignment runs in them.
 20. **Pt word check bits unused.** Nothing reads the `check` nibble of the Pt word, so synthesis removes the capture of SRAM data bits 17:14.
