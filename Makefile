@@ -8,7 +8,7 @@ include flow/settings.mk
 RTL_FILES := $(shell sed -e 's/#.*//' rtl/files.f)
 LPF := constraints/sector_processor.lpf
 
-.PHONY: all ci ci-checks ci-tests ci-synth link-test sram-test model-test protocol-cases simmodels test lint constraints tables-check model-bin synth pack faults model release pnr seeds crossings bridge bitstream sim-full clean
+.PHONY: all ci ci-checks ci-tests ci-synth link-test sram-test model-test protocol-cases simmodels test lint constraints tables-check model-bin synth pack faults model release bringup roads11 pnr seeds crossings bridge bitstream sim-full clean
 
 all: ci
 
@@ -49,16 +49,32 @@ test: model-bin
 lint:
 	verilator --lint-only -Wall --timing --top-module $(TOP) sim/ecp5/*.sv $(RTL_FILES)
 
-synth: $(BUILD)/synth/$(TOP).json
+# the bring-up image is the same top level without the track finder
+IMAGE ?= full
+ifeq ($(IMAGE),bringup)
+SYNTH_PARAMS := -G TRACK_FINDER=0
+else ifeq ($(IMAGE),roads11)
+SYNTH_PARAMS := -G NUM_PATTERNS=11
+else
+SYNTH_PARAMS :=
+endif
 
-$(BUILD)/synth/$(TOP).json: $(RTL_FILES) rtl/files.f flow/settings.mk $(wildcard rtl/tables/*.hex)
+# synthesis is redone when the content of its inputs changes, not their dates
+synth:
 	mkdir -p $(BUILD)/synth
-	yosys -l $(BUILD)/synth/synth.log -p "read_slang -v $(ECP5_CELLS) --top $(TOP) $(RTL_FILES); synth_ecp5 -top $(TOP) $(SYNTH_OPTS) -json $@; tee -o $(BUILD)/synth/stat.txt stat"
+	if flow/stamp.py check $(BUILD)/synth/stamp -- $(RTL_FILES) rtl/files.f flow/settings.mk scripts/trim_carry.py $(wildcard rtl/tables/*.hex) -- $(SYNTH_PARAMS) && test -e $(BUILD)/synth/$(TOP).json; then \
+	  echo "synthesis inputs unchanged, keeping $(BUILD)/synth"; \
+	else \
+	  rm -rf $(BUILD)/synth/stamp && \
+	  yosys -l $(BUILD)/synth/synth.log -p "read_slang -v $(ECP5_CELLS) $(SYNTH_PARAMS) --top $(TOP) $(RTL_FILES); synth_ecp5 -top $(TOP) $(SYNTH_OPTS) -json $(BUILD)/synth/$(TOP).json; tee -o $(BUILD)/synth/stat.txt stat" && \
+	  python3 scripts/trim_carry.py $(BUILD)/synth/$(TOP).json > $(BUILD)/synth/trim_carry.txt && \
+	  flow/stamp.py write $(BUILD)/synth/stamp -- $(RTL_FILES) rtl/files.f flow/settings.mk scripts/trim_carry.py $(wildcard rtl/tables/*.hex) -- $(SYNTH_PARAMS); \
+	fi
 	python3 scripts/synth_report.py $(BUILD)/synth/synth.log $(BUILD)/synth/stat.txt
 
-pack: $(BUILD)/synth/$(TOP).json
+pack: synth
 	mkdir -p $(BUILD)/pack
-	nextpnr-ecp5 $(PNR_DEVICE) --json $< --lpf $(LPF) --pack-only -l $(BUILD)/pack/pack.log
+	nextpnr-ecp5 $(PNR_DEVICE) --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) --pack-only -l $(BUILD)/pack/pack.log
 	python3 scripts/pack_report.py $(BUILD)/pack/pack.log
 
 faults:
@@ -79,6 +95,16 @@ seeds:
 
 release: seeds
 	flow/release.sh
+
+# bring-up image on the same pins, in its own build folder, with the same checks and no simulation
+bringup:
+	$(MAKE) synth seeds BUILD=$(BUILD)/bringup IMAGE=bringup
+	BUILD=$(BUILD)/bringup RELEASE_TESTS=0 flow/release.sh
+
+# the full image with a tenth more roads per zone, the start of the later change
+roads11:
+	$(MAKE) synth seeds BUILD=$(BUILD)/roads11 IMAGE=roads11
+	BUILD=$(BUILD)/roads11 RELEASE_TESTS=0 flow/release.sh
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pack $(BUILD)/tb $(BUILD)/faults

@@ -237,7 +237,7 @@ The static data delay that centres the sample point must be taken from the ECP5 
 Transmit
 ~~~~~~~~
 
-The FPGA sends TXD, TX_CTL and TXC from ODDRX1F cells of bank 0, with TXC edge aligned to the data (D0 = 1, D1 = 0), and the PHY delays TXC internally. The MAC is not built, and ``control_idle`` already forwards TXC in this way with the data held idle. The PHY then needs the data-to-clock skew at its pins within TskewT.
+The FPGA sends TXD, TX_CTL and TXC from ODDRX1F cells of bank 0, with TXC edge aligned to the data (D0 = 1, D1 = 0), and the PHY delays TXC internally. ``ethernet`` forwards TXC in this way. The PHY then needs the data-to-clock skew at its pins within TskewT.
 
 =====================================================================  ==========  ==============================================
 Step                                                                   ns          Source
@@ -253,27 +253,28 @@ This margin is thin. A PHY whose internal transmit delay can be trimmed, or a ti
 bc0 and resync
 --------------
 
-bc0 and resync enter on pins M19 and N17 of bank 3 and are sampled on the rising edge of the crossing reference clock (core PLL CLKOS3, 40 MHz). The core PLL takes the crossing clock on its dedicated input and compensates its CLKOP feedback path, so the crossing reference edge follows the crossing clock at its pin by the input buffer delay of that path.
+bc0 and resync enter on pins M19 and N17 of bank 3 and are sampled on the falling edge of the crossing reference clock (core PLL CLKOS3, 40 MHz), then passed to its rising edge. The core PLL takes the crossing clock on its dedicated input and compensates its CLKOP feedback path, so the crossing reference edge follows the crossing clock at its pin by the input buffer delay of that path. The source changes bc0 shortly after the rising edge of the crossing clock, so the falling edge samples it in the middle of its crossing.
 
 =====================================================================  ================  ===========================================
 Figure                                                                 ns                Source
 =====================================================================  ================  ===========================================
 bc0 change after the crossing clock edge at the board pins             2.0 ± 1.0         assumed, the timing source (the testbench source uses 2.0)
 Crossing reference edge after the crossing clock edge at its pin       0.8 ± 0.6         assumed, input path 0.8, PLL static phase 0.3 and S 0.3
+Falling edge of the crossing reference after its rising edge           12.5 ± 0.5        assumed, PLL output duty cycle
 bc0 pin to the sampling register                                       0.5 to 3.0        assumed, nextpnr does not time it
 Register setup, hold                                                   0.2, 0.2          assumed
 =====================================================================  ================  ===========================================
 
-bc0 therefore changes at the register between 1.5 and 6.0 ns after a crossing clock edge, and is sampled between 0.2 and 1.4 ns after the next one.
+bc0 therefore changes at the register between 1.5 and 6.0 ns after a crossing clock edge, and is sampled between 12.2 and 14.4 ns after it.
 
 ======================  ======================================  ==========
 Check                   Calculation, ns                         Margin
 ======================  ======================================  ==========
-Setup                   25 + 0.2 − 6.0 − 0.2                    19.0 ns
-Hold                    25 + 1.5 − (25 + 1.4) − 0.2             **−0.1 ns**
+Setup                   12.2 − 6.0 − 0.2                        6.0 ns
+Hold                    25 + 1.5 − 14.4 − 0.2                   11.9 ns
 ======================  ======================================  ==========
 
-The hold check fails on these figures. bc0 changes shortly after the crossing clock edge and is sampled on the same edge, so a source that changes it as little as 1.0 ns after the edge can be taken one crossing early or late, and it may be taken consistently that way after a relock, where no bc0 mismatch shows it. A static input delay of 2 ns on bc0 and resync (DELAYG) gives 1.9 ns of hold and 17.0 ns of setup. Until that is decided, only the slack windows of the alignment buffers catch a counter set one crossing off, as the specification explains.
+The rising-edge sample that this replaces had −0.1 ns of hold on the same figures, because the source changes bc0 close to the edge that sampled it. The transfer from the falling to the rising edge is a half-cycle path inside the crossing reference domain, which nextpnr times. A source that changes bc0 anywhere between 0 and 6 ns after its clock edge keeps both margins positive.
 
 Margins
 -------
@@ -295,5 +296,5 @@ SRAM bus turnaround, read to write with one idle       2.75 ns                  
 SRAM bus turnaround, write to read with two idle       6.05 ns                             write data held two cycles
 RGMII receive                                          0.8 ns each side                    assumed capture uncertainty
 RGMII transmit                                         0.1 ns each side                    TskewT of ±0.5 ns
-bc0 and resync sampling                                −0.1 ns hold                        source delay close to the sampling edge
+bc0 and resync sampling                                6.0 ns setup, 11.9 ns hold          falling-edge sample, assumed source delay    
 =====================================================  ==================================  ====================================================

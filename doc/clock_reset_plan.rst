@@ -470,10 +470,13 @@ Every other pair of domains is asynchronous. The rx and tx PLLs share the crossi
      - monitor toggle divided down in the crossing domain, two-flop synchronizer, edges counted in control
      - 8.00
    * - control and sram, both ways
-     - register bridge with a tagged request toggle and an acknowledge toggle through two-flop synchronizers. Address and data are held from before the request toggles until the acknowledge returns.
+     - register bridge with a tagged request toggle and an acknowledge toggle through two-flop synchronizers. Address and data are held from before the request toggles until the acknowledge returns. The configuration registers reach the domain as static levels, and the domain's reset and status levels come back through two-flop synchronizers (Register bus unit document).
      - 6.25
    * - control and core, crossing reference, rx word or tx word, both ways
-     - register bridge as above
+     - register bridge, configuration levels, reset and status levels as above
+     - 8.00
+   * - tx marker to control
+     - the sticky publish error of the output link through a two-flop synchronizer, read in ``output_status``
      - 8.00
    * - rgmii rx to control
      - MAC receive FIFO with Gray-coded pointers through two-flop synchronizers

@@ -46,7 +46,7 @@ The plan was reviewed against the requirements before design work, for ordinary 
      - A memory test writing one value per cell passes a bit stuck at that value, and data taken from the low address bits hides a stuck A18 to A21.
      - minor
      - Test data depends on every address bit, and the whole test runs with that data and with its complement.
-     - Not yet covered. The SRAM model can plant a stuck data bit and a stuck A20 (``tests/simmodels``), but the memory test is not built.
+     - Maintenance bench of ``tests/sram/run.py``: ``sram_maintenance.maint.stuck_data`` and ``maint.stuck_address`` report a stuck data bit and a stuck A10 with their first address, words and failing bits on a 4096-word test. The full 4M-word test, run once outside CI, reports a stuck A20 of SRAM A and a stuck data bit of SRAM B through the ``sram_model`` parameters and passes clean SRAMs (Pt lookup unit document, Verification).
    * - R8
      - Core and sram share a 480 MHz VCO, so some launch and capture edges are 2.08 ns apart, and nextpnr times no path between two PLL outputs.
      - serious
@@ -76,7 +76,7 @@ The plan was reviewed against the requirements before design work, for ordinary 
      - Read calibration after a clock loss either wrote its pattern over live Pt table words (the table fills the SRAM) or was skipped with the trims lost in the reset domain.
      - major
      - The trims are held in the control domain and reloaded into the delay cells during recovery. The pattern calibration runs only before a table load, never in clock recovery.
-     - Not built yet. The rule is in the specification and the trims are ports of ``sram_port`` meant to be held in the control domain.
+     - ``sram_maintenance.maint.calibration`` and ``narrow.calibration``: the calibration stores its trims in the held trims, and after a reset of the sram domain every delay is back at its held trim with no new calibration and the SRAM words intact. A recovery of the whole image with calibrated trims has not been run.
    * - S3
      - A crossing clock that misses a few edges relocks the PLLs before the monitors see a loss, and the counter, now off, is never re-armed, so busy stays up until a resync.
      - serious

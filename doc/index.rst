@@ -15,6 +15,7 @@ The sector processor image of the forward-muon track finder finds up to three tr
    core_schedule
    clock_reset_plan
    pin_plan
+   floorplan
    register_protocol
    model
    model_files

@@ -81,7 +81,7 @@ The output link sends, for every input crossing N, one frame in local crossing N
 bc0 and resync
 ~~~~~~~~~~~~~~
 
-The crossing in which bc0 is high gets orbit position ``bc0_preset`` when the counter is armed, and is compared with it when it is not. Each crossing in which resync is sampled high re-arms the counter. Both are sampled on the rising edge of the crossing reference clock, and Interface timing budgets shows that this sampling has no hold margin for a source that changes them less than 1.1 ns after the crossing clock edge.
+The crossing in which bc0 is high gets orbit position ``bc0_preset`` when the counter is armed, and is compared with it when it is not. Each crossing in which resync is sampled high re-arms the counter. Both are sampled on the falling edge of the crossing reference clock, in the middle of the crossing, and Interface timing budgets gives the margins for a source that changes them up to 6 ns after the crossing clock edge.
 
 Status outputs
 --------------
@@ -101,7 +101,7 @@ Requests are executed one at a time in the order in which they reach the board, 
 
 Registers are read and written in one of two ways:
 
-* Configuration registers (held in control) are kept in the control domain and reach their unit as static levels. Until the register block exists they are parameters of ``sector_processor`` whose defaults are the reset values below. A write is always executed, also while the unit's domain is held in reset, and the value survives every reset except the control domain's own.
+* Configuration registers (held in control) are kept in the control domain and reach their unit as static levels. The register fabric holds them and takes their reset values below from parameters of ``sector_processor``. A write is always executed, also while the unit's domain is held in reset, and the value survives every reset except the control domain's own.
 * Every other register, and the tables, memories and SRAM words, is reached through the bridge of its domain. The bridge refuses the access with the bus error status while the domain is in reset or its release has not yet been seen in the control domain, and ends it with the bus error status when the target does not answer within 128 control cycles (1.02 µs).
 
 Note that a configuration value reaches its domain as a static level, so a write while the domain runs can be seen as a mix of old and new bits for one cycle of that domain's clock. The settings used every cycle (``read_offset``, ``arrival_offset``, the slack limits and ``latency``) are therefore written with their domain held, or while busy may be raised.
@@ -185,7 +185,7 @@ SRAM read trims
      - reads 0
      - domain
      -
-     - loads both sets into the delay cells in 516 sram cycles (3.2 µs), during which no lookup runs. Refused with the bus error status in lookup mode or while the sram domain is in reset. ``sram_port`` loads the trims by itself after every release of the sram domain
+     - loads both sets into the delay cells in 516 sram cycles (3.2 µs), during which no lookup runs. Refused with the bus error status in lookup mode, while a test or calibration runs, or while the sram domain is in reset. ``sram_port`` loads the trims by itself after every release of the sram domain
 
 Crossing counter
 ~~~~~~~~~~~~~~~~
@@ -303,7 +303,7 @@ Spy and playback
      - 0
      - domain
      - rx reset
-     - a write of 1 to bit 0 clears ``spy_status`` and starts a capture of 1024 entries, at once or, with bit 1 set, from the frame whose count equals ``spy_start``. Bit 0 falls when the capture is done. A write of 0 to bit 0 stops the capture, and ``spy_status`` shows what was written
+     - a write of 1 to bit 0 clears ``spy_status`` and starts a capture of 1024 entries, from the frame that bits 1 and 2 select (below). Bit 0 falls when the capture is done. A write of 0 to bit 0 stops the capture, and ``spy_status`` shows what was written
    * - ``spy_start``
      - 0
      - control
@@ -318,7 +318,7 @@ Spy and playback
      - 0
      - control
      - control reset
-     - bit 0 set replaces the link's received frames, as described below
+     - bit 0 set replaces the link's received frames from the next orbit, as described below
    * - ``playback_start``, ``playback_count``
      - 0, 1024
      - control
@@ -330,7 +330,11 @@ Spy and playback
      - never
      - none, their contents survive every reset
 
-With playback enabled, entry ``k`` (0 to ``playback_count`` − 1) is written to the link's alignment buffer for the local crossing ``playback_start + k``, in every orbit, and the received frames are not written. A playback frame is checked like a received one, so a bad CRC or a crossing field other than the local crossing modulo 16 gives an error entry. Entries that fall in the orbit gap are not written. The read side, the slack check and the latency are those of a received frame.
+A capture started with bits 1 and 2 of ``spy_control`` clear takes as its first entry the first frame after the write. With bit 1 set it starts at the first frame of an aligned link whose frame count equals ``spy_start``. With bit 2 set it starts at the first frame that is counted in ``crc_error_count`` or ``crossing_error_count``, which is a frame of an aligned link, outside its gap window and outside crossings 3444 to 3563 of its frame count, that fails its CRC or carries a wrong crossing field. With both bits set the first frame that meets either condition starts it. Every following frame of the link, training and gap included, fills the next entry until 1024 are written, and bit 2 of ``spy_status`` is set while the capture waits for its first entry. A write of 0 to bit 0 keeps ``done`` and the number of entries, and bits 1 and 2 take the written value.
+
+With playback enabled, the link's alignment buffer takes only playback writes, and the received frames are not written. In every orbit each local crossing ``v`` from 0 to 3443 is written once. It gets playback entry ``k`` = (``v`` − ``playback_start``) modulo 3564 when ``k`` is less than ``playback_count`` and less than 1024, and an empty entry otherwise, which gives no stubs and is neither late nor an error. Crossings 3444 to 3563 are not written, so entries that fall in the orbit gap are skipped. A playback frame is checked like a received one, so a bad CRC or a crossing field other than ``v`` modulo 16 gives an error entry.
+
+The local crossing of the playback is counted in the rx word domain from the rise of the link's gap window, and each write falls in the word cycle in which the link writes its own frame of that crossing when ``arrival_offset`` places the window from the recorded slack. The read side, the slack check and the latency are therefore those of a received frame. With any other ``arrival_offset`` the writes follow the window, and the slack can differ from that of the received frames. Playback needs a set crossing counter but not an aligned link. On a link that is not aligned the played crossings are read as usual, no slack is recorded, no late entry is counted and busy stays raised. The three playback registers are taken together once per orbit, at local crossing 3504 in the middle of the gap, so a change applies from the next orbit and never to part of one.
 
 Tables
 ~~~~~~
@@ -353,7 +357,7 @@ Pt lookup, memory test and SRAM words
      - 1 (access)
      - control
      - control reset
-     - any value but 0 stops the lookups on both SRAMs and gives them to the maintenance port. A write of 2 starts the memory test and a write of 3 the calibration, and any write while a test or calibration runs ends it as aborted. Refused with the bus error status while the sram domain is in reset
+     - any value but 0 stops the lookups on both SRAMs and gives them to the maintenance port. A write of 2 starts the memory test and a write of 3 the calibration. Any write while a test or calibration runs ends it as aborted and starts nothing, so a further write of 2 or 3 starts the next one. Refused with the bus error status while the sram domain is in reset
    * - ``table_valid``
      - 0
      - control
@@ -369,16 +373,21 @@ Pt lookup, memory test and SRAM words
      - domain
      - core reset
      - none
+   * - ``check_error_count``
+     - 0
+     - domain
+     - sram reset
+     - none
    * - test and calibration results
      - 0
      - domain
      - sram reset, start of a test
-     - a reset during a test or calibration ends it as aborted, and it does not restart
+     - a reset during a test or calibration ends it with ``aborted`` set and every other result cleared, and it does not restart
    * - SRAM words
      - not defined
      - SRAM
      - never
-     - read and written only in access mode, otherwise refused with the bus error status. The broadcast window writes both SRAMs, and a read of it is refused
+     - read and written only in access mode, otherwise refused with the bus error status. The broadcast window writes both SRAMs, and a read of it is refused. A write cut short by a reset of the sram domain leaves its word undefined
 
 Output link
 ~~~~~~~~~~~
@@ -409,9 +418,9 @@ Output link
      - none, the three error bits are sticky
    * - output spy registers and memory
      - as for a link spy
-     - as for a link spy
-     - core reset
-     - as for a link spy, capturing the frames as they are written into the TX buffer
+     - as for a link spy (``spy_start`` in control, the others in the core domain)
+     - core reset, control reset for ``spy_start``
+     - as for a link spy, capturing one entry for every frame written into the TX buffer, which excludes input crossings 3444 to 3563. ``spy_control`` has no bit 2, and ``spy_start`` is compared with the input crossing
 
 Requests that meet
 ------------------
@@ -477,7 +486,7 @@ Armed bc0 one crossing early in recovery (counter ahead)     every read comes on
 Armed bc0 one crossing late in recovery (counter behind)     reads one crossing after their frames, the slack grows by 3 cycles. If later bc0s arrive where they were before, two mismatches start another recovery. If every bc0 stays shifted, busy rises only where the link's slack limits are set from its commissioning value, and otherwise the latency grows by one crossing unseen
 ===========================================================  ====================================================================================================
 
-The last case is the limit of the scheme. Its likelihood is set by the bc0 sampling margin, which is negative in Interface timing budgets.
+The last case is the limit of the scheme. It needs a bc0 that reaches the board a crossing off, since the sampling itself has 6.0 ns of setup and 11.9 ns of hold margin in Interface timing budgets.
 
 Configuration writes in running
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

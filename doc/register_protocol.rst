@@ -49,7 +49,7 @@ Offset    Bytes  Field         Content
 20        4n     data          n = count words read, for a read only
 ========  =====  ============  ===================================================================
 
-A malformed request is answered with every field that could be read copied and the rest zero.
+A malformed request is answered with its opcode and sequence copied, the current epoch, the malformed status and every other field zero. A replayed reply is the stored one, so its opcode is that of the request that made it.
 
 Operations
 ----------
@@ -97,7 +97,7 @@ reply           40     opcode, status, count and domain of the stored reply, who
 use order       2      rank among the four entries, 0 for the most recently used
 ==============  =====  =============================================================================================
 
-The board keeps an epoch and a session counter. The epoch register is not cleared by the control-domain reset. It holds 1 after configuration and counts up by one, skipping 0, at every release of the control-domain reset, so the replies made after a reset carry an epoch that differs from the one before it. The session counter is cleared by that reset, starts at 1 and counts up by one for every session opened, skipping 0.
+The board keeps an epoch and a session counter. The epoch register is not cleared by the control-domain reset. It holds 1 after configuration, because it starts from 0 and the release of the power-up reset counts, and it counts up by one, skipping 0, at every release of the control-domain reset, so the replies made after a reset carry an epoch that differs from the one before it. The session counter is cleared by that reset, starts at 1 and counts up by one for every session opened, skipping 0.
 
 The board handles one request at a time, in the order in which the requests arrived, and every request sees the entries as the previous request left them.
 
@@ -176,22 +176,37 @@ The engine runs in the control domain at 125 MHz and handles one request at a ti
 =========  ======================================================================================================
 Step       Work
 =========  ======================================================================================================
-receive    the MAC writes each frame that passes its checks into the receive buffer, with the source addresses
+receive    the payload of each datagram is written into the receive buffer as it arrives and kept when the MAC commits it, with its length and source MAC address, IPv4 address and port
 parse      reads the head request, looks up its entry and decides. A session request is completed here, and its entry is written at once
-execute    performs the register bus accesses of an executed request, one word after the other
-commit     writes last and the stored reply into the entry, copies the reply into the transmit buffer and frees the engine
+execute    performs the register bus accesses of an executed request, one word after the other, and writes the words read into the transmit buffer and the reply store
+commit     writes the entry, writes the reply header into the transmit buffer and frees the engine
 =========  ======================================================================================================
 
-Parse takes a request only when the request before it has committed, so no request ever reads an entry that a request in flight has still to write. There is no other stall and no bypass. Commit waits while the transmit buffer still holds the previous reply, and the transmit buffer empties at the line rate whatever the receive side does. The MAC drops a frame when the receive buffer has no room for it.
+Parse takes a request only when the request before it has committed, so no request ever reads an entry that a request in flight has still to write. There is no other stall and no bypass. The transmit buffer has two halves, one for the reply that the MAC sends and one for the reply being made, and parse takes a request only when a half is free. The MAC empties the transmit buffer at the line rate whatever the receive side does.
 
-The sizes follow from the 128-word limit. A request has at most 16 + 512 = 528 bytes, or 534 with its source address and port, so the receive buffer of one EBR, used as 512 words of 4 bytes (2,048 bytes), holds three of the largest requests. The stored data of four entries is 4 × 128 words of 32 bits, which fills one EBR in its 512 × 36 configuration. The largest reply is 20 + 512 bytes of payload and 42 bytes of Ethernet, IPv4 and UDP headers (574 bytes), which a third EBR holds as the transmit buffer. The block thus uses three of the four EBRs booked for it, and the rest of each entry is held in registers.
+The sizes follow from the 128-word limit. A request has at most 16 + 512 = 528 bytes. The receive buffer of one EBR, used as 512 words of 4 bytes, keeps each datagram as a record of 4 words (length, IPv4 address, port and MAC address) followed by its payload, at most 136 words, so it holds three of the largest requests. The stored data of four entries is 4 × 128 words of 32 bits, which fills one EBR in its 512 × 36 configuration. The MAC builds the Ethernet, IPv4 and UDP headers, so the transmit buffer holds only the payload of a reply, at most 20 + 512 bytes or 133 words, and each of its halves is 256 words of one EBR. The fourth EBR is the entry table, which holds four words per entry (address, session and port, last, stored reply) and the counters of Engine registers. Only the valid bit and the use order of each entry are held in registers, and the lookup reads the address and port of the four entries from the table one after the other.
 
-The engine needs at most 32 control cycles for a request besides its accesses, and each access takes 2 cycles plus the time of its bridge, which is at most 128 cycles. A request of n words that finds the engine idle and the transmit buffer empty has its reply in the transmit buffer within 32 + n × 130 cycles, which is 16,672 cycles (133 µs) for 128 words that each take the full bridge time. This is the processing time that Interface refers to.
+A record is visible to parse in the cycle after ``rx_commit``. Parse takes 16 cycles, the decision 1, the reply header 5 and the hand-over to the MAC 1, so a request that is not executed has its reply in the transmit buffer 25 cycles after ``rx_commit``. An executed request takes 2 cycles more to start its first access, and each access takes one cycle more than the register bus needs to answer it. A replay of a read copies its stored data into the transmit buffer, which adds count + 2 cycles. The engine therefore needs at most 32 control cycles for a request besides its accesses and copies. With an answer within 129 cycles for an access that runs into the bridge timeout, a request of n words that finds the engine idle and a half of the transmit buffer free has its reply in the transmit buffer within 32 + n × 130 cycles, which is 16,672 cycles (133 µs) for 128 words that each take the full bridge time. This is the processing time that Interface refers to.
+
+Receive buffer
+~~~~~~~~~~~~~~
+
+The payload is written word by word while it arrives, and the three source words of the record are written in the cycles between. The length word is written in the cycle of ``rx_commit``, which hands the record to parse. The engine drops a datagram, and counts it in ``dropped``, when the receive buffer fills before its last word, when its payload is shorter than 16 bytes, or when it starts in the cycle of the previous datagram's ``rx_commit``, which a MAC that keeps the Ethernet gap between frames never does. A datagram cut with ``rx_abort`` is counted by the MAC's own drop pulse only. Payload bytes beyond the 528th are counted in the length but not stored, so such a request is answered with the malformed status.
+
+Counters and entry table
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The entry table has one port, which serves the engine first, then reads of the engine registers, then the counters. Each counter event sets a pending bit, and one counter at a time is read, incremented and written back in 5 cycles, drops first. A counter therefore shows an event a few cycles after the reply was made. After a control-domain reset the engine writes zero into the 32 words of the table, one a cycle, before it takes its first request.
+
+Access timeout
+~~~~~~~~~~~~~~
+
+When the engine ends an access after 256 cycles, the reply has the bus error status with domain 0, and both ``bus_errors`` and ``watchdog`` count it. The register bus still owes an answer to that access, so the engine issues no further access until ``bus_done`` has come, and the next access counts its 256 cycles from the time it was due.
 
 Engine registers
 ----------------
 
-The block ``Ethernet and register protocol`` of the register map starts at ``0x140000`` and is held in the control domain. The counters and the scratch words are cleared by the control-domain reset, and the counters saturate at their largest value. No register has a side effect on read.
+The block ``Ethernet and register protocol`` of the register map starts at ``0x140000`` and is held in the control domain. The counters and the scratch words are cleared by the control-domain reset, and the counters are 32 bits wide and saturate at their largest value. No register has a side effect on read, and a write to a read-only register is ignored without an error. The offsets of the engine (``0x000`` to ``0x01F`` and ``0x100`` to ``0x1FF``) that hold no register below answer with the bus error status. The counters and the entry registers are held in the entry table and answer 4 cycles after the request, and the other registers 2 cycles after it.
 
 =============  ====================  ======  ===========================================================================
 Offset         Name                  Access  Fields
@@ -202,7 +217,7 @@ Offset         Name                  Access  Fields
 0x003          ``udp_port``          ro      [15:0] 50001
 0x004          ``epoch``             ro      [15:0] current epoch
 0x005          ``entries``           ro      [3:0] valid, per entry, [15:8] use order, two bits per entry
-0x008          ``executed``          ro      requests executed
+0x008          ``executed``          ro      requests executed, session requests that opened a session included
 0x009          ``replayed``          ro      requests answered from the replay entry, session requests included
 0x00A          ``out_of_sequence``   ro      sequence status replies
 0x00B          ``refused``           ro      no session replies
@@ -214,10 +229,24 @@ Offset         Name                  Access  Fields
 0x100 + 4e     ``entry_address[e]``  ro      [31:0] source IPv4 address of entry e
 0x101 + 4e     ``entry_port[e]``     ro      [15:0] source UDP port, [31:16] session number
 0x102 + 4e     ``entry_last[e]``     ro      [31:0] last number
-0x103 + 4e     ``entry_reply[e]``    ro      [7:0] opcode, [15:8] status, [31:16] count of the stored reply
+0x103 + 4e     ``entry_reply[e]``    ro      [7:0] opcode, [15:8] status, [23:16] count, [26:24] domain of the stored reply
 =============  ====================  ======  ===========================================================================
 
 A read of an entry register by the client of that entry shows the entry before the read itself is committed.
+
+Management interface
+~~~~~~~~~~~~~~~~~~~~
+
+Offsets ``0x020`` to ``0x02F`` of the block belong to the MDIO master of the MAC (Ethernet MAC unit document, Management interface), in the control domain. Offsets ``0x022`` to ``0x02F`` hold no register and answer with the bus error status.
+
+=============  ====================  ======  ===========================================================================
+Offset         Name                  Access  Fields
+=============  ====================  ======  ===========================================================================
+0x020          ``mdio_command``      cmd     [15:0] data to write, [20:16] register, [28:24] PHY address, [31] 1 read, 0 write. A write starts one clause 22 frame. While ``busy`` is set it is refused with the bus error status and changes nothing
+0x021          ``mdio_status``       ro      [15:0] data of the last read, [16] ``busy``, [17] PHY reset asserted. A write is ignored
+=============  ====================  ======  ===========================================================================
+
+``busy`` is set from the answer of the write that starts a frame until 64 periods of ``mdc`` (4,096 control cycles) later. The read data changes only at the end of a read frame and is cleared by the control-domain reset.
 
 Testbench cases
 ---------------
@@ -236,8 +265,12 @@ A case is a text file with one directive per line. Everything after ``#`` is a c
      - declares a client with its UDP source port and source IPv4 address (10.0.0.2 when not given)
    * - ``send NAME OP [fixed] FIELD=VALUE ...``
      - sends one request at once, without waiting, with OP ``open``, ``read`` or ``write``
+   * - ``send NAME arp [target=other]``
+     - sends an ARP request from NAME's address for the board's IPv4 address, or for another address of its subnet
    * - ``expect NAME OP status=S FIELD=VALUE ...``
      - waits up to 1 ms for the next reply to NAME and checks it, S being ``ok``, ``bus_error``, ``sequence`` or ``no_session``
+   * - ``expect NAME arp``
+     - waits up to 1 ms for an ARP reply to NAME that gives the board's MAC and IPv4 addresses
    * - ``silence NAME``
      - no reply to NAME comes within 1 ms
    * - ``reset control``
@@ -253,7 +286,7 @@ A case is a text file with one directive per line. Everything after ``#`` is a c
    * - ``writes REGION N``
      - exactly N writes have reached REGION on the register bus since the case began
 
-The fields of ``send`` are ``seq``, ``epoch``, ``session``, ``addr``, ``count`` and ``data`` (a list separated by commas), and those of ``expect`` are ``status``, ``seq``, ``epoch``, ``session``, ``expected``, ``count``, ``data`` and ``domain`` (``none``, ``core`` or ``sram``). A field of ``expect`` that is not given is not checked, and a field may be given more than once. A value is a number (decimal or ``0x``), ``$NAME``, which in ``expect`` binds the field on its first use and compares it afterwards, ``$NAME+N`` or ``!$NAME`` (must differ). ``count`` of a write is the number of data words. An address is a region with an optional word offset (``pt_a+0x40``):
+The fields of ``send`` are ``seq``, ``epoch``, ``session``, ``addr``, ``count``, ``data`` (a list separated by commas) and ``frame``, and those of ``expect`` are ``status``, ``seq``, ``epoch``, ``session``, ``expected``, ``count``, ``data`` and ``domain`` (``none``, ``core`` or ``sram``). ``frame=bad_fcs`` sends the request with one bit of its FCS inverted, ``frame=runt`` without the padding to the 64-byte minimum (a request without data words only), and ``frame=oversize`` padded to a frame of 1,600 bytes. The MAC must drop each of them and count it in ``dropped``. A field of ``expect`` that is not given is not checked, and a field may be given more than once. A value is a number (decimal or ``0x``), ``$NAME``, which in ``expect`` binds the field on its first use and compares it afterwards, ``$NAME+N`` or ``!$NAME`` (must differ). ``count`` of a write is the number of data words. An address is a region with an optional word offset (``pt_a+0x40``):
 
 ===========  ============  ==========================================================================
 Region       Address       Target
@@ -263,6 +296,7 @@ Region       Address       Target
 ``pt_a``     ``0x400000``  SRAM A words, sram domain, in access mode only
 ``pt_b``     ``0x800000``  SRAM B words, sram domain, in access mode only
 ``pt``       ``0xC00000``  broadcast window of SRAM A and B, write only
+``dropped``  ``0x14000D``  ``dropped`` of the engine registers, read only
 ===========  ============  ==========================================================================
 
 .. list-table::
@@ -317,6 +351,18 @@ Region       Address       Target
    * - ``client-restart``
      - handle the old port of a restarted tool under its old entry
      - decision on client restart
+   * - ``two-clients-one-register``
+     - execute two clients' writes of one register in arrival order, keep the later value, and answer a retransmission of the earlier write from its entry
+     - Interface, Two clients writing one register
+   * - ``restart-until-displaced``
+     - give the fifth port of a tool restarted four times the entry of its first port, refuse that port's late copy and replay the second port's
+     - Displaced client and Client restart
+   * - ``arp``
+     - answer ARP requests for the board's address from two clients, and ignore one for another address
+     - Transport
+   * - ``dropped-frames``
+     - drop a frame with a bad FCS, a runt and an oversize frame without a reply or an execution, and count them in ``dropped``
+     - Transport
 
 The planted bugs opcode-not-copied and read-data-inverted are caught by most cases, since they check the opcode and the data of every reply.
 

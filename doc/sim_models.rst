@@ -215,23 +215,27 @@ A command is taken at a rising edge n at the memory's pins. With ADV/LD# low, CE
 
 The timing figures are assumed, for a 200 MHz class 4M × 18 pipelined SRAM, and must be confirmed against the data sheet of the part chosen for the board, section Switching Characteristics.
 
-======================  =======  ========================================================
-Parameter               Default  Meaning
-======================  =======  ========================================================
-``TCYC_PS``             5000     minimum clock period (assumed)
-``TCO_PS``              3000     clock to data valid (assumed)
-``TDOH_PS``             1300     data hold after the clock (assumed)
-``TCLZ_PS``             1300     clock to output driven (assumed)
-``TCHZ_PS``             3000     clock to high impedance (assumed)
-``TOE_PS``              3000     OE# or ZZ to output on or off (assumed)
-``TS_PS``               1400     input setup at the memory's pins (assumed)
-``TH_PS``               400      input hold at the memory's pins (assumed)
-``CLK_TRACE_PS``        500      board trace of the clock
-``ADDRESS_TRACE_PS``    500      board trace of address and control
-``DATA_TRACE_PS``       500      board trace of DQ, each way
-``FILL``                0        start pattern: 0 zero, 1 address-dependent, 2 all ones
-``MEM_FILE``            empty    ``$readmemh`` file loaded at start instead of ``FILL``
-======================  =======  ========================================================
+========================  =======  ========================================================
+Parameter                 Default  Meaning
+========================  =======  ========================================================
+``TCYC_PS``               5000     minimum clock period (assumed)
+``TCO_PS``                3000     clock to data valid (assumed)
+``TDOH_PS``               1300     data hold after the clock (assumed)
+``TCLZ_PS``               1300     clock to output driven (assumed)
+``TCHZ_PS``               3000     clock to high impedance (assumed)
+``TOE_PS``                3000     OE# or ZZ to output on or off (assumed)
+``TS_PS``                 1400     input setup at the memory's pins (assumed)
+``TH_PS``                 400      input hold at the memory's pins (assumed)
+``CLK_TRACE_PS``          500      board trace of the clock
+``ADDRESS_TRACE_PS``      500      board trace of address and control
+``DATA_TRACE_PS``         500      board trace of DQ, each way
+``FILL``                  0        start pattern: 0 zero, 1 address-dependent, 2 all ones
+``MEM_FILE``              empty    ``$readmemh`` file loaded at start instead of ``FILL``
+``STUCK_DATA_BIT``        −1       data bit stuck on every write and read, −1 for none
+``STUCK_DATA_VALUE``      0        value of the stuck data bit
+``STUCK_ADDRESS_BIT``     −1       address bit stuck on every access (20 for a stuck A20), −1 for none
+``STUCK_ADDRESS_VALUE``   0        value of the stuck address bit
+========================  =======  ========================================================
 
 Between tDOH and tCO the output carries random data, so a capture outside the window gives wrong data. After a setup violation on address or control a read returns random data and a write goes to a random address, and a setup violation on write data writes random data. A hold violation is reported and counted but does not change the data. Every violation counts in ``violations`` and the first ``REPORT_LIMIT`` print a line starting with ``ERROR``. ``contentions`` counts changes of DQ while the model drives it and the value on the bus differs, which shows in Icarus only.
 
@@ -242,8 +246,8 @@ Task or function                           Effect
                                            A load at time 0 replaces the start pattern, whichever runs first
 ``fill_pattern(mode)``                     fills all 4M words as ``FILL`` does
 ``peek(address)``, ``poke(address, v)``    direct access to the array
-``set_stuck_data(bit, value)``             data bit stuck on every write and read, −1 for none
-``set_stuck_address(bit, value)``          address bit stuck on every access, −1 for none
+``set_stuck_data(bit, value)``             replaces the stuck data bit of the parameters, −1 for none
+``set_stuck_address(bit, value)``          replaces the stuck address bit of the parameters, −1 for none
 =========================================  ===============================================================
 
 The address-dependent pattern is ``A[17:0] ^ {A[21:18] four times, 01}``.

@@ -25,7 +25,7 @@ The LUT4 and block RAM figures are the estimates of the plan for all instances o
      - rx word, core
      - 7,000
      - 65
-     - Per-pair delay scan and word alignment, frame assembly and checks, alignment buffer, spy and playback. ``rx_frontend``, ``link_rx``, ``link_rx_pair`` and ``align_buffer`` are built, with a spy port, and Link receiver and Alignment buffer are their unit documents. The spy and playback memories are not, and the playback inputs are unused.
+     - Per-pair delay scan and word alignment, frame assembly and checks, alignment buffer, spy and playback. ``rx_frontend``, ``link_rx``, ``link_rx_pair`` and ``align_buffer`` are built, and Link receiver and Alignment buffer are their unit documents. ``link_spy`` holds the spy and playback memories of one link, and Spy and playback is its unit document.
    * - Stub-to-angle converter
      - 5
      - core
@@ -55,27 +55,27 @@ The LUT4 and block RAM figures are the estimates of the plan for all instances o
      - sram, sram capture
      - 1,400
      - 2
-     - Lookups, read trims, maintenance port for the table load and the memory test. ``pt_lookup``, ``sram_port`` and ``sram_io`` are built, and Pt lookup is their unit document. The memory test and the register access behind the maintenance port are not.
+     - Lookups with their check nibble, read trims, word access and table load, memory test and read calibration. ``pt_lookup``, ``sram_port``, ``sram_io``, ``sram_maintenance`` and ``sram_registers`` are built, and Pt lookup is their unit document.
    * - Output link with spy
      - 1
      - core, tx word, tx marker
      - 900
      - 8
-     - Output frame and CRC, TX buffer, launch-phase alignment, spy port. ``link_tx``, ``tx_launch`` and ``tx_serializer`` are built, and Output link is their unit document. The spy memory is not.
+     - Output frame and CRC, TX buffer, launch-phase alignment, spy port. ``link_tx``, ``tx_launch`` and ``tx_serializer`` are built, and Output link is their unit document. ``output_spy`` holds the spy memory, described in Spy and playback.
    * - Ethernet MAC and UDP register protocol
      - 1
      - control, rgmii rx
      - 3,500
      - 4
-     - MAC, ARP, IPv4 and UDP, register protocol with replay cache. Not built. ``control_idle`` holds the PHY interface idle and releases the PHY reset.
+     - MAC, ARP, IPv4 and UDP, register protocol with replay cache. ``ethernet`` and ``register_protocol`` are built, and Ethernet MAC and Register protocol are their documents.
    * - Control, clock and link monitors, status
      - 1
      - control, crossing
      - 1,500
      - 0
-     - Reset sequencer, crossing clock monitor, lock watch, status outputs, register bridges. ``reset_sequencer``, ``crossing_monitor``, ``lock_watch`` and ``status`` are built, and Top level is their unit document with that of ``sector_processor``. The bridges and the register block are not.
+     - Reset sequencer, crossing clock monitor, lock watch, status outputs, register bridges. ``reset_sequencer``, ``crossing_monitor``, ``lock_watch`` and ``status`` are built, and Top level is their unit document with that of ``sector_processor``. The register fabric ``register_bus``, the bridges and the domain decoders (``core_registers``, ``rx_registers``, ``tx_registers``) are built, and Register bus is their unit document.
 
-The totals are 50,700 LUT4s, 61% of the 83,640 of the device, and 133 of the 208 EBRs. The crossing counter ``bx_counter`` belongs to the core, and Crossing counter is its unit document. The clock cells are in ``clock_gen``, and ``sector_processor`` is the top level. Until the register block exists, the top level takes every configuration value from a parameter whose default is the reset value of its register.
+The totals are 50,700 LUT4s, 61% of the 83,640 of the device, and 133 of the 208 EBRs. The crossing counter ``bx_counter`` belongs to the core, and Crossing counter is its unit document. The clock cells are in ``clock_gen``, and ``sector_processor`` is the top level. The register fabric holds every configuration register of the control domain and takes its reset value from a parameter of the top level.
 
 Crossing schedule
 -----------------
@@ -161,7 +161,7 @@ The slack of one link varies from lock to lock by up to about 2.3 core cycles, b
 Crossing counter and bc0
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-bc0 and resync are sampled on the rising edge of the crossing reference clock and then taken into the core on the fixed phase pair of Clock and reset plan.
+bc0 and resync are sampled on the falling edge of the crossing reference clock, passed to its rising edge, and then taken into the core on the fixed phase pair of Clock and reset plan.
 
 * The counter is armed by a core reset, by a resync, and by the ``arm`` command. While it is armed, the first bc0 gives the crossing in which bc0 was high the orbit position ``bc0_preset`` (the RTL loads ``bc0_preset + 1`` during the following crossing), sets ``bx_valid`` and disarms the counter.
 * While disarmed, every bc0 is compared with the counter. A mismatch is counted, sets ``bc0_mismatch`` and raises busy and error, and the counter keeps its value. A bc0 that agrees clears ``bc0_mismatch``. A crossing in which bc0 was expected and did not come is counted in ``bc0_missing_count`` and changes nothing else.
@@ -335,7 +335,7 @@ Bit    Name         Asserted when
 3      ``link_ok``  the sequencer is running, the launch phase is aligned, the output link's crossing number is valid, and every link is aligned in the core view and reads inside its slack window
 =====  ===========  ==========================================================================================================================
 
-The faults that raise error are: the crossing clock lost after it was first seen, the start of a recovery, a PLL lock lost, a lock timeout, a failed launch alignment, and while running, a bc0 mismatch, a crossing phase error of the counter, a phase, strobe phase or sequence error of the Pt lookup, a Pt word missing, an sram phase error, and a late or error entry on a link that reads inside its slack window. ``status`` and ``error_cause`` show each cause.
+The faults that raise error are: the crossing clock lost after it was first seen, the start of a recovery, a PLL lock lost, a lock timeout, a failed launch alignment, and while running, a bc0 mismatch, a crossing phase error of the counter, a phase, strobe phase or sequence error of the Pt lookup, a Pt word missing, an sram phase error, a Pt word whose check nibble does not match its address, and a late or error entry on a link that reads inside its slack window. ``status`` and ``error_cause`` show each cause.
 
 ======================================  ======  =======  ============  =========
 State                                   busy    ready    error         link_ok
@@ -396,9 +396,11 @@ Pt table memory
 
 The Pt table has 4M entries of 18 bits, and each of the two SRAMs holds a full copy. ``pt_lookup`` takes the three addresses of a crossing into the sram domain at the start of sram phase 2. Track 0 reads SRAM A and track 1 reads SRAM B in phase 2, and track 2 reads SRAM A in phase 3 on an even crossing and SRAM B on an odd one, so each port carries at most two reads in the four sram cycles of a crossing. A read takes five sram cycles from its command to the data in the sram domain. The results go to the core together, and the lookup delivers them 9, 11 or 10 core cycles after an input strobe in core phase 0, 1 or 2, which is 9 at the top level. A result whose crossing number or freshness does not match gives a missing Pt word and sets the sticky ``sequence_error``.
 
-Lookups run only while the sram phase is locked, the trims of both SRAMs are loaded and the maintenance port is not enabled. A track whose word is missing leaves with valid set and charge, quality and pt zero, and raises error. The maintenance port serves both SRAMs at once, so the table load and the memory test stop the lookups of both. It takes one command a cycle per SRAM, and the logic behind it (register access to the SRAM words, the broadcast table load, the memory test and the read calibration) is not built. The ``mode`` register of the register map selects it.
+Lookups run only while the sram phase is locked, the trims of both SRAMs are loaded and the maintenance port is not enabled. A track whose word is missing leaves with valid set and charge, quality and pt zero, and raises error. The maintenance port serves both SRAMs at once, so the table load and the memory test stop the lookups of both. It takes one command a cycle per SRAM, and ``sram_maintenance`` drives it with the register accesses to the SRAM words, the broadcast table load, the memory test and the read calibration, as the Pt lookup unit document describes. The ``mode`` register of the register map selects it.
 
-The memory test writes every address in ascending order, reads them back in the same order, and then reads every address in a pseudo-random order from a 22-bit maximal-length sequence with address 0 added. The word written at each address depends on every address bit, and two addresses that differ in one bit never get the same word. The whole test then runs again with the complement of every word. At 160 MHz one pass of the three steps takes 78.6 ms, and the whole test 157 ms, for both SRAMs in parallel. The test counts every mismatch and keeps the first failing address with its expected and read words, and the OR of all failing bits.
+Every word that a lookup reads is checked against the check nibble of its address (Track-finding algorithm, Pt table). A mismatch is counted in ``check_error_count`` and raises error, and the word is used as read.
+
+The memory test writes every address in ascending order, reads them back in the same order, and then reads every address in a pseudo-random order from a 22-bit maximal-length sequence with address 0 added. The word written at each address depends on every address bit, and two addresses that differ in one bit never get the same word. The whole test then runs again with the complement of every word. The writes keep two cycles apart, as the next paragraph requires, so one pass takes 4,194,304 × (2 + 1 + 1) sram cycles, which is 104.9 ms at 160 MHz, and the whole test 209.7 ms, for both SRAMs in parallel. The figure of 78.6 ms for one pass assumed one write a cycle, which the write data hold does not allow. The test counts every mismatch and keeps the first failing address with its expected and read words, and the OR of all failing bits.
 
 The maintenance commands of one SRAM must keep the distances of the Pt lookup unit document: writes at least two cycles apart, a write at least two cycles after a read and a read at least three cycles after a write. Interface timing budgets derives them from the bus turnaround and the write data hold, and ``sram_port`` takes one command a cycle as given.
 
@@ -412,7 +414,7 @@ A bridge carries a tag in each transaction that the target echoes, and an acknow
 Register map
 ------------
 
-Addresses are word addresses, and each address holds one 32-bit register. Unused bits read as zero and are ignored on write. An address outside every block, or in a block that is not built, answers with the bus error status. Access is ``ro`` (read only), ``rw``, ``wo`` (write only, reads answer with the bus error status), ``w1c`` (write 1 to clear a bit) or ``cmd`` (a write starts an action and the register reads as zero). The domain of a block is that of its status registers, memories and tables, while most of its configuration registers are held in the control domain. Interface says which, with every reset value and side effect. The register block itself is not built, and the last column says what exists behind each block.
+Addresses are word addresses, and each address holds one 32-bit register. Unused bits read as zero and are ignored on write. An address outside every block, or in a block that is not built, answers with the bus error status. Access is ``ro`` (read only), ``rw``, ``wo`` (write only, reads answer with the bus error status), ``w1c`` (write 1 to clear a bit) or ``cmd`` (a write starts an action and the register reads as zero). The domain of a block is that of its status registers, memories and tables, while most of its configuration registers are held in the control domain. Interface says which, with every reset value and side effect. The last column says what exists behind each block, and Register bus describes the fabric and its bridges.
 
 .. list-table::
    :header-rows: 1
@@ -427,12 +429,12 @@ Addresses are word addresses, and each address holds one 32-bit register. Unused
      - 0x100
      - control and status
      - control
-     - sequencer and status built
+     - built
    * - ``0x000100``
      - 0x100
      - SRAM read trims
      - control
-     - trim loading built
+     - built
    * - ``0x010000``
      - 0x100
      - crossing counter
@@ -462,52 +464,52 @@ Addresses are word addresses, and each address holds one 32-bit register. Unused
      - 0x4000
      - spy and playback of link ``l``
      - rx word
-     - spy port only
+     - built
    * - ``0x100000 + 0x2000*l``
      - 0x2000
      - angle tables of link ``l``
      - core
-     - table port built, tied off at the top level
+     - built
    * - ``0x110000``
      - 0x1000
      - compression tables
      - core
-     - table port built, tied off at the top level
+     - built
    * - ``0x120000``
      - 0x100
      - Pt lookup
      - sram, core
-     - lookup built, maintenance port tied off
+     - built
    * - ``0x120100 + 0x100*s``
      - 0x100
      - memory test of SRAM ``s`` (0 is A)
      - sram
-     - not built
+     - built
    * - ``0x130000``
      - 0x2000
      - output link and its spy
      - tx word, core
-     - built, spy memory not
+     - built
    * - ``0x140000``
      - 0x1000
      - Ethernet and register protocol
      - control
-     - not built
+     - built
    * - ``0x400000``
      - 0x400000
      - SRAM A words
      - sram
-     - not built
+     - built
    * - ``0x800000``
      - 0x400000
      - SRAM B words
      - sram
-     - not built
+     - built
    * - ``0xC00000``
      - 0x400000
      - SRAM A and B broadcast write
      - sram
-     - not built
+     - built
 
 Link ``l`` runs from 0 to 4, and pair ``p`` from 0 to 5.
 
@@ -523,7 +525,7 @@ Offset  Name                Access  Fields
 0x003   ``status``          ro      [0] busy, [1] ready, [2] error, [3] link_ok, busy causes: [8] sequencer not running, [9] launch phase not aligned, [10] output crossing number not valid, [11] crossing counter busy, [12] Pt lookup not locked, [20:16] link not aligned in the core view or out of its slack window, per link
 0x004   ``sequencer``       ro      [2:0] state (0 hold, 1 lock, 2 rx start, 3 launch, 4 release, 5 run), [4] clock present, [5] clock steady, [10:8] lock dropped (rx, tx, core), [12] lock_timeout, [13] launch_failed, [14] launch_ok, [23:16] recovery_count, [31:24] launch attempts
 0x005   ``recovery_cause``  w1c     [0] crossing clock lost, [1] PLL lock lost, [2] two bc0 mismatches
-0x006   ``error_cause``     w1c     [0] crossing clock lost, [1] recovery started, [2] PLL lock lost, [3] lock timeout, [4] launch failed, [5] bc0 mismatch, [6] crossing phase error, [7] Pt lookup phase, strobe phase or sequence error, [8] Pt word missing, [9] sram phase error, [14:10] late or error entry, per link
+0x006   ``error_cause``     w1c     [0] crossing clock lost, [1] recovery started, [2] PLL lock lost, [3] lock timeout, [4] launch failed, [5] bc0 mismatch, [6] crossing phase error, [7] Pt lookup phase, strobe phase or sequence error, [8] Pt word missing, [9] sram phase error, [14:10] late or error entry, per link, [15] Pt word check nibble
 0x007   ``domain_hold``     rw      [0] crossing, [1] crossing reference, [2] core, [3] sram, [4] rx, [5] tx, [6] rgmii rx
 0x008   ``bridge``          ro      [2] core, [3] sram, [4] rx, [5] tx refused after a timeout, [15:8] timeout count
 ======  ==================  ======  =============================================================================================
@@ -609,17 +611,17 @@ Offset  Name                     Access  Fields
 Spy and playback of a link
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The spy records the frames as assembled from the pins, one entry per crossing, including training words and the gap. Playback replaces the received frames at the write side of the alignment buffer. Both memories hold 1024 entries of 4 words.
+The spy records the frames as assembled from the pins, one entry per crossing, including training words and the gap. Playback replaces the received frames at the write side of the alignment buffer. Both memories hold 1024 entries of 4 words. The start conditions of a capture and the crossings that playback writes are given in Interface, Spy and playback.
 
 =================  ======================  ======  ===========================================================================
 Offset             Name                    Access  Fields
 =================  ======================  ======  ===========================================================================
-0x0000             ``spy_control``         rw      [0] capture running (write 1 to start), [1] wait for ``spy_start``
+0x0000             ``spy_control``         rw      [0] capture running (write 1 to start), [1] wait for ``spy_start``, [2] wait for a CRC or crossing error
 0x0001             ``spy_start``           rw      [11:0] frame count of the first entry when bit 1 is set
-0x0002             ``spy_status``          ro      [0] running, [1] done, [26:16] entries written
+0x0002             ``spy_status``          ro      [0] running, [1] done, [2] waiting for the first entry, [26:16] entries written
 0x0008             ``playback_control``    rw      [0] enable
-0x0009             ``playback_start``      rw      [11:0] orbit position of the first playback frame
-0x000A             ``playback_count``      rw      [10:0] frames played from entry 0, 1 to 1024
+0x0009             ``playback_start``      rw      [11:0] local crossing of playback entry 0
+0x000A             ``playback_count``      rw      [10:0] entries played from entry 0, at most 1024
 0x1000 + 4k + w    spy entry ``k``         ro      word 0 frame [31:0], 1 frame [63:32], 2 frame [83:64], 3 [11:0] frame count, [17:12] flags (aligned, window, gap, training, CRC error, crossing error, from bit 17 down)
 0x2000 + 4k + w    playback entry ``k``    rw      words 0 to 2 as in the spy entry, word 3 reads as zero
 =================  ======================  ======  ===========================================================================
@@ -669,6 +671,7 @@ Offset  Name                        Access  Fields
 0x02    ``lookup_status``           ro      [0] core phase locked, [1] core phase error, [2] sequence error, [3] sram phase locked, [4] sram phase error, [6:5] trims loaded (B, A), [8:7] a trim at the end of its range (B, A), [9] strobe phase error
 0x03    ``lookup_count``            ro      [31:0] crossings looked up, saturating
 0x04    ``missing_count``           ro      [31:0] Pt words missing, saturating
+0x05    ``check_error_count``       ro      [31:0] looked-up words whose check nibble does not match the address, saturating
 ======  ==========================  ======  =========================================================================================
 
 Memory test of SRAM ``s``, at ``0x120100 + 0x100*s``:
@@ -698,7 +701,7 @@ Offset             Name                  Access  Fields
 0x0002             ``output_status``     ro      [0] launch_ok, [1] crossing number valid, [2] late, [3] entry of another crossing, [4] publish error, [15:8] launch attempts
 0x0008             ``spy_control``       rw      [0] capture running (write 1 to start), [1] wait for ``spy_start``
 0x0009             ``spy_start``         rw      [11:0] input crossing of the first entry when bit 1 is set
-0x000A             ``spy_status``        ro      [0] running, [1] done, [26:16] entries written
+0x000A             ``spy_status``        ro      [0] running, [1] done, [2] waiting for the first entry, [26:16] entries written
 0x1000 + 4k + w    spy entry ``k``       ro      words 0 to 2 frame [95:0], word 3 [15:0] frame [111:96], [27:16] input crossing
 =================  ====================  ======  =======================================================================
 

@@ -8,6 +8,7 @@ shift 3
 mkdir -p "$out"
 
 yosys -q -l "$out/synth.log" -p "read_slang --top $top $*; synth_ecp5 -top $top -nowidelut; tee -o $out/stat.txt stat; write_json $out/$top.json"
+python3 scripts/trim_carry.py "$out/$top.json" > "$out/trim_carry.txt"
 
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
   --freq "$freq" --seed 1 --json "$out/$top.json" --report "$out/report.json" \

@@ -12,7 +12,7 @@ options=$(make -s --no-print-directory -f flow/settings.mk -f flow/print.mk prin
 timing=$(make -s --no-print-directory -f flow/settings.mk -f flow/print.mk print-TIMING_OPTS)
 mkdir -p "$out"
 
-if flow/stamp.py check "$out/stamp" -- "$json" "$lpf" flow/settings.mk flow/pnr.sh -- "$seed"; then
+if flow/stamp.py check "$out/stamp" -- "$json" "$lpf" flow/settings.mk flow/pnr.sh flow/floorplan.py constraints/floorplan.csv -- "$seed"; then
   echo "seed $seed: inputs unchanged, keeping $out"
   exit 0
 fi
@@ -20,11 +20,11 @@ rm -f "$out/stamp"
 
 start=$(date +%s)
 status=0
-nextpnr-ecp5 $device $options $timing --seed "$seed" --json "$json" --lpf "$lpf" \
+nextpnr-ecp5 $device $options $timing --seed "$seed" --json "$json" --lpf "$lpf" --pre-place flow/floorplan.py \
   --report "$out/report.json" --textcfg "$out/$top.config" --write "$out/routed.json" \
-  -l "$out/pnr.log" >/dev/null 2>&1 || status=$?
+  -l "$out/pnr.log" > "$out/stdout.txt" 2>&1 || status=$?
 echo "$(( $(date +%s) - start ))" > "$out/seconds"
 echo "$status" > "$out/nextpnr_status"
 
-flow/stamp.py write "$out/stamp" -- "$json" "$lpf" flow/settings.mk flow/pnr.sh -- "$seed"
+flow/stamp.py write "$out/stamp" -- "$json" "$lpf" flow/settings.mk flow/pnr.sh flow/floorplan.py constraints/floorplan.csv -- "$seed"
 echo "seed $seed: nextpnr exit $status after $(cat "$out/seconds") s"

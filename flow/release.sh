@@ -47,11 +47,22 @@ else
 fi
 
 # full-length simulation, coverage, four-state run and netlist smoke test
-if python3 tests/run_tests.py --full > "$build/release/tests.txt" 2>&1; then
+if [ "${RELEASE_TESTS:-1}" = 0 ]; then
+  echo "full-length tests: not run for this image" | tee -a "$summary"
+elif python3 tests/run_tests.py --full > "$build/release/tests.txt" 2>&1; then
   echo "full-length tests: $(tail -n 1 "$build/release/tests.txt")" | tee -a "$summary"
 else
   echo "full-length tests: FAILED ($(tail -n 1 "$build/release/tests.txt"))" | tee -a "$summary"
   failures=$((failures + 1))
+fi
+
+if [ "${RELEASE_TESTS:-1}" != 0 ]; then
+  if python3 tests/link/run.py --full --build "$build/release/linktest" > "$build/release/link_tests.txt" 2>&1; then
+    echo "full-length link benches: $(tail -n 1 "$build/release/link_tests.txt")" | tee -a "$summary"
+  else
+    echo "full-length link benches: FAILED ($(tail -n 1 "$build/release/link_tests.txt"))" | tee -a "$summary"
+    failures=$((failures + 1))
+  fi
 fi
 
 echo "release: $failures failures" | tee -a "$summary"

@@ -8,7 +8,7 @@ WRAP = 1 << 32
 ENTRIES = 4
 MAX_COUNT = 128
 
-OPS = ("open", "read", "write")
+OPS = ("open", "read", "write", "arp")
 STATUSES = ("ok", "bus_error", "sequence", "no_session")
 CONTROL, CORE, SRAM = "control", "core", "sram"
 DOMAINS = (CORE, SRAM)
@@ -21,10 +21,12 @@ REGIONS = {
     "pt_a": (1 << 22, SRAM, "rw"),
     "pt_b": (1 << 22, SRAM, "rw"),
     "pt": (1 << 22, SRAM, "wo"),
+    "dropped": (1, CONTROL, "ro"),
 }
 STORED = ("scratch", "mode", "pt_a", "pt_b")
 
-SEND_FIELDS = {"seq", "epoch", "session", "addr", "count", "data"}
+SEND_FIELDS = {"seq", "epoch", "session", "addr", "count", "data", "frame"}
+FRAMES = ("bad_fcs", "runt", "oversize")
 EXPECT_FIELDS = {"status", "seq", "epoch", "session", "expected", "count", "data", "domain"}
 
 # bugs planted in the reference rules, named as the model mutants they copy
@@ -44,6 +46,7 @@ class Board:
     def __init__(self):
         self.epoch = 1
         self.memory = {name: {} for name in STORED}
+        self.memory["mode"] = {0: ACCESS_MODE}
         self.writes = {name: 0 for name in STORED}
         self.held = set()
         self.timed_out = set()
@@ -52,6 +55,7 @@ class Board:
         self.queue = []
         self.blocked = False
         self.stuck = False
+        self.dropped = 0
         self.reset_tables()
 
     def reset_tables(self):
@@ -73,7 +77,9 @@ class Board:
             self.epoch = self.epoch % 0xFFFF + 1
         self.reset_tables()
         self.memory["scratch"] = {}
-        self.memory["mode"] = {}
+        # mode comes back in access mode, its reset value in Interface
+        self.memory["mode"] = {0: ACCESS_MODE}
+        self.dropped = 0
         self.held.clear()
         self.timed_out.clear()
         self.recovering = True
@@ -109,8 +115,10 @@ class Board:
 
     def access(self, region, offset, write, value):
         words, domain, mode = REGIONS[region]
-        if offset >= words or (mode == "wo" and not write):
+        if offset >= words or (mode == "wo" and not write) or (mode == "ro" and write):
             return "refused", "none"
+        if region == "dropped":
+            return self.dropped, "none"
         if domain == SRAM:
             state = self.state(SRAM)
             if state == "stopped":
@@ -332,6 +340,13 @@ class Case:
             self.fail(number, "send NAME OP [fixed] field=value ...")
         key = self.client(number, words[0])
         op = words[1]
+        if op == "arp":
+            # the board answers an ARP request for its own address and ignores any other
+            if words[2:] not in ([], ["target=other"]):
+                self.fail(number, "send NAME arp [target=other]")
+            if not words[2:]:
+                self.replies[words[0]].append({"op": "arp"})
+            return
         fixed = "fixed" in words[2:]
         if fixed and op == "open":
             self.fail(number, "open takes no fixed")
@@ -342,7 +357,7 @@ class Case:
                    "epoch": self.plain(number, given.get("epoch", "0")),
                    "session": self.plain(number, given.get("session", "0"))}
         if op == "open":
-            if set(given) - {"seq", "epoch", "session"}:
+            if set(given) - {"seq", "epoch", "session", "frame"}:
                 self.fail(number, "open takes seq only")
         else:
             if "addr" not in given:
@@ -359,6 +374,14 @@ class Case:
                 self.fail(number, "count differs from the number of data words")
             if not 1 <= request["count"] <= MAX_COUNT:
                 self.fail(number, f"count must be 1 to {MAX_COUNT}, a case sends no malformed request")
+        if "frame" in given:
+            # a frame that the MAC drops never reaches the engine
+            if given["frame"] not in FRAMES:
+                self.fail(number, f"frame must be one of {', '.join(FRAMES)}")
+            if given["frame"] == "runt" and op == "write":
+                self.fail(number, "a runt carries a request without data")
+            self.board.dropped += 1
+            return
         if plant == "commit-waits-for-receive" and any(self.replies.values()):
             self.board.stuck = True
         self.requests[words[0]] = request
@@ -370,6 +393,14 @@ class Case:
             self.fail(number, "expect NAME OP status=STATUS field=value ...")
         name, op = words[0], words[1]
         self.client(number, name)
+        if op == "arp":
+            if len(words) != 2:
+                self.fail(number, "expect NAME arp")
+            self.settle()
+            if not self.replies[name] or self.replies[name][0]["op"] != "arp":
+                self.fail(number, f"no ARP reply to {name}")
+            self.replies[name].pop(0)
+            return
         given = self.fields(number, words[2:], EXPECT_FIELDS, repeat=True)
         statuses = [text for field, text in given if field == "status"]
         if len(statuses) != 1 or statuses[0] not in STATUSES:

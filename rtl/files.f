@@ -9,7 +9,9 @@ rtl/control/lock_watch.sv
 rtl/control/crossing_monitor.sv
 rtl/control/reset_sequencer.sv
 rtl/control/status.sv
-rtl/control/control_idle.sv
+rtl/control/register_bridge.sv
+rtl/control/register_bus.sv
+rtl/control/register_protocol.sv
 
 # clocks
 rtl/top/clock_gen.sv
@@ -40,6 +42,25 @@ rtl/sram/pt_lookup.sv
 rtl/link/tx_launch.sv
 rtl/link/tx_serializer.sv
 rtl/link/link_tx.sv
+
+# ethernet
+rtl/ethernet/ethernet_crc.sv
+rtl/ethernet/ethernet_pins.sv
+rtl/ethernet/ethernet_receive.sv
+rtl/ethernet/ethernet_fifo.sv
+rtl/ethernet/ethernet_parse.sv
+rtl/ethernet/ethernet_transmit.sv
+rtl/ethernet/ethernet_mdio.sv
+rtl/ethernet/ethernet.sv
+
+# register targets of the other domains
+rtl/core/core_registers.sv
+rtl/link/rx_registers.sv
+rtl/link/tx_registers.sv
+rtl/link/link_spy.sv
+rtl/link/output_spy.sv
+rtl/sram/sram_maintenance.sv
+rtl/sram/sram_registers.sv
 
 # top
 rtl/top/sector_processor.sv

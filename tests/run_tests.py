@@ -22,7 +22,7 @@ MISSES = ROOT / "tests" / "expected_misses.txt"
 UNIT_CASES = ROOT / "tests" / "cases" / "unit"
 TOP_CASES = ROOT / "tests" / "cases" / "top"
 PACKAGES = ["rtl/pkg/tf_pkg.sv", "rtl/pkg/patterns_pkg.sv"]
-RTL_DIRS = ["rtl/core", "rtl/link", "rtl/sram", "rtl/control", "rtl/top"]
+RTL_DIRS = ["rtl/core", "rtl/link", "rtl/sram", "rtl/control", "rtl/ethernet", "rtl/top"]
 
 # crossings of each generated data set, short and full
 DATA_SETS = {
@@ -352,6 +352,17 @@ def lint():
                   "clean" if status == 0 else tail(log), time.time() - start)
 
 
+def block_benches(full, jobs):
+    """tests/blocks/run.py as one result, its own list of misses included."""
+    log = BUILD / "logs" / "blocks.log"
+    command = [sys.executable, ROOT / "tests" / "blocks" / "run.py", "--build", BUILD / "blocks", "--jobs", jobs]
+    if full:
+        command.append("--full")
+    start = time.time()
+    status = run(command, log, timeout=6 * 3600 if full else 3600)
+    return Result("blocks", "pass" if status == 0 else "fail", f"{tail(log, 1)}, see {log}", time.time() - start)
+
+
 def load_misses():
     misses = {}
     if not MISSES.exists():
@@ -456,12 +467,15 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
         # longest builds first
         top_names = [f"top.{path.stem}" for path in sorted(TOP_CASES.glob("*.txt"))]
+        top_names += [f"top.protocol.{path.stem}" for path in sorted((ROOT / "tests" / "cases" / "protocol").glob("*.case"))]
         top_wanted = wanted(*top_names, "selfcheck.top.bit", "selfcheck.top.latency", "selfcheck.top.launch")
         top_future = pool.submit(top_tests.build, BUILD, run, verilate, rtl_files, arguments.full) \
             if top_wanted else None
         builds = {build: pool.submit(build_unit, build) for build in UNIT_BUILDS
                   if wanted(*unit_test_names(build), f"selfcheck.{build}.bit", "selfcheck.missing_file")}
         lint_future = pool.submit(lint) if wanted("lint.sector_processor") else None
+        block_future = pool.submit(block_benches, arguments.full, 3 if arguments.full else 2) \
+            if wanted("blocks") else None
 
         binaries = {}
         unit_futures = []
@@ -487,6 +501,8 @@ def main():
             results += future.result()
         if lint_future:
             results.append(lint_future.result())
+        if block_future:
+            results.append(block_future.result())
 
         if top_future:
             top_binary, top_error = top_future.result()

@@ -6,14 +6,14 @@ Crossing counter
 Crossing phase
 --------------
 
-The crossing reference clock (40 MHz, CLKOS3 of the core PLL) and the core clock come from the same 480 MHz VCO, and both sit at zero phase. bc0, resync and a toggle that flips on every reference edge are registered on the rising reference edge and taken by the core edge 8.33 ns later. This is the crossing reference to core transfer of the clock and reset plan, launched at 0 ns and captured at core phase 1. The core sees the toggle change in the cycle of phase 1, and this marker holds the phase counter on the grid, so phase 0 is the core cycle that begins with the reference edge. A marker in any other phase after the first one sets ``phase_error``, which stays set until a core reset, and the phase follows the marker.
+The crossing reference clock (40 MHz, CLKOS3 of the core PLL) and the core clock come from the same 480 MHz VCO, and both sit at zero phase. bc0 and resync are sampled on the falling reference edge, half a crossing away from the edge on which their source changes them (Interface timing budgets, bc0 and resync), and passed to the rising edge. They and a toggle that flips on every reference edge are registered on the rising reference edge and taken by the core edge 8.33 ns later. This is the crossing reference to core transfer of the clock and reset plan, launched at 0 ns and captured at core phase 1. The core sees the toggle change in the cycle of phase 1, and this marker holds the phase counter on the grid, so phase 0 is the core cycle that begins with the reference edge. A marker in any other phase after the first one sets ``phase_error``, which stays set until a core reset, and the phase follows the marker.
 
 The toggle has no reset. A reset of the crossing reference domain clears the bc0 and resync samplers only, so it can never move the core phase.
 
 Counter and bc0
 ---------------
 
-bc0 is high during crossing ``bc0_preset`` and is sampled by the reference edge that opens the next crossing. Its marker therefore falls in phase 1 of crossing ``bc0_preset + 1``.
+bc0 is high during crossing ``bc0_preset``, is sampled by the falling reference edge in its middle and reaches the rising reference edge that opens the next crossing. Its marker therefore falls in phase 1 of crossing ``bc0_preset + 1``.
 
 * While armed, a bc0 loads ``bc0_preset + 1`` into ``bx`` in that phase 1, sets ``bx_valid`` and disarms the counter. A ``bc0_preset`` of 3563 loads 0, and values above 3563 are not valid.
 * While disarmed, every bc0 is compared with ``bx``. A mismatch sets ``bc0_mismatch``, is counted, and leaves the counter unchanged. A bc0 that agrees clears ``bc0_mismatch``.

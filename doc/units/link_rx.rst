@@ -7,8 +7,8 @@ The link receiver takes the 30 LVDS pairs of the five station links and delivers
 Module                  Clock                              Function
 ======================  =================================  =====================================================================
 ``rx_frontend``         rx edge, rx word, core             the 30 pair cells, five links, five buffers
-``link_rx``             rx word                            training, tracking, frame assembly and checks, frame count, spy port
-``link_rx_pair``        rx word                            bit slip and word delay, delay steps, looks, coarse run, fine counts
+``link_rx``             rx word                            training, tracking, scan record, frame assembly and checks, frame count, spy port
+``link_rx_pair``        rx word                            bit slip and word delay, delay steps, looks, word of the longest run
 ``align_buffer``        rx word, core                      see Alignment buffer
 ``bx_counter``          core, crossing reference           see Crossing counter
 ======================  =================================  =====================================================================
@@ -34,9 +34,16 @@ A look takes 8 crossing words from every pair at once, and a pair passes it when
 #. In the fine scan each pair looks at the seven taps on each side of its run, between the run and the coarse taps on either side of it. It starts from the nearer end of the range, so a pair whose run is in the lower half (first plus last coarse index at most 14) reloads tap 0 and goes up, and the others come down from 127. The side it reaches first is looked at from outside towards the run and the other from the run outwards, one tap per look, and each pair counts the taps next to the run that show the run's word.
 #. The run and the counts give the eye. Its width is 8 × (last − first) + 1 + below + above taps, and its centre, the middle of the run as in a scan of every tap, is 4 × (first + last) + 7 − below + (below + above) / 2, rounded down. A centre closer than ``probe_taps`` to either end of the delay range is moved by ``ui_taps`` into the next eye, which lies in range because 2 × ``probe_taps`` + ``ui_taps`` is at most 127. An eye narrower than 8 taps, or a centre that cannot be moved into range, restarts the scan. All pairs then move to their centres.
 #. All pairs try the ages 0 to 13 together, one look of 2 words per age, until every pair has seen word 0 followed by word 1. Each pair records the first age at which it saw them. The next age is set as soon as the last word of a look is registered. A pair without a match restarts the scan.
-#. The link places the pairs against pair 0. Because the pattern repeats every 14 bits, a pair's age is known only modulo 14, and it is taken within 7 bits before and 6 bits after pair 0. The link then chooses the youngest age of pair 0 that keeps every pair at least 2 bits from either end of the age range, and moves the strobe by one word when that age lies an odd number of words from the one found. The pairs may therefore differ by at most 10 bits. A link that does not fit starts training again. The aligned ages are loaded one pair per cycle.
+#. The link places the pairs against pair 0. Because the pattern repeats every 14 bits, a pair's age is known only modulo 14, and it is taken within 7 bits before and 6 bits after pair 0. The offset is kept as its distance from 7 bits before pair 0 (0 to 13), which makes it a sum modulo 14. The link then chooses the youngest age of pair 0 that keeps every pair at least 2 bits from either end of the age range, and moves the strobe by one word when that age lies an odd number of words from the one found. The pairs may therefore differ by at most 10 bits. A link that does not fit starts training again. The aligned ages are loaded one pair per cycle.
 
 After the ages are set and have settled, the link waits for the first frame that is not training and passes its CRC outside the window. That frame sets the frame count (below). The link is aligned after ``lock_frames`` good frames in a row, counting the first one. A frame that fails its CRC or carries the wrong crossing field before that starts the count again from the next good frame. Frames taken while the ages are still being loaded are not counted, because a training that ends at the end of a gap would otherwise see several bad frames and start again.
+
+Scan record
+~~~~~~~~~~~
+
+The decisions of the training handle one pair at a time, so what they read is kept by the link in a scan record of six entries, one per pair, and not in the pairs. An entry holds the current coarse run (its length and first coarse tap), the longest run (its length, first and last coarse tap, and whether a stable tap was seen), the fine counts of both sides, the fine scan order, copies of the pair's point and age, and the pair's offset against pair 0. The record moves by one entry for every pair that a step handles, and every step handles all six, so the entry at the head is that of the pair being handled and no multiplexer selects a pair.
+
+A pair reports three bits after each look: the look was stable, its first word equals the first word of the look before (in the coarse scan, the word of the run so far), and in the fine scan the look showed the word of the longest run. The pair keeps only that word, loaded when the record finds a longer run. The record takes these bits when the look ends and updates one entry per cycle over the next six cycles, well before the next look ends. The update after the last coarse look and after the last fine look is made in the turns of the step that follows (the fine starts and the centres), and that step reads the head with the update applied, so neither step waits and every step starts in the same cycle as it would with the counts kept in the pairs.
 
 Settling
 ~~~~~~~~
@@ -180,14 +187,14 @@ Resources and timing
 ==============================================  ==========  =======  =====  ==========  ======  ================
 Run                                             LUT4        CCU2C    FF     LUT RAM     EBR     Fmax (target)
 ==============================================  ==========  =======  =====  ==========  ======  ================
-``link_rx``, one link                           1946        283      1589   0           0       136.3 (106) MHz
+``link_rx``, one link                           1671        208      1556   0           0       139.2 (106) MHz
 ``align_buffer``, one link                      235         67       367    4 DPR16X4   2       164.3 (160) MHz
 one ``link_rx`` with its ``align_buffer``                                                        138.8 (106) and
                                                                                                 172.7 (160) MHz
-``rx_frontend``, all five links                 10,658      1715     9532   20 DPR16X4  10      not placed
+``rx_frontend``, all five links                 9726        1339     9367   20 DPR16X4  10      not placed
 ==============================================  ==========  =======  =====  ==========  ======  ================
 
-The first two lines come from ``flow/ooc.sh`` and the third from a placement of both units with the rx word clock at 106 MHz and the core clock at 160 MHz, as recorded in ``runs/ooc/link_rx.md``. The last line comes from ``yosys -p "read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v --top rx_frontend rtl/pkg/tf_pkg.sv rtl/link/link_rx_pair.sv rtl/link/link_rx.sv rtl/link/align_buffer.sv rtl/link/rx_frontend.sv; synth_ecp5 -top rx_frontend -abc9 -nowidelut; stat"``. A CCU2C takes two LUT4 sites, so the five links use about 14,100 LUT4 sites without the spy and playback memories, against the plan's estimate of 7,000 with them. With the hierarchy kept, a pair datapath takes 188 sites and the control, CRC and frame checks of one link about 1,400. The EBR count is 10 of the 65 estimated, and the spy and playback memories are still to come.
+The first two lines come from ``flow/ooc.sh`` on seed 1 (``link_rx`` reaches 148.0 MHz on seed 2), and the third from a placement of both units with the rx word clock at 106 MHz and the core clock at 160 MHz, which was made before the scan record and not repeated. The runs are recorded in ``runs/ooc/link_rx.md``. The last line comes from ``yosys -p "read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v --top rx_frontend rtl/pkg/tf_pkg.sv rtl/link/link_rx_pair.sv rtl/link/link_rx.sv rtl/link/align_buffer.sv rtl/link/rx_frontend.sv; synth_ecp5 -top rx_frontend -abc9 -nowidelut; stat"``. A CCU2C takes two LUT4 sites, so the five links use about 12,400 LUT4 sites without the spy and playback memories, against the plan's estimate of 7,000 with them. With the hierarchy kept, a pair datapath takes 147 sites and the control, scan record, CRC and frame checks of one link about 1,260. The EBR count is 10 of the 65 estimated, and the spy and playback memories are still to come.
 
 Known limitations
 -----------------
@@ -198,4 +205,7 @@ Known limitations
 * The 6 crossings booked for the front end hold only with ``read_offset`` 18 and 1.9 ns of margin.
 * The coarse scan picks the longest run by its number of coarse taps, and only that run is measured to the tap. Of two eyes whose widths differ by less than about 14 taps, for example two whole eyes one unit interval apart in the 128 taps, either can be chosen where a scan of every tap would take the wider or the first. Both centres lie in an eye of about the same width, and the age search then places the word on either.
 * The fine scan takes the taps between two coarse taps of a run as part of it. An unstable tap inside an eye, which a scan of every tap would take as the end of a run, is not seen.
+* The check for a pair without any stable coarse tap is made before the look at tap 127 is counted, so a pair whose only stable coarse tap is 127 restarts the scan.
+* The centre of pair 0 is worked out before the last look of its second fine side is counted. When the first six taps of that side all show the run's word, the seventh is missed, so the width of pair 0 is one tap short and its centre can be one tap off.
 * The training time of 6 gap windows holds for eyes of 48 to 71 taps. A narrower eye can need longer moves to the fine scan sides, and a training that restarts (no eye, a narrow eye, no word boundary) starts again from the coarse scan.
+* The gap window bench finds links that take 7 gap windows at some arrival delays and word clock phases (``gap_phase.training_time``, a listed miss), so the bound of 6 is not met in every case.

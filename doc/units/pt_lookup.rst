@@ -5,6 +5,8 @@ Pt lookup
 
 The unit holds both SRAM controllers. ``sram_port`` sequences the commands, the write data, the read pipeline and the delay trims of one SRAM, and ``sram_io`` holds its I/O cells: the forwarded clock, the address and control registers and, per data bit, the DELAYF, the capture register and the register that takes the read data into the sram domain.
 
+Everything else that uses the SRAMs goes through the maintenance port of ``pt_lookup``. ``sram_registers`` is the sram-domain target of the register bus for the Pt lookup block, the memory test blocks, ``trim_load`` and the SRAM word windows, and it holds ``sram_maintenance``, which runs the word accesses, the memory test and the read calibration and chooses the trims that go into the delay cells.
+
 Clock phases
 ------------
 
@@ -114,7 +116,7 @@ Every transfer between the core, crossing reference, sram and sram capture domai
 
 Note that the phase learning paths are captured on every edge, so the reference toggle is also taken on the core edge at 0 ns, where it must arrive after the hold time. This is the zero-hold window of the crossing reference row in the clock and reset plan.
 
-``dq_xfer_q`` is the input register of the I/O cell, and each bit of ``dq_read_q`` carries a BEL attribute that places it in the logic tile beside its pad: tile X/Y2 for a pad of SRAM A in column X of the top edge, tile X2/Y for a pad of SRAM B in row Y of the left edge, with PIO A, B, C and D on FF0 and FF1 of slices A and B. ``pt_lookup`` lists the 36 sites (``SRAM_A_SITES``, ``SRAM_B_SITES``) from the pins of the pin table. Without the placement the sram side register went next to its loads, up to 97 columns from its pad, and the transfer took 4.88 to 5.38 ns routed on the four seeds of the full image against its bound of 4.39 ns (``runs/pnr_seeds/README.md``). With it, every bit takes 0.86 to 1.28 ns, in a placed build on the planned pins and in the full image on seed 1 (run record ``runs/ooc/crossings.md``).
+``dq_xfer_q`` is the input register of the I/O cell, and each bit of ``dq_read_q`` carries a BEL attribute that places it in the logic tile beside its pad: tile X/Y2 for a pad of SRAM A in column X of the top edge, tile X2/Y for a pad of SRAM B in row Y of the left edge, with PIO A, B, C and D on FF0 and FF1 of slices A and B. ``sram_io`` lists the 36 sites from the pins of the pin table in the function ``dq_site``, and its parameter ``PORT`` (0 for SRAM A, 1 for SRAM B) selects the set. A function of constant strings is used because Icarus 13 does not accept an unpacked array of strings as a parameter. Synthesis gives the same 36 cells the same attributes as the earlier array did. Without the placement the sram side register went next to its loads, up to 97 columns from its pad, and the transfer took 4.88 to 5.38 ns routed on the four seeds of the full image against its bound of 4.39 ns (``runs/pnr_seeds/README.md``). With it, every bit takes 0.86 to 1.28 ns, in a placed build on the planned pins and in the full image on seed 1 (run record ``runs/ooc/crossings.md``).
 
 SRAM port
 ---------
@@ -133,6 +135,83 @@ Read trims
 ----------
 
 Each data bit has its own DELAYF, set by ``trim`` in taps of 25 ps (assumed tap size). After every release of the sram reset, and on a ``trim_apply`` pulse, the port resets all delays to tap 0 and then steps each bit up until its count reaches its own trim, one step every four cycles. This takes 516 sram cycles (3.2 µs). ``trim_done`` is low meanwhile, and lookups wait until both ports are done. ``trim_limit`` shows the CFLAG of any bit. The trims are inputs and not registers of this unit, so a clock loss never needs the calibration pattern again. They must be held while a load runs.
+
+``trim`` carries ``trim_a`` and ``trim_b``, which are held in the control domain and reach the unit as static levels, so every release of the sram domain loads the held values again without a calibration. While ``trim_search`` is high every delay is stepped to ``search_tap`` instead, which is how the calibration tries one tap on all 36 bits. ``sram_maintenance`` drives both, and a ``trim_load`` write pulses ``trim_apply`` on both ports.
+
+Check nibble
+------------
+
+Every lookup read carries, in its tag through the read pipeline, the check nibble of its address as Track-finding algorithm, Pt table defines it (the exclusive OR of the six address nibbles, the last one ``{2'b00, A[21:20]}``). When the word arrives, bits 17:14 are compared with it. A mismatch is counted in ``check_error_count`` (32 bits, saturating, cleared by the sram reset) and raises ``check_error`` for one crossing, which the control domain takes as an error cause. The word itself still leaves as read. Each of the three reads of a crossing is checked, and maintenance reads are not.
+
+Maintenance
+-----------
+
+The ``mode`` register selects what the SRAMs do. The register is held in the control domain, and its writes also go to ``sram_registers``, which starts or ends the test and the calibration and can refuse them. The sram side uses the control copy after its reset and its own copy from the first mode write on, so the two agree once the write has been answered.
+
+====  ===========  =====================================================================
+Mode  Name         Use of the SRAMs
+====  ===========  =====================================================================
+0     lookup       lookups on both SRAMs, SRAM word accesses and ``trim_load`` refused
+1     access       register reads and writes of single SRAM words, ``trim_load``
+2     memory test  a write of 2 starts the test on both SRAMs
+3     calibration  a write of 3 starts the read calibration on both SRAMs
+====  ===========  =====================================================================
+
+Any mode but 0 sets ``maint_enable``, which takes both ports from the lookups. It stays set for seven cycles after the mode returns to 0, so that a lookup read never follows a maintenance write too closely. A write of ``mode`` of any value while a test or calibration runs ends it as aborted and enters the written mode. It does not start another one, even when 2 or 3 is written, and a further write starts the next. A write of 2 or 3 is answered without error, and the control domain then clears ``table_valid``, because a test and a calibration overwrite SRAM words.
+
+In access mode a word read or write of the windows at 0x400000 (SRAM A), 0x800000 (SRAM B) and 0xC00000 (both, write only) becomes one maintenance command. A read is answered once its data has come back, and a write five cycles after its command, once the SRAM has taken the data. A command waits until it is three cycles after a write and two after a read, so back-to-back register accesses always keep the distances of SRAM port. The table is loaded through the broadcast window, one word per register write, so a load of 4M words takes 4M accesses of the register protocol.
+
+A reset of the sram domain in the middle of a write drops the write data before the SRAM takes it, and that word is then not defined.
+
+Memory test
+-----------
+
+The test runs on both SRAMs in parallel with the same commands, in three steps:
+
+#. a write of every address in ascending order, one word every two cycles,
+#. a read of every address in ascending order, one a cycle,
+#. a read of every address in a pseudo-random order, one a cycle. Address 0 comes first, then the states of a 22-bit Fibonacci LFSR with the polynomial x^22 + x^21 + 1 (feedback from bits 21 and 20, shifting up), starting at 1 and stopping before 1 comes again, which visits every other address once.
+
+The word written at address A is ``A[17:0] ^ {A[19:18], A[21:18], A[21:18], A[21:18], A[21:18]}``. Every address bit flips at least one word bit, A18 to A21 flip four or five bits each, and no two address bits flip the same set, so addresses that differ in one or two bits never hold the same word. A stuck address bit sends every access of one half of the addresses to its partner in the other half, so the ordered read fails first at address 0 and returns the word of the address with only that bit set, whichever the stuck value. A stuck data bit shows in the pass in which the word bit differs from the stuck value. The three steps then run again with the complement of every word, so a data bit stuck at either value fails in one of the passes. The first read follows the last write by four cycles and the first write of the second pass follows the last read by at least five.
+
+The reads come back in order, so the check repeats the address sequence of the reads rather than carrying the address through the read pipeline. Each mismatch counts in ``error_count`` (saturating), the first one keeps its address, expected word and read word, and ``error_bits`` collects the OR of the failing bits. A test that ends with ``error_count`` above 0 reads as failed.
+
+One pass takes 4 × 4,194,304 sram cycles (2 for the write step and 1 for each read step), 104.9 ms at 160 MHz, and the whole test 209.7 ms plus 32 cycles. ``TEST_ADDRESS_BITS`` (default 22, at least 3) shortens the test to the lowest addresses for simulation. With fewer bits the test never sets the higher address bits, so a stuck A20, for example, is seen only by the full test.
+
+A reset of the sram domain during a test ends it, clears its results and leaves ``aborted`` set, so the host sees a test that neither passed nor failed. A flag without reset remembers the running test across the reset for this. The test does not start again, although ``mode`` still reads 2.
+
+Read calibration
+----------------
+
+A write of 3 runs the calibration of both SRAMs. It writes a pattern of 32 words to addresses 0 to 31, in which each odd word is the complement of the even word before it (``0x0A5C3`` mixed with bits of the index), so every data bit toggles on every read. Then, for each tap from 0 to 127, it loads that tap into all 36 delays, reads the 32 words twice back to back, and marks each bit as passing when all 64 reads gave it the right value. For each bit it keeps the longest run of passing taps, and places the trim in that run:
+
+* a run that starts at tap 0 has its hold edge outside the range, so the trim goes 58 taps (1.46 ns at the assumed tap size) before the first failing tap above the run, and to 0 if the run is shorter,
+* a run that ends at tap 127 gets its trim 58 taps after its start, at most 127,
+* a run with both edges inside the range gets its centre, and a run over the whole range tap 64.
+
+The first rule follows Interface timing budgets, SRAM interface, Read window, where the hold edge lies below tap 0 and the middle of what passes would leave 0.76 ns of setup margin. A bit whose longest run is shorter than 8 taps (0.2 ns) fails the calibration of its SRAM. The search takes about 81,000 sram cycles (0.5 ms), most of it in the 128 trim loads.
+
+When both SRAMs pass, ``sram_maintenance`` flips ``calibration_toggle`` with the 36 trims held steady on ``calibration_trim_a`` and ``calibration_trim_b``, and the control domain stores them in ``trim_a`` and ``trim_b`` when it sees the toggle change. Then, 64 sram cycles (400 ns) later, the held trims are loaded into the delay cells, and the calibration is done once they are in. The control domain must therefore store the result within 64 sram cycles of the flip, which its two-flop synchronizer does in about four control cycles. The toggle and the trims have no reset, so a reset of the sram domain never flips it. When either SRAM fails, ``failed`` is set, nothing is sent and the held trims go back into the delay cells at once. An aborted calibration also loads the held trims again.
+
+The calibration overwrites addresses 0 to 31, so it runs only at the host's request before a table load and never in a recovery. A recovery loads the held trims, as Read trims describes.
+
+Registers
+---------
+
+``sram_registers`` answers these addresses in the sram domain. Every other address that reaches it, a write to a read-only register, and a read of the broadcast window are answered with ``target_error``. The address is decoded in the cycle after ``target_valid`` and a register access is answered in the cycle after that. Its side effect (a mode write, ``trim_load`` or a word access) starts one cycle later again.
+
+==========================  =============================  ==========================================================================
+Address                     Register                       Answer of the sram side
+==========================  =============================  ==========================================================================
+0x00013F                    ``trim_load``                  a write with bit 0 set loads both sets, refused in lookup mode or while a test or calibration runs. Reads as 0
+0x120000                    ``mode``                       a write is always taken. Reads the mode in use in the sram domain
+0x120001                    ``table_valid``                a write is refused while a test or calibration runs. The value is held in control only
+0x120005                    ``check_error_count``          read only
+0x120100 + 0x100*s + 0..6   memory test of SRAM ``s``      read only, fields as in Specification, Register map
+0x400000 to 0xFFFFFF        SRAM words                     access mode only, as described under Maintenance
+==========================  =============================  ==========================================================================
+
+The control fabric answers reads of ``mode``, ``table_valid`` and ``trim_load`` from its own copies, and ``lookup_status``, ``lookup_count`` and ``missing_count`` come from the core side.
 
 Read timing budget
 ------------------
@@ -210,6 +289,9 @@ Parameters and ports
    * - ``sram_locked``, ``sram_phase_error``
      - out
      - sram domain status, error cleared by ``sram_rst``
+   * - ``check_error``, ``check_error_count``
+     - out
+     - sram domain. A check nibble mismatch, held for one crossing, and the saturating count of them, cleared by ``sram_rst``
    * - ``maint_enable``
      - in
      - sram domain. Takes both ports from the lookups for the memory test and the table load
@@ -221,7 +303,10 @@ Parameters and ports
      - read data of maintenance commands, ``CAPTURE_EDGE`` + 3 cycles after the command
    * - ``trim[1:0][17:0]``, ``trim_apply[1:0]``
      - in
-     - delay trims per bit in taps, and a load request (sram domain pulse)
+     - delay trims per bit in taps (``{trim_b, trim_a}`` held in control), and a load request (sram domain pulse)
+   * - ``trim_search``, ``search_tap[6:0]``
+     - in
+     - sram domain. While high, a load steps every delay of both ports to ``search_tap``
    * - ``trim_done[1:0]``, ``trim_limit[1:0]``
      - out
      - trims loaded, and a delay at the end of its range
@@ -231,13 +316,60 @@ Parameters and ports
 
 A reset of the core domain drops the lookups in flight and their output strobes. A reset of the sram domain drops the lookups in flight, whose words leave missing, and reloads the trims after its release. Lookups go on once both trims are loaded.
 
+``sram_registers`` has the parameter ``TEST_ADDRESS_BITS`` and these ports, all in the sram domain except the levels held in control. It connects to ``pt_lookup`` by the names of the same signals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 58
+
+   * - Name
+     - Dir
+     - Function
+   * - ``clk``, ``rst``
+     - in
+     - ``sram_clk`` and ``sram_rst``
+   * - ``target_valid``, ``target_write``, ``target_address``, ``target_write_data``
+     - in
+     - target bus of the sram bridge, for the addresses of Registers
+   * - ``target_ready``, ``target_read_data``, ``target_error``
+     - out
+     - answer, two cycles after ``target_valid`` for a register and within 14 cycles for an SRAM word
+   * - ``cfg_mode[1:0]``
+     - in
+     - ``mode`` held in control, a static level
+   * - ``calibration_trim_a[17:0]``, ``calibration_trim_b[17:0]``, ``calibration_toggle``
+     - out
+     - calibration result for the control domain, stored in ``trim_a`` and ``trim_b`` when the toggle changes
+   * - ``check_error_count``
+     - in
+     - from ``pt_lookup``
+   * - ``maint_*``, ``trim_apply``, ``trim_search``, ``search_tap``, ``trim_done``
+     - in, out
+     - maintenance port and trim loading of ``pt_lookup``
+
 Resources and timing
 --------------------
 
-I/O cells cannot be placed out of context, so the out-of-context runs replace ``sram_io`` by fabric registers (run record ``runs/ooc/path.md``). With ``flow/ooc.sh pt_lookup 213`` the two controllers use 743 TRELLIS_COMB cells and 1,084 flip-flops, no block RAM, and route at 262.3 MHz on the sram clock against the 213 MHz target and at 194.3 MHz on the core clock against its 160 MHz target (run record ``runs/ooc/crossings.md``). The estimate was 1,400 LUT4s and 2 block RAMs. A placed and routed build with both controllers on their planned pins, together with the output link and the clock cells, packs every address, control and data register into its I/O cell and reaches 200.4 MHz on the sram clock. The two SRAMs take 84 of its 92 I/O logic cells, since WE# needs no register in a build that never writes.
+I/O cells cannot be placed out of context, so the out-of-context runs replace ``sram_io`` by fabric registers (run record ``runs/ooc/path.md``). With ``flow/ooc.sh pt_lookup 213`` the two controllers use 743 TRELLIS_COMB cells and 1,084 flip-flops, no block RAM, and route at 262.3 MHz on the sram clock against the 213 MHz target and at 194.3 MHz on the core clock against its 160 MHz target (run record ``runs/ooc/crossings.md``). The estimate was 1,400 LUT4s and 2 block RAMs. A placed and routed build with both controllers on their planned pins, together with the output link and the clock cells, packs every address, control and data register into its I/O cell and reaches 200.4 MHz on the sram clock. The two SRAMs take 84 of its 92 I/O logic cells, since WE# needs no register in a build that never writes. These figures predate the check nibble, the search tap input and the maintenance logic, and were not run again.
+
+``flow/ooc.sh sram_registers 213`` (``sram_registers`` with ``sram_maintenance``, seed 1) gives 1,693 TRELLIS_COMB cells (1,299 LUT4, 106 CCU2C and the 18 TRELLIS_DPR16X4 of the calibration records), 1,085 flip-flops and no block RAM, and routes at 166.8 MHz on the sram clock. That meets the 160 MHz clock but not the 213 MHz target of the out-of-context runs. The worst paths run from the state of the calibration and the mode through four to six LUT levels, and routing takes 4.3 of their 6.0 ns. The two units together therefore exceed the estimate of 1,400 LUT4s. Yosys needed no block RAM, since the 36 run records fit in distributed RAM.
 
 Verification
 ------------
+
+The Pt lookup bench and the maintenance bench of ``tests/sram/run.py`` cover the unit in CI (Unit benches of the Pt lookup and the table writes). The maintenance bench runs the memory test on 4096 words of each SRAM. The full test was run once outside CI, built with ``-GTEST_ADDRESS_BITS=22``, on the RTL before two late changes that the 4096-word runs cover (a register stage after the check nibble compare of ``pt_lookup``, and three more cycles at the end of each pass, so the test now takes 6 cycles longer):
+
+==============================================  ==========================================================================
+Run                                             Result
+==============================================  ==========================================================================
+clean SRAMs                                     33,554,458 sram cycles (210 ms simulated, 44.6 min in Verilator), no error
+                                                on either SRAM
+A20 of SRAM A stuck at 0, data bit 9 of SRAM B  SRAM A failed with 8,388,608 errors, first at 0x000000, expected 0x00000,
+stuck at 0 (model parameters)                   read 0x04444, error bits 0x04444. SRAM B failed with 8,388,608 errors,
+                                                first at 0x000200, expected 0x00200, read 0x00000, error bits 0x00200
+==============================================  ==========================================================================
+
+Read 0x04444 is the word of address 0x100000 (A20 alone), and 8,388,608 is half of the 16,777,216 reads of each SRAM, as a stuck data bit gives.
 
 A unit simulation outside the repository (Icarus, with ``clock_gen``, the PLL, DELAYF and ODDRX1F models and two ``sram_model`` instances holding the table of ``tfmodel pttable``) ran 600 crossings of ``tfmodel gen`` addresses for every strobe phase, with trims of 0, 20, 60 and 100 taps, with idle gaps, with core resets at any phase followed by a strobe in the first cycle after the release, and with sram resets. Every word matched the table or was flagged missing, and the SRAM model reported no timing violation or contention. It fails as it should with ``CAPTURE_EDGE`` 3 (591 wrong words) and with a corrupted copy in SRAM B (199 wrong words).
 
@@ -247,6 +379,7 @@ Open points
 * Under Verilator 5.046 ``sim/board/sram_model.sv`` drives each read one cycle late, while Icarus runs the same bench correctly. The fault is in the model or the simulator and was left to the owner of the model.
 * The write data path (fabric registers to the data pins) is not timed by any tool here. The two-cycle hold above is chosen so that its routing has a whole cycle, but the memory test must confirm it.
 * ``CAPTURE_EDGE`` and the trims describe one capture point and must be calibrated together.
-* ``sram_io`` takes its sites as an unpacked array of strings, which Icarus 13 does not accept, so the unit no longer elaborates in Icarus. Verilator and Yosys read it.
+* The calibration sees every bit with the same tap at a time and one capture edge, so it cannot correct ``CAPTURE_EDGE``. With the simulation models every tap passes and the trims come out at 64.
+* The 58-tap edge margin of the calibration rests on the assumed tap size of 25 ps.
 * The sites are nextpnr 0.11.1 bel names and follow the frozen pinout. A moved data pin leaves its register in the old tile, which only the crossing check would show.
 * The LOADN and MOVE inputs of the read delays are reached from the sram clock in up to 4.7 ns routed. The crossing check holds them to one sram period, which keeps their order because ``sram_port`` changes them at most once every two cycles (Clock and reset plan, Crossing check).

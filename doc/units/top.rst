@@ -1,7 +1,7 @@
 Top level
 =========
 
-``sector_processor`` is the top module of the image. Its ports are those of ``constraints/pins.csv``, with the true side only of every LVDS pair (``bx_clk_p``, ``link_rx_p[29:0]``, ``link_tx_p[7:0]``). It holds the clock cells, the control domain with its reset sequencer and status outputs, the whole track-finding path at full size, and placeholders for the units that come later. Beyond wiring it contains only the configuration reset values, the merge of the Pt words into the tracks, the tie-off of the MDIO driver and the latency checks.
+``sector_processor`` is the top module of the image. Its ports are those of ``constraints/pins.csv``, with the true side only of every LVDS pair (``bx_clk_p``, ``link_rx_p[29:0]``, ``link_tx_p[7:0]``). It holds the clock cells, the control domain with its reset sequencer, status outputs, Ethernet MAC, protocol engine and register fabric, the bridges and register decoders of the other domains, the whole track-finding path at full size, the spies and the SRAM maintenance. Beyond wiring it contains only the configuration reset values, the gap window offsets, the merge of the Pt words into the tracks, the MDIO driver and the latency checks.
 
 The ordered list of synthesizable files is ``rtl/files.f``, packages first. The Makefile and the testbenches read it.
 
@@ -32,19 +32,19 @@ Structure
      - ``rx_frontend``
      - rx edge, rx word, core
      - 30 DELAYF and IDDR71B, five ``link_rx`` and five ``align_buffer``
-   * - ``g_convert[l].converter``
+   * - ``g_finder.g_convert[l].converter``
      - ``stub_converter``
      - core
-     - angle tables of link ``l``
-   * - ``g_zone[z].matcher``
+     - angle tables of link ``l``, one output copy per zone matcher
+   * - ``g_finder.g_zone[z].matcher``
      - ``zone_matcher``
      - core
      - road matching in zone ``z`` with ``NUM_PATTERNS`` patterns
-   * - ``cancel``
+   * - ``g_finder.cancel``
      - ``ghost_cancel``
      - core
      - cancellation of the 12 candidates and best three
-   * - ``g_build[t].builder``
+   * - ``g_finder.g_build[t].builder``
      - ``track_builder``
      - core
      - Pt address and partial track of track ``t``
@@ -60,10 +60,30 @@ Structure
      - ``status``
      - control
      - ``status[3:0]``
-   * - ``idle``
-     - ``control_idle``
+   * - ``mac``
+     - ``ethernet``
+     - control, rgmii rx
+     - RGMII MAC, ARP, IPv4 and UDP, management interface, PHY reset
+   * - ``engine``
+     - ``register_protocol``
      - control
-     - Ethernet PHY, management and flash pins held idle
+     - register protocol, master of the register bus
+   * - ``registers``
+     - ``register_bus``
+     - control
+     - register fabric, control halves of the four bridges, control and status registers, configuration registers
+   * - ``core_bridge``, ``sram_bridge``, ``rx_bridge``, ``tx_bridge``
+     - ``register_bridge_target``
+     - core, sram, rx word, tx word
+     - target halves of the bridges
+   * - ``core_side``, ``sram_side``, ``rx_side``, ``tx_side``
+     - ``core_registers``, ``sram_registers``, ``rx_registers``, ``tx_registers``
+     - core, sram, rx word, tx word
+     - register decoders of the domains, ``sram_registers`` with the SRAM maintenance
+   * - ``g_spy[l].spy``, ``out_spy``
+     - ``link_spy``, ``output_spy``
+     - rx word, core
+     - spy and playback memories of link ``l``, output spy
 
 Every PLL and divider output is carried on a top-level net of the name in Clock and reset plan (``core_clk``, ``sram_clk``, ``sram_capture_clk``, ``crossing_ref_clk``, ``rx_edge_clk``, ``rx_word_clk``, ``tx_edge_clk``, ``tx_word_clk``, ``tx_marker_clk``, ``tx_sample_clk``), which is where the ``FREQUENCY NET`` lines of the LPF apply. The control clock is the ``osc_clk`` port and the crossing clock the ``bx_clk_p`` port. The crossing clock monitor clocks its divider from ``bx_clk_p`` directly.
 
@@ -82,7 +102,7 @@ The partial tracks of the track builders are delayed by the latency of ``pt_look
 Configuration
 -------------
 
-Until the register bus exists, every configuration value is a parameter of ``sector_processor`` whose default is its reset value. The counter and link values are the reset values of their unit documents.
+Every configuration register held in control takes its reset value from a parameter of ``sector_processor``, and ``register_bus`` drives it to its unit (Register bus). The counter and link values are the reset values of their unit documents.
 
 .. list-table::
    :header-rows: 1
@@ -96,25 +116,29 @@ Until the register bus exists, every configuration value is a parameter of ``sec
      - 10
      - ``zone_matcher``
      - patterns per zone, 11 after the planned growth
+   * - ``TRACK_FINDER``
+     - 1
+     - none
+     - 0 leaves out the converters, zone matchers, ghost cancellation and track builders, for the bring-up image
    * - ``TABLE_DIR``
      - ``rtl/tables``
      - ``stub_converter``, ``track_builder``
      - folder of the table contents, relative to the folder of the tool run
    * - ``LATENCY``
      - 20
-     - ``link_tx`` ``launch_latency``
+     - ``latency``
      - L in crossings, derived below
    * - ``BC0_PRESET``
      - 0
-     - ``bx_counter`` ``bc0_preset``
+     - ``bc0_preset``
      - orbit position of the crossing in which bc0 is high
    * - ``READ_OFFSET``
      - 19
-     - ``bx_counter`` ``read_offset``
+     - ``read_offset``
      - core cycles from the start of local crossing N to the buffer read of N
    * - ``ARRIVAL_OFFSET``
      - 127 for every link
-     - ``bx_counter`` ``arrival_offset``, through the window offsets below
+     - ``arrival_offset``, through the window offsets below
      - core cycles by which the gap window of each link lags the counter, 127 to derive them from the slack
    * - ``PROBE_TAPS``
      - 8
@@ -150,21 +174,61 @@ Until the register bus exists, every configuration value is a parameter of ``sec
      - 20 ms for the three locks
    * - ``PHY_RESET_CYCLES``
      - 2,097,152
-     - ``control_idle``
+     - ``ethernet``
      - 16.8 ms of PHY reset after the control reset
    * - ``ERROR_HOLD_CYCLES``
      - 16,777,216
      - ``status``
      - 134.2 ms of error after the last fault
+   * - ``TEST_ADDRESS_BITS``
+     - 22
+     - ``sram_registers``
+     - address bits of the memory test, which a testbench may shorten
 
-The last four are times of the control domain (8 ns cycles), which a testbench may shorten.
+The four cycle counts are times of the control domain (8 ns cycles), which a testbench may shorten. ``LOOKUP_PHASE`` and the latency check below are worked out from the parameter ``READ_OFFSET``, not from the register, so a ``read_offset`` written with another value modulo 3 puts the lookup strobe in another phase, which ``pt_lookup`` flags as a strobe phase error.
 
 The slack window of 1 to 12 cycles is the one of the specification, which accepts every arrival phase of links up to one crossing apart. The earliest links of the top-level testbench record a slack of 10, outside the 1 to 8 that the top level set before.
 
 Window offsets
 --------------
 
-The gap window of a link must lie over its training frames as the link sees them, and that place moves with the arrival phase of the link by up to two crossings (Specification, Alignment buffers). A single reset value cannot serve every phase: with 9 cycles, the earliest links of the top-level testbench saw the first one or two data frames after every gap inside the window and wrote them as error entries. The top level therefore keeps one window offset per link. A link whose ``ARRIVAL_OFFSET`` is 127 starts at 9 cycles, enough for the training, whose steps all start between window positions 4 and 99, and after its slack is recorded takes ``READ_OFFSET`` − slack − 7 cycles (at least 0), the setting that the link receiver document derives. Any other value is used as given. The offsets change only in the cycle at orbit position 1782, phase 0, far from both window edges, and a core reset returns them to their start values. ``pt_lookup`` gets ``STROBE_PHASE`` from the read offset, as described below, and ``bx_counter`` gets ``arm`` tied low, so only a core reset and a resync arm the counter.
+The gap window of a link must lie over its training frames as the link sees them, and that place moves with the arrival phase of the link by up to two crossings (Specification, Alignment buffers). A single reset value cannot serve every phase: with 9 cycles, the earliest links of the top-level testbench saw the first one or two data frames after every gap inside the window and wrote them as error entries. The top level therefore keeps one window offset per link. A link whose ``ARRIVAL_OFFSET`` is 127 starts at 9 cycles for its training, whose looks all lie between window positions 4 and 115, and after its slack is recorded takes ``READ_OFFSET`` − slack − 7 cycles (at least 0), the setting that the link receiver document derives. Any other value is used as given. The offsets change only in the cycle at orbit position 1782, phase 0, far from both window edges, and a core reset returns them to their start values. ``pt_lookup`` gets ``STROBE_PHASE`` from the read offset, as described below, and ``bx_counter`` gets ``arm`` tied low, so only a core reset and a resync arm the counter.
+
+The rx word clock divider starts on a new phase only in a full recovery, which resets the core as well. Every lock therefore trains with the start value of 9 cycles and places its windows from a slack of its own.
+
+Placement
+~~~~~~~~~
+
+A frame is inside the window when the first synchronizer flop of its link took the window high 25 ns (two word clock cycles) before the edge that writes the entry of the frame. Let δ be the time from that write to the core clock edge at which the first synchronizer flop of the align buffer takes the written toggle, so that 0 < δ ≤ 8.33 ns. The slack is set by that edge, and the derived offset then raises the window δ after the sample of the last data frame before the gap and drops it 25 ns − δ before the sample of the first data frame after it. A route r₁ of the toggle into the core and a route r₂ of the window into the link move both edges later by r = r₁ + r₂, so the window holds exactly the training frames while
+
+  0 < r + δ < 25 ns.
+
+δ depends on the word clock phase and on which of the two word cycles of a crossing writes the frame, so over all phases the nearer data frame is at least min(r, 16.67 ns − r) away. With the assumed route of 2 ns for the toggle (Specification, Latency derivation) and the same for the window, that is 4 ns. An offset of ``READ_OFFSET`` − slack − 6 would move both edges one core cycle later and leave 8.33 ns − r, which is better only while r stays below 4.17 ns. Whatever the routes, the two worst distances add up to 16.67 ns, because δ and the 8.33 ns step of the offset take the rest of the 25 ns between two frames, so no constant in this rule leaves more than 8.33 ns on both sides.
+
+Test
+~~~~
+
+``tb/link/tb_gap_phase.sv`` runs ``rx_frontend`` and ``bx_counter`` on the clock cells and primitive models of ``sim/ecp5`` as the link bench does, and places the windows with a copy of the rule above. ``gap_phase.offset_rule`` fails when the lines of that rule in ``sector_processor`` read otherwise. The bench starts the divider on a chosen phase, with the rising word clock edges 0 to 6 bit periods (0 to 10.71 ns) after the crossing reference edge, and checks the phase it measures. Each link arrives at a set time after the start of its crossing, its earliest pair within 50 ps of that time and the others up to 0.6 ns later, with 100 to 150 ps of jitter. The bench takes every frame of every link from its spy port and checks the window bit against the window that the first synchronizer flop saw. In every gap while a link is aligned, the window must cover exactly the 120 frames that the link counts in the gap, with no data frame inside and no training frame outside, the offset of the rule, and both edges clear of the frame samples. From 40 crossings after the alignment the crossing bus must carry every frame with no late or error flag, ``window_error_count`` and ``gap_write_count`` must stay zero, the other counters must not move, the slack must stay inside its window, and the link must not train again.
+
+The arrivals run from 0 to 50 ns, the earliest link at the start of its crossing to the latest one crossing later at its very end (Specification, Latency derivation). ``python3 tests/link/run.py`` runs both ends of the word clock phase with arrivals 12.5 ns apart. With ``--full`` it also runs every phase with arrivals 1.25 ns apart. Two release-length runs (``--full``), one with the link receiver of commit 6a0b9ec and one with the link receiver committed with this bench, each with 287 arrivals and two gaps watched on every link, gave the same slack, offset and window edges for every arrival. No window held a data frame or missed a training frame, and no run counted a window error, a written slot in the gap, or a late or error entry:
+
+=================  =============  ==========  ===============================  ===============================
+Word clock phase   Slack          Offset      Window after last data frame     Window before first data frame
+=================  =============  ==========  ===============================  ===============================
+0 ns               4 to 10        2 to 8      4.17 or 8.33 ns                  20.83 or 16.67 ns
+1.79 ns            4 to 10        2 to 8      2.38 or 6.55 ns                  22.62 or 18.45 ns
+3.57 ns            4 to 10        2 to 8      0.60 or 4.76 ns                  24.40 or 20.24 ns
+5.36 ns            3 to 11        1 to 9      2.98 or 7.14 ns                  22.02 or 17.86 ns
+7.14 ns            5 to 11        1 to 7      1.19 or 5.36 ns                  23.81 or 19.64 ns
+8.93 ns            4 to 10        2 to 8      3.57 or 7.74 ns                  21.43 or 17.26 ns
+10.71 ns           4 to 10        2 to 8      1.79 or 5.95 ns                  23.21 or 19.05 ns
+=================  =============  ==========  ===============================  ===============================
+
+Each figure is δ with no route, as derived above. The same bench with the window delayed on its way to the links (``+window_route_ps``) moved every edge by exactly that delay: 4 ns left 4.60 ns at the phase of 3.57 ns, and 17 ns put the first data frame after each gap into the window of the links whose δ is 8.33 ns, which the window checks and ``window_error_count`` reported. With one cycle added to every derived offset (``+offset_error=1``, the constant 6) the seven phases at the five arrivals of the short run left 8.33 to 12.50 ns on the nearer side, with no window error. These runs were made with the bench outside the test runner. The toggle route r₁ cannot be set in this bench.
+
+``gap_phase.drift`` trains two links with ``probe_taps`` 27, so that a probe fails after one or two taps of drift, and then makes both arrive later by 12 ps per orbit for 10 orbits (0.135 ps/µs, under the 0.14 ps/µs that the probes follow). Every pair followed the drift by 1 to 4 taps, one pair of each link moved by one unit interval, no link trained again, and the windows of all 10 gaps of the drift stayed exact with their placement unchanged, since a one-UI move keeps the write time.
+
+At the start value of 9 cycles the window of every arrival lay 0 to 62.5 ns later than the exact one, which keeps the looks of the training, at window positions 4 to 115, inside the 120 training frames. The training is nevertheless not within its bound. Trainings took 7 gap windows in 231 of the 287 arrivals of the release-length run, against the 6 of Link receiver, Training time, while every window after the training was exact. One link alone at start values of 0 to 12 cycles took 5 to 7 windows, in no order of the value, so the start value is not the only cause (``gap_phase.training_time``, a listed miss).
 
 Latency
 -------
@@ -225,7 +289,7 @@ A full recovery starts from any state after HOLD on any of these, and takes the 
 
 After the release the core is armed, the first bc0 sets the counter, and the links train in their gap windows, which open only once the counter is valid. The sequencer does not wait for either, and busy stays up until both are done.
 
-``domain_hold`` holds single domains for the register bus (bit 0 crossing, 1 crossing reference, 2 core, 3 sram, 4 rx word, 5 tx word and marker, 6 rgmii rx). It is tied to zero until the register bus exists.
+``domain_hold`` holds single domains for the register bus (bit 0 crossing, 1 crossing reference, 2 core, 3 sram, 4 rx word, 5 tx word and marker, 6 rgmii rx). It comes from the ``domain_hold`` register of ``register_bus``. The sequencer also gives its state, the steady level of the crossing clock and the lock drops to the ``sequencer`` register.
 
 Crossing clock monitor
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -250,7 +314,7 @@ Bit    Name         High when
 3      ``link_ok``  the sequencer is in RUN, ``launch_ok`` is high, the output link has seen its orbit mark, and every input link is aligned in the core view and reads inside its slack window
 =====  ===========  ===================================================================================================================
 
-A fault is any of: the crossing clock lost after it was first present, the start of a recovery, a lock lost, a lock timeout, a failed launch alignment, and while the sequencer is in RUN a bc0 mismatch, a phase error of ``bx_counter``, a phase, strobe phase or sequence error of ``pt_lookup``, a missing Pt word, an sram phase error, or a late or error entry on a link that is aligned and inside its slack window. The phase and sequence errors of ``pt_lookup`` are sticky, so error then stays high until the core or sram domain is reset. The ``late``, ``bx_error`` and ``publish_error`` flags of ``link_tx`` are sticky as well and are left to the register bus.
+A fault is any of: the crossing clock lost after it was first present, the start of a recovery, a lock lost, a lock timeout, a failed launch alignment, and while the sequencer is in RUN a bc0 mismatch, a phase error of ``bx_counter``, a phase, strobe phase or sequence error of ``pt_lookup``, a missing Pt word, a Pt word whose check nibble does not match its address, an sram phase error, or a late or error entry on a link that is aligned and inside its slack window. The phase and sequence errors of ``pt_lookup`` are sticky, so error then stays high until the core or sram domain is reset. The ``late``, ``bx_error`` and ``publish_error`` flags of ``link_tx`` are sticky as well and are left to the register bus.
 
 ======================================  ======  =======  ==========  =========
 State                                   busy    ready    error       link_ok
@@ -263,41 +327,20 @@ Running, every link aligned             0       1        as faults   1
 One link lost or out of its window      1       1        as faults   0
 ======================================  ======  =======  ==========  =========
 
-Placeholders
-------------
+Bring-up image
+--------------
 
-The units that come later have their pins now. Their unit-side ports are tied off as listed, and every output pin is driven to a level at which the device on the board stays idle.
+With ``TRACK_FINDER`` at 0 the converters, zone matchers, ghost cancellation and track builders are left out. The strobe and crossing number of the alignment buffers reach ``pt_lookup`` through a delay of 24 core cycles, the same as the stages they replace, with no valid track, so the lookup, the output link and the stage timing check run as in the full image and every output frame carries three empty tracks. Every pin, PLL, link receiver, spy and playback, the Pt lookup with its maintenance, the output link, the Ethernet and the status outputs stay. The angle and compression table windows then answer with the bus error status and domain 0.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 74
-
-   * - Unit to come
-     - State in this image
-   * - Ethernet MAC and register protocol
-     - ``control_idle`` forwards ``osc_clk`` on ``rgmii_txc`` through an ODDRX1F and holds ``rgmii_txd`` and ``rgmii_tx_ctl`` low, which is an idle RGMII transmitter. ``mdc`` is low and ``mdio`` is released to its pull-up. ``phy_reset_n`` is low during the control reset and for ``PHY_RESET_CYCLES`` after it, then high, so the PHY runs. ``rgmii_rxc``, ``rgmii_rxd``, ``rgmii_rx_ctl`` and ``board_addr`` reach ``control_idle`` and are unused, and ``rgmii_rx_rst`` is generated but unused.
-   * - Register bus and bridges
-     - configuration from the parameters above, ``domain_hold`` zero, table write ports of the converters and track builders tied to zero (no write), ``arm`` of ``bx_counter`` low, ``training`` of ``link_tx`` low. Status and counters of the units end unused in the top level.
-   * - Configuration flash access
-     - ``flash_cs_n`` high and ``flash_mosi`` low, ``flash_miso`` unused. No USRMCLK is instantiated, so the flash clock stays with the configuration logic.
-   * - Spy and playback memories
-     - ``playback_enable``, ``playback_valid`` and ``playback_frame`` of ``rx_frontend`` tied to zero. The spy ports of ``rx_frontend`` and ``link_tx`` end unused.
-   * - Memory test and table load
-     - ``maint_enable`` of ``pt_lookup`` low and the maintenance port tied to zero, so the lookups own both SRAMs. The read data of the maintenance port ends unused.
-   * - SRAM read trims
-     - trims zero and ``trim_apply`` low, so every DELAYF stays at tap 0 after the load that follows each sram reset.
-   * - Clock and link monitors
-     - the crossing clock monitor of the sequencer only. The link counters of ``rx_frontend`` end unused.
-
-Synthesis removes logic whose outputs end unused. The capture paths of SRAM data bits 17:14 are among them, because only the ``check`` field of the Pt word uses those bits and nothing reads it yet.
+The configuration flash keeps ``flash_cs_n`` high and ``flash_mosi`` low, and ``flash_miso`` is unused. No USRMCLK is instantiated, so the flash clock stays with the configuration logic.
 
 Lint
 ----
 
 ``make lint`` runs Verilator on the top with the models of ``sim/ecp5``. The top level waives two warnings:
 
-* ``UNUSEDSIGNAL`` on the status, counter and spy outputs of the units, which wait for the register bus and the spy memories, and on the receive pins in ``control_idle``,
-* ``SYNCASYNCNET`` on ``control_rst`` and ``core_rst``, which some units apply synchronously and others asynchronously, both legal after a synchronous release.
+* ``UNUSEDSIGNAL`` on the outputs of the units that no register reads yet (``resync_seen``, the gap flags and busy of each link), on ``flash_miso``, and on ``cfg_table_valid``, which only the register reads back,
+* ``SYNCASYNCNET`` on ``control_rst``, ``core_rst`` and ``rx_rst``, which some units apply synchronously and others asynchronously, both legal after a synchronous release.
 
 A configured latency above 20 crossings stops lint with the ``USERWARN`` of the latency limit, which is not waived.
 

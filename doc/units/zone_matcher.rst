@@ -58,27 +58,27 @@ The hit map window of block 0 is decoded from the bins directly. The positions o
 
 A score is zero for an empty road, so comparisons of scores give the order of the algorithm directly: a higher count first, then a higher priority, which is unique per pattern. The pattern of a candidate is recovered from the priority in its score. Neighbour suppression keeps key ``k`` when its score is above that of ``k − 1`` and not below that of ``k + 1``. The left neighbour of the first key of a block is a register loaded with the last key of the block when another block of the same crossing follows, and with zero otherwise, so the comparison for block 0 needs no multiplexer in front of its carry chain. Two neighbours can never both survive, so a group of four keys holds at most one survivor in each half. Each half is an AND-OR of its two keys under their survivor flags, and the two halves are ordered by comparisons of the raw scores of keys 0 and 2, 0 and 3, and 1 and 3, made in parallel with the suppression. Keys 1 and 2 are neighbours and need no comparison.
 
-A merge of four sorted lists (``match_merge``) orders the four heads in its first cycle, one carry chain for each pair, and keeps the winner, runner and third head as one-hot selections. In the second cycle the second of every list is compared with the runner head, with the third head and with the other seconds, and the winner's second against the runner head gives the second place. The third place follows in the third cycle. When the winner list gave both places, its third meets the runner head. Otherwise the best of the two seconds and the third head is chosen from comparisons held since the second cycle, so only one carry chain and a selection remain for that cycle. Lower lists hold lower keys and win ties. Every comparison is a single carry chain on the six score bits, with the tie bit of the list order placed below the score of one side only, so no inverter or multiplexer sits in front of the chain. The octet merges take pairs, whose third entry is always empty, and the parameter ``THIRDS`` of ``match_merge`` removes that comparison for them. The running merge takes the best three of the earlier blocks as its first list and is cleared after the last block.
+A merge of four sorted lists (``match_merge``) orders the four heads in its first cycle, one carry chain for each pair, and keeps the winner, runner and third head as one-hot selections. In the second cycle the second of every list is compared with the runner head, with the third head and with the other seconds, and the winner's second against the runner head gives the second place. The third place follows in the third cycle. When the winner list gave both places, its third meets the runner head. Otherwise the best of the two seconds and the third head is chosen from comparisons held since the second cycle, so only one carry chain and a selection remain for that cycle. Lower lists hold lower keys and win ties. Every comparison is a single carry chain on the six score bits, with the tie bit of the list order placed below the score of one side only, so no inverter or multiplexer sits in front of the chain. The octet merges take pairs, whose third entry is always empty, and the parameter ``THIRDS`` of ``match_merge`` removes that comparison for them. Their second cycle has not limited the clock in any run, so they select the winner's and the runner's second before comparing, and four carry chains replace fourteen: the winner's second against the runner head, the third head and the runner's second, and the runner's second against the third head. The running merge compares every second before the selection, because its second cycle is close to the clock period. It takes the best three of the earlier blocks as its first list and is cleared after the last block.
 
 The stub selection keeps the stubs of the zone in three registers loaded in cycles 1, 4 and 7. In the first of its two cycles it computes, for every stub of a station, the offset of its bin from the key, whether the offset lies in the window of the pattern, and the distance from the window centre, all modulo the range that a stub in the window can reach. The valid bit of the candidate enters the window test, and the rank and pattern of the record are cleared there for an empty candidate, so the second cycle needs no gating. In the second cycle one comparison per pair of stubs of a station gives the nearest stub in the window, the lower element winning a tie.
 
 Resources and timing
 --------------------
 
-One matcher was timed alone with ``flow/ooc.sh zone_matcher 160`` (run record ``runs/ooc/zone_matcher.md``, runs ``zm_m2`` and ``zm_p11_m2``), reading ``rtl/pkg/tf_pkg.sv``, ``rtl/pkg/patterns_pkg.sv`` and the five files of the unit. The parameter ``NUM_PATTERNS`` is set by adding ``-G NUM_PATTERNS=11`` in front of the file list.
+One matcher was timed alone with ``flow/ooc.sh zone_matcher 160`` (runs ``zm_a5`` and ``zm_p11_a5`` of the out-of-context run record of the unit), reading ``rtl/pkg/tf_pkg.sv``, ``rtl/pkg/patterns_pkg.sv`` and the five files of the unit. The parameter ``NUM_PATTERNS`` is set by adding ``-G NUM_PATTERNS=11`` in front of the file list.
 
 ================  ============  ==========  ==================  =======
 ``NUM_PATTERNS``  TRELLIS_COMB  TRELLIS_FF  Fmax, MHz (seed 1)  LATENCY
 ================  ============  ==========  ==================  =======
-10                10,980        5,524       145.0               12
-11                11,678        5,660       144.4               12
+10                10,656        5,521       147.0               12
+11                11,337        5,657       146.0               12
 ================  ============  ==========  ==================  =======
 
-Seeds 2, 3 and 4 of the same netlists route at 139.2, 141.9 and 148.6 MHz with 10 patterns and at 143.3, 144.8 and 144.4 MHz with 11. TRELLIS_COMB counts every LUT4, the two of each CCU2C carry cell included. Neither build meets the 160 MHz target, which stays open. About 70% of each critical path is routing (4.99 of 6.90 ns in the 10-pattern run), and the three stages that limit the clock each keep a carry chain and four or five LUT levels after mapping: the ordering of the pairs, the first cycle of the running merge into the head of the stub selection, and the nearest-stub stage of station 1.
+Seeds 2, 3 and 4 of the same netlists route at 148.4, 144.0 and 145.5 MHz with 10 patterns and at 142.1, 145.5 and 145.7 MHz with 11, and seeds 5 and 6 of the 10-pattern netlist at 141.6 and 147.3 MHz. TRELLIS_COMB counts every LUT4, the two of each CCU2C carry cell included. Neither build meets the 160 MHz target, which stays open. About 70% of each critical path is routing (4.71 of 6.80 ns in the 10-pattern run), and three stages limit the clock. The ordering of the pairs and the first cycle of the running merge into the head of the stub selection each keep a carry chain and four or five LUT levels after mapping, and the count thresholds of the roads come out with seven LUT levels behind the hit map, where the window OR and the threshold need three.
 
-The four matchers use about 43,900 LUT4s against the estimate of 22,000 (5,500 each). In a synthesis of each part alone (``synth_ecp5 -nowidelut`` with ``match_roads``, ``match_select`` with ``match_merge``, and ``match_stubs`` as top, 10 patterns), the roads with their hit maps take about 6,000 LUT4s (2,300 flip-flops), the suppression and best three about 2,900 and the stub selection about 1,400. Of the flip-flops, 1,035 per matcher hold the stubs of the zone for the stub selection, 1,320 the count thresholds of the roads and 472 the two copies of the hit map.
+The four matchers use about 42,600 logic cells against the estimate of 22,000 (5,500 each). By the names of the nets that the cells drive, the roads with their hit maps take 5,685 cells of the 10-pattern matcher, the suppression and best three 3,168, and the stub selection with the output 1,803. These figures count a CCU2C as two cells and add four cells for each of the 255 carry chains, because nextpnr packs a chain with a feed-in cell for its constant carry input and a feed-out cell for the carry output of its last cell, which is never used. Of the flip-flops, 1,035 per matcher hold the stubs of the zone for the stub selection, 1,320 the count thresholds of the roads and 472 the two copies of the hit map.
 
 Verification
 ------------
 
-The unit bench ``tb/unit/zone_matcher_tb`` drives the four matchers with ``stubs.txt`` of the model and compares every candidate with ``zones.txt``, together with the latency, the hold of the outputs over the three cycles of a crossing and the absence of a strobe while ``rst`` is high and in the cycle after. It runs the mixed set in steady, gapped and reset schedules, the average and burst sets, and the directed cases of ``tests/cases/unit``, once built with 10 patterns and once with 11. After the changes of ``zm_m2``, ``python3 tests/run_tests.py --only 'unit\.zone_matcher|selfcheck\.zone_matcher|lint' --build build/zm/tb --jobs 2 --compile-jobs 3`` passed all eight instances, each with 11,957 crossings compared and no mismatch, together with the check that the bench sees one changed word in ``zones.txt`` and the lint of the full image under ``-Wall``.
+The unit bench ``tb/unit/zone_matcher_tb`` drives the four matchers with ``stubs.txt`` of the model and compares every candidate with ``zones.txt``, together with the latency, the hold of the outputs over the three cycles of a crossing and the absence of a strobe while ``rst`` is high and in the cycle after. It runs the mixed set in steady, gapped and reset schedules, the average and burst sets, and the directed cases of ``tests/cases/unit``, once built with 10 patterns and once with 11. After the changes of ``zm_a5``, ``python3 tests/run_tests.py --short --only 'zone_matcher' --jobs 1 --compile-jobs 3`` (with a build folder outside the checkout) passed both builds, each of the eight instances with 11,957 crossings compared and no mismatch, together with the check that the bench sees one changed word in ``zones.txt``. The lint of the full image (``verilator --lint-only -Wall`` over ``rtl/files.f``, as the test runner calls it) passed on the same checkout.

@@ -60,7 +60,12 @@ module reset_sequencer #(
   output logic       lock_timeout,
   output logic       launch_failed,
   output logic       recovery,
-  output logic [7:0] recovery_count
+  output logic [7:0] recovery_count,
+
+  // for the sequencer register
+  output logic [2:0] sequence_state,
+  output logic       clock_steady,
+  output logic [2:0] locks_dropped
 );
 
   // power-up reset of the control domain
@@ -85,7 +90,6 @@ module reset_sequencer #(
 
   // crossing clock monitor
   logic bx_rst;
-  logic clock_steady;
 
   crossing_monitor #(
     .LOSS_CYCLES   (LOSS_CYCLES),
@@ -276,6 +280,8 @@ module reset_sequencer #(
   end
 
   assign released = state == RUN;
+  assign sequence_state = state;
+  assign locks_dropped = dropped;
 
   // pll, edge clock and divider controls are asynchronous inputs of their cells
   always_ff @(posedge clk) begin

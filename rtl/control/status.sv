@@ -33,7 +33,11 @@ module status
   // output link crossing counter, tx word domain, asynchronous here
   input  logic                 tx_aligned,
 
-  output logic [3:0]           status_pins
+  output logic [3:0]           status_pins,
+
+  // busy causes and fault events for the status registers
+  output logic [12:0]          busy_causes,
+  output logic [14:0]          fault_causes
 );
 
   // levels of the other domains
@@ -81,6 +85,11 @@ module status
                          |(link_ready & (late_sync | error_sync));
   assign fault = (clock_seen && !clock_present) || recovery || lock_lost || lock_timeout || launch_failed ||
                  (released && running_fault);
+
+  assign busy_causes = {~link_ready, 3'b000, !lookup_ok, busy_sync, !tx_aligned_sync, !launch_ok, !released};
+  assign fault_causes = {{NUM_LINKS{released}} & link_ready & (late_sync | error_sync), released && sram_fault_sync,
+                         2'b00, released && phase_sync, released && mismatch_sync, launch_failed, lock_timeout,
+                         lock_lost, recovery, clock_seen && !clock_present};
 
   // stretched so that a single event is seen on the connector
   localparam int HOLD_BITS = $clog2(ERROR_HOLD_CYCLES + 1);

@@ -39,16 +39,25 @@ module bx_counter
   localparam int LAST_BX = ORBIT_LENGTH - 1;
 
   // samplers on the crossing reference
+  // The pins are taken on the falling edge, half a crossing away from the edge on which their
+  // source changes them, and passed to the rising edge that used to sample them directly.
+  logic bc0_fall;
+  logic resync_fall;
   logic bc0_ref;
   logic resync_ref;
+
+  always_ff @(negedge ref_clk) begin
+    bc0_fall <= bc0;
+    resync_fall <= resync;
+  end
 
   always_ff @(posedge ref_clk) begin
     if (ref_rst) begin
       bc0_ref <= 1'b0;
       resync_ref <= 1'b0;
     end else begin
-      bc0_ref <= bc0;
-      resync_ref <= resync;
+      bc0_ref <= bc0_fall;
+      resync_ref <= resync_fall;
     end
   end
 

@@ -53,43 +53,69 @@ module match_merge #(
   end
 
   logic [3:0]  winner_1, runner_1, before_runner_1, before_third_1;
+  logic        winner_before_runner_1, winner_before_third_1, runner_before_third_1;
   logic [12:0] runner_1_entry, third_1_entry;
 
   always_ff @(posedge clk) begin
-    winner_1        <= winner;
-    runner_1        <= runner;
-    before_runner_1 <= before_runner;
-    before_third_1  <= before_third;
-    runner_1_entry  <= pick(runner, heads);
-    third_1_entry   <= pick(third_head, heads);
+    winner_1               <= winner;
+    runner_1               <= runner;
+    before_runner_1        <= before_runner;
+    before_third_1         <= before_third;
+    winner_before_runner_1 <= |(winner & before_runner);
+    winner_before_third_1  <= |(winner & before_third);
+    runner_before_third_1  <= |(runner & before_third);
+    runner_1_entry         <= pick(runner, heads);
+    third_1_entry          <= pick(third_head, heads);
   end
 
   // seconds: the winner list's second against the runner head gives the second place, and the
   // comparisons for the third place are made here and held
-  logic [3:0]      over_runner, over_third;
-  logic [3:0][3:0] second_ahead;
-  logic            winner_again, winner_over_runner, winner_over_third, runner_over_third;
-  logic [12:0]     winner_second, runner_second;
+  logic        winner_again, winner_over_runner, winner_over_third, runner_over_third;
+  logic [12:0] winner_second, runner_second;
 
-  always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      over_runner[l] = merge_ahead(seconds[l][12:7], runner_1_entry[12:7], before_runner_1[l]);
-      over_third[l]  = merge_ahead(seconds[l][12:7], third_1_entry[12:7], before_third_1[l]);
-      for (int m = 0; m < 4; m++)
-        if (l < m)      second_ahead[l][m] = merge_ahead(seconds[l][12:7], seconds[m][12:7], 1'b1);
-        else if (l > m) second_ahead[l][m] = ~second_ahead[m][l];
-        else            second_ahead[l][m] = 1'b0;
+  assign winner_second = pick(winner_1, seconds);
+  assign runner_second = pick(runner_1, seconds);
+  assign second        = winner_again ? winner_second : runner_1_entry;
+
+  if (THIRDS) begin : g_compare_all
+    // every second is compared before the selection, which keeps the selection out of the chains
+    logic [3:0]      over_runner, over_third;
+    logic [3:0][3:0] second_ahead;
+
+    always_comb begin
+      for (int l = 0; l < 4; l++) begin
+        over_runner[l] = merge_ahead(seconds[l][12:7], runner_1_entry[12:7], before_runner_1[l]);
+        over_third[l]  = merge_ahead(seconds[l][12:7], third_1_entry[12:7], before_third_1[l]);
+        for (int m = 0; m < 4; m++)
+          if (l < m)      second_ahead[l][m] = merge_ahead(seconds[l][12:7], seconds[m][12:7], 1'b1);
+          else if (l > m) second_ahead[l][m] = ~second_ahead[m][l];
+          else            second_ahead[l][m] = 1'b0;
+      end
+      winner_again       = |(winner_1 & over_runner);
+      winner_over_third  = |(winner_1 & over_third);
+      runner_over_third  = |(runner_1 & over_third);
+      winner_over_runner = 1'b0;
+      for (int l = 0; l < 4; l++)
+        for (int m = 0; m < 4; m++)
+          winner_over_runner |= winner_1[l] & runner_1[m] & second_ahead[l][m];
     end
-    winner_again       = |(winner_1 & over_runner);
-    winner_over_third  = |(winner_1 & over_third);
-    runner_over_third  = |(runner_1 & over_third);
-    winner_over_runner = 1'b0;
-    for (int l = 0; l < 4; l++)
-      for (int m = 0; m < 4; m++)
-        winner_over_runner |= winner_1[l] & runner_1[m] & second_ahead[l][m];
-    winner_second = pick(winner_1, seconds);
-    runner_second = pick(runner_1, seconds);
-    second = winner_again ? winner_second : runner_1_entry;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused_ties;
+    assign unused_ties = winner_before_third_1 | runner_before_third_1;
+    /* verilator lint_on UNUSEDSIGNAL */
+  end else begin : g_compare_picked
+    // this cycle of the octet merges has slack, so the two seconds are selected first and four
+    // chains replace the fourteen of the full comparison
+    assign winner_again       = merge_ahead(winner_second[12:7], runner_1_entry[12:7], winner_before_runner_1);
+    assign winner_over_third  = merge_ahead(winner_second[12:7], third_1_entry[12:7], winner_before_third_1);
+    assign runner_over_third  = merge_ahead(runner_second[12:7], third_1_entry[12:7], runner_before_third_1);
+    assign winner_over_runner = merge_ahead(winner_second[12:7], runner_second[12:7], winner_before_runner_1);
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused_lists;
+    assign unused_lists = |before_runner_1 | |before_third_1;
+    /* verilator lint_on UNUSEDSIGNAL */
   end
 
   logic [3:0]  winner_2;
@@ -99,7 +125,7 @@ module match_merge #(
   always_ff @(posedge clk) begin
     winner_2               <= winner_1;
     winner_again_2         <= winner_again;
-    winner_before_runner_2 <= |(winner_1 & before_runner_1);
+    winner_before_runner_2 <= winner_before_runner_1;
     take_winner_2          <= winner_over_runner & winner_over_third;
     take_runner_2          <= ~winner_over_runner & runner_over_third;
     runner_2_entry         <= runner_1_entry;

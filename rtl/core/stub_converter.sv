@@ -2,7 +2,8 @@ module stub_converter
   import tf_pkg::*;
 #(
   parameter int    LINK      = 0,
-  parameter string TABLE_DIR = "rtl/tables"
+  parameter string TABLE_DIR = "rtl/tables",
+  parameter int    COPIES    = 1
 ) (
   input  logic                          clk,
   input  logic                          rst,
@@ -18,7 +19,8 @@ module stub_converter
 
   output logic                          out_strobe,
   output logic [11:0]                   out_bx,
-  output cstub_t [STUBS_PER_LINK-1:0]   out_stubs
+  output cstub_t [STUBS_PER_LINK-1:0]   out_stubs,
+  output cstub_t [COPIES-1:0][STUBS_PER_LINK-1:0] out_copies
 );
 
   /* verilator lint_off UNUSEDPARAM */
@@ -176,16 +178,28 @@ module stub_converter
     if (strobe_d2)
       out_bx <= in_bx;
 
+  cstub_t [STUBS_PER_LINK-1:0] next_stubs;
+
   for (genvar n = 0; n < STUBS_PER_LINK; n++) begin : slot
-    always_ff @(posedge clk) begin
-      if (strobe_d2) begin
-        if (in_stubs[n].valid)
-          out_stubs[n] <= {1'b1, SID_BASE + 3'(n), phi_all[n], theta_all[n][6:0], theta_all[n][10:7],
-                           in_stubs[n].quality};
-        else
-          out_stubs[n] <= '0;
-      end
-    end
+    assign next_stubs[n] = in_stubs[n].valid ? {1'b1, SID_BASE + 3'(n), phi_all[n], theta_all[n][6:0],
+                                                theta_all[n][10:7], in_stubs[n].quality}
+                                             : '0;
+
+    always_ff @(posedge clk)
+      if (strobe_d2)
+        out_stubs[n] <= next_stubs[n];
+  end
+
+  // one copy of the output register per reader, kept apart so that each can be placed beside it
+  for (genvar copy = 0; copy < COPIES; copy++) begin : reader
+    cstub_t [STUBS_PER_LINK-1:0] held;
+
+    (* keep *)
+    always_ff @(posedge clk)
+      if (strobe_d2)
+        held <= next_stubs;
+
+    assign out_copies[copy] = held;
   end
 
 endmodule

@@ -49,7 +49,6 @@ module link_rx
 );
 
   localparam int LAST_BX = ORBIT_LENGTH - 1;
-  localparam int LAST_TAP = 127;
   localparam int AGE_MARGIN = 2;
   localparam int MAX_AGE = 20;
   localparam int LOOK_WORDS = 8;
@@ -163,13 +162,10 @@ module link_rx
   logic [IN_PAIRS-1:0]            look_pattern;
   logic [IN_PAIRS-1:0][3:0]       match_age;
   logic [IN_PAIRS-1:0]            at_goal;
-  logic [IN_PAIRS-1:0][6:0]       point;
-  logic [IN_PAIRS-1:0]            has_run;
-  logic [IN_PAIRS-1:0]            fine_up;
-  logic [IN_PAIRS-1:0][3:0]       run_first;
-  logic [IN_PAIRS-1:0][3:0]       run_last;
-  logic [IN_PAIRS-1:0][2:0]       count_first;
-  logic [IN_PAIRS-1:0][2:0]       count_second;
+  logic [IN_PAIRS-1:0]            look_stable;
+  logic [IN_PAIRS-1:0]            look_same;
+  logic [IN_PAIRS-1:0]            fine_pass;
+  logic [IN_PAIRS-1:0]            best_load;
   logic [IN_PAIRS-1:0][6:0]       eye_width;
 
   for (genvar pair = 0; pair < IN_PAIRS; pair++) begin : pairs
@@ -195,11 +191,7 @@ module link_rx
       .up_value,
       .look_first,
       .look_next,
-      .coarse_clear,
-      .coarse_update,
-      .coarse_index,
-      .fine_update,
-      .fine_region,
+      .best_load        (best_load[pair]),
       .age_load         (age_load[pair]),
       .age_value        (load_age),
       .slip_value,
@@ -218,13 +210,9 @@ module link_rx
       .age              (pair_age[pair]),
       .tap              (pair_tap[pair]),
       .at_goal          (at_goal[pair]),
-      .point            (point[pair]),
-      .has_run          (has_run[pair]),
-      .fine_up          (fine_up[pair]),
-      .run_first        (run_first[pair]),
-      .run_last         (run_last[pair]),
-      .fine_count_first (count_first[pair]),
-      .fine_count_second(count_second[pair]),
+      .look_stable      (look_stable[pair]),
+      .look_same        (look_same[pair]),
+      .fine_pass        (fine_pass[pair]),
       .eye_width        (eye_width[pair])
     );
 
@@ -238,6 +226,7 @@ module link_rx
   logic       step_phase;
   logic       commanded;
   logic       settled;
+  logic       goals_reached;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -261,7 +250,13 @@ module link_rx
   end
 
   assign step = step_phase && window && !commanded && (!relative || steps_left != 7'd0);
-  assign settled = !commanded && (relative ? steps_left == 7'd0 : &at_goal);
+
+  // a look waits at least four cycles after the last step, so the goal compare is registered to keep it off the
+  // path into the look control
+  always_ff @(posedge clk)
+    goals_reached <= &at_goal;
+
+  assign settled = !commanded && (relative ? steps_left == 7'd0 : goals_reached);
 
   // age to slip and word delay
   assign delay_value = load_age >= 5'd14 ? 2'd2 : load_age >= 5'd7 ? 2'd1 : 2'd0;
@@ -335,6 +330,34 @@ module link_rx
     end
   end
 
+  // scan record of every pair, worked on one pair at a time
+  // The record turns by one entry for every pair that a step handles, and every step handles all six, so the
+  // entry at the head belongs to pair index whenever the control reads it.
+  logic [IN_PAIRS-1:0][4:0] record_run;
+  logic [IN_PAIRS-1:0][3:0] record_start;
+  logic [IN_PAIRS-1:0][4:0] record_best;
+  logic [IN_PAIRS-1:0][3:0] record_first;
+  logic [IN_PAIRS-1:0][3:0] record_last;
+  logic [IN_PAIRS-1:0]      record_found;
+  logic [IN_PAIRS-1:0][2:0] record_count_first;
+  logic [IN_PAIRS-1:0][2:0] record_count_second;
+  logic [IN_PAIRS-1:0]      record_broken;
+  logic [IN_PAIRS-1:0]      record_up;
+  logic [IN_PAIRS-1:0][6:0] record_point;
+  logic [IN_PAIRS-1:0][3:0] record_offset;
+  logic [IN_PAIRS-1:0][4:0] record_age;
+
+  // the update after a look, applied to one pair per turn
+  logic                update_pending;
+  logic                update_alone;
+  logic                update_coarse;
+  logic [2:0]          update_pair;
+  logic [IN_PAIRS-1:0] held_stable;
+  logic [IN_PAIRS-1:0] held_same;
+  logic [IN_PAIRS-1:0] held_pass;
+  logic [3:0]          held_index;
+  logic                held_region;
+
   // one pair at a time for the decisions, taken into registers first
   logic [2:0] index;
   logic [2:0] stage;
@@ -351,25 +374,19 @@ module link_rx
   assign below = index_up ? index_count_first : index_count_second;
   assign above = index_last == 4'd15 ? 3'd0 : index_up ? index_count_second : index_count_first;
 
+  logic [3:0] head_first;
+  logic [3:0] head_last;
+  logic [2:0] head_count_first;
+  logic [2:0] head_count_second;
+
   always_ff @(posedge clk) begin
-    index_point <= point[0];
-    index_age <= pair_age[0];
-    index_first <= run_first[0];
-    index_last <= run_last[0];
-    index_up <= fine_up[0];
-    index_count_first <= count_first[0];
-    index_count_second <= count_second[0];
-    for (int pair = 1; pair < IN_PAIRS; pair++) begin
-      if (index == 3'(pair)) begin
-        index_point <= point[pair];
-        index_age <= pair_age[pair];
-        index_first <= run_first[pair];
-        index_last <= run_last[pair];
-        index_up <= fine_up[pair];
-        index_count_first <= count_first[pair];
-        index_count_second <= count_second[pair];
-      end
-    end
+    index_point <= record_point[0];
+    index_age <= record_age[0];
+    index_first <= head_first;
+    index_last <= head_last;
+    index_up <= record_up[0];
+    index_count_first <= head_count_first;
+    index_count_second <= head_count_second;
   end
 
   // eye width and centre
@@ -381,7 +398,6 @@ module link_rx
   logic [7:0] centre;
   logic       narrow;
   logic [7:0] probe_low;
-  logic [7:0] probe_high;
 
   assign sides = 4'(below) + 4'(above);
   assign middle = 4'd7 - 4'(below) + 4'(sides[3:1]);
@@ -393,7 +409,6 @@ module link_rx
   end
 
   assign probe_low = 8'(probe_taps);
-  assign probe_high = 8'(LAST_TAP) - 8'(probe_taps);
 
   // fine scan order and starts
   logic       up_first;
@@ -413,12 +428,23 @@ module link_rx
   logic       place_bad;
   logic [6:0] placed;
 
+  // a tap lies above 127 - probe_taps when it reaches 128 with probe_taps added, and the checks of a move by one
+  // unit interval add probe_taps + ui_taps the same way
+  logic [7:0] clearance;
+  logic       below_range;
+  logic       above_range;
+  logic       across_bad;
+
+  assign clearance = 8'(probe_taps) + 8'(ui_taps);
+  assign below_range = place < probe_low;
+  assign above_range = 9'(place) + 9'(probe_taps) >= 9'd128;
+  assign across_bad = below_range ? 9'(place) + 9'(clearance) >= 9'd128 : above_range && place < clearance;
+
   always_ff @(posedge clk) begin
-    place_low <= place < probe_low;
-    place_high <= place > probe_high;
-    place_bad <= place < probe_low ? place + 8'(ui_taps) > probe_high :
-                 place > probe_high && place < probe_low + 8'(ui_taps);
-    placed <= place < probe_low ? 7'(base + 8'(ui_taps)) : place > probe_high ? 7'(base - 8'(ui_taps)) : 7'(place);
+    place_low <= below_range;
+    place_high <= above_range;
+    place_bad <= across_bad;
+    placed <= below_range ? 7'(base + 8'(ui_taps)) : above_range ? 7'(base - 8'(ui_taps)) : 7'(place);
   end
 
   // training and tracking control
@@ -563,7 +589,10 @@ module link_rx
               control <= S_LOAD;
             end else if (look_done) begin
               coarse_update <= 1'b1;
-              control <= coarse_index == 4'd15 ? S_COARSE_END : S_COARSE_NEXT;
+              if (coarse_index == 4'd15)
+                control <= S_COARSE_END;
+              else
+                control <= S_COARSE_NEXT;
             end
           end
 
@@ -577,7 +606,10 @@ module link_rx
           S_COARSE_END: begin
             index <= '0;
             stage <= '0;
-            control <= &has_run ? S_FINE_FIRST : S_LOAD;
+            if (&record_found)
+              control <= S_FINE_FIRST;
+            else
+              control <= S_LOAD;
           end
 
           // start of the first side and order of each pair, then the fine move, then the start of the second side
@@ -768,7 +800,10 @@ module link_rx
               probe_error <= look_abort ? '0 : ~look_pattern;
               aim_point <= 1'b1;
               look_request <= !look_abort;
-              control <= look_abort ? S_TRACK : S_RETURN;
+              if (look_abort)
+                control <= S_TRACK;
+              else
+                control <= S_RETURN;
             end
           end
 
@@ -870,34 +905,26 @@ module link_rx
   end
 
   // relative ages of the pairs against pair 0, one pair per cycle
-  typedef logic signed [5:0] offset_t;
+  // An offset is kept as its distance from 7 bits before pair 0 (0 to 13), so the pattern period turns the
+  // difference into a sum modulo 14 and every choice below works on 3- and 4-bit values.
+  logic [2:0] age_index;
+  logic [3:0] index_match;
+  logic [3:0] rotation;
+  logic [4:0] sum;
+  logic [3:0] circular;
+  logic [2:0] earliest;
+  logic [3:0] latest;
+  logic       base_ok;
+  logic       flip;
 
-  offset_t [IN_PAIRS-1:0] offset;
-  offset_t                offset_low;
-  offset_t                offset_high;
-  offset_t                difference;
-  offset_t                circular;
-  logic [2:0]             age_index;
-  logic [3:0]             index_match;
-  logic                   base_ok;
-  logic                   flip;
-
-  logic [2:0] fetched_index;
   logic       fetched_valid;
-  offset_t    circular_offset;
-  logic [2:0] circular_index;
+  logic [3:0] circular_offset;
   logic       circular_valid;
 
   // the pattern repeats every 14 bits, so a pair is placed from 7 bits before to 6 bits after pair 0
-  always_comb begin
-    difference = offset_t'({2'b00, index_match}) - offset_t'({2'b00, match_age[0]});
-    if (difference > 6'sd6)
-      circular = difference - 6'sd14;
-    else if (difference < -6'sd7)
-      circular = difference + 6'sd14;
-    else
-      circular = difference;
-  end
+  assign rotation = match_age[0] <= 4'd7 ? 4'd7 - match_age[0] : 4'(5'd21 - 5'(match_age[0]));
+  assign sum = 5'(index_match) + 5'(rotation);
+  assign circular = sum >= 5'd14 ? 4'(sum - 5'd14) : 4'(sum);
 
   always_ff @(posedge clk) begin
     // kept after the ages state, since the aligned ages are loaded from these once the link locks
@@ -905,66 +932,240 @@ module link_rx
       age_index <= '0;
       fetched_valid <= 1'b0;
       circular_valid <= 1'b0;
-      offset_low <= '0;
-      offset_high <= '0;
+      earliest <= 3'd7;
+      latest <= 4'd7;
     end else if (state == AGES) begin
       if (age_index < 3'(IN_PAIRS))
         age_index <= age_index + 3'd1;
       fetched_valid <= age_index < 3'(IN_PAIRS);
-      fetched_index <= age_index;
       index_match <= match_age[0];
       for (int pair = 1; pair < IN_PAIRS; pair++)
         if (age_index == 3'(pair))
           index_match <= match_age[pair];
 
       circular_valid <= fetched_valid;
-      circular_index <= fetched_index;
       circular_offset <= circular;
 
       if (circular_valid) begin
-        offset[circular_index] <= circular_offset;
-        if (circular_offset < offset_low)
-          offset_low <= circular_offset;
-        if (circular_offset > offset_high)
-          offset_high <= circular_offset;
+        if (circular_offset < 4'(earliest))
+          earliest <= 3'(circular_offset);
+        if (circular_offset > latest)
+          latest <= circular_offset;
       end
     end
   end
 
   // the youngest age of pair 0 that keeps every pair AGE_MARGIN bits clear of the range ends
-  offset_t target;
-  offset_t start;
-  offset_t chosen;
-  offset_t moved;
+  logic [2:0] start;
+  logic [3:0] reach;
+  logic [1:0] words;
+  logic [4:0] chosen;
+
+  assign reach = 4'(start) + 4'(earliest);
 
   always_ff @(posedge clk) begin
-    target <= offset_t'(AGE_MARGIN) - offset_low;
-    start <= match_age[0] >= 4'd7 ? offset_t'({2'b00, match_age[0]}) - 6'sd7 : offset_t'({2'b00, match_age[0]});
-    if (start >= target)
-      chosen <= start;
-    else if (start + 6'sd7 >= target)
-      chosen <= start + 6'sd7;
-    else
-      chosen <= start + 6'sd14;
-    moved <= chosen - offset_t'({2'b00, match_age[0]});
+    start <= match_age[0] >= 4'd7 ? 3'(match_age[0] - 4'd7) : 3'(match_age[0]);
+    words <= reach >= 4'(AGE_MARGIN + 7) ? 2'd0 : reach >= 4'(AGE_MARGIN) ? 2'd1 : 2'd2;
+    chosen <= 5'(start) + (reach >= 4'(AGE_MARGIN + 7) ? 5'd0 : reach >= 4'(AGE_MARGIN) ? 5'd7 : 5'd14);
   end
 
-  assign aligned_age = 5'(chosen + offset[index]);
+  assign aligned_age = 5'(chosen + 5'(record_offset[0]) - 5'd7);
 
   // an odd number of words between the found and chosen ages moves the strobe by one word
   always_ff @(posedge clk) begin
-    flip <= moved == 6'sd7 || moved == -6'sd7;
-    base_ok <= chosen + offset_high <= offset_t'(MAX_AGE - AGE_MARGIN);
+    flip <= words == 2'd1 ? match_age[0] < 4'd7 : match_age[0] >= 4'd7;
+    base_ok <= 6'(chosen) + 6'(latest) <= 6'(MAX_AGE - AGE_MARGIN + 7);
+  end
+
+  // record turns: the updates after each look, the pairs handled by the control, and the offsets
+  // After the last look of the coarse scan and of the fine scan, the update waits for the turns of the step
+  // that reads the record next, and the head is read with the update applied, so that step starts at once.
+  logic update_last;
+  logic update_step;
+  logic offset_write;
+  logic turn;
+  logic held_stable_head;
+  logic held_same_head;
+  logic held_pass_head;
+
+  assign update_last = fine_update ? fine_region && fine_index == 3'(FINE_TAPS - 1) : coarse_index == 4'd15;
+  assign update_step = update_pending && update_alone;
+  assign offset_write = state == AGES && circular_valid;
+  assign held_stable_head = held_stable[update_pair];
+  assign held_same_head = held_same[update_pair];
+  assign held_pass_head = held_pass[update_pair];
+
+  always_ff @(posedge clk) begin
+    if (rst || coarse_clear) begin
+      update_pending <= 1'b0;
+      update_pair <= '0;
+    end else if (coarse_update || fine_update) begin
+      update_pending <= 1'b1;
+      update_alone <= !update_last;
+      update_coarse <= coarse_update;
+      update_pair <= '0;
+    end else if (turn && update_pending) begin
+      update_pending <= update_pair != 3'(IN_PAIRS - 1);
+      update_pair <= update_pair + 3'd1;
+    end
+    if (coarse_update || fine_update) begin
+      held_stable <= look_stable;
+      held_same <= look_same;
+      held_pass <= fine_pass;
+      held_index <= coarse_index;
+      held_region <= fine_region;
+    end
+  end
+
+  logic       stage_odd;
+  logic       loop_turn;
+  logic       write_up;
+  logic       write_point;
+  logic       write_age;
+  logic [6:0] point_next;
+  logic [4:0] age_next;
+
+  assign stage_odd = stage[0];
+
+  always_comb begin
+    loop_turn = 1'b0;
+    write_up = 1'b0;
+    write_point = 1'b0;
+    write_age = 1'b0;
+    point_next = placed;
+    age_next = aligned_age;
+    if (!train) begin
+      case (control)
+        S_FINE_FIRST: begin
+          loop_turn = stage_odd;
+          write_up = 1'b1;
+          write_point = 1'b1;
+          point_next = first_start;
+        end
+        S_FINE_SECOND: begin
+          loop_turn = stage_odd;
+          write_point = 1'b1;
+          point_next = second_start;
+        end
+        S_CENTRE: begin
+          loop_turn = stage == 3'd4;
+          write_point = 1'b1;
+        end
+        S_DECIDE: begin
+          loop_turn = stage == 3'd3;
+          write_point = probe_error[index];
+        end
+        S_JUMP_AGES: begin
+          loop_turn = stage_odd;
+          write_age = jumping[index];
+          age_next = jump_later ? index_age + 5'd1 : index_age - 5'd1;
+        end
+        S_AGES: begin
+          loop_turn = 1'b1;
+          write_age = 1'b1;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  assign turn = update_step || loop_turn || offset_write;
+
+  // the coarse run and the fine counts of the pair at the head
+  logic [4:0] head_run;
+  logic [3:0] head_start;
+  logic [4:0] head_best;
+  logic       head_found;
+  logic       head_broken;
+  logic [4:0] head_grown;
+  logic       head_same;
+  logic       head_better;
+
+  assign head_same = held_stable_head && record_run[0] != 5'd0 && held_same_head;
+  assign head_grown = head_same ? record_run[0] + 5'd1 : 5'(held_stable_head);
+  assign head_better = head_grown > record_best[0];
+
+  logic coarse_step;
+  logic coarse_better;
+  logic fine_first_step;
+  logic fine_second_step;
+
+  assign coarse_step = update_pending && update_coarse;
+  assign coarse_better = coarse_step && head_better;
+  assign fine_first_step = update_pending && !update_coarse && !held_region;
+  assign fine_second_step = update_pending && !update_coarse && held_region;
+
+  assign head_run = coarse_step ? head_grown : record_run[0];
+  assign head_start = coarse_step && !head_same ? held_index : record_start[0];
+  assign head_best = coarse_better ? head_grown : record_best[0];
+  assign head_first = coarse_better ? (head_same ? record_start[0] : held_index) : record_first[0];
+  assign head_last = coarse_better ? held_index : record_last[0];
+  assign head_found = record_found[0] || (coarse_step && held_stable_head);
+  assign best_load = coarse_better && turn ? IN_PAIRS'(1) << update_pair : '0;
+
+  assign head_count_first = !fine_first_step ? record_count_first[0] :
+                            held_pass_head ? record_count_first[0] + 3'd1 : 3'd0;
+  assign head_count_second = fine_second_step && held_pass_head && !record_broken[0] ?
+                             record_count_second[0] + 3'd1 : record_count_second[0];
+  assign head_broken = record_broken[0] || (fine_second_step && !held_pass_head);
+
+  logic       tail_up;
+  logic [6:0] tail_point;
+  logic [3:0] tail_offset;
+  logic [4:0] tail_age;
+
+  assign tail_up = write_up ? up_first : record_up[0];
+  assign tail_point = write_point ? point_next : record_point[0];
+  assign tail_offset = offset_write ? circular_offset : record_offset[0];
+  assign tail_age = write_age ? age_next : record_age[0];
+
+  always_ff @(posedge clk) begin
+    if (turn) begin
+      for (int entry = 0; entry < IN_PAIRS - 1; entry++) begin
+        record_run[entry] <= record_run[entry + 1];
+        record_start[entry] <= record_start[entry + 1];
+        record_best[entry] <= record_best[entry + 1];
+        record_first[entry] <= record_first[entry + 1];
+        record_last[entry] <= record_last[entry + 1];
+        record_found[entry] <= record_found[entry + 1];
+        record_count_first[entry] <= record_count_first[entry + 1];
+        record_count_second[entry] <= record_count_second[entry + 1];
+        record_broken[entry] <= record_broken[entry + 1];
+        record_up[entry] <= record_up[entry + 1];
+        record_point[entry] <= record_point[entry + 1];
+        record_offset[entry] <= record_offset[entry + 1];
+        record_age[entry] <= record_age[entry + 1];
+      end
+      record_run[IN_PAIRS - 1] <= head_run;
+      record_start[IN_PAIRS - 1] <= head_start;
+      record_best[IN_PAIRS - 1] <= head_best;
+      record_first[IN_PAIRS - 1] <= head_first;
+      record_last[IN_PAIRS - 1] <= head_last;
+      record_found[IN_PAIRS - 1] <= head_found;
+      record_count_first[IN_PAIRS - 1] <= head_count_first;
+      record_count_second[IN_PAIRS - 1] <= head_count_second;
+      record_broken[IN_PAIRS - 1] <= head_broken;
+      record_up[IN_PAIRS - 1] <= tail_up;
+      record_point[IN_PAIRS - 1] <= tail_point;
+      record_offset[IN_PAIRS - 1] <= tail_offset;
+      record_age[IN_PAIRS - 1] <= tail_age;
+    end
+    if (coarse_clear) begin
+      record_run <= '0;
+      record_best <= '0;
+      record_found <= '0;
+      record_count_first <= '0;
+      record_count_second <= '0;
+      record_broken <= '0;
+    end
   end
 
   // frame assembly
   logic [IN_FRAME_BITS-1:0] frame;
 
-  always_comb begin
-    for (int pair = 0; pair < IN_PAIRS; pair++) begin
-      frame[IN_FRAME_BITS - 1 - 7 * pair -: 7] = crossing_word[pair][13:7];
-      frame[IN_FRAME_BITS / 2 - 1 - 7 * pair -: 7] = crossing_word[pair][6:0];
-    end
+  for (genvar pair = 0; pair < IN_PAIRS; pair++) begin : frame_words
+    assign frame[IN_FRAME_BITS - 1 - 7 * pair -: 7] = crossing_word[pair][13:7];
+    assign frame[IN_FRAME_BITS / 2 - 1 - 7 * pair -: 7] = crossing_word[pair][6:0];
   end
 
   logic       all_training;
@@ -986,23 +1187,23 @@ module link_rx
     return value;
   endfunction
 
-  function automatic logic [7:0][IN_FRAME_BITS-9:0] crc_masks();
-    logic [7:0][IN_FRAME_BITS-9:0] masks;
-    logic [7:0]                    column;
+  // the frame bits that feed CRC bit k
+  function automatic crc_mask_t crc_mask(input logic [2:0] k);
+    crc_mask_t  mask;
+    logic [7:0] column;
     for (int b = 0; b < IN_FRAME_BITS - 8; b++) begin
       column = crc_of(crc_mask_t'(1) << b, 8'h00);
-      for (int k = 0; k < 8; k++)
-        masks[k][b] = column[k];
+      mask[b] = column[k];
     end
-    return masks;
+    return mask;
   endfunction
 
-  localparam logic [7:0]                    CRC_EMPTY = crc_of('0, CRC_INIT);
-  localparam logic [7:0][IN_FRAME_BITS-9:0] CRC_MASKS = crc_masks();
+  localparam logic [7:0] CRC_EMPTY = crc_of('0, CRC_INIT);
 
-  always_comb begin
-    for (int k = 0; k < 8; k++)
-      crc[k] = CRC_EMPTY[k] ^ ^(frame[IN_FRAME_BITS - 1:8] & CRC_MASKS[k]);
+  for (genvar k = 0; k < 8; k++) begin : crc_bits
+    localparam crc_mask_t MASK = crc_mask(3'(k));
+
+    assign crc[k] = CRC_EMPTY[k] ^ ^(frame[IN_FRAME_BITS - 1:8] & MASK);
   end
 
   assign crc_ok = crc == frame[7:0];
@@ -1017,17 +1218,13 @@ module link_rx
 
   // 12-bit crossing from the 4-bit field, nearest to the local view, registered with the checks
   logic [3:0]  delta;
-  logic [12:0] extended;
+  logic [12:0] nearest;
+  logic [11:0] extended;
 
   assign delta = field - view_bx[3:0];
-
-  always_comb begin
-    extended = {1'b0, view_bx} + {{9{delta[3]}}, delta};
-    if (extended[12])
-      extended = extended + 13'(ORBIT_LENGTH);
-    else if (extended >= 13'(ORBIT_LENGTH))
-      extended = extended - 13'(ORBIT_LENGTH);
-  end
+  assign nearest = {1'b0, view_bx} + {{9{delta[3]}}, delta};
+  assign extended = 12'(nearest[12] ? nearest + 13'(ORBIT_LENGTH) :
+                        nearest >= 13'(ORBIT_LENGTH) ? nearest - 13'(ORBIT_LENGTH) : nearest);
 
   logic        checked_valid;
   logic        checked_data;
@@ -1051,7 +1248,7 @@ module link_rx
       checked_training <= all_training;
       checked_settled <= tracking && quiet >= 4'(SETTLE);
       checked_gap <= expected_gap;
-      checked_count <= extended[11:0];
+      checked_count <= extended;
     end
   end
 
@@ -1182,18 +1379,27 @@ module link_rx
   assign wr_stubs = frame[IN_FRAME_BITS - 1 -: 72];
 
   // error counters
+  // A frame counts as one kind of error at most, so the three counters share one incrementer.
+  logic [15:0] count_value;
+  logic [15:0] count_next;
+  logic        count_room;
+
+  assign count_value = checked_window ? window_error_count : checked_crc ? crossing_error_count : crc_error_count;
+  assign count_next = count_value + 16'd1;
+  assign count_room = checked_data && count_value != '1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       crc_error_count <= '0;
       crossing_error_count <= '0;
       window_error_count <= '0;
-    end else begin
-      if (checked_data && !checked_window && !checked_crc && crc_error_count != '1)
-        crc_error_count <= crc_error_count + 16'd1;
-      if (checked_data && !checked_window && checked_crc && !checked_crossing && crossing_error_count != '1)
-        crossing_error_count <= crossing_error_count + 16'd1;
-      if (checked_data && checked_window && window_error_count != '1)
-        window_error_count <= window_error_count + 16'd1;
+    end else if (count_room) begin
+      if (!checked_window && !checked_crc)
+        crc_error_count <= count_next;
+      if (!checked_window && checked_crc && !checked_crossing)
+        crossing_error_count <= count_next;
+      if (checked_window)
+        window_error_count <= count_next;
     end
   end
 

@@ -27,11 +27,7 @@ module link_rx_pair
 
   input  logic              look_first,
   input  logic              look_next,
-  input  logic              coarse_clear,
-  input  logic              coarse_update,
-  input  logic [3:0]        coarse_index,
-  input  logic              fine_update,
-  input  logic              fine_region,
+  input  logic              best_load,
 
   input  logic              age_load,
   input  logic [4:0]        age_value,
@@ -53,13 +49,9 @@ module link_rx_pair
   output logic [4:0]        age,
   output logic [6:0]        tap,
   output logic              at_goal,
-  output logic [6:0]        point,
-  output logic              has_run,
-  output logic              fine_up,
-  output logic [3:0]        run_first,
-  output logic [3:0]        run_last,
-  output logic [2:0]        fine_count_first,
-  output logic [2:0]        fine_count_second,
+  output logic              look_stable,
+  output logic              look_same,
+  output logic              fine_pass,
   output logic [6:0]        eye_width
 );
 
@@ -117,70 +109,21 @@ module link_rx_pair
     end
   end
 
-  // coarse scan: taps 8k + 7, the longest run of one stable word, the first of equal runs kept
+  // word of the longest run, loaded when the scan record of the link finds a longer run
   logic [13:0] look_word;
-  logic        look_stable;
-  logic [13:0] run_word;
-  logic [3:0]  run_start;
-  logic [4:0]  run_count;
   logic [13:0] best_word;
-  logic [4:0]  best_count;
-  logic        same;
-  logic        better;
-  logic [4:0]  grown;
-
-  // the decisions are registered in every cycle, so the update after a look takes them from flip-flops
-  always_ff @(posedge clk) begin
-    same <= look_stable && run_count != 5'd0 && look_word == run_word;
-    grown <= look_stable && run_count != 5'd0 && look_word == run_word ? run_count + 5'd1 : 5'(look_stable);
-  end
-
-  assign better = grown > best_count;
 
   always_ff @(posedge clk) begin
-    if (coarse_clear) begin
-      run_count <= '0;
-      best_count <= '0;
-    end else if (coarse_update) begin
-      run_count <= grown;
-      run_word <= look_word;
-      if (!same)
-        run_start <= coarse_index;
-      if (better) begin
-        best_count <= grown;
-        best_word <= look_word;
-        run_first <= same ? run_start : coarse_index;
-        run_last <= coarse_index;
-      end
-    end
+    if (best_load)
+      best_word <= look_word;
   end
-
-  assign has_run = best_count != 5'd0;
-
-  // fine scan: seven taps on each side of the run, the first side from outside towards the run and the second
-  // from the run outwards, each counting the taps next to the run that show its word
-  logic fine_pass;
-  logic fine_broken;
 
   always_ff @(posedge clk)
     fine_pass <= look_stable && look_word == best_word;
 
-  always_ff @(posedge clk) begin
-    if (coarse_clear) begin
-      fine_count_first <= '0;
-      fine_count_second <= '0;
-      fine_broken <= 1'b0;
-    end else if (fine_update && !fine_region) begin
-      fine_count_first <= fine_pass ? fine_count_first + 3'd1 : 3'd0;
-    end else if (fine_update) begin
-      if (fine_pass && !fine_broken)
-        fine_count_second <= fine_count_second + 3'd1;
-      else
-        fine_broken <= 1'b1;
-    end
-  end
-
   // order of the fine scan, set by the link: up from tap 0 to the lower side first, or down from 127
+  logic fine_up;
+
   always_ff @(posedge clk) begin
     if (up_load)
       fine_up <= up_value;
@@ -189,6 +132,7 @@ module link_rx_pair
   // delay line: steps of the link for the pairs of the mask, or steps towards a goal of its own, one MOVE pulse
   // per step, which the cell takes on its falling edge
   logic [6:0] goal;
+  logic [6:0] point;
   logic       down;
   logic       enabled;
 
@@ -206,7 +150,9 @@ module link_rx_pair
 
   assign at_goal = tap == goal;
   assign down = relative ? (step_own ? !fine_up : step_down) : goal < tap;
-  assign enabled = (relative ? step_enable : !at_goal) && !(down ? tap == 7'd0 : tap == 7'd127);
+
+  // a move towards a goal inside 0 to 127 never reaches past either end, so only counted steps are clipped
+  assign enabled = relative ? step_enable && !(down ? tap == 7'd0 : tap == 7'd127) : !at_goal;
 
   always_ff @(posedge clk) begin
     if (rst || load || (reload && fine_up)) begin
@@ -230,11 +176,17 @@ module link_rx_pair
   end
 
   // one look: the first word, then every later word must equal it
+  // The first word is also compared with the word of the look before, which is the run word of the coarse scan.
+  logic word_same;
+
+  assign word_same = crossing_word == look_word;
+
   always_ff @(posedge clk) begin
     if (look_first) begin
       look_word <= crossing_word;
       look_stable <= 1'b1;
-    end else if (look_next && crossing_word != look_word) begin
+      look_same <= word_same;
+    end else if (look_next && !word_same) begin
       look_stable <= 1'b0;
     end
   end

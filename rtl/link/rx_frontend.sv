@@ -66,7 +66,11 @@ module rx_frontend
 
   input  logic [NUM_LINKS-1:0]                           playback_enable,
   input  logic [NUM_LINKS-1:0]                           playback_valid,
+  input  logic [NUM_LINKS-1:0][11:0]                     playback_crossing,
+  input  logic [NUM_LINKS-1:0]                           playback_error,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [NUM_LINKS-1:0][IN_FRAME_BITS-1:0]        playback_frame
+  /* verilator lint_on UNUSEDSIGNAL */
 );
 
   localparam int PAIRS = NUM_LINKS * IN_PAIRS;
@@ -117,6 +121,10 @@ module rx_frontend
   logic [NUM_LINKS-1:0][11:0]  wr_crossing;
   logic [NUM_LINKS-1:0]        wr_error;
   logic [NUM_LINKS-1:0][71:0]  wr_stubs;
+  logic [NUM_LINKS-1:0]        buffer_en;
+  logic [NUM_LINKS-1:0][11:0]  buffer_crossing;
+  logic [NUM_LINKS-1:0]        buffer_error;
+  logic [NUM_LINKS-1:0][71:0]  buffer_stubs;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [NUM_LINKS-1:0]        strobe;
   logic [NUM_LINKS-1:0][11:0]  bx;
@@ -145,9 +153,9 @@ module rx_frontend
       .spy_frame            (spy_frame[link]),
       .spy_crossing         (spy_crossing[link]),
       .spy_flags            (spy_flags[link]),
-      .playback_enable      (playback_enable[link]),
-      .playback_valid       (playback_valid[link]),
-      .playback_frame       (playback_frame[link]),
+      .playback_enable      (1'b0),
+      .playback_valid       (1'b0),
+      .playback_frame       ('0),
       .aligned              (aligned[link]),
       .link_state           (link_state[link]),
       .pair_found           (pair_found[link]),
@@ -162,13 +170,19 @@ module rx_frontend
       .jump_count           (jump_count[link])
     );
 
+    // playback takes the whole write side, received frames included
+    assign buffer_en[link] = playback_enable[link] ? playback_valid[link] : wr_en[link];
+    assign buffer_crossing[link] = playback_enable[link] ? playback_crossing[link] : wr_crossing[link];
+    assign buffer_error[link] = playback_enable[link] ? playback_error[link] : wr_error[link];
+    assign buffer_stubs[link] = playback_enable[link] ? playback_frame[link][IN_FRAME_BITS - 1 -: 72] : wr_stubs[link];
+
     align_buffer buffer (
       .wr_clk            (rx_word_clk),
       .wr_rst            (rx_rst),
-      .wr_en             (wr_en[link]),
-      .wr_crossing       (wr_crossing[link]),
-      .wr_error          (wr_error[link]),
-      .wr_stubs          (wr_stubs[link]),
+      .wr_en             (buffer_en[link]),
+      .wr_crossing       (buffer_crossing[link]),
+      .wr_error          (buffer_error[link]),
+      .wr_stubs          (buffer_stubs[link]),
       .clk               (core_clk),
       .rst               (core_rst),
       .link_aligned      (aligned[link]),

@@ -29,6 +29,8 @@ module pt_lookup
   output logic                             strobe_phase_error,
   output logic                             sram_locked,
   output logic                             sram_phase_error,
+  output logic                             check_error,
+  output logic [31:0]                      check_error_count,
 
   // memory test and table load, sram domain, index 0 is SRAM A
   input  logic                             maint_enable,
@@ -42,6 +44,8 @@ module pt_lookup
   // read delay trims, sram domain
   input  logic [1:0][17:0][6:0]            trim,
   input  logic [1:0]                       trim_apply,
+  input  logic                             trim_search,
+  input  logic [6:0]                       search_tap,
   output logic [1:0]                       trim_done,
   output logic [1:0]                       trim_limit,
 
@@ -273,17 +277,22 @@ module pt_lookup
 
   assign fresh = toggle_q != previous_toggle;
 
+  // check nibble of a Pt address
+  function automatic logic [3:0] check_of(input logic [21:0] address);
+    return address[3:0] ^ address[7:4] ^ address[11:8] ^ address[15:12] ^ address[19:16] ^ {2'b00, address[21:20]};
+  endfunction
+
   // read commands
   // Track 0 reads SRAM A and track 1 SRAM B in phase 2. Track 2 reads A in phase 3
   // on an even crossing and B on an odd one. The tag names the track, 3 a
-  // maintenance read.
+  // maintenance read, and carries the check nibble that the word must hold.
   logic                  lookups_ready;
   logic                  lookups_on;
   logic [1:0]            cmd_valid;
   logic [1:0]            cmd_write;
   logic [1:0][21:0]      cmd_addr;
   logic [1:0][17:0]      cmd_wdata;
-  logic [1:0][1:0]       cmd_tag;
+  logic [1:0][5:0]       cmd_tag;
   logic                  track2_on_a;
 
   always_ff @(posedge sram_clk or posedge sram_rst)
@@ -300,50 +309,31 @@ module pt_lookup
     cmd_write = '0;
     cmd_addr  = {lookup_q.address[1], lookup_q.address[0]};
     cmd_wdata = maint_wdata;
-    cmd_tag   = {2'd1, 2'd0};
+    cmd_tag   = {check_of(lookup_q.address[1]), 2'd1, check_of(lookup_q.address[0]), 2'd0};
 
     if (maint_enable) begin
       cmd_valid = maint_valid;
       cmd_write = maint_write;
       cmd_addr  = maint_addr;
-      cmd_tag   = {2'd3, 2'd3};
+      cmd_tag   = {6'd3, 6'd3};
     end else if (lookups_on && sram_phase == 2'd2) begin
       cmd_valid = lookup_q.valid[1:0];
     end else if (lookups_on && sram_phase == 2'd3) begin
       cmd_valid   = {lookup_q.valid[2] && !track2_on_a, lookup_q.valid[2] && track2_on_a};
       cmd_addr    = {lookup_q.address[2], lookup_q.address[2]};
-      cmd_tag     = {2'd2, 2'd2};
+      cmd_tag     = {2{check_of(lookup_q.address[2]), 2'd2}};
     end
   end
 
   // SRAM ports
-  // The sites are the logic tiles beside the data pads of the pin table, for bits 0 to 17.
-  localparam string SRAM_A_SITES [18] = '{
-    "X85/Y2/SLICEA.FF0", "X85/Y2/SLICEA.FF1", "X103/Y2/SLICEA.FF0",
-    "X105/Y2/SLICEA.FF0", "X105/Y2/SLICEA.FF1", "X107/Y2/SLICEA.FF0",
-    "X107/Y2/SLICEA.FF1", "X110/Y2/SLICEA.FF0", "X110/Y2/SLICEA.FF1",
-    "X112/Y2/SLICEA.FF1", "X114/Y2/SLICEA.FF0", "X114/Y2/SLICEA.FF1",
-    "X116/Y2/SLICEA.FF0", "X116/Y2/SLICEA.FF1", "X119/Y2/SLICEA.FF0",
-    "X119/Y2/SLICEA.FF1", "X121/Y2/SLICEA.FF0", "X121/Y2/SLICEA.FF1"
-  };
-
-  localparam string SRAM_B_SITES [18] = '{
-    "X2/Y47/SLICEA.FF0", "X2/Y47/SLICEA.FF1", "X2/Y47/SLICEB.FF0",
-    "X2/Y47/SLICEB.FF1", "X2/Y50/SLICEA.FF0", "X2/Y50/SLICEA.FF1",
-    "X2/Y50/SLICEB.FF0", "X2/Y50/SLICEB.FF1", "X2/Y53/SLICEA.FF0",
-    "X2/Y53/SLICEA.FF1", "X2/Y53/SLICEB.FF0", "X2/Y53/SLICEB.FF1",
-    "X2/Y56/SLICEA.FF1", "X2/Y56/SLICEB.FF0", "X2/Y56/SLICEB.FF1",
-    "X2/Y77/SLICEA.FF0", "X2/Y83/SLICEA.FF0", "X2/Y83/SLICEA.FF1"
-  };
-
   logic [1:0]       read_valid;
-  logic [1:0][1:0]  read_tag;
+  logic [1:0][5:0]  read_tag;
   logic [1:0][17:0] read_data;
 
   sram_port #(
     .CAPTURE_EDGE(CAPTURE_EDGE),
-    .TAG_BITS    (2),
-    .DQ_SITES    (SRAM_A_SITES)
+    .TAG_BITS    (6),
+    .PORT        (0)
   ) port_a (
     .clk        (sram_clk),
     .capture_clk(sram_capture_clk),
@@ -358,6 +348,8 @@ module pt_lookup
     .read_data  (read_data[0]),
     .trim       (trim[0]),
     .trim_apply (trim_apply[0]),
+    .trim_search(trim_search),
+    .search_tap (search_tap),
     .trim_done  (trim_done[0]),
     .trim_limit (trim_limit[0]),
     .sram_clk   (sram_a_clk),
@@ -372,8 +364,8 @@ module pt_lookup
 
   sram_port #(
     .CAPTURE_EDGE(CAPTURE_EDGE),
-    .TAG_BITS    (2),
-    .DQ_SITES    (SRAM_B_SITES)
+    .TAG_BITS    (6),
+    .PORT        (1)
   ) port_b (
     .clk        (sram_clk),
     .capture_clk(sram_capture_clk),
@@ -388,6 +380,8 @@ module pt_lookup
     .read_data  (read_data[1]),
     .trim       (trim[1]),
     .trim_apply (trim_apply[1]),
+    .trim_search(trim_search),
+    .search_tap (search_tap),
     .trim_done  (trim_done[1]),
     .trim_limit (trim_limit[1]),
     .sram_clk   (sram_b_clk),
@@ -400,10 +394,65 @@ module pt_lookup
     .sram_zz    (sram_b_zz)
   );
 
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      maint_read_valid[p] = read_valid[p] && read_tag[p] == 2'd3;
-      maint_read_data[p]  = read_data[p];
+  // check nibble of every looked-up word
+  // The word still leaves as read. The nibble and tag are registered before the
+  // compare, because the read data comes from registers placed at the pads and the
+  // route from SRAM B alone took 5.2 ns. A mismatch is registered again, then counted
+  // and held on check_error for one crossing, so that the control domain sees it.
+  logic [1:0]  check_failed;
+  logic [1:0]  check_failed_q;
+  logic [1:0]  check_hold;
+  logic [32:0] check_sum;
+
+  for (genvar p = 0; p < 2; p++) begin : port
+    logic [5:0]  tag;
+    logic [17:0] data;
+    logic        check_valid_q;
+    logic [3:0]  check_nibble_q;
+    logic [3:0]  check_tag_q;
+
+    assign tag                 = read_tag[p];
+    assign data                = read_data[p];
+    assign maint_read_valid[p] = read_valid[p] && tag[1:0] == 2'd3;
+    assign maint_read_data[p]  = data;
+
+    always_ff @(posedge sram_clk or posedge sram_rst)
+      if (sram_rst)
+        check_valid_q <= 1'b0;
+      else
+        check_valid_q <= read_valid[p] && tag[1:0] != 2'd3;
+
+    always_ff @(posedge sram_clk) begin
+      check_nibble_q <= data[17:14];
+      check_tag_q    <= tag[5:2];
+    end
+
+    assign check_failed[p] = check_valid_q && check_nibble_q != check_tag_q;
+  end
+
+  // the carry out of the sum saturates the count
+  assign check_sum = {1'b0, check_error_count} + 33'(check_failed_q[0]) + 33'(check_failed_q[1]);
+
+  always_ff @(posedge sram_clk or posedge sram_rst) begin
+    if (sram_rst) begin
+      check_failed_q    <= '0;
+      check_error_count <= '0;
+      check_hold        <= '0;
+      check_error       <= 1'b0;
+    end else begin
+      check_failed_q <= check_failed;
+
+      if (|check_failed_q) begin
+        check_hold  <= 2'd3;
+        check_error <= 1'b1;
+      end else if (check_hold != 2'd0) begin
+        check_hold <= check_hold - 2'd1;
+      end else begin
+        check_error <= 1'b0;
+      end
+
+      if (|check_failed_q)
+        check_error_count <= check_sum[32] ? 32'hffff_ffff : check_sum[31:0];
     end
   end
 
@@ -419,7 +468,7 @@ module pt_lookup
       held_arrived <= '0;
     end else begin
       for (int t = 0; t < NUM_TRACKS; t++) begin
-        if ((read_valid[0] && read_tag[0] == 2'(t)) || (read_valid[1] && read_tag[1] == 2'(t)))
+        if ((read_valid[0] && read_tag[0][1:0] == 2'(t)) || (read_valid[1] && read_tag[1][1:0] == 2'(t)))
           held_arrived[t] <= 1'b1;
         else if (result_load)
           held_arrived[t] <= 1'b0;
@@ -429,9 +478,9 @@ module pt_lookup
 
   always_ff @(posedge sram_clk) begin
     for (int t = 0; t < NUM_TRACKS; t++) begin
-      if (read_valid[0] && read_tag[0] == 2'(t))
+      if (read_valid[0] && read_tag[0][1:0] == 2'(t))
         held_words[t] <= read_data[0];
-      else if (read_valid[1] && read_tag[1] == 2'(t))
+      else if (read_valid[1] && read_tag[1][1:0] == 2'(t))
         held_words[t] <= read_data[1];
     end
   end

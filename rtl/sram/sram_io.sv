@@ -1,8 +1,6 @@
 module sram_io #(
-  // logic tile beside each data pad, as nextpnr 0.11.1 names its flip-flops
-  /* verilator lint_off UNUSEDPARAM */
-  parameter string DQ_SITES [18] = '{default: ""}
-  /* verilator lint_on UNUSEDPARAM */
+  // 0 for SRAM A, 1 for SRAM B
+  parameter int PORT = 0
 ) (
   input  logic        clk,
   input  logic        capture_clk,
@@ -121,11 +119,58 @@ module sram_io #(
   // Each bit is registered in the logic tile beside its pad. The route from the capture
   // register is then the short one in every build, which keeps the transfer well inside
   // its window of 4.69 ns. Left to the placer, these registers went next to their loads,
-  // up to a hundred columns away.
+  // up to a hundred columns away. The sites are nextpnr 0.11.1 names of the tiles beside
+  // the data pads of the pin table, for bits 0 to 17.
+  function automatic string dq_site(input int index);
+    if (PORT == 0) begin
+      case (index)
+        0:       return "X85/Y2/SLICEA.FF0";
+        1:       return "X85/Y2/SLICEA.FF1";
+        2:       return "X103/Y2/SLICEA.FF0";
+        3:       return "X105/Y2/SLICEA.FF0";
+        4:       return "X105/Y2/SLICEA.FF1";
+        5:       return "X107/Y2/SLICEA.FF0";
+        6:       return "X107/Y2/SLICEA.FF1";
+        7:       return "X110/Y2/SLICEA.FF0";
+        8:       return "X110/Y2/SLICEA.FF1";
+        9:       return "X112/Y2/SLICEA.FF1";
+        10:      return "X114/Y2/SLICEA.FF0";
+        11:      return "X114/Y2/SLICEA.FF1";
+        12:      return "X116/Y2/SLICEA.FF0";
+        13:      return "X116/Y2/SLICEA.FF1";
+        14:      return "X119/Y2/SLICEA.FF0";
+        15:      return "X119/Y2/SLICEA.FF1";
+        16:      return "X121/Y2/SLICEA.FF0";
+        default: return "X121/Y2/SLICEA.FF1";
+      endcase
+    end else begin
+      case (index)
+        0:       return "X2/Y47/SLICEA.FF0";
+        1:       return "X2/Y47/SLICEA.FF1";
+        2:       return "X2/Y47/SLICEB.FF0";
+        3:       return "X2/Y47/SLICEB.FF1";
+        4:       return "X2/Y50/SLICEA.FF0";
+        5:       return "X2/Y50/SLICEA.FF1";
+        6:       return "X2/Y50/SLICEB.FF0";
+        7:       return "X2/Y50/SLICEB.FF1";
+        8:       return "X2/Y53/SLICEA.FF0";
+        9:       return "X2/Y53/SLICEA.FF1";
+        10:      return "X2/Y53/SLICEB.FF0";
+        11:      return "X2/Y53/SLICEB.FF1";
+        12:      return "X2/Y56/SLICEA.FF1";
+        13:      return "X2/Y56/SLICEB.FF0";
+        14:      return "X2/Y56/SLICEB.FF1";
+        15:      return "X2/Y77/SLICEA.FF0";
+        16:      return "X2/Y83/SLICEA.FF0";
+        default: return "X2/Y83/SLICEA.FF1";
+      endcase
+    end
+  endfunction
+
   logic [17:0] dq_read_q;
 
   for (genvar i = 0; i < 18; i++) begin : read
-    (* BEL = DQ_SITES[i] *)
+    (* BEL = dq_site(i) *)
     always_ff @(posedge clk)
       dq_read_q[i] <= dq_xfer_q[i];
   end

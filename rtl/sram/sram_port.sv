@@ -1,7 +1,7 @@
 module sram_port #(
-  parameter int    CAPTURE_EDGE = 2,
-  parameter int    TAG_BITS     = 2,
-  parameter string DQ_SITES [18] = '{default: ""}
+  parameter int CAPTURE_EDGE = 2,
+  parameter int TAG_BITS     = 2,
+  parameter int PORT         = 0
 ) (
   input  logic                      clk,
   input  logic                      capture_clk,
@@ -18,9 +18,11 @@ module sram_port #(
   output logic [TAG_BITS-1:0]       read_tag,
   output logic [17:0]               read_data,
 
-  // read delay trims, in DELAYF taps
+  // read delay trims, in DELAYF taps, or one tap for every bit
   input  logic [17:0][6:0]          trim,
   input  logic                      trim_apply,
+  input  logic                      trim_search,
+  input  logic [6:0]                search_tap,
   output logic                      trim_done,
   output logic                      trim_limit,
 
@@ -93,7 +95,7 @@ module sram_port #(
   logic [17:0] limit;
 
   sram_io #(
-    .DQ_SITES(DQ_SITES)
+    .PORT(PORT)
   ) io (
     .clk        (clk),
     .capture_clk(capture_clk),
@@ -149,10 +151,12 @@ module sram_port #(
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       trim_state <= TRIM_LOAD;
+      trim_done  <= 1'b0;
       step       <= '0;
       phase      <= '0;
     end else if (trim_apply) begin
       trim_state <= TRIM_LOAD;
+      trim_done  <= 1'b0;
       step       <= '0;
       phase      <= '0;
     end else begin
@@ -167,8 +171,10 @@ module sram_port #(
           if (phase == 3'd3) begin
             phase <= '0;
             step  <= step + 7'd1;
-            if (step == 7'd126)
+            if (step == 7'd126) begin
               trim_state <= TRIM_DONE;
+              trim_done  <= 1'b1;
+            end
           end
         default:
           phase <= '0;
@@ -177,7 +183,19 @@ module sram_port #(
   end
 
   assign delay_move = trim_state == TRIM_STEP && !phase[1];
-  assign trim_done  = trim_state == TRIM_DONE;
+
+  // The search inputs are copied locally. They change only while the trims are
+  // held, and every load waits eight cycles before its first step.
+  logic       trim_search_q;
+  logic [6:0] search_tap_q;
+  logic       below_search_tap;
+
+  always_ff @(posedge clk) begin
+    trim_search_q <= trim_search;
+    search_tap_q  <= search_tap;
+  end
+
+  assign below_search_tap = step < search_tap_q;
 
   // LOADN and MOVE act on their edges, so they come straight from registers
   always_ff @(posedge clk or posedge rst) begin
@@ -187,7 +205,7 @@ module sram_port #(
     end else begin
       delay_loadn <= trim_state != TRIM_LOAD;
       for (int i = 0; i < 18; i++)
-        move_bit[i] <= delay_move && step < trim[i];
+        move_bit[i] <= delay_move && (trim_search_q ? below_search_tap : step < trim[i]);
     end
   end
 

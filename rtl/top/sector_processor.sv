@@ -4,7 +4,10 @@ module sector_processor
   parameter int    NUM_PATTERNS = 10,
   parameter string TABLE_DIR    = "rtl/tables",
 
-  // configuration reset values, until the register bus can set them
+  // 0 leaves out the track finder, for the bring-up image
+  parameter bit    TRACK_FINDER = 1'b1,
+
+  // reset values of the configuration registers
   parameter int                     LATENCY         = 20,
   parameter logic [11:0]            BC0_PRESET      = 12'd0,
   parameter logic [6:0]             READ_OFFSET     = 7'd19,
@@ -22,7 +25,10 @@ module sector_processor
   parameter int CLOCK_PRESENT_CYCLES = 125_000,
   parameter int LOCK_TIMEOUT_CYCLES  = 2_500_000,
   parameter int PHY_RESET_CYCLES     = 2_097_152,
-  parameter int ERROR_HOLD_CYCLES    = 16_777_216
+  parameter int ERROR_HOLD_CYCLES    = 16_777_216,
+
+  // address bits of the memory test, which a testbench may shorten
+  parameter int TEST_ADDRESS_BITS    = 22
 ) (
   input  logic        bx_clk_p,
   input  logic [29:0] link_rx_p,
@@ -149,17 +155,12 @@ module sector_processor
     .crossing_ref_clk
   );
 
-  // unit status for the register bus, which does not exist yet
-  /* verilator lint_off UNUSEDSIGNAL */
+  // unit status for the registers
   logic [7:0]                               recovery_count;
   logic                                     armed;
   logic [15:0]                              bc0_mismatch_count;
   logic [15:0]                              bc0_missing_count;
   logic [15:0]                              resync_count;
-  logic                                     resync_seen;
-  logic [NUM_LINKS-1:0]                     link_gap;
-  logic [NUM_LINKS-1:0]                     link_gap_write;
-  logic [NUM_LINKS-1:0]                     link_busy;
   logic [NUM_LINKS-1:0][5:0]                slack;
   logic [NUM_LINKS-1:0][5:0]                slack_recorded;
   logic [NUM_LINKS-1:0]                     slack_valid;
@@ -179,16 +180,18 @@ module sector_processor
   logic [NUM_LINKS-1:0][15:0]               window_error_count;
   logic [NUM_LINKS-1:0][7:0]                retrain_count;
   logic [NUM_LINKS-1:0][7:0]                jump_count;
-  logic [1:0]                               maint_read_valid;
-  logic [1:0][17:0]                         maint_read_data;
   logic [1:0]                               trim_done;
   logic [1:0]                               trim_limit;
   logic [7:0]                               launch_attempts;
   logic                                     tx_late;
   logic                                     tx_bx_error;
   logic                                     tx_publish_error;
+  logic                                     check_error;
+  logic [1:0]                               maint_read_valid;
+  logic [1:0][17:0]                         maint_read_data;
+  logic [31:0]                              check_error_count;
 
-  // spy data for the spy memories, which do not exist yet
+  // spy ports
   logic [NUM_LINKS-1:0]                     spy_valid;
   logic [NUM_LINKS-1:0][IN_FRAME_BITS-1:0]  spy_frame;
   logic [NUM_LINKS-1:0][11:0]               spy_crossing;
@@ -196,6 +199,13 @@ module sector_processor
   logic                                     spy_out_strobe;
   logic [11:0]                              spy_out_bx;
   logic [OUT_FRAME_BITS-1:0]                spy_out_frame;
+
+  // not read by any unit yet
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                                     resync_seen;
+  logic [NUM_LINKS-1:0]                     link_gap;
+  logic [NUM_LINKS-1:0]                     link_gap_write;
+  logic [NUM_LINKS-1:0]                     link_busy;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // resets
@@ -203,10 +213,10 @@ module sector_processor
   /* verilator lint_off SYNCASYNCNET */
   logic control_rst;
   logic core_rst;
+  logic rx_rst;
   /* verilator lint_on SYNCASYNCNET */
   logic ref_rst;
   logic sram_rst;
-  logic rx_rst;
   logic tx_rst;
   logic marker_rst;
   logic rgmii_rx_rst;
@@ -219,6 +229,10 @@ module sector_processor
   logic launch_failed;
   logic recovery;
   logic recovery_request;
+  logic [6:0] domain_hold;
+  logic [2:0] sequence_state;
+  logic       clock_steady;
+  logic [2:0] locks_dropped;
 
   reset_sequencer #(
     .PRESENT_CYCLES     (CLOCK_PRESENT_CYCLES),
@@ -252,15 +266,47 @@ module sector_processor
     .tx_rst,
     .marker_rst,
     .rgmii_rx_rst,
-    .domain_hold     (7'd0),
+    .domain_hold,
     .recovery_request,
     .released,
     .lock_lost,
     .lock_timeout,
     .launch_failed,
     .recovery,
-    .recovery_count
+    .recovery_count,
+    .sequence_state,
+    .clock_steady,
+    .locks_dropped
   );
+
+  // configuration held in control
+  logic [11:0]                cfg_bc0_preset;
+  logic [6:0]                 cfg_read_offset;
+  logic [NUM_LINKS-1:0][6:0]  cfg_arrival_offset;
+  logic [4:0]                 cfg_probe_taps;
+  logic [6:0]                 cfg_ui_taps;
+  logic [3:0]                 cfg_crc_error_limit;
+  logic [3:0]                 cfg_crossing_error_limit;
+  logic [3:0]                 cfg_lock_frames;
+  logic [2:0]                 cfg_slack_margin;
+  logic [NUM_LINKS-1:0][5:0]  cfg_slack_low;
+  logic [NUM_LINKS-1:0][5:0]  cfg_slack_high;
+  logic [11:0]                cfg_latency;
+  logic                       cfg_force_training;
+  logic [11:0]                cfg_output_spy_start;
+  logic [NUM_LINKS-1:0][11:0] cfg_spy_start;
+  logic [NUM_LINKS-1:0]       cfg_playback_enable;
+  logic [NUM_LINKS-1:0][11:0] cfg_playback_start;
+  logic [NUM_LINKS-1:0][10:0] cfg_playback_count;
+  logic [1:0]                 cfg_mode;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                       cfg_table_valid;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [17:0][6:0]           cfg_trim_a;
+  logic [17:0][6:0]           cfg_trim_b;
+  logic [17:0][6:0]           calibration_trim_a;
+  logic [17:0][6:0]           calibration_trim_b;
+  logic                       calibration_toggle;
 
   // crossing counter
   logic [11:0]          bx;
@@ -270,6 +316,7 @@ module sector_processor
   logic [11:0]          read_bx;
   logic [1:0]           read_phase;
   logic [NUM_LINKS-1:0] gap_window;
+  logic                 counter_arm;
   logic                 bc0_mismatch;
   logic                 core_busy;
   logic                 phase_error;
@@ -284,26 +331,26 @@ module sector_processor
 
   logic [NUM_LINKS-1:0][6:0] window_offset;
 
-  function automatic logic [6:0] derived_offset(input logic [5:0] recorded);
+  function automatic logic [6:0] derived_offset(input logic [5:0] recorded, input logic [6:0] read_offset);
     if (int'(recorded) > 24)
       return START_OFFSET;
-    else if (int'(recorded) + WRITE_LEAD >= int'(READ_OFFSET))
+    else if (int'(recorded) + WRITE_LEAD >= int'(read_offset))
       return 7'd0;
     else
-      return 7'(int'(READ_OFFSET) - WRITE_LEAD - int'(recorded));
+      return 7'(int'(read_offset) - WRITE_LEAD - int'(recorded));
   endfunction
 
-  always_ff @(posedge core_clk or posedge core_rst) begin
+  // The reset value follows a register, so the reset is taken synchronously here.
+  always_ff @(posedge core_clk) begin
     if (core_rst) begin
       for (int link = 0; link < NUM_LINKS; link++)
-        window_offset[link] <= ARRIVAL_OFFSET[7*link +: 7] == AUTO_OFFSET ? START_OFFSET
-                                                                         : ARRIVAL_OFFSET[7*link +: 7];
+        window_offset[link] <= cfg_arrival_offset[link] == AUTO_OFFSET ? START_OFFSET : cfg_arrival_offset[link];
     end else if (bx_valid && bx == 12'(ORBIT_LENGTH / 2) && phase == 2'd0) begin
       for (int link = 0; link < NUM_LINKS; link++)
-        if (ARRIVAL_OFFSET[7*link +: 7] != AUTO_OFFSET)
-          window_offset[link] <= ARRIVAL_OFFSET[7*link +: 7];
+        if (cfg_arrival_offset[link] != AUTO_OFFSET)
+          window_offset[link] <= cfg_arrival_offset[link];
         else if (slack_valid[link])
-          window_offset[link] <= derived_offset(slack_recorded[link]);
+          window_offset[link] <= derived_offset(slack_recorded[link], cfg_read_offset);
         else
           window_offset[link] <= START_OFFSET;
     end
@@ -316,9 +363,9 @@ module sector_processor
     .ref_rst,
     .bc0,
     .resync,
-    .arm               (1'b0),
-    .bc0_preset        (BC0_PRESET),
-    .read_offset       (READ_OFFSET),
+    .arm               (counter_arm),
+    .bc0_preset        (cfg_bc0_preset),
+    .read_offset       (cfg_read_offset),
     .arrival_offset    (window_offset),
     .bx,
     .phase,
@@ -346,6 +393,11 @@ module sector_processor
   logic [NUM_LINKS-1:0]                      link_error;
   logic [NUM_LINKS-1:0]                      core_aligned;
   logic [NUM_LINKS-1:0]                      slack_in_window;
+  logic [NUM_LINKS-1:0]                      playback_enable;
+  logic [NUM_LINKS-1:0]                      playback_valid;
+  logic [NUM_LINKS-1:0][IN_FRAME_BITS-1:0]   playback_frame;
+  logic [NUM_LINKS-1:0][11:0]                playback_crossing;
+  logic [NUM_LINKS-1:0]                      playback_error;
 
   rx_frontend receivers (
     .link_rx_p,
@@ -360,14 +412,14 @@ module sector_processor
     .read_valid,
     .read_bx,
     .read_phase,
-    .probe_taps          (PROBE_TAPS),
-    .ui_taps             (UI_TAPS),
-    .crc_error_limit     (CRC_ERROR_LIMIT),
-    .crossing_error_limit(CROSSING_LIMIT),
-    .lock_frames         (LOCK_FRAMES),
-    .slack_margin        (SLACK_MARGIN),
-    .slack_low           (SLACK_LOW),
-    .slack_high          (SLACK_HIGH),
+    .probe_taps          (cfg_probe_taps),
+    .ui_taps             (cfg_ui_taps),
+    .crc_error_limit     (cfg_crc_error_limit),
+    .crossing_error_limit(cfg_crossing_error_limit),
+    .lock_frames         (cfg_lock_frames),
+    .slack_margin        (cfg_slack_margin),
+    .slack_low           (cfg_slack_low),
+    .slack_high          (cfg_slack_high),
     .stubs               (link_stubs),
     .stub_strobe         (link_strobe),
     .stub_bx             (link_bx),
@@ -401,100 +453,151 @@ module sector_processor
     .spy_frame,
     .spy_crossing,
     .spy_flags,
-    .playback_enable     ('0),
-    .playback_valid      ('0),
-    .playback_frame      ('0)
+    .playback_enable,
+    .playback_valid,
+    .playback_frame,
+    .playback_crossing,
+    .playback_error
   );
 
-  // angle conversion
+  // track finder
+  // The bring-up image leaves it out. The crossing strobe then runs through a delay of
+  // the same length, so that the output link still sends an empty frame per crossing.
+  /* verilator lint_off UNUSEDSIGNAL */
   cstub_t [NUM_LINKS-1:0][STUBS_PER_LINK-1:0] converted;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic   [NUM_LINKS-1:0]                     converted_strobe;
   logic   [NUM_LINKS-1:0][11:0]               converted_bx;
-  cstub_t [NUM_STUBS-1:0]                     stubs;
+  logic   [NUM_ZONES-1:0]                     zone_strobe;
+  logic   [NUM_ZONES-1:0][11:0]               zone_bx;
+  logic                                       best_strobe;
+  logic   [11:0]                              best_bx;
+  logic   [NUM_TRACKS-1:0]                    built_strobe;
+  logic   [NUM_TRACKS-1:0][11:0]              built_bx;
+  logic   [NUM_TRACKS-1:0]                    built_valid;
+  logic   [NUM_TRACKS-1:0][21:0]              pt_address;
+  track_t [NUM_TRACKS-1:0]                    partial;
 
-  for (genvar link = 0; link < NUM_LINKS; link++) begin : g_convert
-    stub_converter #(
-      .LINK     (link),
-      .TABLE_DIR(TABLE_DIR)
-    ) converter (
-      .clk        (core_clk),
-      .rst        (core_rst),
-      .in_strobe  (link_strobe),
-      .in_bx      (link_bx),
-      .in_stubs   (link_stubs[link]),
-      .table_addr ('0),
-      .table_wdata('0),
-      .table_we   (1'b0),
-      .out_strobe (converted_strobe[link]),
-      .out_bx     (converted_bx[link]),
-      .out_stubs  (converted[link])
-    );
-  end
+  logic [12:0]          angle_table_address;
+  logic [11:0]          angle_table_data;
+  logic [NUM_LINKS-1:0] angle_table_write;
+  logic [11:0]          compression_table_address;
+  logic [6:0]           compression_table_data;
+  logic                 compression_table_write;
 
-  assign stubs = converted;
+  if (TRACK_FINDER) begin : g_finder
+    // each zone matcher reads its own copy of the converter outputs
+    cstub_t [NUM_LINKS-1:0][NUM_ZONES-1:0][STUBS_PER_LINK-1:0] copies;
+    cstub_t [NUM_ZONES-1:0][NUM_STUBS-1:0]                     stubs;
+    cand_t  [NUM_ZONES-1:0][CANDS_PER_ZONE-1:0]                zone_cands;
+    cand_t  [NUM_TRACKS-1:0]                                   best;
 
-  // road matching, one matcher per zone
-  cand_t [NUM_ZONES-1:0][CANDS_PER_ZONE-1:0] zone_cands;
-  logic  [NUM_ZONES-1:0]                     zone_strobe;
-  logic  [NUM_ZONES-1:0][11:0]               zone_bx;
+    for (genvar link = 0; link < NUM_LINKS; link++) begin : g_convert
+      stub_converter #(
+        .LINK     (link),
+        .TABLE_DIR(TABLE_DIR),
+        .COPIES   (NUM_ZONES)
+      ) converter (
+        .clk        (core_clk),
+        .rst        (core_rst),
+        .in_strobe  (link_strobe),
+        .in_bx      (link_bx),
+        .in_stubs   (link_stubs[link]),
+        .table_addr (angle_table_address),
+        .table_wdata(angle_table_data),
+        .table_we   (angle_table_write[link]),
+        .out_strobe (converted_strobe[link]),
+        .out_bx     (converted_bx[link]),
+        .out_stubs  (converted[link]),
+        .out_copies (copies[link])
+      );
 
-  for (genvar zone = 0; zone < NUM_ZONES; zone++) begin : g_zone
-    zone_matcher #(
-      .ZONE        (zone),
-      .NUM_PATTERNS(NUM_PATTERNS)
-    ) matcher (
+      for (genvar zone = 0; zone < NUM_ZONES; zone++) begin : g_copy
+        assign stubs[zone][STUBS_PER_LINK*link +: STUBS_PER_LINK] = copies[link][zone];
+      end
+    end
+
+    // road matching, one matcher per zone
+    for (genvar zone = 0; zone < NUM_ZONES; zone++) begin : g_zone
+      zone_matcher #(
+        .ZONE        (zone),
+        .NUM_PATTERNS(NUM_PATTERNS)
+      ) matcher (
+        .clk       (core_clk),
+        .rst       (core_rst),
+        .in_strobe (converted_strobe[0]),
+        .in_bx     (converted_bx[0]),
+        .in_stubs  (stubs[zone]),
+        .out_strobe(zone_strobe[zone]),
+        .out_bx    (zone_bx[zone]),
+        .out_cands (zone_cands[zone])
+      );
+    end
+
+    ghost_cancel cancel (
       .clk       (core_clk),
       .rst       (core_rst),
-      .in_strobe (converted_strobe[0]),
-      .in_bx     (converted_bx[0]),
-      .in_stubs  (stubs),
-      .out_strobe(zone_strobe[zone]),
-      .out_bx    (zone_bx[zone]),
-      .out_cands (zone_cands[zone])
+      .in_strobe (zone_strobe[0]),
+      .in_bx     (zone_bx[0]),
+      .in_cands  (zone_cands),
+      .out_strobe(best_strobe),
+      .out_bx    (best_bx),
+      .out_tracks(best)
     );
-  end
 
-  // ghost cancellation
-  cand_t [NUM_TRACKS-1:0] best;
-  logic                   best_strobe;
-  logic [11:0]            best_bx;
+    for (genvar track = 0; track < NUM_TRACKS; track++) begin : g_build
+      track_builder #(
+        .TABLE_DIR(TABLE_DIR)
+      ) builder (
+        .clk        (core_clk),
+        .rst        (core_rst),
+        .in_strobe  (best_strobe),
+        .in_bx      (best_bx),
+        .in_cand    (best[track]),
+        .table_addr (compression_table_address),
+        .table_wdata(compression_table_data),
+        .table_we   (compression_table_write),
+        .out_strobe (built_strobe[track]),
+        .out_bx     (built_bx[track]),
+        .out_valid  (built_valid[track]),
+        .out_address(pt_address[track]),
+        .out_track  (partial[track])
+      );
+    end
+  end else begin : g_bringup
+    localparam int DELAY = BUILD_AGE - STUB_AGE;
 
-  ghost_cancel cancel (
-    .clk       (core_clk),
-    .rst       (core_rst),
-    .in_strobe (zone_strobe[0]),
-    .in_bx     (zone_bx[0]),
-    .in_cands  (zone_cands),
-    .out_strobe(best_strobe),
-    .out_bx    (best_bx),
-    .out_tracks(best)
-  );
+    logic [DELAY-1:0]       strobe_delay;
+    logic [DELAY-1:0][11:0] bx_delay;
 
-  // track builders
-  logic   [NUM_TRACKS-1:0]       built_strobe;
-  logic   [NUM_TRACKS-1:0][11:0] built_bx;
-  logic   [NUM_TRACKS-1:0]       built_valid;
-  logic   [NUM_TRACKS-1:0][21:0] pt_address;
-  track_t [NUM_TRACKS-1:0]       partial;
+    always_ff @(posedge core_clk or posedge core_rst)
+      if (core_rst) strobe_delay <= '0;
+      else          strobe_delay <= {strobe_delay[DELAY-2:0], link_strobe};
 
-  for (genvar track = 0; track < NUM_TRACKS; track++) begin : g_build
-    track_builder #(
-      .TABLE_DIR(TABLE_DIR)
-    ) builder (
-      .clk        (core_clk),
-      .rst        (core_rst),
-      .in_strobe  (best_strobe),
-      .in_bx      (best_bx),
-      .in_cand    (best[track]),
-      .table_addr ('0),
-      .table_wdata('0),
-      .table_we   (1'b0),
-      .out_strobe (built_strobe[track]),
-      .out_bx     (built_bx[track]),
-      .out_valid  (built_valid[track]),
-      .out_address(pt_address[track]),
-      .out_track  (partial[track])
-    );
+    always_ff @(posedge core_clk)
+      bx_delay <= {bx_delay[DELAY-2:0], link_bx};
+
+    assign converted = '0;
+    assign converted_strobe = '0;
+    assign converted_bx = '0;
+    assign zone_strobe = '0;
+    assign zone_bx = '0;
+    assign best_strobe = 1'b0;
+    assign best_bx = '0;
+    assign built_strobe = {NUM_TRACKS{strobe_delay[DELAY-1]}};
+    assign built_bx = {NUM_TRACKS{bx_delay[DELAY-1]}};
+    assign built_valid = '0;
+    assign pt_address = '0;
+    assign partial = '0;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [NUM_LINKS*STUBS_PER_LINK*$bits(stub_t)-1:0] unused_stubs;
+    logic [13+12+NUM_LINKS+12+7:0]                     unused_tables;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign unused_stubs = link_stubs;
+    assign unused_tables = {angle_table_address, angle_table_data, angle_table_write, compression_table_address,
+                            compression_table_data, compression_table_write};
   end
 
   // pt lookup on the two srams
@@ -508,6 +611,14 @@ module sector_processor
   logic                            lookup_strobe_phase_error;
   logic                            lookup_sram_locked;
   logic                            lookup_sram_phase_error;
+  logic                            maint_enable;
+  logic [1:0]                      maint_valid;
+  logic [1:0]                      maint_write;
+  logic [1:0][21:0]                maint_addr;
+  logic [1:0][17:0]                maint_wdata;
+  logic [1:0]                      trim_apply;
+  logic                            trim_search;
+  logic [6:0]                      search_tap;
 
   pt_lookup #(
     .STROBE_PHASE(LOOKUP_PHASE)
@@ -532,15 +643,19 @@ module sector_processor
     .strobe_phase_error(lookup_strobe_phase_error),
     .sram_locked     (lookup_sram_locked),
     .sram_phase_error(lookup_sram_phase_error),
-    .maint_enable    (1'b0),
-    .maint_valid     ('0),
-    .maint_write     ('0),
-    .maint_addr      ('0),
-    .maint_wdata     ('0),
+    .check_error,
+    .check_error_count,
+    .maint_enable,
+    .maint_valid,
+    .maint_write,
+    .maint_addr,
+    .maint_wdata,
     .maint_read_valid,
     .maint_read_data,
-    .trim            ('0),
-    .trim_apply      ('0),
+    .trim            ({cfg_trim_b, cfg_trim_a}),
+    .trim_apply,
+    .trim_search,
+    .search_tap,
     .trim_done,
     .trim_limit,
     .sram_a_clk,
@@ -605,8 +720,8 @@ module sector_processor
     .align_enable,
     .launch_ok,
     .launch_attempts,
-    .launch_latency  (12'(LATENCY)),
-    .training        (1'b0),
+    .launch_latency  (cfg_latency),
+    .training        (cfg_force_training),
     .tx_edge_clk,
     .tx_word_clk,
     .tx_marker_clk,
@@ -623,6 +738,9 @@ module sector_processor
   );
 
   // status outputs
+  logic [12:0] busy_causes;
+  logic [14:0] fault_causes;
+
   status #(
     .ERROR_HOLD_CYCLES(ERROR_HOLD_CYCLES)
   ) status_outputs (
@@ -643,27 +761,56 @@ module sector_processor
     .link_late,
     .link_error,
     .lookup_locked (lookup_core_locked),
-    .lookup_fault  (lookup_core_phase_error || lookup_sequence_error || lookup_strobe_phase_error || |pt_missing),
+    .lookup_fault  (lookup_core_phase_error || lookup_sequence_error || lookup_strobe_phase_error || |pt_missing ||
+                    check_error),
     .sram_locked   (lookup_sram_locked),
     .sram_fault    (lookup_sram_phase_error),
     .tx_aligned    (tx_crossing_aligned),
-    .status_pins   (status)
+    .status_pins   (status),
+    .busy_causes,
+    .fault_causes
   );
 
-  // ethernet, management and flash held idle
-  logic mdio_out;
-  logic mdio_enable;
+  // ethernet and register protocol
+  logic        rx_valid;
+  logic [7:0]  rx_data;
+  logic        rx_first;
+  logic [47:0] rx_source_mac;
+  logic [31:0] rx_source_ip;
+  logic [15:0] rx_source_port;
+  logic        rx_last;
+  logic        rx_commit;
+  logic        rx_abort;
+  logic        mac_drop;
+  logic        tx_request;
+  logic [9:0]  tx_length;
+  logic [47:0] tx_dest_mac;
+  logic [31:0] tx_dest_ip;
+  logic [15:0] tx_dest_port;
+  logic [9:0]  tx_buffer_address;
+  logic [7:0]  tx_buffer_data;
+  logic        tx_done;
 
-  control_idle #(
+  logic        mdio_out;
+  logic        mdio_enable;
+  logic        mdio_target_valid;
+  logic        mdio_target_write;
+  logic [23:0] mdio_target_address;
+  logic [31:0] mdio_target_write_data;
+  logic        mdio_target_ready;
+  logic [31:0] mdio_target_read_data;
+  logic        mdio_target_error;
+
+  ethernet #(
     .PHY_RESET_CYCLES(PHY_RESET_CYCLES)
-  ) idle (
-    .clk         (osc_clk),
-    .rst         (control_rst),
+  ) mac (
+    .osc_clk,
+    .control_rst,
+    .rgmii_rxc,
+    .rgmii_rx_rst,
     .rgmii_txc,
     .rgmii_txd,
     .rgmii_tx_ctl,
-    .rgmii_rx_clk(rgmii_rxc),
-    .rgmii_rx_rst,
     .rgmii_rxd,
     .rgmii_rx_ctl,
     .mdc,
@@ -671,13 +818,498 @@ module sector_processor
     .mdio_enable,
     .mdio_in     (mdio),
     .phy_reset_n,
-    .flash_cs_n,
-    .flash_mosi,
-    .flash_miso,
-    .board_addr
+    .board_addr,
+    .rx_valid,
+    .rx_data,
+    .rx_first,
+    .rx_source_mac,
+    .rx_source_ip,
+    .rx_source_port,
+    .rx_last,
+    .rx_commit,
+    .rx_abort,
+    .mac_drop,
+    .tx_request,
+    .tx_length,
+    .tx_dest_mac,
+    .tx_dest_ip,
+    .tx_dest_port,
+    .tx_buffer_address,
+    .tx_buffer_data,
+    .tx_done,
+    .mdio_target_valid,
+    .mdio_target_write,
+    .mdio_target_address,
+    .mdio_target_write_data,
+    .mdio_target_ready,
+    .mdio_target_read_data,
+    .mdio_target_error
   );
 
   assign mdio = mdio_enable ? mdio_out : 1'bz;
+
+  logic        bus_request;
+  logic        bus_write;
+  logic [23:0] bus_address;
+  logic [31:0] bus_write_data;
+  logic        bus_done;
+  logic [31:0] bus_read_data;
+  logic        bus_error;
+  logic [2:0]  bus_domain;
+  logic        engine_target_valid;
+  logic        engine_target_write;
+  logic [23:0] engine_target_address;
+  logic [31:0] engine_target_write_data;
+  logic        engine_target_ready;
+  logic [31:0] engine_target_read_data;
+  logic        engine_target_error;
+
+  register_protocol engine (
+    .osc_clk,
+    .control_rst,
+    .board_addr,
+    .rx_valid,
+    .rx_data,
+    .rx_first,
+    .rx_source_mac,
+    .rx_source_ip,
+    .rx_source_port,
+    .rx_last,
+    .rx_commit,
+    .rx_abort,
+    .mac_drop,
+    .tx_request,
+    .tx_length,
+    .tx_dest_mac,
+    .tx_dest_ip,
+    .tx_dest_port,
+    .tx_buffer_address,
+    .tx_buffer_data,
+    .tx_done,
+    .bus_request,
+    .bus_write,
+    .bus_address,
+    .bus_write_data,
+    .bus_done,
+    .bus_read_data,
+    .bus_error,
+    .bus_domain,
+    .engine_target_valid,
+    .engine_target_write,
+    .engine_target_address,
+    .engine_target_write_data,
+    .engine_target_ready,
+    .engine_target_read_data,
+    .engine_target_error
+  );
+
+  // configuration flash idle in user mode
+  assign flash_cs_n = 1'b1;
+  assign flash_mosi = 1'b0;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_flash;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign unused_flash = flash_miso;
+
+  // register fabric, bridges 0 core, 1 sram, 2 rx word, 3 tx word
+  logic [3:0]       bridge_request_toggle;
+  logic [3:0][2:0]  bridge_request_tag;
+  logic [3:0]       bridge_request_write;
+  logic [3:0][23:0] bridge_request_address;
+  logic [3:0][31:0] bridge_request_data;
+  logic [3:0]       bridge_answer_toggle;
+  logic [3:0][2:0]  bridge_answer_tag;
+  logic [3:0]       bridge_answer_error;
+  logic [3:0][31:0] bridge_answer_data;
+
+  register_bus #(
+    .LATENCY        (12'(LATENCY)),
+    .BC0_PRESET     (BC0_PRESET),
+    .READ_OFFSET    (READ_OFFSET),
+    .ARRIVAL_OFFSET (ARRIVAL_OFFSET),
+    .PROBE_TAPS     (PROBE_TAPS),
+    .UI_TAPS        (UI_TAPS),
+    .CRC_ERROR_LIMIT(CRC_ERROR_LIMIT),
+    .CROSSING_LIMIT (CROSSING_LIMIT),
+    .LOCK_FRAMES    (LOCK_FRAMES),
+    .SLACK_MARGIN   (SLACK_MARGIN),
+    .SLACK_LOW      (SLACK_LOW),
+    .SLACK_HIGH     (SLACK_HIGH),
+    .TRACK_FINDER   (TRACK_FINDER),
+    .LINK_SPY       (1'b1),
+    .OUTPUT_SPY     (1'b1),
+    .SRAM_REGISTERS (1'b1)
+  ) registers (
+    .clk                     (osc_clk),
+    .rst                     (control_rst),
+    .bus_request,
+    .bus_write,
+    .bus_address,
+    .bus_write_data,
+    .bus_done,
+    .bus_read_data,
+    .bus_error,
+    .bus_domain,
+    .engine_target_valid,
+    .engine_target_write,
+    .engine_target_address,
+    .engine_target_write_data,
+    .engine_target_ready,
+    .engine_target_read_data,
+    .engine_target_error,
+    .mdio_target_valid,
+    .mdio_target_write,
+    .mdio_target_address,
+    .mdio_target_write_data,
+    .mdio_target_ready,
+    .mdio_target_read_data,
+    .mdio_target_error,
+    .domain_rst              ({tx_rst, rx_rst, sram_rst, core_rst}),
+    .bridge_request_toggle,
+    .bridge_request_tag,
+    .bridge_request_write,
+    .bridge_request_address,
+    .bridge_request_data,
+    .bridge_answer_toggle,
+    .bridge_answer_tag,
+    .bridge_answer_error,
+    .bridge_answer_data,
+    .board_addr,
+    .status_pins             (status),
+    .busy_causes,
+    .fault_causes,
+    .lookup_fault            (lookup_core_phase_error || lookup_sequence_error || lookup_strobe_phase_error),
+    .lookup_missing          (|pt_missing),
+    .check_error,
+    .lookup_sram_status      ({trim_limit, trim_done, lookup_sram_phase_error, lookup_sram_locked}),
+    .publish_error           (tx_publish_error),
+    .sequencer_state         (sequence_state),
+    .clock_present,
+    .clock_steady,
+    .locks_dropped,
+    .lock_timeout,
+    .launch_failed,
+    .launch_ok,
+    .recovery_count,
+    .launch_attempts,
+    .recovery,
+    .lock_lost,
+    .released,
+    .domain_hold,
+    .calibration_trim_a,
+    .calibration_trim_b,
+    .calibration_toggle,
+    .cfg_bc0_preset,
+    .cfg_read_offset,
+    .cfg_arrival_offset,
+    .cfg_probe_taps,
+    .cfg_ui_taps,
+    .cfg_crc_error_limit,
+    .cfg_crossing_error_limit,
+    .cfg_lock_frames,
+    .cfg_slack_margin,
+    .cfg_slack_low,
+    .cfg_slack_high,
+    .cfg_spy_start,
+    .cfg_playback_enable,
+    .cfg_playback_start,
+    .cfg_playback_count,
+    .cfg_mode,
+    .cfg_table_valid,
+    .cfg_trim_a,
+    .cfg_trim_b,
+    .cfg_latency,
+    .cfg_force_training,
+    .cfg_output_spy_start
+  );
+
+  // target halves of the bridges
+  logic [3:0]       target_valid;
+  logic [3:0]       target_write;
+  logic [3:0][23:0] target_address;
+  logic [3:0][31:0] target_write_data;
+  logic [3:0]       target_ready;
+  logic [3:0][31:0] target_read_data;
+  logic [3:0]       target_error;
+
+  // one instance per domain, so that every clock keeps its own net name
+  register_bridge_target core_bridge (
+    .clk              (core_clk),
+    .rst              (core_rst),
+    .request_toggle   (bridge_request_toggle[0]),
+    .request_tag      (bridge_request_tag[0]),
+    .request_write    (bridge_request_write[0]),
+    .request_address  (bridge_request_address[0]),
+    .request_data     (bridge_request_data[0]),
+    .answer_toggle    (bridge_answer_toggle[0]),
+    .answer_tag       (bridge_answer_tag[0]),
+    .answer_error     (bridge_answer_error[0]),
+    .answer_data      (bridge_answer_data[0]),
+    .target_valid     (target_valid[0]),
+    .target_write     (target_write[0]),
+    .target_address   (target_address[0]),
+    .target_write_data(target_write_data[0]),
+    .target_ready     (target_ready[0]),
+    .target_read_data (target_read_data[0]),
+    .target_error     (target_error[0])
+  );
+
+  register_bridge_target sram_bridge (
+    .clk              (sram_clk),
+    .rst              (sram_rst),
+    .request_toggle   (bridge_request_toggle[1]),
+    .request_tag      (bridge_request_tag[1]),
+    .request_write    (bridge_request_write[1]),
+    .request_address  (bridge_request_address[1]),
+    .request_data     (bridge_request_data[1]),
+    .answer_toggle    (bridge_answer_toggle[1]),
+    .answer_tag       (bridge_answer_tag[1]),
+    .answer_error     (bridge_answer_error[1]),
+    .answer_data      (bridge_answer_data[1]),
+    .target_valid     (target_valid[1]),
+    .target_write     (target_write[1]),
+    .target_address   (target_address[1]),
+    .target_write_data(target_write_data[1]),
+    .target_ready     (target_ready[1]),
+    .target_read_data (target_read_data[1]),
+    .target_error     (target_error[1])
+  );
+
+  register_bridge_target rx_bridge (
+    .clk              (rx_word_clk),
+    .rst              (rx_rst),
+    .request_toggle   (bridge_request_toggle[2]),
+    .request_tag      (bridge_request_tag[2]),
+    .request_write    (bridge_request_write[2]),
+    .request_address  (bridge_request_address[2]),
+    .request_data     (bridge_request_data[2]),
+    .answer_toggle    (bridge_answer_toggle[2]),
+    .answer_tag       (bridge_answer_tag[2]),
+    .answer_error     (bridge_answer_error[2]),
+    .answer_data      (bridge_answer_data[2]),
+    .target_valid     (target_valid[2]),
+    .target_write     (target_write[2]),
+    .target_address   (target_address[2]),
+    .target_write_data(target_write_data[2]),
+    .target_ready     (target_ready[2]),
+    .target_read_data (target_read_data[2]),
+    .target_error     (target_error[2])
+  );
+
+  register_bridge_target tx_bridge (
+    .clk              (tx_word_clk),
+    .rst              (tx_rst),
+    .request_toggle   (bridge_request_toggle[3]),
+    .request_tag      (bridge_request_tag[3]),
+    .request_write    (bridge_request_write[3]),
+    .request_address  (bridge_request_address[3]),
+    .request_data     (bridge_request_data[3]),
+    .answer_toggle    (bridge_answer_toggle[3]),
+    .answer_tag       (bridge_answer_tag[3]),
+    .answer_error     (bridge_answer_error[3]),
+    .answer_data      (bridge_answer_data[3]),
+    .target_valid     (target_valid[3]),
+    .target_write     (target_write[3]),
+    .target_address   (target_address[3]),
+    .target_write_data(target_write_data[3]),
+    .target_ready     (target_ready[3]),
+    .target_read_data (target_read_data[3]),
+    .target_error     (target_error[3])
+  );
+
+  // core domain registers
+  logic        output_spy_valid;
+  logic        output_spy_write;
+  logic [23:0] output_spy_address;
+  logic [31:0] output_spy_write_data;
+  logic        output_spy_ready;
+  logic [31:0] output_spy_read_data;
+  logic        output_spy_error;
+
+  core_registers core_side (
+    .clk                      (core_clk),
+    .rst                      (core_rst),
+    .target_valid             (target_valid[0]),
+    .target_write             (target_write[0]),
+    .target_address           (target_address[0]),
+    .target_write_data        (target_write_data[0]),
+    .target_ready             (target_ready[0]),
+    .target_read_data         (target_read_data[0]),
+    .target_error             (target_error[0]),
+    .counter_arm,
+    .bx,
+    .phase,
+    .bx_valid,
+    .armed,
+    .bc0_mismatch,
+    .recovery_request,
+    .phase_error,
+    .bc0_mismatch_count,
+    .bc0_missing_count,
+    .resync_count,
+    .slack,
+    .slack_recorded,
+    .slack_valid,
+    .slack_in_window,
+    .core_aligned,
+    .late_count,
+    .slack_error_count,
+    .error_entry_count,
+    .gap_write_count,
+    .angle_table_address,
+    .angle_table_data,
+    .angle_table_write,
+    .compression_table_address,
+    .compression_table_data,
+    .compression_table_write,
+    .lookup_strobe            (looked_strobe),
+    .lookup_missing           (pt_missing),
+    .core_locked              (lookup_core_locked),
+    .core_phase_error         (lookup_core_phase_error),
+    .sequence_error           (lookup_sequence_error),
+    .strobe_phase_error       (lookup_strobe_phase_error),
+    .spy_target_valid         (output_spy_valid),
+    .spy_target_write         (output_spy_write),
+    .spy_target_address       (output_spy_address),
+    .spy_target_write_data    (output_spy_write_data),
+    .spy_target_ready         (output_spy_ready),
+    .spy_target_read_data     (output_spy_read_data),
+    .spy_target_error         (output_spy_error)
+  );
+
+  output_spy out_spy (
+    .clk              (core_clk),
+    .rst              (core_rst),
+    .spy_strobe       (spy_out_strobe),
+    .spy_bx           (spy_out_bx),
+    .spy_frame        (spy_out_frame),
+    .cfg_spy_start    (cfg_output_spy_start),
+    .target_valid     (output_spy_valid),
+    .target_write     (output_spy_write),
+    .target_address   (output_spy_address),
+    .target_write_data(output_spy_write_data),
+    .target_ready     (output_spy_ready),
+    .target_read_data (output_spy_read_data),
+    .target_error     (output_spy_error)
+  );
+
+  // sram domain registers, maintenance and trims
+  sram_registers #(
+    .TEST_ADDRESS_BITS(TEST_ADDRESS_BITS)
+  ) sram_side (
+    .clk               (sram_clk),
+    .rst               (sram_rst),
+    .target_valid      (target_valid[1]),
+    .target_write      (target_write[1]),
+    .target_address    (target_address[1]),
+    .target_write_data (target_write_data[1]),
+    .target_ready      (target_ready[1]),
+    .target_read_data  (target_read_data[1]),
+    .target_error      (target_error[1]),
+    .cfg_mode,
+    .calibration_trim_a,
+    .calibration_trim_b,
+    .calibration_toggle,
+    .check_error_count,
+    .maint_enable,
+    .maint_valid,
+    .maint_write,
+    .maint_addr,
+    .maint_wdata,
+    .maint_read_valid,
+    .maint_read_data,
+    .trim_apply,
+    .trim_search,
+    .search_tap,
+    .trim_done
+  );
+
+  // rx word domain registers
+  logic [NUM_LINKS-1:0]       link_spy_valid;
+  logic                       link_spy_write;
+  logic [23:0]                link_spy_address;
+  logic [31:0]                link_spy_write_data;
+  logic [NUM_LINKS-1:0]       link_spy_ready;
+  logic [NUM_LINKS-1:0][31:0] link_spy_read_data;
+  logic [NUM_LINKS-1:0]       link_spy_error;
+
+  rx_registers rx_side (
+    .clk                  (rx_word_clk),
+    .rst                  (rx_rst),
+    .target_valid         (target_valid[2]),
+    .target_write         (target_write[2]),
+    .target_address       (target_address[2]),
+    .target_write_data    (target_write_data[2]),
+    .target_ready         (target_ready[2]),
+    .target_read_data     (target_read_data[2]),
+    .target_error         (target_error[2]),
+    .aligned,
+    .link_state,
+    .pair_found,
+    .pair_tracking,
+    .pair_tap,
+    .pair_age,
+    .pair_eye_width,
+    .crc_error_count,
+    .crossing_error_count,
+    .window_error_count,
+    .retrain_count,
+    .jump_count,
+    .spy_target_valid     (link_spy_valid),
+    .spy_target_write     (link_spy_write),
+    .spy_target_address   (link_spy_address),
+    .spy_target_write_data(link_spy_write_data),
+    .spy_target_ready     (link_spy_ready),
+    .spy_target_read_data (link_spy_read_data),
+    .spy_target_error     (link_spy_error)
+  );
+
+  // spy and playback of each link
+  for (genvar link = 0; link < NUM_LINKS; link++) begin : g_spy
+    link_spy spy (
+      .clk                (rx_word_clk),
+      .rst                (rx_rst),
+      .spy_valid          (spy_valid[link]),
+      .spy_frame          (spy_frame[link]),
+      .spy_crossing       (spy_crossing[link]),
+      .spy_flags          (spy_flags[link]),
+      .gap_window         (gap_window[link]),
+      .bx_valid,
+      .cfg_spy_start      (cfg_spy_start[link]),
+      .cfg_playback_enable(cfg_playback_enable[link]),
+      .cfg_playback_start (cfg_playback_start[link]),
+      .cfg_playback_count (cfg_playback_count[link]),
+      .playback_enable    (playback_enable[link]),
+      .playback_valid     (playback_valid[link]),
+      .playback_crossing  (playback_crossing[link]),
+      .playback_error     (playback_error[link]),
+      .playback_frame     (playback_frame[link]),
+      .target_valid       (link_spy_valid[link]),
+      .target_write       (link_spy_write),
+      .target_address     (link_spy_address),
+      .target_write_data  (link_spy_write_data),
+      .target_ready       (link_spy_ready[link]),
+      .target_read_data   (link_spy_read_data[link]),
+      .target_error       (link_spy_error[link])
+    );
+  end
+
+  // tx word domain registers
+  tx_registers tx_side (
+    .clk              (tx_word_clk),
+    .rst              (tx_rst),
+    .target_valid     (target_valid[3]),
+    .target_write     (target_write[3]),
+    .target_address   (target_address[3]),
+    .target_write_data(target_write_data[3]),
+    .target_ready     (target_ready[3]),
+    .target_read_data (target_read_data[3]),
+    .target_error     (target_error[3]),
+    .crossing_aligned (tx_crossing_aligned),
+    .late             (tx_late),
+    .bx_error         (tx_bx_error)
+  );
 
 `ifndef SYNTHESIS
   // stage timing in simulation

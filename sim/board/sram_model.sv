@@ -15,7 +15,12 @@ module sram_model #(
   parameter int    ZZ_RECOVERY_CYCLES = 2,
   parameter int    FILL = 0,
   parameter string MEM_FILE = "",
-  parameter int    REPORT_LIMIT = 10
+  parameter int    REPORT_LIMIT = 10,
+  // planted faults, a negative bit index means none
+  parameter int    STUCK_DATA_BIT = -1,
+  parameter bit    STUCK_DATA_VALUE = 1'b0,
+  parameter int    STUCK_ADDRESS_BIT = -1,
+  parameter bit    STUCK_ADDRESS_VALUE = 1'b0
 ) (
   input  logic        clk,
   input  logic [21:0] a,
@@ -35,17 +40,17 @@ module sram_model #(
 
   logic [17:0] memory [WORDS];
 
-  // faults, a negative bit index means none
+  // faults, from the parameters until a testbench sets them
   int   stuck_data_bit;
   logic stuck_data_value;
   int   stuck_address_bit;
   logic stuck_address_value;
 
   initial begin
-    stuck_data_bit = -1;
-    stuck_data_value = 1'b0;
-    stuck_address_bit = -1;
-    stuck_address_value = 1'b0;
+    stuck_data_bit = STUCK_DATA_BIT;
+    stuck_data_value = STUCK_DATA_VALUE;
+    stuck_address_bit = STUCK_ADDRESS_BIT;
+    stuck_address_value = STUCK_ADDRESS_VALUE;
   end
 
   int violations;

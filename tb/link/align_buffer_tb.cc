@@ -472,6 +472,11 @@ struct Bench {
 
     if (in_reset && strobe)
       fail("reset strobe", c, "strobe while rst is high or in the first cycle after it");
+    // a read whose strobe would fall in the reset or the cycle after it is cancelled by the reset
+    if (in_reset && it != outputs.end()) {
+      outputs.erase(it);
+      it = outputs.end();
+    }
     if (it == outputs.end()) {
       if (strobe && !in_reset)
         fail("strobe", c, "strobe without a read two cycles earlier");

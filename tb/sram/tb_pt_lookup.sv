@@ -139,6 +139,8 @@ module tb_pt_lookup;
   logic [NUM_TRACKS-1:0]       out_missing;
 
   logic core_locked, core_phase_error, sequence_error, strobe_phase_error, sram_locked, sram_phase_error;
+  logic check_error;
+  logic [31:0] check_error_count;
 
   logic             maint_enable = 1'b0;
   logic [1:0]       maint_valid = '0;
@@ -188,6 +190,8 @@ module tb_pt_lookup;
     .strobe_phase_error(strobe_phase_error),
     .sram_locked       (sram_locked),
     .sram_phase_error  (sram_phase_error),
+    .check_error       (check_error),
+    .check_error_count (check_error_count),
     .maint_enable      (maint_enable),
     .maint_valid       (maint_valid),
     .maint_write       (maint_write),
@@ -197,6 +201,8 @@ module tb_pt_lookup;
     .maint_read_data   (maint_read_data),
     .trim              (trim),
     .trim_apply        (trim_apply),
+    .trim_search       (1'b0),
+    .search_tap        (7'd0),
     .trim_done         (trim_done),
     .trim_limit        (trim_limit),
     .sram_a_clk        (sram_a_clk),
@@ -424,6 +430,14 @@ module tb_pt_lookup;
       if (bad == "word" && bad_word_crossing < 0 && strobed > 300 && entry.valid[1]) begin
         bad_word_crossing = entry.number;
         sram_b.poke(entry.address[1], ~reference[entry.address[1]]);
+      end
+
+      // a word with a wrong check nibble in both SRAMs and in the reference
+      if (bad == "check" && bad_word_crossing < 0 && strobed > 300 && entry.valid[0]) begin
+        bad_word_crossing = entry.number;
+        reference[entry.address[0]] = reference[entry.address[0]] ^ 18'h04000;
+        sram_a.poke(entry.address[0], reference[entry.address[0]]);
+        sram_b.poke(entry.address[0], reference[entry.address[0]]);
       end
     end else if (hold > 0 && !reset) begin
       hold--;
@@ -1058,6 +1072,9 @@ module tb_pt_lookup;
           $sformatf("core_locked at %0.1f ns, sram_locked at %0.1f ns", core_locked_at / 1000.0,
                     sram_locked_at / 1000.0));
     judge("lock", trim_limit == (limit_bit >= 0 ? 2'b10 : 2'b00), $sformatf("trim_limit %b", trim_limit));
+    // maintenance writes random words, whose check nibbles are wrong
+    if (run_name != "maint" && run_name != "strobe_phase")
+      judge("errors", check_error_count == 0, $sformatf("%0d check nibble errors", check_error_count));
     if (run_name == "maint")
       judge("maint", maint_reads[0].size() == 0 && maint_reads[1].size() == 0 && maint_read_count > 0,
             $sformatf("%0d maintenance reads checked, %0d and %0d left", maint_read_count, maint_reads[0].size(),

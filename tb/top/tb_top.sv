@@ -1,5 +1,12 @@
 `timescale 1ps/1ps
 
+`ifndef TB_BUS
+`define TB_BUS dut
+`endif
+`ifndef TB_CONTROL_RESET
+`define TB_CONTROL_RESET dut.sequencer.power_count
+`endif
+
 module tb_top;
 
   import board_pkg::*;
@@ -10,6 +17,7 @@ module tb_top;
   // bring-up times, shortened by the runner at CI length
   parameter int CLOCK_PRESENT_CYCLES = 125_000;
   parameter int ERROR_HOLD_CYCLES = 16_777_216;
+  parameter int PHY_RESET_CYCLES = 2_097_152;
   parameter string TABLE_DIR = "rtl/tables";
 
   // board clocks and control
@@ -34,10 +42,15 @@ module tb_top;
   logic osc_clk = 1'b0;
   always #4000 osc_clk = ~osc_clk;
 
-  // idle receive side of the PHY. Its clock shares the oscillator's edges, which saves
-  // simulation time slots, and nothing here depends on their offset.
-  logic rgmii_rxc = 1'b0;
-  always #4000 rgmii_rxc = ~rgmii_rxc;
+  // board address straps
+  int         board_straps;
+  logic [3:0] board_addr;
+
+  initial begin
+    if (!$value$plusargs("board=%d", board_straps))
+      board_straps = 10;
+    board_addr = 4'(board_straps);
+  end
 
   // station links, pair n of link l on link_rx_p[6*l + n]
   logic [29:0] link_rx_p;
@@ -76,10 +89,23 @@ module tb_top;
     .adv_ld_n(sram_b_adv_n), .oe_n(sram_b_oe_n), .zz(sram_b_zz)
   );
 
+  // Ethernet PHY, 120 ppm slow and drifting by 40 ppm per ms, so that its clock slides against the oscillator
+  logic       rgmii_rxc, rgmii_rx_ctl, rgmii_txc, rgmii_tx_ctl, phy_reset_n;
+  logic [3:0] rgmii_rxd, rgmii_txd;
+
+  rgmii_phy #(.PPM(-120.0), .DRIFT_PPM_PER_MS(40.0), .DRIFT_LIMIT_PPM(30.0)) phy (
+    .reset_n(phy_reset_n),
+    .rxc    (rgmii_rxc),
+    .rx_ctl (rgmii_rx_ctl),
+    .rxd    (rgmii_rxd),
+    .txc    (rgmii_txc),
+    .tx_ctl (rgmii_tx_ctl),
+    .txd    (rgmii_txd)
+  );
+
   // unused board pins
   logic [3:0] status;
-  logic       rgmii_txc, rgmii_tx_ctl, mdc, phy_reset_n, flash_cs_n, flash_mosi;
-  logic [3:0] rgmii_txd;
+  logic       mdc, flash_cs_n, flash_mosi;
   wire        mdio;
 
   pullup (mdio);
@@ -87,6 +113,10 @@ module tb_top;
   sector_processor #(
     .TABLE_DIR           (TABLE_DIR),
     .CLOCK_PRESENT_CYCLES(CLOCK_PRESENT_CYCLES),
+    .PHY_RESET_CYCLES    (PHY_RESET_CYCLES),
+`ifdef TB_TEST_ADDRESS_BITS
+    .TEST_ADDRESS_BITS   (`TB_TEST_ADDRESS_BITS),
+`endif
     .ERROR_HOLD_CYCLES   (ERROR_HOLD_CYCLES)
   ) dut (
     .bx_clk_p    (bx_clk_p),
@@ -116,15 +146,15 @@ module tb_top;
     .rgmii_txd   (rgmii_txd),
     .rgmii_tx_ctl(rgmii_tx_ctl),
     .rgmii_rxc   (rgmii_rxc),
-    .rgmii_rxd   (4'd0),
-    .rgmii_rx_ctl(1'b0),
+    .rgmii_rxd   (rgmii_rxd),
+    .rgmii_rx_ctl(rgmii_rx_ctl),
     .mdc         (mdc),
     .mdio        (mdio),
     .phy_reset_n (phy_reset_n),
     .flash_cs_n  (flash_cs_n),
     .flash_mosi  (flash_mosi),
     .flash_miso  (1'b0),
-    .board_addr  (4'ha)
+    .board_addr  (board_addr)
   );
 
   // records
@@ -132,7 +162,7 @@ module tb_top;
   int    received_file, sent_file, status_file, event_file;
   longint end_crossing;
 
-  initial begin
+  initial begin : records_open
     if (!$value$plusargs("out=%s", out_dir)) begin
       $display("FAIL tb_top: no +out=DIR");
       $finish;
@@ -146,6 +176,12 @@ module tb_top;
       $finish;
     end
     $fdisplay(event_file, "start_ps %0d period_ps %0d", START_PS, CROSSING_PS);
+    host_on = $value$plusargs("host=%s", host_path);
+    protocol_run = $test$plusargs("protocol");
+    if (host_on && host_start(host_path, {out_dir, "/host.log"}, board_straps, protocol_run ? 0 : 1) != 0) begin
+      $display("FAIL tb_top: host cannot start on %s", host_path);
+      $finish;
+    end
   end
 
   always @(status)
@@ -339,7 +375,9 @@ module tb_top;
 
   initial begin
     end_crossing = -1;
-    if (!$value$plusargs("links=%s", links_path) || !$value$plusargs("events=%s", event_path)) begin
+    links_crossings = 0;
+    if (!$value$plusargs("events=%s", event_path) ||
+        !$value$plusargs("links=%s", links_path) && !$test$plusargs("protocol")) begin
       $display("FAIL tb_top: +links=FILE and +events=FILE are required");
       $finish;
     end
@@ -350,7 +388,10 @@ module tb_top;
     sram_a.load_file(pt_path);
     sram_b.load_file(pt_path);
     load_events();
-    load_links();
+    if ($test$plusargs("protocol"))
+      links_crossings = 1 << 30;
+    else
+      load_links();
     for (int l = 0; l < NUM_LINKS; l++)
       case (l)
         0: link[0].source.set_start_crossing(0);
@@ -369,16 +410,173 @@ module tb_top;
       void'(event_action.pop_front());
       void'(event_value.pop_front());
     end
-    if (end_crossing >= 0 || crossing >= longint'(links_crossings) - 2) begin
-      $fdisplay(event_file, "%0d %0d finish", $time, crossing);
-      $fclose(received_file);
-      $fclose(sent_file);
-      $fclose(status_file);
-      $fclose(event_file);
-      $display("tb_top: finished at crossing %0d", crossing);
-      $finish;
+    if (end_crossing >= 0 || crossing >= longint'(links_crossings) - 2)
+      finish_run();
+  end
+
+  task automatic finish_run();
+    int file;
+    $fdisplay(event_file, "%0d %0d finish", $time, crossing);
+    $fclose(received_file);
+    $fclose(sent_file);
+    $fclose(status_file);
+    $fclose(event_file);
+    file = $fopen({out_dir, "/host.txt"}, "w");
+    $fdisplay(file, "host %0d result %0d phy_violations %0d phy_fcs_errors %0d frames_to_board %0d frames_from_board %0d",
+              host_on, host_on ? host_result() : 0, phy.violations, phy.fcs_errors, phy.frames_sent,
+              phy.frames_received);
+    $fclose(file);
+    $display("tb_top: finished at crossing %0d", crossing);
+    $finish;
+  endtask
+
+  // register-protocol host
+  import "DPI-C" function int host_start(input string script, input string log_path, input int board,
+                                         input int registers);
+  import "DPI-C" function int host_step(input longint now_ps);
+  import "DPI-C" function longint host_argument();
+  import "DPI-C" function int host_frame_length();
+  import "DPI-C" function int host_frame_byte(input int index);
+  import "DPI-C" function int host_frame_bad_fcs();
+  import "DPI-C" function void host_receive_byte(input int value);
+  import "DPI-C" function void host_receive_end(input int fcs_ok);
+  import "DPI-C" function void host_bus_request(input int write, input int address);
+  import "DPI-C" function void host_bus_done(input int write, input int address, input int error);
+  import "DPI-C" function void host_status(input int value);
+  import "DPI-C" function void host_phy_reset(input int level);
+  import "DPI-C" function int host_result();
+
+  string host_path;
+  bit    host_on;
+  bit    protocol_run;
+  bit    host_finished;
+  int    clock_armed;
+
+  initial begin
+    host_finished = 1'b0;
+    clock_armed = 0;
+  end
+
+  // the power-up reset of the control domain, started again from its first cycle
+  task automatic control_reset();
+    force `TB_CONTROL_RESET = '0;
+    @(posedge osc_clk);
+    @(posedge osc_clk);
+    release `TB_CONTROL_RESET;
+  endtask
+
+  // SRAM faults: [16] SRAM B, [12] address, [8] stuck value, [4:0] bit, 31 for none
+  task automatic sram_fault(input longint code);
+    int bit_index;
+    bit_index = code[4:0] == 5'd31 ? -1 : int'(code[4:0]);
+    $fdisplay(event_file, "%0d %0d sram_fault %0h", $time, crossing, code);
+    if (code[16] == 1'b0 && code[12] == 1'b0)
+      sram_a.set_stuck_data(bit_index, code[8]);
+    else if (code[16] == 1'b0)
+      sram_a.set_stuck_address(bit_index, code[8]);
+    else if (code[12] == 1'b0)
+      sram_b.set_stuck_data(bit_index, code[8]);
+    else
+      sram_b.set_stuck_address(bit_index, code[8]);
+  endtask
+
+  task automatic send_host_frame();
+    logic [7:0] bytes [];
+    bytes = new[host_frame_length()];
+    foreach (bytes[i])
+      bytes[i] = 8'(host_frame_byte(i));
+    phy.send_frame(bytes, host_frame_bad_fcs() != 0);
+  endtask
+
+  always @(posedge osc_clk) begin : host_loop
+    int command;
+    if (host_on && !host_finished) begin
+      host_status(int'(status));
+      command = host_step($time);
+      while (command != 0) begin
+        case (command)
+          1: send_host_frame();
+          2: fork control_reset(); join_none
+          3: clock_source.stop_clock(64'd1 << 50);
+          4: clock_source.stop_clock(0);
+          5: begin
+            host_finished = 1'b1;
+            if (protocol_run)
+              finish_run();
+          end
+          6: clock_armed = int'(host_argument());
+          7: release_domain_clock();
+          8: sram_fault(host_argument());
+          default: begin
+            $display("FAIL tb_top: unknown host command %0d", command);
+            $finish;
+          end
+        endcase
+        command = host_step($time);
+      end
     end
   end
+
+  always @(negedge osc_clk) begin : host_frames
+    int length;
+    bit fcs_ok, preamble_ok, error;
+    while (phy.received_count() > 0) begin
+      phy.pop_frame(length, fcs_ok, preamble_ok, error);
+      for (int b = 0; b < length; b++)
+        host_receive_byte(int'(phy.pop_byte()));
+      host_receive_end(int'(fcs_ok && preamble_ok && !error));
+    end
+  end
+
+  always @(phy_reset_n)
+    if (host_on)
+      host_phy_reset(int'(phy_reset_n === 1'b1));
+
+`ifndef TB_NO_REGISTER_BUS
+  // register bus of the design, for the host's count of writes and the cuts of a block
+  logic        bus_write_q;
+  logic [23:0] bus_address_q;
+
+  always @(negedge osc_clk) begin : bus_monitor
+    if (`TB_BUS.bus_request === 1'b1) begin
+      bus_write_q = `TB_BUS.bus_write;
+      bus_address_q = `TB_BUS.bus_address;
+      if (host_on)
+        host_bus_request(int'(bus_write_q), int'(bus_address_q));
+      if (clock_armed != 0)
+        stop_domain_clock();
+    end
+    if (`TB_BUS.bus_done === 1'b1 && host_on)
+      host_bus_done(int'(bus_write_q), int'(bus_address_q), int'(`TB_BUS.bus_error === 1'b1));
+  end
+`endif
+
+  // one domain clock held low between a request and its acknowledge
+  int clock_held;
+
+  task automatic stop_domain_clock();
+    case (clock_armed)
+      2: force dut.core_clk = 1'b0;
+      3: force dut.sram_clk = 1'b0;
+      4: force dut.rx_word_clk = 1'b0;
+      default: force dut.tx_word_clk = 1'b0;
+    endcase
+    $fdisplay(event_file, "%0d %0d clock_held %0d", $time, crossing, clock_armed);
+    clock_held = clock_armed;
+    clock_armed = 0;
+  endtask
+
+  task automatic release_domain_clock();
+    case (clock_held)
+      2: release dut.core_clk;
+      3: release dut.sram_clk;
+      4: release dut.rx_word_clk;
+      5: release dut.tx_word_clk;
+      default: ;
+    endcase
+    $fdisplay(event_file, "%0d %0d clock_released %0d", $time, crossing, clock_held);
+    clock_held = 0;
+  endtask
 
   // progress, and the records flushed for a run that is cut short
   initial

@@ -7,16 +7,29 @@ import shutil
 import sys
 import time
 
+import registers
+
 ROOT = pathlib.Path(__file__).resolve().parent.parent.parent
 CHECKER = ROOT / "tb" / "top" / "check_top.py"
 
 # crossing clock present before the bring-up goes on, in control cycles
 PRESENT_CYCLES = {False: 12_500, True: 125_000}
 
-# first orbit after the bring-up. The release length waits 0.9 ms (10.1 orbits) longer for the
-# crossing clock, and orbit 38 keeps the margin that it had with the slower link training.
+# memory test over the first 1,024 addresses instead of all 4M, where the top level offers it
+TEST_ADDRESS_BITS = 10
+
+# PHY reset after the control-domain reset, in control cycles, instead of 2,097,152 (16.8 ms)
+PHY_RESET_CYCLES = 2048
+
+# The Pt lookup leaves its reset in access mode, with the lookups off, so every scenario puts it in
+# lookup mode as soon as the sequencer runs.
+SETUP = [(0, ["0", "poll", "status", "0x2", "0x2", "40000"]), (0, ["0", "write", "mode", "0"])]
+
+# first orbit after the bring-up, one orbit after busy falls at CI length. The release length waits
+# 0.9 ms (10.1 orbits) longer for the crossing clock, and orbit 38 keeps the margin that it had with the
+# slower link training.
 ORBIT = 3564
-UP_ORBIT = {False: 10, True: 38}
+UP_ORBIT = {False: 9, True: 38}
 
 
 class Result:
@@ -51,10 +64,34 @@ def build(build_dir, run, verilate, rtl_files, full=False):
     missing = [s for s in sources if not (ROOT / s).exists()]
     if missing:
         return None, f"missing {missing[0]}"
+    # The generated C++ is about 270 MB, half of it initial code that runs once. That half is compiled
+    # without optimization and the other half with -O2, which simulates 1.5 times faster than -O1. Both
+    # are grouped into 16 units each instead of one per compile job, so that no single unit of 40 MB holds
+    # up the build at the end.
     extra = ["--timing", "-Wno-lint", "-Wno-style", "-y", "sim/ecp5", "-y", "sim/board",
              f'-GTABLE_DIR="{ROOT / "rtl" / "tables"}"', f"-GCLOCK_PRESENT_CYCLES={PRESENT_CYCLES[full]}",
-             "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O2"]
+             f"-GPHY_RESET_CYCLES={PHY_RESET_CYCLES}", "--output-groups", "16",
+             "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O0 OPT_GLOBAL=-O2"]
+    if not register_bus_built():
+        extra.append("+define+TB_NO_REGISTER_BUS")
+    if re.search(r"parameter\s+int\s+TEST_ADDRESS_BITS\b", (ROOT / "rtl" / "top" / "sector_processor.sv").read_text()):
+        extra.append(f"+define+TB_TEST_ADDRESS_BITS={TEST_ADDRESS_BITS}")
+    extra.append(str(ROOT / "tb" / "top" / "host.cc"))
     return verilate("tb_top", "tb_top", sources, "tb/top/tb_top.sv", extra)
+
+
+def register_bus_built():
+    """The host counts writes on the register bus of sector_processor, which the protocol engine drives."""
+    text = (ROOT / "rtl" / "top" / "sector_processor.sv").read_text()
+    return re.search(r"\bregister_protocol\b", text) is not None and re.search(r"\bbus_request\b", text) is not None
+
+
+def declared_length(path, full):
+    for text in path.read_text().splitlines():
+        parts = text.split("#")[0].split()
+        if len(parts) == 3 and parts[0] == "length" and parts[1].isdigit() and parts[2].isdigit():
+            return int(parts[2] if full else parts[1])
+    return 0
 
 
 def crossing_value(text, scenario):
@@ -74,7 +111,8 @@ def crossing_value(text, scenario):
 
 
 def parse_scenario(path, full):
-    scenario = {"links": [], "corrupt": [], "absent": [], "events": [], "checks": [], "groups": [], "full": full}
+    scenario = {"links": [], "corrupt": [], "absent": [], "events": [], "checks": [], "groups": [], "full": full,
+                "registers": []}
     for number, text in enumerate(path.read_text().splitlines(), 1):
         parts = text.split("#")[0].split()
         if not parts:
@@ -99,6 +137,10 @@ def parse_scenario(path, full):
                 scenario["groups"].append(values[0])
             elif key == "runs":
                 scenario["runs"] = values
+            elif key == "register":
+                scenario["registers"].append((number, values))
+            elif key in ("playback", "output_spy", "link_spy"):
+                scenario.setdefault(key, []).append((number, values))
             else:
                 raise ScenarioError(f"unknown key {key}")
         except (IndexError, ValueError) as error:
@@ -183,6 +225,9 @@ def prepare(scenario, out, tfmodel, run):
         if run([tfmodel, "run", "--links", links, "--out", out / "expected"], out / "run.log") != 0:
             raise ScenarioError("tfmodel run failed")
         frames = out / "expected" / "frames.txt"
+    if scenario.get("playback"):
+        frames = playback_frames(scenario, links, out, tfmodel, run)
+    spy_lines(scenario, links, frames)
     alternative = None
     if scenario["absent"]:
         rewrite_links(links, out / "links_absent.txt", [], scenario["absent"], scenario)
@@ -205,6 +250,11 @@ def prepare(scenario, out, tfmodel, run):
             numbers = (numbers + [0, 0, 0, 0])[:4]
             handle.write(f"{when} {action} {' '.join(str(v) for v in numbers)}\n")
 
+    if register_bus_built():
+        scenario["registers"] = SETUP + scenario["registers"]
+    if scenario["registers"]:
+        write_host_script(scenario, out / "host.txt", out.parent / "pt_table.hex")
+
     with open(out / "checks.txt", "w") as handle:
         for key, *values in scenario["checks"]:
             if key == "latency_max":
@@ -219,13 +269,194 @@ def prepare(scenario, out, tfmodel, run):
     return links, frames, alternative
 
 
-def simulate(binary, out, links, pttable, run, seed, timeout):
+def read_links(path):
+    """Model links file as {crossing: [five frames or None for training]}."""
+    links = {}
+    for text in path.read_text().splitlines():
+        if text.startswith("#") or not text.strip():
+            continue
+        parts = text.split()
+        links[int(parts[0])] = [None if field == "T" else int(field, 16) for field in parts[2:7]]
+    return links
+
+
+def playback_frames(scenario, links, out, tfmodel, run):
+    """Expected frames with playback: register lines load the entries, and the model runs on the played frames.
+
+    playback LOAD WHEN SOURCE START COUNT loads the five links' frames of orbit positions START to
+    START + COUNT - 1 of the orbit that holds crossing SOURCE from crossing LOAD on, and enables playback at
+    WHEN. From the next orbit on, every orbit carries those frames at those positions and nothing at any other.
+    """
+    if len(scenario["playback"]) != 1:
+        raise ScenarioError("one playback line per scenario")
+    number, values = scenario["playback"][0]
+    if len(values) != 5:
+        raise ScenarioError(f"line {number}: playback LOAD WHEN SOURCE START COUNT")
+    load = values.pop(0)
+    when, source = crossing_value(values[0], scenario), crossing_value(values[1], scenario)
+    start, count = int(values[2]), int(values[3])
+    if not 0 < count <= 1024 or start + count > 3444:
+        raise ScenarioError(f"line {number}: playback of {count} frames from {start} reaches the orbit gap")
+    if when % ORBIT > 3000 or crossing_value(load, scenario) >= when:
+        raise ScenarioError(f"line {number}: the entries must be loaded before WHEN, early enough in its orbit")
+    frames = read_links(links)
+    source_orbit = source - source % ORBIT
+    played = [frames[source_orbit + start + k] for k in range(count)]
+    if any(frame is None for entry in played for frame in entry):
+        raise ScenarioError(f"line {number}: a source crossing carries training")
+
+    entries = []
+    for link in range(5):
+        for k in range(count):
+            frame = played[k][link]
+            words = [frame & 0xFFFFFFFF, frame >> 32 & 0xFFFFFFFF, frame >> 64]
+            entries.append((number, [load, "block", f"playback_entry[{link}][{k}][0]",
+                                     ",".join(f"0x{w:x}" for w in words)]))
+        entries.append((number, [load, "write", f"playback_start[{link}]", str(start)]))
+        entries.append((number, [load, "write", f"playback_count[{link}]", str(count)]))
+    for link in range(5):
+        entries.append((number, [values[0], "write", f"playback_control[{link}]", "1"]))
+    scenario["registers"] += entries
+
+    first = when - when % ORBIT + ORBIT
+    lines = []
+    for text in links.read_text().splitlines():
+        if text.startswith("#"):
+            lines.append(text)
+            continue
+        parts = text.split()
+        n = int(parts[0])
+        if n >= first and n % ORBIT < 3444:
+            position = n % ORBIT
+            for link in range(5):
+                parts[2 + link] = f"{played[position - start][link]:021x}" if start <= position < start + count \
+                    else "T"
+        lines.append(" ".join(parts))
+    played_links = out / "links_played.txt"
+    played_links.write_text("\n".join(lines) + "\n")
+    if run([tfmodel, "run", "--links", played_links, "--out", out / "played"], out / "run_played.log") != 0:
+        raise ScenarioError("tfmodel run failed")
+    return out / "played" / "frames.txt"
+
+
+def spy_lines(scenario, links, frames):
+    """Register lines that start a spy capture and read its entries back against the model.
+
+    output_spy WHEN START ENTRIES captures from input crossing START of the orbit of WHEN, and link_spy WHEN
+    LINK START ENTRIES from frame count START of that link. Both read their entries 40 crossings after the
+    last one, and compare them with the frames at the output pins or at the link's input pins.
+    """
+    expected = {}
+    for text in frames.read_text().splitlines():
+        parts = text.split()
+        if parts and not text.startswith("#") and parts[2] != "T":
+            expected[int(parts[0])] = int(parts[2], 16)
+    received = read_links(links) if scenario.get("link_spy") else {}
+    for key in ("output_spy", "link_spy"):
+        for number, values in scenario.get(key, []):
+            if len(values) != (3 if key == "output_spy" else 4):
+                raise ScenarioError(f"line {number}: {key} WHEN {'LINK ' if key == 'link_spy' else ''}START ENTRIES")
+            when = crossing_value(values[0], scenario)
+            link = int(values[1]) if key == "link_spy" else None
+            start, count = int(values[-2]), int(values[-1])
+            if when % ORBIT + 100 > start or start + count >= 3444:
+                raise ScenarioError(f"line {number}: the capture must start at least 100 crossings after {values[0]} "
+                                    f"and end before the gap")
+            base = when - when % ORBIT
+            read_at = f"{base + start + count + 40}"
+            prefix = "output_spy" if key == "output_spy" else f"spy"
+            index = "" if key == "output_spy" else f"[{link}]"
+            lines = [(number, [values[0], "write", f"{prefix}_start{index}", str(start)]),
+                     (number, [values[0], "write", f"{prefix}_control{index}", "3"])]
+            for k in range(count):
+                n = base + start + k
+                if key == "output_spy":
+                    frame = expected.get(n)
+                    if frame is None:
+                        raise ScenarioError(f"line {number}: no model frame for crossing {n}")
+                    words = [frame & 0xFFFFFFFF, frame >> 32 & 0xFFFFFFFF, frame >> 64 & 0xFFFFFFFF,
+                             (frame >> 96) | (n % ORBIT) << 16]
+                    name = f"output_spy_entry[{k}]"
+                else:
+                    frame = received[n][link]
+                    if frame is None:
+                        raise ScenarioError(f"line {number}: link {link} sends training in crossing {n}")
+                    words = [frame & 0xFFFFFFFF, frame >> 32 & 0xFFFFFFFF, frame >> 64, 0x20000 | (n % ORBIT)]
+                    name = f"spy_entry[{link}][{k}]"
+                lines.append((number, [read_at, "expect_block", f"{name}[0]", ",".join(f"0x{w:x}" for w in words)]))
+            scenario["registers"] += lines
+
+
+def table_words(pttable, first, count):
+    """Words first to first + count - 1 of the Pt table that the SRAM models are loaded with."""
+    words = []
+    with open(pttable) as handle:
+        for index, text in enumerate(line for line in handle if not line.startswith("//")):
+            if index >= first + count:
+                break
+            if index >= first:
+                words.append(int(text, 16))
+    if len(words) != count:
+        raise ScenarioError(f"the Pt table has no words {first} to {first + count - 1}")
+    return words
+
+
+def table_value(pttable, where, text):
+    """table or table^N: the Pt table word of an SRAM word address, with N xored in."""
+    match = re.fullmatch(r"table(?:\^(0x[0-9a-fA-F]+|\d+))?", text)
+    word = registers.address(where)
+    if not match or not 0x400000 <= word < 0x1000000:
+        raise registers.RegisterError(f"{text} needs an SRAM word address, not {where}")
+    return f"0x{table_words(pttable, word & 0x3FFFFF, 1)[0] ^ int(match.group(1) or '0', 0):x}"
+
+
+def write_host_script(scenario, path, pttable):
+    """Register lines of a scenario as a host script: each access waits for its crossing, in file order.
+
+    load_table FIRST COUNT writes the table words into the broadcast window in blocks of 128, and
+    check_table pt_a|pt_b FIRST COUNT reads them back from one SRAM.
+    """
+    lines = []
+    for number, values in sorted(scenario["registers"], key=lambda line: crossing_value(line[1][0], scenario)):
+        if len(values) < 2:
+            raise ScenarioError(f"line {number}: register CROSSING OP ...")
+        when = crossing_value(values[0], scenario)
+        if not 0 <= when <= scenario["length"] - 100:
+            raise ScenarioError(f"line {number}: crossing {values[0]} lies after the end of the run")
+        op, arguments = values[1], values[2:]
+        lines.append(f"at {when}")
+        try:
+            where = arguments[registers.ADDRESS_ARGUMENT.get(op, 0)] if arguments else ""
+            arguments = [table_value(pttable, where, text) if re.match(r"table(\^|$)", text) else text
+                         for text in arguments]
+            if op in ("load_table", "check_table"):
+                window = "pt" if op == "load_table" else arguments.pop(0)
+                if window not in ("pt", "pt_a", "pt_b") or len(arguments) != 2:
+                    raise registers.RegisterError(f"{op} [pt_a|pt_b] FIRST COUNT")
+                first, count = int(arguments[0], 0), int(arguments[1], 0)
+                words = table_words(pttable, first, count)
+                for at in range(0, count, 128):
+                    chunk = ",".join(f"0x{w:x}" for w in words[at:at + 128])
+                    base = registers.address(f"{window}[{first + at}]")
+                    lines.append(f"{'block' if op == 'load_table' else 'expect_block'} 0x{base:06x} {chunk}")
+                continue
+            arguments = registers.resolve_arguments(op, arguments)
+        except registers.RegisterError as error:
+            raise ScenarioError(f"line {number}: {error}")
+        lines.append(" ".join([op] + arguments))
+    path.write_text("\n".join(lines) + "\n")
+
+
+def simulate(binary, out, links, pttable, run, seed, timeout, extra=()):
     records = out / "records"
     records.mkdir(exist_ok=True)
     log = out / "sim.log"
     start = time.time()
-    status = run([binary, f"+out={records}", f"+links={links}", f"+events={out / 'events.txt'}",
-                  f"+pttable={pttable}", f"+verilator+seed+{seed}", "+verilator+rand+reset+2"], log,
+    arguments = [f"+links={links}"] if links else ["+protocol"]
+    if (out / "host.txt").exists():
+        arguments.append(f"+host={out / 'host.txt'}")
+    status = run([binary, f"+out={records}", f"+events={out / 'events.txt'}", f"+pttable={pttable}",
+                  f"+verilator+seed+{seed}", "+verilator+rand+reset+2"] + arguments + list(extra), log,
                  timeout=timeout)
     return status, time.time() - start
 
@@ -242,9 +473,13 @@ def check(out, frames, alternative, run, result_file, checks=None):
 
 
 def run_all(pool, build_dir, run, binary, error, tfmodel, cases, full, seed, wanted=lambda name: True):
+    protocol = [path for path in PROTOCOL_CASES.glob("*.case") if wanted(f"protocol.{path.stem}")]
     lengths = {name: runs for name, runs in scenario_lengths(cases).items() if wanted(name)}
-    if not lengths:
+    if not lengths and not protocol:
         return [Result("top.scenarios", "fail", f"no scenario in {cases}")]
+    if not lengths:
+        runs = start_top_protocol(pool, build_dir, run, binary, error, tfmodel, seed, wanted)
+        return host_checks(build_dir, run) + [item.result() if hasattr(item, "result") else item for item in runs]
     length = "full" if full else "short"
     names = [name for name, runs in lengths.items() if runs and length in runs]
     results = [Result(f"top.{name}", "fail", "no valid runs line") for name, runs in lengths.items()
@@ -273,10 +508,16 @@ def run_all(pool, build_dir, run, binary, error, tfmodel, cases, full, seed, wan
             return Result(f"top.{name}", "fail", f"simulation exit {status}, see {out / 'sim.log'}", seconds), \
                 None, scenario
         verdict, line = check(out, frames, alternative, run, out / "result.json")
+        host_passed, host_detail = host_verdict(out / "records")
+        if not host_passed:
+            verdict, line = 1, f"{line}; {host_detail}"
         result = Result(f"top.{name}", "pass" if verdict == 0 else "fail", f"{line} ({seconds:.0f} s)", seconds)
         return result, (out, frames, alternative), scenario
 
-    futures = {name: pool.submit(one, name) for name in names}
+    # longest first, so that the pool ends together
+    order = sorted(names, key=lambda name: -declared_length(cases / f"{name}.txt", full))
+    futures = {name: pool.submit(one, name) for name in order}
+    protocol_runs = start_top_protocol(pool, build_dir, run, binary, error, tfmodel, seed, wanted) if protocol else []
     groups = {}
     done = {}
     for name in names:
@@ -309,7 +550,139 @@ def run_all(pool, build_dir, run, binary, error, tfmodel, cases, full, seed, wan
                                   f"{len(values)} runs at latency {latency}, first bit {phase}"))
 
     results += self_checks(top_dir, done, run)
+    results += host_checks(build_dir, run)
+    results += [item.result() if hasattr(item, "result") else item for item in protocol_runs]
     return results
+
+
+def host_checks(build_dir, run):
+    """The host plays every protocol case against the reference rules, and fails each bad case."""
+    out = build_dir / "host"
+    shutil.rmtree(out, ignore_errors=True)
+    bad = out / "bad"
+    bad.mkdir(parents=True)
+    cases = sorted(PROTOCOL_CASES.glob("*.case"))
+    results = []
+    log = out / "reference.log"
+    status = run([sys.executable, ROOT / "tb" / "top" / "host_selftest.py", "--out", out / "reference"] + cases, log)
+    lines = log.read_text().splitlines()
+    passed = sum(1 for line in lines if line.startswith("pass "))
+    results.append(Result("top.host.reference", "pass" if status == 0 and passed == len(cases) else "fail",
+                          f"{passed} of {len(cases)} cases pass against murphi/cases.py" +
+                          ("" if status == 0 else f", see {log}")))
+
+    # a wrong status, a wrong read value, an unknown field, a reply never expected and a write count
+    source = (PROTOCOL_CASES / "replay-after-newer-write.case").read_text()
+    (bad / "wrong-status.case").write_text(source.replace("status=ok", "status=sequence", 1))
+    (bad / "wrong-data.case").write_text(source.replace("expect B read status=ok seq=9 count=1 data=0x22",
+                                                        "expect B read status=ok seq=9 count=1 data=0x11"))
+    (bad / "unparsed.case").write_text("client A 40001\nsend A write seq=1 flavour=odd\n")
+    (bad / "unexpected.case").write_text("client A 40001\nsend A open seq=0\n")
+    (bad / "writes.case").write_text("client A 40001\nsend A open seq=0\nexpect A open status=ok\nwrites scratch 1\n")
+    log = out / "bad.log"
+    status = run([sys.executable, ROOT / "tb" / "top" / "host_selftest.py", "--out", out / "bad_runs", "--expect-fail"] +
+                 sorted(bad.glob("*.case")), log)
+    failed = sum(1 for line in log.read_text().splitlines() if line.startswith("FAIL "))
+
+    # register lines of a scenario: one script that holds, and one whose expected value is wrong
+    script = "at 400\nwrite 0x140010 0x55\nexpect 0x140010 0x55\nexpect 0x140010 0x50 0xf0\npoll 0x140010 0x5 0xf 50\n" \
+             "block 0x140010 1,2\nexpect_block 0x140010 1,2\n"
+    (out / "good.txt").write_text(script)
+    (bad / "wrong-register.txt").write_text(script.replace("expect 0x140010 0x50 0xf0", "expect 0x140010 0x54"))
+    good = run([sys.executable, ROOT / "tb" / "top" / "host_selftest.py", "--out", out / "registers", "--registers",
+                out / "good.txt"], out / "registers.log")
+    wrong = run([sys.executable, ROOT / "tb" / "top" / "host_selftest.py", "--out", out / "registers_bad", "--registers",
+                 "--expect-fail", bad / "wrong-register.txt"], out / "registers_bad.log")
+    results.append(Result("selfcheck.top.host", "pass" if status == 0 and failed == 5 and good == 0 and wrong == 0
+                          else "fail", f"{failed} of 5 bad cases failed by the host, register script "
+                          f"{'holds' if good == 0 else 'fails'}, with a wrong value {'fails' if wrong == 0 else 'holds'}"))
+    return results
+
+
+def start_top_protocol(pool, build_dir, run, binary, error, tfmodel, seed, wanted):
+    top_dir = build_dir / "top"
+    top_dir.mkdir(parents=True, exist_ok=True)
+    if not (top_dir / "pt_table.hex").exists() and \
+            run([tfmodel, "pttable", "--out", top_dir / "pt_table.hex"], top_dir / "pttable.log") != 0:
+        error = error or "tfmodel pttable failed"
+    return run_protocol(pool, build_dir, run, binary, error, seed, lambda stem: wanted(f"protocol.{stem}"))
+
+
+def host_verdict(records):
+    """Pass or fail of the host and the PHY model from a run's records, with the reason."""
+    try:
+        fields = (records / "host.txt").read_text().split()
+        values = dict(zip(fields[0::2], (int(v) for v in fields[1::2])))
+    except (OSError, ValueError):
+        return False, "no host record"
+    if not values.get("host"):
+        return True, ""
+    problems = []
+    if values.get("result") != 1:
+        problems.append("host script " + ("not finished" if values.get("result") == 0 else "failed"))
+    if values.get("phy_violations") or values.get("phy_fcs_errors"):
+        problems.append(f"{values.get('phy_violations')} RGMII timing violations and {values.get('phy_fcs_errors')} "
+                        f"bad frames at the PHY")
+    failures = []
+    try:
+        failures = [line.split(" FAIL ", 1)[1] for line in (records / "host.log").read_text().splitlines()
+                    if " FAIL " in line]
+    except OSError:
+        problems.append("no host log")
+    detail = "; ".join(problems + failures[:2])
+    return not problems, detail
+
+
+PROTOCOL_CASES = ROOT / "tests" / "cases" / "protocol"
+
+
+def needs_domains(path):
+    """A case that reaches no domain besides control runs without the crossing clock, which also saves time."""
+    for text in path.read_text().splitlines():
+        words = text.split("#")[0].split()
+        if words and (words[0] in ("domain", "clock") or words[:2] == ["wait", "recovery"] or
+                      any(re.match(r"addr=(mode|pt)", word) for word in words)):
+            return True
+    return False
+# crossings after which a protocol case is stopped as hung (50 ms)
+PROTOCOL_LIMIT = 2_000_000
+
+
+def run_protocol(pool, build_dir, run, binary, error, seed, wanted=lambda name: True):
+    """Each case of tests/cases/protocol played through the RGMII PHY model, links silent.
+
+    Returns one future or result per case, so that the cases share the pool with the scenarios.
+    """
+    # cases with the crossing clock running take longest, so they go first
+    cases = sorted((path for path in sorted(PROTOCOL_CASES.glob("*.case")) if wanted(path.stem)),
+                   key=lambda path: not needs_domains(path))
+    if not cases:
+        return [Result("top.protocol", "fail", f"no case in {PROTOCOL_CASES}")]
+    if not error and not register_bus_built():
+        error = "the register protocol is not wired into sector_processor"
+    if binary is None or error:
+        return [Result(f"top.protocol.{path.stem}", "fail", error or "no binary") for path in cases]
+    top_dir = build_dir / "top"
+    pttable = top_dir / "pt_table.hex"
+
+    def one(path):
+        name = f"top.protocol.{path.stem}"
+        out = top_dir / "protocol" / path.stem
+        shutil.rmtree(out, ignore_errors=True)
+        out.mkdir(parents=True)
+        shutil.copyfile(path, out / "host.txt")
+        events = [f"0 silent {link} 1 0 0" for link in range(5)] + [f"{PROTOCOL_LIMIT} end 0 0 0 0"]
+        if not needs_domains(path):
+            events.insert(0, "0 clock_stop 1000000000000000 0 0 0")
+        (out / "events.txt").write_text("\n".join(events) + "\n")
+        status, seconds = simulate(binary, out, None, pttable, run, seed, 3600)
+        if status != 0:
+            return Result(name, "fail", f"simulation exit {status}, see {out / 'sim.log'}", seconds)
+        passed, detail = host_verdict(out / "records")
+        return Result(name, "pass" if passed else "fail", f"{detail or 'every line holds'} ({seconds:.0f} s)",
+                      seconds)
+
+    return [pool.submit(one, path) for path in cases]
 
 
 def self_checks(top_dir, done, run):

@@ -79,6 +79,30 @@ PLANTS = [
 ]
 
 
+# gap window placement across arrival and word clock phases, and drift through a tap boundary
+GAP_GROUPS = ["word_phase", "training", "window", "counters", "delivery"]
+GAP_SPAN_PS = 50000
+GAP_CI_DELAYS = [0, 12500, 25000, 37500, 50000]
+GAP_FULL_STEP_PS = 1250
+GAP_TIMEOUT = 1200
+GAP_SELFCHECK = ("selfcheck.gap_phase_offset", ["+links=1", "+offset_error=3", "+watch_gaps=1"], "window")
+
+# the offset rule of the top level that the bench copies, each line exactly once in the top
+GAP_RULE_FILE = "rtl/top/sector_processor.sv"
+GAP_RULE_LINES = [
+    "localparam logic [6:0] AUTO_OFFSET = 7'd127;",
+    "localparam logic [6:0] START_OFFSET = 7'd9;",
+    "localparam int WRITE_LEAD = 7;",
+    "if (int'(recorded) > 24)",
+    "else if (int'(recorded) + WRITE_LEAD >= int'(read_offset))",
+    "return 7'(int'(read_offset) - WRITE_LEAD - int'(recorded));",
+    "end else if (bx_valid && bx == 12'(ORBIT_LENGTH / 2) && phase == 2'd0) begin",
+    "window_offset[link] <= cfg_arrival_offset[link] == AUTO_OFFSET ? START_OFFSET : cfg_arrival_offset[link];",
+    "window_offset[link] <= derived_offset(slack_recorded[link], cfg_read_offset);",
+    "window_offset[link] <= START_OFFSET;",
+]
+
+
 MISSES = Path(__file__).resolve().parent / "expected_misses.txt"
 
 
@@ -299,11 +323,139 @@ def planted_link_run(build, entry):
     return results_of(log).get(catcher)
 
 
+def gap_runs(full):
+    """Runs of the gap window bench: name, plusargs, and whether the drift group is reported."""
+    def delays(points):
+        mask = (1 << len(points)) - 1
+        return [f"+links={mask}"] + [f"+delay{k}={d}" for k, d in enumerate(points)]
+
+    runs = [(f"word{phase}", [f"+word_phase={phase}"] + delays(GAP_CI_DELAYS), False) for phase in (0, 6)]
+    # link 0 starts with its centres near 30 taps and link 1 with one pair at 28, so the drift takes both
+    # through tap boundaries and at least one pair through a one-UI move
+    runs.append(("drift", ["+word_phase=0", "+probe_taps=27", "+drift_orbits=10", "+drift_ps=12", "+expect_jump",
+                           "+max_orbits=24"] + delays([125, 0]), True))
+    if full:
+        points = list(range(0, GAP_SPAN_PS + 1, GAP_FULL_STEP_PS))
+        chunks = (len(points) + 4) // 5
+        for phase in range(7):
+            for chunk in range(chunks):
+                runs.append((f"sweep_w{phase}_{chunk}", [f"+word_phase={phase}"] + delays(points[chunk::chunks]),
+                             False))
+    return runs
+
+
+def gap_rule(results):
+    """The bench places its windows by a copy of the rule of the top level, which must still read the same."""
+    test = "gap_phase.offset_rule"
+    if not results.wanted(test):
+        return
+    path = ROOT / GAP_RULE_FILE
+    if not path.exists():
+        results.report(test, False, f"{GAP_RULE_FILE} not found")
+        return
+    lines = [" ".join(line.split()) for line in path.read_text().splitlines()]
+    missing = [rule for rule in GAP_RULE_LINES if lines.count(rule) != 1]
+    results.report(test, not missing, f"not exactly once in {GAP_RULE_FILE}: {missing[0]}" if missing else "")
+
+
+def verilate_gap(out, sources, jobs):
+    out.mkdir(parents=True, exist_ok=True)
+    primitives = sorted(str(p) for p in (ROOT / "sim" / "ecp5").glob("*.sv"))
+    command = ["verilator", "--binary", "--timing", "--timescale", "1ps/1ps", "-j", str(jobs), "-Wno-fatal",
+               "-Wno-lint", "-Wno-style", "--top-module", "tb_gap_phase", "-Mdir", str(out), "-o", "tb_gap_phase",
+               "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O2"]
+    command += primitives + [str(ROOT / s) for s in BOARD] + [str(s) for s in sources]
+    command += [str(ROOT / "tb" / "link" / "tb_gap_phase.sv")]
+    status, _ = run(command, out / "build.log", ROOT, 1200)
+    return status == 0
+
+
+def gap_phase_bench(results, build, full, jobs, sources=None):
+    """Build the gap window bench, run its runs on up to jobs processes, report each group and collect the
+    figures of every link in gap_phase.csv."""
+    gap_rule(results)
+    runs = gap_runs(full)
+    tests = [f"gap_phase.{name}.{group}" for name, _, drift in runs
+             for group in GAP_GROUPS + (["tracking"] if drift else [])] + ["gap_phase.training_time"]
+    wanted_check = results.wanted(GAP_SELFCHECK[0])
+    if not any(results.wanted(t) for t in tests) and not wanted_check:
+        return
+    out = build / "vl_gap_phase"
+    sources = sources or [ROOT / s for s in PACKAGE + LINK]
+    if not verilate_gap(out, sources, jobs):
+        for t in tests + ([GAP_SELFCHECK[0]] if wanted_check else []):
+            results.report(t, False, f"build failed, see {out / 'build.log'}")
+        return
+    binary = out / "tb_gap_phase"
+    every = results.wanted("gap_phase.training_time")
+    selected = [(name, extra, drift) for name, extra, drift in runs
+                if every or any(results.wanted(f"gap_phase.{name}.{g}") for g in GAP_GROUPS + ["tracking"])]
+    trainings = []
+
+    def one(entry):
+        name, extra, drift = entry
+        log = build / f"gap_phase_{name}.log"
+        _, seconds = run([str(binary), f"+run={name}"] + extra, log, build, GAP_TIMEOUT)
+        found = results_of(log)
+        text = log.read_text(errors="replace") if log.exists() else ""
+        simulated = re.search(r"simulated ([0-9.]+) ms, (\d+) crossings, ([0-9.]+) orbits", text)
+        figure = f"{simulated.group(1)} ms simulated ({simulated.group(3)} orbits)" if simulated else "no end of run"
+        for group in GAP_GROUPS + (["tracking"] if drift else []):
+            test = f"gap_phase.{name}.{group}"
+            ok = found.get(test)
+            note = f"{figure} in {seconds:.0f} s" if ok is not None else f"no result line, see {log}"
+            results.report(test, ok is True and found.get(f"gap_phase.{name}") is not None, note)
+        trainings.append((name, found.get(f"gap_phase.{name}.training_time")))
+        return re.findall(r"^PHASE (.*)$", text, re.M)
+
+    def selfcheck():
+        log = build / "gap_phase_selfcheck.log"
+        run([str(binary), "+run=selfcheck"] + GAP_SELFCHECK[1], log, build, GAP_TIMEOUT)
+        group = f"gap_phase.selfcheck.{GAP_SELFCHECK[2]}"
+        caught = results_of(log).get(group)
+        results.report(GAP_SELFCHECK[0], caught is False,
+                       f"{group} {'fails' if caught is False else 'passes' if caught else 'gave no result'} "
+                       f"with {' '.join(GAP_SELFCHECK[1])}")
+
+    with ThreadPoolExecutor(max_workers=max(1, jobs)) as pool:
+        phases = pool.map(one, selected)
+        check = pool.submit(selfcheck) if wanted_check else None
+        rows = [row for lines in phases for row in lines]
+        if check:
+            check.result()
+
+    # the training bound is a property of the link receiver, so the runs share one test
+    fields = [dict(item.split("=", 1) for item in row.split()) for row in rows]
+    slow = [f for f in fields if int(f.get("aligned_after", "99")) > 6]
+    missing = [name for name, ok in trainings if ok is None]
+    note = (f"{len(slow)} of {len(fields)} trainings took more than 6 gap windows" if not missing
+            else f"no training result from {', '.join(missing)}")
+    results.report("gap_phase.training_time", not slow and not missing and bool(fields) and
+                   all(ok is True for _, ok in trainings), note)
+
+    # one row per link and run, and the worst window margin of each word clock phase
+    table = build / "gap_phase.csv"
+    if fields:
+        keys = list(fields[0])
+        table.write_text(",".join(keys) + "\n" + "".join(",".join(f.get(k, "") for k in keys) + "\n" for f in fields))
+        for phase in sorted({f["word"] for f in fields}, key=int):
+            subset = [f for f in fields if f["word"] == phase and int(f["gaps"]) > 0]
+            if not subset:
+                continue
+            worst = min(subset, key=lambda f: int(f["margin_ps"]))
+            print(f"gap_phase word clock phase {phase}: {len(subset)} arrivals, smallest window margin "
+                  f"{int(worst['margin_ps']) / 1000:.2f} ns at {int(worst['arrival_ps']) / 1000:.2f} ns "
+                  f"(slack {worst['slack']}, offset {worst['offset']}), figures in {table}", flush=True)
+
+
 def main():
     parser = argparse.ArgumentParser(description="input side unit testbenches")
     parser.add_argument("--only", metavar="REGEX", help="run and report only the tests whose name matches")
     parser.add_argument("--build", default=str(ROOT / "build" / "linktest"), help="build folder")
     parser.add_argument("--seed", default="1", help="seed of the Verilator random initial values")
+    parser.add_argument("--full", action="store_true", help="release length: the gap window sweep over every "
+                        "word clock phase and arrival phase")
+    parser.add_argument("--gap-jobs", type=int, default=2, help="processes of the gap window bench")
     args = parser.parse_args()
 
     results = Results(args.only)
@@ -373,8 +525,9 @@ def main():
         if link_wanted:
             link_run(results, build, binary.get("path"), "silent", ["+silent"])
 
-    with ThreadPoolExecutor(max_workers=3) as pool:
-        futures = [pool.submit(chain_link), pool.submit(chain_units), pool.submit(chain_silent)]
+    with ThreadPoolExecutor(max_workers=4) as pool:
+        futures = [pool.submit(chain_link), pool.submit(chain_units), pool.submit(chain_silent),
+                   pool.submit(gap_phase_bench, results, build, args.full, args.gap_jobs)]
         for future in futures:
             try:
                 future.result()

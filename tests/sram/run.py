@@ -14,7 +14,9 @@ SRAM_RUNS = ROOT / "tests" / "cases" / "sram" / "runs.txt"
 TABLE_RUNS = ROOT / "tests" / "cases" / "tables" / "runs.txt"
 MISSES = Path(__file__).resolve().parent / "expected_misses.txt"
 
-PT_BUILDS = {"p0": 0, "any": -1}
+# Pt lookup builds by STROBE_PHASE, and maintenance builds with the parameters they set
+PT_BUILDS = {"p0": ("tb_pt_lookup", ["-GSTROBE_PHASE=0"]), "any": ("tb_pt_lookup", ["-GSTROBE_PHASE=-1"]),
+             "maint": ("tb_sram_maintenance", []), "narrow": ("tb_sram_maintenance", ["-GSRAM_TCO_PS=4500"])}
 TABLE_UNITS = ["stub_converter", "track_builder"]
 TABLE_GROUPS = ["model", "traffic", "written", "reset", "unwritten", "powerup"]
 MODEL_SOURCES = ["model/convert.cc", "model/track.cc", "model/packing.cc"]
@@ -129,17 +131,17 @@ def read_cases(path, kinds):
     return entries
 
 
-def verilate_pt(build, name, phase, jobs):
+def verilate_pt(build, name, top, parameters, jobs):
     out = build / f"vl_pt_{name}"
     shutil.rmtree(out, ignore_errors=True)
     out.mkdir(parents=True)
     command = ["verilator", "--binary", "--timing", "--timescale", "1ps/1ps", "-j", str(jobs), "-Wno-fatal",
                "-Wno-lint", "-Wno-style", "--x-assign", "unique", "--x-initial", "unique", "--top-module",
-               "tb_pt_lookup", "-Mdir", out, "-o", "tb_pt_lookup", f"-GSTROBE_PHASE={phase}", "-y", "rtl/sram",
-               "-y", "rtl/top", "-y", "sim/ecp5", "-y", "sim/board", "+libext+.sv", "-MAKEFLAGS",
-               "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O2", "rtl/pkg/tf_pkg.sv", "tb/sram/tb_pt_lookup.sv"]
+               top, "-Mdir", out, "-o", top] + parameters + ["-y", "rtl/sram", "-y", "rtl/top", "-y",
+               "rtl/control", "-y", "sim/ecp5", "-y", "sim/board", "+libext+.sv", "-MAKEFLAGS",
+               "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O2", "rtl/pkg/tf_pkg.sv", f"tb/sram/{top}.sv"]
     status, seconds = run(command, build / f"build_pt_{name}.log", ROOT, BUILD_TIMEOUT)
-    binary = out / "tb_pt_lookup"
+    binary = out / top
     return (binary if status == 0 and binary.exists() else None), seconds
 
 
@@ -227,7 +229,8 @@ def main():
     # builds, one compile job each
     binaries = {}
     with ThreadPoolExecutor(max_workers=jobs) as pool:
-        futures = {f"pt_{name}": pool.submit(verilate_pt, build, name, phase, 1) for name, phase in PT_BUILDS.items()}
+        futures = {f"pt_{name}": pool.submit(verilate_pt, build, name, top, parameters, 1)
+                   for name, (top, parameters) in PT_BUILDS.items()}
         futures.update({unit: pool.submit(verilate_tables, build, unit, 1) for unit in TABLE_UNITS})
         for name, future in futures.items():
             binaries[name], _ = future.result()
@@ -291,8 +294,9 @@ def main():
         if kind not in ("pt", "tables"):
             continue
         found = results_of(log)
+        unit = "sram_maintenance" if PT_BUILDS.get(build_name, ("",))[0] == "tb_sram_maintenance" else "pt_lookup"
         for group in groups:
-            test = f"pt_lookup.{name}.{group}" if kind == "pt" else f"tables.{name}.{group}"
+            test = f"{unit}.{name}.{group}" if kind == "pt" else f"tables.{name}.{group}"
             key = f"{name}.{group}"
             result = found.get(group if kind == "pt" else f"{name}.{group}")
             if failure:
@@ -309,7 +313,8 @@ def main():
         if kind not in ("pt_bad", "tables_bad"):
             continue
         catcher = groups[0]
-        test = f"selfcheck.pt_lookup.{name}" if kind == "pt_bad" else f"selfcheck.tables.{name}"
+        unit = "sram_maintenance" if PT_BUILDS.get(build_name, ("",))[0] == "tb_sram_maintenance" else "pt_lookup"
+        test = f"selfcheck.{unit}.{name}" if kind == "pt_bad" else f"selfcheck.tables.{name}"
         group = catcher.rsplit(".", 1)[1] if kind == "pt_bad" else catcher
         result = results_of(log).get(group)
         if failure:

@@ -88,3 +88,44 @@ The five links take about 14,100 LUT4 sites without the spy and playback memorie
 ## Not covered
 
 Only seed 1 was run. The IDDR71B, the DELAYF and the paths from the pins are outside every run here, and nextpnr does not time the paths between the rx word and core domains, which the crossing check bounds from the alignment buffer document. The `align_buffer` core clock has 4.28 MHz of margin alone and 12.7 MHz in the combined run, so a full placement may still miss it.
+
+## Scan record
+
+With the playback multiplexer in front of the buffers, the flat synthesis of `rx_frontend` gave 11,105 LUT4 and 1,716 CCU2C (14,537 LUT4 sites) for the five links. Removing one function at a time from one pair and one link showed where they went. Every pair kept its own coarse run tracker (46 LUT4 and 5 CCU2C with its run word and two word compares) and its fine counts (14 LUT4), the link brought the fields of one pair at a time to its decisions through a multiplexer of 27 bits (122 LUT4), and the AGES block (90 LUT4 and 45 CCU2C) kept six offsets behind another multiplexer.
+
+The pairs of a link step together, and every decision of the training handles one pair at a time, so these now share one copy of the logic per link. The run, the fine counts, the scan order and copies of the point, age and offset of each pair sit in a scan record of six entries that moves by one entry for every pair handled (Link receiver, Scan record). A pair reports only whether its look was stable, whether its first word equalled the first word of the look before (which replaces the run word and one compare), and whether a fine look showed the word of its longest run. The updates after the last coarse look and the last fine look are made in the turns of the step that follows, with the head read as updated, so no step starts later. The offsets are kept as distances from 7 bits before pair 0, which turns the AGES arithmetic into 3- and 4-bit sums modulo 14. The placement checks compare the sum of a tap and `probe_taps`, or of a tap and `probe_taps` + `ui_taps`, with 128 instead of adding `ui_taps` to every tap, and the three error counters share one incrementer, since a frame counts as one kind of error at most.
+
+The first placement of the new link missed on seed 1, along the tap, the goal compare of a pair, the look control and the age search (9.69 ns). A look waits at least four cycles after the last step, so the AND of the goal compares is now registered, which adds no cycle. The worst path on seed 1 now runs from the local view through the extension of the crossing field into the frame count (7.18 ns), and on seed 2 from the record through the run decision into the load of a pair's best word (6.76 ns).
+
+```
+ERROR: Max frequency for clock 'clk': 103.21 MHz (FAIL at 106.00 MHz)
+Info: Max frequency for clock 'clk': 139.22 MHz (PASS at 106.00 MHz)
+Info: Max frequency for clock 'clk': 147.99 MHz (PASS at 106.00 MHz)
+```
+
+Seed 2 was placed from the same netlist with `nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --freq 106 --seed 2`. The function was checked in two ways. `python3 tests/link/run.py` ran every link bench on the new RTL (results below). A lockstep copy of the link bench, built outside the tree, ran the previous and the new `rx_frontend` side by side and compared all 33 outputs at every falling edge of the rx word and core clocks. Both copies took the raw words of the new one, since the sampling model draws random bits on setup and hold violations. The bring-up, silent and tracking runs (the last with two one-UI moves) showed no difference. A script, also outside the tree, compared the previous and the new AGES and placement arithmetic over all their inputs (found ages 0 to 13 with every reachable spread, every `probe_taps`, `ui_taps` and tap value) and found no difference.
+
+```
+LOCKSTEP compared 109167 edges, 0 mismatches
+LOCKSTEP compared 216087 edges, 0 mismatches
+LOCKSTEP compared 625997 edges, 0 mismatches
+```
+
+| Figure | Before | After | Command |
+|---|---|---|---|
+| `rx_frontend` LUT4, CCU2C, FF | 11,105, 1,716, 9,532 | 9,726, 1,339, 9,367 | flat `yosys ... stat`, above |
+| `rx_frontend` LUT4 sites (CCU2C twice) | 14,537 | 12,404 | same |
+| `link_rx` LUT4, CCU2C, FF | 1,946, 283, 1,589 | 1,671, 208, 1,556 | `flow/ooc.sh link_rx 106 ...` |
+| `link_rx` at 106 MHz, seed 1 | 136.28 MHz | 139.22 MHz | same |
+| `link_rx` at 106 MHz, seed 2 | 141.08 MHz | 147.99 MHz | `nextpnr-ecp5 ... --seed 2`, above |
+| one pair, LUT4 sites with hierarchy | 189 | 147 | hierarchical `yosys ... stat`, above |
+| control of one link, LUT4 sites with hierarchy | 1,392 | 1,256 | same |
+| link training, bring-up run | link 0 in 5 gap windows (crossing 18,122), links 1 to 4 in 6 (21,675 and 21,676) | the same crossings | `python3 tests/link/run.py` |
+
+The before figures are the same commands on the link files of commit 6a0b9ec with the same `rx_frontend`. The flip-flop count fell although the record copies the point and age of every pair, because the run words and the stored offsets went. Two behaviours of the previous RTL came to light and were kept, since the lockstep run requires equal outputs: the check for a pair without a stable coarse tap ignores the look at tap 127, and pair 0 takes its centre before the last look of its second fine side is counted (Link receiver, Known limitations).
+
+The link benches other than the gap window bench gave 83 passed and 0 failed on the new RTL (`python3 tests/link/run.py --only '^(?!gap_phase|selfcheck\.gap_phase)'`, 340 s of wall time). The gap window bench (`gap_phase`), which was added to the link benches in the same period, misses its training time check (`gap_phase.training_time`, listed), with links taking 7 gap windows after the counter is set at some arrival delays and word clock phases. A lockstep copy of that bench showed no difference between the previous and the new RTL in its word0, word6 and drift runs (143,632, 143,631 and 321,827 edges), so the previous RTL takes as long there.
+
+Icarus 13 did not read the previous `link_rx` (an array parameter for the CRC masks, enum values chosen by the conditional operator, a frame assembled in a loop over a packed array). The masks are now one parameter per CRC bit, the choices are written out and the frame is assembled by a generate loop, and `iverilog -g2012` reads `rx_frontend` with its three link files without a message.
+
+The combined run of `link_rx` with `align_buffer` was not repeated, `align_buffer` did not change, and the full image was neither synthesized nor placed with the new links. The lockstep comparison covers the three bench runs only, not every input sequence, and no formal equivalence check was made.

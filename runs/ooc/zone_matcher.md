@@ -94,7 +94,7 @@ The size is the second open point. Four matchers take about 45,000 LUT4s against
 
 ## Comparator levels of the merges (zm_m1, zm_m2)
 
-The runs from here on were made with the commands of `flow/ooc.sh` on sources in `build/zm/`, and each register input was also checked against 6.25 ns by a longest-path pass over the delays that nextpnr writes with `--sdf` (a helper in `build/zm/`, outside the committed flow). zm_final3 had 232 register inputs over 6.25 ns. The worst 121 were the sorted pairs of `match_select`, fed from the score registers through the neighbour comparison, the survivor flags and a nest of multiplexers, five LUT levels after the carry chain:
+The runs from here on were made with the commands of `flow/ooc.sh` on sources in `build/zm/`, and each register input was also checked against 6.25 ns by a longest-path pass over the delays that nextpnr writes with `--sdf` (a script in `build/zm/`, outside the committed flow). zm_final3 had 232 register inputs over 6.25 ns. The worst 121 were the sorted pairs of `match_select`, fed from the score registers through the neighbour comparison, the survivor flags and a nest of multiplexers, five LUT levels after the carry chain:
 
 ```
 Info:   clk-to-q  0.40  0.40 Source roads.score_TRELLIS_FF_Q_139.Q
@@ -184,3 +184,74 @@ The target of 160 MHz is not met after three attempts, and the work stops here. 
 Reaching 160 MHz would need about one LUT level and one connection less in each of these stages. The latency of 12 cycles leaves none to add, because the third candidate closes in cycle 9 and needs two cycles of stub selection. The checks above point at the mapper and the spread of the placement as the two causes, and neither is under the control of the RTL in this flow.
 
 The matcher now uses 10,980 LUT4s with 10 patterns, 3% fewer than zm_final3. Four matchers take about 43,900 against the estimate of 22,000 (each part synthesized alone with `synth_ecp5 -nowidelut`: the roads about 6,000 LUT4s, the suppression and best three about 2,900 and the stub selection about 1,400).
+
+## Area at full image scale (zm_a1 to zm_a5)
+
+The full image of commit a88f037 packs into 63,666 of the 83,640 logic cells (76%), and the four matchers of zm_m2 take about 43,900 of them. These runs cut the matcher towards a full image at or below 75% with 10 patterns, with every road, station, comparison and output kept. They use the commands of `flow/ooc.sh` on copies of the sources in the build folder, and seeds 2 to 6 place and route the same netlist with the options of the flow.
+
+The cells of zm_m2 were attributed by the name of the net that each cell drives, counting a CCU2C as two cells and adding four cells per carry chain (see below):
+
+| Part | LUT4 | CCU2C | Carry chains | Logic cells |
+|---|---|---|---|---|
+| roads: hit maps, windows, counts, best pattern | 5,355 | 105 | 30 | 5,685 |
+| suppression and best three | 1,676 | 604 | 151 | 3,488 |
+| stub selection and output | 539 | 435 | 99 | 1,805 |
+| total | 7,570 | 1,144 | 280 | 10,978 |
+
+Within the roads, synthesized alone with the outputs taken after each stage, the hit maps with the held block positions took 1,519 LUT4s, the window ORs with the three count flags of every road 2,293 and the best pattern per key 2,003. Of the 1,760 window ORs of a block, 790 are distinct ORs of two or more bits, and the synthesis already merges the rest, so there was little left to share. The count flags (1,320 flip-flops, three per road) are results of the block in flight, not constants of the model, so they cannot be shared between units either.
+
+Every carry chain costs four logic cells more than its CCU2C cells. nextpnr puts a feed-in cell in front of a chain whose carry input is a constant, and a feed-out cell behind the last cell of a chain whenever its carry output has a net, used or not. A test design with two 6-bit comparisons packs into 26 cells, of which 16 are the CCU2C, 8 the feed cells and 2 the constants. The carry outputs of the last cells are never used in the matcher, and with them removed from the netlist (a script on the JSON, then `nextpnr-ecp5 --pack-only`, outside the flow) zm_m2 packs into 10,420 cells instead of 10,980. A full-image netlist synthesized before a88f037 has 1,495 chains whose last carry output is unused, 1,142 of them in the matchers, and packed alone with the constraints of the checkout it takes 64,418 logic cells as written and 61,428 with those outputs removed.
+
+The changes were:
+
+- zm_a1: each road keeps a two-bit level instead of three flags (upper bit for three or four stations, lower bit for an even count of at least two). In the octet merges, whose second cycle had slack, the winner's and the runner's seconds are selected before they are compared, so four carry chains replace fourteen there. The running merge is unchanged.
+- zm_a2: zm_a1 with each unit flagging the patterns at its highest level, and one priority encoder in place of three.
+- zm_a3: zm_a2 with the flags of three and four stations per unit registered with the levels.
+- zm_a4: zm_a3 with the flag of two stations registered as well.
+- zm_a5: the octet merges of zm_a1 alone, with the roads of zm_m2.
+
+| Run | TRELLIS_COMB | TRELLIS_FF | Seed 1, MHz | Seed 2 | Seed 3 | Seed 4 | Seed 5 | Seed 6 |
+|---|---|---|---|---|---|---|---|---|
+| zm_m2 | 10,980 | 5,524 | 145.01 | 139.24 | 141.86 | 148.61 | 137.78 | 141.34 |
+| zm_a1 | 10,676 | 5,081 | 141.36 | 141.12 | 144.55 | | | |
+| zm_a2 | 10,416 | 5,081 | 138.81 | 145.94 | 138.83 | | | |
+| zm_a3 | 10,340 | 5,169 | 140.27 | 141.70 | 142.80 | 140.37 | | |
+| zm_a4 | 10,188 | 5,213 | 142.88 | 142.80 | 130.45 | 144.68 | 139.33 | 137.67 |
+| zm_a5 | 10,656 | 5,521 | 146.99 | 148.43 | 144.01 | 145.45 | 141.64 | 147.32 |
+| zm_p11_m2 | 11,678 | 5,660 | 144.36 | 143.33 | 144.76 | 144.43 | | |
+| zm_p11_a3 | 10,919 | 5,261 | 123.08 | 141.82 | 140.77 | 139.06 | | |
+| zm_p11_a5 | 11,337 | 5,657 | 145.96 | 142.11 | 145.52 | 145.71 | | |
+
+The zm_p11_m2 row is that of the section on seeds and pattern counts, not run again. The smaller roads cost clock rate. In zm_a4 the flag of two stations, an OR over every road of the unit behind the window ORs, was the worst path on seeds 2, 5 and 6 (the hit map into `any2`, 7.0 to 7.3 ns), and the flags of zm_a3 were the worst path of seed 4 with 11 patterns (the hit map into `any4`, 7.19 ns). Computing the highest level in the next cycle instead (zm_a2) puts the OR trees, the flagging and the encoder in one cycle. The two-bit level alone (zm_a1, whose roads map to about as many LUT4s as those of zm_m2 in the full matcher) saved only flip-flops. Seed 1 of zm_p11_a3 lost 2.3 ns on one route inside the window stage of the stub selection, a stage that no change touched.
+
+Two checks were not kept. Writing the pair of a group as one-hot selections of its best and second survivor, on zm_a3, still mapped to five LUT levels behind the suppression chain and cost 165 cells (144.11 and 138.99 MHz on seeds 1 and 2). Reducing each unit to the roads of its highest count in the window cycle, one flag per road, took 7,798 LUT4s in synthesis against 7,230 for zm_a3 and was not placed.
+
+zm_a5 keeps the roads of zm_m2 and takes the octet merges of zm_a1. It saves 324 logic cells per matcher (3.0%), all in the suppression and best three (3,168 cells against 3,488), and routes faster than zm_m2 on five of the six seeds, 145.6 against 142.3 MHz on their mean. Its worst paths are those of zm_m2, the pairs, a count flag of the roads and the head of the stub selection:
+
+```
+Info:   clk-to-q  0.40  0.40 Source roads.score_TRELLIS_FF_Q_246.Q
+Info:      setup  0.00  6.80 Source select.pair_TRELLIS_FF_Q_76.DI
+Info: 2.09 ns logic, 4.71 ns routing
+ERROR: Max frequency for clock 'clk': 146.99 MHz (FAIL at 160.00 MHz)
+```
+
+The RTL of the unit is now that of zm_a5. With it the four matchers take about 42,600 cells, and the full image of a88f037 would come to about 62,370 cells (74.6%). That figure is the a88f037 count less four times the saving of one matcher alone, not a run of the full image, and it holds only the units built at a88f037. The spy, playback, Ethernet and memory test units still to come are not in it, so the aim of 75% with every unit is not met.
+
+With 11 patterns zm_a5 takes 11,337 cells against 11,678 and routes at 144.8 MHz on the mean of seeds 1 to 4, against 144.2 MHz for zm_p11_m2.
+
+## Inside a zone region
+
+A zone region of 42 by 46 tiles (x 2 to 43, y 2 to 47) holds 14,112 LUT4 sites without the block RAM rows. The netlists of zm_m2 and zm_a5 were placed and routed inside it, every cell constrained by a `--pre-place` script and otherwise with the options of the flow, outside the committed flow:
+
+| Run | Region fill | Seed 1, MHz | Seed 2 |
+|---|---|---|---|
+| zm_m2 | 78% | 138.16 | 139.18 |
+| zm_a5 | 76% | 138.24 | 144.47 |
+
+Inside the region the worst paths are the same stages as without it (the head of the stub selection on either side of its register, the second cycle of the running merge and the pairs), at 7.18 to 7.24 ns in three of the four runs. The region cost zm_m2 6.9 MHz on seed 1 and nothing on seed 2. Two seeds per netlist do not separate the two versions there.
+
+## Open after zm_a5
+
+The 160 MHz target of the matcher alone is still not met. The best seed of zm_a5 reaches 148.4 MHz, and the limiting stages are those named under the open points above, with the count thresholds of the roads added: their cone from the hit map comes out with seven LUT levels where the window OR and the threshold need three, because the mapper only bounds the depth of the deepest cone (see Depth added in synthesis). The full image was not placed and routed with the new matcher, so its core clock and fill are not measured. The unit does not elaborate in Icarus 13, before or after these changes (loop indices into two-dimensional packed arrays in `match_merge`, a structure assignment pattern in `match_stubs`, unpacked array parameters in `patterns_pkg`), so no four-state run of it was made.
+
+Two points lie outside the RTL of the unit. The feed-out cells of unused carry outputs cost 510 cells per matcher of zm_a5 (255 chains) and about 3,000 in the full image, and a step after synthesis that disconnects those outputs would save them without any change of function. The last cell of a chain then drives no carry net, and the next chain in the column still starts behind its own feed-in cell. The worst full-image path runs from the head registers of the best three into the stub selection of a distant station, and the matcher has no cycle to spare for it, since its 12 cycles are booked and the latency table of the specification has no reserve left. One more cycle between the merge and the stub selection would take that route out of the critical cycle, but it makes the matcher latency 13 and moves the strobes of every later unit by one core cycle, so the core to sram phases of the Pt lookup and the latency derivation would have to be redone. That needs a change of the plan first.
