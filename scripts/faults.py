@@ -214,6 +214,8 @@ def check_command(name):
         return CHECKS[name]
     if name.startswith("unit:"):
         return ["python3", "tests/unit_check.py", name[5:]]
+    if name.startswith("blocks:"):
+        return ["python3", "tests/blocks/run.py", "--only", name[7:], "--jobs", "2"]
     raise SystemExit("unknown check %s" % name)
 
 
