@@ -240,6 +240,11 @@ def run(args):
             env = dict(os.environ, DAHLIA_BUILD=os.path.join(args.build, "fault%s" % row["id"]))
             result = subprocess.run(command, cwd=work, env=env, capture_output=True, text=True,
                                     timeout=args.timeout)
+            # a check that selected no test shows nothing, so it is never taken as a catch
+            if re.search(r"^0 passed, 0 failed", result.stdout, re.M):
+                print("fault %s: check %s ran no test" % (row["id"], row["check"]))
+                survivors += 1
+                continue
             caught = result.returncode != 0
             print("fault %s %-10s %s:%s %-50s %s" % (row["id"], row["operator"], row["file"], row["line"],
                   row["check"], "caught" if caught else "SURVIVED"))
