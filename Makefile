@@ -40,6 +40,10 @@ link-test:
 sram-test:
 	python3 tests/sram/run.py --build $(abspath $(BUILD))/sramtest
 
+.PHONY: fourstate
+fourstate:
+	python3 tests/fourstate/run.py --build $(abspath $(BUILD))/fourstate
+
 simmodels:
 	SIMMODELS_BUILD=$(abspath $(BUILD))/simmodels tests/simmodels/run.sh
 

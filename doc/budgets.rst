@@ -248,7 +248,7 @@ Trace mismatch between TXC and TXD or TX_CTL                           ±0.1    
 Margin each side                                                       **0.1**
 =====================================================================  ==========  ==============================================
 
-This margin is thin. A PHY whose internal transmit delay can be trimmed, or a tighter trace rule, increases it.
+This margin is thin, and its cause is the output skew of the DDR cells against a PHY that takes the clock edge aligned. An output delay on TXC does not widen it, because the delay cell's own spread (80 taps of an assumed 25 ps, about ±0.4 ns) replaces the skew it would remove. A transmit clock centred by the spare PLL (CLKOS at 90 degrees from the oscillator, data from CLKOP), with the PHY's internal transmit delay off, would give the PHY its setup and hold of 1.0 ns with about 0.4 ns to spare on each side. The installed nextpnr does not pack the spare PLL (design review R9), so this is not built, and the margin stays at 0.1 ns.
 
 bc0 and resync
 --------------

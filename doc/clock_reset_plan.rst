@@ -472,7 +472,7 @@ Every other pair of domains is asynchronous. The rx and tx PLLs share the crossi
    * - control and sram, both ways
      - register bridge with a tagged request toggle and an acknowledge toggle through two-flop synchronizers. Address and data are held from before the request toggles until the acknowledge returns. The configuration registers reach the domain as static levels, and the domain's reset and status levels come back through two-flop synchronizers (Register bus unit document).
      - 6.25
-   * - control and core, crossing reference, rx word or tx word, both ways
+   * - control and core, rx word or tx word, both ways
      - register bridge, configuration levels, reset and status levels as above
      - 8.00
    * - tx marker to control
@@ -485,8 +485,8 @@ Every other pair of domains is asynchronous. The rx and tx PLLs share the crossi
      - two-flop synchronizer, lock loss latched in control
      - none, a static level
    * - control to every domain reset
-     - reset synchronizer in the destination domain, asserted asynchronously. Its release path is held to the shorter period like every other path between the two domains, which for the crossing and tx marker domains is the only path from control.
-     - 8.00 for crossing and tx marker, else the bridge bound
+     - reset synchronizer in the destination domain, asserted asynchronously. Its release path is held to the shorter period like every other path between the two domains, which for the crossing, crossing reference and tx marker domains is the only path from control.
+     - 8.00 for crossing, crossing reference and tx marker, else the bridge bound
 
 ``constraints/crossings.csv`` holds the same crossings with their bounds for the crossing check. ``check_constraints.py`` recomputes every edge-plan bound from the clock table, the launch phases and S, and every asynchronous bound from the two periods.
 
@@ -533,6 +533,8 @@ Resets
 Every domain has its own active-high reset, asserted asynchronously and released synchronously by a two-flop reset synchronizer on the domain's own clock. The reset sequencer in the control domain drives every reset except the control domain's own, which comes from a power-up counter on the oscillator. A domain whose clock is stopped stays in reset until its clock has run for the synchronizer's two cycles. No port accepts a transfer while the logic behind it is in reset. A register access to a domain in reset returns an error within the bridge timeout.
 
 At power-up and in recovery the sequencer releases the resets in this order: control, crossing, PLL resets (waiting for all three locks), edge clock stops and divider resets, tx launch-phase alignment, crossing reference, core, sram, rx word, tx word. Each domain can also be reset alone from the register bus, which is how the testbench exercises them.
+
+A register access that times out in its bridge resets that domain alone. The fabric adds the domain's hold for 1024 control cycles (8.2 µs), the reset is asserted at once even with the domain's clock stopped, and it is released on the domain's clock after the hold ends, so that a request left in the target half is cleared before the clock can execute it. The tx word and tx marker domains are reset together, as for their hold. The effects are those listed below for the domain (for the core, the crossing counter is re-armed and set again by the next bc0), and the bridge refuses the domain until the control domain has seen the release (Register bus unit document, Reset after a timeout).
 
 .. list-table::
    :header-rows: 1

@@ -36,7 +36,7 @@ The plan was reviewed against the requirements before design work, for ordinary 
      - One stored reply keyed on the sequence number alone executed a reordered retransmission twice, dropped the first write of a restarted tool and let two clients overwrite each other's reply.
      - major
      - One replay entry for each of four clients, keyed by source address and port. Next number executes, last number replays, any other number gets a status reply with the expected number. A session request returns an epoch that changes at every control-domain reset.
-     - ``make model``: the message model and the pipeline model finish without error, and 17 planted rule bugs are each caught. The 15 cases in ``tests/cases/protocol/`` wait for the register protocol RTL, which is not built.
+     - ``make model``: the message model and the pipeline model finish without error, and 17 planted rule bugs are each caught. The top-level tests ``top.protocol.*`` play the 19 cases of ``tests/cases/protocol/`` through the RGMII PHY model and the real pins, with loss, duplication, reordering, a reordered duplicate write (``replay-after-newer-write``), two clients writing one register and a client restart, and check every reply field. All 19 passed at CI length on commit 6ff5a93 (``doc/test_plan.rst``, Results). ``make -C murphi cases`` runs the same cases against the reference of the rules and catches each of its 16 planted bugs.
    * - R6
      - A write that timed out while its target domain had no clock was executed when the domain came back, and its acknowledge completed the next access with wrong data.
      - major
@@ -46,7 +46,7 @@ The plan was reviewed against the requirements before design work, for ordinary 
      - A memory test writing one value per cell passes a bit stuck at that value, and data taken from the low address bits hides a stuck A18 to A21.
      - minor
      - Test data depends on every address bit, and the whole test runs with that data and with its complement.
-     - Maintenance bench of ``tests/sram/run.py``: ``sram_maintenance.maint.stuck_data`` and ``maint.stuck_address`` report a stuck data bit and a stuck A10 with their first address, words and failing bits on a 4096-word test. The full 4M-word test, run once outside CI, reports a stuck A20 of SRAM A and a stuck data bit of SRAM B through the ``sram_model`` parameters and passes clean SRAMs (Pt lookup unit document, Verification).
+     - Block bench ``sram_short`` of ``tests/blocks/run.py`` at CI length (4,096 words): a clean pair passes, a stuck data bit and a stuck A10 are each reported with their first address and failing bits, with the data and with the complement. At release length the same bench ran all 4,194,304 words of both SRAMs: clean in 209.7 ms, a stuck data bit 5 and a stuck A20 each with 8,388,608 errors and the correct first address, on the maintenance RTL of the same session before its last pipelining (``doc/unit_benches.rst``). The top-level test ``top.recovery`` runs the test through the pins over 1,024 addresses with a stuck data bit and a stuck address bit planted in the SRAM models.
    * - R8
      - Core and sram share a 480 MHz VCO, so some launch and capture edges are 2.08 ns apart, and nextpnr times no path between two PLL outputs.
      - serious
@@ -76,12 +76,12 @@ The plan was reviewed against the requirements before design work, for ordinary 
      - Read calibration after a clock loss either wrote its pattern over live Pt table words (the table fills the SRAM) or was skipped with the trims lost in the reset domain.
      - major
      - The trims are held in the control domain and reloaded into the delay cells during recovery. The pattern calibration runs only before a table load, never in clock recovery.
-     - ``sram_maintenance.maint.calibration`` and ``narrow.calibration``: the calibration stores its trims in the held trims, and after a reset of the sram domain every delay is back at its held trim with no new calibration and the SRAM words intact. A recovery of the whole image with calibrated trims has not been run.
+     - Block bench runs ``sram.load`` and ``sram_late.late_data``: the calibration stores its trims in the held trims, and after a reset of the sram domain every delay is back at its held trim with no new calibration and the table intact. The top-level test ``top.recovery`` interrupts the crossing clock after a table load and trim writes and reads the table, the trims and ``table_valid`` back unchanged after the recovery (commit 6ff5a93). With the simulation models every tap reads correctly, so only the late-data build makes the calibration find a window edge.
    * - S3
      - A crossing clock that misses a few edges relocks the PLLs before the monitors see a loss, and the counter, now off, is never re-armed, so busy stays up until a resync.
      - serious
      - Full clock recovery starts on any loss of PLL lock, latched in the control domain, and on two consecutive bc0 mismatches.
-     - The ``bx_counter`` bench covers the recovery request on two consecutive mismatches. The sequencer starts recovery on a latched lock loss and on that request, which was simulated only outside the committed benches, so the top-level scenario ``clock_loss`` interrupts the crossing clock with 1, 2, 3, 10 and 1000 missing edges and a 1 ms stop and compares the frames after every recovery with the model. At release length it passed on commit bf3d0d6: 15,198 crossings equal to the model at latency 20, the counter set again by the armed bc0 after each recovery, and every status expectation held (``doc/test_plan.rst``, Results). The one missing edge relies on the PLL model's assumed ride-through.
+     - The ``bx_counter`` bench covers the recovery request on two consecutive mismatches. At CI length ``top.recovery`` removes one edge of the crossing clock, which changes nothing on the status pins, and then two edges, after which the full recovery brings busy down again with frames equal to the model at latency 20 (commit 6ff5a93). At release length ``clock_loss`` interrupts the crossing clock with 1, 2, 3, 10 and 1000 missing edges and a 1 ms stop, and passed on commit bf3d0d6 with 15,198 crossings equal to the model. The one missing edge relies on the PLL model's assumed ride-through.
    * - S4
      - A frame that arrives just after its read time sets its written flag, and the read one buffer lap later takes its stubs for a newer crossing.
      - serious
@@ -91,4 +91,4 @@ The plan was reviewed against the requirements before design work, for ordinary 
      - A control program restarted from new ports fills all four replay entries with dead clients, and the plan did not say what a fifth session request gets.
      - major
      - A session request replaces the least recently used entry when all are taken. A request from a client without an entry gets a no-session reply and is never executed.
-     - ``murphi/protocol.m`` with two clients sharing one entry, so that the replacement happens. The register protocol RTL is not built.
+     - ``murphi/protocol.m`` with two clients sharing one entry, so that the replacement happens. The top-level tests ``top.protocol.lru-replacement`` and ``top.protocol.restart-until-displaced`` (a control program restarted from new ports until a fifth port takes an entry, whose old client then gets the no-session reply and is never executed) passed through the pins on commit 6ff5a93.

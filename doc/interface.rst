@@ -456,13 +456,13 @@ Access to a domain in reset or without its clock
 Situation                                                Outcome
 =======================================================  ================================================================================================
 Domain held in reset, or its release not yet seen        refused with the bus error status at once, not executed
-Domain running but its clock stopped                     ended with the bus error status 128 control cycles (1.02 µs) after it was issued, not executed, counted in ``bridge``
-Any access to a domain refused after a timeout           refused at once until the sequencer has asserted and released that domain's reset
+Domain running but its clock stopped                     timed out 128 control cycles (1.02 µs) after it was issued, the domain reset, then ended with the bus error status, not executed, counted in ``bridge``
+Any access to a domain refused after a timeout           refused at once until the domain's reset, which the timeout asserts, has been released and the release seen
 Access in the first cycle after a reset ends             refused until the control domain has seen the release (two target clock cycles and two control cycles after the release), executed normally after it
 Configuration register of a domain in reset              executed, since it is held in the control domain
 =======================================================  ================================================================================================
 
-No access that was answered with the bus error status is executed later, and no acknowledge of an earlier access completes a later one. The reply leaves within the bridge time above plus the processing time of Register protocol (at most 133 µs for a request of 128 words that each take the full bridge time).
+No access that was answered with the bus error status is executed later, and no acknowledge of an earlier access completes a later one. To this end a timeout resets its domain alone, as a hold of 1024 control cycles (8.2 µs) that takes effect at once with the clock stopped and ends on the domain's own clock, with the effects of that domain's reset in Clock and reset plan (Resets). The timed-out access is answered only after that reset has been seen asserted. The configuration held in control is kept. The reply leaves within the bridge time above plus the processing time of Register protocol. With the fabric answering an access that runs into the timeout within 150 control cycles, that is at most 32 + 128 × 151 = 19,360 control cycles (155 µs) for a request of 128 words that each take the full bridge time.
 
 Spy capture against playback on one link
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

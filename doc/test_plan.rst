@@ -321,37 +321,73 @@ each unit instance                     about 12,000 crossings and the six cases 
 ``top.protocol.<case>``                until the case ends, at most 2,000,000           the same
 =====================================  ==============================================  ==============================================
 
-``main`` runs the same events at both lengths. ``clock_loss`` does not fit in CI, because every one of its recoveries ends with the link training after the armed bc0. A simulation is stopped as failed after its length in crossings divided by 50 seconds, and never before 2,400 s, which ends a hung run while a loaded machine (80 to 240 crossings per second in the runs below, 158 for ``clock_loss``) still finishes.
+``main`` runs the same events at both lengths, and so does every scenario with ``short`` in its runs line, with ``up`` and its length at the release values. ``clock_loss`` does not fit in CI, because every one of its recoveries ends with the link training after the armed bc0, so its CI part is the one missing edge and the recovery from two missing edges in ``recovery``. A simulation is stopped as failed after its length in crossings divided by 50 seconds, and never before 2,400 s, which ends a hung run while a loaded machine (140 to 270 crossings per second in the runs below, 158 for ``clock_loss``) still finishes.
 
-With the register scenarios and the protocol cases, the top-level part of the short run takes 1,704 s with three jobs (Register host results), well above the 20 minutes that the whole of CI aims at. The short top-level run of the results below took 925 s with three jobs: about 8 minutes for the build with six compile jobs, and about 400 s for each scenario at about 140 crossings per second, of which the bring-up up to orbit 10 takes about 36,000 crossings. The unit run took 861 s with four jobs of three compile jobs each, most of it in the zone matcher builds.
+The top-level part of CI is sized for four jobs, with the build ahead of it. In the run of Top-level results at CI length it took 922 s: 468 s for the build (266 s of Verilator, 202 s of compilation with four compile jobs) and about 450 s for the six scenarios, the 19 protocol cases and the checks. The scenarios take 177 to 270 s each and start longest first, and the protocol cases (3 to 55 s) fill the jobs behind them. About 32,000 crossings of every scenario are the bring-up up to ``up``, which is why the CI part has six scenarios and no more.
+
+Verilator writes about 270 MB of C++ for ``tb_top``, half of it initial code that runs once. By default it groups the files into one unit per compile job, so with four jobs the build ended waiting for single units of 35 to 43 MB. ``top_tests.py`` therefore compiles the initial code with ``-O0`` and the model with ``-O2``, and groups each into 16 units. The builds below were measured beside other runs on the machine. The first row is ``python3 tests/run_tests.py --only '^top\.' --jobs 4 --compile-jobs 4`` on the tree before commit 6ff5a93, the second a ``make`` of that build's generated code with the new optimization levels in a copy of its folder, and the last the run of Top-level results at CI length on commit 6ff5a93, whose RTL differs from the first in three files of the control and sram domains.
+
+==========================================  ===========  ===========  ==========================
+Build of ``tb_top``                         Compile      Whole build  Simulated time per second
+==========================================  ===========  ===========  ==========================
+all ``-O1``, 4 units of each kind           283 s        540 s        3.50 µs
+``-O2`` and ``-O0``, 4 units of each kind   271 s        not built    5.24 µs
+``-O2`` and ``-O0``, 16 units of each kind  202 s        468 s        5.9 to 6.8 µs
+==========================================  ===========  ===========  ==========================
+
+The first and last rows used four compile jobs and the second three, and ``-O2`` and ``-O0`` stand for ``-O2`` on the model and ``-O0`` on the initial code. The two speeds of the first rows come from the first 16,000 crossings of ``main`` run on both binaries at the same time, 114 s against 77 s. With ``-O1`` for the model and ``-O0`` for initial code the compilation took 668 s of processor time, and with ``-O2`` 682 s, so ``-O2`` costs about 2 % more to compile. The last row is the run of Top-level results at CI length, on a less loaded machine, so its speed is not compared with the first two.
 
 Results
 -------
 
 The unit benches and lint were last run with ``python3 tests/run_tests.py --only 'unit\.|selfcheck\.(?!top)|cases\.|lint' --jobs 4 --compile-jobs 3`` on commit 4a8dddf, in 861 s: every unit instance matched the model on every crossing (12,015 to 12,056 crossings each, zone matchers 11,957), in all three schedules and with both pattern counts, and every checker failed on its bad input. The only miss of that run, the VARHIDDEN lint warning, went with the zone matcher rework of the next commits, whose eight matcher instances again matched on every crossing (runs/ooc/zone_matcher.md).
 
-The top-level tests were last run with ``python3 tests/run_tests.py --only 'top\.|selfcheck\.top' --jobs 3 --compile-jobs 6`` on commit c5a3481 with the testbench and scenario changes of the following commit, before the zone matcher rework. It gave ``7 passed, 0 failed, 3 skipped`` in 925 s, about 8 minutes of it for the build.
+Top-level results at CI length
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=========================  ======  ==========================================================================================
-Test                       Result  Figures
-=========================  ======  ==========================================================================================
-``top.main``               pass    19,756 crossings compared with no difference, at latency 20, first bit 7 bit periods into
-                                   the crossing. Every busy, ready and link_ok expectation holds
-``top.late``               pass    17,673 crossings compared with no difference, at latency 20, first bit 7. Every status
-                                   expectation holds
-``top.same.arrival``       pass    2 runs at latency 20, first bit 7
-``top.same.launch``        pass    2 runs at latency 20, first bit 7
-``selfcheck.top.bit``      pass    the changed frame of crossing 35,640 of ``main`` reported
-``selfcheck.top.latency``  pass    bound 20 accepted, bound 19 refused
-``selfcheck.top.launch``   pass    range 7 to 7 accepted, 8 to 8 refused
-``top.tx_restart``,        skip    release length only
-``top.retrain``,
-``top.clock_loss``
-=========================  ======  ==========================================================================================
+The top-level part was run with ``python3 tests/run_tests.py --only '^top\.|^selfcheck\.top' --jobs 4 --compile-jobs 4`` on commit 6ff5a93. It took 922 s, 468 s of it for the build, and gave ``30 passed, 2 failed, 2 skipped``, where both failures are the listed misses of ``top.registers`` and ``top.links``. The release length was not run on these scenarios.
 
-In ``main`` busy fell at 0.713 ms (crossing 28,527), once every link had trained, and followed both bc0 shifts, the tx restart and the stopped link as the scenario expects. Each scenario took about 400 s for its 53,000 to 57,000 crossings.
+==================================  ======  ======  ====================================================================
+Test                                Result  Time    Figures
+==================================  ======  ======  ====================================================================
+``top.links``                       miss    270 s   5,193 crossings compared with no difference, at latency 20 and first
+                                                    bit 7, with one orbit of playback on all five links, and the link
+                                                    spy and output spy entries equal the model. The rx twin of the
+                                                    ``top.registers`` miss
+``top.recovery``                    pass    240 s   2,402 compared. Both memory test faults found, the table, trims,
+                                                    ``table_valid`` and ``recovery_cause`` bit 1 as expected after the
+                                                    recovery
+``top.main``                        pass    222 s   19,756 compared, with its register lines (bc0 mismatch count 1 and
+                                                    2, ``error_cause`` bit 5)
+``top.retrain``                     pass    215 s   26,449 compared, link 1 absent and back at the same latency
+``top.late``                        pass    186 s   17,673 compared
+``top.registers``                   miss    177 s   6,568 compared with no difference. Every line holds but one: the
+                                                    SRAM word write made with ``sram_clk`` held low is executed once the
+                                                    clock returns before the domain reset. With the reset first it is not
+``top.protocol.<case>``             pass    3-55 s  19 of 19 cases, ``reset-during-request`` the longest
+``top.same.arrival``                pass            3 runs (``main``, ``late``, ``retrain``) at latency 20, first bit 7
+``top.same.launch``                 pass            5 runs at latency 20, first bit 7
+``top.host.reference``              pass            19 of 19 cases against ``murphi/cases.py``
+``selfcheck.top.host``              pass            5 of 5 bad cases failed, the bad register script failed
+``selfcheck.top.bit``               pass            the changed frame of crossing 32,076 of ``retrain`` reported
+``selfcheck.top.latency``           pass            bound 20 accepted, bound 19 refused
+``selfcheck.top.launch``            pass            range 7 to 7 accepted, 8 to 8 refused
+==================================  ======  ======  ====================================================================
+
+In every scenario ready rose at 0.155 ms and busy fell at 0.713 ms (orbit 8), so ``up`` at orbit 9 leaves one orbit. The lost link of ``retrain`` raised busy 9 crossings after it stopped, and busy fell at 1.337 ms (crossing 53,475), 5.95 orbits later, once link 1 had trained in its gap windows. In ``recovery`` the one missing edge at crossing 32,376 changed nothing on the status pins. The two missing edges at crossing 33,576 cleared ready, which rose again 941 crossings (23.5 µs) later, and busy fell 23,463 crossings (0.59 ms) after the event, in the last crossing of orbit ``up`` + 6. In ``links`` busy fell at crossing 53,477, in the sixth orbit after the last rx reset.
+
+In ``recovery`` the memory test, the table load of 1,024 words, the read-back and the trims ran from 0.158 ms to 0.639 ms, before ``up`` at 0.802 ms. Each memory test over 1,024 addresses took about 50 µs of simulated time. With data bit 3 of SRAM A stuck at 1 it reported 2,048 mismatches (``error_count`` 0x800), ``error_bits`` 0x8 and first failing address 0 with 0 expected and 8 read. With address bit 8 of SRAM B stuck at 0 it reported 2,048 mismatches, ``error_bits`` 0x100 and first failing address 0. A mode write during the next test left ``test_status`` at 0x80 (aborted).
+
+In ``registers`` the rgmii rx hold written at 823.3 µs ended by itself, and the read 11.6 µs later returned ``domain_hold`` 0. The crossing reference held over the bc0 of orbit ``up`` + 4 raised ``bc0_missing_count`` from 0 to 1 and left ``bc0_mismatch_count`` at 0, the counter valid, busy low and the frames equal to the model.
+
+Every burst of eight reads behind a release of ``domain_hold`` (core, sram, rx and tx, 11 bursts) had all eight executed and none refused, and in each the first read reached the register bus 82 control cycles after the release write had ended. The control domain sees a release two target clock cycles and two control cycles after it (Interface, Access to a domain in reset or without its clock), so the refusal before that boundary is not reached from the pins. The engine answers the write, then parses and issues the next request, and no request that it accepts holds two operations. The burst shows only that the first access that the engine can make after a release is answered with its own data. Reaching the boundary needs a bench master on the register bus of the top level (Planned tests). The rgmii rx release is not aimed at either, because the host waits a fixed 10 µs after the hold is written.
+
+A single-word access through the PHY model takes 1.6 to 2 µs from request to reply, and a block of 128 words about 25 µs, so the register lines of a scenario run behind their crossings whenever many come together. Every scenario places its events after the accesses they depend on with that in mind.
 
 Three causes kept the top level from matching the model before, each shown by this bench. The SRAM models were filled with zeros after the testbench had loaded the table, so every track left with its Pt word zero. The slack window of the top level was 1 to 8 cycles, and the earliest links of ``main`` record a slack of 10, so busy never fell. A gap window offset of 9 cycles for every link put the first one or two frames after each gap of the earliest links inside the window, so they were written as error entries. ``link_sink`` also delivered only every other training crossing, which a standalone check of the sink now covers (``tests/simmodels``).
+
+Release-length results
+~~~~~~~~~~~~~~~~~~~~~~
 
 The release-length scenarios ``tx_restart`` and ``retrain`` were run with ``python3 tests/run_tests.py --full --only 'top\.(tx_restart|retrain)$' --jobs 2 --compile-jobs 6`` on commit bf3d0d6, in 1,878 s, and both passed. ``top.tx_restart`` compared 10,782 crossings with no difference, at latency 20 and with the first bit 7 bit periods into the crossing after every divider restart (790 s). ``top.retrain`` compared 103,673 crossings with no difference (1,401 s). ``clock_loss`` was run with ``python3 tests/run_tests.py --full --only 'top\.clock_loss' --build build/tbh/full3 --jobs 1 --compile-jobs 3`` on commit bf3d0d6, in 6,587 s (5,715 s for 901,792 crossings), and passed. It compared 15,198 crossings with no difference, at latency 20 and with the first bit 7 bit periods into the crossing in every window after a recovery, so the armed bc0 set the counter to the model's crossing number each time, and every status expectation held. The one missing edge at crossing 139,996 changed nothing on the status pins. Busy fell at 1.604 ms (crossing 64,167) after the bring-up, and the interruptions gave these times, counted from the crossing of the event.
 
@@ -365,48 +401,60 @@ Interruption             Crossing    busy high, ready low      ready high again 
 stopped for 1 ms         713,800     3                         82,059 (2.05 ms)          105,935 (2.65 ms)
 =======================  ==========  ========================  ========================  ========================
 
-In every case busy fell 0.58 to 0.60 ms (6.5 to 6.7 orbits) after ready rose, which agrees with the training bound of 6 gap windows (Specification, Link alignment, and Clock loss and recovery). The busy windows of the scenario were written for the slower training of about 25 orbits and are looser than that bound.
+In every case busy fell 0.58 to 0.60 ms (6.5 to 6.7 orbits) after ready rose, which agrees with the training bound of 6 gap windows (Specification, Link alignment, and Clock loss and recovery). The busy windows of the scenario were written for the slower training of about 25 orbits and are looser than that bound. ``retrain`` ran then in its earlier form, with windows for that slower training, and ``recovery`` without the memory test, which was a scenario of its own. Neither has been run at release length in its present form.
 
 The gap window bench of the link runner (``gap_phase.*``, Top level, Window offsets) was run at release length, the runs of ``python3 tests/link/run.py --full`` called through the runner's own function, once with the link receiver of commit 6a0b9ec and once with the one committed with the bench, in about 25 minutes each with two processes. Both runs placed the windows of all 287 arrivals (0 to 50 ns in steps of 1.25 ns at each of the seven word clock phases) in the same way, over exactly the training frames, with no window error, no written slot in the gap and no late or error entry. The nearest data frame was 0.60 ns from a window edge at the worst phase, the figure that the derivation of that section gives with no route delay. ``gap_phase.drift`` kept both of its links aligned through 120 ps of drift over 10 orbits, with every pair following by 1 to 4 taps and one one-UI move on each link. ``gap_phase.training_time`` is a listed miss, because 231 of the 287 trainings took 7 gap windows. The CI part (both ends of the word clock phase at five arrivals, the drift, ``gap_phase.offset_rule`` and ``selfcheck.gap_phase_offset``, whose derived offsets one crossing late must fail the window checks) took 153 s with two processes, 55 s of it for the build.
 
-Register host results
-~~~~~~~~~~~~~~~~~~~~~
+Four-state run
+--------------
 
-The register host and the register scenarios were run with ``python3 tests/run_tests.py --only 'top\.|selfcheck\.top' --jobs 3 --compile-jobs 3`` on the working tree of this change, with the register fabric, the Ethernet MAC, the protocol engine, the spy and playback memories and the SRAM maintenance of that tree. It took 1,704 s, about 10 minutes of it for the build, and gave 29 passed, 3 failed and 3 skipped. Two of the failures, ``top.registers`` and ``top.links``, have been listed as misses since, so the same run now reports them as misses. The scenarios took 369 to 549 s each and the protocol cases 4 to 35 s, except ``reset-during-request`` (194 s), whose control-domain reset runs the whole bring-up again.
+``tb/top/tb_fourstate.sv`` runs ``sector_processor`` in Icarus 13 (``iverilog -g2012``), where a value that nothing has set stays X at the pins instead of taking the random start value that Verilator gives it. The board is that of the top-level testbench at rest: the crossing clock source with bc0 at orbit position 0, five link sources that send training because they get no frames, both SRAM models with their start pattern, the PHY model idle and a pull-up on MDIO. No register access is made. ``CLOCK_PRESENT_CYCLES`` is 1,250 (10 µs), ``PHY_RESET_CYCLES`` 2,048, ``ERROR_HOLD_CYCLES`` 4,096 and ``TEST_ADDRESS_BITS`` 10. The run ends 20 µs after the reset sequencer has released every domain (``released``), and fails if that has not happened by 400 µs.
 
-==================================  ======  ======================================================================
-Test                                Result  Figures
-==================================  ======  ======================================================================
-``top.main``                        pass    19,756 crossings compared, latency 20, first bit 7, with its register
-                                            lines (bc0 mismatch count 1 and 2, ``error_cause`` bit 5)
-``top.late``                        pass    17,673 compared, latency 20, first bit 7
-``top.registers``                   miss    5,404 compared with no difference. Every line holds but one: the
-                                            SRAM word write made with ``sram_clk`` held low is executed once the
-                                            clock returns before the domain reset. With the reset first it is not
-``top.recovery``                    pass    2,992 compared after the recovery, table, trims, ``table_valid``,
-                                            ``recovery_count`` 1 and ``recovery_cause`` bit 1 as expected
-``top.links``                       miss    5,193 compared, with one orbit of playback on all five links. The link
-                                            spy and output spy entries equal the model. The rx twin of the
-                                            ``top.registers`` miss
-``top.memory_test``                 pass    3,492 compared after the table was loaded again, both faults found
-``top.protocol.<case>``             pass    18 of 19 cases
-``top.protocol.reset-during-``      miss    the case reads ``mode`` as 0 after the control-domain reset, against
-``request``                                 the reset value 1 of Interface, which the design returns
-``top.same.launch``                 pass    6 runs at latency 20, first bit 7
-``top.host.reference``              pass    19 of 19 cases against ``murphi/cases.py``
-``selfcheck.top.host``              pass    5 of 5 bad cases failed, the bad register script failed
-==================================  ======  ======================================================================
+Every output that the board sees is watched from time 0, in the groups below, and looked at 1 ps after each change so that an X between delta cycles is not counted. From the release of the control reset on, any X or Z in a group fails it. The SRAM data buses and MDIO may float, so only an X fails them.
 
-In every burst of eight reads behind a release of ``domain_hold``, all eight were executed and none refused. The release write commits, and the next request is parsed and issued, later than the domain needs to leave its reset and have its release seen in the control domain, so the refusal in the first cycles after a reset ends is not reached from the pins. The burst shows only that the first access that the engine can make after a release is answered with its own data.
+===================  ===========================================================================
+Group                Signals
+===================  ===========================================================================
+``status``           ``status[3:0]``
+``link_tx_p``        the eight output pairs
+``sram_x_addr``      ``sram_a_addr``, ``sram_b_addr``
+``sram_x_control``   CE#, WE#, ADV/LD#, OE# and ZZ of each SRAM
+``sram_x_clk``       ``sram_a_clk``, ``sram_b_clk``
+``sram_x_dq``        ``sram_a_dq``, ``sram_b_dq`` (X only)
+``rgmii_*``          ``rgmii_txc``, ``rgmii_txd``, ``rgmii_tx_ctl``
+``mdc``, ``mdio``    MDC, and the MDIO line with its pull-up (X only)
+``mdio_enable``      the output enable of MDIO, and the value it drives while enabled (``mdio_out``)
+``phy_reset_n``      PHY reset
+``flash``            ``flash_cs_n`` and ``flash_mosi``
+===================  ===========================================================================
 
-The memory test over 1,024 addresses took 207 µs of simulated time per run. With data bit 3 of SRAM A stuck at 1 it reported 2,048 mismatches, ``error_bits`` 0x8 and first failing address 0 with 0 expected and 8 read. With address bit 8 of SRAM B stuck at 0 it reported 2,048 mismatches, ``error_bits`` 0x100 and first failing address 0. A mode write during the next test left ``test_status`` at 0x80 (aborted).
+``tests/fourstate/run.py`` (``make fourstate``, and ``flow/release.sh`` after the full-length tests) builds the bring-up image (``TRACK_FINDER`` 0) and the full image, runs each that builds, and reports for each image its build, a complete run, the release and one test per group. It fails when ``iverilog`` or ``vvp`` is missing, or when ``iverilog`` is not Icarus 13. Two planted runs of the bring-up image must fail: ``+bad=1`` forces bit 2 of ``status`` to X for 100 ns, 1 µs after the release (``selfcheck.fourstate.x_after_release``), and ``+bad=2`` ends the run at 5 µs, before the release (``selfcheck.fourstate.no_release``). Misses are listed in ``tests/fourstate/expected_misses.txt`` with their reasons.
 
-A single-word access through the PHY model takes 1.6 to 2 µs from request to reply, and a block of 128 words about 25 µs, so the register lines of a scenario run behind their crossings whenever many come together. Every scenario places its events after the accesses they depend on with that in mind.
+The figures below come from ``python3 tests/fourstate/run.py --jobs 3`` on commit 6a1b2cd with this bench and the Icarus changes below added, which gave 20 passed and 5 listed misses in 139 s on a machine that ran other builds beside it (load average 13). The bring-up run itself took 103 s there, and 40 s in a run of an earlier version of the bench on a less loaded machine. The control reset was released at 8.196 µs and every domain at 64.892 µs. Before the control reset release these groups were X for a time: ``status``, MDC, MDIO, ``mdio_enable`` and ``phy_reset_n`` up to the first oscillator edge (4 ns), the SRAM data buses up to 12 ns, ``rgmii_txd`` and ``rgmii_tx_ctl`` for a time after a known start, and the SRAM addresses and controls (below). The output pairs, the SRAM clocks, ``rgmii_txc`` and the flash pins were never X.
+
+======================  =======  ====================================================================================
+Test                    Result   Cause
+======================  =======  ====================================================================================
+``sram_a_addr``,        miss     X from the release to the end of the run. The address register of ``sram_io`` has no
+``sram_b_addr``                  reset and loads only with a command, and no SRAM access is made in the run
+``sram_a_control``,     miss     CE# and WE# X from 8.196 µs to 52.619 µs. Their registers in ``sram_io`` have no reset
+``sram_b_control``               and run on the falling sram clock edge, which first comes after the core PLL locks.
+                                 ADV/LD#, OE# and ZZ are known throughout
+``full.build``          miss     Icarus 13 does not elaborate a loop variable that indexes a packed array of
+                                 structures or a two-dimensional packed array ahead of a member or part select
+                                 (``ghost_cancel``, ``match_merge``, ``match_select``, ``match_stubs``, 23 lines), nor
+                                 the mix of procedural and continuous drivers of ``key`` in ``match_select``
+every other group       pass     no X or Z after the release
+======================  =======  ====================================================================================
+
+On the device every flip-flop starts from its initial value, so these X are 0 there. For CE# and WE# that is low, which selects the SRAM for a write until the first falling sram clock edge, so the first rising edge of the forwarded clock may take a write to address 0 at power-up, before any table is loaded. A reset or a start value of 1 on these registers would remove it. The full image was not run in Icarus, so its outputs are not checked here. The run is not part of CI, because the whole runner took more than two minutes of three processes and CI already takes longer than its 20-minute aim.
+
+To be read by Icarus at all, ``patterns_pkg`` gives the pattern windows and priorities as functions (``pat_lo``, ``pat_hi``, ``pat_priority``), since Icarus 13 accepts neither unpacked nor packed array parameters and gave zeros for a packed one without an error. ``TABLE_DIR`` is an untyped parameter, since Icarus does not pass a ``string`` parameter on to another one. Structure assignment patterns became member assignments or a concatenation in field order, and the variable indices followed by a member or part select in ``sector_processor`` and ``link_tx`` became generate indices or an intermediate signal. Icarus prints a warning for every constant select in an ``always_*`` process and makes the process sensitive to the whole vector, which changes no result.
 
 Planned tests
 -------------
 
-The scenarios above cover the spy and playback, the memory test, the register protocol, the fifth client, the hold of each domain, the clock held in an access and the trims through a recovery. These remain.
+The scenarios above cover the spy and playback, the memory test, the register protocol, the fifth client, the hold of every domain but the crossing domain, the clock held in an access and the trims through a recovery. These remain.
 
 =========================================  =================================================================================
 Test                                       Content and pass condition
@@ -419,9 +467,12 @@ bc0 shifted in recovery (R2)               the armed bc0 one crossing early and 
 Access at the release boundary (R6)        a register access in each control cycle from the release of a domain's hold
                                             to a few cycles after the control domain has seen it, refused before and
                                             executed after (Interface, Access to a domain in reset or without its clock).
-                                            The engine cannot issue an access that early (Register host results), so
+                                            The engine cannot issue an access that early (Top-level results at CI length), so
                                             this needs a bench master on the register bus of the top level, or a
                                             protocol request that carries two operations
+Crossing domain hold                       bit 0 of ``domain_hold`` in running, which must raise busy within 2.2 µs and run
+                                            the full recovery 1 ms after the hold ends. With the retraining that follows
+                                            it takes about 20 orbits, so it belongs to the release length
 rgmii rx release boundary                  a request whose first byte reaches the PHY pins in the first rgmii rx cycle
                                             after the hold ends by itself, which needs the host to time its frame from
                                             the release write on the register bus

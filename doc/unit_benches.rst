@@ -461,7 +461,7 @@ A failed build, a crash, a time-out or a missing result line fails every test of
 Results of the block benches
 ----------------------------
 
-``python3 tests/blocks/run.py --jobs 1`` on the working tree that followed commit 6a0b9ec, with the RTL as it stood then, gave 120 passed and 4 listed misses, with no other failure. It took 944 s on one process, almost all of it in the seven Verilator builds. No simulation took more than 9 s.
+``python3 tests/run_tests.py --short --only '^blocks$'`` on the working tree that followed commit 6a0b9ec, which runs ``tests/blocks/run.py`` with two processes, gave 120 passed and 4 listed misses, with no other failure, in 419 s. Almost all of it goes to the seven Verilator builds (944 s on one process), and no simulation takes more than 9 s.
 
 =============  ======  ======  =============  ==================================================================
 Bench          Tests   Passed  Listed misses  Runs
@@ -483,7 +483,7 @@ Listed miss                                 Cause
                                             the case as a limitation
 ==========================================  ==================================================================
 
-The release runs of the memory test over all 4,194,304 words of both SRAMs (``python3 tests/blocks/run.py --full --only '^sram\.(clean|stuck)'``) took 2,826 to 2,888 s each in Verilator, at about 75 µs of simulated time a second, on the RTL that preceded the last changes to the maintenance logic. All 13 tests passed.
+The release runs of the memory test over all 4,194,304 words of both SRAMs (``python3 tests/blocks/run.py --full --only '^sram\.(clean|stuck)'``) took 2,826 to 2,888 s each in Verilator, at about 75 µs of simulated time a second, and all 13 tests passed. A later run of ``clean`` and ``stuck_a20`` on changed maintenance logic passed again (2,705 and 2,674 s, 9 tests). Both runs preceded the last changes to ``pt_lookup`` and ``sram_maintenance``, which only the CI-length runs have seen.
 
 ====================  =============================================================================================
 Run                   Result

@@ -65,5 +65,14 @@ if [ "${RELEASE_TESTS:-1}" != 0 ]; then
   fi
 fi
 
+if [ "${RELEASE_TESTS:-1}" != 0 ]; then
+  if python3 tests/fourstate/run.py --build "$build/release/fourstate" > "$build/release/fourstate.txt" 2>&1; then
+    echo "four-state run: $(tail -n 1 "$build/release/fourstate.txt")" | tee -a "$summary"
+  else
+    echo "four-state run: FAILED ($(tail -n 1 "$build/release/fourstate.txt"))" | tee -a "$summary"
+    failures=$((failures + 1))
+  fi
+fi
+
 echo "release: $failures failures" | tee -a "$summary"
 [ $failures -eq 0 ]

@@ -151,6 +151,10 @@ UNIT_BUILDS = {
 }
 
 
+# the 11-pattern matcher is the start of the later change, and its build of about 700 s runs at release length
+RELEASE_ONLY_UNITS = ("zone_matcher_p11",)
+
+
 def unit_test_names(only_build=None):
     names = []
     for build, (_, _, instances) in UNIT_BUILDS.items():
@@ -472,7 +476,12 @@ def main():
         top_future = pool.submit(top_tests.build, BUILD, run, verilate, rtl_files, arguments.full) \
             if top_wanted else None
         builds = {build: pool.submit(build_unit, build) for build in UNIT_BUILDS
-                  if wanted(*unit_test_names(build), f"selfcheck.{build}.bit", "selfcheck.missing_file")}
+                  if (arguments.full or build not in RELEASE_ONLY_UNITS)
+                  and wanted(*unit_test_names(build), f"selfcheck.{build}.bit", "selfcheck.missing_file")}
+        if not arguments.full:
+            for build in RELEASE_ONLY_UNITS:
+                for name in unit_test_names(build):
+                    results.append(Result(name, "skip", "release length only, to keep CI within its time"))
         lint_future = pool.submit(lint) if wanted("lint.sector_processor") else None
         block_future = pool.submit(block_benches, arguments.full, 3 if arguments.full else 2) \
             if wanted("blocks") else None

@@ -178,7 +178,7 @@ The configuration registers take their reset values from the parameters of ``sec
      - ``domain_hold``
      - ``reset_sequencer``
 
-Bit 6 of ``domain_hold`` clears itself 1024 control cycles after the write that set it. The read calibration returns the trims it finds with a toggle, and the fabric copies them into ``trim_a`` and ``trim_b`` once the toggle has passed its two-flop synchronizer.
+Bit 6 of ``domain_hold`` clears itself 1024 control cycles after the write that set it. The hold that a bridge timeout asserts (see Refusal rules) is added to the written bits on the way to the sequencer and does not show when ``domain_hold`` is read. The read calibration returns the trims it finds with a toggle, and the fabric copies them into ``trim_a`` and ``trim_b`` once the toggle has passed its two-flop synchronizer.
 
 Bridges
 -------
@@ -190,21 +190,24 @@ Both halves keep their toggles low while the domain is in reset, the target half
 Timing of an access
 ~~~~~~~~~~~~~~~~~~~
 
-Figures from the testbench described under Verification, in control cycles from the cycle in which ``bus_request`` is high to the cycle in which ``bus_done`` is high, with targets that answer one cycle after ``target_valid``:
+The fabric registers the address, write flag and data of an access in the cycle of ``bus_request``. In the next cycle it registers range flags of the held address, a one-hot select of its own registers and the indexed words (trims, arrival offsets, slack limits and the per-link spy settings). In the third cycle it derives the access kind from the flags and gathers the selected word with an AND-OR of the selects into the local read register. In the fourth it answers, starts the control-domain target or hands the access to a bridge, and marks that target in a one-hot register, through which the answer is taken without a multiplexer on the access kind. Writes to the fabric's own registers take effect in that fourth cycle, from the registered selects. The two middle cycles keep the decode and the read multiplexer out of the path to ``bus_read_data``, which otherwise limits the control clock.
+
+Figures in control cycles from the cycle in which ``bus_request`` is high to the cycle in which ``bus_done`` is high, with targets that answer one cycle after ``target_valid``. They are those of the development testbench described under Verification, which ran before the decode and gather cycles were added, plus those two cycles. The new figures were not measured in a testbench of the fabric alone.
 
 ==========================================================  ==========
 Access                                                      Cycles
 ==========================================================  ==========
-register of the fabric, or address without a register       2
-engine registers (target answering in one cycle)            4
-refused by a bridge                                         4
-sram domain (160 MHz)                                       11 to 12
-core domain (120 MHz)                                       13 to 14
-rx word or tx word domain (80 MHz)                          16
-target that does not answer                                 132
+register of the fabric, or address without a register       4
+engine registers (target answering in one cycle)            6
+refused by a bridge                                         6
+sram domain (160 MHz)                                       13 to 14
+core domain (120 MHz)                                       15 to 16
+rx word or tx word domain (80 MHz)                          18
+control-domain target that does not answer                  134
+bridge that times out                                       139
 ==========================================================  ==========
 
-The timeout counts 128 control cycles (1.02 µs) from the cycle in which the control half takes the access, which comes two cycles after ``bus_request``. A control-domain target that does not answer within the same 128 cycles ends the access with the bus error status and domain 0. Every access is therefore answered within 132 control cycles, well inside the engine's watchdog of 256.
+The timeout counts 128 control cycles (1.02 µs) from the cycle in which the control half takes the access, which comes four cycles after ``bus_request``. A control-domain target that does not answer within the same 128 cycles ends the access with the bus error status and domain 0. A bridge timeout is answered once the domain's reset has been seen asserted in control, about five cycles later (see Reset after a timeout), and at most 16 cycles later. Every access is therefore answered within 150 control cycles, inside the engine's watchdog of 256.
 
 Refusal rules
 ~~~~~~~~~~~~~
@@ -212,15 +215,22 @@ Refusal rules
 =====================================================  ==================================================================================
 Situation                                              Outcome
 =====================================================  ==================================================================================
-domain in reset, or its release not yet seen           refused at once, 4 cycles, nothing crosses
+domain in reset, or its release not yet seen           refused at once, 6 cycles, nothing crosses
 domain reset while an access is in flight               ended with the bus error status once the reset is seen, the answer is never taken
-no answer within 128 cycles                            ended with the bus error status, the timeout count in ``bridge`` [15:8] counts it (saturating at 255), and the domain's bit in ``bridge`` is set
+no answer within 128 cycles                            ended with the bus error status, the domain's reset asserted for 1024 cycles, the timeout count in ``bridge`` [15:8] counts it (saturating at 255), and the domain's bit in ``bridge`` is set
 domain refused after a timeout                         refused at once until its reset has been seen asserted and then released, after which the bit in ``bridge`` clears
 =====================================================  ==================================================================================
 
-The release of a domain is seen in control two control cycles after the domain's own reset synchronizer has released it, and the decision is taken when the control half takes the access, two cycles after ``bus_request``. An access requested in the first cycle after the release is therefore executed when the release has been seen by then, and refused otherwise. The refusal after a timeout does not end when the reset is only asserted, so ``bridge`` shows the domain refused for as long as the reset lasts.
+The release of a domain is seen in control two control cycles after the domain's own reset synchronizer has released it, and the decision is taken when the control half takes the access, four cycles after ``bus_request``. An access requested in the first cycle after the release is therefore executed when the release has been seen by then, and refused otherwise. The refusal after a timeout does not end when the reset is only asserted, so ``bridge`` shows the domain refused for as long as the reset lasts.
 
-Only the reset of the domain clears a request that its target half may still hold. A domain whose clock stops after the request toggle has reached its first synchronizer flip-flop, and then runs again with no reset, executes that access late. A stopped crossing clock always brings a full recovery, which resets every domain before its clock returns, so this case needs a clock that stops and restarts without the sequencer noticing. The tx word clock stops briefly at every attempt of the launch alignment, and the tx word domain holds only ``output_status``, which has no side effect on read.
+Reset after a timeout
+~~~~~~~~~~~~~~~~~~~~~
+
+Only the reset of the domain clears a request that its target half may still hold, for example when the domain's clock stopped after the request toggle had reached the first synchronizer flip-flop. On a timeout the fabric therefore adds the domain's bit to the holds it gives the sequencer for 1024 control cycles (8.2 µs), starting the cycle after the timeout. The sequencer registers the holds and asserts the domain's reset synchronizer asynchronously, so the target half, its synchronizers and the blocks of the domain are reset within two control cycles even with the domain's clock stopped. The fabric answers the timed-out access with the bus error status only when it has seen that reset through its own two-flop synchronizer, so a clock that returns just after the timeout cannot execute the access after its answer. The control half sees the reset at the same time and clears its request toggle, well before the hold ends. When the hold ends, the reset is released through the synchronizer on the domain's own clock, so a domain whose clock is still stopped stays in reset until its clock has run two cycles. The domain is refused from the timeout until the control half has seen that release, and no access that timed out is executed later, whether the clock returns before or after the hold ends.
+
+The reset has the same effects as a hold of the domain written to ``domain_hold``, which Clock and reset plan lists under Resets. A timeout in the core domain re-arms the crossing counter, which the next bc0 sets again, and busy rises until every link's slack reads inside its window. A timeout in the sram domain aborts lookups and a memory test in progress, in the rx word domain the links drop to training, and in the tx word domain the tx word and tx marker domains are reset together and the launch alignment runs again.
+
+The configuration held in control is not touched, and a timeout in one domain resets no other. A timeout caused by a target that is slow rather than stopped still resets the domain, since the fabric cannot tell the two apart.
 
 Bring-up image
 --------------
@@ -240,16 +250,34 @@ Each module synthesized alone with ``yosys`` (``read_slang``, ``synth_ecp5 -abc9
 ==========================  =====  =====  =====
 Module                      LUT4   CCU2C  FF
 ==========================  =====  =====  =====
-``register_bus``            1,919  59     1,235
+``register_bus``            1,895  88     1,433
 ``core_registers``          618    35     130
 ``rx_registers``            1,097  16     26
 ``tx_registers``            12     0      5
 ``register_bridge_target``  5      0      102
 ==========================  =====  =====  =====
 
-The fabric's flip-flops are mostly the configuration registers (the 36 trims alone take 252) and the four control halves, each of which holds the address, data and tag of its access. The LUT4s of ``rx_registers`` are the read multiplexer over the status of five links and thirty pairs.
+The ``register_bus`` row is from the fabric with its decode and gather cycles, the timeout holds and the wait for the reset after a timeout, synthesized with its four control halves, and the other rows were not rerun with it. Before those changes the fabric took 1,918 LUT4, 64 CCU2C and 1,235 flip-flops in the same run. The fabric's flip-flops are mostly the configuration registers (the 36 trims alone take 252) and the four control halves, each of which holds the address, data and tag of its access. The decode and gather cycles add about 150 flip-flops (range flags, selects, indexed words, the local read word and the one-hot target) and the timeout holds with the reset synchronizer about 55.
+
+Timing alone
+------------
+
+``flow/ooc.sh register_bus 166`` places and routes the fabric with its four control halves out of context at 166 MHz, and the same netlist was placed again with ``--seed 2``:
+
+=========================================  ===========  ===========
+Fabric                                     Seed 1       Seed 2
+=========================================  ===========  ===========
+one-cycle decode and read multiplexer      135.74 MHz   144.11 MHz
+decode and gather cycles, one-hot answer   173.52 MHz   178.76 MHz
+=========================================  ===========  ===========
+
+Before the change, the worst path ran from the address register through the decode and the read multiplexer to the enable of ``bus_read_data`` (7.37 ns, 1.84 ns of it logic). After it, the worst path on seed 1 runs from the access kind through the write enable of the fabric's registers into a ``trim_b`` register (5.76 ns, five LUT levels, 1.29 ns of logic). The bring-up image (``TRACK_FINDER`` at 0) with this fabric was placed and routed on seed 1 only, with ``flow/pnr.sh``, and the control clock reached 132.38 MHz against 125 MHz, with every other clock met. Seeds 7, 19 and 42 were not run. In the same run the crossing check reported two crossings outside the fabric: control to rx word at 8.487 ns against 8.00 ns, on combinational logic of ``link_rx`` between the configuration levels and an rx word register, and two paths of the rgmii rx reset synchronizer that have no row in the crossing table. The LUT4s of ``rx_registers`` are the read multiplexer over the status of five links and thirty pairs.
 
 Verification
 ------------
 
-The figures above come from a development testbench of the fabric with the four target halves and a target in each domain that answers after a chosen delay, run in Verilator. It is not kept in the repository. It checked every case of the refusal table, a target that answers after the timeout (answer discarded, domain refused until its reset), a core clock stopped in mid-access followed by reset, clock start and release (no late execution), the ``bridge`` register through a reset, the decode of the write-only windows and of addresses without a register, and the self-clearing hold bit. It did not run the domain decoders or the real engine and MAC.
+The cycle figures of the access timing come from a development testbench of the fabric with the four target halves and a target in each domain that answers after a chosen delay, run in Verilator before the decode and gather cycles and the reset after a timeout were added. It is not kept in the repository. It checked every case of the refusal table, a target that answers after the timeout (answer discarded, domain refused until its reset), a core clock stopped in mid-access followed by reset, clock start and release (no late execution), the ``bridge`` register through a reset, the decode of the write-only windows and of addresses without a register, and the self-clearing hold bit. It did not run the domain decoders or the real engine and MAC.
+
+The decode and gather cycles and the one-hot answer were compared with the fabric as it was before them in a differential Verilator testbench, which is not kept in the repository either. Both fabrics took the same 500,000 accesses, drawn from 568 addresses around every register range of the map and from random addresses, with random write data, status inputs, calibration toggles, fault events between accesses and domain resets, and with targets that answer after a delay set by the address, up to about 50 cycles, or never (engine and management interface). Every answer (data, error and domain) and every configuration level after each access matched, 167,188 of the accesses being answered without error. The testbench fails with 202,824 mismatches on a copy in which a write of ``crossing_error_limit`` also writes ``lock_frames``. It does not run bridge timeouts, whose outcome differs by design. Of the ``domain_hold`` levels it compares bits 0 and 1 only, since bits 2 to 5 now carry the timeout holds and bit 6 clears two cycles later, its write taking effect two cycles later. The range flags of the decode were also proved equal to the previous one-cycle decode for every address and write flag with ``yosys`` ``sat -prove``, with the default parameters, with ``TRACK_FINDER`` at 0, and with ``LINK_SPY``, ``OUTPUT_SPY`` and ``SRAM_REGISTERS`` at 0.
+
+The reset after a timeout is checked at the top level through the real engine and MAC. ``top.registers`` stops the sram clock in a write of an SRAM word (returning before and after the reset), the tx clock and the core clock in reads, and ``top.links`` stops the rx word clock in a write of a playback entry. Both require the bus error status, the refusal until the reset and no late execution (Test plan). With the current fabric, ``python3 tests/run_tests.py --short --only 'top\.(registers|links|main)'`` passed all three, with 6,568, 5,193 and 19,756 crossings equal to the model. Before it, both scenarios executed the stopped write once the clock returned.

@@ -136,77 +136,186 @@ module register_bus
   localparam logic [31:0] MAP_VERSION = 32'd1;
 
   // address decode
-  function automatic logic [2:0] decode(input logic [23:0] address, input logic write);
+  // The decode is split over two cycles: range flags of the held address first, then the
+  // access kind from the flags and the write flag.
+  localparam int PAGE_CONTROL  = 0;
+  localparam int PAGE_TRIM     = 1;
+  localparam int PAGE_COUNTER  = 2;
+  localparam int PAGE_LINK     = 3;
+  localparam int PAGE_LINKS    = 4;
+  localparam int PAGE_SLACK    = 5;
+  localparam int PAGE_BUFFERS  = 6;
+  localparam int PAGE_SPY      = 7;
+  localparam int PAGE_ANGLE    = 8;
+  localparam int PAGE_COMPRESS = 9;
+  localparam int PAGE_LOOKUP   = 10;
+  localparam int PAGE_TEST     = 11;
+  localparam int PAGE_OUTPUT   = 12;
+  localparam int PAGE_OUT_SPY  = 13;
+  localparam int PAGE_ENGINE   = 14;
+  localparam int PAGE_ENTRIES  = 15;
+  localparam int LOW_LE_08     = 16;
+  localparam int LOW_05_TO_07  = 17;
+  localparam int LOW_LT_12     = 18;
+  localparam int LOW_20_TO_31  = 19;
+  localparam int LOW_3F        = 20;
+  localparam int LOW_LE_06     = 21;
+  localparam int LOW_08        = 22;
+  localparam int LOW_09_TO_0C  = 23;
+  localparam int LOW_LE_04     = 24;
+  localparam int LOW_10_TO_15  = 25;
+  localparam int LOW_00        = 26;
+  localparam int LOW_LE_01     = 27;
+  localparam int LOW_09        = 28;
+  localparam int LOW_02        = 29;
+  localparam int LOW_05        = 30;
+  localparam int LOW_0A        = 31;
+  localparam int LOW_LT_20     = 32;
+  localparam int LOW_LT_30     = 33;
+  localparam int SPY_0001      = 34;
+  localparam int SPY_08_TO_0A  = 35;
+  localparam int SPY_0000      = 36;
+  localparam int SPY_0002      = 37;
+  localparam int SPY_PLAYBACK  = 38;
+  localparam int SPY_ENTRIES   = 39;
+  localparam int ANGLE_LOW     = 40;
+  localparam int COMPRESS_LOW  = 41;
+  localparam int SRAM_WINDOW   = 42;
+  localparam int BROADCAST     = 43;
+  localparam int FLAGS         = 44;
+
+  function automatic logic [FLAGS-1:0] decode_flags(input logic [23:0] address);
     logic [7:0]  low;
     logic [13:0] spy;
     low = address[7:0];
     spy = address[13:0];
-    decode = KIND_ERROR;
+    decode_flags = '0;
     casez (address[23:8])
-      16'h0000: if (low <= 8'h08 && (!write || low == 8'h05 || low == 8'h06 || low == 8'h07)) decode = KIND_LOCAL;
-      16'h0001: begin
-        if (low < 8'h12 || (low >= 8'h20 && low < 8'h32))
-          decode = KIND_LOCAL;
-        else if (low == 8'h3F)
-          decode = write ? KIND_SRAM : KIND_LOCAL;
-      end
-      16'h0100: begin
-        if (low <= 8'h06)
-          decode = KIND_LOCAL;
-        else if (low == 8'h08 || (!write && low >= 8'h09 && low <= 8'h0C))
-          decode = KIND_CORE;
-      end
-      16'h0200: if (low <= 8'h04) decode = KIND_LOCAL;
-      16'h0201, 16'h0202, 16'h0203, 16'h0204, 16'h0205:
-        if (!write && (low <= 8'h04 || (low >= 8'h10 && low < 8'h16))) decode = KIND_RX;
-      16'h0300: if (low == 8'h00) decode = KIND_LOCAL;
-      16'h0301, 16'h0302, 16'h0303, 16'h0304, 16'h0305: begin
-        if (low <= 8'h01)
-          decode = KIND_LOCAL;
-        else if (!write && low <= 8'h06)
-          decode = KIND_CORE;
-      end
-      16'h04??, 16'h050?, 16'h051?, 16'h052?, 16'h053?: begin
-        if (spy == 14'h0001 || (spy >= 14'h0008 && spy <= 14'h000A))
-          decode = KIND_LOCAL;
-        else if (LINK_SPY && (spy == 14'h0000 || (spy >= 14'h2000 && spy < 14'h3000) ||
-                              (!write && (spy == 14'h0002 || (spy >= 14'h1000 && spy < 14'h2000)))))
-          decode = KIND_RX;
-      end
+      16'h0000: decode_flags[PAGE_CONTROL] = 1'b1;
+      16'h0001: decode_flags[PAGE_TRIM] = 1'b1;
+      16'h0100: decode_flags[PAGE_COUNTER] = 1'b1;
+      16'h0200: decode_flags[PAGE_LINK] = 1'b1;
+      16'h0201, 16'h0202, 16'h0203, 16'h0204, 16'h0205: decode_flags[PAGE_LINKS] = 1'b1;
+      16'h0300: decode_flags[PAGE_SLACK] = 1'b1;
+      16'h0301, 16'h0302, 16'h0303, 16'h0304, 16'h0305: decode_flags[PAGE_BUFFERS] = 1'b1;
+      16'h04??, 16'h050?, 16'h051?, 16'h052?, 16'h053?: decode_flags[PAGE_SPY] = 1'b1;
       16'h100?, 16'h101?, 16'h102?, 16'h103?, 16'h104?, 16'h105?, 16'h106?, 16'h107?, 16'h108?, 16'h109?:
-        if (TRACK_FINDER && write && address[12:0] < 13'h1400) decode = KIND_CORE;
-      16'h110?:
-        if (TRACK_FINDER && write && address[11:0] < 12'h880) decode = KIND_CORE;
-      16'h1200: begin
-        if (low <= 8'h01)
-          decode = write ? KIND_SRAM : KIND_LOCAL;
-        else if (!write && low <= 8'h04)
-          decode = KIND_CORE;
-        else if (SRAM_REGISTERS && !write && low == 8'h05)
-          decode = KIND_SRAM;
-      end
-      16'h1201, 16'h1202: if (SRAM_REGISTERS && !write && low <= 8'h06) decode = KIND_SRAM;
-      16'h1300: begin
-        if (low <= 8'h01 || low == 8'h09)
-          decode = KIND_LOCAL;
-        else if (!write && low == 8'h02)
-          decode = KIND_TX;
-        else if (OUTPUT_SPY && (low == 8'h08 || (!write && low == 8'h0A)))
-          decode = KIND_CORE;
-      end
-      16'h131?: if (OUTPUT_SPY && !write) decode = KIND_CORE;
-      16'h1400: begin
-        if (low < 8'h20)
-          decode = KIND_ENGINE;
-        else if (low < 8'h30)
-          decode = KIND_MDIO;
-      end
-      16'h1401: decode = KIND_ENGINE;
-      default: begin
-        if (SRAM_REGISTERS && address[23:22] != 2'b00 && (write || address[23:22] != 2'b11))
-          decode = KIND_SRAM;
-      end
+        decode_flags[PAGE_ANGLE] = 1'b1;
+      16'h110?: decode_flags[PAGE_COMPRESS] = 1'b1;
+      16'h1200: decode_flags[PAGE_LOOKUP] = 1'b1;
+      16'h1201, 16'h1202: decode_flags[PAGE_TEST] = 1'b1;
+      16'h1300: decode_flags[PAGE_OUTPUT] = 1'b1;
+      16'h131?: decode_flags[PAGE_OUT_SPY] = 1'b1;
+      16'h1400: decode_flags[PAGE_ENGINE] = 1'b1;
+      16'h1401: decode_flags[PAGE_ENTRIES] = 1'b1;
+      default: ;
     endcase
+    decode_flags[LOW_LE_08] = low <= 8'h08;
+    decode_flags[LOW_05_TO_07] = low == 8'h05 || low == 8'h06 || low == 8'h07;
+    decode_flags[LOW_LT_12] = low < 8'h12;
+    decode_flags[LOW_20_TO_31] = low >= 8'h20 && low < 8'h32;
+    decode_flags[LOW_3F] = low == 8'h3F;
+    decode_flags[LOW_LE_06] = low <= 8'h06;
+    decode_flags[LOW_08] = low == 8'h08;
+    decode_flags[LOW_09_TO_0C] = low >= 8'h09 && low <= 8'h0C;
+    decode_flags[LOW_LE_04] = low <= 8'h04;
+    decode_flags[LOW_10_TO_15] = low >= 8'h10 && low < 8'h16;
+    decode_flags[LOW_00] = low == 8'h00;
+    decode_flags[LOW_LE_01] = low <= 8'h01;
+    decode_flags[LOW_09] = low == 8'h09;
+    decode_flags[LOW_02] = low == 8'h02;
+    decode_flags[LOW_05] = low == 8'h05;
+    decode_flags[LOW_0A] = low == 8'h0A;
+    decode_flags[LOW_LT_20] = low < 8'h20;
+    decode_flags[LOW_LT_30] = low < 8'h30;
+    decode_flags[SPY_0001] = spy == 14'h0001;
+    decode_flags[SPY_08_TO_0A] = spy >= 14'h0008 && spy <= 14'h000A;
+    decode_flags[SPY_0000] = spy == 14'h0000;
+    decode_flags[SPY_0002] = spy == 14'h0002;
+    decode_flags[SPY_PLAYBACK] = spy >= 14'h2000 && spy < 14'h3000;
+    decode_flags[SPY_ENTRIES] = spy >= 14'h1000 && spy < 14'h2000;
+    decode_flags[ANGLE_LOW] = address[12:0] < 13'h1400;
+    decode_flags[COMPRESS_LOW] = address[11:0] < 12'h880;
+    decode_flags[SRAM_WINDOW] = address[23:22] != 2'b00;
+    decode_flags[BROADCAST] = address[23:22] == 2'b11;
+  endfunction
+
+  // the page flags are one-hot, so the kinds of the pages are ORed rather than prioritized
+  function automatic logic [2:0] decode_kind(input logic [FLAGS-1:0] flags, input logic write);
+    logic [2:0] control, trim, counter, link, links, slack, buffers, spy, angle, compress, lookup, test, output_page,
+                output_spy, engine, entries, window;
+    control = KIND_ERROR;
+    if (flags[LOW_LE_08] && (!write || flags[LOW_05_TO_07])) control = KIND_LOCAL;
+
+    trim = KIND_ERROR;
+    if (flags[LOW_LT_12] || flags[LOW_20_TO_31])
+      trim = KIND_LOCAL;
+    else if (flags[LOW_3F])
+      trim = write ? KIND_SRAM : KIND_LOCAL;
+
+    counter = KIND_ERROR;
+    if (flags[LOW_LE_06])
+      counter = KIND_LOCAL;
+    else if (flags[LOW_08] || (!write && flags[LOW_09_TO_0C]))
+      counter = KIND_CORE;
+
+    link = flags[LOW_LE_04] ? KIND_LOCAL : KIND_ERROR;
+    links = !write && (flags[LOW_LE_04] || flags[LOW_10_TO_15]) ? KIND_RX : KIND_ERROR;
+    slack = flags[LOW_00] ? KIND_LOCAL : KIND_ERROR;
+
+    buffers = KIND_ERROR;
+    if (flags[LOW_LE_01])
+      buffers = KIND_LOCAL;
+    else if (!write && flags[LOW_LE_06])
+      buffers = KIND_CORE;
+
+    spy = KIND_ERROR;
+    if (flags[SPY_0001] || flags[SPY_08_TO_0A])
+      spy = KIND_LOCAL;
+    else if (LINK_SPY && (flags[SPY_0000] || flags[SPY_PLAYBACK] || (!write && (flags[SPY_0002] || flags[SPY_ENTRIES]))))
+      spy = KIND_RX;
+
+    angle = TRACK_FINDER && write && flags[ANGLE_LOW] ? KIND_CORE : KIND_ERROR;
+    compress = TRACK_FINDER && write && flags[COMPRESS_LOW] ? KIND_CORE : KIND_ERROR;
+
+    lookup = KIND_ERROR;
+    if (flags[LOW_LE_01])
+      lookup = write ? KIND_SRAM : KIND_LOCAL;
+    else if (!write && flags[LOW_LE_04])
+      lookup = KIND_CORE;
+    else if (SRAM_REGISTERS && !write && flags[LOW_05])
+      lookup = KIND_SRAM;
+
+    test = SRAM_REGISTERS && !write && flags[LOW_LE_06] ? KIND_SRAM : KIND_ERROR;
+
+    output_page = KIND_ERROR;
+    if (flags[LOW_LE_01] || flags[LOW_09])
+      output_page = KIND_LOCAL;
+    else if (!write && flags[LOW_02])
+      output_page = KIND_TX;
+    else if (OUTPUT_SPY && (flags[LOW_08] || (!write && flags[LOW_0A])))
+      output_page = KIND_CORE;
+
+    output_spy = OUTPUT_SPY && !write ? KIND_CORE : KIND_ERROR;
+
+    engine = KIND_ERROR;
+    if (flags[LOW_LT_20])
+      engine = KIND_ENGINE;
+    else if (flags[LOW_LT_30])
+      engine = KIND_MDIO;
+
+    entries = KIND_ENGINE;
+    window = SRAM_REGISTERS && flags[SRAM_WINDOW] && (write || !flags[BROADCAST]) ? KIND_SRAM : KIND_ERROR;
+
+    decode_kind = ({3{flags[PAGE_CONTROL]}} & control) | ({3{flags[PAGE_TRIM]}} & trim) |
+                  ({3{flags[PAGE_COUNTER]}} & counter) | ({3{flags[PAGE_LINK]}} & link) |
+                  ({3{flags[PAGE_LINKS]}} & links) | ({3{flags[PAGE_SLACK]}} & slack) |
+                  ({3{flags[PAGE_BUFFERS]}} & buffers) | ({3{flags[PAGE_SPY]}} & spy) |
+                  ({3{flags[PAGE_ANGLE]}} & angle) | ({3{flags[PAGE_COMPRESS]}} & compress) |
+                  ({3{flags[PAGE_LOOKUP]}} & lookup) | ({3{flags[PAGE_TEST]}} & test) |
+                  ({3{flags[PAGE_OUTPUT]}} & output_page) | ({3{flags[PAGE_OUT_SPY]}} & output_spy) |
+                  ({3{flags[PAGE_ENGINE]}} & engine) | ({3{flags[PAGE_ENTRIES]}} & entries) |
+                  ({3{flags[PAGE_ENTRIES:PAGE_CONTROL] == '0}} & window);
   endfunction
 
   // status bits of the sram and tx marker domains
@@ -220,13 +329,52 @@ module register_bus
   );
 
   // access sequence
-  typedef enum logic [1:0] {
+  // The address is decoded in one cycle and the local read word is gathered in the next,
+  // both from the held address, so that neither path reaches bus_read_data in one cycle.
+  typedef enum logic [2:0] {
     IDLE,
+    DECODE,
+    GATHER,
     DISPATCH,
-    WAIT
+    WAIT,
+    RESET_WAIT
   } state_t;
 
   localparam int TIMER_BITS = $clog2(TIMEOUT_CYCLES + 1);
+
+  // local registers
+  localparam int SEL_ID               = 0;
+  localparam int SEL_VERSION          = 1;
+  localparam int SEL_BOARD            = 2;
+  localparam int SEL_STATUS           = 3;
+  localparam int SEL_SEQUENCER        = 4;
+  localparam int SEL_RECOVERY         = 5;
+  localparam int SEL_ERROR            = 6;
+  localparam int SEL_HOLD             = 7;
+  localparam int SEL_BRIDGE           = 8;
+  localparam int SEL_TRIM_A           = 9;
+  localparam int SEL_TRIM_B           = 10;
+  localparam int SEL_BC0              = 11;
+  localparam int SEL_READ_OFFSET      = 12;
+  localparam int SEL_ARRIVAL          = 13;
+  localparam int SEL_PROBE            = 14;
+  localparam int SEL_UI               = 15;
+  localparam int SEL_CRC              = 16;
+  localparam int SEL_CROSSING         = 17;
+  localparam int SEL_LOCK_FRAMES      = 18;
+  localparam int SEL_MARGIN           = 19;
+  localparam int SEL_SLACK_LOW        = 20;
+  localparam int SEL_SLACK_HIGH       = 21;
+  localparam int SEL_MODE             = 22;
+  localparam int SEL_TABLE_VALID      = 23;
+  localparam int SEL_LATENCY          = 24;
+  localparam int SEL_FORCE            = 25;
+  localparam int SEL_OUTPUT_SPY       = 26;
+  localparam int SEL_SPY_START        = 27;
+  localparam int SEL_PLAYBACK_ENABLE  = 28;
+  localparam int SEL_PLAYBACK_START   = 29;
+  localparam int SEL_PLAYBACK_COUNT   = 30;
+  localparam int SELECTS              = 31;
 
   state_t                state;
   logic [2:0]            kind;
@@ -234,7 +382,12 @@ module register_bus
   logic                  write_q;
   logic [31:0]           data_q;
   logic [TIMER_BITS-1:0] target_timer;
+  logic [SELECTS-1:0]    select;
+  logic [SELECTS-1:0]    select_q;
+  logic [FLAGS-1:0]      flags_q;
+  logic                  lookup_status_q;
   logic [31:0]           local_data;
+  logic [31:0]           local_data_q;
   logic                  local_write;
   logic [3:0]            bridge_request;
   logic [3:0]            bridge_done;
@@ -245,6 +398,29 @@ module register_bus
   logic [3:0]            bridge_accepting;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]            bridge_timeout;
+
+  // target in flight, one-hot
+  localparam int TARGET_ENGINE = 4;
+  localparam int TARGET_MDIO   = 5;
+
+  logic [5:0]            target_q;
+  logic                  timer_end;
+  logic                  answered;
+  logic [31:0]           answer_data;
+  logic                  answer_error;
+  logic [2:0]            answer_domain;
+  logic [3:0]            bridge_failed;
+  logic                  timed_out;
+  logic [3:0]            domain_in_reset;
+
+  // the reset is seen about four cycles after the timeout, the limit only guards the answer
+  localparam int RESET_WAIT_CYCLES = 15;
+
+  sync_bits #(.WIDTH(4)) domain_reset_sync (
+    .clk,
+    .in (domain_rst),
+    .out(domain_in_reset)
+  );
 
   // link index of the per-link blocks
   logic [2:0] status_link;
@@ -262,7 +438,12 @@ module register_bus
       address_q <= '0;
       write_q <= 1'b0;
       data_q <= '0;
+      select_q <= '0;
+      flags_q <= '0;
+      lookup_status_q <= 1'b0;
       target_timer <= '0;
+      timer_end <= 1'b0;
+      target_q <= '0;
       bus_done <= 1'b0;
       bus_read_data <= '0;
       bus_error <= 1'b0;
@@ -279,35 +460,51 @@ module register_bus
       case (state)
         IDLE: begin
           if (bus_request) begin
-            state <= DISPATCH;
-            kind <= decode(bus_address, bus_write);
+            state <= DECODE;
             address_q <= bus_address;
             write_q <= bus_write;
             data_q <= bus_write_data;
           end
         end
 
+        DECODE: begin
+          state <= GATHER;
+          flags_q <= decode_flags(address_q);
+          select_q <= select;
+          lookup_status_q <= address_q == 24'h120002;
+        end
+
+        GATHER: begin
+          state <= DISPATCH;
+          kind <= decode_kind(flags_q, write_q);
+        end
+
         DISPATCH: begin
           target_timer <= '0;
+          timer_end <= 1'b0;
+          target_q <= '0;
           case (kind)
             KIND_LOCAL: begin
               state <= IDLE;
               bus_done <= 1'b1;
-              bus_read_data <= write_q ? 32'd0 : local_data;
+              bus_read_data <= write_q ? 32'd0 : local_data_q;
               bus_error <= 1'b0;
               bus_domain <= '0;
             end
             KIND_ENGINE: begin
               state <= WAIT;
               engine_target_valid <= 1'b1;
+              target_q[TARGET_ENGINE] <= 1'b1;
             end
             KIND_MDIO: begin
               state <= WAIT;
               mdio_target_valid <= 1'b1;
+              target_q[TARGET_MDIO] <= 1'b1;
             end
             KIND_CORE, KIND_SRAM, KIND_RX, KIND_TX: begin
               state <= WAIT;
               bridge_request[kind[1:0]] <= 1'b1;
+              target_q[{1'b0, kind[1:0]}] <= 1'b1;
             end
             default: begin
               state <= IDLE;
@@ -322,37 +519,63 @@ module register_bus
         // control-domain targets answer within the bridge time, or end as not built
         WAIT: begin
           target_timer <= target_timer + 1'b1;
-          if (kind == KIND_ENGINE || kind == KIND_MDIO) begin
-            if ((kind == KIND_ENGINE && engine_target_ready) || (kind == KIND_MDIO && mdio_target_ready)) begin
-              state <= IDLE;
-              bus_done <= 1'b1;
-              bus_read_data <= kind == KIND_ENGINE ? engine_target_read_data : mdio_target_read_data;
-              bus_error <= kind == KIND_ENGINE ? engine_target_error : mdio_target_error;
-              bus_domain <= '0;
-            end else if (target_timer == TIMER_BITS'(TIMEOUT_CYCLES)) begin
-              state <= IDLE;
-              bus_done <= 1'b1;
-              bus_read_data <= '0;
-              bus_error <= 1'b1;
-              bus_domain <= '0;
-            end
-          end else if (bridge_done[kind[1:0]]) begin
+          timer_end <= target_timer == TIMER_BITS'(TIMEOUT_CYCLES - 1);
+          if (answered && timed_out) begin
+            state <= RESET_WAIT;
+            target_timer <= '0;
+            bus_domain <= answer_domain;
+          end else if (answered || (timer_end && (target_q[TARGET_ENGINE] || target_q[TARGET_MDIO]))) begin
             state <= IDLE;
             bus_done <= 1'b1;
-            bus_read_data <= bridge_read_data[kind[1:0]];
-            bus_error <= bridge_error[kind[1:0]];
-            bus_domain <= bridge_error[kind[1:0]] ? 3'(kind[1:0]) + 3'd2 : 3'd0;
-            // bits of output_status and lookup_status that are not kept in their bridge's domain
-            if (kind == KIND_TX && !bridge_error[3])
-              bus_read_data <= bridge_read_data[3] | {16'd0, launch_attempts, 3'd0, publish_error_sync, 3'd0, launch_ok};
-            if (kind == KIND_CORE && !bridge_error[0] && address_q == 24'h120002)
-              bus_read_data <= bridge_read_data[0] | {23'd0, lookup_sram_sync[5:2], lookup_sram_sync[1:0], 3'd0};
+            bus_read_data <= answered ? answer_data : '0;
+            bus_error <= !answered || answer_error;
+            bus_domain <= answered ? answer_domain : '0;
+          end
+        end
+
+        // a timed-out access is answered once its domain is seen in reset, so that it cannot run after the answer
+        RESET_WAIT: begin
+          target_timer <= target_timer + 1'b1;
+          if (|(target_q[3:0] & domain_in_reset) || target_timer == TIMER_BITS'(RESET_WAIT_CYCLES)) begin
+            state <= IDLE;
+            bus_done <= 1'b1;
+            bus_read_data <= '0;
+            bus_error <= 1'b1;
           end
         end
 
         default: state <= IDLE;
       endcase
     end
+  end
+
+  // answer of the target in flight
+  // bits of output_status and lookup_status that are not kept in their bridge's domain are added here
+  assign answered = |(target_q & {mdio_target_ready, engine_target_ready, bridge_done});
+  assign answer_error = |(target_q & {mdio_target_error, engine_target_error, bridge_error});
+  assign bridge_failed = target_q[3:0] & bridge_error;
+  assign timed_out = |(target_q[3:0] & bridge_timeout);
+  assign answer_domain = {bridge_failed[2] || bridge_failed[3], bridge_failed[0] || bridge_failed[1],
+                          bridge_failed[1] || bridge_failed[3]};
+
+  always_comb begin
+    answer_data = '0;
+    if (target_q[TARGET_ENGINE])
+      answer_data |= engine_target_read_data;
+    if (target_q[TARGET_MDIO])
+      answer_data |= mdio_target_read_data;
+    if (target_q[0])
+      answer_data |= bridge_read_data[0];
+    if (target_q[0] && !bridge_error[0] && lookup_status_q)
+      answer_data |= {23'd0, lookup_sram_sync[5:2], lookup_sram_sync[1:0], 3'd0};
+    if (target_q[1])
+      answer_data |= bridge_read_data[1];
+    if (target_q[2])
+      answer_data |= bridge_read_data[2];
+    if (target_q[3])
+      answer_data |= bridge_read_data[3];
+    if (target_q[3] && !bridge_error[3])
+      answer_data |= {16'd0, launch_attempts, 3'd0, publish_error_sync, 3'd0, launch_ok};
   end
 
   assign engine_target_write = write_q;
@@ -404,8 +627,7 @@ module register_bus
   // mode and table_valid change only when the sram side has taken the write
   logic sram_side_taken;
 
-  assign sram_side_taken = state == WAIT && kind == KIND_SRAM && bridge_done[1] && !bridge_error[1] && write_q &&
-                           address_q[23:8] == 16'h1200;
+  assign sram_side_taken = state == WAIT && target_q[1] && bridge_done[1] && !bridge_error[1] && write_q;
 
   // causes, sticky until written with 1
   logic        lookup_fault_sync;
@@ -432,9 +654,9 @@ module register_bus
       recovery_cause <= '0;
       error_cause <= '0;
     end else begin
-      recovery_cause <= (local_write && address_q == 24'h000005 ? recovery_cause & ~data_q[2:0] : recovery_cause) |
+      recovery_cause <= (local_write && select_q[SEL_RECOVERY] ? recovery_cause & ~data_q[2:0] : recovery_cause) |
                         (recovery ? {clock_present && !lock_lost, lock_lost, !clock_present} : 3'd0);
-      error_cause <= (local_write && address_q == 24'h000006 ? error_cause & ~data_q[15:0] : error_cause) |
+      error_cause <= (local_write && select_q[SEL_ERROR] ? error_cause & ~data_q[15:0] : error_cause) |
                      error_events;
     end
   end
@@ -442,21 +664,48 @@ module register_bus
   // domain holds, the rgmii rx hold ends by itself
   localparam int PULSE_BITS = $clog2(HOLD_PULSE_CYCLES + 1);
 
+  logic [6:0]            hold_register;
   logic [PULSE_BITS-1:0] hold_time;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      domain_hold <= '0;
+      hold_register <= '0;
       hold_time <= '0;
-    end else if (local_write && address_q == 24'h000007) begin
-      domain_hold <= data_q[6:0];
+    end else if (local_write && select_q[SEL_HOLD]) begin
+      hold_register <= data_q[6:0];
       hold_time <= '0;
-    end else if (domain_hold[6]) begin
+    end else if (hold_register[6]) begin
       hold_time <= hold_time + 1'b1;
       if (hold_time == PULSE_BITS'(HOLD_PULSE_CYCLES - 1))
-        domain_hold[6] <= 1'b0;
+        hold_register[6] <= 1'b0;
     end
   end
+
+  // reset of a domain after its bridge timed out
+  // The reset is asserted at once, so that it clears a request already in the target half's
+  // synchronizer even with the domain's clock stopped. It is released by the sequencer's
+  // synchronizer only when that clock runs, and the bridge refuses until it has seen that.
+  logic [3:0]                 timeout_hold;
+  logic [3:0][PULSE_BITS-1:0] timeout_time;
+
+  for (genvar index = 0; index < 4; index++) begin : g_timeout_hold
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        timeout_hold[index] <= 1'b0;
+        timeout_time[index] <= '0;
+      end else if (bridge_timeout[index]) begin
+        timeout_hold[index] <= 1'b1;
+        timeout_time[index] <= '0;
+      end else if (timeout_hold[index]) begin
+        timeout_time[index] <= timeout_time[index] + 1'b1;
+        if (timeout_time[index] == PULSE_BITS'(HOLD_PULSE_CYCLES - 1))
+          timeout_hold[index] <= 1'b0;
+      end
+    end
+  end
+
+  // the sequencer registers the holds before its reset synchronizers
+  assign domain_hold = hold_register | {1'b0, timeout_hold, 2'b00};
 
   // configuration registers
   // The calibration results are copied when their toggle has passed the synchronizer,
@@ -503,58 +752,133 @@ module register_bus
       end
 
       // a memory test or calibration overwrites the table
-      if (sram_side_taken && address_q[7:0] == 8'h00) begin
+      if (sram_side_taken && select_q[SEL_MODE]) begin
         cfg_mode <= data_q[1:0];
         if (data_q[1])
           cfg_table_valid <= 1'b0;
       end
-      if (sram_side_taken && address_q[7:0] == 8'h01)
+      if (sram_side_taken && select_q[SEL_TABLE_VALID])
         cfg_table_valid <= data_q[0];
 
       if (local_write) begin
-        casez (address_q)
-          24'h000100, 24'h000101, 24'h000102, 24'h000103, 24'h000104, 24'h000105, 24'h000106, 24'h000107,
-          24'h000108, 24'h000109, 24'h00010A, 24'h00010B, 24'h00010C, 24'h00010D, 24'h00010E, 24'h00010F,
-          24'h000110, 24'h000111:
-            cfg_trim_a[address_q[4:0]] <= data_q[6:0];
-          24'h000120, 24'h000121, 24'h000122, 24'h000123, 24'h000124, 24'h000125, 24'h000126, 24'h000127,
-          24'h000128, 24'h000129, 24'h00012A, 24'h00012B, 24'h00012C, 24'h00012D, 24'h00012E, 24'h00012F,
-          24'h000130, 24'h000131:
-            cfg_trim_b[address_q[4:0]] <= data_q[6:0];
-          24'h010000: cfg_bc0_preset <= data_q[11:0];
-          24'h010001: cfg_read_offset <= data_q[6:0];
-          24'h010002, 24'h010003, 24'h010004, 24'h010005, 24'h010006:
-            cfg_arrival_offset[address_q[2:0] - 3'd2] <= data_q[6:0];
-          24'h020000: cfg_probe_taps <= data_q[4:0];
-          24'h020001: cfg_ui_taps <= data_q[6:0];
-          24'h020002: cfg_crc_error_limit <= data_q[3:0];
-          24'h020003: cfg_crossing_error_limit <= data_q[3:0];
-          24'h020004: cfg_lock_frames <= data_q[3:0];
-          24'h030000: cfg_slack_margin <= data_q[2:0];
-          24'h0301?0, 24'h0302?0, 24'h0303?0, 24'h0304?0, 24'h0305?0:
-            if (address_q[7:0] == 8'h00) cfg_slack_low[status_link] <= data_q[5:0];
-          24'h0301?1, 24'h0302?1, 24'h0303?1, 24'h0304?1, 24'h0305?1:
-            if (address_q[7:0] == 8'h01) cfg_slack_high[status_link] <= data_q[5:0];
-          24'h130000: cfg_latency <= data_q[11:0];
-          24'h130001: cfg_force_training <= data_q[0];
-          24'h130009: cfg_output_spy_start <= data_q[11:0];
-          default: begin
-            if (address_q[23:18] == 6'b000001) begin
-              case (address_q[13:0])
-                14'h0001: cfg_spy_start[spy_link] <= data_q[11:0];
-                14'h0008: cfg_playback_enable[spy_link] <= data_q[0];
-                14'h0009: cfg_playback_start[spy_link] <= data_q[11:0];
-                14'h000A: cfg_playback_count[spy_link] <= data_q[10:0];
-                default: ;
-              endcase
-            end
-          end
-        endcase
+        if (select_q[SEL_TRIM_A])
+          cfg_trim_a[address_q[4:0]] <= data_q[6:0];
+        if (select_q[SEL_TRIM_B])
+          cfg_trim_b[address_q[4:0]] <= data_q[6:0];
+        if (select_q[SEL_BC0])
+          cfg_bc0_preset <= data_q[11:0];
+        if (select_q[SEL_READ_OFFSET])
+          cfg_read_offset <= data_q[6:0];
+        if (select_q[SEL_ARRIVAL])
+          cfg_arrival_offset[address_q[2:0] - 3'd2] <= data_q[6:0];
+        if (select_q[SEL_PROBE])
+          cfg_probe_taps <= data_q[4:0];
+        if (select_q[SEL_UI])
+          cfg_ui_taps <= data_q[6:0];
+        if (select_q[SEL_CRC])
+          cfg_crc_error_limit <= data_q[3:0];
+        if (select_q[SEL_CROSSING])
+          cfg_crossing_error_limit <= data_q[3:0];
+        if (select_q[SEL_LOCK_FRAMES])
+          cfg_lock_frames <= data_q[3:0];
+        if (select_q[SEL_MARGIN])
+          cfg_slack_margin <= data_q[2:0];
+        if (select_q[SEL_SLACK_LOW])
+          cfg_slack_low[status_link] <= data_q[5:0];
+        if (select_q[SEL_SLACK_HIGH])
+          cfg_slack_high[status_link] <= data_q[5:0];
+        if (select_q[SEL_LATENCY])
+          cfg_latency <= data_q[11:0];
+        if (select_q[SEL_FORCE])
+          cfg_force_training <= data_q[0];
+        if (select_q[SEL_OUTPUT_SPY])
+          cfg_output_spy_start <= data_q[11:0];
+        if (select_q[SEL_SPY_START])
+          cfg_spy_start[spy_link] <= data_q[11:0];
+        if (select_q[SEL_PLAYBACK_ENABLE])
+          cfg_playback_enable[spy_link] <= data_q[0];
+        if (select_q[SEL_PLAYBACK_START])
+          cfg_playback_start[spy_link] <= data_q[11:0];
+        if (select_q[SEL_PLAYBACK_COUNT])
+          cfg_playback_count[spy_link] <= data_q[10:0];
       end
     end
   end
 
-  // local reads
+  // local register selects, from the held address
+  always_comb begin
+    select = '0;
+    casez (address_q)
+      24'h000000: select[SEL_ID] = 1'b1;
+      24'h000001: select[SEL_VERSION] = 1'b1;
+      24'h000002: select[SEL_BOARD] = 1'b1;
+      24'h000003: select[SEL_STATUS] = 1'b1;
+      24'h000004: select[SEL_SEQUENCER] = 1'b1;
+      24'h000005: select[SEL_RECOVERY] = 1'b1;
+      24'h000006: select[SEL_ERROR] = 1'b1;
+      24'h000007: select[SEL_HOLD] = 1'b1;
+      24'h000008: select[SEL_BRIDGE] = 1'b1;
+      24'h0001??: begin
+        if (address_q[7:0] < 8'h12)
+          select[SEL_TRIM_A] = 1'b1;
+        else if (address_q[7:5] == 3'b001 && address_q[4:0] < 5'd18)
+          select[SEL_TRIM_B] = 1'b1;
+      end
+      24'h010000: select[SEL_BC0] = 1'b1;
+      24'h010001: select[SEL_READ_OFFSET] = 1'b1;
+      24'h010002, 24'h010003, 24'h010004, 24'h010005, 24'h010006: select[SEL_ARRIVAL] = 1'b1;
+      24'h020000: select[SEL_PROBE] = 1'b1;
+      24'h020001: select[SEL_UI] = 1'b1;
+      24'h020002: select[SEL_CRC] = 1'b1;
+      24'h020003: select[SEL_CROSSING] = 1'b1;
+      24'h020004: select[SEL_LOCK_FRAMES] = 1'b1;
+      24'h030000: select[SEL_MARGIN] = 1'b1;
+      24'h0301??, 24'h0302??, 24'h0303??, 24'h0304??, 24'h0305??: begin
+        if (address_q[7:0] == 8'h00)
+          select[SEL_SLACK_LOW] = 1'b1;
+        else if (address_q[7:0] == 8'h01)
+          select[SEL_SLACK_HIGH] = 1'b1;
+      end
+      24'h120000: select[SEL_MODE] = 1'b1;
+      24'h120001: select[SEL_TABLE_VALID] = 1'b1;
+      24'h130000: select[SEL_LATENCY] = 1'b1;
+      24'h130001: select[SEL_FORCE] = 1'b1;
+      24'h130009: select[SEL_OUTPUT_SPY] = 1'b1;
+      default: begin
+        if (address_q[23:18] == 6'b000001) begin
+          case (address_q[13:0])
+            14'h0001: select[SEL_SPY_START] = 1'b1;
+            14'h0008: select[SEL_PLAYBACK_ENABLE] = 1'b1;
+            14'h0009: select[SEL_PLAYBACK_START] = 1'b1;
+            14'h000A: select[SEL_PLAYBACK_COUNT] = 1'b1;
+            default: ;
+          endcase
+        end
+      end
+    endcase
+  end
+
+  // indexed words, taken in the decode cycle
+  logic [6:0]  trim_word;
+  logic [6:0]  arrival_word;
+  logic [5:0]  slack_word;
+  logic [11:0] link_word;
+
+  always_ff @(posedge clk) begin
+    if (state == DECODE) begin
+      trim_word <= address_q[5] ? cfg_trim_b[address_q[4:0]] : cfg_trim_a[address_q[4:0]];
+      arrival_word <= cfg_arrival_offset[address_q[2:0] - 3'd2];
+      slack_word <= address_q[0] ? cfg_slack_high[status_link] : cfg_slack_low[status_link];
+      case (address_q[3:0])
+        4'h1: link_word <= cfg_spy_start[spy_link];
+        4'h8: link_word <= {11'd0, cfg_playback_enable[spy_link]};
+        4'hA: link_word <= {1'b0, cfg_playback_count[spy_link]};
+        default: link_word <= cfg_playback_start[spy_link];
+      endcase
+    end
+  end
+
+  // local read word, gathered in the cycle after the decode
   logic [31:0] sequencer_word;
   logic [31:0] bridge_word;
 
@@ -564,55 +888,39 @@ module register_bus
 
   always_comb begin
     local_data = '0;
-    casez (address_q)
-      24'h000000: local_data = ID;
-      24'h000001: local_data = MAP_VERSION;
-      24'h000002: local_data = {28'd0, board_addr};
-      24'h000003: local_data = {11'd0, busy_causes, 4'd0, status_pins};
-      24'h000004: local_data = sequencer_word;
-      24'h000005: local_data = {29'd0, recovery_cause};
-      24'h000006: local_data = {16'd0, error_cause};
-      24'h000007: local_data = {25'd0, domain_hold};
-      24'h000008: local_data = bridge_word;
-      24'h0001??: begin
-        if (address_q[7:0] < 8'h12)
-          local_data = {25'd0, cfg_trim_a[address_q[4:0]]};
-        else if (address_q[7:5] == 3'b001 && address_q[4:0] < 5'd18)
-          local_data = {25'd0, cfg_trim_b[address_q[4:0]]};
-      end
-      24'h010000: local_data = {20'd0, cfg_bc0_preset};
-      24'h010001: local_data = {25'd0, cfg_read_offset};
-      24'h010002, 24'h010003, 24'h010004, 24'h010005, 24'h010006:
-        local_data = {25'd0, cfg_arrival_offset[address_q[2:0] - 3'd2]};
-      24'h020000: local_data = {27'd0, cfg_probe_taps};
-      24'h020001: local_data = {25'd0, cfg_ui_taps};
-      24'h020002: local_data = {28'd0, cfg_crc_error_limit};
-      24'h020003: local_data = {28'd0, cfg_crossing_error_limit};
-      24'h020004: local_data = {28'd0, cfg_lock_frames};
-      24'h030000: local_data = {29'd0, cfg_slack_margin};
-      24'h0301??, 24'h0302??, 24'h0303??, 24'h0304??, 24'h0305??: begin
-        if (address_q[7:0] == 8'h00)
-          local_data = {26'd0, cfg_slack_low[status_link]};
-        else if (address_q[7:0] == 8'h01)
-          local_data = {26'd0, cfg_slack_high[status_link]};
-      end
-      24'h120000: local_data = {30'd0, cfg_mode};
-      24'h120001: local_data = {31'd0, cfg_table_valid};
-      24'h130000: local_data = {20'd0, cfg_latency};
-      24'h130001: local_data = {31'd0, cfg_force_training};
-      24'h130009: local_data = {20'd0, cfg_output_spy_start};
-      default: begin
-        if (address_q[23:18] == 6'b000001) begin
-          case (address_q[13:0])
-            14'h0001: local_data = {20'd0, cfg_spy_start[spy_link]};
-            14'h0008: local_data = {31'd0, cfg_playback_enable[spy_link]};
-            14'h0009: local_data = {20'd0, cfg_playback_start[spy_link]};
-            14'h000A: local_data = {21'd0, cfg_playback_count[spy_link]};
-            default: ;
-          endcase
-        end
-      end
-    endcase
+    if (select_q[SEL_ID])              local_data |= ID;
+    if (select_q[SEL_VERSION])         local_data |= MAP_VERSION;
+    if (select_q[SEL_BOARD])           local_data |= {28'd0, board_addr};
+    if (select_q[SEL_STATUS])          local_data |= {11'd0, busy_causes, 4'd0, status_pins};
+    if (select_q[SEL_SEQUENCER])       local_data |= sequencer_word;
+    if (select_q[SEL_RECOVERY])        local_data |= {29'd0, recovery_cause};
+    if (select_q[SEL_ERROR])           local_data |= {16'd0, error_cause};
+    if (select_q[SEL_HOLD])            local_data |= {25'd0, hold_register};
+    if (select_q[SEL_BRIDGE])          local_data |= bridge_word;
+    if (select_q[SEL_TRIM_A] || select_q[SEL_TRIM_B])
+                                       local_data |= {25'd0, trim_word};
+    if (select_q[SEL_BC0])             local_data |= {20'd0, cfg_bc0_preset};
+    if (select_q[SEL_READ_OFFSET])     local_data |= {25'd0, cfg_read_offset};
+    if (select_q[SEL_ARRIVAL])         local_data |= {25'd0, arrival_word};
+    if (select_q[SEL_PROBE])           local_data |= {27'd0, cfg_probe_taps};
+    if (select_q[SEL_UI])              local_data |= {25'd0, cfg_ui_taps};
+    if (select_q[SEL_CRC])             local_data |= {28'd0, cfg_crc_error_limit};
+    if (select_q[SEL_CROSSING])        local_data |= {28'd0, cfg_crossing_error_limit};
+    if (select_q[SEL_LOCK_FRAMES])     local_data |= {28'd0, cfg_lock_frames};
+    if (select_q[SEL_MARGIN])          local_data |= {29'd0, cfg_slack_margin};
+    if (select_q[SEL_SLACK_LOW] || select_q[SEL_SLACK_HIGH])
+                                       local_data |= {26'd0, slack_word};
+    if (select_q[SEL_MODE])            local_data |= {30'd0, cfg_mode};
+    if (select_q[SEL_TABLE_VALID])     local_data |= {31'd0, cfg_table_valid};
+    if (select_q[SEL_LATENCY])         local_data |= {20'd0, cfg_latency};
+    if (select_q[SEL_FORCE])           local_data |= {31'd0, cfg_force_training};
+    if (select_q[SEL_OUTPUT_SPY])      local_data |= {20'd0, cfg_output_spy_start};
+    if (select_q[SEL_SPY_START] || select_q[SEL_PLAYBACK_ENABLE] || select_q[SEL_PLAYBACK_START] ||
+        select_q[SEL_PLAYBACK_COUNT])
+      local_data |= {20'd0, link_word};
   end
+
+  always_ff @(posedge clk)
+    local_data_q <= local_data;
 
 endmodule

@@ -2,7 +2,7 @@ module stub_converter
   import tf_pkg::*;
 #(
   parameter int    LINK      = 0,
-  parameter string TABLE_DIR = "rtl/tables",
+  parameter TABLE_DIR = "rtl/tables",
   parameter int    COPIES    = 1
 ) (
   input  logic                          clk,

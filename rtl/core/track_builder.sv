@@ -1,7 +1,7 @@
 module track_builder
   import tf_pkg::*;
 #(
-  parameter string TABLE_DIR = "rtl/tables"
+  parameter TABLE_DIR = "rtl/tables"
 ) (
   input  logic        clk,
   input  logic        rst,

@@ -277,6 +277,7 @@ module link_tx
 
   // entry for the launch crossing
   logic [SLOT_BITS-1:0]      read_slot;
+  tag_t                      read_tag;
   logic [ENTRY_BITS-1:0]     entry;
   logic                      entry_changed;
   logic                      entry_written;
@@ -293,8 +294,9 @@ module link_tx
   // lap, and a late read leaves nothing behind that could fall out of step.
   assign read_slot     = launch_bx[SLOT_BITS-1:0];
   assign entry         = buffer[read_slot];
-  assign entry_changed = tag_sync2[read_slot] != tag_seen[read_slot];
-  assign entry_written = entry_changed && tag_sync2[read_slot][1:0] == gray(launch_bx[SLOT_BITS+1 -: 2]);
+  assign read_tag      = tag_sync2[read_slot];
+  assign entry_changed = read_tag != tag_seen[read_slot];
+  assign entry_written = entry_changed && read_tag[1:0] == gray(launch_bx[SLOT_BITS+1 -: 2]);
   assign entry_current = entry[ENTRY_BITS-1 -: 4] == launch_bx[11:8] &&
                          entry[OUT_FRAME_BITS-1 -: 8] == launch_bx[7:0];
   assign gap           = launch_bx >= 12'(GAP_FIRST);

@@ -131,6 +131,23 @@ module rx_frontend
   /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar link = 0; link < NUM_LINKS; link++) begin : links
+    // configuration levels taken into this domain by a register of each link's own, so that
+    // the crossing from the control domain is a plain route to a flip-flop beside the link
+    logic [4:0] probe_taps_q;
+    logic [6:0] ui_taps_q;
+    logic [3:0] crc_error_limit_q;
+    logic [3:0] crossing_error_limit_q;
+    logic [3:0] lock_frames_q;
+
+    (* keep *)
+    always_ff @(posedge rx_word_clk) begin
+      probe_taps_q <= probe_taps;
+      ui_taps_q <= ui_taps;
+      crc_error_limit_q <= crc_error_limit;
+      crossing_error_limit_q <= crossing_error_limit;
+      lock_frames_q <= lock_frames;
+    end
+
     link_rx receiver (
       .clk                  (rx_word_clk),
       .rst                  (rx_rst),
@@ -140,11 +157,11 @@ module rx_frontend
       .delay_direction      (delay_direction[link * IN_PAIRS +: IN_PAIRS]),
       .gap_window           (gap_window[link]),
       .bx_valid,
-      .probe_taps,
-      .ui_taps,
-      .crc_error_limit,
-      .crossing_error_limit,
-      .lock_frames,
+      .probe_taps           (probe_taps_q),
+      .ui_taps              (ui_taps_q),
+      .crc_error_limit      (crc_error_limit_q),
+      .crossing_error_limit (crossing_error_limit_q),
+      .lock_frames          (lock_frames_q),
       .wr_en                (wr_en[link]),
       .wr_crossing          (wr_crossing[link]),
       .wr_error             (wr_error[link]),

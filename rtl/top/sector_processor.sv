@@ -2,7 +2,7 @@ module sector_processor
   import tf_pkg::*;
 #(
   parameter int    NUM_PATTERNS = 10,
-  parameter string TABLE_DIR    = "rtl/tables",
+  parameter        TABLE_DIR    = "rtl/tables",
 
   // 0 leaves out the track finder, for the bring-up image
   parameter bit    TRACK_FINDER = 1'b1,
@@ -685,19 +685,12 @@ module sector_processor
   always_ff @(posedge core_clk)
     partial_delay <= {partial_delay[LOOKUP_CYCLES-2:0], partial};
 
-  always_comb begin
-    for (int track = 0; track < NUM_TRACKS; track++) begin
-      tracks[track] = '0;
-      if (partial_delay[LOOKUP_CYCLES-1][track].valid)
-        tracks[track] = '{
-          valid:   1'b1,
-          charge:  pt_words[track].charge,
-          quality: pt_words[track].quality,
-          pt:      pt_words[track].pt,
-          phi:     partial_delay[LOOKUP_CYCLES-1][track].phi,
-          theta:   partial_delay[LOOKUP_CYCLES-1][track].theta
-        };
-    end
+  // fields in the order of track_t
+  for (genvar track = 0; track < NUM_TRACKS; track++) begin : g_merge
+    assign tracks[track] = partial_delay[LOOKUP_CYCLES-1][track].valid ?
+                           {1'b1, pt_words[track].charge, pt_words[track].quality, pt_words[track].pt,
+                            partial_delay[LOOKUP_CYCLES-1][track].phi, partial_delay[LOOKUP_CYCLES-1][track].theta} :
+                           '0;
   end
 
   // output link
