@@ -53,11 +53,11 @@ Ports
    * - ``rgmii_txc``, ``rgmii_txd[3:0]``, ``rgmii_tx_ctl``
      - out
      - LVCMOS25, fast
-     - RGMII transmit, clock edge aligned, delayed by the PHY. ``rgmii_txc`` runs at 125 MHz with the data and control low while the MAC is not built
+     - RGMII transmit, clock edge aligned, delayed by the PHY. ``rgmii_txc`` runs at 125 MHz from the control clock (Ethernet unit document)
    * - ``mdc``, ``mdio``
      - out, inout
      - LVCMOS25, ``mdio`` pull-up
-     - PHY management, ``mdc`` low and ``mdio`` released while the MAC is not built
+     - PHY management, clause 22 at 1.95 MHz, ``mdio`` released between frames (Ethernet unit document)
    * - ``phy_reset_n``
      - out
      - LVCMOS25, slow

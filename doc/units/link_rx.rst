@@ -102,7 +102,7 @@ The window edge reaches the link through a synchronizer, and the link writes eve
 Spy and playback ports
 ----------------------
 
-The spy and playback memories are not built. ``link_rx`` drives a spy write port with every crossing word pair, training and gap included, and takes a playback port that is not connected inside.
+The spy and playback memories sit in ``link_spy`` (Spy and playback unit document). ``link_rx`` drives a spy write port with every crossing word pair, training and gap included, and takes a playback port that is not connected inside.
 
 =====================  =====  =========================================================================
 Port                   Dir    Function

@@ -268,4 +268,4 @@ Open points
 * ``bx_counter`` must change on the edge that starts core phase 0, and the marker must rise within 4 ns of the crossing reference, for the crossing number to reach the marker domain with the margins above. Both are assumptions about other units and the PLLs.
 * The placement of the launch sampler uses nextpnr 0.11.1 bel names. Another version may name them differently, and the build then stops with an unknown bel.
 * A slot that receives two writes of the same crossing between two of its reads shows no change and is sent empty.
-* The spy memory is not built. Its port carries each frame as written.
+* The spy memory is ``output_spy`` (Spy and playback unit document), fed by this port with each frame as written.

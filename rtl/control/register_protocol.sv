@@ -842,7 +842,7 @@ module register_protocol (
 
   // engine registers
   // A register of the table is read when the engine leaves the table port free and
-  // answered two cycles later, every other register one cycle after the request.
+  // answered three cycles later, every other register two cycles after the request.
   logic [1:0][31:0] scratch;
   logic [8:0]       offset;
   logic             in_block;
@@ -861,6 +861,16 @@ module register_protocol (
 
   always_ff @(posedge osc_clk)
     register_word <= table_read_data;
+
+  // the request is taken a cycle late, which keeps the fabric's decode out of the paths below; the
+  // address and data are held until the answer
+  logic request_valid;
+
+  always_ff @(posedge osc_clk)
+    if (control_rst)
+      request_valid <= 1'b0;
+    else
+      request_valid <= engine_target_valid;
 
   always_ff @(posedge osc_clk) begin
     if (control_rst) begin
@@ -883,7 +893,7 @@ module register_protocol (
       engine_target_read_data <= register_word_valid ? register_word : register_pending ? register_value : 32'd0;
       register_pending <= 1'b0;
 
-      if (engine_target_valid) begin
+      if (request_valid) begin
         register_address <= offset[8] ? {1'b0, offset[3:0]} : {2'b10, offset[2:0]};
         register_request <= from_table && !register_error;
         register_pending <= !from_table || register_error;

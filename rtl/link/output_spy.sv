@@ -101,28 +101,41 @@ module output_spy
   end
 
   // register port, answered three cycles after the request
+  // The address is held until the answer, so its decode is registered in the cycle after the request
+  // and the capture control sees only flip-flops.
   logic        answering;
   logic [31:0] answer;
   logic        refused;
+  logic        memory_q;
+  logic        control_q;
+  logic        status_q;
+  logic        write_q;
+
+  always_ff @(posedge clk) begin
+    memory_q <= in_memory;
+    control_q <= !in_memory && register == 12'h008;
+    status_q <= !in_memory && register == 12'h00A;
+    write_q <= target_write;
+  end
 
   always_comb begin
     answer = '0;
     refused = 1'b0;
     control_write = 1'b0;
     if (answering) begin
-      if (in_memory) begin
-        refused = target_write;
+      if (memory_q) begin
+        refused = write_q;
         case (entry_word)
           2'd0: answer = spy_held[31:0];
           2'd1: answer = spy_held[63:32];
           2'd2: answer = spy_held[95:64];
           default: answer = {4'd0, spy_held[SPY_BITS-1:96]};
         endcase
-      end else if (register == 12'h008) begin
-        control_write = target_write;
+      end else if (control_q) begin
+        control_write = write_q;
         answer = {30'd0, wait_start, capture_running};
-      end else if (register == 12'h00A) begin
-        refused = target_write;
+      end else if (status_q) begin
+        refused = write_q;
         answer = {5'd0, captured, 13'd0, capture_running && !triggered, capture_done, capture_running};
       end else begin
         refused = 1'b1;
@@ -142,7 +155,7 @@ module output_spy
       answering <= pending;
       target_ready <= answering;
       target_error <= answering && refused;
-      target_read_data <= answering && !target_write && !refused ? answer : '0;
+      target_read_data <= answering && !write_q && !refused ? answer : '0;
     end
   end
 
