@@ -55,7 +55,7 @@ Command        Options
 ``run``        ``--links FILE --out DIR``, optional ``--num-patterns 10|11`` (default 10)
 =============  =====================================================================================
 
-``tfmodel tables --out rtl/tables`` therefore writes the package to ``rtl/pkg/patterns_pkg.sv``. The package always holds all 11 patterns, and ``NUM_PATTERNS`` selects how many of them a matcher uses. It imports ``MAX_PATTERNS`` from ``tf_pkg`` and exports it instead of declaring its own, because two declarations of the name are ambiguous in a module that imports both packages (Yosys with ``read_slang`` rejects that module). ``tf_pkg.sv`` must therefore be compiled before ``patterns_pkg.sv``. Icarus 13 reads no array parameters, packed or unpacked, so the windows and priorities are functions of the pattern and station index rather than arrays. The Pt table file begins with a ``//`` comment line, as the block RAM tables do, so it loads with ``$readmemh``.
+``tfmodel tables --out rtl/tables`` therefore writes the package to ``rtl/pkg/patterns_pkg.sv``. The package always holds all 11 patterns, and ``NUM_PATTERNS`` selects how many of them a matcher uses. It imports ``MAX_PATTERNS`` from ``tf_pkg`` and exports it instead of declaring its own, because two declarations of the name are ambiguous in a module that imports both packages (Yosys with ``read_slang`` rejects that module). ``tf_pkg.sv`` must therefore be compiled before ``patterns_pkg.sv``. Icarus 13 does not accept unpacked array parameters, so the package cannot be read by Icarus. The Pt table file begins with a ``//`` comment line, as the block RAM tables do, so it loads with ``$readmemh``.
 
 Every text file that ``gen`` and ``run`` write begins with a ``#`` comment that repeats the command, without the output folder. ``frames.txt`` has one line per input crossing. The fixed latency L is not applied, so the testbench pairs output frame N + L with line N.
 

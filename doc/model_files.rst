@@ -18,7 +18,7 @@ File                   Words    Digits  Content
 ``comp_t.hex``         128      2       CT, address theta
 =====================  =======  ======  ===========================================
 
-The same command writes the SystemVerilog package ``patterns_pkg`` with the functions ``pat_lo(p, s)`` and ``pat_hi(p, s)`` (window bounds of pattern ``p`` at station ``s``, station 1 at ``s`` = 0) and ``pat_priority(p)`` to ``rtl/pkg/patterns_pkg.sv``. It takes ``MAX_PATTERNS`` from ``tf_pkg``, which must therefore be read first.
+The same command writes the SystemVerilog package ``patterns_pkg`` with ``PAT_LO``, ``PAT_HI`` (signed, ``[MAX_PATTERNS][4]``, station 1 in index 0) and ``PAT_PRI`` to ``rtl/pkg/patterns_pkg.sv``. It takes ``MAX_PATTERNS`` from ``tf_pkg``, which must therefore be read first.
 
 ``tfmodel pttable --out FILE`` writes the 4M-word Pt table (5 hex digits a word, address order, after one ``//`` comment line). It is about 25 MB, so it is generated into ``build/`` and never committed.
 

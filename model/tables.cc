@@ -135,17 +135,16 @@ static bool write_hex(const std::string& file, const std::string& generator,
     return std::fclose(out) == 0;
 }
 
-static std::string sv_values(const int* values, int count) {
-    std::string row;
+static std::string sv_row(const int* values, int count) {
+    std::string row = "'{";
     for (int i = 0; i < count; i++) {
         char field[16];
         std::snprintf(field, sizeof field, "%s%3d", i ? ", " : "", values[i]);
         row += field;
     }
-    return row;
+    return row + "}";
 }
 
-// Icarus 13 reads no array parameters, unpacked or packed, so the tables are functions.
 static bool write_package(const std::string& file) {
     FILE* out = std::fopen(file.c_str(), "w");
     if (!out) {
@@ -159,31 +158,22 @@ static bool write_package(const std::string& file) {
     std::fprintf(out, "  import tf_pkg::MAX_PATTERNS;\n");
     std::fprintf(out, "  export tf_pkg::MAX_PATTERNS;\n\n");
 
-    std::fprintf(out, "  function automatic int station_value(int s, int s0, int s1, int s2, int s3);\n");
-    std::fprintf(out, "    return s == 0 ? s0 : s == 1 ? s1 : s == 2 ? s2 : s3;\n");
-    std::fprintf(out, "  endfunction\n\n");
-
-    const char* names[2] = {"pat_lo", "pat_hi"};
+    const char* names[2] = {"PAT_LO", "PAT_HI"};
     for (int side = 0; side < 2; side++) {
-        std::fprintf(out, "  function automatic int %s(int p, int s);\n", names[side]);
-        std::fprintf(out, "    case (p)\n");
+        std::fprintf(out, "  localparam int %s [MAX_PATTERNS][4] = '{\n", names[side]);
         for (int p = 0; p < MAX_PATTERNS; p++) {
             const int* window = side == 0 ? PATTERNS[p].lo : PATTERNS[p].hi;
-            std::fprintf(out, "      %2d:      return station_value(s, %s);\n", p,
-                         sv_values(window, NUM_STATIONS).c_str());
+            std::fprintf(out, "    %s%s\n", sv_row(window, NUM_STATIONS).c_str(),
+                         p + 1 < MAX_PATTERNS ? "," : "");
         }
-        std::fprintf(out, "      default: return 0;\n");
-        std::fprintf(out, "    endcase\n");
-        std::fprintf(out, "  endfunction\n\n");
+        std::fprintf(out, "  };\n\n");
     }
 
-    std::fprintf(out, "  function automatic int pat_priority(int p);\n");
-    std::fprintf(out, "    case (p)\n");
+    int priorities[MAX_PATTERNS];
     for (int p = 0; p < MAX_PATTERNS; p++)
-        std::fprintf(out, "      %2d:      return %3d;\n", p, PATTERNS[p].priority);
-    std::fprintf(out, "      default: return 0;\n");
-    std::fprintf(out, "    endcase\n");
-    std::fprintf(out, "  endfunction\n\n");
+        priorities[p] = PATTERNS[p].priority;
+    std::fprintf(out, "  localparam int PAT_PRI [MAX_PATTERNS] = %s;\n\n",
+                 sv_row(priorities, MAX_PATTERNS).c_str());
     std::fprintf(out, "endpackage\n");
     return std::fclose(out) == 0;
 }

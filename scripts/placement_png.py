@@ -33,7 +33,11 @@ def unit_of(name):
     name = name.lstrip("\\")
     if "." not in name:
         return "(top)"
-    first = name.split(".", 1)[0]
+    parts = name.split(".")
+    # the track finder sits in one generate block, whose units are told apart one level down
+    if parts[0] == "g_finder" and len(parts) > 2:
+        parts = parts[1:]
+    first = parts[0]
     return first if first.startswith("g_zone") else re.sub(r"\[\d+\]$", "", first)
 
 

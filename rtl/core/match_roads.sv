@@ -25,24 +25,24 @@ module match_roads
   endfunction
 
   function automatic int lo_of(int p, int s);
-    return pat_lo(p, s);
+    return PAT_LO[p][s];
   endfunction
 
   function automatic int hi_of(int p, int s);
-    return pat_hi(p, s);
+    return PAT_HI[p][s];
   endfunction
 
   function automatic int window_lo(int s);
-    int m = pat_lo(0, s);
+    int m = PAT_LO[0][s];
     for (int p = 1; p < NUM_PATTERNS; p++)
-      if (pat_lo(p, s) < m) m = pat_lo(p, s);
+      if (PAT_LO[p][s] < m) m = PAT_LO[p][s];
     return m;
   endfunction
 
   function automatic int window_hi(int s);
-    int m = pat_hi(0, s);
+    int m = PAT_HI[0][s];
     for (int p = 1; p < NUM_PATTERNS; p++)
-      if (pat_hi(p, s) > m) m = pat_hi(p, s);
+      if (PAT_HI[p][s] > m) m = PAT_HI[p][s];
     return m;
   endfunction
 
@@ -62,7 +62,7 @@ module match_roads
     for (int p = 0; p < NUM_PATTERNS; p++) begin
       int higher = 0;
       for (int r = 0; r < NUM_PATTERNS; r++)
-        if (pat_priority(r) > pat_priority(p)) higher++;
+        if (PAT_PRI[r] > PAT_PRI[p]) higher++;
       if (higher == q) best = p;
     end
     return best;
@@ -73,7 +73,7 @@ module match_roads
   function automatic logic [4*NUM_PATTERNS-1:0] priorities_by_rank();
     logic [4*NUM_PATTERNS-1:0] code;
     for (int q = 0; q < NUM_PATTERNS; q++)
-      code[4*q +: 4] = 4'(pat_priority(pattern_by_rank(q)));
+      code[4*q +: 4] = 4'(PAT_PRI[pattern_by_rank(q)]);
     return code;
   endfunction
 
@@ -86,9 +86,9 @@ module match_roads
     for (int s = 0; s < NUM_STATIONS; s++)
       assert (window_lo(s) >= -16 && BLOCK + window_hi(s) <= 63);
     for (int p = 0; p < NUM_PATTERNS; p++) begin
-      assert (pat_priority(p) >= 0 && pat_priority(p) < 16);
+      assert (PAT_PRI[p] >= 0 && PAT_PRI[p] < 16);
       for (int r = 0; r < p; r++)
-        assert (pat_priority(r) != pat_priority(p));
+        assert (PAT_PRI[r] != PAT_PRI[p]);
     end
   end
 

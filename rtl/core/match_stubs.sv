@@ -22,7 +22,7 @@ module match_stubs
   function automatic int widest(int s);
     int w = 1;
     for (int p = 0; p < NUM_PATTERNS; p++)
-      if (pat_hi(p, s) - pat_lo(p, s) + 1 > w) w = pat_hi(p, s) - pat_lo(p, s) + 1;
+      if (PAT_HI[p][s] - PAT_LO[p][s] + 1 > w) w = PAT_HI[p][s] - PAT_LO[p][s] + 1;
     return w;
   endfunction
 
@@ -41,20 +41,20 @@ module match_stubs
   function automatic logic signed [7:0] bound(logic [3:0] code, int s, bit upper);
     bound = '0;
     for (int p = 0; p < NUM_PATTERNS; p++)
-      if (pat_priority(p) == int'(code)) bound = 8'(upper ? pat_hi(p, s) : pat_lo(p, s));
+      if (PAT_PRI[p] == int'(code)) bound = 8'(upper ? PAT_HI[p][s] : PAT_LO[p][s]);
   endfunction
 
   // lo + hi + 1, the centre of the window in half bins from the key
   function automatic logic signed [8:0] centre_of(logic [3:0] code, int s);
     centre_of = '0;
     for (int p = 0; p < NUM_PATTERNS; p++)
-      if (pat_priority(p) == int'(code)) centre_of = 9'(pat_lo(p, s) + pat_hi(p, s) + 1);
+      if (PAT_PRI[p] == int'(code)) centre_of = 9'(PAT_LO[p][s] + PAT_HI[p][s] + 1);
   endfunction
 
   function automatic logic [3:0] pattern_of(logic [3:0] code);
     pattern_of = '0;
     for (int p = 0; p < NUM_PATTERNS; p++)
-      if (pat_priority(p) == int'(code)) pattern_of = 4'(p);
+      if (PAT_PRI[p] == int'(code)) pattern_of = 4'(p);
   endfunction
 
   /* verilator lint_on UNUSEDSIGNAL */
@@ -182,11 +182,13 @@ module match_stubs
   end
 
   // the stubs of an empty head are never in the window, so only the record fields need the valid bit
-  assign cand.valid   = head_valid;
-  assign cand.rank    = head_rank;
-  assign cand.zone    = head_valid ? 2'(ZONE) : 2'd0;
-  assign cand.key     = head_key;
-  assign cand.pattern = head_pattern;
-  assign cand.stubs   = chosen;
+  assign cand = '{
+    valid:   head_valid,
+    rank:    head_rank,
+    zone:    head_valid ? 2'(ZONE) : 2'd0,
+    key:     head_key,
+    pattern: head_pattern,
+    stubs:   chosen
+  };
 
 endmodule

@@ -69,10 +69,12 @@ module zone_matcher
   cand_stub_t [NUM_STUBS-1:0] stubs_wait1, stubs_wait2, stubs_wait3;
 
   for (genvar n = 0; n < NUM_STUBS; n++) begin : g_zone_stub
-    assign zone_stubs[n].present = in_stubs[n].valid & in_stubs[n].zones[ZONE];
-    assign zone_stubs[n].sid     = in_stubs[n].sid;
-    assign zone_stubs[n].phi     = in_stubs[n].phi;
-    assign zone_stubs[n].theta   = in_stubs[n].theta;
+    assign zone_stubs[n] = '{
+      present: in_stubs[n].valid & in_stubs[n].zones[ZONE],
+      sid:     in_stubs[n].sid,
+      phi:     in_stubs[n].phi,
+      theta:   in_stubs[n].theta
+    };
   end
 
   always_ff @(posedge clk) begin

@@ -5,59 +5,34 @@ package patterns_pkg;
   import tf_pkg::MAX_PATTERNS;
   export tf_pkg::MAX_PATTERNS;
 
-  function automatic int station_value(int s, int s0, int s1, int s2, int s3);
-    return s == 0 ? s0 : s == 1 ? s1 : s == 2 ? s2 : s3;
-  endfunction
+  localparam int PAT_LO [MAX_PATTERNS][4] = '{
+    '{ -1,   0,  -1,  -1},
+    '{  1,   0,  -1,  -2},
+    '{ -3,   0,   0,   0},
+    '{  3,   0,  -2,  -3},
+    '{ -6,   0,   1,   1},
+    '{  6,   0,  -3,  -5},
+    '{-10,   0,   1,   2},
+    '{ 10,   0,  -5,  -8},
+    '{-16,   0,   2,   3},
+    '{ -4,  -1,  -3,  -4},
+    '{ -2,  -2,  -2,  -2}
+  };
 
-  function automatic int pat_lo(int p, int s);
-    case (p)
-       0:      return station_value(s,  -1,   0,  -1,  -1);
-       1:      return station_value(s,   1,   0,  -1,  -2);
-       2:      return station_value(s,  -3,   0,   0,   0);
-       3:      return station_value(s,   3,   0,  -2,  -3);
-       4:      return station_value(s,  -6,   0,   1,   1);
-       5:      return station_value(s,   6,   0,  -3,  -5);
-       6:      return station_value(s, -10,   0,   1,   2);
-       7:      return station_value(s,  10,   0,  -5,  -8);
-       8:      return station_value(s, -16,   0,   2,   3);
-       9:      return station_value(s,  -4,  -1,  -3,  -4);
-      10:      return station_value(s,  -2,  -2,  -2,  -2);
-      default: return 0;
-    endcase
-  endfunction
+  localparam int PAT_HI [MAX_PATTERNS][4] = '{
+    '{  1,   0,   1,   1},
+    '{  3,   0,   0,   0},
+    '{ -1,   0,   1,   2},
+    '{  6,   0,  -1,  -1},
+    '{ -3,   0,   2,   3},
+    '{ 10,   0,  -1,  -2},
+    '{ -6,   0,   3,   5},
+    '{ 16,   0,  -2,  -3},
+    '{-10,   0,   5,   8},
+    '{  4,   1,   3,   4},
+    '{  2,   2,   2,   2}
+  };
 
-  function automatic int pat_hi(int p, int s);
-    case (p)
-       0:      return station_value(s,   1,   0,   1,   1);
-       1:      return station_value(s,   3,   0,   0,   0);
-       2:      return station_value(s,  -1,   0,   1,   2);
-       3:      return station_value(s,   6,   0,  -1,  -1);
-       4:      return station_value(s,  -3,   0,   2,   3);
-       5:      return station_value(s,  10,   0,  -1,  -2);
-       6:      return station_value(s,  -6,   0,   3,   5);
-       7:      return station_value(s,  16,   0,  -2,  -3);
-       8:      return station_value(s, -10,   0,   5,   8);
-       9:      return station_value(s,   4,   1,   3,   4);
-      10:      return station_value(s,   2,   2,   2,   2);
-      default: return 0;
-    endcase
-  endfunction
-
-  function automatic int pat_priority(int p);
-    case (p)
-       0:      return  15;
-       1:      return  14;
-       2:      return  13;
-       3:      return  12;
-       4:      return  11;
-       5:      return  10;
-       6:      return   9;
-       7:      return   8;
-       8:      return   7;
-       9:      return   6;
-      10:      return   5;
-      default: return 0;
-    endcase
-  endfunction
+  localparam int PAT_PRI [MAX_PATTERNS] = '{ 15,  14,  13,  12,  11,  10,   9,   8,   7,   6,   5};
 
 endpackage

@@ -175,7 +175,7 @@ def main():
 
     package = build / "damaged_patterns_pkg.sv"
     shutil.copy(tables / "pkg" / "patterns_pkg.sv", package)
-    replace_text(package, "station_value(s,   2,   2,   2,   2)", "station_value(s,   2,   1,   2,   2)")
+    replace_text(package, "'{  2,   2,   2,   2}", "'{  2,   1,   2,   2}")
     plants.expect("pattern 10 station 2 window narrowed in the package", "PAT_HI is", run.test_patterns_package,
                   package)
 

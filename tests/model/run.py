@@ -319,12 +319,11 @@ def test_patterns_package(path):
         raise Failure(f"missing {path}")
     text = path.read_text()
     tables = {}
-    for name, function in (("PAT_LO", "pat_lo"), ("PAT_HI", "pat_hi"), ("PAT_PRI", "pat_priority")):
-        match = re.search(r"function automatic int " + function + r"\(.*?\);(.*?)endfunction", text, re.S)
+    for name in ("PAT_LO", "PAT_HI", "PAT_PRI"):
+        match = re.search(name + r"\s*\[[^=]*=\s*'\{(.*?)\};", text, re.S)
         if not match:
-            raise Failure(f"no {function} in {path.name}")
-        rows = re.findall(r"^\s*\d+:\s*return (?:station_value\(s,)?([-\d, ]+)\)?;", match.group(1), re.M)
-        tables[name] = [int(v) for row in rows for v in row.split(",")]
+            raise Failure(f"no {name} in {path.name}")
+        tables[name] = [int(v) for v in re.findall(r"-?\d+", match.group(1))]
     lows = [lo for _, windows in reference.PATTERNS for lo, _ in windows]
     highs = [hi for _, windows in reference.PATTERNS for _, hi in windows]
     priorities = [p for p, _ in reference.PATTERNS]
