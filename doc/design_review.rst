@@ -41,7 +41,7 @@ The plan was reviewed against the requirements before design work, for ordinary 
      - A write that timed out while its target domain had no clock was executed when the domain came back, and its acknowledge completed the next access with wrong data.
      - major
      - Tagged bridge transactions with echoed tags. After a timeout the domain is refused until the sequencer has reset both bridge halves. A target accepts requests only after its reset release is seen in the control domain.
-     - Not yet covered. The register bridges are not built.
+     - The top-level tests ``top.registers`` and ``top.links`` hold the sram, core, rx word and tx word clocks low between request and acknowledge, with and without a domain reset before the clock returns, and require the bus error status, no late execution and the next access's own data. They passed on the shared tree of commit 6439576, after the fabric was made to reset a domain on every bridge timeout (Register bus unit document). The block bench ``bridge`` checks tags, the timeout, refusal until both halves are reset and refusal until the release is seen, and lists the bridge alone executing a stopped write when its clock returns without any reset (``bridge.*.late_write_no_reset``), which the fabric's reset rules out. An access in the first cycle after a reset ends cannot be aimed at from the pins (README, Known issues).
    * - R7
      - A memory test writing one value per cell passes a bit stuck at that value, and data taken from the low address bits hides a stuck A18 to A21.
      - minor

@@ -409,7 +409,7 @@ Control and register access
 
 The register protocol on one UDP port, with its sessions, replay entries and status codes, is defined in Register protocol. Requests are executed one at a time in the order in which they arrive at the board. The register bus is 32-bit address and 32-bit data in the control domain, with word addresses, and it reaches the other domains through bridges.
 
-A bridge carries a tag in each transaction that the target echoes, and an acknowledge with the wrong tag is discarded. An access that has no acknowledge within 128 control cycles (1.02 µs) ends with the bus error status and is counted. The domain is then refused, with the bus error status at once, until its reset has been asserted and released by the sequencer. A target accepts requests only after its reset release has been seen in the control domain.
+A bridge carries a tag in each transaction that the target echoes, and an acknowledge with the wrong tag is discarded. An access that has no acknowledge within 128 control cycles (1.02 µs) ends with the bus error status and is counted. The fabric then holds the domain in reset for 1,024 control cycles, asserted at once so that it acts with the domain's clock stopped, and the domain is refused, with the bus error status at once, until the release of that reset has been seen in the control domain. A request that reached the target before its clock stopped is therefore cleared and never executed. A target accepts requests only after its reset release has been seen in the control domain.
 
 Register map
 ------------
