@@ -18,36 +18,38 @@ The reference manual is in `doc/` (start at `doc/index.rst`). The bit-exact C++ 
 
 ## Build and test
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the constraint checks with their must-fail cases, the table check, the model tests, the protocol cases, the unit and top-level testbenches (`tests/run_tests.py --short`), the link benches, the Pt lookup and table write benches (`tests/sram/run.py`), the simulation model self-checks, Yosys synthesis and nextpnr packing of the whole design, and the planted-fault check (`tests/faults/faults.csv`). Tests listed in `tests/expected_misses.txt`, `tests/link/expected_misses.txt` and `tests/sram/expected_misses.txt` run and are reported as misses, and the run fails if one of them passes.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the constraint checks with their must-fail cases, the table check, the model tests, the protocol cases against the reference rules, the unit, block and top-level testbenches (`tests/run_tests.py --short`), the link benches, the Pt lookup and table write benches (`tests/sram/run.py`), the simulation model self-checks, Yosys synthesis and nextpnr packing of the whole design, and the planted-fault check (`tests/faults/faults.csv`). Tests listed in the `expected_misses.txt` files of `tests/`, `tests/link/`, `tests/sram/`, `tests/blocks/` and `tests/fourstate/` run and are reported as misses, and the run fails if one of them passes.
 
 | Command | What it does |
 |---|---|
 | `make ci` | everything above |
 | `make sram-test` | Pt lookup bench and table write benches |
+| `make fourstate` | four-state Icarus run of the bring-up image, outside CI |
 | `make model` | Murphi models of the register protocol (needs the Debian package rumur), outside CI |
-| `make synth pack` | synthesis and packing only |
+| `make synth pack` | synthesis and packing only, synthesis redone when its inputs change in content |
 | `make pnr` | place and route on the committed seed, skipped when its inputs are unchanged in content |
-| `make release` | all four seeds, timing, crossing and bridge checks, placement pictures, ecppack and the full-length tests |
+| `make release` | all four seeds, timing, crossing and bridge checks, placement pictures, ecppack, the full-length tests and link benches, and the four-state run |
+| `make bringup` | the bring-up image (`TRACK_FINDER=0`) on all four seeds with the same checks and ecppack, in `build/bringup` |
+| `make roads11` | the full image with 11 patterns on all four seeds, in `build/roads11` |
 | `flow/ooc.sh TOP MHZ OUT FILES` | one unit alone, out of context |
 
-`build/` holds every output. It may be a link to a folder elsewhere and is never committed.
+Synthesis is followed by `scripts/trim_carry.py`, which disconnects the carry outputs that nothing reads, because nextpnr adds a feed-out cell behind every carry chain whose last output has a net. Placement takes the regions of `constraints/floorplan.csv` through `flow/floorplan.py` (Floorplan). `build/` holds every output. It may be a link to a folder elsewhere and is never committed.
 
 ## Status
 
-The figures below come from commit a88f037: its `make ci` run from a fresh clone with an empty HOME (1,479 s of wall time, on a machine shared with the place and route below), its place and route on all four seeds (`runs/pnr_a88f037/README.md`), and the runs named with each item.
+The figures below name their commit and run. The test figures come from `make ci` of commit f01621c from a fresh clone with an empty HOME (CI2, 1,433 s, passed), and from the runs named with each item. The place-and-route figures come from `runs/bringup_9645add/README.md` (bring-up image), `runs/full_6ff5a93/README.md` (full image with every unit) and `runs/floorplan_6a0b9ec/README.md` (floorplan on the RTL of a88f037).
 
 Met:
 
 * Pin and bank plan of 199 pins, checked against the package data, with the LPF generated from it. The constraint and crossing checks pass their cases, 29 of 29 as expected, the must-fail ones included (`tests/constraints/run.py`).
-* Edge clock bridge selected in banks 2 and 3 in the text configuration of every routed seed.
-* Model: efficiency 0.9584 and ghosts 0.00001 per muon at 7.03 stubs per crossing over 100,000 crossings (`doc/model.rst`, `make -C model figures`). Model tests 200 passed, 0 failed.
-* Murphi models of the register protocol finish without error (1.88 and 1.89 million states, about 90 s each), and 17 planted rule bugs are each caught (`doc/register_protocol.rst`).
-* The top-level bench matches the model bit for bit through the real pins: `top.main` (mixed load with bursts, dropped frames, training after the gap, bc0 shifts, a tx restart and a stopped link) on 19,756 compared crossings and `top.late` on 17,673, with every status expectation holding, at a pins-to-pins latency of 20 crossings and the first output bit 7 bit periods into the crossing at the earliest and latest arrival phase (`doc/test_plan.rst`, Results).
-* Unit benches of the converters, zone matchers (10 and 11 patterns), ghost cancellation and track builders compare every crossing with the model, 11,957 to 12,056 crossings each, with no mismatch. Link benches 82 passed and one listed bench fault, with link training measured within 6 gap windows. Pt lookup and table write benches 123 passed, 0 failed (`doc/unit_benches.rst`).
-* Every clock crossing of the routed image lies inside its bound on seeds 7, 19 and 42, and all but one on seed 1 (known issue 2). The crossing check fails on its planted reports (`tests/cases/timing/`).
-* Every clock but the core clock meets its target on all four seeds, and same-clock hold slack is positive in every domain (worst 0.463 ns).
-* Synthesis and packing of the whole image: 63,666 of 83,640 logic cells (76%), 29,923 flip-flops, 36 block RAMs, 3 PLLs.
-* Planted faults: 4 of 4 caught, and one earlier draw shown equivalent stays listed (`tests/faults/faults.csv`).
+* Model: efficiency 0.9584 and ghosts 0.00001 per muon at 7.03 stubs per crossing over 100,000 crossings (`doc/model.rst`). Model tests 200 passed. The Murphi models of the register protocol finish without error and catch their 17 planted rule bugs (`doc/register_protocol.rst`).
+* Every unit of the unit table is built: link receivers with spy and playback, converters, zone matchers, ghost cancellation, track builders, Pt lookup with the SRAM maintenance (word access, broadcast table load, memory test, read calibration, check nibble), output link with its spy, Ethernet MAC with ARP, MDIO and PHY reset, the UDP register protocol engine, the register fabric with a bridge into every domain, monitors, status and reset sequencer. `TRACK_FINDER=0` gives the bring-up image of the same top level and pins (`make bringup`).
+* The top-level bench drives the board through its real pins, register access included, over the RGMII PHY model. CI2: the 19 protocol cases pass through the PHY model, and `top.main` (19,756 crossings), `top.late` (17,673), `top.retrain` (26,449, a link lost and returned), `top.recovery` (2,402 after one and two missing crossing-clock edges, with the memory test, table load and trims), `top.registers` (6,568, stopped domain clocks, domain resets and bc0) and `top.links` (5,193, playback on all five links and both spies) compare every frame with the model with no difference, at latency 20 and first bit 7 at the earliest and latest arrival phase. The test runner gave 60 passed, 0 failed and 6 skipped (release length only) in 868 s.
+* Block benches of the new units (memory test and SRAM words, register bridge, spy and playback, Ethernet MAC): 120 passed and the 4 listed misses of the bridge alone (CI2). Link benches, with the sweep of every arrival phase and both word clock phases that shows each gap window over the training frames and no data frame: 101 passed and the listed miss `gap_phase.training_time` (CI2). Pt lookup and table write benches: 144 passed, 0 failed (CI2).
+* Memory test at release length over all 4,194,304 words of both SRAMs: clean in 209.7 ms, a stuck data bit and a stuck A20 each reported with their first address and failing bits (block bench `sram`, maintenance RTL of 21:43 of the same session, `doc/unit_benches.rst`).
+* The bc0 and resync sampling has 6.0 ns of setup and 11.9 ns of hold margin, sampled on the falling reference edge (`doc/budgets.rst`).
+* Planted faults: 6 of 6 active faults caught in CI2, two of them drawn into the Ethernet receive path and the SRAM maintenance, and one earlier draw shown equivalent stays listed (`tests/faults/faults.csv`).
+* Bring-up image: closed and packed on the committed seed and seed 7 of commit 9645add: every clock met with hold (worst 0.413 ns), the crossing check and the edge clock bridge check pass, and ecppack packed the bitstream (`runs/bringup_9645add/README.md`).
 
 Open: see the known issues below.
 
@@ -55,23 +57,27 @@ Open: see the known issues below.
 
 Each entry gives what is missed or weak and why. Figures name their run.
 
-1. **Core clock not met.** The core reaches 106.09, 110.61, 109.22 and 112.87 MHz on seeds 1, 7, 19 and 42 against 120 MHz (`runs/pnr_a88f037/README.md`), up from 109.55, 106.48, 100.56 and 104.11 at commit e3e460c, so no seed meets every clock and no bitstream was packed. The worst paths run from the best-three merge of a zone matcher into its stub selection, mostly routing. Alone, the matcher reaches 145.0 MHz on seed 1 against the 160 MHz aim after three attempts, with three stages of a carry chain and four or five LUT levels and no cycle to spare in its latency of 12 (`runs/ooc/zone_matcher.md`).
-2. **One crossing over its bound on seed 1.** The marker-domain sample of the counter-valid level in `link_tx` (`transmitter.valid_sample_q`) is routed 1.607 ns from its source against the 1.49 ns bound of the tx marker to tx word transfer. The other seeds give 1.12 to 1.32 ns. The crossings with placed cells give the same figures on every seed: the SRAM read registers and the launch decode's toggle copy and sampler are pinned to nextpnr 0.11.1 sites, which follow the frozen pinout (`runs/ooc/crossings.md`). The delay-line control inputs are bounded by their structure (a LOADN, MOVE or DIRECTION port of an I/O logic cell), since nextpnr times them against a clock they do not have, and the rule relies on nextpnr's `$IOL` cell suffix.
-3. **Latency margin.** The latency of 20 crossings holds with no core cycle to spare, and the front end reads the latest link with 10.3 ns of margin at `read_offset` 19 (`doc/units/top.rst`, `doc/specification.rst`).
-4. **Size above the estimates.** The four zone matchers take about 43,900 LUT4 against 22,000 and the five link receivers about 14,100 against 7,000 before their spy and playback memories (`runs/ooc/zone_matcher.md`, `runs/ooc/link_rx.md`). The packed image fills 76% of the logic cells before the spy, playback, Ethernet and memory test units are built, so those units will not fit without a smaller matcher or link receiver.
-5. **Units not built.** Spy and playback memories, Ethernet MAC and register protocol RTL, register bridges with tags and timeouts (R6), memory test (R7) and table load, SRAM read calibration (S2), link monitors. Their pins are driven idle (`doc/units/top.rst`).
-6. **Release checks not built.** Line coverage, the four-state Icarus run (Icarus 13 does not accept the unpacked array parameters of `patterns_pkg`, the array of site names of `sram_io` or `tb_link_tx.sv`), and the smoke test of the synthesized netlist.
-7. **CI time.** `make ci` took 1,479 s from a fresh clone against the 20-minute aim, 1,200 s of it in the test runner, where the zone matcher and top-level builds and the two top-level scenarios of 300 to 400 s each set the time.
-8. **Release-length top-level tests.** `top.tx_restart`, `top.retrain` and `top.clock_loss` passed at release length on commit bf3d0d6 (10,782, 103,673 and 15,198 crossings equal to the model, `doc/test_plan.rst`), and were not rerun on a88f037.
-9. **Link bench miss.** `align_buffer.read_reset_1_cycles` is a bench fault: the bench expects a strobe in the reset cycle and fails any strobe there (`tests/link/expected_misses.txt`).
-10. **Link training choice.** Between two eyes whose widths differ by less than about 14 taps, the coarse scan may pick either one, and unstable taps between two coarse taps inside an eye are not seen (`doc/units/link_rx.rst`).
-11. **Assumed figures.** DELAYF tap of 25 ps, PLL output-to-output skew of 0.30 ns, the bank 2 to bank 3 edge clock skew (200 ps, not measured by any tool here), SRAM and board delays, IDDR71B sampling window, the divider delay of the tx launch decode (0.23 to 0.74 ns) (`doc/budgets.rst`, `doc/sim_models.rst`).
-12. **Thin budgets.** bc0 hold margin of -0.1 ns if the source changes bc0 1 to 3 ns after the clock, RGMII transmit 0.1 ns (`doc/budgets.rst`).
-13. **Drive strength.** nextpnr cannot set drive strength on 2.5 V outputs, so they run at the device default.
-14. **Power-up start values.** The Pt lookup and the SRAM clock enable start from initial values, since a reset that is high from the start acts only from its first edge in simulation. The device sets every flip-flop to its initial value at configuration, which no bench here checks.
-15. **Pattern 10.** With 11 patterns, a key whose best road is pattern 10 rarely survives neighbour suppression, so the growth changes mostly which neighbour survives (`doc/model.rst`).
-16. **Window offsets from the slack.** The gap window of each link is placed from its recorded slack (`doc/units/top.rst`, Window offsets), which the top-level bench has run at the arrival phases of `main` and `late` only.
-17. **Crossing clock interruptions at the top level.** `top.clock_loss` interrupts the crossing clock with 1 to 1000 missing edges and a 1 ms stop at release length only (901,792 crossings, about 1.8 h). It passed on commit bf3d0d6, before the control-domain registers of a88f037, with 15,198 crossings equal to the model after every recovery. That the PLLs ride through one missing edge is an assumption of the PLL model, and the busy windows of the scenario are looser than the 6-gap training bound.
-18. **TX buffer lap tags.** Two writes of the same crossing between two reads of a slot show no change, and that frame leaves empty (`doc/units/link_tx.rst`).
-19. **Reset release order.** The tx word and marker domains are released before the others, unlike the order of `doc/clock_reset_plan.rst`, because the launch alignment runs in them.
-20. **Pt word check bits unused.** Nothing reads the `check` nibble of the Pt word, so synthesis removes the capture of SRAM data bits 17:14.
+1. **Core clock of the full image not met.** With every unit in, the full image of 6ff5a93 reaches 98.78, 108.46 and 105.80 MHz on seeds 7, 19 and 42 against 120 MHz, and seed 1 did not finish routing (`runs/full_6ff5a93/README.md`). Its control clock (78 to 82 MHz there) is the register decode that commit 6439576 pipelines, and its sram clock missed on two seeds. Three attempts of different kinds have now run on the full image: the zone matcher structure (the earlier out-of-context series and the octet merges of `runs/ooc/zone_matcher.md`, 145.6 MHz mean alone against the 160 MHz aim), the floorplan (119.70 MHz on seed 7 for the RTL of a88f037, from 110.61, `runs/floorplan_6a0b9ec/README.md`), and area (carry outputs trimmed after synthesis, 2,708 cells at a88f037, link receivers 2,133 LUT4 sites smaller, octet merges 324 cells smaller per matcher). The best full-image figure is 119.70 MHz, and the cause is routing at the fill the units give (next item). A fourth kind, one more matcher cycle between the merge and the stub selection, needs a change of the latency table, which has no reserve, and was not made.
+2. **Size above the estimates, full image at 89.7%.** The full image of 6ff5a93 packs into 75,038 of 83,640 logic cells against the aim of 75%. Four zone matchers take about 40,200 (estimate 22,000), the link receivers with spy and playback about 15,600 LUT4 sites (7,000), the register fabric about 3,700 LUT4 (inside the 1,500 of control and monitors), the Ethernet MAC and engine about 3,300 (3,500), and the SRAM maintenance about 1,300 on top of the lookup (1,400 for the whole controller). No function was cut to reach the aim.
+3. **Latency margin.** The latency of 20 crossings holds with no core cycle to spare, and the front end reads the latest link with 10.3 ns of margin at `read_offset` 19 (`doc/units/top.rst`).
+4. **Bring-up image.** Seeds 19 and 42 of 9645add each miss one check (the sram capture to sram crossing by 0.07 ns, the core by 1.3%), and the control clock meets with only 0.02 to 1.49 MHz to spare on all four seeds (`runs/bringup_9645add/README.md`). The image was placed from 9645add, and commit f01621c changes only files of the track finder, which the image leaves out.
+5. **CI time.** `make ci` of CI2 took 1,433 s (23.9 min) from a fresh clone with an empty HOME on an otherwise idle machine, and 44.7 min for 8e72a19 with four full-image runs beside it, against the 20-minute aim. The Verilator builds set it: the top level (468 s alone on 4 jobs), seven block benches (944 s of one core), the zone matcher (about 700 s), and the top-level scenarios of 180 to 270 s each. The 11-pattern matcher bench moved to the release length.
+6. **Release checks.** Line coverage and the smoke test of the synthesized netlist are not built. The four-state Icarus run covers the bring-up image only and lists five misses: the SRAM address pins stay X until the first access and CE# and WE# until the sram clock first runs, because those I/O registers have no reset (the forwarded SRAM clock is held low until the domain is out of reset, so the SRAM never takes them). Icarus 13 cannot read the zone matcher and ghost cancellation (23 lines that index a packed array of structures with a loop variable and then select a member, and mixed drivers in `match_select`), so the full image has no four-state run.
+7. **Release-length runs not repeated.** The top-level scenarios at release length, the gap window sweep and the full memory test were not rerun on the final commit; the last release-length results are named in `doc/test_plan.rst` and `doc/unit_benches.rst` with their commits.
+8. **Bridge timeout resets its domain.** A write whose target clock stops after its request toggle reached the target would still execute when the clock returns, so the fabric now resets the domain on every bridge timeout, asserted at once and released on the domain's own clock (`doc/units/register_bus.rst`). At the top level `top.registers` and `top.links` show the write never executed. The bridge alone still executes it without a domain reset, which the block bench lists as four misses (`bridge.*.late_write_no_reset`). A slow target would reset its domain too, and in the core domain that re-arms the crossing counter.
+9. **Access in the first cycle after a reset.** The register path from the pins cannot reach the boundary of the interface document: the first read after a release write reaches the bus 82 control cycles later, so every read of `top.registers` was executed. The bridge's refusal until the release is seen is shown only by the block bench (`bridge.*.release`).
+10. **Link training time.** In the gap window sweep some links take 7 gap windows to train against the 6 of Link receiver, Training time (`gap_phase.training_time`, listed). The old and the new link receiver take exactly as long.
+11. **Gap window margin.** The window opens between 0.60 and 8.33 ns after the last data frame's toggle in simulation, set by the word clock phase, and the routes of the toggle and the window are not modelled (`doc/units/top.rst`, Window offsets).
+12. **RGMII transmit margin of 0.1 ns.** Its cause is the output skew of the DDR cells against a PHY that takes the clock edge aligned. A centred transmit clock from the spare PLL would give about 0.4 ns, but the installed nextpnr does not pack the spare PLL (`doc/budgets.rst`).
+13. **SRAM maintenance.** A reset of the sram domain within two cycles of a word write lets 2 to 4 issued writes land after the release, so such a word is undefined (Interface). With the simulation models every delay tap reads correctly, so the calibration finds a window edge only in the late-data build. The memory test takes 209.7 ms, not the 157 ms first specified, because writes must stay two cycles apart.
+14. **Link training choice.** Between two eyes whose widths differ by less than about 14 taps, the coarse scan may pick either one (`doc/units/link_rx.rst`).
+15. **Assumed figures.** DELAYF tap of 25 ps, PLL output-to-output skew of 0.30 ns, the bank 2 to bank 3 edge clock skew, SRAM and board delays, IDDR71B sampling window, the divider delay of the tx launch decode (`doc/budgets.rst`, `doc/sim_models.rst`).
+16. **Hand-placed crossings.** The SRAM read registers and the launch decode's toggle copy and sampler are pinned to nextpnr 0.11.1 sites that follow the frozen pinout, and the delay-line control inputs are bounded by structure through nextpnr's `$IOL` cell suffix (`runs/ooc/crossings.md`).
+17. **Drive strength.** nextpnr cannot set drive strength on 2.5 V outputs, so they run at the device default.
+18. **Power-up start values.** The Pt lookup, the SRAM clock enable and the protocol epoch start from initial values, which the device sets at configuration and no bench checks on the device.
+19. **Pattern 10.** With 11 patterns, a key whose best road is pattern 10 rarely survives neighbour suppression (`doc/model.rst`).
+20. **TX buffer lap tags.** Two writes of the same crossing between two reads of a slot show no change, and that frame leaves empty (`doc/units/link_tx.rst`).
+21. **Reset release order.** The tx word and marker domains are released before the others, unlike the order of `doc/clock_reset_plan.rst`, because the launch alignment runs in them.
+22. **Static settings.** The lookup strobe phase is fixed at elaboration from `READ_OFFSET`, so a written `read_offset` of another phase gives a strobe phase error. Playback follows the gap window, so with `arrival_offset` set by hand the slack can shift when playback is enabled, and the spy and playback settings are static levels to change with the capture or playback stopped.
+23. **The 11-pattern image was not placed.** `make roads11` builds it, but it was not run, since the 10-pattern image does not close. Alone, the 11-pattern matcher takes 11,337 logic cells against 10,656 for 10 patterns and reaches 142.1 to 146.0 MHz (`runs/ooc/zone_matcher.md`), so the four matchers grow by about 2,700 cells.
+24. **Drift through a tap boundary at the top level.** The drift run that moves the phase of two links through tap boundaries and a one-UI move over 10 orbits is a link-level bench of the five link receivers with the crossing counter (`gap_phase.drift`, `doc/units/top.rst`). The top-level scenarios drift three links by 1 ps per µs up to 40 ps, less than two taps, and no top-level check shows a pair stepping its tap.
