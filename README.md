@@ -46,7 +46,7 @@ Met:
 * Every unit of the unit table is built: link receivers with spy and playback, converters, zone matchers, ghost cancellation, track builders, Pt lookup with the SRAM maintenance (word access, broadcast table load, memory test, read calibration, check nibble), output link with its spy, Ethernet MAC with ARP, MDIO and PHY reset, the UDP register protocol engine, the register fabric with a bridge into every domain, monitors, status and reset sequencer. `TRACK_FINDER=0` gives the bring-up image of the same top level and pins (`make bringup`).
 * The top-level bench drives the board through its real pins, register access included, over the RGMII PHY model. CI2: the 19 protocol cases pass through the PHY model, and `top.main` (19,756 crossings), `top.late` (17,673), `top.retrain` (26,449, a link lost and returned), `top.recovery` (2,402 after one and two missing crossing-clock edges, with the memory test, table load and trims), `top.registers` (6,568, stopped domain clocks, domain resets and bc0) and `top.links` (5,193, playback on all five links and both spies) compare every frame with the model with no difference, at latency 20 and first bit 7 at the earliest and latest arrival phase. The test runner gave 60 passed, 0 failed and 6 skipped (release length only) in 868 s.
 * Block benches of the new units (memory test and SRAM words, register bridge, spy and playback, Ethernet MAC): 120 passed and the 4 listed misses of the bridge alone (CI2). Link benches, with the sweep of every arrival phase and both word clock phases that shows each gap window over the training frames and no data frame: 101 passed and the listed miss `gap_phase.training_time` (CI2). Pt lookup and table write benches: 144 passed, 0 failed (CI2).
-* Memory test at release length over all 4,194,304 words of both SRAMs: clean in 209.7 ms, a stuck data bit and a stuck A20 each reported with their first address and failing bits (block bench `sram`, maintenance RTL of 21:43 of the same session, `doc/unit_benches.rst`).
+* Memory test at release length over all 4,194,304 words of both SRAMs: clean in 209.7 ms, a stuck data bit and a stuck A20 each reported with their first address and failing bits (block bench `sram`, on the maintenance RTL before the pipelining of commit 6ff5a93, which ran at CI length only since, `doc/unit_benches.rst`).
 * The bc0 and resync sampling has 6.0 ns of setup and 11.9 ns of hold margin, sampled on the falling reference edge (`doc/budgets.rst`).
 * Planted faults: 6 of 6 active faults caught in CI2, two of them drawn into the Ethernet receive path and the SRAM maintenance, and one earlier draw shown equivalent stays listed (`tests/faults/faults.csv`).
 * Bring-up image: closed and packed on the committed seed and seed 7 of commit 9645add: every clock met with hold (worst 0.413 ns), the crossing check and the edge clock bridge check pass, and ecppack packed the bitstream (`runs/bringup_9645add/README.md`).
