@@ -141,7 +141,9 @@ Each link writes its frames into a buffer of 16 entries in the rx word domain an
 
 * The write side numbers frames by its own frame count, which is set from the 4-bit crossing field of the first good frame after the gap and then advances by one per frame. The entry index is the low four bits of that count.
 * A frame that fails its CRC, carries the wrong crossing field or arrives inside the link's gap window is written as an entry with the error bit set, which gives no stubs, into the slot that its frame count predicts.
-* The core reads crossing N in the read cycle set by ``read_offset``. The entry is used only when its toggle has flipped since the last read of the slot, its stored crossing number equals N, and the slot is not refused. Its stubs then go to the converter, and an error entry gives no stubs and is flagged.
+* The core reads crossing N in the read cycle set by ``read_offset``. The entry is used only when its stored crossing number equals N, the slot is not refused, and either a toggle of the slot has arrived in the core since the last read of the slot or the buffer's previous read took this same entry. Its stubs then go to the converter, and an error entry gives no stubs and is flagged.
+* Toggles that arrive while the core is held in reset or the counter is not set count as arrivals, so the first read after a core reset takes every entry written in time. An arrival that no read has taken within 64 core cycles of the link's last arrival is dropped, because no slack is that long, so an entry left by a stopped link is never taken an orbit later.
+* The previous read takes the same entry again when the counter has been set one crossing back, so that crossing is read twice and both reads give its stubs.
 * An entry that fails these tests outside the gap is late. It gives no stubs and is flagged and counted in ``late_count``. A slot whose own entry was not written in time is refused for one more lap of the buffer, so a write that arrives after its read time can never be taken for a newer crossing.
 * When the crossing read lies in the orbit gap (3444 to 3563), the read passes empty stubs without a late flag, and an entry found written there is flagged.
 

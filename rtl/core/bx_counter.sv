@@ -13,7 +13,7 @@ module bx_counter
 
   input  logic [11:0]                 bc0_preset,
   input  logic [6:0]                  read_offset,
-  input  logic [NUM_LINKS-1:0][6:0]   arrival_offset,
+  input  logic [NUM_LINKS-1:0][7:0]   arrival_offset,
 
   output logic [11:0]          bx,
   output logic [1:0]           phase,
@@ -196,7 +196,7 @@ module bx_counter
 
   assign busy = !bx_valid || bc0_mismatch || recovery_request;
 
-  // offsets as whole crossings and cycles, one cycle less because the results are registered
+  // read offset as whole crossings and cycles, one cycle less because the read is registered
   // from the counter, so an offset of 0 acts as 1
   // x * 43 / 128 equals x / 3 for every x below 128
   function automatic logic [7:0] split_offset(input logic [6:0] cycles);
@@ -241,32 +241,59 @@ module bx_counter
     end
   end
 
-  // gap window of each link, arrival_offset core cycles behind the counter
-  logic [NUM_LINKS-1:0][5:0]  arrival_crossings;
+  // gap window of each link, arrival_offset core cycles behind the counter, ahead of it where negative
+  // The offset is taken WINDOW_LEAD crossings ahead and the lead is taken off the bounds, so that
+  // every offset from -35 to 127 splits into whole crossings and cycles without a sign.
+  localparam int WINDOW_LEAD = 12;
+
+  // x * 171 / 512 equals x / 3 for every x below 256
+  function automatic logic [8:0] split_window(input logic signed [7:0] cycles);
+    logic [7:0]  earlier;
+    logic [15:0] scaled;
+    logic [6:0]  crossings;
+    earlier = 8'(int'(cycles) - 1 + 3 * WINDOW_LEAD);
+    scaled = 16'(earlier) * 16'd171;
+    crossings = 7'(scaled >> 9);
+    return {crossings, 2'(earlier - 8'(crossings) - 8'(crossings) - 8'(crossings))};
+  endfunction
+
+  logic [NUM_LINKS-1:0][6:0]  arrival_crossings;
   logic [NUM_LINKS-1:0][1:0]  arrival_cycles;
-  logic [NUM_LINKS-1:0][6:0]  gap_below [2];
   logic [NUM_LINKS-1:0][11:0] gap_from [2];
+  logic [NUM_LINKS-1:0][11:0] gap_until [2];
+  logic [NUM_LINKS-1:0]       gap_wraps [2];
 
   always_ff @(posedge clk) begin
     for (int link = 0; link < NUM_LINKS; link++) begin
-      {arrival_crossings[link], arrival_cycles[link]} <= split_offset(arrival_offset[link]);
+      {arrival_crossings[link], arrival_cycles[link]} <= split_window(arrival_offset[link]);
       for (int borrow = 0; borrow < 2; borrow++) begin
-        gap_below[borrow][link] <= 7'(arrival_crossings[link]) + 7'(borrow);
-        gap_from[borrow][link] <= 12'(GAP_FIRST) + 12'(arrival_crossings[link]) + 12'(borrow);
+        gap_from[borrow][link] <= 12'(GAP_FIRST) + 12'(arrival_crossings[link]) + 12'(borrow) - 12'(WINDOW_LEAD);
+        gap_wraps[borrow][link] <= int'(arrival_crossings[link]) + borrow >= WINDOW_LEAD;
+        if (int'(arrival_crossings[link]) + borrow >= WINDOW_LEAD)
+          gap_until[borrow][link] <= 12'(arrival_crossings[link]) + 12'(borrow) - 12'(WINDOW_LEAD);
+        else
+          gap_until[borrow][link] <= 12'(ORBIT_LENGTH) + 12'(arrival_crossings[link]) + 12'(borrow) - 12'(WINDOW_LEAD);
       end
     end
   end
 
-  // a position that wraps below 0 lands at the end of the orbit, inside the gap
+  // a window behind the counter wraps from the end of the orbit into its start
   always_ff @(posedge clk) begin
     if (rst) begin
       gap_window <= '0;
     end else begin
       for (int link = 0; link < NUM_LINKS; link++) begin
-        if (phase < arrival_cycles[link])
-          gap_window[link] <= bx_valid && (bx < 12'(gap_below[1][link]) || bx >= gap_from[1][link]);
-        else
-          gap_window[link] <= bx_valid && (bx < 12'(gap_below[0][link]) || bx >= gap_from[0][link]);
+        if (phase < arrival_cycles[link]) begin
+          if (gap_wraps[1][link])
+            gap_window[link] <= bx_valid && (bx >= gap_from[1][link] || bx < gap_until[1][link]);
+          else
+            gap_window[link] <= bx_valid && bx >= gap_from[1][link] && bx < gap_until[1][link];
+        end else begin
+          if (gap_wraps[0][link])
+            gap_window[link] <= bx_valid && (bx >= gap_from[0][link] || bx < gap_until[0][link]);
+          else
+            gap_window[link] <= bx_valid && bx >= gap_from[0][link] && bx < gap_until[0][link];
+        end
       end
     end
   end

@@ -73,6 +73,14 @@ module align_buffer
   (* async_reg = "true" *) logic [1:0]       aligned_sync;
   logic [SLOTS-1:0] written_last;
 
+  // the flags below take every change of a toggle as an arrival, so the chain starts equal
+  initial begin
+    written = '0;
+    written_meta = '0;
+    written_sync = '0;
+    written_last = '0;
+  end
+
   always_ff @(posedge clk) begin
     written_meta <= written;
     written_sync <= written_meta;
@@ -82,10 +90,26 @@ module align_buffer
 
   assign aligned = aligned_sync[1];
 
+  // arrivals since the last read of each slot
+  // The flags follow the written toggles through a core reset, so the first read after a release
+  // finds every entry that arrived while the reads were stopped. An entry that no read has taken
+  // within QUIET_CYCLES of the last arrival on the link is older than any slack, and is dropped.
+  localparam int QUIET_CYCLES = 64;
+
+  logic [SLOTS-1:0] change;
+  logic [SLOTS-1:0] pending;
+  logic [6:0]       quiet;
+
+  initial begin
+    pending = '0;
+    quiet = '0;
+  end
+
+  assign change = written_sync ^ written_last;
+
   // read at phase 0 of the read schedule
   logic             read_fire;
   logic [3:0]       read_slot;
-  logic [SLOTS-1:0] seen;
   logic [SLOTS-1:0] poisoned;
   logic [12:0]      mark;
   logic [71:0]      entry_stubs;
@@ -95,35 +119,52 @@ module align_buffer
   assign mark = marks[read_slot];
 
   always_ff @(posedge clk) begin
+    if (change != '0)
+      quiet <= '0;
+    else if (quiet != 7'(QUIET_CYCLES))
+      quiet <= quiet + 7'd1;
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (read_fire && read_slot == 4'(slot))
+        pending[slot] <= 1'b0;
+      else if (change[slot])
+        pending[slot] <= 1'b1;
+      else if (quiet == 7'(QUIET_CYCLES))
+        pending[slot] <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
     if (read_fire)
       entry_stubs <= entries[read_slot];
   end
+
+  // A move of the counter one crossing back reads the same slot again in the next read. The entry
+  // was taken whole by the first read and its next write is a lap away, so it is taken again.
+  logic       taken;
+  logic [3:0] taken_slot;
 
   logic        look_valid;
   logic [11:0] look_bx;
   logic [3:0]  look_slot;
   logic        look_written;
+  logic        look_again;
   logic        look_match;
   logic        look_error;
   logic        look_poisoned;
   logic        look_gap;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      seen <= '0;
+    if (rst)
       look_valid <= 1'b0;
-    end else begin
+    else
       look_valid <= read_fire;
-      if (read_fire)
-        seen[read_slot] <= written_sync[read_slot];
-    end
   end
 
   always_ff @(posedge clk) begin
     if (read_fire) begin
       look_bx <= read_bx;
       look_slot <= read_slot;
-      look_written <= written_sync[read_slot] != seen[read_slot];
+      look_written <= pending[read_slot] || change[read_slot];
+      look_again <= taken && taken_slot == read_slot && !change[read_slot];
       look_match <= mark[11:0] == read_bx;
       look_error <= mark[12];
       look_poisoned <= poisoned[read_slot];
@@ -141,8 +182,19 @@ module align_buffer
 
   assign strobe = strobe_q && !rst;
 
-  assign fresh = look_written && look_match;
+  assign fresh = (look_written || look_again) && look_match;
   assign hit = fresh && !look_poisoned;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      taken <= 1'b0;
+    else if (look_valid)
+      taken <= hit && !look_gap && !change[look_slot];
+    else if (change[taken_slot])
+      taken <= 1'b0;
+    if (look_valid)
+      taken_slot <= look_slot;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -324,37 +324,36 @@ module sector_processor
 
   // gap window offsets
   // A link left at AUTO_OFFSET places its window from its recorded slack, once there is one, and
-  // keeps its offset through a core reset while it stays aligned. A new offset is taken only where
-  // every window is closed, or every window open, whatever the offset, so that no window opens or
-  // closes twice.
+  // keeps its offset through a core reset while it stays aligned. The derived offset is negative,
+  // a window ahead of the counter, for a slack above read_offset - 7. A new offset is taken only
+  // where every window is closed, or every window open, whatever the offset, so that no window
+  // opens or closes twice.
   localparam logic [6:0] AUTO_OFFSET  = 7'd127;
-  localparam logic [6:0] START_OFFSET = 7'd9;
+  localparam logic [7:0] START_OFFSET = 8'd9;
   localparam int         WRITE_LEAD   = 7;
 
   logic [NUM_LINKS-1:0]      core_aligned;
   logic                      offset_free;
-  logic [NUM_LINKS-1:0][6:0] window_offset;
+  logic [NUM_LINKS-1:0][7:0] window_offset;
 
-  function automatic logic [6:0] derived_offset(input logic [5:0] recorded, input logic [6:0] read_offset);
+  function automatic logic [7:0] derived_offset(input logic [5:0] recorded, input logic [6:0] read_offset);
     if (int'(recorded) > 24)
       return START_OFFSET;
-    else if (int'(recorded) + WRITE_LEAD >= int'(read_offset))
-      return 7'd0;
     else
-      return 7'(int'(read_offset) - WRITE_LEAD - int'(recorded));
+      return 8'(int'(read_offset) - WRITE_LEAD - int'(recorded));
   endfunction
 
-  // An offset moves a window edge by up to 43 crossings from the gap edge, and a new offset reaches
-  // the windows four cycles after this flag is sampled, so the bounds keep clear of both.
+  // An offset moves a window edge from 12 crossings before to 43 crossings after the gap edge, and a
+  // new offset reaches the windows four cycles after this flag is sampled, so the bounds keep clear of both.
   always_ff @(posedge core_clk)
-    offset_free <= !bx_valid || (bx >= 12'd44 && bx <= 12'(GAP_FIRST - 4)) ||
-                   (bx >= 12'(GAP_FIRST + 44) && bx <= 12'(ORBIT_LENGTH - 4));
+    offset_free <= !bx_valid || (bx >= 12'd44 && bx <= 12'(GAP_FIRST - 16)) ||
+                   (bx >= 12'(GAP_FIRST + 44) && bx <= 12'(ORBIT_LENGTH - 16));
 
   always_ff @(posedge core_clk) begin
     if (offset_free)
       for (int link = 0; link < NUM_LINKS; link++)
         if (cfg_arrival_offset[link] != AUTO_OFFSET)
-          window_offset[link] <= cfg_arrival_offset[link];
+          window_offset[link] <= 8'(cfg_arrival_offset[link]);
         else if (slack_valid[link])
           window_offset[link] <= derived_offset(slack_recorded[link], cfg_read_offset);
         else if (!core_aligned[link])

@@ -207,7 +207,7 @@ struct Bench {
     }
     if (c > jump_seen + 1) {
       for (int l = 0; l < LINKS; l++) {
-        int offset = test.arrival[l] == 0 ? 1 : test.arrival[l];
+        int offset = test.arrival[l];
         int back = ((shown - offset) % ORBIT_CYCLES + ORBIT_CYCLES) % ORBIT_CYCLES;
         bool want = dut->bx_valid && back >= 3 * GAP;
         bool got = (dut->gap_window >> l) & 1;
@@ -255,7 +255,7 @@ struct Bench {
     dut->read_offset = test.read_offset;
     uint64_t offsets = 0;
     for (int l = 0; l < LINKS; l++)
-      offsets |= (uint64_t)(test.arrival[l] & 0x7f) << (7 * l);
+      offsets |= (uint64_t)(test.arrival[l] & 0xff) << (8 * l);
     dut->arrival_offset = offsets;
     dut->eval();
 
@@ -533,7 +533,7 @@ static std::vector<Case> make_cases() {
   // read schedule and gap windows over a whole orbit at several offsets
   std::vector<std::pair<int, std::vector<int>>> offsets = {
       {19, {9, 0, 1, 2, 3}}, {0, {127, 100, 64, 37, 12}}, {1, {4, 5, 6, 7, 8}}, {127, {9, 10, 11, 126, 125}},
-      {64, {18, 19, 20, 21, 22}}};
+      {64, {18, 19, 20, 21, 22}}, {2, {-35, -34, -12, -1, 0}}};
   for (auto& [read, arrival] : offsets) {
     Case c;
     c.name = "schedule_read_offset_" + std::to_string(read);

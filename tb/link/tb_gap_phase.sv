@@ -20,7 +20,7 @@ module tb_gap_phase;
   parameter int MIN_EYE_TAPS = 48;
 
   // window offsets as the top level places them
-  localparam logic [6:0] START_OFFSET = 7'd9;
+  localparam logic [7:0] START_OFFSET = 8'd9;
   localparam int         WRITE_LEAD = 7;
 
   localparam logic [6:0] UI_TAPS = 7'd71;
@@ -218,7 +218,7 @@ module tb_gap_phase;
   logic [NUM_LINKS-1:0] gap_window;
   logic                 bc0_mismatch, counter_busy, recovery_request, phase_error, resync_seen;
   logic [15:0]          bc0_mismatch_count, bc0_missing_count, resync_count;
-  logic [NUM_LINKS-1:0][6:0] window_offset;
+  logic [NUM_LINKS-1:0][7:0] window_offset;
 
   bx_counter counter (
     .clk               (core_clk),
@@ -344,36 +344,34 @@ module tb_gap_phase;
 
   // window offsets, the rule of the top level: 9 until the slack is recorded, then read_offset - slack - 7,
   // taken only where no offset moves a window edge
-  function automatic logic [6:0] derived_offset(input logic [5:0] recorded, input logic [6:0] read_offset);
+  function automatic logic [7:0] derived_offset(input logic [5:0] recorded, input logic [6:0] read_offset);
     if (int'(recorded) > 24)
       return START_OFFSET;
-    else if (int'(recorded) + WRITE_LEAD >= int'(read_offset))
-      return 7'd0;
     else
-      return 7'(int'(read_offset) - WRITE_LEAD - int'(recorded));
+      return 8'(int'(read_offset) - WRITE_LEAD - int'(recorded));
   endfunction
 
   // +start_offset=N replaces the start value, to compare the training with the window over the training frames.
   // +offset_error=N adds N cycles to every derived offset, a bad rule that the window checks must catch.
-  logic [6:0] start_offset = START_OFFSET;
+  logic [7:0] start_offset = START_OFFSET;
   int         offset_error = 0;
 
   initial begin
     int value;
     if ($value$plusargs("start_offset=%d", value))
-      start_offset = 7'(value);
+      start_offset = 8'(value);
     void'($value$plusargs("offset_error=%d", offset_error));
   end
 
-  function automatic logic [6:0] placed_offset(input logic [5:0] recorded);
-    return 7'(int'(derived_offset(recorded, 7'(READ_OFFSET))) + offset_error);
+  function automatic logic [7:0] placed_offset(input logic [5:0] recorded);
+    return 8'(int'(signed'(derived_offset(recorded, 7'(READ_OFFSET)))) + offset_error);
   endfunction
 
   logic offset_free;
 
   always_ff @(posedge core_clk)
-    offset_free <= !bx_valid || (bx >= 12'd44 && bx <= 12'(GAP_FIRST - 4)) ||
-                   (bx >= 12'(GAP_FIRST + 44) && bx <= 12'(ORBIT_LENGTH - 4));
+    offset_free <= !bx_valid || (bx >= 12'd44 && bx <= 12'(GAP_FIRST - 16)) ||
+                   (bx >= 12'(GAP_FIRST + 44) && bx <= 12'(ORBIT_LENGTH - 16));
 
   always_ff @(posedge core_clk) begin
     if (offset_free)
@@ -470,7 +468,7 @@ module tb_gap_phase;
     for (int l = 0; l < NUM_LINKS; l++) begin
       if (link_window[l] === 1'b1 && window_before[l] !== 1'b1) begin
         rise_ps[l] = $time;
-        rise_offset[l] = int'(window_offset[l]);
+        rise_offset[l] = int'(signed'(window_offset[l]));
         rise_derived[l] = slack_valid[l] === 1'b1;
         window_count[l]++;
       end
@@ -609,7 +607,7 @@ module tb_gap_phase;
           check(open_early[l] > 0 && open_late[l] > 0 && close_early > 0 && close_late > 0, "window",
                 $sformatf("link %0d: window edge on a frame sample (%0d %0d %0d %0d ps)", l, open_early[l],
                           open_late[l], close_early, close_late));
-          check(gap_derived[l] && gap_offset[l] == int'(placed_offset(slack_recorded[l])),
+          check(gap_derived[l] && gap_offset[l] == int'(signed'(placed_offset(slack_recorded[l]))),
                 "window", $sformatf("link %0d: window placed with offset %0d while aligned, slack %0d", l,
                                     gap_offset[l], slack_recorded[l]));
           // a data frame enters the window when the opening moves back past the last data frame or the

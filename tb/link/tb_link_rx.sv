@@ -20,7 +20,7 @@ module tb_link_rx;
   parameter int TRAIN_GAPS = 6;
 
   // arrival offsets from read_offset - slack_recorded - 7, with the slack each link records (links 4 to 0)
-  parameter logic [NUM_LINKS-1:0][6:0] ARRIVAL_OFFSET = {7'd5, 7'd5, 7'd4, 7'd4, 7'd2};
+  parameter logic [NUM_LINKS-1:0][7:0] ARRIVAL_OFFSET = {8'd5, 8'd5, 8'd4, 8'd4, 8'd2};
 
   localparam logic [4:0] PROBE_TAPS = 5'd8;
   localparam logic [6:0] UI_TAPS = 7'd71;
