@@ -252,7 +252,7 @@ module bx_counter
     logic [15:0] scaled;
     logic [6:0]  crossings;
     earlier = 8'(int'(cycles) - 1 + 3 * WINDOW_LEAD);
-    scaled = 16'(earlier) * 16'd171;
+    scaled = {1'b0, earlier, 7'd0} + {3'd0, earlier, 5'd0} + {5'd0, earlier, 3'd0} + {7'd0, earlier, 1'b0} + {8'd0, earlier};
     crossings = 7'(scaled >> 9);
     return {crossings, 2'(earlier - 8'(crossings) - 8'(crossings) - 8'(crossings))};
   endfunction
