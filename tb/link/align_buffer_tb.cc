@@ -86,6 +86,12 @@ struct Case {
   std::map<long long, char> expect;
   std::map<long long, int> expect_window;
 
+  // read schedule moves and stops, as bx_counter shows them
+  // From a moved cycle on, the schedule runs the given number of cycles further behind, and read_valid is low in
+  // that cycle. A stop holds read_valid low in [first, second).
+  std::map<long long, int> schedule_moves;
+  std::vector<std::pair<long long, long long>> read_stops;
+
   int position(long long global) const { return (int)(((long long)base + global) % ORBIT); }
 
   // every frame outside the gap, written delay_words word cycles after twice its crossing
@@ -96,6 +102,22 @@ struct Case {
   }
 
   long long word_of(long long global) const { return 2 * global + delay_words; }
+
+  int shift_at(long long cycle) const {
+    auto it = schedule_moves.upper_bound(cycle);
+    return it == schedule_moves.begin() ? 0 : std::prev(it)->second;
+  }
+
+  long long schedule_position(long long cycle) const { return cycle - read_offset - shift_at(cycle); }
+
+  // core cycle in which crossing global is read, on the schedule that holds from cycle on
+  long long read_cycle(long long global, long long from) const {
+    return 3 * global + read_offset + shift_at(from);
+  }
+
+  void move_schedule(long long cycle, int crossings_back) {
+    schedule_moves[cycle] = shift_at(cycle) + 3 * crossings_back;
+  }
 };
 
 struct Expected {
@@ -134,7 +156,12 @@ struct Bench {
 
   // core side of the model
   int sync1[SLOTS] = {}, sync2[SLOTS] = {};
-  int copy[SLOTS] = {};
+  bool arrival[SLOTS] = {};
+  bool drop_unsure[SLOTS] = {};
+  long long last_arrival = -1000000;
+  bool previous_took = false, previous_unsure = false;
+  int previous_slot = -1;
+  long long previous_read = -1;
   bool refused[SLOTS] = {};
   int uncertain_reads[SLOTS] = {};
   long long uncertain_from[SLOTS], uncertain_to[SLOTS];
@@ -160,7 +187,7 @@ struct Bench {
   int hold_cycles = 0;
   u128 hold_stubs = 0;
   int hold_bx = 0;
-  long long strobes = 0, delivered = 0, late_reads = 0, error_reads = 0, gap_reads = 0, frame_order = 0;
+  long long strobes = 0, judged = 0, delivered = 0, late_reads = 0, error_reads = 0, gap_reads = 0, frame_order = 0;
 
   Bench(Case& c, Valign_buffer* d) : test(c), dut(d), margin(c.margin), low(c.low), high(c.high) {
     for (int s = 0; s < SLOTS; s++) {
@@ -185,9 +212,16 @@ struct Bench {
   long long word_time(long long edge) const { return test.phase + edge * WORD; }
 
   // read schedule shown during core cycle c
-  bool read_valid(long long cycle) const { return cycle - test.read_offset >= 3 * test.first_global; }
-  long long read_global(long long cycle) const { return (cycle - test.read_offset) / 3; }
-  int read_phase(long long cycle) const { return (int)((cycle - test.read_offset) % 3); }
+  bool read_valid(long long cycle) const {
+    if (test.schedule_moves.count(cycle))
+      return false;
+    for (auto& [first, end] : test.read_stops)
+      if (cycle >= first && cycle < end)
+        return false;
+    return test.schedule_position(cycle) >= 3 * test.first_global;
+  }
+  long long read_global(long long cycle) const { return test.schedule_position(cycle) / 3; }
+  int read_phase(long long cycle) const { return (int)(test.schedule_position(cycle) % 3); }
   bool core_reset(long long cycle) const { return test.core_reset_cycles.count(cycle) != 0; }
 
   // first core cycle in which the second synchronizer flop shows a change made at time t
@@ -291,7 +325,8 @@ struct Bench {
     long long global = read_global(c);
     int bx = test.position(global);
     int slot = bx & 15;
-    bool written = sync2[slot] != copy[slot];
+    bool written = arrival[slot];
+    bool again = previous_took && previous_slot == slot;
     Expected result;
     result.strobe = true;
     result.bx = bx;
@@ -301,25 +336,37 @@ struct Bench {
       uncertain = true;
     if (written && last_write_time[slot] > core_time(c - 1))
       uncertain = true;
+    if (written && drop_unsure[slot])
+      uncertain = true;
+    // a second read of one entry, with a core reset or a write of the slot since the first
+    if (again && !written && (previous_unsure || last_write_time[slot] > core_time(previous_read - 1)))
+      uncertain = true;
+    // the refusal lasts one lap, so only the next read of the slot inherits the doubt
     if (uncertain) {
       result.certain = false;
-      uncertain_reads[slot] = uncertain_reads[slot] > 0 ? uncertain_reads[slot] - 1 : 2;
+      uncertain_reads[slot] = uncertain_reads[slot] > 0 ? uncertain_reads[slot] - 1 : 1;
     }
+    bool fresh = (written || again) && memory_label[slot] == bx;
 
     if (in_gap(bx)) {
       // a gap read uses up a refusal and sets none
       result.gap = true;
       result.gap_write = written;
       refused[slot] = false;
-    } else if (written && memory_label[slot] == bx && !refused[slot]) {
+    } else if (fresh && !refused[slot]) {
       result.error = memory_error[slot];
       result.stubs = memory_error[slot] ? 0 : memory_stubs[slot];
       refused[slot] = false;
     } else {
       result.late = true;
-      refused[slot] = !(written && memory_label[slot] == bx);
+      refused[slot] = !fresh;
     }
-    copy[slot] = sync2[slot];
+    arrival[slot] = false;
+    drop_unsure[slot] = false;
+    previous_took = !result.gap && !result.late;
+    previous_unsure = !result.certain;
+    previous_slot = slot;
+    previous_read = c;
 
     bool counted_late = result.late && aligned_core;
     bool maybe_late = result.late && (aligned_core || near_aligned_change(c));
@@ -336,7 +383,13 @@ struct Bench {
 
   void measure(long long c, const std::vector<int>& arrived) {
     int code = 0;
-    bool known = read_valid(c);
+    bool steady = true, margin_only = true;
+    for (long long k = c - 1; k <= c + 6; k++)
+      if (!read_valid(k)) {
+        steady = false;
+        margin_only = margin_only && (k == c - 1 || k == c + 6);
+      }
+    bool known = steady;
     for (int slot : arrived) {
       code |= slot;
       if (uncertain_from[slot] >= 0 && c >= uncertain_from[slot] - 1 && c <= uncertain_to[slot])
@@ -365,6 +418,12 @@ struct Bench {
     } else {
       if (aligned_core && known)
         recorded_choices.insert(value);
+      // one cycle either side of the pipeline the measurement may be taken, against the schedule it saw
+      if (aligned_core && !recorded && !steady && margin_only && arrived.size() == 1) {
+        int possible = slack_of(c, code);
+        if (possible >= 0)
+          recorded_choices.insert(possible);
+      }
       slack_error_max += aligned || !known;
     }
     measurements.push_back(m);
@@ -381,10 +440,10 @@ struct Bench {
     if (c > 0) {
       decide(c - 1);
       if (core_reset(c - 1)) {
-        for (int s = 0; s < SLOTS; s++) {
-          copy[s] = 0;
+        // the arrivals stay, and the refusals go
+        for (int s = 0; s < SLOTS; s++)
           refused[s] = false;
-        }
+        previous_unsure = true;
         for (auto it = outputs.begin(); it != outputs.end();)
           it = it->first >= c - 1 ? outputs.erase(it) : std::next(it);
         recorded = false;
@@ -412,6 +471,28 @@ struct Bench {
         aligned_core = value;
     if (was_aligned != aligned_core)
       recorded = false;
+
+    // arrival flags, dropped once the link has been quiet for 64 cycles
+    // A read 64 cycles after the last arrival still takes its entry and one 66 cycles after it must not. The cycle
+    // between is left free, since the arrival can be counted from the cycle that shows it or the one after.
+    for (int s : arrived) {
+      arrival[s] = true;
+      drop_unsure[s] = false;
+      last_arrival = c;
+    }
+    long long quiet = c - last_arrival;
+    for (int s = 0; s < SLOTS; s++) {
+      if (quiet > 65)
+        arrival[s] = drop_unsure[s] = false;
+      else if (quiet == 65 && arrival[s])
+        drop_unsure[s] = true;
+    }
+
+    // a cycle without the schedule drops the measurements in flight, and the next one is recorded
+    if (!read_valid(c)) {
+      recorded = false;
+      recorded_choices.clear();
+    }
     if (!arrived.empty() && !core_reset(c) && !core_reset(c - 1))
       measure(c, arrived);
     counter_history.push_back({c, counters()});
@@ -515,6 +596,7 @@ struct Bench {
           delivered++;
 
         if (e.certain) {
+          judged++;
           u128 want = e.stubs;
           bool stubs_ok = stubs == reversed(want) || (want != 0 && stubs == want);
           if (!stubs_ok || dut->late != e.late || dut->error != e.error || dut->gap != e.gap ||
@@ -531,6 +613,10 @@ struct Bench {
         if (hand != test.expect.end() && hand->second != got_kind)
           fail("case", c, "crossing %d (global %lld): read as %c, the case expects %c", e.bx, e.global, got_kind,
                hand->second);
+        else if (hand != test.expect.end() && hand->second == 'O' && stubs != reversed(own) &&
+                 (stubs != own || test.judge_slot_order))
+          fail("case", c, "crossing %d (global %lld): stubs %s, the case expects those of the crossing", e.bx,
+               e.global, hex72(stubs).c_str());
         hold_cycles = 2;
         hold_stubs = stubs;
         hold_bx = bx;
@@ -591,7 +677,7 @@ struct Bench {
   }
 
   void run() {
-    long long end_cycle = 3 * (test.first_global + test.crossings) + test.read_offset + 6;
+    long long end_cycle = test.read_cycle(test.first_global + test.crossings, 1LL << 60) + 6;
     dut->clk = 0;
     dut->wr_clk = 0;
     dut->rst = 1;
@@ -691,7 +777,7 @@ static std::vector<Case> make_cases() {
     cases.push_back(c);
   }
 
-  // a frame written just after its read, then its slot one and two laps later
+  // a frame written just after its read, its slot refused one lap later and taken again the lap after
   for (int extra : {5, 7, 9}) {
     Case c = base_case("late_frame_" + std::to_string(extra) + "_words", 14000, 500);
     c.plan_writes(start_global, start_global + c.crossings);
@@ -703,7 +789,6 @@ static std::vector<Case> make_cases() {
       c.expect[g] = 'O';
     c.expect[victim] = 'L';
     c.expect[victim + 16] = 'L';
-    c.expect[victim + 32] = 'L';
     cases.push_back(c);
   }
 
@@ -867,12 +952,8 @@ static std::vector<Case> make_cases() {
       printf("case %s: no write planned in the first cycle after the reset\n", c.name.c_str());
       exit(2);
     }
-    // its slot reads as written only if the reset did not clear a set toggle first
-    int slot = c.position(resumed) & 15, parity = 0;
-    for (auto& [word, w] : c.writes)
-      if (word < first && (w.label & 15) == slot)
-        parity ^= 1;
-    c.expect[resumed] = parity ? 'L' : 'O';
+    // its toggle arrives whatever the reset did to the toggle before
+    c.expect[resumed] = 'O';
     for (long long g = resumed + 32; g < start_global + c.crossings; g++)
       c.expect[g] = 'O';
     cases.push_back(c);
@@ -886,6 +967,9 @@ static std::vector<Case> make_cases() {
     long long read_cycle = 3 * (start_global + 90) + c.read_offset;
     for (long long k = read_cycle - length; k < read_cycle; k++)
       c.core_reset_cycles.insert(k);
+    // the arrivals outlive the reset, so every read that gives a strobe takes its entry
+    for (long long g = start_global; g < start_global + c.crossings; g++)
+      c.expect[g] = 'O';
     cases.push_back(c);
   }
 
@@ -916,9 +1000,9 @@ int main(int argc, char** argv) {
     Bench bench(c, dut);
     bench.run();
     run++;
-    printf("case %s: %lld strobes, %lld delivered (%lld in frame order), %lld late, %lld error, %lld gap\n",
-           c.name.c_str(), bench.strobes, bench.delivered, bench.frame_order, bench.late_reads, bench.error_reads,
-           bench.gap_reads);
+    printf("case %s: %lld strobes (%lld judged by the model), %lld delivered (%lld in frame order), %lld late, "
+           "%lld error, %lld gap\n", c.name.c_str(), bench.strobes, bench.judged, bench.delivered, bench.frame_order,
+           bench.late_reads, bench.error_reads, bench.gap_reads);
     printf("  slack %d recorded %d valid %d in window %d, counts: late %d error %d gap write %d slack error %d\n",
            dut->slack, dut->slack_recorded, dut->slack_valid, dut->slack_in_window, dut->late_count,
            dut->error_entry_count, dut->gap_write_count, dut->slack_error_count);
