@@ -973,6 +973,126 @@ static std::vector<Case> make_cases() {
     cases.push_back(c);
   }
 
+  // core held while the writes go on, the schedule back some crossings after the release, every read taken
+  struct Hold {
+    int crossings, lead, back;
+    long long phase;
+  };
+  for (Hold hold : std::vector<Hold>{{40, 1, 0, 5000}, {120, 2, 0, 20000}, {240, 3, 0, 32000}, {120, 2, 1, 11000},
+                                     {40, 20, 0, 26000}, {240, 40, 0, 2000}}) {
+    std::string name = "core_hold_" + std::to_string(hold.crossings) + "_release_" + std::to_string(hold.lead);
+    Case c = base_case(name + (hold.back ? "_behind" : ""), hold.phase, 1300 + hold.crossings);
+    c.crossings = 140 + hold.crossings + hold.lead;
+    c.plan_writes(start_global, start_global + c.crossings);
+    // rst from phase 1 of the crossing read, read_valid low from the next cycle, as bx_counter clears it
+    long long from = c.read_cycle(start_global + 60, 0) + 1;
+    long long release = from + 3 * hold.crossings;
+    long long first_read = release + 3 * hold.lead - 1;
+    for (long long k = from; k < release; k++)
+      c.core_reset_cycles.insert(k);
+    c.read_stops.push_back({from + 1, first_read - 2});
+    if (hold.back)
+      c.move_schedule(first_read - 2, hold.back);
+    for (long long g = start_global; g < start_global + c.crossings; g++)
+      c.expect[g] = 'O';
+    cases.push_back(c);
+  }
+
+  // the schedule moved one crossing back in running, so one crossing is read twice and its slot stays open
+  for (long long phase : {5000LL, 30000LL}) {
+    Case c = base_case("schedule_back_" + std::to_string(phase / 3) + "ps", phase, 1700);
+    c.crossings = 200;
+    c.plan_writes(start_global, start_global + c.crossings);
+    long long twice = start_global + 80;
+    // read_valid low in phase 1 after the first read, where a bc0 load with read_offset 19 puts it
+    c.move_schedule(c.read_cycle(twice, 0) + 1, 1);
+    for (long long g = start_global; g < start_global + c.crossings; g++)
+      c.expect[g] = 'O';
+    for (long long g : {twice + 30, twice + 60})
+      c.expect_window[g] = 1;
+    cases.push_back(c);
+  }
+
+  // the same with an error entry read twice
+  {
+    Case c = base_case("schedule_back_error_entry", 17000, 1800);
+    c.crossings = 200;
+    c.plan_writes(start_global, start_global + c.crossings);
+    long long twice = start_global + 80;
+    Write& w = c.writes[c.word_of(twice)];
+    w.error = true;
+    w.stubs = 0;
+    c.move_schedule(c.read_cycle(twice, 0) + 1, 1);
+    for (long long g = start_global; g < start_global + c.crossings; g++)
+      c.expect[g] = 'O';
+    c.expect[twice] = 'E';
+    cases.push_back(c);
+  }
+
+  // a link that stops while the core is held for more than an orbit, so its last entries carry the crossing
+  // numbers that the reads reach again; they must be dropped, and the link writes again later
+  for (bool aligned : {true, false}) {
+    Case c = base_case(std::string("stopped_link_core_hold") + (aligned ? "" : "_training"), 20000, 1000);
+    long long stop = start_global + 80, stale = start_global + 60 + ORBIT, resume = start_global + 100 + ORBIT;
+    c.crossings = resume + 60 - start_global;
+    c.plan_writes(start_global, stop);
+    c.plan_writes(resume, start_global + c.crossings);
+    long long from = c.read_cycle(start_global + 50, 0) + 1;
+    long long first_read = c.read_cycle(stale, 0);
+    long long release = first_read - 5;
+    for (long long k = from; k < release; k++)
+      c.core_reset_cycles.insert(k);
+    c.read_stops.push_back({from + 1, first_read - 2});
+    if (!aligned) {
+      c.aligned_at_word[c.word_of(stop) + 20] = false;
+      c.aligned_at_word[c.word_of(resume) - 2] = true;
+    }
+    for (long long g = start_global; g < start_global + c.crossings; g++)
+      c.expect[g] = g >= stale && g < resume + 16 ? 'L' : 'O';
+    cases.push_back(c);
+  }
+
+  // a link that stops while the core is held, and a schedule set 12 or 25 crossings back that reads the last
+  // entries some cycles after the last arrival: taken up to 64 cycles, dropped after, with the write phase moved
+  // by one core cycle at a time so that the reads land on every cycle around the limit
+  for (auto [behind, phase] : std::vector<std::pair<int, long long>>{{12, 15000}, {25, 15000}, {25, 40000},
+                                                                      {25, 65000}}) {
+    Case c = base_case("stopped_link_schedule_" + std::to_string(behind) + "_behind_" + std::to_string(phase / 3) +
+                       "ps", phase, 2000 + 10 * behind);
+    long long last = start_global + 80;
+    c.crossings = last + 20 - start_global;
+    c.plan_writes(start_global, last + 1);
+    long long from = c.read_cycle(last - 16, 0) + 1;
+    c.move_schedule(from + 1, behind);
+    long long first_read = c.read_cycle(last - 15, from + 1);
+    for (long long k = from; k < first_read - 5; k++)
+      c.core_reset_cycles.insert(k);
+    c.read_stops.push_back({from + 1, first_read - 2});
+    long long arrival = (c.phase + (c.word_of(last) + 1) * WORD) / CORE + 2;
+    for (long long g = start_global; g < last - 15; g++)
+      c.expect[g] = 'O';
+    for (long long g = last - 15; g <= last; g++) {
+      long long quiet = c.read_cycle(g, first_read) - arrival;
+      if (quiet < 60)
+        c.expect[g] = 'O';
+      if (quiet > 68)
+        c.expect[g] = 'L';
+    }
+    for (long long g = last + 1; g < start_global + c.crossings; g++)
+      c.expect[g] = 'L';
+    cases.push_back(c);
+  }
+
+  // a schedule that reads every crossing about one crossing before its write arrives
+  {
+    Case c = base_case("read_ahead_one_crossing", 7000, 1900);
+    c.read_offset = 10;
+    c.plan_writes(start_global, start_global + c.crossings);
+    for (long long g = start_global; g < start_global + c.crossings; g++)
+      c.expect[g] = 'L';
+    cases.push_back(c);
+  }
+
   return cases;
 }
 
