@@ -283,7 +283,7 @@ Links and alignment buffers
      - core reset
      - the recorded slack is taken again at the first arrival after the link is aligned in the core view, and after every bc0 that sets the counter to another value
 
-With ``arrival_offset`` at 127 the gap window of a link runs 9 core cycles behind the counter until the link's slack is recorded, and ``read_offset`` − recorded slack − 7 cycles (at least 0) behind it from then on, which places it over the link's training frames at every arrival phase. A link that stays aligned through a core reset keeps its offset until its slack is recorded again. Any other value is used as written.
+With ``arrival_offset`` at 127 the gap window of a link runs 9 core cycles behind the counter until the link's slack is recorded, and ``read_offset`` − recorded slack − 7 cycles behind it from then on, ahead of it where that is negative (down to 35 cycles), which places it over the link's training frames at every arrival phase and at every slack recorded after the counter has been set one crossing behind. A link that stays aligned through a core reset keeps its offset until its slack is recorded again. Any other value is used as written.
 
 The reset values of the slack limits accept every arrival phase of links up to one crossing apart. A read schedule one crossing late is caught by ``slack_margin`` while the recorded slack stands, and once the slack has been recorded again only by limits set to the commissioning value of the link's recorded slack, less one and plus one (Specification, Write-to-read slack).
 
@@ -483,10 +483,10 @@ Case                                                         Outcome
 bc0 early or late once, while running                        mismatch counted, busy until the next bc0 agrees, error for 134.2 ms, counter and latency unchanged
 bc0 early or late in two consecutive orbits, while running   a full recovery, after which the case below applies
 Armed bc0 one crossing early in recovery (counter ahead)     every read comes one crossing before its frame, every entry is late (error), no stubs, and the slack leaves its window (busy, no link_ok) until the counter is set again by a recovery, a resync or ``arm``
-Armed bc0 one crossing late in recovery (counter behind)     reads one crossing after their frames, and the slack is recorded again 3 cycles larger, with the gap windows placed from it. If later bc0s arrive where they were before, two mismatches start another recovery. If every bc0 stays shifted, busy rises only where the link's slack limits are set from its commissioning value, and otherwise the latency grows by one crossing unseen
+Armed bc0 one crossing late in recovery (counter behind)     reads one crossing after their frames, and the slack is recorded again 3 cycles larger, with the gap windows placed from it. If later bc0s arrive where they were before, two mismatches start another recovery. If every bc0 stays shifted, busy rises only where the link's slack limits are set from its commissioning value, and otherwise the latency grows by one crossing unseen. No frame is lost
 ===========================================================  ====================================================================================================
 
-The last case is the limit of the scheme. It needs a bc0 that reaches the board a crossing off, since the sampling itself has 6.0 ns of setup and 11.9 ns of hold margin in Interface timing budgets.
+The last case is the limit of the scheme. It needs a bc0 that reaches the board a crossing off, since the sampling itself has 6.0 ns of setup and 11.9 ns of hold margin in Interface timing budgets. An ``arm`` in running whose bc0 sets the counter one crossing behind has the same outcome, and the crossing read last before the setting is read again after it, both reads with its stubs, so the sorter receives that crossing twice.
 
 Configuration writes in running
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -19,28 +19,30 @@ written toggle     1        flip-flop per slot           flips on every write
 
 The crossing number and the error bit sit in LUT RAM, whose read is combinational, so the read cycle itself compares the stored crossing with the crossing being read. A block RAM read takes a cycle and ends 4.1 ns after its clock, which leaves no room for the comparison at 120 MHz.
 
-Written flag
-------------
+Arrival flags
+-------------
 
-Every write flips the written toggle of its slot, in the same rx word clock edge that writes the memories. The toggles reach the core through two-flop synchronizers. The read side keeps a copy of each toggle as it last read it, and a slot counts as written when the synchronized toggle differs from that copy. The read copies the synchronized toggle, which clears the flag.
+Every write flips the written toggle of its slot, in the same rx word clock edge that writes the memories. The toggles reach the core through two-flop synchronizers, and a change of a synchronized toggle is an arrival. The read side keeps one arrival flag per slot, set by an arrival and cleared by the read of the slot, and a slot counts as written at its read when its flag is set or an arrival comes in the read cycle itself. The flags have no core reset and go on taking arrivals while the core is held or the counter is not set, so the first read after a core reset finds every entry that was written in time. An arrival that no read has taken 64 core cycles after the link's last arrival is dropped, because no slack reaches 48 cycles, so the entries of a stopped link are never taken an orbit later. The toggles and their synchronizers start at zero after configuration, so no arrival is seen before the first write.
 
-When the synchronized toggle shows a write at the read cycle, the first synchronizer flop took it at least one core cycle earlier, so the memories were written at least one core cycle before they are read.
+When an arrival is seen at the read cycle, the first synchronizer flop took it at least one core cycle earlier, so the memories were written at least one core cycle before they are read.
 
 Read
 ----
 
-Crossing N is read in the cycle in which the read schedule of ``bx_counter`` shows N in phase 0. The read cycle samples the toggle, reads both memories and compares the stored crossing with N. The next cycle makes the decision, and the cycle after it drives the result with ``strobe``, so ``strobe`` comes two core cycles after the read cycle, with the data and ``bx`` held for the rest of the crossing.
+Crossing N is read in the cycle in which the read schedule of ``bx_counter`` shows N in phase 0. The read cycle samples the flag, reads both memories and compares the stored crossing with N. The next cycle makes the decision, and the cycle after it drives the result with ``strobe``, so ``strobe`` comes two core cycles after the read cycle, with the data and ``bx`` held for the rest of the crossing.
 
 =====================================================  =======  =======  ======  =============================
 Slot at the read of crossing N                         stubs    late     error   counted in
 =====================================================  =======  =======  ======  =============================
-written, stored crossing N, not refused                entry    0        0
-written, stored crossing N, not refused, error bit     zero     0        1       ``error_entry_count``
+written or taken again, crossing N, not refused        entry    0        0
+as above, error bit                                    zero     0        1       ``error_entry_count``
 anything else, N outside the gap                       zero     1        0       ``late_count`` when aligned
 N inside the gap (3444 to 3563)                        zero     0        0       ``gap_write_count`` if written
 =====================================================  =======  =======  ======  =============================
 
-A slot whose own write was not seen by its read (not written, or written with another crossing) is refused at its next read, one lap of 16 crossings later, whatever it then holds. This keeps a write that arrives after its read time from being taken for a newer crossing. A late write sets the toggle, and if the next lap's write then comes on time, the refused read sees both. Without the refusal the older write could make the slot look written while the newer write to the same address is still in progress, and the read could mix the two frames. The refusal costs the crossing one lap later, and because the late write and the newer write flip the toggle twice, the lap after that is refused too. A frame that never arrives costs its own crossing and the same slot one lap later.
+A slot whose own write was not seen by its read (not written, or written with another crossing) is refused at its next read, one lap of 16 crossings later, whatever it then holds. This keeps a write that arrives after its read time from being taken for a newer crossing. A late write sets the flag, and the next lap's write, if it comes on time, arrives while the flag is still set. Without the refusal the older write could make the slot look written while the newer write to the same address is still in progress, and the read could mix the two frames. The refusal costs the crossing one lap later, and the lap after that is taken. A frame that never arrives costs its own crossing and the same slot one lap later.
+
+A read takes the entry again when the buffer's previous read took that same entry and no arrival for the slot has come since. This is the read repeated when bc0 sets the counter one crossing back, and both reads give the crossing's stubs. The next write of the slot is a lap away, so the entry cannot change between the two reads.
 
 The first crossings after a link aligns are late, because the link writes only from the frame after the one that completes its lock. The first ``lock_frames`` crossings after the gap are therefore read late, and their slots are refused one lap later.
 
@@ -104,7 +106,7 @@ stubs, crossing and error, rx to core   memory written in rx, read in      cover
 Resets
 ------
 
-A reset of the rx word domain clears the written toggles. The core sees toggles flip and takes them as writes of old entries, which the crossing check and the refusal reject. A core reset clears the read copies, the refusals, the outputs, the counters and the recorded slack, and the next measurement after the reset is recorded again. A read made in the reset or in the two cycles before it gives no strobe, since its strobe would fall in a cycle with ``rst`` high or in the first cycle after it, and a read in the first cycle after the reset gives its strobe two cycles later. The memories have no reset and start at zero after configuration.
+A reset of the rx word domain clears the written toggles. The core sees toggles flip and takes them as arrivals of old entries, which the crossing check rejects and the 64-cycle drop removes. A core reset clears the refusals, the outputs, the counters and the recorded slack, but not the arrival flags, and the next measurement after the reset is recorded again. A read made in the reset or in the two cycles before it gives no strobe, since its strobe would fall in a cycle with ``rst`` high or in the first cycle after it, and a read in the first cycle after the reset gives its strobe two cycles later. The memories have no reset and start at zero after configuration.
 
 Resources and timing
 --------------------

@@ -26,9 +26,9 @@ bc0 is high during crossing ``bc0_preset``, is sampled by the falling reference 
 Read schedule and gap windows
 -----------------------------
 
-The read schedule runs ``read_offset`` core cycles behind the counter, so that ``3 * read_bx + read_phase`` equals ``3 * bx + phase - read_offset`` modulo one orbit of 10,692 cycles. Crossing N is read in the cycle in which ``read_bx`` is N and ``read_phase`` is 0. ``read_valid`` follows ``bx_valid`` and is low in the cycle of a bc0 load that moves the counter. A load that agrees with the counter, as after a resync when bc0 has not moved, keeps the schedule, so no read is lost or repeated at any ``read_offset``. The gap window of link ``l`` is high while ``3 * bx + phase - arrival_offset[l]`` lies in crossings 3444 to 3563. Both are registered from the counter with the offset reduced by one cycle, so an offset of 0 acts as 1. Neither offset has a use below about 9 cycles, because no frame can be written so early.
+The read schedule runs ``read_offset`` core cycles behind the counter, so that ``3 * read_bx + read_phase`` equals ``3 * bx + phase - read_offset`` modulo one orbit of 10,692 cycles. Crossing N is read in the cycle in which ``read_bx`` is N and ``read_phase`` is 0. ``read_valid`` follows ``bx_valid`` and is low in the cycle of a bc0 load that moves the counter. A load that agrees with the counter, as after a resync when bc0 has not moved, keeps the schedule, so no read is lost or repeated at any ``read_offset``. The gap window of link ``l`` is high while ``3 * bx + phase - arrival_offset[l]`` lies in crossings 3444 to 3563, where ``arrival_offset[l]`` is a two's complement number from −35 to 127, so a negative offset places the window ahead of the counter. Both are registered from the counter with the offset reduced by one cycle. A ``read_offset`` of 0 therefore acts as 1, and has no use below about 9 cycles, because no frame can be written so early. An ``arrival_offset`` of 0 or below is exact.
 
-Each offset is split into whole crossings and cycles with ``x * 43 / 128``, which equals ``x / 3`` for every 7-bit ``x``, and the thresholds of the comparisons are registered from the configuration. A position that falls below 0 lands at the end of the orbit, which always lies in the gap for offsets up to 42 crossings.
+``read_offset`` is split into whole crossings and cycles with ``x * 43 / 128``, which equals ``x / 3`` for every 7-bit ``x``. ``arrival_offset`` is first raised by a lead of 12 crossings (36 cycles), so that it has no sign, and split with ``x * 171 / 512``, which equals ``x / 3`` for every 8-bit ``x``. The lead is taken off the window bounds again. The thresholds of the comparisons are registered from the configuration. A read position that falls below 0 lands at the end of the orbit, which always lies in the gap for offsets up to 42 crossings. A window behind the counter runs from its start in the gap across the orbit wrap, and a window ahead of it ends before the wrap.
 
 Ports
 -----
@@ -42,7 +42,7 @@ Port                          Dir    Clock         Function
 ``arm``                       in     core          one-cycle pulse from the reset sequencer or the register bus
 ``bc0_preset``                in     static        [11:0], reset value 0
 ``read_offset``               in     static        [6:0] core cycles, reset value 19
-``arrival_offset[l]``         in     static        [6:0] core cycles per link, reset value 9 (three crossings)
+``arrival_offset[l]``         in     static        [7:0] core cycles per link, two's complement, −35 to 127
 ``bx``, ``phase``             out    core          local crossing and phase
 ``bx_valid``, ``armed``       out    core          counter set, counter armed
 ``read_valid``                out    core          the read schedule is running
@@ -59,7 +59,7 @@ Port                          Dir    Clock         Function
 ``resync_seen``               out    core          one-cycle pulse per resync
 ============================  =====  ============  =====================================================================
 
-Static inputs come from registers held in the control domain. A change reaches the schedule three core cycles later, and for a cycle in between the registered thresholds can mix old and new values, so ``read_offset`` is changed while busy may be raised. A change of ``arrival_offset`` moves no window edge while ``bx`` lies in 43 to 3443, where every window is closed whatever the offset, or in 3487 to 3563, where every window is open, and the top level changes the offsets only there or while the counter is not set.
+Static inputs come from registers held in the control domain. A change reaches the schedule three core cycles later, and for a cycle in between the registered thresholds can mix old and new values, so ``read_offset`` is changed while busy may be raised. A change of ``arrival_offset`` moves no window edge while ``bx`` lies in 43 to 3431, where every window is closed whatever the offset, or in 3487 to 3551, where every window is open, and the top level changes the offsets only there or while the counter is not set.
 
 Resets
 ------

@@ -201,7 +201,7 @@ Known limitations
 
 * The pair skew within a link must stay within 6 bits before and 7 bits after pair 0, and within 10 bits between the earliest and latest pair, or the link does not align.
 * ``ui_taps`` must match the tap size of the device. The RTL does not measure it, and a wrong value leaves the sample point off centre after a one-UI move until the probes walk it back.
-* A frame that arrives after its read costs that crossing and the same slot one and two laps later.
+* A frame that arrives after its read costs that crossing and the same slot one lap later.
 * The 6 crossings booked for the front end hold only with ``read_offset`` 18 and 1.9 ns of margin.
 * The coarse scan picks the longest run by its number of coarse taps, and only that run is measured to the tap. Of two eyes whose widths differ by less than about 14 taps, for example two whole eyes one unit interval apart in the 128 taps, either can be chosen where a scan of every tap would take the wider or the first. Both centres lie in an eye of about the same width, and the age search then places the word on either.
 * The fine scan takes the taps between two coarse taps of a run as part of it. An unstable tap inside an eye, which a scan of every tap would take as the end of a run, is not seen.
