@@ -86,6 +86,8 @@ Apart from the register host, which checks every reply as it comes, the testbenc
 * Each output data frame with a good CRC is assigned to the latest input crossing N, at most 63 crossings back, whose orbit position modulo 256 equals its header. Its latency is the crossing of its first bit at the output pins less the crossing in which the earliest of the five input frames of N reached the input pins. All frames of the compared windows must show one latency, at most ``latency_max`` (20, the limit of the specification).
 * The first output bit must sit on one bit position of its crossing in every compared frame, so a launch that moves by one edge clock edge or by one crossing fails. The position, in bit periods from the crossing start, must lie in the ``launch_bits`` range. Interface (Link behaviour at the pins) puts the first bit 7 bit periods (12.5 ns) after the marker edge that starts the crossing, and in the testbench the marker rises on the crossing start, because the PLL models align their 0° outputs with the reference edge, so every scenario gives ``launch_bits 7 7``.
 * For every input crossing N of a compare window, exactly one record must lie in output crossing N + latency, it must equal line N of the model's ``frames.txt`` (a training mark where the model has ``T``), and the sink must find its CRC good. A missing, extra or different frame fails.
+* A crossing that lies both in a plain and in a shifted window, such as the one that the output sends twice when bc0 sets the counter one crossing behind, must be found once at each of the two latencies, and is left out of the latency measurement. In a ``training`` window exactly one record must lie in the output crossing of each input crossing, and it must be the training pattern.
+* A ``compare_after_busy`` window starts at the first input crossing whose buffer read, the given number of core cycles after the start of the crossing, comes after the last fall of busy at the status pins in the window's first part. Busy must fall there and stay low to the end of the window, and every crossing from that one on is compared as in a plain window. The pins show the fall a few control cycles after the core, so no crossing read before busy fell is compared.
 * In a ``resume`` window the output must first carry no data frame in some crossing (training, nothing or a bad CRC), which is the restart of the output, and then a data frame with a good CRC by the stated crossing. From that frame on, every input crossing of the window must equal the model at the latency of the line, one record with a good CRC in its output crossing.
 * ``pairs_low`` samples the eight output pairs twice per bit period while the tx word or marker domain is in reset or ``launch_ok`` is clear, which is while a launch attempt runs (Interface, Link behaviour at the pins). A sample in the first crossing of such a window is not judged, because the serializer reset follows the fall of ``launch_ok`` by one control cycle. Any high sample fails, and so do a first window that does not start at power-up and fewer sampled windows than the line names.
 * Status expectations name a signal (busy, ready, error, link_ok), a window and a level or an edge. An unknown status value fails.
@@ -257,6 +259,11 @@ Line                                                  Meaning
                                                        training of the gaps kept
 ``compare_shifted FIRST LAST N``                      a compare window whose frames leave N crossings after the
                                                        latency measured in the plain windows
+``training FIRST LAST N``                             input crossings sent as the training pattern, N crossings
+                                                       after the measured latency
+``compare_after_busy FIRST BY LAST CYCLES``           busy falls between FIRST and BY and stays low to LAST, and
+                                                       every crossing read after the fall, CYCLES core cycles after
+                                                       its start, is compared up to LAST
 ``frames none``                                       no frame is compared, and at least one status expectation
                                                        is needed
 ``seeds S...``                                        one run for each seed, in ``build/tb/top/NAME/seedS/``, and
@@ -359,6 +366,14 @@ Test                            Bad input and pass condition
                                  delta is one too small and a delta without an earlier read, both of which must fail
 ``selfcheck.top.shift``         the run of ``selfcheck.top.bit`` with the second half of its first compare window as
                                  ``compare_shifted`` by 0, which must give the same result, and by 1, which must fail
+``selfcheck.top.after_busy``    one bit changed in the model frame of the first matching crossing of a
+                                 ``compare_after_busy`` window, which the checker must report, and the run's status
+                                 records with busy held high from the start of that window, which must fail because
+                                 busy never falls
+``selfcheck.top.repeat``        the output record of a matching crossing that lies in a plain and a shifted window
+                                 taken out at its shifted latency, and the checker must report that crossing
+``selfcheck.top.training``      the training record of the first crossing of a ``training`` window replaced by the
+                                 model frame of that crossing, which the checker must report
 ==============================  ========================================================================================
 
 Because each bad input is compared with the good one, a checker is shown to catch its fault also while the design fails other checks.

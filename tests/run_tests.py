@@ -473,7 +473,8 @@ def main():
         top_names = [f"top.{path.stem}" for path in sorted(TOP_CASES.glob("*.txt"))]
         top_names += [f"top.protocol.{path.stem}" for path in sorted((ROOT / "tests" / "cases" / "protocol").glob("*.case"))]
         top_wanted = wanted(*top_names, "selfcheck.top.bit", "selfcheck.top.latency", "selfcheck.top.launch",
-                            "selfcheck.top.resume", "selfcheck.top.pairs_low", "selfcheck.top.shift")
+                            "selfcheck.top.resume", "selfcheck.top.pairs_low", "selfcheck.top.after_busy",
+                            "selfcheck.top.repeat", "selfcheck.top.training", "selfcheck.top.shift")
         top_future = pool.submit(top_tests.build, BUILD, run, verilate, rtl_files, arguments.full) \
             if top_wanted else None
         builds = {build: pool.submit(build_unit, build) for build in UNIT_BUILDS
@@ -521,7 +522,8 @@ def main():
                                          lambda name: wanted(f"top.{name}", "selfcheck.top.bit",
                                                              "selfcheck.top.latency", "selfcheck.top.launch",
                                                              "selfcheck.top.resume", "selfcheck.top.pairs_low",
-                                                             "selfcheck.top.shift"))
+                                                             "selfcheck.top.after_busy", "selfcheck.top.repeat",
+                                                             "selfcheck.top.training", "selfcheck.top.shift"))
 
     if arguments.only:
         results = [r for r in results if re.search(arguments.only, r.name)]

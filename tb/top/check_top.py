@@ -97,7 +97,8 @@ def read_pairs_low(directory):
 def read_scenario(path):
     """The check lines of a scenario, already with the crossing numbers of this length."""
     checks = {"compare": [], "either": [], "alternative": [], "expect": [], "latency_max": None,
-              "launch_bits": None, "resume": [], "pairs_low": None, "compare_shifted": [], "frames": True}
+              "launch_bits": None, "resume": [], "pairs_low": None, "compare_shifted": [], "after_busy": [],
+              "training": [], "frames": True}
     with open(path) as handle:
         for number, text in enumerate(handle, 1):
             parts = text.split("#")[0].split()
@@ -124,6 +125,15 @@ def read_scenario(path):
                     checks["pairs_low"] = int(parts[1])
                 elif key == "compare_shifted":
                     checks["compare_shifted"].append((int(parts[1]), int(parts[2]), int(parts[3])))
+                elif key == "training":
+                    if len(parts) != 4 or int(parts[1]) > int(parts[2]):
+                        raise ValueError
+                    checks["training"].append((int(parts[1]), int(parts[2]), int(parts[3])))
+                elif key == "compare_after_busy":
+                    first, by, last, cycles = (int(v) for v in parts[1:5])
+                    if len(parts) != 5 or not first <= by <= last or cycles < 0:
+                        raise ValueError
+                    checks["after_busy"].append((first, by, last, cycles))
                 elif key == "frames" and parts[1:] == ["none"]:
                     checks["frames"] = False
                 else:
@@ -131,12 +141,13 @@ def read_scenario(path):
             except (IndexError, ValueError):
                 raise Failure(f"{path}:{number}: unreadable check '{text.strip()}'")
     if not checks["frames"]:
-        if checks["compare"] or checks["compare_shifted"] or checks["either"] or checks["alternative"]:
+        if checks["compare"] or checks["compare_shifted"] or checks["after_busy"] or checks["training"] or \
+                checks["either"] or checks["alternative"]:
             raise Failure(f"{path}: a compare window with frames none")
         if not checks["expect"]:
             raise Failure(f"{path}: frames none and no status expectation")
         return checks
-    if not checks["compare"] and not checks["compare_shifted"]:
+    if not checks["compare"] and not checks["compare_shifted"] and not checks["after_busy"]:
         raise Failure(f"{path}: no compare window")
     if checks["latency_max"] is None:
         raise Failure(f"{path}: no latency_max")
@@ -157,17 +168,27 @@ def check(arguments):
     def in_windows(n, windows):
         return any(first <= n <= last for first, last in windows)
 
-    def shift_of(n):
-        """0 in a compare window, the added crossings in a shifted one, None outside both."""
-        if in_windows(n, checks["compare"]):
-            return 0
-        return next((shift for first, last, shift in checks["compare_shifted"] if first <= n <= last), None)
-
     if not checks["frames"]:
         failures = status_failures(checks, start, period, status)
         return report(arguments, {"latency": None, "phase_bits": None, "compared": 0, "mismatches": 0,
                                   "mismatched": [], "failures": failures},
                       failures[0] if failures else f"{len(checks['expect'])} status expectations, no frames")
+
+    # windows that open with the first crossing read after busy has fallen
+    after_busy = []
+    for first, by, last, cycles in checks["after_busy"]:
+        window, problem = window_after_busy(first, by, last, cycles, start, period, status)
+        if problem:
+            failures.append(problem)
+            continue
+        after_busy.append(window)
+        notes.append(f"busy fell in crossing {window[2]}, compared from input crossing {window[0]} to {last}")
+    plain = checks["compare"] + [(first, last) for first, last, _ in after_busy]
+
+    def shifts_of(n):
+        """The shifts of the windows that hold crossing n, 0 for a plain one."""
+        shifts = {0} if in_windows(n, plain) else set()
+        return shifts | {shift for first, last, shift in checks["compare_shifted"] if first <= n <= last}
 
     # output crossings by the crossing of their first bit
     by_crossing = {}
@@ -184,9 +205,11 @@ def check(arguments):
             # the header is the orbit position modulo 256, unique over any 64 crossings
             header = int(frame[:2], 16)
             n = next((m for m in range(k, k - 64, -1) if (m % ORBIT) % 256 == header), None)
-            shift = None if n is None else shift_of(n)
-            if shift is None:
+            shifts = set() if n is None else shifts_of(n)
+            # a crossing sent twice, in a plain and a shifted window, is compared in both but not measured
+            if len(shifts) != 1:
                 continue
+            shift = shifts.pop()
             if n not in first_bit:
                 failures.append(f"output frame for input crossing {n} but no input frame was sent")
                 continue
@@ -212,7 +235,7 @@ def check(arguments):
     # every crossing of the windows, exactly one frame at the measured latency
     compared = mismatches = pt_only = 0
     mismatched = []
-    for first, last, shift in [(first, last, 0) for first, last in checks["compare"]] + checks["compare_shifted"]:
+    for first, last, shift in [(first, last, 0) for first, last in plain] + checks["compare_shifted"]:
         if last > finished - latency - shift - 2:
             failures.append(f"compare window ends at {last}, after the last output of the run")
             last = finished - latency - shift - 2
@@ -251,6 +274,18 @@ def check(arguments):
                 mismatched.append(n)
                 if mismatches <= 10:
                     failures.append(f"input crossing {n}: CRC error at the sink")
+    # crossings that a break in the output's crossing numbers sends as training
+    for first, last, shift in checks["training"]:
+        for n in range(first, last + 1):
+            records = by_crossing.get(n + latency + shift, [])
+            compared += 1
+            if len(records) != 1 or records[0][1] != "t":
+                mismatches += 1
+                mismatched.append(n)
+                if mismatches <= 10:
+                    got = ", ".join(frame for _, frame, _ in records) or "nothing"
+                    failures.append(f"input crossing {n}: got {got} in crossing {n + latency + shift}, expected "
+                                    f"training")
     if mismatches > 10:
         failures.append(f"{mismatches} crossings differ in all")
     if pt_only:
@@ -322,8 +357,38 @@ def check(arguments):
     for note in notes:
         print(f"  note: {note}")
     return report(arguments, {"latency": latency, "phase_bits": phase, "compared": compared,
-                              "mismatches": mismatches, "mismatched": mismatched, "failures": failures},
+                              "mismatches": mismatches, "mismatched": mismatched, "failures": failures,
+                              "after_busy": after_busy},
                   f"compared {compared} latency {latency} first bit {phase} mismatches {mismatches}")
+
+
+def window_after_busy(first, by, last, cycles, start, period, status):
+    """The input crossings from the first one read after busy falls in FIRST to BY, through LAST.
+
+    A crossing is read CYCLES core cycles after its start, three cycles to a crossing. The last fall inside
+    FIRST to BY is taken, and busy must then stay low through LAST.
+    """
+    begin, end = start + first * period, start + (by + 1) * period
+    level, fall = None, None
+    for time, value in status:
+        if value is None:
+            if begin <= time < end:
+                return None, f"status busy unknown in {first} to {by}"
+            continue
+        current = value & 1
+        if begin < time < end and level == 1 and current == 0:
+            fall = time
+        level = current
+    if fall is None:
+        return None, f"status busy never falls in {first} to {by}"
+    for time, value in status:
+        if fall < time < start + (last + 1) * period and (value is None or value & 1):
+            return None, f"status busy rises again in crossing {(time - start) // period} after its fall in " \
+                         f"{(fall - start) // period}, before {last}"
+    n = max(first, (3 * (fall - start) - cycles * period) // (3 * period) + 1)
+    if n > last:
+        return None, f"busy falls in crossing {(fall - start) // period}, after the read of {last}"
+    return (n, last, (fall - start) // period), None
 
 
 def status_failures(checks, start, period, status):

@@ -147,9 +147,13 @@ def parse_scenario(path, full):
             elif key in ("compare", "either", "alternative", "expect", "latency_max", "launch_bits", "resume",
                          "pairs_low"):
                 scenario["checks"].append([key] + values)
-            elif key == "compare_shifted":
+            elif key in ("compare_shifted", "training"):
                 if len(values) != 3 or not values[2].isdigit():
-                    raise ScenarioError(f"{path.name}:{number}: compare_shifted FIRST LAST CROSSINGS")
+                    raise ScenarioError(f"{path.name}:{number}: {key} FIRST LAST CROSSINGS")
+                scenario["checks"].append([key] + values)
+            elif key == "compare_after_busy":
+                if len(values) != 4 or not values[3].isdigit():
+                    raise ScenarioError(f"{path.name}:{number}: compare_after_busy FIRST BY LAST CYCLES")
                 scenario["checks"].append([key] + values)
             elif key == "frames":
                 if values != ["none"]:
@@ -232,9 +236,10 @@ def prepare(scenario, out, tfmodel, run):
     # a crossing past the end would leave its event unrun or its check empty
     named = [v for values in scenario.get("corrupt_ranges", []) for v in values[1:3]]
     named += [values[1] for values in scenario["corrupt"]] + [v for values in scenario["absent"] for v in values[1:3]]
+    named += [v for key, *values in scenario["checks"] if key == "compare_after_busy" for v in values[:3]]
     named += [values[0] for values in scenario["events"]]
     named += [v for key, *values in scenario["checks"] if key in ("compare", "either", "alternative",
-                                                                   "compare_shifted")
+                                                                   "compare_shifted", "training")
               for v in values[:2]]
     named += [v for key, *values in scenario["checks"] if key == "expect" for v in values[2:4]]
     named += [v for key, *values in scenario["checks"] if key == "resume" for v in values[:3]]
@@ -307,9 +312,14 @@ def prepare(scenario, out, tfmodel, run):
             elif key == "expect":
                 handle.write(f"expect {values[0]} {values[1]} {crossing_value(values[2], scenario)} "
                              f"{crossing_value(values[3], scenario)}\n")
-            elif key == "compare_shifted":
-                handle.write(f"compare_shifted {crossing_value(values[0], scenario)} "
+            elif key in ("compare_shifted", "training"):
+                handle.write(f"{key} {crossing_value(values[0], scenario)} "
                              f"{crossing_value(values[1], scenario)} {int(values[2])}\n")
+            elif key == "compare_after_busy":
+                first, by, last = (crossing_value(v, scenario) for v in values[:3])
+                if not first <= by <= last:
+                    raise ScenarioError("compare_after_busy FIRST BY LAST CYCLES out of order")
+                handle.write(f"compare_after_busy {first} {by} {last} {int(values[3])}\n")
             elif key == "frames":
                 handle.write("frames none\n")
             else:
@@ -619,8 +629,192 @@ def run_all(pool, build_dir, run, binary, error, tfmodel, cases, full, seed, wan
 
     results += self_checks(top_dir, done, run)
     results += restart_self_checks(top_dir, done, run, cases, length)
+    results += window_self_checks(top_dir, done, run, cases, length)
     results += host_checks(build_dir, run)
     results += [item.result() if hasattr(item, "result") else item for item in protocol_runs]
+    return results
+
+
+def window_self_checks(top_dir, done, run, cases, length):
+    """The checker compares the frames read after busy has fallen, fails when busy does not fall, finds a data frame
+    in a training window, and compares a crossing that a counter setting sends twice at both latencies."""
+    results = []
+    bad_dir = top_dir / "selfcheck"
+    bad_dir.mkdir(exist_ok=True)
+
+    def runs_here(test):
+        for name, runs in scenario_lengths(cases).items():
+            if length in (runs or {"short", "full"}):
+                try:
+                    if test(parse_scenario(cases / f"{name}.txt", length == "full")):
+                        return True
+                except (ScenarioError, ValueError):
+                    return True
+        return False
+
+    def has_after_busy(scenario):
+        return any(key == "compare_after_busy" for key, *_ in scenario["checks"])
+
+    def has_repeat(scenario):
+        windows = {key: [(crossing_value(values[0], scenario), crossing_value(values[1], scenario), values[-1])
+                         for name, *values in scenario["checks"] if name == key]
+                   for key in ("compare", "compare_shifted")}
+        return any(max(a, c) <= min(b, d) and shift != "0"
+                   for a, b, _ in windows["compare"] for c, d, shift in windows["compare_shifted"])
+
+    def finished_with(test):
+        for name, data in sorted(done.items()):
+            if data is None or not (data[0] / "result.json").exists():
+                continue
+            summary = json.loads((data[0] / "result.json").read_text())
+            found = test(data, (data[0] / "checks.txt").read_text().splitlines(), summary)
+            if found is not None:
+                return name, data, summary, found
+        return None, None, None, None
+
+    def changed_bit(frames, target, path):
+        lines = frames.read_text().splitlines()
+        for index, text in enumerate(lines):
+            parts = text.split()
+            if parts and not text.startswith("#") and int(parts[0]) == target:
+                parts[2] = parts[2][:10] + f"{int(parts[2][10], 16) ^ 4:x}" + parts[2][11:]
+                lines[index] = " ".join(parts)
+        path.write_text("\n".join(lines) + "\n")
+
+    def outcome(out, frames, alternative, records, result_file, test):
+        command = [sys.executable, CHECKER, "--run", records, "--frames", frames, "--checks", out / "checks.txt",
+                   "--result", result_file]
+        if alternative:
+            command += ["--alternative", alternative]
+        run(command, result_file.with_suffix(".log"))
+        try:
+            return test(json.loads(result_file.read_text()))
+        except (OSError, ValueError, KeyError):
+            return None
+
+    def time_base(records):
+        head = (records / "events.txt").read_text().split("\n", 1)[0].split()
+        return int(head[1]), int(head[3])
+
+    # a changed model frame at the start of a window after busy falls, and a run in which busy stays high
+    def first_after_busy(data, checks, summary):
+        model = {int(text.split()[0]) for text in data[1].read_text().splitlines()
+                 if text.strip() and not text.startswith("#") and text.split()[2] != "T"}
+        failed = set(summary["mismatched"])
+        for first, last, _ in summary.get("after_busy", []):
+            target = next((n for n in range(first, last + 1) if n in model and n not in failed), None)
+            if target is not None:
+                return target
+        return None
+
+    name, data, summary, target = finished_with(first_after_busy)
+    if data is None:
+        expected = runs_here(has_after_busy)
+        results.append(Result("selfcheck.top.after_busy", "fail" if expected else "skip",
+                              "no finished run with a compare_after_busy window holding a matching data frame"
+                              if expected else f"no scenario with compare_after_busy runs at {length} length"))
+    else:
+        out, frames, alternative = data
+        changed_bit(frames, target, bad_dir / "frames_after_busy.txt")
+        bit_caught = outcome(out, bad_dir / "frames_after_busy.txt", alternative, out / "records",
+                             bad_dir / "after_busy_bit.json", lambda result: target in result["mismatched"])
+        records = bad_dir / "records_after_busy"
+        shutil.rmtree(records, ignore_errors=True)
+        shutil.copytree(out / "records", records)
+        start, period = time_base(records)
+        first = min(int(line.split()[1]) for line in (out / "checks.txt").read_text().splitlines()
+                    if line.startswith("compare_after_busy "))
+        held = []
+        for text in (records / "status.txt").read_text().splitlines():
+            time, value = text.split()
+            if int(time) > start + first * period and all(c in "0123456789abcdefABCDEF" for c in value):
+                value = f"{int(value, 16) | 1:x}"
+            held.append(f"{time} {value}")
+        (records / "status.txt").write_text("\n".join(held) + "\n")
+        fall_caught = outcome(out, frames, alternative, records, bad_dir / "after_busy_high.json",
+                              lambda result: any("never falls" in f for f in result["failures"]))
+        caught = bit_caught is True and fall_caught is True
+        results.append(Result("selfcheck.top.after_busy", "pass" if caught else "fail",
+                              f"one bit changed in the model frame of crossing {target} of {name}, the first "
+                              f"matching one read after busy fell: {'reported' if bit_caught else 'not reported'}; "
+                              f"busy held high from crossing {first}: {'refused' if fall_caught else 'not refused'}"))
+
+    # a data frame in place of the first crossing of a training window
+    def first_training(data, checks, summary):
+        failed = set(summary["mismatched"])
+        for line in checks:
+            if line.startswith("training "):
+                first, last, shift = (int(v) for v in line.split()[1:4])
+                if first not in failed:
+                    return first, shift
+        return None
+
+    name, data, summary, found = finished_with(first_training)
+    if data is None:
+        expected = runs_here(lambda scenario: any(key == "training" for key, *_ in scenario["checks"]))
+        results.append(Result("selfcheck.top.training", "fail" if expected else "skip",
+                              "no finished run with a training window that held" if expected
+                              else f"no scenario with a training window runs at {length} length"))
+    else:
+        out, frames, alternative = data
+        target, shift = found
+        records = bad_dir / "records_training"
+        shutil.rmtree(records, ignore_errors=True)
+        shutil.copytree(out / "records", records)
+        start, period = time_base(records)
+        crossing = target + summary["latency"] + shift
+        frame = "0" * 28
+        for text in frames.read_text().splitlines():
+            parts = text.split()
+            if parts and not text.startswith("#") and int(parts[0]) == target and parts[2] != "T":
+                frame = parts[2]
+        lines = []
+        for text in (records / "received.txt").read_text().splitlines():
+            time = text.split()[0]
+            lines.append(f"{time} {frame} 1" if (int(time) - start) // period == crossing else text)
+        (records / "received.txt").write_text("\n".join(lines) + "\n")
+        caught = outcome(out, frames, alternative, records, bad_dir / "training.json",
+                         lambda result: target in result["mismatched"])
+        results.append(Result("selfcheck.top.training", "pass" if caught else "fail",
+                              f"a data frame in place of the training of crossing {target} of {name}: "
+                              f"{'reported' if caught else 'not reported'}"))
+
+    # the shifted copy of a crossing sent twice taken out of the records
+    def repeated(data, checks, summary):
+        plain = [tuple(int(v) for v in line.split()[1:3]) for line in checks if line.startswith("compare ")]
+        plain += [tuple(window[:2]) for window in summary.get("after_busy", [])]
+        failed = set(summary["mismatched"])
+        for line in checks:
+            if line.startswith("compare_shifted "):
+                first, last, shift = (int(v) for v in line.split()[1:4])
+                for n in range(first, last + 1):
+                    if shift and n not in failed and any(a <= n <= b for a, b in plain):
+                        return n, shift
+        return None
+
+    name, data, summary, found = finished_with(repeated)
+    if data is None:
+        expected = runs_here(has_repeat)
+        results.append(Result("selfcheck.top.repeat", "fail" if expected else "skip",
+                              "no finished run with a matching crossing in a plain and a shifted window" if expected
+                              else f"no scenario with a crossing in a plain and a shifted window runs at {length} "
+                                   f"length"))
+        return results
+    out, frames, alternative = data
+    target, shift = found
+    records = bad_dir / "records_repeat"
+    shutil.rmtree(records, ignore_errors=True)
+    shutil.copytree(out / "records", records)
+    start, period = time_base(records)
+    crossing = target + summary["latency"] + shift
+    kept = [text for text in (records / "received.txt").read_text().splitlines()
+            if (int(text.split()[0]) - start) // period != crossing]
+    (records / "received.txt").write_text("\n".join(kept) + "\n")
+    caught = outcome(out, frames, alternative, records, bad_dir / "repeat.json",
+                     lambda result: target in result["mismatched"])
+    results.append(Result("selfcheck.top.repeat", "pass" if caught else "fail",
+                          f"the frame of crossing {target} of {name} sent {shift} crossing later taken out: "
+                          f"{'reported' if caught else 'not reported'}"))
     return results
 
 
@@ -801,7 +995,9 @@ def self_checks(top_dir, done, run):
     results = []
     summary = json.loads((out / "result.json").read_text())
     checks = (out / "checks.txt").read_text().splitlines()
-    windows = [tuple(int(v) for v in line.split()[1:3]) for line in checks if line.startswith("compare")]
+    windows = [tuple(int(v) for v in line.split()[1:3]) for line in checks
+               if line.startswith(("compare ", "compare_shifted "))]
+    windows += [tuple(window[:2]) for window in summary.get("after_busy", [])]
     others = [tuple(int(v) for v in line.split()[1:3]) for line in checks
               if line.startswith(("either", "alternative"))]
     bad_dir = top_dir / "selfcheck"
