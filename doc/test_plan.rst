@@ -169,6 +169,25 @@ Scenario          CI    Content
                         20 to 30 crossings after the counter is set, and the frames must equal the model,
                         one crossing later while the counter is behind. The first two buffer laps after a
                         core release and the crossings read twice after an ``arm`` are not compared
+                        here, and ``core_hold`` and ``bc0_behind`` compare them
+``bc0_behind``    yes   link 0 0.07 to 0.15 ns into its crossing and the others 5 to 18 ns, ``arrival_offset``
+                        127. A full recovery restarts the rx word clock on a phase at which link 0 records a
+                        slack of 11 cycles, which ``slack`` must show, and its armed bc0 sets the counter at
+                        orbit position 3400. ``bc0_preset`` 3399 and ``arm`` with ``slack_margin`` 3 then set
+                        it one crossing behind, and ``slack`` of link 0 must show 14 recorded and out of its
+                        window, with busy high and only link 0 named in ``status``. ``window_error_count`` must
+                        not count over the next two gaps on any link, ``late_count`` must not count and no
+                        late bit of ``error_cause`` be set. Every frame from the arm on is compared: at the
+                        plain latency up to the crossing that the output sends twice, that crossing at both
+                        latencies, the next four as training while the output takes up the repeated crossing
+                        number, and every later one one crossing later, the frames after both gaps included
+``core_hold``     yes   burst load, bc0 at orbit position 3400 with ``bc0_preset`` 3400, and the core held
+                        through ``domain_hold`` five times, with waits of 40, 80, 120, 160 and 240 crossings
+                        between the two writes. After each release busy must fall before the gap and stay low,
+                        and every frame from the first crossing read after busy has fallen must equal the
+                        model up to the next hold (``compare_after_busy``), the first two buffer laps
+                        included. ``late_count`` of every link is read as busy falls, a different link first
+                        each time, and must not have risen by the next hold
 ``power_up``      yes   the five links silent from the start, eight seeds of random start values (below).
                         Error must stay low and ``error_cause`` bit 8 clear after ready rises. No frames
 ``rx_power_up``   yes   the same with four seeds. Every link's error counters and retrain count must read 0
@@ -219,6 +238,15 @@ and no frame of a training link counted        Spy and playback (the frames coun
 no data frame inside a gap window when the     Interface, Links and alignment buffers (``arrival_offset`` 127) and bc0
 counter is set again, frames one crossing      shifted by one crossing, and Specification, Clock domains and resets
 later with the counter one crossing behind     (core held alone, the links keep their alignment)
+the slack of an early link recorded again 3    Interface, bc0 shifted by one crossing (counter behind), and
+cycles larger when the counter is set one      Specification, Write-to-read slack (busy outside ``slack_low`` to
+crossing behind, busy with that link's cause   ``slack_high``) and Register map (``status``)
+the output sends training in the four          Specification, Crossing counter and bc0 (a break in the published
+crossings after it repeats a crossing number   numbers clears ``crossing_aligned``) and Interface, Link behaviour
+                                               at the pins (training while the crossing number is not valid)
+every crossing read after busy has fallen      Specification, Clock domains and resets (core held alone) and
+after a core hold carries its stubs, and       Alignment buffers (an entry is late only when it was not written in
+``late_count`` does not rise                   time)
 =============================================  ======================================================================
 
 One missing edge leaves the PLL models locked, because they drop lock only when no reference edge has come for more than two periods (Simulation models, EHXPLLL), and the crossing clock monitor needs 256 silent control cycles. Nothing in the specification then starts a recovery, so the case must leave the output, the latency and the status unchanged. Whether a device PLL rides through one missing edge is not known here.
@@ -406,6 +434,8 @@ each unit instance                     about 12,000 crossings and the six cases 
 ``top.pt_missing``                     37,100 simulated, 1,802 compared                 not run
 ``top.rx_reset``                       34,000 simulated, 1,051 compared                 not run
 ``top.window``                         47,432 simulated, 5,133 compared                 not run
+``top.bc0_behind``                     72,380 simulated, 11,345 compared                not run
+``top.core_hold``                      52,400 simulated, 15,705 compared                not run
 ``top.power_up``                       9,000 simulated for each of 8 seeds              44,500 for each seed
 ``top.rx_power_up``                    9,000 simulated for each of 4 seeds              44,500 for each seed
 ``top.protocol.<case>``                until the case ends, at most 2,000,000           the same
@@ -415,6 +445,8 @@ each unit instance                     about 12,000 crossings and the six cases 
 
 The top-level part of CI is sized for four jobs, with the build ahead of it. In the run of Top-level results at CI length it took 922 s: 468 s for the build (266 s of Verilator, 202 s of compilation with four compile jobs) and about 450 s for the six scenarios, the 19 protocol cases and the checks. The scenarios take 177 to 270 s each and start longest first, and the protocol cases (3 to 55 s) fill the jobs behind them. About 32,000 crossings of every scenario are the bring-up up to ``up``, so every further scenario costs at least that much. ``tx_buffer`` adds one scenario of 57,424 crossings, which took 154 s alone and 201 s in a run of two jobs.
 The top-level part of CI is sized for four jobs, with the build ahead of it. In the run of Top-level results at CI length it took 922 s: 468 s for the build (266 s of Verilator, 202 s of compilation with four compile jobs) and about 450 s for the six scenarios, the 19 protocol cases and the checks. The scenarios take 177 to 270 s each and start longest first, and the protocol cases (3 to 55 s) fill the jobs behind them. About 32,000 crossings of every scenario with traffic are the bring-up up to ``up``. The power-up scenarios end 70 µs after ready rises at CI length, and with the links silent each of their runs takes about 5 s.
+
+``bc0_behind`` and ``core_hold`` took 171 s and 169 s, run one after the other on one job, and the whole run with its build took 540 s. About eight orbits of the 72,380 crossings of ``bc0_behind`` are its full recovery and the training of the links after it.
 
 Verilator writes about 270 MB of C++ for ``tb_top``, half of it initial code that runs once. By default it groups the files into one unit per compile job, so with four jobs the build ended waiting for single units of 35 to 43 MB. ``top_tests.py`` therefore compiles the initial code with ``-O0`` and the model with ``-O2``, and groups each into 16 units. The builds below were measured beside other runs on the machine. The first row is ``python3 tests/run_tests.py --only '^top\.' --jobs 4 --compile-jobs 4`` on the tree before commit 6ff5a93, the second a ``make`` of that build's generated code with the new optimization levels in a copy of its folder, and the last the run of Top-level results at CI length on commit 6ff5a93, whose RTL differs from the first in three files of the control and sram domains.
 
@@ -476,6 +508,31 @@ Every burst of eight reads behind a release of ``domain_hold`` (core, sram, rx a
 A single-word access through the PHY model takes 1.6 to 2 µs from request to reply, and a block of 128 words about 25 µs, so the register lines of a scenario run behind their crossings whenever many come together. Every scenario places its events after the accesses they depend on with that in mind.
 
 Three causes kept the top level from matching the model before, each shown by this bench. The SRAM models were filled with zeros after the testbench had loaded the table, so every track left with its Pt word zero. The slack window of the top level was 1 to 8 cycles, and the earliest links of ``main`` record a slack of 10, so busy never fell. A gap window offset of 9 cycles for every link put the first one or two frames after each gap of the earliest links inside the window, so they were written as error entries. ``link_sink`` also delivered only every other training crossing, which a standalone check of the sink now covers (``tests/simmodels``).
+
+``bc0_behind`` and ``core_hold`` were written against the two faults of the README's known issues on gap windows after a counter setting and on crossings around a core release, and both fail on commit d9c1b75, which the RTL mends must turn into passes. With the other scenarios and the checks of the checkers they were run with ``python3 tests/run_tests.py --only '^top\.|^selfcheck\.top\.' --jobs 6 --compile-jobs 6``, which gave ``45 passed, 2 failed, 2 skipped`` in 499 s, the two failures being these scenarios. The figures below are from a later run of the two alone on one job, after a change of the stimulus seed of ``bc0_behind`` that gives link 0 stubs in crossing 0 after both gaps.
+
+==================================  ======  ======  ====================================================================
+Test                                Result  Time    Figures on commit d9c1b75
+==================================  ======  ======  ====================================================================
+``top.bc0_behind``                  fail    171 s   11,345 compared, 4 differ: input crossings 3395 and 3411 of the arm
+                                                    orbit leave with no track, and crossing 0 after each of the two gaps
+                                                    leaves without the stubs of link 0. ``slack`` of link 0 reads
+                                                    0x70b0b before the arm and 0x50e0e after it, ``window_error_count``
+                                                    of link 0 rises by 2 over the two gaps, ``late_count`` of every link
+                                                    by 2 at the arm, and ``error_cause`` reads 0x7c00
+``top.core_hold``                   fail    169 s   15,705 compared, 71 differ, 13 to 15 after each of the five
+                                                    releases: input crossings 3405 to 3407 with no track, and 3412 to
+                                                    3423 without the stubs of some links. Busy falls at the pins in
+                                                    crossing 3410 each time, so the compare starts at 3405. The
+                                                    ``late_count`` read first after each release rises by 4 to 7 before
+                                                    the next hold
+``selfcheck.top.after_busy``        pass            the changed frame of crossing 35,484 of ``core_hold`` reported, busy
+                                                    held high refused
+``selfcheck.top.repeat``            pass            crossing 67,537 of ``bc0_behind`` taken out at its shifted
+                                                    latency reported
+``selfcheck.top.training``          pass            a data frame in place of the training of crossing 67,538 of
+                                                    ``bc0_behind`` reported
+==================================  ======  ======  ====================================================================
 
 Release-length results
 ~~~~~~~~~~~~~~~~~~~~~~
