@@ -509,7 +509,7 @@ A single-word access through the PHY model takes 1.6 to 2 µs from request to re
 
 Three causes kept the top level from matching the model before, each shown by this bench. The SRAM models were filled with zeros after the testbench had loaded the table, so every track left with its Pt word zero. The slack window of the top level was 1 to 8 cycles, and the earliest links of ``main`` record a slack of 10, so busy never fell. A gap window offset of 9 cycles for every link put the first one or two frames after each gap of the earliest links inside the window, so they were written as error entries. ``link_sink`` also delivered only every other training crossing, which a standalone check of the sink now covers (``tests/simmodels``).
 
-``bc0_behind`` and ``core_hold`` were written against the two faults of the README's known issues on gap windows after a counter setting and on crossings around a core release, and both fail on commit d9c1b75, which the RTL mends must turn into passes. With the other scenarios and the checks of the checkers they were run with ``python3 tests/run_tests.py --only '^top\.|^selfcheck\.top\.' --jobs 6 --compile-jobs 6``, which gave ``45 passed, 2 failed, 2 skipped`` in 499 s, the two failures being these scenarios. The figures below are from a later run of the two alone on one job, after a change of the stimulus seed of ``bc0_behind`` that gives link 0 stubs in crossing 0 after both gaps.
+``bc0_behind`` and ``core_hold`` were written against the two faults of the README's known issues on gap windows after a counter setting and on crossings around a core release, and both fail on commit d9c1b75, which the RTL mends must turn into passes. With the other scenarios and the checks of the checkers they were run with ``python3 tests/run_tests.py --only '^top\.|^selfcheck\.top\.' --jobs 6 --compile-jobs 6``, which gave ``46 passed, 2 failed, 2 skipped`` in 499 s, the two failures being these scenarios. The times below are from a run of the two alone on one job, and the figures are the same in both runs.
 
 ==================================  ======  ======  ====================================================================
 Test                                Result  Time    Figures on commit d9c1b75
