@@ -142,15 +142,28 @@ module link_tx
     else if (write)
       written_tag_xfer_q[write_slot] <= {1'b1, gray(in_bx[SLOT_BITS+1 -: 2])};
 
+  function automatic logic [11:0] crossing_add(input logic [11:0] value, input logic [1:0] step);
+    logic [12:0] sum;
+    sum = 13'(value) + 13'(step);
+    return sum >= 13'(ORBIT_LENGTH) ? 12'(sum - 13'(ORBIT_LENGTH)) : sum[11:0];
+  endfunction
+
   // local crossing number for the marker domain, taken on the edge that ends core
   // phase 0, half a crossing away from the marker edge
+  // A bc0 load that moves the running counter flips bx_moved with the new number, so the
+  // marker domain takes the break as a move and goes on without training.
   logic [11:0] bx_publish_xfer_q;
   logic        bx_publish_valid_xfer_q;
+  logic        bx_moved_xfer_q;
+
+  initial bx_moved_xfer_q = 1'b0;
 
   always_ff @(posedge core_clk)
     if (bx_phase == 2'd0) begin
       bx_publish_xfer_q       <= bx_counter;
       bx_publish_valid_xfer_q <= bx_valid;
+      if (bx_valid && bx_publish_valid_xfer_q && bx_counter != crossing_add(bx_publish_xfer_q, 2'd1))
+        bx_moved_xfer_q <= !bx_moved_xfer_q;
     end
 
   // marker domain: local crossing number of each marker crossing
@@ -158,22 +171,20 @@ module link_tx
   // is not valid yet, as before its first bc0 or in a core reset, is no publish error.
   logic [11:0] bx_marker_q;
   logic        bx_marker_valid_q;
+  logic        bx_marker_moved_q;
   logic [11:0] bx_marker_previous;
+  logic        moved_previous;
   logic [1:0]  marker_count;
   logic        marker_valid;
   logic [11:0] crossing_xfer_q;
   logic        crossing_valid_xfer_q;
 
-  function automatic logic [11:0] crossing_add(input logic [11:0] value, input logic [1:0] step);
-    logic [12:0] sum;
-    sum = 13'(value) + 13'(step);
-    return sum >= 13'(ORBIT_LENGTH) ? 12'(sum - 13'(ORBIT_LENGTH)) : sum[11:0];
-  endfunction
-
   always_ff @(posedge tx_marker_clk) begin
     bx_marker_q        <= bx_publish_xfer_q;
     bx_marker_valid_q  <= bx_publish_valid_xfer_q;
+    bx_marker_moved_q  <= bx_moved_xfer_q;
     bx_marker_previous <= bx_marker_q;
+    moved_previous     <= bx_marker_moved_q;
     crossing_xfer_q    <= crossing_add(bx_marker_q, 2'd2);
   end
 
@@ -193,7 +204,7 @@ module link_tx
           marker_valid <= 1'b1;
         else
           marker_count <= marker_count + 2'd1;
-      end else begin
+      end else if (!marker_valid || bx_marker_moved_q == moved_previous) begin
         marker_count <= '0;
         marker_valid <= 1'b0;
         if (marker_valid)
