@@ -25,8 +25,8 @@ The plan was reviewed against the requirements before design work, for ordinary 
    * - R3
      - Buffer slots indexed by a 4-bit crossing number replayed a frame 16 crossings old after a CRC drop, and the 120-crossing gap either replayed stale frames or sent every link back to training.
      - serious
-     - Written flag per entry, set by the write and cleared by the read. A CRC failure writes an empty error entry into its predicted slot. A per-link gap window masks the checks, runs the eye probe and passes empty frames without a late flag.
-     - ``align_buffer`` benches in ``tests/link/run.py``: a dropped frame, a CRC-error entry, a link stopped longer than the buffer depth, the gap window with a frame written inside it, and two orbits in the front-end bench. At the top level ``top.main`` drops single frames, replaces the first frames after two gaps by training and stops one link past the buffer depth, and every compared frame equals the model.
+     - Written flag per entry, set by the write's arrival in the core and cleared by the read, kept through a core reset and dropped when no read takes it within 64 core cycles of the link's last arrival. A CRC failure writes an empty error entry into its predicted slot. A per-link gap window masks the checks, runs the eye probe and passes empty frames without a late flag.
+     - ``align_buffer`` benches in ``tests/link/run.py``: a dropped frame, a CRC-error entry, a link stopped longer than the buffer depth, the gap window with a frame written inside it, core holds of 40 to 240 crossings with every read after the release delivered (``core_hold_*``), a link stopped through a core hold longer than an orbit (``stopped_link_*``), and two orbits in the front-end bench. At the top level ``top.main`` drops single frames, replaces the first frames after two gaps by training and stops one link past the buffer depth, and every compared frame equals the model. ``top.core_hold`` holds the core five times for 40 to 240 crossings in mid-traffic and compares every crossing read after busy falls, the first two buffer laps included.
    * - R4
      - The latency table booked 4 crossings from arrival to buffer read, while the latest link needs 5 to 6, which spent the reserve before the matcher was built.
      - major

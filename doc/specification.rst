@@ -172,7 +172,7 @@ bc0 and resync are sampled on the falling edge of the crossing reference clock, 
 
 A resync re-arms the counter without clearing ``bx_valid``, so the next bc0 sets the counter again. When bc0 has not moved this changes nothing.
 
-The output link takes the local crossing number from the core. The core publishes it once per crossing, the tx marker domain samples it on every marker edge, and once four numbers in a row have followed each other it passes them to the tx word domain, which takes the number at the start of each crossing and sets ``crossing_aligned``. A break in the published numbers after that clears ``crossing_aligned`` and sets the sticky ``publish_error``.
+The output link takes the local crossing number from the core. The core publishes it once per crossing, the tx marker domain samples it on every marker edge, and once four numbers in a row have followed each other it passes them to the tx word domain, which takes the number at the start of each crossing and sets ``crossing_aligned``. A bc0 load that moves the running counter is published as a move with the new number, and the marker domain takes it up without a break, so the output link sends the repeated crossing twice, or leaves out the skipped one, and no training. Any other break in the published numbers after that clears ``crossing_aligned`` and sets the sticky ``publish_error``.
 
 Latency derivation
 ~~~~~~~~~~~~~~~~~~

@@ -27,7 +27,7 @@ The tx word clock has two rising edges per crossing, d and d + 7 VCO periods (1.
 
 Pair j carries frame bit 111 − (56w + 7j + i) in word w at position i, position 0 first. The serializer words are zero, and the pairs low, until ``launch_ok`` has passed its two-flop synchronizer into the word domain (``launch_seen``). The synchronizer and both word registers are cleared together with the serializers by ``word_rst`` and ``tx_div_reset``, because the word clock stops while the divider is held and would otherwise restart with the words of before the stop. After that, training words are sent in the slot of an input crossing in the orbit gap (3444 to 3563), while ``training`` is set, and while the crossing number is not valid. The training words are those of ``tf_pkg`` on every pair.
 
-The local crossing number reaches the word domain through the marker domain. The core registers ``bx_counter`` on the edge that ends core phase 0, 8.333 ns after the crossing reference edge, and the marker samples it on its rising edge. The marker domain checks that the number advances by one per crossing, sets ``publish_error`` if it does not, and passes the number of the crossing now starting to the word domain, which takes it on its first word clock edge. The crossing number is valid after four consistent crossings. The core publishes ``bx_valid`` with the number. A number that is not valid, before the counter's first bc0 load or in a core reset, clears the count without an error, so the load at bring-up is no publish error.
+The local crossing number reaches the word domain through the marker domain. The core registers ``bx_counter`` on the edge that ends core phase 0, 8.333 ns after the crossing reference edge, and the marker samples it on its rising edge. The marker domain checks that the number advances by one per crossing, sets ``publish_error`` if it does not, and passes the number of the crossing now starting to the word domain, which takes it on its first word clock edge. The crossing number is valid after four consistent crossings. A bc0 load that moves the running counter flips ``bx_moved``, which the core publishes with the new number, and a break that comes with a flip of it keeps the number valid without an error, so a counter set one crossing behind launches the repeated crossing twice. The core publishes ``bx_valid`` with the number. A number that is not valid, before the counter's first bc0 load or in a core reset, clears the count without an error, so the load at bring-up is no publish error.
 
 TX buffer
 ---------
