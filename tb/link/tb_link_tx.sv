@@ -23,6 +23,21 @@ module tb_link_tx;
       $display("ERROR %0t ps: %s", $time, what);
   endtask
 
+  // The break cases report the placement of every frame as a group of its own.
+  int slot_errors = 0;
+  bit slot_group = 1'b0;
+  bit slots_checked = 1'b0;
+
+  task automatic fail_slot(input string what);
+    if (!slot_group) begin
+      fail(what);
+      return;
+    end
+    slot_errors++;
+    if (slot_errors <= 20)
+      $display("SLOT ERROR %0t ps: %s", $time, what);
+  endtask
+
   // crossing clock and oscillator
   logic bx_clk  = 1'b0;
   logic osc_clk = 1'b0;
@@ -89,9 +104,14 @@ module tb_link_tx;
 
   // core side
   // The counter follows the time base once loaded and runs from an arbitrary start
-  // before. Crossing c is written on the edge that starts crossing c + 2, unless the
-  // case moves it: to the edge 8.3 ns into crossing c + 5, after its read, or to the
-  // edge 16.7 ns into crossing c + 4, inside its read cycle.
+  // before. From shift_at it runs shift crossings behind the time base (ahead for a
+  // negative shift), as after a bc0 load that moves it. Crossing c is written on the
+  // edge that starts local crossing c + 2, unless the case moves it: to the edge 8.3 ns
+  // into local crossing c + 5, after its read, or to the edge 16.7 ns into local
+  // crossing c + 4, inside its read cycle.
+  // phase_skip_at shows phase 1 in place of phase 0 for one crossing, so that crossing
+  // publishes nothing. late_change_at keeps the previous number through phase 0 of one
+  // crossing, so the counter changes one core cycle late. Neither moves the counter.
   typedef enum int {WRITE_NORMAL, WRITE_AFTER_READ, WRITE_DURING_READ, WRITE_NONE} write_kind_t;
 
   logic        core_rst = 1'b1;
@@ -104,6 +124,11 @@ module tb_link_tx;
   longint      load_crossing = 0;
   longint      writes_from = 1 << 30;
   write_kind_t moved [longint];
+  longint      shift_at = 1 << 40;
+  int          shift = 0;
+  longint      phase_skip_at = -1;
+  longint      late_change_at = -1;
+  int          write_count [longint];
 
   function automatic track_t track_of(longint crossing, int index);
     logic [31:0] value;
@@ -121,28 +146,34 @@ module tb_link_tx;
   always @(posedge core_clk) begin
     longint elapsed;
     longint crossing;
+    longint local_crossing;
+    longint shown;
     int     phase;
     longint written;
-    elapsed  = longint'($realtime) - START_PS + 100;
-    crossing = elapsed / CROSSING_PS;
-    phase    = int'((elapsed % CROSSING_PS) / 8334);
+    elapsed        = longint'($realtime) - START_PS + 100;
+    crossing       = elapsed / CROSSING_PS;
+    phase          = int'((elapsed % CROSSING_PS) / 8334);
+    local_crossing = crossing >= shift_at ? crossing - longint'(shift) : crossing;
+    shown          = crossing == late_change_at && phase == 0 ? local_crossing - 1 : local_crossing;
     if (crossing >= load_crossing && load_crossing >= 0) begin
-      bx_counter <= 12'(crossing % ORBIT_LENGTH);
+      bx_counter <= 12'(shown % ORBIT_LENGTH);
       bx_valid   <= !core_rst;
     end else begin
       bx_counter <= 12'((crossing + 1000) % ORBIT_LENGTH);
       bx_valid   <= 1'b0;
     end
-    bx_phase  <= 2'(phase);
+    bx_phase  <= crossing == phase_skip_at && phase == 0 ? 2'd1 : 2'(phase);
 
     // the strobe set in this cycle is taken on the next edge
     written = -1;
-    if (phase == 2 && kind_of(crossing - 1) == WRITE_NORMAL)
-      written = crossing - 1;
-    else if (phase == 0 && kind_of(crossing - 5) == WRITE_AFTER_READ)
-      written = crossing - 5;
-    else if (phase == 1 && kind_of(crossing - 4) == WRITE_DURING_READ)
-      written = crossing - 4;
+    if (phase == 2 && kind_of(local_crossing - 1) == WRITE_NORMAL)
+      written = local_crossing - 1;
+    else if (phase == 0 && kind_of(local_crossing - 5) == WRITE_AFTER_READ)
+      written = local_crossing - 5;
+    else if (phase == 1 && kind_of(local_crossing - 4) == WRITE_DURING_READ)
+      written = local_crossing - 4;
+    if (written >= 0 && !core_rst)
+      write_count[written] = write_count.exists(written) ? write_count[written] + 1 : 1;
     in_strobe <= written >= 0 && !core_rst;
     in_bx     <= 12'(written % ORBIT_LENGTH);
     for (int k = 0; k < NUM_TRACKS; k++)
@@ -206,16 +237,50 @@ module tb_link_tx;
 
   // serial monitor, one sample in the middle of every bit period
   // Every data frame must leave with its first bit FIRST_BIT bit periods after the start
-  // of its crossing. The outcome at that position is kept for each crossing.
+  // of its crossing, or a whole number of crossings later where a move of the counter
+  // allows it. The outcome at that position is kept for each crossing, and each launch
+  // slot records what it carried. Slot s is the one that carries crossing s at the
+  // latency.
   typedef enum int {SEEN_NOTHING, SEEN_FRAME, SEEN_EMPTY} outcome_t;
+  typedef enum int {SLOT_OTHER, SLOT_FRAME, SLOT_EMPTY, SLOT_TRAINING} slot_kind_t;
 
   localparam int WINDOW = 64;
   logic [OUT_PAIRS-1:0] history [WINDOW];
-  longint   bit_index = 0;
-  int       frames_total = 0;
-  int       frames_window = 0;
-  logic     observing = 1'b0;
-  outcome_t outcome [longint];
+  longint     bit_index = 0;
+  int         frames_total = 0;
+  int         frames_window = 0;
+  logic       observing = 1'b0;
+  outcome_t   outcome [longint];
+  slot_kind_t slot_kind [longint];
+  longint     slot_crossing [longint];
+
+  // Crossings above pivot leave step crossings after the latency. With a positive step
+  // the pivot itself leaves at both latencies, with a negative one it is never sent.
+  longint pivot = 1 << 40;
+  int     step = 0;
+
+  function automatic bit shift_allowed(longint crossing, longint shift);
+    if (crossing < pivot)
+      return shift == 0;
+    if (crossing == pivot)
+      return step > 0 && (shift == 0 || shift == longint'(step));
+    return shift == longint'(step);
+  endfunction
+
+  function automatic longint slot_owner(longint slot);
+    if (step > 0)
+      return slot <= pivot ? slot : slot - longint'(step);
+    return slot < pivot ? slot : slot - longint'(step);
+  endfunction
+
+  function automatic logic [OUT_FRAME_BITS-1:0] training_frame();
+    logic [OUT_FRAME_BITS-1:0] frame;
+    for (int w = 0; w < 2; w++)
+      for (int j = 0; j < OUT_PAIRS; j++)
+        for (int i = 0; i < 7; i++)
+          frame[OUT_FRAME_BITS - 1 - (56 * w + 7 * j + i)] = w == 0 ? TRAIN_WORD0[6 - i] : TRAIN_WORD1[6 - i];
+    return frame;
+  endfunction
 
   function automatic logic [OUT_FRAME_BITS-1:0] frame_at(longint first);
     logic [OUT_FRAME_BITS-1:0] frame;
@@ -248,9 +313,10 @@ module tb_link_tx;
             frames_total++;
             if (observing)
               frames_window++;
-            if (first - 14 * candidate != FIRST_BIT)
-              fail($sformatf("frame of crossing %0d leaves %0d bit periods after its start, expected %0d",
-                             candidate, first - 14 * candidate, FIRST_BIT));
+            if ((first - 14 * candidate - FIRST_BIT) % 14 != 0 ||
+                !shift_allowed(candidate, (first - 14 * candidate - FIRST_BIT) / 14))
+              fail_slot($sformatf("frame of crossing %0d leaves %0d bit periods after its start, expected %0d",
+                                  candidate, first - 14 * candidate, FIRST_BIT));
           end
         end
         // outcome of the crossing whose first bit is due here
@@ -265,6 +331,20 @@ module tb_link_tx;
             outcome[crossing] = SEEN_EMPTY;
           else
             outcome[crossing] = SEEN_NOTHING;
+
+          slot_kind[crossing] = frame == training_frame() ? SLOT_TRAINING : SLOT_OTHER;
+          for (longint candidate = crossing - 3; candidate <= crossing + 3; candidate++) begin
+            if (candidate < 0 || slot_kind[crossing] != SLOT_OTHER)
+              continue;
+            bx = int'(candidate % ORBIT_LENGTH);
+            if (frame[OUT_FRAME_BITS-1 -: 8] != 8'(bx))
+              continue;
+            slot_crossing[crossing] = candidate;
+            if (frame[OUT_FRAME_BITS-9 -: 96] == '0)
+              slot_kind[crossing] = SLOT_EMPTY;
+            else if (expected_set[bx] && expected[bx] == frame)
+              slot_kind[crossing] = SLOT_FRAME;
+          end
         end
       end
       bit_index++;
@@ -382,6 +462,18 @@ module tb_link_tx;
       fail($sformatf("%s: late %0b, bx_error %0b, publish_error %0b", when, late, bx_error, publish_error));
   endtask
 
+  int aligned_falls = 0;
+
+  always @(negedge crossing_aligned)
+    aligned_falls++;
+
+  function automatic bit window_clear(longint first, longint last);
+    for (longint c = first; c <= last; c++)
+      if (in_gap(c))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   // outcome of every crossing from first to last, the listed ones empty and the rest sent
   task automatic check_outcomes(input longint first, input longint last, input longint empty [$]);
     int sent;
@@ -458,6 +550,136 @@ module tb_link_tx;
       fail($sformatf("bx_error %0b, publish_error %0b", bx_error, publish_error));
   endtask
 
+  // every launch slot from first to last carries the frame of its owner, and no training
+  task automatic check_slots(input longint first, input longint last);
+    int sent;
+    sent = 0;
+    for (longint s = first; s <= last; s++) begin
+      if (!slot_kind.exists(s))
+        fail($sformatf("slot %0d: nothing decoded", s));
+      else if (slot_kind[s] != SLOT_FRAME)
+        fail($sformatf("slot %0d: %s, expected the frame of crossing %0d", s, slot_kind[s].name(), slot_owner(s)));
+      else if (slot_crossing[s] != slot_owner(s))
+        fail($sformatf("slot %0d: frame of crossing %0d, expected crossing %0d", s, slot_crossing[s], slot_owner(s)));
+      else
+        sent++;
+    end
+    $display("slots %0d to %0d: %0d frames as expected", first, last, sent);
+  endtask
+
+  // counter moved by one crossing while the writes go on
+  // Moved back, the crossing written twice leaves at the latency and one crossing later,
+  // and every later one a crossing late. Moved ahead, the crossing never written never
+  // leaves, and every later one leaves a crossing early. No training, no flag, and
+  // crossing_aligned stays high.
+  task automatic run_move(input int moved_by);
+    longint move_at;
+    longint found [$];
+    int     falls;
+    string  direction;
+    string  kind;
+    direction = moved_by > 0 ? "back" : "ahead";
+    kind      = moved_by > 0 ? "written twice" : "never written";
+    writes_from = 1;
+    start_core();
+    start_tx(0, 1'b0);
+    #(60 * CROSSING_PS);
+    move_at = crossing_now() + 10;
+    while (!window_clear(move_at - 60, move_at + 100))
+      move_at += 100;
+    check_flags("before the move");
+    falls    = aligned_falls;
+    shift    = moved_by;
+    shift_at = move_at;
+    while (crossing_now() <= move_at + 2)
+      #(CROSSING_PS);
+
+    // crossing written twice, or never
+    for (longint c = move_at - 20; c <= move_at + 1; c++)
+      if (moved_by > 0 ? write_count.exists(c) && write_count[c] == 2 : !write_count.exists(c))
+        found.push_back(c);
+    foreach (write_count[c])
+      if (write_count[c] > (moved_by > 0 && found.size() == 1 && c == found[0] ? 2 : 1))
+        fail($sformatf("crossing %0d written %0d times", c, write_count[c]));
+    if (found.size() != 1) begin
+      fail($sformatf("%0d crossings %s around the move at %0d", found.size(), kind, move_at));
+    end else begin
+      pivot = found[0];
+      step  = moved_by;
+      $display("counter moved %s at crossing %0d, crossing %0d %s", direction, move_at, pivot, kind);
+    end
+
+    while (crossing_now() <= move_at + 90)
+      #(CROSSING_PS);
+    check_slots(move_at - 50, move_at + 80);
+    foreach (slot_crossing[s])
+      if (moved_by < 0 && slot_crossing[s] == pivot && slot_kind[s] != SLOT_OTHER)
+        fail($sformatf("slot %0d: %s of crossing %0d, which was never written", s, slot_kind[s].name(), pivot));
+    check_flags("after the move");
+    if (aligned_falls != falls || !crossing_aligned)
+      fail($sformatf("crossing_aligned fell %0d times, now %0b", aligned_falls - falls, crossing_aligned));
+  endtask
+
+  // break of the published number without a move of the counter
+  // The outcome group requires crossing_aligned to fall, at least four training slots and
+  // publish_error, with own frames launched before the break and after the training. The
+  // slots group requires own frames or training in every slot, because a number that
+  // breaks the sequence must not be passed on.
+  task automatic run_publish_break(input bit late_change);
+    longint break_at;
+    longint training [$];
+    int     falls;
+    writes_from = 1;
+    start_core();
+    start_tx(0, 1'b0);
+    #(60 * CROSSING_PS);
+    break_at = crossing_now() + 10;
+    while (!window_clear(break_at - 60, break_at + 100))
+      break_at += 100;
+    check_flags("before the break");
+    falls = aligned_falls;
+    if (errors == 0)
+      slot_group = 1'b1;
+    if (late_change)
+      late_change_at = break_at;
+    else
+      phase_skip_at = break_at;
+    while (crossing_now() <= break_at + 90)
+      #(CROSSING_PS);
+
+    for (longint s = break_at - 50; s <= break_at + 80; s++)
+      if (!slot_kind.exists(s))
+        fail($sformatf("slot %0d: nothing decoded", s));
+      else if (slot_kind[s] == SLOT_TRAINING)
+        training.push_back(s);
+      else if (slot_kind[s] != SLOT_FRAME || slot_crossing[s] != s)
+        fail_slot($sformatf("slot %0d: %s of crossing %0d, expected its own frame or training", s,
+                            slot_kind[s].name(), slot_crossing.exists(s) ? slot_crossing[s] : -1));
+    slots_checked = slot_group;
+
+    // own frames before the break and after the training
+    for (longint s = break_at - 50; s <= break_at + 80; s++) begin
+      if (s >= break_at - LATENCY && (training.size() == 0 || s <= training[$]))
+        continue;
+      if (slot_kind.exists(s) && (slot_kind[s] != SLOT_FRAME || slot_crossing[s] != s))
+        fail($sformatf("slot %0d: %s of crossing %0d, expected its own frame", s, slot_kind[s].name(),
+                       slot_crossing.exists(s) ? slot_crossing[s] : -1));
+    end
+    if (training.size() < 4)
+      fail($sformatf("%0d training slots after the break at crossing %0d, expected at least 4", training.size(),
+                     break_at));
+    else if (training[$] - training[0] + 1 != training.size())
+      fail($sformatf("training slots %0d to %0d not consecutive", training[0], training[$]));
+    else
+      $display("break at crossing %0d: training in slots %0d to %0d", break_at, training[0], training[$]);
+    if (aligned_falls == falls)
+      fail("crossing_aligned did not fall");
+    if (!publish_error)
+      fail("no publish_error for a break of the published number");
+    if (late || bx_error)
+      fail($sformatf("late %0b, bx_error %0b", late, bx_error));
+  endtask
+
   // tx first, counter loaded 150 crossings after the link is up, writes from the load
   task automatic run_bringup();
     longint none [$];
@@ -479,14 +701,24 @@ module tb_link_tx;
     if (!$value$plusargs("case=%s", test_case))
       test_case = "restarts";
     case (test_case)
-      "restarts":  run_restarts();
-      "late_read": run_late(1'b0);
-      "race":      run_late(1'b1);
-      "bringup":   run_bringup();
-      default:     fail($sformatf("unknown case %s", test_case));
+      "restarts":            run_restarts();
+      "late_read":           run_late(1'b0);
+      "race":                run_late(1'b1);
+      "bringup":             run_bringup();
+      "counter_behind":      run_move(1);
+      "counter_ahead":       run_move(-1);
+      "publish_missed":      run_publish_break(1'b0);
+      "counter_late_change": run_publish_break(1'b1);
+      default:               fail($sformatf("unknown case %s", test_case));
     endcase
     $display("%0d errors", errors);
-    $display("RESULT link_tx.%s %s", test_case, errors == 0 ? "PASS" : "FAIL");
+    if (test_case == "publish_missed" || test_case == "counter_late_change") begin
+      $display("%0d slot errors", slot_errors);
+      $display("RESULT link_tx.%s.outcome %s", test_case, errors == 0 ? "PASS" : "FAIL");
+      $display("RESULT link_tx.%s.slots %s", test_case, slots_checked && slot_errors == 0 ? "PASS" : "FAIL");
+    end else begin
+      $display("RESULT link_tx.%s %s", test_case, errors == 0 ? "PASS" : "FAIL");
+    end
     $finish;
   end
 

@@ -21,7 +21,10 @@ TX_CELLS = ["sim/ecp5/EHXPLLL.sv", "sim/ecp5/CLKDIVF.sv", "sim/ecp5/ECLKSYNCB.sv
             "sim/ecp5/DCCA.sv", "sim/ecp5/ODDR71B.sv"]
 TX = ["rtl/control/reset_sync.sv", "rtl/top/clock_gen.sv", "rtl/link/tx_launch.sv", "rtl/link/tx_serializer.sv",
       "rtl/link/link_tx.sv"]
-TX_CASES = ["restarts", "late_read", "race", "bringup"]
+TX_CASES = ["restarts", "late_read", "race", "bringup", "counter_behind", "counter_ahead", "publish_missed",
+            "counter_late_change"]
+# cases that report groups of checks
+TX_GROUPS = {"publish_missed": ["outcome", "slots"], "counter_late_change": ["outcome", "slots"]}
 
 LINK_GROUPS = ["unset_counter", "training_window", "alignment", "delivery", "slot_order", "training_time"]
 LINK_RUNS = {"bringup": [], "silent": ["+silent"], "tracking": ["+tracking"]}
@@ -97,6 +100,9 @@ PLANTS = [
     ("link_rx_window_ignored", "link_rx", "rtl/link/link_rx.sv",
      "assign window = window_sync[1] && valid_sync[1];", "assign window = valid_sync[1];",
      "link_rx.bringup.training_window"),
+    ("link_tx_move_ignored", "link_tx", "rtl/link/link_tx.sv",
+     "end else if (!marker_valid || bx_marker_moved_q == moved_previous) begin", "end else begin",
+     "link_tx.counter_behind"),
 ]
 
 
@@ -306,27 +312,64 @@ def link_run(results, build, binary, mode, extra, needed=False):
         results.report(t, ok is True and found.get("tb_link_rx") is not None, note)
 
 
-def link_tx_bench(results, build):
-    """Build the output link bench once and run each of its cases."""
-    tests = [f"link_tx.{case}" for case in TX_CASES]
-    if not any(results.wanted(t) for t in tests):
-        return
-    out = build / "vl_link_tx"
+def tx_tests(case):
+    return [f"link_tx.{case}.{group}" for group in TX_GROUPS[case]] if case in TX_GROUPS else [f"link_tx.{case}"]
+
+
+def verilate_tx(out, sources):
     out.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "--timescale", "1ps/1ps", "-O2", "-j", "1", "-Wno-fatal",
                "-Wno-lint", "-Wno-style", "--top-module", "tb_link_tx", "-Mdir", str(out), "-o", "tb_link_tx"]
-    command += [str(ROOT / s) for s in TX_CELLS + PACKAGE + TX] + [str(ROOT / "tb" / "link" / "tb_link_tx.sv")]
+    command += [str(s) for s in sources] + [str(ROOT / "tb" / "link" / "tb_link_tx.sv")]
     status, _ = run(command, out / "build.log", ROOT, 900)
-    for case, test in zip(TX_CASES, tests):
-        if not results.wanted(test):
+    return status == 0
+
+
+def link_tx_bench(results, build, needed):
+    """Build the output link bench once, run each wanted case and each case in needed, and return the outcomes."""
+    cases = [case for case in TX_CASES if case in needed or any(results.wanted(t) for t in tx_tests(case))]
+    if not cases:
+        return {}
+    out = build / "vl_link_tx"
+    built = verilate_tx(out, [ROOT / s for s in TX_CELLS + PACKAGE + TX])
+    clean = {}
+    for case in cases:
+        if not built:
+            for test in tx_tests(case):
+                results.report(test, False, f"build failed, see {out / 'build.log'}")
             continue
-        if status != 0:
-            results.report(test, False, f"build failed, see {out / 'build.log'}")
-            continue
-        log = build / f"{test}.log"
+        log = build / f"link_tx.{case}.log"
         _, seconds = run([str(out / "tb_link_tx"), f"+case={case}"], log, build, 300)
-        ok = results_of(log).get(test)
-        results.report(test, ok is True, f"{seconds:.1f} s" if ok is not None else f"no result line, see {log}")
+        found = results_of(log)
+        clean.update(found)
+        for test in tx_tests(case):
+            ok = found.get(test)
+            results.report(test, ok is True, f"{seconds:.1f} s" if ok is not None else f"no result line, see {log}")
+    return clean
+
+
+def planted_tx(results, build, entry, clean):
+    """Build the output link bench with a planted copy and run the case that must catch it."""
+    name, _, path, old, new, catcher = entry
+    test = f"planted.{name}"
+    if not results.wanted(test):
+        return
+    copy = plant(build, name, path, old, new)
+    if copy is None:
+        results.report(test, False, f"the line to plant is not found exactly once in {path}")
+        return
+    if clean.get(catcher) is not True:
+        results.report(test, False, f"{catcher} does not pass on the unchanged RTL, so it cannot show the fault")
+        return
+    out = build / "planted" / name / "vl_link_tx"
+    if not verilate_tx(out, swap([ROOT / s for s in TX_CELLS + PACKAGE + TX], path, copy)):
+        results.report(test, False, f"build failed, see {out / 'build.log'}")
+        return
+    log = build / "planted" / name / "link_tx.log"
+    run([str(out / "tb_link_tx"), f"+case={catcher.split('.')[1]}"], log, build, 300)
+    caught = results_of(log).get(catcher)
+    results.report(test, caught is False,
+                   f"{catcher} {'fails' if caught is False else 'passes' if caught else 'gave no result'} on the copy")
 
 
 def planted_link_run(build, entry):
@@ -500,7 +543,11 @@ def main():
     link_tests = [f"link_rx.{m}.{g}" for m in LINK_RUNS for g in LINK_GROUPS + RUN_GROUPS.get(m, [])]
     link_wanted = any(results.wanted(t) for t in link_tests + [check[0] for check in SELFCHECKS])
     link_plants = [p for p in PLANTS if p[1] == "link_rx" and results.wanted(f"planted.{p[0]}")]
-    unit_plants = [p for p in PLANTS if p[1] != "link_rx"]
+    unit_plants = [p for p in PLANTS if p[1] in ("align_buffer", "bx_counter")]
+    tx_plants = [p for p in PLANTS if p[1] == "link_tx" and results.wanted(f"planted.{p[0]}")]
+    for name, bench, *_ in PLANTS:
+        if bench not in ("align_buffer", "bx_counter", "link_rx", "link_tx"):
+            results.report(f"planted.{name}", False, f"no bench named {bench}")
     link_built = threading.Event()
     binary = {}
     planted = {}
@@ -523,7 +570,10 @@ def main():
                                     ROOT / "tb" / "link" / f"{top}_tb.cc", args.seed, 1))
         for entry in unit_plants:
             planted_unit(results, build, entry, clean, args.seed)
-        link_tx_bench(results, build)
+        # a planted fault is judged against the clean run of its case, so that case runs whenever one is wanted
+        clean_tx = link_tx_bench(results, build, {p[5].split(".")[1] for p in tx_plants})
+        for entry in tx_plants:
+            planted_tx(results, build, entry, clean_tx)
 
         # bad inputs of the link bench, each must fail its group
         for test, extra, group in SELFCHECKS:
