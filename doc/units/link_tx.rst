@@ -247,7 +247,7 @@ The ODDR71B cells cannot be placed out of context, so the out-of-context runs re
 Verification
 ------------
 
-``tb/link/tb_link_tx.sv`` drives ``clock_gen``, ``link_tx`` and ``tx_launch`` with the models of ``sim/ecp5``, an ideal 40 MHz crossing clock, a 125 MHz control clock and one frame per crossing on the core side with ``launch_latency`` 5. It decodes every frame on the eight pairs and requires each data frame to leave with its first bit 77 bit periods after the start of its input crossing (5 crossings and 7 bit periods). It compares the outcome at that position, a data frame or an empty frame, with the case for every crossing in a window. Each case is selected with ``+case=NAME`` and prints ``RESULT link_tx.NAME PASS`` or ``FAIL``.
+``tb/link/tb_link_tx.sv`` drives ``clock_gen``, ``link_tx`` and ``tx_launch`` with the models of ``sim/ecp5``, an ideal 40 MHz crossing clock, a 125 MHz control clock and one frame per crossing on the core side with ``launch_latency`` 5. It decodes every frame on the eight pairs and requires each data frame to leave with its first bit 77 bit periods after the start of its input crossing (5 crossings and 7 bit periods), or one crossing later or earlier where a case moves the counter. It compares the outcome at that position, a data frame or an empty frame, with the case for every crossing in a window, and records for every launch slot whether it carried a data frame, an empty frame or training. Each case is selected with ``+case=NAME`` and prints ``RESULT link_tx.NAME PASS`` or ``FAIL``. The two break cases print one result for each of their groups, ``outcome`` and ``slots``.
 
 .. list-table::
    :header-rows: 1
@@ -263,8 +263,31 @@ Verification
      - as ``late_read``, and the same slot's next write lands 16.7 ns into crossing N + 20, inside its read cycle. Both leave empty, and the lap after is sent
    * - ``bringup``
      - the tx side up first, the crossing counter loaded 150 crossings later and written from then on. Every crossing of a window from 30 crossings after the load is sent, and ``late``, ``bx_error`` and ``publish_error`` stay clear
+   * - ``counter_behind``
+     - the counter moved one crossing back in running, as by an ``arm`` whose bc0 sets it one crossing behind, while every crossing is written. The core side writes the crossing of the repeated local crossing twice. That crossing leaves at the latency and one crossing later, both times with its own entry, and every later crossing leaves one crossing late. No slot of the 131 around the move carries training or an empty frame, ``crossing_aligned`` stays high, and ``late``, ``bx_error`` and ``publish_error`` stay clear
+   * - ``counter_ahead``
+     - the counter moved one crossing ahead. The core side never writes the crossing of the skipped local crossing, which never leaves, and every later crossing leaves one crossing early, with the other checks of ``counter_behind``
+   * - ``publish_missed``
+     - the counter keeps running, and one crossing shows phase 1 in place of phase 0, so it publishes no number. The group ``outcome`` requires ``crossing_aligned`` to fall, at least four consecutive training slots, ``publish_error``, no ``late`` or ``bx_error``, and the own crossing in every slot launched before the break and after the training. The group ``slots`` requires the own crossing or training in every slot of the window
+   * - ``counter_late_change``
+     - as ``publish_missed``, with the counter changing one core cycle after the start of phase 0 in one crossing, so the same number is published twice. The counter is never loaded and its numbers follow each other
 
 The bench builds in 45 s with one Verilator job, as the link test runner builds it, and runs all four cases in 2 s (run record ``runs/ooc/crossings.md``). With the previous TX buffer, whose read toggle was copied only from an entry that was taken, ``late_read`` sent the slot's next lap empty, ``race`` sent the write that landed during its read, and ``bringup`` ended with ``late`` and ``publish_error`` set. Four copies of ``tx_launch`` with the phase compare or the sampler broken on purpose each fail ``restarts``.
+
+With the eight cases the bench built in 19 s and ran in about 1 s. A copy whose marker domain ignores ``bx_moved_xfer_q`` (``planted.link_tx_move_ignored`` of ``tests/link/run.py``) fails ``counter_behind`` and ``counter_ahead`` with training in four slots, ``publish_error`` and one fall of ``crossing_aligned``, as the unit did before it published moves. Three groups fail on the unit as it stands and are listed in ``tests/link/expected_misses.txt``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Test
+     - Outcome
+   * - ``publish_missed.slots``
+     - The marker domain checks a number one marker cycle after it has passed it on, so the word domain takes the number that breaks the sequence as valid once. The slot of crossing 508 carries crossing 507 a second time and crossing 508 is never sent, ahead of the training in slots 509 to 513.
+   * - ``counter_late_change.outcome``
+     - The core side flips ``bx_moved_xfer_q`` whenever the number it publishes does not follow the previous one, so a number published twice by a counter that changes late is taken as a move. No training is sent and ``publish_error`` stays clear. The unit as it was before ``bx_moved_xfer_q`` passes this group.
+   * - ``counter_late_change.slots``
+     - For the same reason crossing 507 is sent twice and crossing 508 never, with ``crossing_aligned`` high throughout.
 
 Open points
 -----------
@@ -272,4 +295,5 @@ Open points
 * ``bx_counter`` must change on the edge that starts core phase 0, and the marker must rise within 4 ns of the crossing reference, for the crossing number to reach the marker domain with the margins above. Both are assumptions about other units and the PLLs.
 * The placement of the launch sampler uses nextpnr 0.11.1 bel names. Another version may name them differently, and the build then stops with an unknown bel.
 * A second write of the same crossing, which only a move of the crossing counter causes, leaves its tag unchanged, so a read that falls on that write is not guarded by the tag.
+* The launch takes up a move of the counter four crossings after the counter, because the crossing number passes two marker samples and the launch crossing is computed two crossings ahead. In ``counter_behind`` the counter shows 508 again in crossing 509 of the time base, and crossing 507 leaves in crossings 512 and 513. The crossing sent twice is therefore the one that the core writes twice only when the latency is four crossings more than the distance from a crossing to the local crossing in which it is written, which is one in the bench. Built with ``-GLATENCY=7`` and ``-GLATENCY=9``, ``counter_behind`` sends crossing 505 or 503 twice in place of 507, and the crossings from there to 506 leave one crossing late although they were written before the move. With ``-GLATENCY=4`` crossing 508 is launched at the old latency, 37.5 ns after its write, so it leaves empty and sets ``late``. These builds are not run by the link test runner.
 * The spy memory is ``output_spy`` (Spy and playback unit document), fed by this port with each frame as written.

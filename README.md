@@ -86,3 +86,4 @@ Each entry gives what is missed or weak and why. Figures name their run.
 26. **Error at the first alignment of a link.** Error and the link's late bit of `error_cause` rise when a link first aligns after ready, from reads of the crossings before its first write and of their slots one lap later. The Specification requires error 0 only before ready, so this is reported and not mended.
 27. **Register protocol engine alone.** Out of context at 166 MHz the engine reaches 164.69 to 175.69 MHz on seeds 1 to 6 after the 32-bit address, seed 6 below the aim, with its worst paths in the receive buffer. In the bring-up image of d0ead4a the control clock meets with 5.0 to 9.3 MHz to spare.
 28. **Reach of the new top-level tests.** The output pairs are sampled only in `top.registers`, so a relaunch after a recovery is not sampled. The part of `top.protocol.address-above-map` that writes a block across 0xFFFFFF passes also without the mend, because the wrapped word is the read-only `id`. `top.pt_missing` needs the burst load to find a track in the crossing before the hold, and the rx hold of `top.rx_reset` lasts about 63 crossings, one register round trip, instead of 20 to 40. `top.window` checks `error_cause` instead of the error pin. The latencies 32 to 34 are run at the top level in `top.tx_buffer` only.
+29. **Output link crossing number at a break.** The Specification and the Output link unit document still say that every break of the published crossing number clears `crossing_aligned` and sets `publish_error`, and neither describes the move that `link_tx` now takes without training. After a break that is not a move, the marker domain passes the breaking number on as valid once before its check clears the number, so one crossing is sent twice and the next one never before the training starts (`link_tx.publish_missed.slots`, listed). The core side takes every published number that does not follow the previous one as a move, so a number published twice by a counter that changes one core cycle late gives no training and no publish error (`link_tx.counter_late_change`, listed). The launch takes up a move four crossings after the counter, so after a move back the crossing sent twice is the one that the core writes twice only for one latency at a given core write delay (`doc/units/link_tx.rst`, Open points).
