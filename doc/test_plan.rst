@@ -179,8 +179,9 @@ Scenario          CI    Content
                         not count over the next two gaps on any link, ``late_count`` must not count and no
                         late bit of ``error_cause`` be set. Every frame from the arm on is compared: at the
                         plain latency up to the crossing that the output sends twice, that crossing at both
-                        latencies, the next four as training while the output takes up the repeated crossing
-                        number, and every later one one crossing later, the frames after both gaps included
+                        latencies, and every later one one crossing later with no training, the frames after
+                        both gaps included. ``output_status`` must show no late entry, no entry of another
+                        crossing and no publish error after the second gap
 ``core_hold``     yes   burst load, bc0 at orbit position 3400 with ``bc0_preset`` 3400, and the core held
                         through ``domain_hold`` five times, with waits of 40, 80, 120, 160 and 240 crossings
                         between the two writes. After each release busy must fall before the gap and stay low,
@@ -509,7 +510,7 @@ A single-word access through the PHY model takes 1.6 to 2 µs from request to re
 
 Three causes kept the top level from matching the model before, each shown by this bench. The SRAM models were filled with zeros after the testbench had loaded the table, so every track left with its Pt word zero. The slack window of the top level was 1 to 8 cycles, and the earliest links of ``main`` record a slack of 10, so busy never fell. A gap window offset of 9 cycles for every link put the first one or two frames after each gap of the earliest links inside the window, so they were written as error entries. ``link_sink`` also delivered only every other training crossing, which a standalone check of the sink now covers (``tests/simmodels``).
 
-``bc0_behind`` and ``core_hold`` were written against the two faults of the README's known issues on gap windows after a counter setting and on crossings around a core release, and both fail on commit d9c1b75, which the RTL mends must turn into passes. With the other scenarios and the checks of the checkers they were run with ``python3 tests/run_tests.py --only '^top\.|^selfcheck\.top\.' --jobs 6 --compile-jobs 6``, which gave ``46 passed, 2 failed, 2 skipped`` in 499 s, the two failures being these scenarios. The times below are from a run of the two alone on one job, and the figures are the same in both runs.
+``bc0_behind`` and ``core_hold`` were written against the two faults of the README's known issues on gap windows after a counter setting and on crossings around a core release, and both fail on commit d9c1b75, which the RTL mends must turn into passes. With the other scenarios and the checks of the checkers they were run with ``python3 tests/run_tests.py --only '^top\.|^selfcheck\.top\.' --jobs 6 --compile-jobs 6``, which gave ``46 passed, 2 failed, 2 skipped`` in 499 s, the two failures being these scenarios. The times below are from a run of the two alone on one job, and the figures are the same in both runs. On d9c1b75 the output also sent training for the four input crossings after the one it sends twice, which ``bc0_behind`` then expected. Commit 0fc32f5 keeps the output sending data through the move, and ``bc0_behind`` now requires data there. On 0fc32f5 both scenarios pass with no difference (``top.bc0_behind`` 11,345 compared in 172 s, ``top.core_hold`` 15,705 in 171 s, in ``python3 tests/run_tests.py --only '^top\.(bc0_behind|core_hold|window|tx_buffer|tx_restart|registers|main)$|^selfcheck\.top\.' --jobs 6 --compile-jobs 6``, 16 passed and 2 skipped), and no scenario uses the ``training`` window any more, so ``selfcheck.top.training`` skips.
 
 ==================================  ======  ======  ====================================================================
 Test                                Result  Time    Figures on commit d9c1b75

@@ -37,20 +37,20 @@ Synthesis is followed by `scripts/trim_carry.py`, which disconnects the carry ou
 
 ## Status
 
-The figures below name their commit and run. The test figures come from `make ci` of commit d0ead4a from a fresh clone with an empty HOME (CI3, 885 s, passed, with four full-image place-and-route runs beside it), and from the runs named with each item. The RTL is that of d0ead4a, and the later commits change documents, run records, one top-level scenario and a top-level self-check (CI4 below). The place-and-route figures come from `runs/bringup_d0ead4a/README.md` (bring-up image), `runs/full_d0ead4a/README.md` (full image with every unit) and `runs/floorplan_6a0b9ec/README.md` (floorplan on the RTL of a88f037).
+The figures below name their commit and run. The test figures come from `make ci` of commit 069d428 from a fresh clone with an empty HOME (CI5, 1,043 s, passed, with four full-image place-and-route runs beside it), and from the runs named with each item. The RTL is that of 0fc32f5, and the later commits change documents, run records and this file. The place-and-route figures come from `runs/bringup_0fc32f5/README.md` (bring-up image), `runs/full_0fc32f5/README.md` (full image with every unit) and `runs/floorplan_6a0b9ec/README.md` (floorplan on the RTL of a88f037). The runs of e239e2a, before the output link change of 0fc32f5, are kept in `runs/bringup_e239e2a/README.md` and `runs/full_e239e2a/README.md`.
 
 Met:
 
-* Pin and bank plan of 199 pins, checked against the package data, with the LPF generated from it. The constraint and crossing checks pass their cases, 33 of 33 as expected, the must-fail ones included (`tests/constraints/run.py`, CI3). The check of the RGMII receive capture finds a DELAYG on each of the five receive pins and a receive budget that derives its margin from figures marked assumed.
+* Pin and bank plan of 199 pins, checked against the package data, with the LPF generated from it. The constraint and crossing checks pass their cases, 33 of 33 as expected, the must-fail ones included (`tests/constraints/run.py`, CI5). The check of the RGMII receive capture finds a DELAYG on each of the five receive pins and a receive budget that derives its margin from figures marked assumed.
 * Model: efficiency 0.9584 and ghosts 0.00001 per muon at 7.03 stubs per crossing over 100,000 crossings (`doc/model.rst`). Model tests 200 passed. The Murphi models of the register protocol finish without error and catch their 17 planted rule bugs (`doc/register_protocol.rst`).
 * Every unit of the unit table is built: link receivers with spy and playback, converters, zone matchers, ghost cancellation, track builders, Pt lookup with the SRAM maintenance (word access, broadcast table load, memory test, read calibration, check nibble), output link with its spy, Ethernet MAC with ARP, MDIO and PHY reset, the UDP register protocol engine, the register fabric with a bridge into every domain, monitors, status and reset sequencer. `TRACK_FINDER=0` gives the bring-up image of the same top level and pins (`make bringup`).
-* The top-level bench drives the board through its real pins, register access included, over the RGMII PHY model. CI3: the 20 protocol cases pass through the PHY model, among them addresses above 0xFFFFFF answered with the bus error status, and `top.main` (19,756 crossings), `top.late` (17,673), `top.retrain` (26,449, a link lost and returned), `top.recovery` (2,402 after one and two missing crossing-clock edges, with the memory test, table load and trims), `top.registers` (6,568, stopped domain clocks, domain resets and bc0) and `top.links` (5,193, playback on all five links and both spies) compare every frame with the model with no difference, at latency 20 and first bit 7 at the earliest and latest arrival phase. `top.registers` also samples the output pairs from power-up and through every tx reset and launch attempt, all low. `top.tx_buffer` (23,365) sends every crossing after tx holds of 100 and 132 crossings and at latencies 32 to 34, `top.pt_missing` keeps `error_cause` bit 8 clear while the core is held, `top.power_up` keeps error low and bit 8 clear on eight seeds of random start values, `top.rx_reset` and `top.rx_power_up` read every link counter 0 after an rx reset, and `top.window` counts no window error and loses no frame with the counter set again at another position (core hold with `bc0_preset` 3400, arm to 3399 with `slack_margin` 3 and 2). The test runner gave 71 passed, 0 failed and 6 skipped (release length only) in 535 s.
-* Block benches of the new units (memory test and SRAM words, register bridge, spy and playback, Ethernet MAC): 120 passed and the 4 listed misses of the bridge alone (CI3). Link benches, with the sweep of every arrival phase and both word clock phases that shows each gap window over the training frames and no data frame: 101 passed and the listed miss `gap_phase.training_time` (CI3). Pt lookup and table write benches: 144 passed, 0 failed (CI3). Model tests: 200 passed (CI3).
+* The top-level bench drives the board through its real pins, register access included, over the RGMII PHY model. CI5: the 20 protocol cases pass through the PHY model, among them addresses above 0xFFFFFF answered with the bus error status, and `top.main` (19,756 crossings), `top.late` (17,673), `top.retrain` (26,449, a link lost and returned), `top.recovery` (2,402 after one and two missing crossing-clock edges, with the memory test, table load and trims), `top.registers` (6,568, stopped domain clocks, domain resets and bc0) and `top.links` (5,193, playback on all five links and both spies) compare every frame with the model with no difference, at latency 20 and first bit 7 at the earliest and latest arrival phase. `top.registers` also samples the output pairs from power-up and through every tx reset and launch attempt, all low. `top.tx_buffer` (23,365) sends every crossing after tx holds of 100 and 132 crossings and at latencies 32 to 34, `top.pt_missing` keeps `error_cause` bit 8 clear while the core is held, `top.power_up` keeps error low and bit 8 clear on eight seeds of random start values, `top.rx_reset` and `top.rx_power_up` read every link counter 0 after an rx reset, `top.window` counts no window error and loses no frame with the counter set again at another position (core hold with `bc0_preset` 3400, arm to 3399 with `slack_margin` 3 and 2), `top.bc0_behind` (11,345) keeps every data frame out of the windows of a link recorded again at 14 cycles after an arm one crossing behind and sends every crossing one crossing later without training, the crossing read twice with its stubs, and `top.core_hold` (15,705) sends every crossing read after busy falls, the first two buffer laps included, after five core holds of 40 to 240 crossings. The test runner gave 75 passed, 0 failed and 7 skipped (release length only, and the self-check of a checker key that no scenario uses) in 699 s.
+* Block benches of the new units (memory test and SRAM words, register bridge, spy and playback, Ethernet MAC): 120 passed and the 4 listed misses of the bridge alone (CI5). Link benches, with the sweep of every arrival phase and both word clock phases that shows each gap window over the training frames and no data frame, the alignment buffer through core holds, a read schedule moved back and stopped links, and the output link through moves of the counter: 129 passed and the four listed misses `gap_phase.training_time`, `link_tx.publish_missed.slots` and `link_tx.counter_late_change.outcome` and `.slots` (CI5). Pt lookup and table write benches: 144 passed, 0 failed (CI5). Model tests: 200 passed (CI5).
 * Memory test at release length over all 4,194,304 words of both SRAMs: clean in 209.7 ms, a stuck data bit and a stuck A20 each reported with their first address and failing bits (block bench `sram`, on the maintenance RTL before the pipelining of commit 6ff5a93, which ran at CI length only since, `doc/unit_benches.rst`).
 * The bc0 and resync sampling has 6.0 ns of setup and 11.9 ns of hold margin, sampled on the falling reference edge (`doc/budgets.rst`).
-* Planted faults: 6 of 6 active faults caught in CI3, two of them drawn into the Ethernet receive path and the SRAM maintenance, and one earlier draw shown equivalent stays listed (`tests/faults/faults.csv`).
-* CI time: `make ci` of CI3 took 885 s (14.8 min) from a fresh clone with an empty HOME, with four full-image place-and-route runs on the same machine, and CI4, of commit 1a68da7 on an idle machine, passed in 1,007 s (16.8 min) with the same counts (71 passed, 0 failed and 6 skipped in the test runner), both inside the 20-minute aim. CI2 of f01621c had taken 1,433 s on an idle machine of the same kind.
-* Bring-up image: closed and packed on all four seeds of commit d0ead4a: every clock met with hold (worst 0.413 ns), the control clock at 130.01 to 134.25 MHz, the crossing check and the edge clock bridge check pass, and ecppack packed the bitstream (`runs/bringup_d0ead4a/README.md`).
+* Planted faults: 6 of 6 active faults caught in CI5, two of them drawn into the Ethernet receive path and the SRAM maintenance, and one earlier draw shown equivalent stays listed (`tests/faults/faults.csv`).
+* CI time: `make ci` of CI5 took 1,043 s (17.4 min) from a fresh clone with an empty HOME, with four full-image place-and-route runs on the same machine, inside the 20-minute aim. CI4 of 1a68da7 had passed in 1,007 s on an idle machine and CI3 of d0ead4a in 885 s.
+* Bring-up image: closed and packed on all four seeds of commit 0fc32f5: every clock met with hold (worst 0.413 ns), the core clock at 121.51 to 129.82 MHz and the control clock at 129.07 to 139.55 MHz, the crossing check and the edge clock bridge check pass, and ecppack packed the bitstream (`runs/bringup_0fc32f5/README.md`). The same image of e239e2a missed on seeds 1 and 19 by 0.03 ns or less in the sram domain, which 0fc32f5 does not change (`runs/bringup_e239e2a/README.md`).
 
 Open: see the known issues below.
 
@@ -58,12 +58,12 @@ Open: see the known issues below.
 
 Each entry gives what is missed or weak and why. Figures name their run.
 
-1. **Clocks of the full image not met.** With every unit in, the full image of d0ead4a reaches 90.05, 99.36, 99.95 and 87.83 MHz on the core on seeds 1, 7, 19 and 42 against 120 MHz, 102.52 to 112.23 MHz on the control clock against 125 MHz, and misses the sram clock on seed 1 (156.15 MHz) and the tx sample clock on seed 42 (250.13 against 280.03 MHz), with every crossing inside its bound and the edge clock bridge selected (`runs/full_d0ead4a/README.md`). The worst paths are cross-device routes at 90% of the logic cells: the core reset from its bridge into the converters, the output link's spy, and the fabric's decode. Three attempts of different kinds have now run on the full image: the zone matcher structure (the earlier out-of-context series and the octet merges of `runs/ooc/zone_matcher.md`, 145.6 MHz mean alone against the 160 MHz aim), the floorplan (119.70 MHz on seed 7 for the RTL of a88f037, from 110.61, `runs/floorplan_6a0b9ec/README.md`), and area (carry outputs trimmed after synthesis, 2,708 cells at a88f037, link receivers 2,133 LUT4 sites smaller, octet merges 324 cells smaller per matcher). The best full-image figure is 119.70 MHz, and the cause is routing at the fill the units give (next item). A fourth kind, one more matcher cycle between the merge and the stub selection, needs a change of the latency table, which has no reserve, and was not made.
-2. **Size above the estimates, full image at 89.8%.** The full image of d0ead4a packs into 75,130 of 83,640 logic cells against the aim of 75% (75,038 at 6ff5a93). Four zone matchers take about 40,200 (estimate 22,000), the link receivers with spy and playback about 15,600 LUT4 sites (7,000), the register fabric about 3,700 LUT4 (inside the 1,500 of control and monitors), the Ethernet MAC and engine about 3,300 (3,500), and the SRAM maintenance about 1,300 on top of the lookup (1,400 for the whole controller). No function was cut to reach the aim.
+1. **Clocks of the full image not met.** With every unit in, the full image of 0fc32f5 reaches 95.52, 101.47, 107.89 and 107.67 MHz on the core on seeds 1, 7, 19 and 42 against 120 MHz and 101.72 to 116.02 MHz on the control clock against 125 MHz, meets the sram clock on every seed, and misses the tx sample clock on seed 1 (278.32 against 280.03 MHz, item 15). Seed 19 has one control to core crossing 0.016 ns over its bound of 8.00 ns, into link 3's `slack_error_count`, and every other crossing lies inside its bound, with the edge clock bridge selected on every seed (`runs/full_0fc32f5/README.md`). The runs of d0ead4a and e239e2a, on nearly the same netlist, gave 87.83 to 107.41 MHz on the core, so the seeds spread by up to 18 MHz. The worst paths are cross-device routes at 90% of the logic cells: the core reset from its bridge into the converters, the converters' table reads without an output register, the engine's receive buffer and the fabric's decode. Three attempts of different kinds have now run on the full image: the zone matcher structure (the earlier out-of-context series and the octet merges of `runs/ooc/zone_matcher.md`, 145.6 MHz mean alone against the 160 MHz aim), the floorplan (119.70 MHz on seed 7 for the RTL of a88f037, from 110.61, `runs/floorplan_6a0b9ec/README.md`), and area (carry outputs trimmed after synthesis, 2,708 cells at a88f037, link receivers 2,133 LUT4 sites smaller, octet merges 324 cells smaller per matcher). The best full-image figure is 119.70 MHz, and the cause is routing at the fill the units give (next item). A fourth kind, one more matcher cycle between the merge and the stub selection, needs a change of the latency table, which has no reserve, and was not made.
+2. **Size above the estimates, full image at 90.6%.** The full image of 0fc32f5 packs into 75,778 of 83,640 logic cells against the aim of 75% (75,130 at d0ead4a, 648 cells fewer before the window split of `bx_counter` and the arrival flags of the alignment buffers). Four zone matchers take about 40,200 (estimate 22,000), the link receivers with spy and playback about 15,600 LUT4 sites (7,000), the register fabric about 3,700 LUT4 (inside the 1,500 of control and monitors), the Ethernet MAC and engine about 3,300 (3,500), and the SRAM maintenance about 1,300 on top of the lookup (1,400 for the whole controller). No function was cut to reach the aim.
 3. **Latency margin.** The latency of 20 crossings holds with no core cycle to spare, and the front end reads the latest link with 10.3 ns of margin at `read_offset` 19 (`doc/units/top.rst`).
-4. **Bring-up image margins.** On the four seeds of d0ead4a the sram capture to sram transfer keeps only 0.057 ns on seed 1 (4.333 ns against 4.39 ns), and it missed by 0.006 ns on seed 42 of 640ba55 and by 0.07 ns on seed 19 of 9645add, so another seed or a small change can miss it (`runs/bringup_d0ead4a/README.md`). nextpnr does not time the RGMII receive inputs through their delay cells.
+4. **Bring-up image margins.** On the four seeds of 0fc32f5 every clock is met, with the core clock of seed 7 at 121.51 MHz (1.51 MHz to spare) and the sram capture to sram transfer at 4.204 ns against 4.39 ns on the same seed (`runs/bringup_0fc32f5/README.md`). The image of e239e2a, whose sram domain is the same, missed the sram clock on seed 1 by 0.03 ns through the seven-level enable of the calibration's `cal_searching` flag in `sram_maintenance`, and the sram capture to sram transfer on seed 19 by 0.024 ns (`runs/bringup_e239e2a/README.md`). The transfer also missed by 0.006 ns on seed 42 of 640ba55 and by 0.07 ns on seed 19 of 9645add, so another seed or a small change can miss either. nextpnr does not time the RGMII receive inputs through their delay cells.
 5. **Release checks.** Line coverage and the smoke test of the synthesized netlist are not built. The four-state Icarus run covers the bring-up image only and lists five misses: the SRAM address pins stay X until the first access and CE# and WE# until the sram clock first runs, because those I/O registers have no reset (the forwarded SRAM clock is held low until the domain is out of reset, so the SRAM never takes them). Icarus 13 cannot read the zone matcher and ghost cancellation (23 lines that index a packed array of structures with a loop variable and then select a member, and mixed drivers in `match_select`), so the full image has no four-state run.
-6. **Release-length runs.** `tests/run_tests.py --full` of d0ead4a, beside the four full-image runs, gave 63 passed, 10 failed and 4 skipped in 6,661 s. Every top-level scenario that runs at that length compares every frame with the model with no difference (`top.clock_loss` 15,198 crossings, `top.retrain` 103,673, `top.late` 63,673, `top.tx_restart` 10,782, `top.recovery` 7,930), and the block benches gave 133 passed and the four listed misses. The eight zone matcher unit benches of 10 and 11 patterns were stopped at their limit of 3,600 s, with no result, and were not run again alone. `top.rx_power_up` failed on link 4 because the link had started training when it was read, which its expectation of the idle state did not allow, and `selfcheck.top.resume` found no release-length run to change, since `top.tx_buffer` runs at CI length only. Commit 2e77bad accepts the training state in `top.rx_power_up` and skips that self-check where no scenario with a resume window runs, and `top.rx_power_up` then passed on its four seeds at both lengths, `top.tx_buffer` and `selfcheck.top.resume` at CI length, and the skip of that self-check at release length was seen by calling it without runs. The release-length link benches of d0ead4a gave 416 passed and the listed miss `gap_phase.training_time` (237 of 299 trainings over 6 gap windows). The full memory test was not rerun on the final commit (`doc/unit_benches.rst`).
+6. **Release-length runs.** `tests/run_tests.py --full --only '^top\.|^selfcheck\.top\.'` of 0fc32f5, beside the full-image runs, gave 40 passed, 0 failed and 10 skipped in 2,649 s: every top-level scenario that runs at that length compares every frame with the model with no difference (`top.clock_loss` 15,198 crossings, `top.retrain` 103,673, `top.late` 63,673, `top.main` 19,744, `top.tx_restart` 10,782, `top.recovery` 7,930, `top.registers` 6,568, `top.links` 5,193), and the 20 protocol cases pass. The six scenarios that run at CI length only (`bc0_behind`, `core_hold`, `pt_missing`, `rx_reset`, `tx_buffer`, `window`) and the self-checks of the keys that only they use skip at that length. The unit and block benches and the link benches were not run at release length on 0fc32f5. The last release-length run of them, on d0ead4a, gave 133 passed and the four listed misses of the block benches, 416 passed and the listed miss `gap_phase.training_time` of the link benches (237 of 299 trainings over 6 gap windows), and stopped the eight zone matcher unit benches of 10 and 11 patterns at their limit of 3,600 s with no result. The full memory test was not rerun on the final commit (`doc/unit_benches.rst`).
 7. **Bridge timeout resets its domain.** A write whose target clock stops after its request toggle reached the target would still execute when the clock returns, so the fabric now resets the domain on every bridge timeout, asserted at once and released on the domain's own clock (`doc/units/register_bus.rst`). At the top level `top.registers` and `top.links` show the write never executed. The bridge alone still executes it without a domain reset, which the block bench lists as four misses (`bridge.*.late_write_no_reset`). A slow target would reset its domain too, and in the core domain that re-arms the crossing counter.
 8. **Access in the first cycle after a reset.** The register path from the pins cannot reach the boundary of the interface document: the first read after a release write reaches the bus 82 control cycles later, so every read of `top.registers` was executed. The bridge's refusal until the release is seen is shown only by the block bench (`bridge.*.release`).
 9. **Link training time.** In the gap window sweep some links take 7 gap windows to train against the 6 of Link receiver, Training time (`gap_phase.training_time`, listed). The old and the new link receiver take exactly as long.
@@ -72,18 +72,18 @@ Each entry gives what is missed or weak and why. Figures name their run.
 12. **SRAM maintenance.** A reset of the sram domain within two cycles of a word write lets 2 to 4 issued writes land after the release, so such a word is undefined (Interface). With the simulation models every delay tap reads correctly, so the calibration finds a window edge only in the late-data build. The memory test takes 209.7 ms, not the 157 ms first specified, because writes must stay two cycles apart.
 13. **Link training choice.** Between two eyes whose widths differ by less than about 14 taps, the coarse scan may pick either one (`doc/units/link_rx.rst`).
 14. **Assumed figures.** DELAYF tap of 25 ps, PLL output-to-output skew of 0.30 ns, the bank 2 to bank 3 edge clock skew, SRAM and board delays, IDDR71B sampling window, the setup and hold of the RGMII receive capture with its `SCLK_CENTERED` data delay, the divider delay of the tx launch decode (`doc/budgets.rst`, `doc/sim_models.rst`). The setup and hold of 0.52 ns of the centred DDR X1 capture, which give the RGMII receive margin of 0.58 ns each side, could not be found in the copies of the family data sheet searched here and must be checked against its External Switching Characteristics before the board is laid out.
-15. **Hand-placed crossings.** The SRAM read registers and the launch decode's toggle copy and sampler are pinned to nextpnr 0.11.1 sites that follow the frozen pinout, but the history register behind the sampler is not, and seed 42 of the full image placed it 74 columns away, and the delay-line control inputs are bounded by structure through nextpnr's `$IOL` cell suffix (`runs/ooc/crossings.md`).
+15. **Hand-placed crossings.** The SRAM read registers and the launch decode's toggle copy and sampler are pinned to nextpnr 0.11.1 sites that follow the frozen pinout, but the history register behind the sampler is not, and seed 42 of the full image of d0ead4a placed it 74 columns away and seed 1 of 0fc32f5 77 columns away, which misses the tx sample clock there, and the delay-line control inputs are bounded by structure through nextpnr's `$IOL` cell suffix (`runs/ooc/crossings.md`).
 16. **Drive strength.** nextpnr cannot set drive strength on 2.5 V outputs, so they run at the device default.
-17. **Power-up start values.** The Pt lookup, the SRAM clock enable and the protocol epoch start from initial values, which the device sets at configuration and no bench checks on the device.
+17. **Power-up start values.** The Pt lookup, the SRAM clock enable, the protocol epoch, the alignment buffers' written toggles with their synchronizers and the output link's move flag start from initial values, which the device sets at configuration and no bench checks on the device.
 18. **Pattern 10.** With 11 patterns, a key whose best road is pattern 10 rarely survives neighbour suppression (`doc/model.rst`).
-19. **TX buffer lap tags.** A second write of the same crossing, which only a move of the crossing counter causes, leaves its tag unchanged, so a read that falls on that write is not guarded by the tag (`doc/units/link_tx.rst`).
+19. **TX buffer lap tags.** A second write of the same crossing, which only a move of the crossing counter causes (an `arm` whose bc0 sets it one crossing behind), leaves its tag unchanged, so a read that falls on that write is not guarded by the tag. Both writes come from the same stubs, and `top.bc0_behind` and `link_tx.counter_behind` send that crossing unchanged (`doc/units/link_tx.rst`).
 20. **Reset release order.** The tx word and marker domains are released before the others, unlike the order of `doc/clock_reset_plan.rst`, because the launch alignment runs in them.
 21. **Static settings.** The lookup strobe phase is fixed at elaboration from `READ_OFFSET`, so a written `read_offset` of another phase gives a strobe phase error. Playback follows the gap window, so with `arrival_offset` set by hand the slack can shift when playback is enabled, and the spy and playback settings are static levels to change with the capture or playback stopped.
 22. **The 11-pattern image was not placed.** `make roads11` builds it, but it was not run, since the 10-pattern image does not close. Alone, the 11-pattern matcher takes 11,337 logic cells against 10,656 for 10 patterns and reaches 142.1 to 146.0 MHz (`runs/ooc/zone_matcher.md`), so the four matchers grow by about 2,700 cells.
 23. **Drift through a tap boundary at the top level.** The drift run that moves the phase of two links through tap boundaries and a one-UI move over 10 orbits is a link-level bench of the five link receivers with the crossing counter (`gap_phase.drift`, `doc/units/top.rst`). The top-level scenarios drift three links by 1 ps per µs up to 40 ps, less than two taps, and no top-level check shows a pair stepping its tap.
-24. **Gap windows after a counter setting.** The window offset derived from a recorded slack cannot go below 0, so where a link's slack exceeds 12 cycles (the earliest links with the counter set one crossing behind) the window runs two or more cycles late, while that link also lies outside the reset slack window and raises busy. When bc0 sets the counter one crossing behind in the crossing after the gap, the window opens again for a few cycles and each link counts one window error at the setting itself. When bc0 sets the counter within about eight crossings before a gap, that gap's window still uses the previous offset. Links 2 and 4 count one window error at the gap in which they first align, before and after the mend of the window placement.
-25. **Crossings around a core release.** After a core hold and a new counter setting the first two laps of the alignment buffers lose stubs (input crossings 3420 to 3423 left empty with the counter set at 3400), probably because the core reset clears the buffer's seen flags but not the written toggles, and `top.registers` and `top.window` compare only after those laps. An `arm` that moves the counter back one crossing reads one crossing twice, which leaves a late entry and blocks that slot for one more lap, so error rises although the link lies inside its slack window, and no document states the outcome.
+24. **Gap windows after a counter setting.** A window offset derived from a slack above 12 cycles is negative and places the window ahead of the counter (commit b364fca), so with the counter set one crossing behind the earliest link's window lies over its training frames and no data frame is lost (`top.bc0_behind`, link 0 recorded again at 14 cycles, no window error over two gaps). Still open: on d0ead4a, when bc0 set the counter one crossing behind in the crossing after the gap, the window opened again for a few cycles and each link counted one window error at the setting itself, which was not run again. Because offsets from −35 cycles can move a window edge up to 12 crossings before the gap edge, a new offset is taken only up to local crossing 3428, so a gap that begins within about twenty crossings after the bc0 that set the counter (eight before b364fca) still uses the previous offset. Links 2 and 4 count one window error at the gap in which they first align.
+25. **Crossings around a core release and an arm.** The alignment buffers keep their arrival flags through a core reset (commit b364fca), so after five core holds of 40 to 240 crossings `top.core_hold` finds every crossing read after busy falls with its stubs, the first two buffer laps included, and `late_count` unchanged; before, about half the slots read as not written and the next lap's entries were refused. An `arm` that sets the counter one crossing behind reads one crossing twice, both reads with its stubs and no late entry, and the output goes on without training (commit 0fc32f5, `top.bc0_behind`), so the sorter receives one crossing twice, which Interface states. An arrival that no read has taken 64 core cycles after the link's last arrival is dropped, which holds only while no slack reaches 64 cycles (the slack is measured modulo 48). A read offered in the first cycle of a core reset, before `read_valid` falls, clears its slot's arrival flag although no read is taken in reset.
 26. **Error at the first alignment of a link.** Error and the link's late bit of `error_cause` rise when a link first aligns after ready, from reads of the crossings before its first write and of their slots one lap later. The Specification requires error 0 only before ready, so this is reported and not mended.
-27. **Register protocol engine alone.** Out of context at 166 MHz the engine reaches 164.69 to 175.69 MHz on seeds 1 to 6 after the 32-bit address, seed 6 below the aim, with its worst paths in the receive buffer. In the bring-up image of d0ead4a the control clock meets with 5.0 to 9.3 MHz to spare.
-28. **Reach of the new top-level tests.** The output pairs are sampled only in `top.registers`, so a relaunch after a recovery is not sampled. The part of `top.protocol.address-above-map` that writes a block across 0xFFFFFF passes also without the mend, because the wrapped word is the read-only `id`. `top.pt_missing` needs the burst load to find a track in the crossing before the hold, and the rx hold of `top.rx_reset` lasts about 63 crossings, one register round trip, instead of 20 to 40. `top.window` checks `error_cause` instead of the error pin. The latencies 32 to 34 are run at the top level in `top.tx_buffer` only.
-29. **Output link crossing number at a break.** The Specification and the Output link unit document still say that every break of the published crossing number clears `crossing_aligned` and sets `publish_error`, and neither describes the move that `link_tx` now takes without training. After a break that is not a move, the marker domain passes the breaking number on as valid once before its check clears the number, so one crossing is sent twice and the next one never before the training starts (`link_tx.publish_missed.slots`, listed). The core side takes every published number that does not follow the previous one as a move, so a number published twice by a counter that changes one core cycle late gives no training and no publish error (`link_tx.counter_late_change`, listed). The launch takes up a move four crossings after the counter, so after a move back the crossing sent twice is the one that the core writes twice only for one latency at a given core write delay (`doc/units/link_tx.rst`, Open points).
+27. **Register protocol engine alone.** Out of context at 166 MHz the engine reaches 164.69 to 175.69 MHz on seeds 1 to 6 after the 32-bit address, seed 6 below the aim, with its worst paths in the receive buffer. In the bring-up image of 0fc32f5 the control clock meets with 4.07 to 14.55 MHz to spare.
+28. **Reach of the new top-level tests.** The output pairs are sampled only in `top.registers`, so a relaunch after a recovery is not sampled. The part of `top.protocol.address-above-map` that writes a block across 0xFFFFFF passes also without the mend, because the wrapped word is the read-only `id`. `top.pt_missing` needs the burst load to find a track in the crossing before the hold, and the rx hold of `top.rx_reset` lasts about 63 crossings, one register round trip, instead of 20 to 40. `top.window` checks `error_cause` instead of the error pin. The latencies 32 to 34 are run at the top level in `top.tx_buffer` only. `top.bc0_behind` gets link 0's slack of 11 cycles from the word clock phase that a recovery with two missing crossing clock edges at one position gives, and reads that slack as a precondition; its `window_error_count` reads of links 3 and 4 land after the first gap, so those links are checked over the second gap only, since each register access takes about 67 crossings. The output sink model of the top-level bench takes a pair as realigned when data off the word boundary looks like the training pattern in two successive crossings, which `burst 32` hit, so `top.core_hold` and `top.bc0_behind` use other stimulus seeds and the model keeps the fault. No scenario uses the checker's `training` window since commit 0fc32f5, so `selfcheck.top.training` skips; it failed on its bad input when it was written.
+29. **Output link crossing number at a break.** After a break of the published crossing number that is not a move of the counter, the marker domain passes the breaking number on as valid once before its check clears the number, so one crossing is sent twice and the next one never before the training starts (`link_tx.publish_missed.slots`, listed, also before commit 0fc32f5). The core side takes every published number that does not follow the previous one as a move, so a number published twice by a counter that changed one core cycle late would give no training and no publish error (`link_tx.counter_late_change`, listed). `bx_counter` always changes the counter at the start of phase 0, so only a fault of the core side shows this, and a move flag taken from the bc0 load itself would remove it. The launch takes up a move four crossings after the counter, so after a move back the crossing sent twice is set by the latency and is not the one the buffers read twice (Interface, bc0 shifted by one crossing, and `doc/units/link_tx.rst`, Open points).
