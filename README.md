@@ -37,7 +37,7 @@ Synthesis is followed by `scripts/trim_carry.py`, which disconnects the carry ou
 
 ## Status
 
-The figures below name their commit and run. The test figures come from `make ci` of commit 069d428 from a fresh clone with an empty HOME (CI5, 1,043 s, passed, with four full-image place-and-route runs beside it), and from the runs named with each item. The RTL is that of 0fc32f5, and the later commits change documents, run records and this file. The place-and-route figures come from `runs/bringup_0fc32f5/README.md` (bring-up image), `runs/full_0fc32f5/README.md` (full image with every unit) and `runs/floorplan_6a0b9ec/README.md` (floorplan on the RTL of a88f037). The runs of e239e2a, before the output link change of 0fc32f5, are kept in `runs/bringup_e239e2a/README.md` and `runs/full_e239e2a/README.md`.
+The figures below name their commit and run. The test figures come from `make ci` of commit 069d428 from a fresh clone with an empty HOME (CI5, 1,043 s, passed, with four full-image place-and-route runs beside it), and from the runs named with each item. The RTL is that of 0fc32f5, and the later commits change the output link bench, documents, run records and this file. The place-and-route figures come from `runs/bringup_0fc32f5/README.md` (bring-up image), `runs/full_0fc32f5/README.md` (full image with every unit) and `runs/floorplan_6a0b9ec/README.md` (floorplan on the RTL of a88f037). The runs of e239e2a, before the output link change of 0fc32f5, are kept in `runs/bringup_e239e2a/README.md` and `runs/full_e239e2a/README.md`.
 
 Met:
 
