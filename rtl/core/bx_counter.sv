@@ -25,6 +25,8 @@ module bx_counter
   output logic [1:0]           read_phase,
 
   output logic [NUM_LINKS-1:0] gap_window,
+  output logic                 counter_moved,
+  output logic [3:0]           moved_by,
 
   output logic                 bc0_mismatch,
   output logic                 bc0_mismatch_event,
@@ -226,6 +228,15 @@ module bx_counter
 
   assign read_borrow = phase < read_cycles;
 
+  // move of a set counter, in crossings modulo one buffer lap
+  always_ff @(posedge clk) begin
+    if (rst)
+      counter_moved <= 1'b0;
+    else
+      counter_moved <= bx_valid && bc0_load && !bc0_match;
+    moved_by <= 4'(bc0_crossing - bx);
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_valid <= 1'b0;
@@ -277,6 +288,36 @@ module bx_counter
     end
   end
 
+  // The top level moves each offset with the counter, and the moved offset reaches the bounds above
+  // WINDOW_HOLD cycles after the load, so until then the windows go on from the counter as it ran before
+  // the load. A window then stays in place at any orbit position of the load.
+  localparam int WINDOW_HOLD = 4;
+
+  logic [11:0] window_bx;
+  logic [11:0] window_bx_next;
+  logic [2:0]  window_hold;
+
+  always_comb begin
+    window_bx_next = window_bx;
+    if (phase == 2'd2 && !marker)
+      window_bx_next = window_bx == 12'(LAST_BX) ? 12'd0 : window_bx + 12'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_bx <= '0;
+      window_hold <= '0;
+    end else if (bx_valid && bc0_load && !bc0_match) begin
+      window_bx <= window_bx_next;
+      window_hold <= 3'(WINDOW_HOLD - 1);
+    end else if (window_hold != '0) begin
+      window_bx <= window_bx_next;
+      window_hold <= window_hold - 3'd1;
+    end else begin
+      window_bx <= bx_next;
+    end
+  end
+
   // a window behind the counter wraps from the end of the orbit into its start
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -285,14 +326,14 @@ module bx_counter
       for (int link = 0; link < NUM_LINKS; link++) begin
         if (phase < arrival_cycles[link]) begin
           if (gap_wraps[1][link])
-            gap_window[link] <= bx_valid && (bx >= gap_from[1][link] || bx < gap_until[1][link]);
+            gap_window[link] <= bx_valid && (window_bx >= gap_from[1][link] || window_bx < gap_until[1][link]);
           else
-            gap_window[link] <= bx_valid && bx >= gap_from[1][link] && bx < gap_until[1][link];
+            gap_window[link] <= bx_valid && window_bx >= gap_from[1][link] && window_bx < gap_until[1][link];
         end else begin
           if (gap_wraps[0][link])
-            gap_window[link] <= bx_valid && (bx >= gap_from[0][link] || bx < gap_until[0][link]);
+            gap_window[link] <= bx_valid && (window_bx >= gap_from[0][link] || window_bx < gap_until[0][link]);
           else
-            gap_window[link] <= bx_valid && bx >= gap_from[0][link] && bx < gap_until[0][link];
+            gap_window[link] <= bx_valid && window_bx >= gap_from[0][link] && window_bx < gap_until[0][link];
         end
       end
     end

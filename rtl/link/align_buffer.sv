@@ -14,6 +14,8 @@ module align_buffer
   input  logic                          read_valid,
   input  logic [11:0]                   read_bx,
   input  logic [1:0]                    read_phase,
+  input  logic                          counter_moved,
+  input  logic [3:0]                    moved_by,
   input  logic [2:0]                    slack_margin,
   input  logic [5:0]                    slack_low,
   input  logic [5:0]                    slack_high,
@@ -326,6 +328,12 @@ module align_buffer
   logic       record_pending;
   logic [6:0] drift;
   logic       in_range;
+  logic [5:0] move_cycles;
+  logic [5:0] moved_slack;
+
+  // a counter moved by d crossings moves every later slack by -3d cycles, modulo one lap
+  assign move_cycles = {moved_by, 1'b0} + {2'b00, moved_by};
+  assign moved_slack = slack_recorded >= move_cycles ? slack_recorded - move_cycles : slack_recorded - move_cycles + 6'd48;
 
   assign drift = measured >= slack_recorded ? 7'(measured - slack_recorded) : 7'(slack_recorded - measured);
   assign in_range = measured >= slack_low && measured <= slack_high;
@@ -345,6 +353,8 @@ module align_buffer
         slack_in_window <= 1'b0;
       end else if (!read_valid) begin
         record_pending <= 1'b1;
+        if (counter_moved)
+          slack_recorded <= moved_slack;
       end else if (measuring) begin
         slack <= measured;
         if (record_pending) begin

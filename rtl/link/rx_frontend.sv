@@ -16,6 +16,8 @@ module rx_frontend
   input  logic                                           read_valid,
   input  logic [11:0]                                    read_bx,
   input  logic [1:0]                                     read_phase,
+  input  logic                                           counter_moved,
+  input  logic [3:0]                                     moved_by,
 
   input  logic [4:0]                                     probe_taps,
   input  logic [6:0]                                     ui_taps,
@@ -206,6 +208,8 @@ module rx_frontend
       .read_valid,
       .read_bx,
       .read_phase,
+      .counter_moved,
+      .moved_by,
       .slack_margin,
       .slack_low         (slack_low[link]),
       .slack_high        (slack_high[link]),

@@ -349,8 +349,18 @@ module sector_processor
     offset_free <= !bx_valid || (bx >= 12'd44 && bx <= 12'(GAP_FIRST - 16)) ||
                    (bx >= 12'(GAP_FIRST + 44) && bx <= 12'(ORBIT_LENGTH - 16));
 
+  // A load that moves the counter moves each recorded slack with it a cycle later, and the offset placed
+  // from it follows in the next cycle, wherever the counter lies, because bx_counter keeps its windows on the
+  // counter of before the load until the new offset arrives.
+  logic counter_moved;
+  logic [3:0] moved_by;
+  logic slack_moved;
+
+  always_ff @(posedge core_clk)
+    slack_moved <= counter_moved;
+
   always_ff @(posedge core_clk) begin
-    if (offset_free)
+    if (offset_free) begin
       for (int link = 0; link < NUM_LINKS; link++)
         if (cfg_arrival_offset[link] != AUTO_OFFSET)
           window_offset[link] <= 8'(cfg_arrival_offset[link]);
@@ -358,6 +368,11 @@ module sector_processor
           window_offset[link] <= derived_offset(slack_recorded[link], cfg_read_offset);
         else if (!core_aligned[link])
           window_offset[link] <= START_OFFSET;
+    end else if (slack_moved) begin
+      for (int link = 0; link < NUM_LINKS; link++)
+        if (cfg_arrival_offset[link] == AUTO_OFFSET && slack_valid[link])
+          window_offset[link] <= derived_offset(slack_recorded[link], cfg_read_offset);
+    end
   end
 
   bx_counter counter (
@@ -379,6 +394,8 @@ module sector_processor
     .read_bx,
     .read_phase,
     .gap_window,
+    .counter_moved,
+    .moved_by,
     .bc0_mismatch,
     .bc0_mismatch_event,
     .bc0_mismatch_count,
@@ -416,6 +433,8 @@ module sector_processor
     .read_valid,
     .read_bx,
     .read_phase,
+    .counter_moved,
+    .moved_by,
     .probe_taps          (cfg_probe_taps),
     .ui_taps             (cfg_ui_taps),
     .crc_error_limit     (cfg_crc_error_limit),
