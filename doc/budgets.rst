@@ -46,7 +46,7 @@ Each pair probes one side of its eye in every orbit gap, so each side is probed 
 Skew between pairs
 ~~~~~~~~~~~~~~~~~~
 
-The skew between the pairs of one link is assumed below 300 ps (150 ps between the sender's outputs and 150 ps of trace mismatch, assumed). Each pair centres itself, so the skew costs no eye opening, and the pair ages absorb skews from 6 bits before to 7 bits after pair 0, with at most 10 bits between the earliest and latest pair. The margin against the assumed skew is more than 5 UI.
+The skew between the pairs of one link is assumed below 300 ps (150 ps between the sender's outputs and 150 ps of trace mismatch, assumed). Each pair centres itself, so the skew costs no eye opening, and the pair ages place a pair from 6 bits before to 7 bits after pair 0, with at most 10 bits between the earliest and latest pair. That range holds for the skew at the pins plus the distance between the pair's sampling point and that of pair 0, which can reach 1.8 UI because each pair centres on its own delay line and may take either of two eyes. Every eye choice therefore serves a skew at the pins from 5 bits before to 6 bits after pair 0, with at most 9 bits between the earliest and latest pair. The margin against the assumed skew is more than 4 UI.
 
 Bank 2 to bank 3 edge clock skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

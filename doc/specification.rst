@@ -317,7 +317,7 @@ Link alignment
 
 Each pair scans its DELAYF against the training pattern, only inside its gap window, with its looks between gap positions 4 and 115. A coarse scan looks at every eighth tap, and a fine scan at the seven taps on each side of the longest coarse run, so the pair takes the centre of its longest run of equal stable words as a scan of every tap would. The training ends within 6 gap windows and the link is aligned at most 5 orbits and 131 crossings (449 µs) after the start of its first, as the Link receiver unit document derives. All six pairs of a link step together. A centre closer than ``probe_taps`` to either end of the range is moved by ``ui_taps``, and a pair whose eye is narrower than 8 taps, or whose centre fits neither way, sends the link back to the start of the scan. The pairs then slip one bit at a time together until each sees word 0 followed by word 1, which takes one or two more gaps.
 
-When all six pairs have found the pattern, the link sets every pair's age (bit slip and word delay) to the youngest value that keeps each pair at least 2 bits from the ends of its range of 0 to 20 bits. Because the pattern repeats every 14 bits, a pair's skew is known only from 6 bits before to 7 bits after pair 0 (before meaning earlier at the pins), and the link accepts at most 10 bits between its earliest and latest pair. The first good frame outside the gap sets the frame count, and after ``lock_frames`` good frames the link is aligned.
+When all six pairs have found the pattern, the link sets every pair's age (bit slip and word delay) to the youngest value that keeps each pair at least 2 bits from the ends of its range of 0 to 20 bits. Because the pattern repeats every 14 bits, a pair can be placed only from 6 bits before to 7 bits after pair 0 (before meaning earlier at the pins), and the link accepts at most 10 bits between its earliest and latest pair. These bounds hold for the skew at the pins plus the distance between the pair's sampling point and that of pair 0. Each pair centres on its own delay line of 1.8 unit intervals, and either of two eyes may be chosen, so that distance can reach 1.8 unit intervals. Every eye choice therefore serves a skew at the pins from 5 bits before to 6 bits after pair 0, with at most 9 bits between the earliest and latest pair. The first good frame outside the gap sets the frame count, and after ``lock_frames`` good frames the link is aligned.
 
 While aligned, each pair probes one side of its eye in every gap, at ``probe_taps`` from the centre, and moves the centre one tap away from a side that fails. A pair can therefore follow a drift of one tap per two orbits (0.14 ps/µs). When the centre would leave the range, the pair moves it by ``ui_taps`` (71 taps for one unit interval of 25 ps taps) at the start of the next gap, changes its age by one bit and verifies the new point. The buffer absorbs the bit of latency. A pair whose verification fails is lost, and the link drops to training.
 

@@ -34,7 +34,7 @@ A look takes 8 crossing words from every pair at once, and a pair passes it when
 #. In the fine scan each pair looks at the seven taps on each side of its run, between the run and the coarse taps on either side of it. It starts from the nearer end of the range, so a pair whose run is in the lower half (first plus last coarse index at most 14) reloads tap 0 and goes up, and the others come down from 127. The side it reaches first is looked at from outside towards the run and the other from the run outwards, one tap per look, and each pair counts the taps next to the run that show the run's word.
 #. The run and the counts give the eye. Its width is 8 × (last − first) + 1 + below + above taps, and its centre, the middle of the run as in a scan of every tap, is 4 × (first + last) + 7 − below + (below + above) / 2, rounded down. A centre closer than ``probe_taps`` to either end of the delay range is moved by ``ui_taps`` into the next eye, which lies in range because 2 × ``probe_taps`` + ``ui_taps`` is at most 127. An eye narrower than 8 taps, or a centre that cannot be moved into range, restarts the scan. All pairs then move to their centres.
 #. All pairs try the ages 0 to 13 together, one look of 2 words per age, until every pair has seen word 0 followed by word 1. Each pair records the first age at which it saw them. The next age is set as soon as the last word of a look is registered. A pair without a match restarts the scan.
-#. The link places the pairs against pair 0. Because the pattern repeats every 14 bits, a pair's age is known only modulo 14, and the pair is placed from 6 bits before to 7 bits after pair 0 at the pins. The offset is kept as the pair's age less that of pair 0, plus 7 (0 to 13), which makes it a sum modulo 14. The link then chooses the youngest age of pair 0 that keeps every pair at least 2 bits from either end of the age range, and moves the strobe by one word when that age lies an odd number of words from the one found. The pairs may therefore differ by at most 10 bits. A link that does not fit starts training again. The aligned ages are loaded one pair per cycle.
+#. The link places the pairs against pair 0. Because the pattern repeats every 14 bits, a pair's age is known only modulo 14, and the pair is placed from 6 bits before to 7 bits after pair 0. The range holds for the skew at the pins plus the distance between the pair's sampling point and that of pair 0, which can reach 1.8 unit intervals when the pairs centre in different eyes. The offset is kept as the pair's age less that of pair 0, plus 7 (0 to 13), which makes it a sum modulo 14. The link then chooses the youngest age of pair 0 that keeps every pair at least 2 bits from either end of the age range, and moves the strobe by one word when that age lies an odd number of words from the one found. The pairs may therefore differ by at most 10 bits. A link that does not fit starts training again. The aligned ages are loaded one pair per cycle.
 
 After the ages are set and have settled, the link waits for the first frame that is not training and passes its CRC outside the window. That frame sets the frame count (below). The link is aligned after ``lock_frames`` good frames in a row, counting the first one. A frame that fails its CRC or carries the wrong crossing field before that starts the count again from the next good frame. Frames taken while the ages are still being loaded are not counted, because a training that ends at the end of a gap would otherwise see several bad frames and start again.
 
@@ -199,7 +199,7 @@ The first two lines come from ``flow/ooc.sh`` on seed 1 (``link_rx`` reaches 148
 Known limitations
 -----------------
 
-* The pair skew within a link must stay within 6 bits before and 7 bits after pair 0, and within 10 bits between the earliest and latest pair, or the link does not align.
+* The pair skew at the pins plus the distance between the pair's sampling point and that of pair 0 must stay within 6 bits before and 7 bits after pair 0, and within 10 bits between the earliest and latest pair, or the link does not align. The sampling points can lie up to 1.8 unit intervals apart, so every eye choice serves a skew at the pins from 5 bits before to 6 bits after pair 0, with at most 9 bits between the earliest and latest pair.
 * ``ui_taps`` must match the tap size of the device. The RTL does not measure it, and a wrong value leaves the sample point off centre after a one-UI move until the probes walk it back.
 * A frame that arrives after its read costs that crossing and the same slot one lap later.
 * The 6 crossings booked for the front end hold only with ``read_offset`` 18 and 1.9 ns of margin.
