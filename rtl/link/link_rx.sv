@@ -921,7 +921,8 @@ module link_rx
   logic [3:0] circular_offset;
   logic       circular_valid;
 
-  // the pattern repeats every 14 bits, so a pair is placed from 6 bits before to 7 bits after pair 0 at the pins
+  // The pattern repeats every 14 bits, so a pair is placed from 6 bits before to 7 bits after pair 0. The range
+  // holds for the skew at the pins plus the distance between the pair's sampling point and that of pair 0.
   assign rotation = match_age[0] <= 4'd7 ? 4'd7 - match_age[0] : 4'(5'd21 - 5'(match_age[0]));
   assign sum = 5'(index_match) + 5'(rotation);
   assign circular = sum >= 5'd14 ? 4'(sum - 5'd14) : 4'(sum);
