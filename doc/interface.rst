@@ -483,7 +483,7 @@ Case                                                         Outcome
 bc0 early or late once, while running                        mismatch counted, busy until the next bc0 agrees, error for 134.2 ms, counter and latency unchanged
 bc0 early or late in two consecutive orbits, while running   a full recovery, after which the case below applies
 Armed bc0 one crossing early in recovery (counter ahead)     every read comes one crossing before its frame, every entry is late (error), no stubs, and the slack leaves its window (busy, no link_ok) until the counter is set again by a recovery, a resync or ``arm``
-Armed bc0 one crossing late in recovery (counter behind)     reads one crossing after their frames, and the slack is recorded again 3 cycles larger, with the gap windows placed from it. If later bc0s arrive where they were before, two mismatches start another recovery. If every bc0 stays shifted, busy rises on a link whose slack limits are set from its commissioning value, and also where the slack recorded again lies above ``slack_high``, as it does on the earliest links with the reset limits. Otherwise the latency grows by one crossing unseen. No frame is lost
+Armed bc0 one crossing late in recovery (counter behind)     reads one crossing after their frames, and the slack is moved 3 cycles larger at the load, with the gap windows placed from it at once, and then recorded again at that value. If later bc0s arrive where they were before, two mismatches start another recovery. If every bc0 stays shifted, busy rises on a link whose slack limits are set from its commissioning value, and also where the slack recorded again lies above ``slack_high``, as it does on the earliest links with the reset limits. Otherwise the latency grows by one crossing unseen. No frame is lost
 ===========================================================  ====================================================================================================
 
 The last case is the limit of the scheme. It needs a bc0 that reaches the board a crossing off, since the sampling itself has 6.0 ns of setup and 11.9 ns of hold margin in Interface timing budgets. An ``arm`` in running whose bc0 sets the counter one crossing behind has the same outcome. The crossing read last before the setting is read again after it, both reads with its stubs, and the output link sends without training the crossing that it launches when it takes up the setting twice, and every later crossing one crossing later, so the sorter receives one crossing twice. At ``latency`` 20 a bc0 that sets the counter to 3399 in place of 3400 has the buffers read crossing 3395 twice and the output send crossing 3385 twice (``top.bc0_behind``).

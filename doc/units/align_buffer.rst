@@ -51,7 +51,7 @@ Slack
 
 When a toggle arrives in the core, the buffer measures how many core cycles remain until the read of that slot. The slot gives the crossing modulo 16. A slot that would point into the gap belongs to the crossing after the orbit wrap, because 3564 is 12 modulo 16 and the low bits of the crossing number jump there, so its distance in crossings is the slot less the low bits of the crossing read, plus 12, modulo 16. The measurement runs over six pipeline stages and is reported modulo 48 cycles, three per crossing of that distance less the read phase. Only one slot arrives per crossing, so the slot is encoded as the OR of the arrived slots that have each bit set. A toggle seen in the read cycle itself has a slack of 0 and is still taken. Negative slack shows as 46 or 47.
 
-The first measurement after the link is aligned in the core view is recorded, and so is the first one after a cycle with ``read_valid`` low. ``bx_counter`` gives such a cycle at every bc0 load that moves the counter, which moves the slack of every link, and the measurements still in the pipeline then are dropped, since they were taken against the old schedule. Every later one must lie within ``slack_margin`` of the recorded value and inside ``slack_low`` to ``slack_high``. The first one is held against the window only. A measurement outside drops ``slack_in_window`` and adds one to ``slack_error_count``, and the next good one raises it again. The slack of a link moves by up to one cycle between measurements because of the synchronizer, and by up to one raw word (10.7 ns) from lock to lock. A read schedule one crossing off moves it by 3 cycles, which the reset ``slack_margin`` of 2 catches while the recorded slack stands. After a core reset, a recovery, a new alignment of the link or a bc0 load that moves the counter the slack is recorded again, and such a schedule is then caught only by a window set from the commissioning value to at most one cycle each side.
+The first measurement after the link is aligned in the core view is recorded, and so is the first one after a cycle with ``read_valid`` low. ``bx_counter`` gives such a cycle at every bc0 load that moves the counter, which moves the slack of every link, and the measurements still in the pipeline then are dropped, since they were taken against the old schedule. Every later one must lie within ``slack_margin`` of the recorded value and inside ``slack_low`` to ``slack_high``. The first one is held against the window only. A measurement outside drops ``slack_in_window`` and adds one to ``slack_error_count``, and the next good one raises it again. The slack of a link moves by up to one cycle between measurements because of the synchronizer, and by up to one raw word (10.7 ns) from lock to lock. A read schedule one crossing off moves it by 3 cycles, which the reset ``slack_margin`` of 2 catches while the recorded slack stands. After a core reset, a recovery, a new alignment of the link or a bc0 load that moves the counter the slack is recorded again, and such a schedule is then caught only by a window set from the commissioning value to at most one cycle each side. At a load that moves the counter the recorded slack is also moved at once, in the cycle with ``read_valid`` low, by −3 cycles per crossing of ``moved_by``, modulo 48, so that the window offset placed from it is right for the new counter before the first arrival after the load. That arrival records the same value again while the link keeps its timing.
 
 Ports
 -----
@@ -69,6 +69,8 @@ Port                     Dir    Clock     Function
 ``read_valid``           in     core      read schedule running
 ``read_bx``              in     core      [11:0] crossing of the read schedule
 ``read_phase``           in     core      [1:0] phase of the read schedule
+``counter_moved``        in     core      a bc0 load has moved a set counter
+``moved_by``             in     core      [3:0] crossings of that move, modulo 16
 ``slack_margin``         in     static    [2:0] core cycles, reset value 2
 ``slack_low``            in     static    [5:0] core cycles, reset value 1
 ``slack_high``           in     static    [5:0] core cycles, reset value 12
@@ -111,4 +113,4 @@ A reset of the rx word domain clears the written toggles. The core sees toggles 
 Resources and timing
 --------------------
 
-``flow/ooc.sh align_buffer 160 build/lnk/ooc/align_buffer_160 rtl/pkg/tf_pkg.sv rtl/link/align_buffer.sv`` times both clocks at 160 MHz and gives 179.1 MHz for the core clock and 309.6 MHz for the write clock, with 238 LUT4, 67 CCU2C, 4 DPR16X4, 2 DP16KD and 367 flip-flops. The runs are recorded in ``runs/ooc/link_rx.md``.
+``flow/ooc.sh align_buffer 160 build/lnk/ooc/align_buffer_160 rtl/pkg/tf_pkg.sv rtl/link/align_buffer.sv`` times both clocks at 160 MHz and gives 187.51 MHz for the core clock and 286.20 MHz for the write clock on commit 73ec408, with 305 LUT4, 77 CCU2C, 4 DPR16X4, 2 DP16KD and 376 flip-flops. The runs are recorded in ``runs/ooc/link_rx.md``.

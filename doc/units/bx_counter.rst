@@ -30,6 +30,8 @@ The read schedule runs ``read_offset`` core cycles behind the counter, so that `
 
 ``read_offset`` is split into whole crossings and cycles with ``x * 43 / 128``, which equals ``x / 3`` for every 7-bit ``x``. ``arrival_offset`` is first raised by a lead of 12 crossings (36 cycles), so that it has no sign, and split with ``x * 171 / 512``, which equals ``x / 3`` for every 8-bit ``x``. The lead is taken off the window bounds again. The thresholds of the comparisons are registered from the configuration. A read position that falls below 0 lands at the end of the orbit, which always lies in the gap for offsets up to 42 crossings. A window behind the counter runs from its start in the gap across the orbit wrap, and a window ahead of it ends before the wrap.
 
+A bc0 load that moves a set counter raises ``counter_moved`` for one cycle, the cycle in which ``read_valid`` is low, with ``moved_by``, the new crossing less the old one modulo 16. The top level answers with offsets moved by 3 cycles per crossing of the move, which reach the window bounds four cycles after the load. For those four cycles the windows are taken from a copy of the counter that goes on as it would have run without the load, and from the fifth cycle on from the counter again. A window whose offset moves with the counter therefore keeps its place in time at any orbit position of the load, and a window whose offset stays the same moves with the counter four cycles after the load.
+
 Ports
 -----
 
@@ -48,6 +50,8 @@ Port                          Dir    Clock         Function
 ``read_valid``                out    core          the read schedule is running
 ``read_bx``, ``read_phase``   out    core          read schedule
 ``gap_window[l]``             out    core          gap window of link ``l``, for the rx word domain through a synchronizer
+``counter_moved``             out    core          one-cycle pulse after a bc0 load that moved a set counter
+``moved_by``                  out    core          [3:0] crossings of that move, modulo 16
 ``bc0_mismatch``              out    core          last compared bc0 disagreed
 ``bc0_mismatch_event``        out    core          one crossing from the marker of a bc0 that disagreed
 ``bc0_mismatch_count``        out    core          [15:0], saturating
@@ -59,7 +63,7 @@ Port                          Dir    Clock         Function
 ``resync_seen``               out    core          one-cycle pulse per resync
 ============================  =====  ============  =====================================================================
 
-Static inputs come from registers held in the control domain. A change reaches the schedule three core cycles later, and for a cycle in between the registered thresholds can mix old and new values, so ``read_offset`` is changed while busy may be raised. A change of ``arrival_offset`` moves no window edge while ``bx`` lies in 43 to 3431, where every window is closed whatever the offset, or in 3487 to 3551, where every window is open, and the top level changes the offsets only there or while the counter is not set.
+Static inputs come from registers held in the control domain. A change reaches the schedule three core cycles later, and for a cycle in between the registered thresholds can mix old and new values, so ``read_offset`` is changed while busy may be raised. A change of ``arrival_offset`` moves no window edge while ``bx`` lies in 43 to 3431, where every window is closed whatever the offset, or in 3487 to 3551, where every window is open, and the top level changes the offsets only there, while the counter is not set, or by the move of the counter after a load that moves it.
 
 Resets
 ------
@@ -69,4 +73,4 @@ A core reset clears the counter, ``bx_valid``, the counters and flags, stops the
 Resources and timing
 --------------------
 
-``flow/ooc.sh bx_counter 160 build/lnk/ooc/bx_counter_160 rtl/pkg/tf_pkg.sv rtl/core/bx_counter.sv`` gives 383 LUT4, 306 CCU2C and 319 flip-flops, and 196.0 MHz for the core clock against 160 MHz. The runs of this unit are recorded in ``runs/ooc/link_rx.md``.
+``flow/ooc.sh bx_counter 160 build/lnk/ooc/bx_counter_160 rtl/pkg/tf_pkg.sv rtl/core/bx_counter.sv`` gives 542 LUT4, 367 CCU2C and 427 flip-flops, and 202.27 MHz for the core clock against 160 MHz on commit 73ec408. The runs of this unit are recorded in ``runs/ooc/link_rx.md``.

@@ -155,3 +155,27 @@ Info: Max frequency for clock 'clk': 179.08 MHz (PASS at 160.00 MHz)
 Info: Max frequency for clock 'core_clk': 207.47 MHz (PASS at 160.00 MHz)
 ERROR: Max frequency for clock         'core_clk': 150.76 MHz (FAIL at 160.00 MHz)
 ```
+
+## Slack and windows moved with the counter
+
+Commit 9b61cee adds the move flag of `bx_counter` with the copy of the counter that its windows follow for four cycles after a load that moves it, and the moved slack of `align_buffer`. Both units were timed alone on the files of 73ec408 (the same RTL) and of 5ff628b, with Yosys 0.69+post and nextpnr-ecp5 0.11.1, seed 1.
+
+```
+flow/ooc.sh bx_counter 160 OUT rtl/pkg/tf_pkg.sv rtl/core/bx_counter.sv
+flow/ooc.sh align_buffer 160 OUT rtl/pkg/tf_pkg.sv rtl/link/align_buffer.sv
+```
+
+| Figure | 5ff628b | 73ec408 |
+|---|---|---|
+| `bx_counter` LUT4, CCU2C, FF | 496, 361, 407 | 542, 367, 427 |
+| `bx_counter` core clock at 160 MHz | 187.44 MHz | 202.27 MHz |
+| `align_buffer` LUT4, CCU2C, FF | 298, 71, 376 | 305, 77, 376 |
+| `align_buffer` core, write clock at 160 MHz | 172.29, 327.55 MHz | 187.51, 286.20 MHz |
+
+```
+Info: Max frequency for clock     'clk': 202.27 MHz (PASS at 160.00 MHz)
+Info: Max frequency for clock    'clk': 187.51 MHz (PASS at 160.00 MHz)
+Info: Max frequency for clock 'wr_clk': 286.20 MHz (PASS at 160.00 MHz)
+```
+
+The worst path of `bx_counter` still runs from the counter into its own increment. The write clock of `align_buffer` has no new logic, and its figure moved with the placement. The forced offset take in `sector_processor`, one more condition on the offset registers, was not timed alone.
