@@ -28,9 +28,9 @@ Read schedule and gap windows
 
 The read schedule runs ``read_offset`` core cycles behind the counter, so that ``3 * read_bx + read_phase`` equals ``3 * bx + phase - read_offset`` modulo one orbit of 10,692 cycles. Crossing N is read in the cycle in which ``read_bx`` is N and ``read_phase`` is 0. ``read_valid`` follows ``bx_valid`` and is low in the cycle of a bc0 load that moves the counter. A load that agrees with the counter, as after a resync when bc0 has not moved, keeps the schedule, so no read is lost or repeated at any ``read_offset``. The gap window of link ``l`` is high while ``3 * bx + phase - arrival_offset[l]`` lies in crossings 3444 to 3563, where ``arrival_offset[l]`` is a two's complement number from −35 to 127, so a negative offset places the window ahead of the counter. Both are registered from the counter with the offset reduced by one cycle. A ``read_offset`` of 0 therefore acts as 1, and has no use below about 9 cycles, because no frame can be written so early. An ``arrival_offset`` of 0 or below is exact.
 
-``read_offset`` is split into whole crossings and cycles with ``x * 43 / 128``, which equals ``x / 3`` for every 7-bit ``x``. ``arrival_offset`` is first raised by a lead of 12 crossings (36 cycles), so that it has no sign, and split with ``x * 171 / 512``, which equals ``x / 3`` for every 8-bit ``x``. The lead is taken off the window bounds again. The thresholds of the comparisons are registered from the configuration. A read position that falls below 0 lands at the end of the orbit, which always lies in the gap for offsets up to 42 crossings. A window behind the counter runs from its start in the gap across the orbit wrap, and a window ahead of it ends before the wrap.
+``read_offset`` is split into whole crossings and cycles with ``x * 43 / 128``, which equals ``x / 3`` for every 7-bit ``x``. ``arrival_offset`` is registered as it enters, because its registers lie in the top level, and then raised by a lead of 12 crossings (36 cycles), so that it has no sign, and split with ``x * 171 / 512``, which equals ``x / 3`` for every 8-bit ``x``. The lead is taken off the window bounds again. The thresholds of the comparisons are registered from the configuration. A read position that falls below 0 lands at the end of the orbit, which always lies in the gap for offsets up to 42 crossings. A window behind the counter runs from its start in the gap across the orbit wrap, and a window ahead of it ends before the wrap.
 
-A bc0 load that moves a set counter raises ``counter_moved`` for one cycle, the cycle in which ``read_valid`` is low, with ``moved_by``, the new crossing less the old one modulo 16. The top level answers with offsets moved by 3 cycles per crossing of the move, which reach the window bounds four cycles after the load. For those four cycles the windows are taken from a copy of the counter that goes on as it would have run without the load, and from the fifth cycle on from the counter again. A window whose offset moves with the counter therefore keeps its place in time at any orbit position of the load, and a window whose offset stays the same moves with the counter four cycles after the load.
+A bc0 load that moves a set counter raises ``counter_moved`` for one cycle, the cycle in which ``read_valid`` is low, with ``moved_by``, the new crossing less the old one modulo 16. The top level answers with offsets moved by 3 cycles per crossing of the move, which reach the window bounds five cycles after the load. For those five cycles the windows are taken from a copy of the counter that goes on as it would have run without the load, and from the fifth cycle on from the counter again. A window whose offset moves with the counter therefore keeps its place in time at any orbit position of the load, and a window whose offset stays the same moves with the counter five cycles after the load.
 
 Ports
 -----
@@ -63,7 +63,7 @@ Port                          Dir    Clock         Function
 ``resync_seen``               out    core          one-cycle pulse per resync
 ============================  =====  ============  =====================================================================
 
-Static inputs come from registers held in the control domain. A change reaches the schedule three core cycles later, and for a cycle in between the registered thresholds can mix old and new values, so ``read_offset`` is changed while busy may be raised. A change of ``arrival_offset`` moves no window edge while ``bx`` lies in 43 to 3431, where every window is closed whatever the offset, or in 3487 to 3551, where every window is open, and the top level changes the offsets only there, while the counter is not set, or by the move of the counter after a load that moves it.
+Static inputs come from registers held in the control domain. A change reaches the schedule three core cycles later and the windows four, and for a cycle in between the registered thresholds can mix old and new values, so ``read_offset`` is changed while busy may be raised. A change of ``arrival_offset`` moves no window edge while ``bx`` lies in 43 to 3431, where every window is closed whatever the offset, or in 3487 to 3551, where every window is open, and the top level changes the offsets only there, while the counter is not set, or by the move of the counter after a load that moves it.
 
 Resets
 ------

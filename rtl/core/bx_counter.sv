@@ -268,6 +268,7 @@ module bx_counter
     return {crossings, 2'(earlier - 8'(crossings) - 8'(crossings) - 8'(crossings))};
   endfunction
 
+  logic [NUM_LINKS-1:0][7:0]  arrival_taken;
   logic [NUM_LINKS-1:0][6:0]  arrival_crossings;
   logic [NUM_LINKS-1:0][1:0]  arrival_cycles;
   logic [NUM_LINKS-1:0][11:0] gap_from [2];
@@ -275,8 +276,9 @@ module bx_counter
   logic [NUM_LINKS-1:0]       gap_wraps [2];
 
   always_ff @(posedge clk) begin
+    arrival_taken <= arrival_offset;
     for (int link = 0; link < NUM_LINKS; link++) begin
-      {arrival_crossings[link], arrival_cycles[link]} <= split_window(arrival_offset[link]);
+      {arrival_crossings[link], arrival_cycles[link]} <= split_window(arrival_taken[link]);
       for (int borrow = 0; borrow < 2; borrow++) begin
         gap_from[borrow][link] <= 12'(GAP_FIRST) + 12'(arrival_crossings[link]) + 12'(borrow) - 12'(WINDOW_LEAD);
         gap_wraps[borrow][link] <= int'(arrival_crossings[link]) + borrow >= WINDOW_LEAD;
@@ -291,7 +293,7 @@ module bx_counter
   // The top level moves each offset with the counter, and the moved offset reaches the bounds above
   // WINDOW_HOLD cycles after the load, so until then the windows go on from the counter as it ran before
   // the load. A window then stays in place at any orbit position of the load.
-  localparam int WINDOW_HOLD = 4;
+  localparam int WINDOW_HOLD = 5;
 
   logic [11:0] window_bx;
   logic [11:0] window_bx_next;

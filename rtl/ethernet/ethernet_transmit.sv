@@ -137,7 +137,7 @@ module ethernet_transmit (
           count <= count + 1'b1;
           if (count < 11'd2)
             ip_sum <= {1'b0, ip_sum[15:0]} + 17'(ip_sum[16]);
-          if (count >= 11'(HEADER_BYTES - 1))
+          if (count >= 11'(HEADER_BYTES - 2))
             tx_buffer_address <= tx_buffer_address + 1'b1;
           if (count == 11'(HEADER_BYTES - 1))
             past_header <= 1'b1;
@@ -263,6 +263,12 @@ module ethernet_transmit (
     header_next <= header_byte;
   end
 
+  // The buffer's block RAM output is slow, so each payload byte is read a cycle early and registered here.
+  logic [7:0]  payload_byte;
+
+  always_ff @(posedge clk)
+    payload_byte <= tx_buffer_data;
+
   // stage ahead of the output cells, which adds the fcs
   logic [7:0]  stage_byte;
   logic        stage_enable;
@@ -294,7 +300,7 @@ module ethernet_transmit (
           if (!past_header)
             stage_byte <= header_next;
           else if (!send_arp && payload_left != 10'd0)
-            stage_byte <= tx_buffer_data;
+            stage_byte <= payload_byte;
         end
         FCS: begin
           stage_enable <= 1'b1;

@@ -344,7 +344,7 @@ module sector_processor
   endfunction
 
   // An offset moves a window edge from 12 crossings before to 43 crossings after the gap edge, and a
-  // new offset reaches the windows four cycles after this flag is sampled, so the bounds keep clear of both.
+  // new offset reaches the windows five cycles after this flag is sampled, so the bounds keep clear of both.
   always_ff @(posedge core_clk)
     offset_free <= !bx_valid || (bx >= 12'd44 && bx <= 12'(GAP_FIRST - 16)) ||
                    (bx >= 12'(GAP_FIRST + 44) && bx <= 12'(ORBIT_LENGTH - 16));
