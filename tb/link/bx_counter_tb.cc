@@ -1,6 +1,7 @@
 #include "Vbx_counter.h"
 #include "verilated.h"
 
+#include <array>
 #include <cstdarg>
 #include <cstdint>
 #include <cstdio>
@@ -16,6 +17,11 @@ static const int ORBIT = 3564;
 static const int GAP = 3444;
 static const int LINKS = 5;
 static const int ORBIT_CYCLES = 3 * ORBIT;
+static const int WINDOW_HOLD = 4;
+
+static int wrapped(long long value, int modulus) { return (int)((value % modulus + modulus) % modulus); }
+
+static bool in_gap(long long position) { return wrapped(position, ORBIT_CYCLES) >= 3 * GAP; }
 
 struct Bench;
 
@@ -33,16 +39,34 @@ struct Case {
   int bc0_position = -1;
   std::map<long long, int> bc0_shift_from;
   std::set<long long> bc0_suppress;
+
+  // with periodic off, bc0 is high only in the listed crossings, and bc0_preset changes from the listed cycles
+  bool periodic = true;
+  std::set<long long> bc0_at;
+  std::map<long long, int> preset_from_cycle;
   std::set<long long> resync_at;
   std::set<long long> arm_at_cycle;
   std::set<long long> core_reset_cycles;
   std::set<long long> ref_reset_crossings;
   long long ref_glitch_crossing = -1;
 
+  // the bench acts as the top level: every offset moves by 3 cycles per crossing of a move, two cycles after
+  // the load, and each window must stay where it lies without the move
+  bool follow_moves = false;
+  int expected_moves = -1;
+
+  // groups of failure kinds reported as tests of their own, an empty set takes every other kind
+  std::vector<std::pair<std::string, std::set<std::string>>> groups;
+
   // hand expectations, run in phase 1 of the named crossing
   std::map<long long, std::function<void(Bench&)>> at;
 
   int position(long long k) const { return (int)(((long long)base + k) % ORBIT); }
+
+  int preset_at(long long cycle) const {
+    auto it = preset_from_cycle.upper_bound(cycle);
+    return it == preset_from_cycle.begin() ? preset : std::prev(it)->second;
+  }
 
   // first time base crossing at or after k with orbit position p
   long long next_at(long long k, int p) const {
@@ -51,6 +75,14 @@ struct Case {
     return k;
   }
 };
+
+// a load that moves a set counter, from its marker cycle
+struct Move {
+  long long cycle;
+  int from, to, crossings, moved_by;
+};
+
+typedef std::array<int, LINKS> Offsets;
 
 struct Bench {
   Case& test;
@@ -78,11 +110,46 @@ struct Bench {
   int last_read_bx = -1;
   bool read_break = true;
 
-  // previous outputs, to see a jump of the counter
-  int last_bx = -1;
-  long long jump_seen = -100;
+  // moves, and the counter as it would run without them
+  std::map<long long, Move> moves;
+  long long moved_pulses = 0;
+  int reference = 0;
+  long long reference_from = 1LL << 60;
 
-  Bench(Case& c, Vbx_counter* d) : test(c), dut(d) {}
+  // arrival_offset as driven, from a cycle on
+  std::map<long long, Offsets> offsets_from;
+
+  // the counter as shown in each cycle, -1 while not set
+  std::vector<int> shown_at;
+
+  // window edges seen against the run without the moves
+  long long edges = 0, compared = 0, misplaced = 0;
+  int last_window = -1;
+  std::set<long long> misplacing_loads;
+
+  Bench(Case& c, Vbx_counter* d) : test(c), dut(d) {
+    Offsets start;
+    for (int l = 0; l < LINKS; l++)
+      start[l] = c.arrival[l];
+    offsets_from[-1000] = start;
+  }
+
+  const Offsets& offsets_at(long long cycle) const { return std::prev(offsets_from.upper_bound(cycle))->second; }
+
+  int shown_position(long long cycle) const {
+    return cycle >= 0 && cycle < (long long)shown_at.size() ? shown_at[cycle] : -1;
+  }
+
+  // the windows run on the counter of before a move for WINDOW_HOLD cycles after its load
+  int window_position(long long cycle) const {
+    auto it = moves.lower_bound(cycle - WINDOW_HOLD);
+    const Move* hold = nullptr;
+    for (; it != moves.end() && it->first < cycle; ++it)
+      hold = &it->second;
+    if (hold && shown_position(hold->cycle) >= 0)
+      return wrapped(shown_position(hold->cycle) + cycle - hold->cycle, ORBIT_CYCLES);
+    return shown_position(cycle);
+  }
 
   void fail(const std::string& kind, const char* format, ...) __attribute__((format(printf, 3, 4))) {
     failures++;
@@ -111,6 +178,8 @@ struct Bench {
   }
 
   bool bc0_high(long long k) const {
+    if (!test.periodic)
+      return test.bc0_at.count(k) != 0;
     return !test.bc0_suppress.count(k) && test.position(k) == bc0_position_for(k);
   }
 
@@ -125,19 +194,35 @@ struct Bench {
       armed = true;
       resync_count++;
     }
+    int preset = test.preset_at(marker_cycle);
     if (bc0_sample && !arm_now) {
       if (armed) {
-        int loaded = (test.preset + 1) % ORBIT;
+        int loaded = (preset + 1) % ORBIT;
         if (!valid || counter != loaded) {
           settled_from = marker_cycle + 4;
           read_break = true;
+        }
+        if (valid && counter != loaded) {
+          int crossings = wrapped(loaded - counter + ORBIT / 2, ORBIT) - ORBIT / 2;
+          moves[marker_cycle] = Move{marker_cycle, counter, loaded, crossings, wrapped(crossings, 16)};
+          if (test.follow_moves) {
+            // the top level takes the moved slack one cycle after counter_moved
+            Offsets moved = offsets_at(marker_cycle);
+            for (int l = 0; l < LINKS; l++)
+              moved[l] += 3 * crossings;
+            offsets_from[marker_cycle + 3] = moved;
+          }
+        }
+        if (!valid) {
+          reference = loaded;
+          reference_from = marker_cycle + 2;
         }
         load_cycle = marker_cycle;
         counter = loaded;
         valid = true;
         armed = false;
         loads++;
-      } else if (counter == (test.preset + 1) % ORBIT) {
+      } else if (counter == (preset + 1) % ORBIT) {
         mismatch = false;
         consecutive = 0;
       } else {
@@ -146,7 +231,7 @@ struct Bench {
         if (++consecutive >= 2)
           recovery = true;
       }
-    } else if (!bc0_sample && valid && !armed && (counter + ORBIT - 1) % ORBIT == test.preset) {
+    } else if (!bc0_sample && valid && !armed && (counter + ORBIT - 1) % ORBIT == preset) {
       // only a running counter expects bc0, an armed one takes it wherever it comes
       missing_count++;
     }
@@ -162,8 +247,25 @@ struct Bench {
   // outputs during core cycle c, against the model of that cycle
   void observe(long long c) {
     int phase = phase_of(c);
+    if ((long long)shown_at.size() <= c)
+      shown_at.resize(c + 1, -1);
+    shown_at[c] = dut->bx_valid ? 3 * dut->bx + dut->phase : -1;
     if (core_reset(c) || core_reset(c - 1))
       return;
+
+    // a load that moves a set counter is flagged in the next cycle, the cycle with read_valid low
+    auto moved = moves.find(c - 1);
+    if (dut->counter_moved != (moved != moves.end())) {
+      fail("moved", "counter_moved %d, expected %d", dut->counter_moved, moved != moves.end());
+    } else if (moved != moves.end()) {
+      moved_pulses++;
+      const Move& m = moved->second;
+      if (dut->moved_by != m.moved_by)
+        fail("moved", "moved_by %d for the load from %d to %d (%+d crossings), expected %d", dut->moved_by, m.from,
+             m.to, m.crossings, m.moved_by);
+      if (dut->read_valid)
+        fail("moved", "read_valid high with counter_moved");
+    }
 
     if (c >= phase_known_from && dut->phase != phase)
       fail("phase", "phase %d, the crossing reference edge makes it %d", dut->phase, phase);
@@ -192,10 +294,6 @@ struct Bench {
 
     // the read schedule and the gap windows follow the counter as it is shown
     int shown = 3 * dut->bx + dut->phase;
-    bool jumped = last_bx >= 0 && dut->bx != last_bx && dut->bx != (last_bx + 1) % ORBIT;
-    if (jumped)
-      jump_seen = c;
-    last_bx = dut->bx;
     if (dut->read_valid) {
       int want = ((shown - (test.read_offset == 0 ? 1 : test.read_offset)) % ORBIT_CYCLES + ORBIT_CYCLES) % ORBIT_CYCLES;
       int got = 3 * dut->read_bx + dut->read_phase;
@@ -205,16 +303,48 @@ struct Bench {
         fail("schedule", "read of crossing %d phase %d with the counter at %d phase %d, expected %d phase %d",
              dut->read_bx, dut->read_phase, dut->bx, dut->phase, want / 3, want % 3);
     }
-    if (c > jump_seen + 1) {
+    // each window is registered from the cycle before, with the offset reduced by one cycle, and an offset
+    // reaches the bounds three cycles after it is driven
+    const Offsets& bounds = offsets_at(c - 3);
+    const Offsets& next = offsets_at(c - 2);
+    int position = window_position(c - 1);
+    for (int l = 0; l < LINKS; l++) {
+      // an offset change by other than whole crossings may mix old and new bounds for one cycle
+      if ((next[l] - bounds[l]) % 3 != 0)
+        continue;
+      bool want = position >= 0 && in_gap(position + 1 - bounds[l]);
+      bool got = (dut->gap_window >> l) & 1;
+      if (got != want)
+        fail("window", "gap window %d is %d with the counter at %d phase %d and arrival_offset %d%s", l, got,
+             dut->bx, dut->phase, bounds[l],
+             position != shown_position(c - 1) ? ", held on the counter before the load" : "");
+    }
+
+    // with the offsets moved as the top level moves them, every window lies where it lies without the moves
+    if (test.follow_moves && c >= reference_from && valid) {
+      int window = 0;
       for (int l = 0; l < LINKS; l++) {
-        int offset = test.arrival[l];
-        int back = ((shown - offset) % ORBIT_CYCLES + ORBIT_CYCLES) % ORBIT_CYCLES;
-        bool want = dut->bx_valid && back >= 3 * GAP;
+        bool want = in_gap(3 * reference + phase - test.arrival[l]);
         bool got = (dut->gap_window >> l) & 1;
-        if (got != want)
-          fail("window", "gap window %d is %d with the counter at %d phase %d and arrival_offset %d", l, got,
-               dut->bx, dut->phase, test.arrival[l]);
+        window |= got << l;
+        if (got != want) {
+          auto last = moves.upper_bound(c);
+          std::string load = "no move yet";
+          misplaced++;
+          if (last != moves.begin()) {
+            const Move& m = std::prev(last)->second;
+            misplacing_loads.insert(m.cycle);
+            load = "last load from " + std::to_string(m.from) + " to " + std::to_string(m.to) + " in cycle " +
+                   std::to_string(m.cycle);
+          }
+          fail("reference", "gap window %d is %d, %d without the moves (counter %d phase %d, %s)", l, got, want,
+               dut->bx, dut->phase, load.c_str());
+        }
       }
+      compared++;
+      if (last_window >= 0)
+        edges += __builtin_popcount(window ^ last_window);
+      last_window = window;
     }
 
     // flags and counts in phase 1, three cycles after the previous marker acted
@@ -242,6 +372,13 @@ struct Bench {
     resync_pulses += dut->resync_seen;
   }
 
+  void drive_offsets(long long cycle) {
+    uint64_t packed = 0;
+    for (int l = 0; l < LINKS; l++)
+      packed |= (uint64_t)(offsets_at(cycle)[l] & 0xff) << (8 * l);
+    dut->arrival_offset = packed;
+  }
+
   void run() {
     long long end_tick = 12 * test.crossings;
     dut->clk = 0;
@@ -253,10 +390,7 @@ struct Bench {
     dut->arm = 0;
     dut->bc0_preset = test.preset;
     dut->read_offset = test.read_offset;
-    uint64_t offsets = 0;
-    for (int l = 0; l < LINKS; l++)
-      offsets |= (uint64_t)(test.arrival[l] & 0xff) << (8 * l);
-    dut->arrival_offset = offsets;
+    drive_offsets(0);
     dut->eval();
 
     for (tick = 0; tick < end_tick; tick++) {
@@ -292,8 +426,10 @@ struct Bench {
           if (arm_now)
             arm();
         }
-        if (valid && phase_of(c) == 0 && !glitched)
+        if (valid && phase_of(c) == 0 && !glitched) {
           counter = (counter + 1) % ORBIT;
+          reference = (reference + 1) % ORBIT;
+        }
       }
 
       // the reference edge samples the pins, and the core sees it one core edge later
@@ -323,6 +459,8 @@ struct Bench {
       if (core_rise) {
         dut->rst = core_reset(c);
         dut->arm = test.arm_at_cycle.count(c) != 0;
+        dut->bc0_preset = test.preset_at(c);
+        drive_offsets(c);
       }
       if (ref_rise) {
         long long k = (tick - ref_shift) / 12;
@@ -341,6 +479,69 @@ struct Bench {
 };
 
 // cases
+
+// a setting bc0: the orbit position that the counter shows in the crossing of bc0, and the move of its load
+struct Setting {
+  int position;
+  int move;
+};
+
+// a case without periodic bc0, whose first bc0 sets the counter to the time base in crossing 20
+static Case moving_case(const std::string& name, int first_position) {
+  Case c;
+  c.name = name;
+  c.periodic = false;
+  c.base = wrapped(first_position - 20, ORBIT);
+  c.preset = first_position;
+  c.bc0_at.insert(20);
+  return c;
+}
+
+// Places each setting at the first crossing from `from` on in which the counter shows its position, at least
+// `spacing` crossings after the previous one, with arm and bc0_preset given in phase 0 of that crossing. With
+// `alternate` the moves go one crossing back and forth, so the counter is back on the time base after each pair.
+// Returns the crossing of the last bc0.
+static long long place_settings(Case& c, long long from, const std::vector<Setting>& settings, bool alternate,
+                                int spacing) {
+  std::set<std::pair<int, int>> todo;
+  for (const Setting& s : settings)
+    todo.insert({s.move, s.position});
+  int counter = c.position(from), shift = 0;
+  long long k = from, allowed = from, last = from;
+  while (!todo.empty()) {
+    auto pick = todo.end();
+    if (k >= allowed && alternate) {
+      pick = todo.find({shift == 0 ? -1 : 1, counter});
+    } else if (k >= allowed) {
+      for (auto it = todo.begin(); it != todo.end() && pick == todo.end(); ++it)
+        if (it->second == counter)
+          pick = it;
+    }
+    if (pick == todo.end()) {
+      k++;
+      counter = (counter + 1) % ORBIT;
+      continue;
+    }
+
+    // the load falls in phase 1 of the next crossing, which the counter reaches unmoved
+    int move = pick->first;
+    c.bc0_at.insert(k);
+    c.preset_from_cycle[3 * k] = wrapped(counter + move, ORBIT);
+    c.arm_at_cycle.insert(3 * k);
+    todo.erase(pick);
+    shift += move;
+    last = k;
+    allowed = k + spacing;
+    k += 2;
+    counter = wrapped(counter + 2 + move, ORBIT);
+  }
+  return last;
+}
+
+static bool crosses_wrap(const Setting& s) {
+  int at_load = (s.position + 1) % ORBIT;
+  return at_load + s.move < 0 || at_load + s.move >= ORBIT;
+}
 
 static std::vector<Case> make_cases() {
   std::vector<Case> cases;
@@ -544,6 +745,50 @@ static std::vector<Case> make_cases() {
     cases.push_back(c);
   }
 
+  // loads that move a set counter, at orbit positions around the gap and the window edges, with fixed offsets
+  // A load that agrees is placed among them, and the wrap has a case of its own.
+  const int spread_offsets[LINKS] = {-31, -12, -1, 9, 40};
+  const std::vector<int> spread = {2, 12, 100, 1782, 3400, 3432, 3439, 3443, 3444, 3446, 3456, 3500, 3552, 3559,
+                                   3561};
+  for (auto [name, move] : std::vector<std::pair<std::string, int>>{{"behind", -1}, {"ahead", 1}, {"back_5", -5}}) {
+    Case c = moving_case("move_" + name, 3000);
+    std::copy(spread_offsets, spread_offsets + LINKS, c.arrival);
+    std::vector<Setting> settings;
+    for (int position : spread)
+      if (!crosses_wrap({position, move}))
+        settings.push_back({position, move});
+    c.expected_moves = settings.size();
+    if (move == -1)
+      settings.push_back({1000, 0});
+    c.crossings = place_settings(c, 24, settings, false, 4) + 300;
+    cases.push_back(c);
+  }
+  {
+    Case c = moving_case("move_across_wrap", 3000);
+    std::copy(spread_offsets, spread_offsets + LINKS, c.arrival);
+    std::vector<Setting> settings = {{3563, -1}, {3562, 1}, {1, -5}, {3560, 5}};
+    c.expected_moves = settings.size();
+    c.crossings = place_settings(c, 24, settings, false, 4) + 300;
+    cases.push_back(c);
+  }
+
+  // every orbit position of the setting bc0, one crossing behind and one ahead, with the offsets moved as the
+  // top level moves them
+  {
+    Case c = moving_case("move_sweep", 3000);
+    std::copy(spread_offsets, spread_offsets + LINKS, c.arrival);
+    c.follow_moves = true;
+    std::vector<Setting> settings;
+    for (int position = 0; position < ORBIT; position++) {
+      settings.push_back({position, -1});
+      settings.push_back({position, 1});
+    }
+    c.expected_moves = settings.size();
+    c.crossings = place_settings(c, 24, settings, true, 4) + 300;
+    c.groups = {{"windows", {"window", "reference"}}, {"flags", {}}};
+    cases.push_back(c);
+  }
+
   // a reference edge one core cycle off sets phase_error and the phase follows the marker
   {
     Case c;
@@ -564,11 +809,17 @@ int main(int argc, char** argv) {
     if (!strcmp(argv[i], "--only") && i + 1 < argc)
       only = argv[++i];
     if (!strcmp(argv[i], "--list")) {
-      for (Case& c : make_cases())
-        printf("bx_counter.%s\n", c.name.c_str());
+      for (Case& c : make_cases()) {
+        if (c.groups.empty())
+          printf("bx_counter.%s\n", c.name.c_str());
+        for (auto& [group, members] : c.groups)
+          printf("bx_counter.%s.%s\n", c.name.c_str(), group.c_str());
+      }
       return 0;
     }
   }
+  // a group selects its case
+  only = only.substr(0, only.find('.'));
 
   int failed = 0, run = 0;
   for (Case& c : make_cases()) {
@@ -585,9 +836,32 @@ int main(int argc, char** argv) {
            dut->bc0_missing_count, dut->resync_count, bench.resync_pulses);
     if (bench.resync_pulses != (long long)bench.resync_count)
       bench.fail("resync", "%lld resync_seen pulses for %lld resyncs", bench.resync_pulses, bench.resync_count);
+    if (!bench.moves.empty() || c.expected_moves >= 0)
+      printf("  %zu moves, %lld counter_moved pulses\n", bench.moves.size(), bench.moved_pulses);
+    if (c.expected_moves >= 0 && (long long)bench.moves.size() != c.expected_moves)
+      bench.fail("case", "%zu loads moved the counter, the case places %d", bench.moves.size(), c.expected_moves);
+    if (c.follow_moves) {
+      printf("  windows against the run without the moves: %lld cycles, %lld edges, %lld window values misplaced after "
+             "%zu loads\n", bench.compared, bench.edges, bench.misplaced, bench.misplacing_loads.size());
+      if (bench.compared == 0 || bench.edges == 0)
+        bench.fail("reference", "no window compared with the run without the moves");
+    }
     for (auto& [kind, count] : bench.kinds)
       printf("  %d failures of kind %s\n", count, kind.c_str());
-    printf("RESULT bx_counter.%s %s\n", c.name.c_str(), bench.failures ? "FAIL" : "PASS");
+    if (c.groups.empty()) {
+      printf("RESULT bx_counter.%s %s\n", c.name.c_str(), bench.failures ? "FAIL" : "PASS");
+    } else {
+      std::set<std::string> named;
+      for (auto& [group, members] : c.groups)
+        named.insert(members.begin(), members.end());
+      for (auto& [group, members] : c.groups) {
+        int count = 0;
+        for (auto& [kind, number] : bench.kinds)
+          if (members.empty() ? !named.count(kind) : members.count(kind) != 0)
+            count += number;
+        printf("RESULT bx_counter.%s.%s %s\n", c.name.c_str(), group.c_str(), count ? "FAIL" : "PASS");
+      }
+    }
     failed += bench.failures != 0;
     delete dut;
   }
