@@ -23,6 +23,8 @@ static const int LAP = 48;
 
 static bool in_gap(int position) { return position >= GAP && position < ORBIT; }
 
+static int wrapped(int value, int modulus) { return (value % modulus + modulus) % modulus; }
+
 static u128 get72(const VlWide<3>& wide) {
   return (u128)wide[0] | ((u128)wide[1] << 32) | ((u128)(wide[2] & 0xff) << 64);
 }
@@ -92,6 +94,10 @@ struct Case {
   std::map<long long, int> schedule_moves;
   std::vector<std::pair<long long, long long>> read_stops;
 
+  // cycles with counter_moved high and moved_by, at the moves of a set counter
+  std::map<long long, int> counter_moves;
+  bool confirm_moves = false;
+
   int position(long long global) const { return (int)(((long long)base + global) % ORBIT); }
 
   // every frame outside the gap, written delay_words word cycles after twice its crossing
@@ -117,6 +123,12 @@ struct Case {
 
   void move_schedule(long long cycle, int crossings_back) {
     schedule_moves[cycle] = shift_at(cycle) + 3 * crossings_back;
+  }
+
+  // a bc0 load that moves a set counter by -crossings_back, as bx_counter flags it
+  void move_counter(long long cycle, int crossings_back) {
+    move_schedule(cycle, crossings_back);
+    counter_moves[cycle] = wrapped(-crossings_back, 16);
   }
 };
 
@@ -177,6 +189,13 @@ struct Bench {
   std::set<int> recorded_choices;
   long long recorded_cycle = -1;
   int margin, low, high;
+
+  // recorded slack moved with the counter, held until the next arrival can be measured
+  std::set<int> moved_choices;
+  long long moved_from = -1, moved_until = -1, unaligned_move = -10;
+  bool confirm_pending = false;
+  int aligned_moves = 0, confirmed = 0, last_recorded_seen = -1, slack_before_move = -1;
+  long long moved_checks = 0;
 
   // counters as ranges, the low end excludes uncertain events
   long long late_min = 0, late_max = 0, error_min = 0, error_max = 0;
@@ -410,6 +429,14 @@ struct Bench {
         recorded_cycle = c;
         recorded_choices.insert(value);
         m.in_window = value >= low && value <= high;
+        if (confirm_pending) {
+          confirm_pending = false;
+          if (moved_choices.count(value))
+            confirmed++;
+          else if (test.confirm_moves)
+            fail("move", c, "slack %d recorded after the move, which moved the recorded slack to %d", value,
+                 *moved_choices.begin());
+        }
       } else {
         m.in_window = value >= low && value <= high && abs(value - recorded_value) <= margin;
       }
@@ -449,6 +476,8 @@ struct Bench {
         recorded = false;
         recorded_value = -1;
         recorded_choices.clear();
+        moved_until = -1;
+        confirm_pending = false;
         late_min = late_max = error_min = error_max = 0;
         gap_write_min = gap_write_max = slack_error_min = slack_error_max = 0;
         measurements.clear();
@@ -480,12 +509,31 @@ struct Bench {
       drop_unsure[s] = false;
       last_arrival = c;
     }
+    if (!arrived.empty() && c >= moved_from && c < moved_until)
+      moved_until = c;
     long long quiet = c - last_arrival;
     for (int s = 0; s < SLOTS; s++) {
       if (quiet > 65)
         arrival[s] = drop_unsure[s] = false;
       else if (quiet == 65 && arrival[s])
         drop_unsure[s] = true;
+    }
+
+    // a counter move takes the recorded slack with it while aligned, three cycles per crossing modulo one lap
+    auto move = test.counter_moves.find(c);
+    if (move != test.counter_moves.end() && !core_reset(c) && !near_aligned_change(c)) {
+      moved_choices.clear();
+      if (aligned_core && recorded) {
+        for (int value : recorded_choices)
+          moved_choices.insert(wrapped(value - 3 * move->second, LAP));
+        slack_before_move = recorded_value;
+        moved_from = c + 1;
+        moved_until = 1LL << 60;
+        confirm_pending = true;
+        aligned_moves++;
+      } else if (!aligned_core) {
+        unaligned_move = c;
+      }
     }
 
     // a cycle without the schedule drops the measurements in flight, and the next one is recorded
@@ -505,6 +553,8 @@ struct Bench {
     dut->read_valid = read_valid(c);
     dut->read_bx = read_valid(c) ? test.position(read_global(c)) : rand() & 0xfff;
     dut->read_phase = read_valid(c) ? read_phase(c) : rand() % 3;
+    dut->counter_moved = move != test.counter_moves.end();
+    dut->moved_by = move != test.counter_moves.end() ? move->second : rand() & 15;
     auto setting = test.settings_at_cycle.find(c);
     if (setting != test.settings_at_cycle.end()) {
       margin = setting->second[0];
@@ -669,6 +719,21 @@ struct Bench {
           fail("window", c, "slack_in_window %d after slack %d with recorded %d, window %d to %d margin %d",
                dut->slack_in_window, dut->slack, dut->slack_recorded, low, high, margin);
       }
+      if (c >= moved_from && c <= moved_until && !moved_choices.empty()) {
+        moved_checks++;
+        if (!dut->slack_valid)
+          fail("move", c, "slack_valid low after the counter moved");
+        else if (!moved_choices.count(dut->slack_recorded))
+          fail("move", c, "slack_recorded %d after the counter moved, expected %d", dut->slack_recorded,
+               *moved_choices.begin());
+      }
+      if (c == unaligned_move + 1) {
+        moved_checks++;
+        if (dut->slack_valid || dut->slack_recorded != last_recorded_seen)
+          fail("move", c, "slack_recorded %d valid %d after a move while not aligned, %d before it",
+               dut->slack_recorded, dut->slack_valid, last_recorded_seen);
+      }
+      last_recorded_seen = dut->slack_recorded;
       counter_check("late_count", dut->late_count, 0);
       counter_check("error_entry_count", dut->error_entry_count, 2);
       counter_check("gap_write_count", dut->gap_write_count, 4);
@@ -705,6 +770,10 @@ struct Bench {
     for (auto& [cycle, e] : outputs)
       if (cycle < core_edge - 1)
         fail("strobe", cycle, "read of crossing %d never came out", e.bx);
+    if (!test.counter_moves.empty() && moved_checks == 0)
+      fail("move", core_edge, "no cycle judged the recorded slack after a counter move");
+    if (test.confirm_moves && confirmed != aligned_moves)
+      fail("move", core_edge, "%d of %d moves confirmed by the next recorded slack", confirmed, aligned_moves);
   }
 };
 
@@ -1005,7 +1074,7 @@ static std::vector<Case> make_cases() {
     c.plan_writes(start_global, start_global + c.crossings);
     long long twice = start_global + 80;
     // read_valid low in phase 1 after the first read, where a bc0 load with read_offset 19 puts it
-    c.move_schedule(c.read_cycle(twice, 0) + 1, 1);
+    c.move_counter(c.read_cycle(twice, 0) + 1, 1);
     for (long long g = start_global; g < start_global + c.crossings; g++)
       c.expect[g] = 'O';
     for (long long g : {twice + 30, twice + 60})
@@ -1022,10 +1091,63 @@ static std::vector<Case> make_cases() {
     Write& w = c.writes[c.word_of(twice)];
     w.error = true;
     w.stubs = 0;
-    c.move_schedule(c.read_cycle(twice, 0) + 1, 1);
+    c.move_counter(c.read_cycle(twice, 0) + 1, 1);
     for (long long g = start_global; g < start_global + c.crossings; g++)
       c.expect[g] = 'O';
     c.expect[twice] = 'E';
+    cases.push_back(c);
+  }
+
+  // the counter moved in running: the recorded slack moves with it at once, and the next measurement, with the
+  // frames on their old timing, records the same value again
+  // The move comes in the read of orbit position `at`. In the gap no frame arrives until the gap ends, and at
+  // 3558 the counter goes from 0 back to 3563.
+  struct Moved {
+    std::string name;
+    int back, read_offset, at;
+  };
+  for (Moved moved : std::vector<Moved>{{"behind", 1, 19, 2100},
+                                        {"ahead", -1, 19, 2200},
+                                        {"back_5", 5, 19, 2300},
+                                        {"wrap_ahead", -1, 14, 2400},
+                                        {"wrap_behind", 1, 12, 2500},
+                                        {"in_gap", 1, 19, 3494},
+                                        {"counter_wrap", 1, 19, 3558}}) {
+    Case c = base_case("slack_move_" + moved.name, 5000, moved.at - 200);
+    c.crossings = 400;
+    c.read_offset = moved.read_offset;
+    c.confirm_moves = true;
+    c.plan_writes(start_global, start_global + c.crossings);
+    long long at = 200;
+    c.move_counter(c.read_cycle(at, 0) + 1, moved.back);
+    // Reads on time before and after the move, or late where the slack is negative, apart from the crossings read
+    // twice and one lap of refusals. A frame written in its read cycle may be taken or not, which the model judges.
+    bool early_before = moved.read_offset < 13, late_after = moved.read_offset == 14;
+    for (long long g = start_global; g < start_global + c.crossings; g++) {
+      if (in_gap(c.position(g)))
+        c.expect[g] = 'G';
+      else if (g <= at - abs(moved.back) && !early_before)
+        c.expect[g] = 'O';
+      else if (g > at + 20)
+        c.expect[g] = late_after ? 'L' : 'O';
+    }
+    cases.push_back(c);
+  }
+
+  // a counter move while the link is not aligned leaves the recorded slack, and the alignment records anew
+  {
+    Case c = base_case("slack_move_unaligned", 5000, 2600);
+    c.crossings = 300;
+    long long at = start_global + 100;
+    // a link out of alignment trains and writes no frame
+    c.plan_writes(start_global, at - 30);
+    c.plan_writes(at + 30, start_global + c.crossings);
+    c.aligned_at_word[c.word_of(at - 30)] = false;
+    c.aligned_at_word[c.word_of(at + 30) - 2] = true;
+    c.move_counter(c.read_cycle(at, 0) + 1, 1);
+    for (long long g = start_global; g < start_global + c.crossings; g++)
+      if (g < at - 30 || g > at + 60)
+        c.expect[g] = 'O';
     cases.push_back(c);
   }
 
@@ -1126,6 +1248,10 @@ int main(int argc, char** argv) {
     printf("  slack %d recorded %d valid %d in window %d, counts: late %d error %d gap write %d slack error %d\n",
            dut->slack, dut->slack_recorded, dut->slack_valid, dut->slack_in_window, dut->late_count,
            dut->error_entry_count, dut->gap_write_count, dut->slack_error_count);
+    if (!c.counter_moves.empty())
+      printf("  %zu counter moves, %d while aligned, recorded slack moved from %d to %d, %d confirmed, judged in %lld "
+             "cycles\n", c.counter_moves.size(), bench.aligned_moves, bench.slack_before_move,
+             bench.moved_choices.empty() ? -1 : *bench.moved_choices.begin(), bench.confirmed, bench.moved_checks);
     for (auto& [kind, count] : bench.kinds)
       printf("  %d failures of kind %s\n", count, kind.c_str());
     printf("RESULT align_buffer.%s %s\n", c.name.c_str(), bench.failures ? "FAIL" : "PASS");
