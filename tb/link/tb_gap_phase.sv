@@ -218,6 +218,8 @@ module tb_gap_phase;
   logic [NUM_LINKS-1:0] gap_window;
   logic                 bc0_mismatch, counter_busy, recovery_request, phase_error, resync_seen;
   logic [15:0]          bc0_mismatch_count, bc0_missing_count, resync_count;
+  logic                 counter_moved;
+  logic [3:0]           moved_by;
   logic [NUM_LINKS-1:0][7:0] window_offset;
 
   bx_counter counter (
@@ -239,6 +241,8 @@ module tb_gap_phase;
     .read_bx           (read_bx),
     .read_phase        (read_phase),
     .gap_window        (gap_window),
+    .counter_moved     (counter_moved),
+    .moved_by          (moved_by),
     .bc0_mismatch      (bc0_mismatch),
     .bc0_mismatch_count(bc0_mismatch_count),
     .bc0_missing_count (bc0_missing_count),
@@ -296,6 +300,8 @@ module tb_gap_phase;
     .read_valid          (read_valid),
     .read_bx             (read_bx),
     .read_phase          (read_phase),
+    .counter_moved       (counter_moved),
+    .moved_by            (moved_by),
     .probe_taps          (5'(probe_taps)),
     .ui_taps             (UI_TAPS),
     .crc_error_limit     (CRC_LIMIT),
@@ -343,7 +349,7 @@ module tb_gap_phase;
   );
 
   // window offsets, the rule of the top level: 9 until the slack is recorded, then read_offset - slack - 7,
-  // taken only where no offset moves a window edge
+  // taken where no offset moves a window edge, and in the cycle after a move of the counter has moved the slack
   function automatic logic [7:0] derived_offset(input logic [5:0] recorded, input logic [6:0] read_offset);
     if (int'(recorded) > 24)
       return START_OFFSET;
@@ -373,13 +379,23 @@ module tb_gap_phase;
     offset_free <= !bx_valid || (bx >= 12'd44 && bx <= 12'(GAP_FIRST - 16)) ||
                    (bx >= 12'(GAP_FIRST + 44) && bx <= 12'(ORBIT_LENGTH - 16));
 
+  logic slack_moved;
+
+  always_ff @(posedge core_clk)
+    slack_moved <= counter_moved;
+
   always_ff @(posedge core_clk) begin
-    if (offset_free)
+    if (offset_free) begin
       for (int l = 0; l < NUM_LINKS; l++)
         if (slack_valid[l])
           window_offset[l] <= placed_offset(slack_recorded[l]);
         else if (!core_aligned[l])
           window_offset[l] <= start_offset;
+    end else if (slack_moved) begin
+      for (int l = 0; l < NUM_LINKS; l++)
+        if (slack_valid[l])
+          window_offset[l] <= placed_offset(slack_recorded[l]);
+    end
   end
 
   // stimulus: data outside the orbit gap, training inside it

@@ -168,6 +168,8 @@ module tb_link_rx;
   logic [NUM_LINKS-1:0] gap_window;
   logic                 bc0_mismatch, counter_busy, recovery_request, phase_error, resync_seen;
   logic [15:0]          bc0_mismatch_count, bc0_missing_count, resync_count;
+  logic                 counter_moved;
+  logic [3:0]           moved_by;
 
   bx_counter counter (
     .clk               (core_clk),
@@ -188,6 +190,8 @@ module tb_link_rx;
     .read_bx           (read_bx),
     .read_phase        (read_phase),
     .gap_window        (gap_window),
+    .counter_moved     (counter_moved),
+    .moved_by          (moved_by),
     .bc0_mismatch      (bc0_mismatch),
     .bc0_mismatch_count(bc0_mismatch_count),
     .bc0_missing_count (bc0_missing_count),
@@ -322,6 +326,8 @@ module tb_link_rx;
     .read_valid          (read_valid),
     .read_bx             (read_bx),
     .read_phase          (read_phase),
+    .counter_moved       (counter_moved),
+    .moved_by            (moved_by),
     .probe_taps          (tracking_test ? TRACK_PROBE_TAPS : PROBE_TAPS),
     .ui_taps             (UI_TAPS),
     .crc_error_limit     (CRC_LIMIT),

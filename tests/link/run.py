@@ -147,7 +147,8 @@ GAP_FULL_STEP_PS = 1250
 GAP_TIMEOUT = 1200
 GAP_SELFCHECK = ("selfcheck.gap_phase_offset", ["+links=1", "+offset_error=3", "+watch_gaps=1"], "window")
 
-# the offset rule of the top level that the bench copies, each line exactly once in the top
+# the offset rule of the top level that the bench copies, each entry exactly once in the top, where a tuple is a
+# run of consecutive lines
 GAP_RULE_FILE = "rtl/top/sector_processor.sv"
 GAP_RULE_LINES = [
     "localparam logic [6:0] AUTO_OFFSET = 7'd127;",
@@ -157,10 +158,15 @@ GAP_RULE_LINES = [
     "return 8'(int'(read_offset) - WRITE_LEAD - int'(recorded));",
     "offset_free <= !bx_valid || (bx >= 12'd44 && bx <= 12'(GAP_FIRST - 16)) ||",
     "(bx >= 12'(GAP_FIRST + 44) && bx <= 12'(ORBIT_LENGTH - 16));",
-    "if (offset_free)",
-    "window_offset[link] <= derived_offset(slack_recorded[link], cfg_read_offset);",
+    "if (offset_free) begin",
+    ("else if (slack_valid[link])",
+     "window_offset[link] <= derived_offset(slack_recorded[link], cfg_read_offset);"),
     "else if (!core_aligned[link])",
     "window_offset[link] <= START_OFFSET;",
+    "slack_moved <= counter_moved;",
+    "end else if (slack_moved) begin",
+    ("if (cfg_arrival_offset[link] == AUTO_OFFSET && slack_valid[link])",
+     "window_offset[link] <= derived_offset(slack_recorded[link], cfg_read_offset);"),
 ]
 
 
@@ -452,7 +458,12 @@ def gap_rule(results):
         results.report(test, False, f"{GAP_RULE_FILE} not found")
         return
     lines = [" ".join(line.split()) for line in path.read_text().splitlines()]
-    missing = [rule for rule in GAP_RULE_LINES if lines.count(rule) != 1]
+
+    def count(rule):
+        run = rule if isinstance(rule, tuple) else (rule,)
+        return sum(tuple(lines[i:i + len(run)]) == run for i in range(len(lines)))
+
+    missing = [rule for rule in GAP_RULE_LINES if count(rule) != 1]
     results.report(test, not missing, f"not exactly once in {GAP_RULE_FILE}: {missing[0]}" if missing else "")
 
 
