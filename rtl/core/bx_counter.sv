@@ -229,12 +229,28 @@ module bx_counter
   assign read_borrow = phase < read_cycles;
 
   // move of a set counter, in crossings modulo one buffer lap
+  // The move is taken the short way round the orbit, and an orbit is 12 crossings modulo 16, so a move
+  // across the orbit wrap gets 4 or 12 more.
+  logic signed [12:0] move_plain;
+  logic [3:0]         move_wrap;
+
+  assign move_plain = 13'(bc0_crossing) - 13'(bx);
+
+  always_comb begin
+    if (move_plain > 13'sd1781)
+      move_wrap = 4'd4;
+    else if (move_plain < -13'sd1782)
+      move_wrap = 4'd12;
+    else
+      move_wrap = 4'd0;
+  end
+
   always_ff @(posedge clk) begin
     if (rst)
       counter_moved <= 1'b0;
     else
       counter_moved <= bx_valid && bc0_load && !bc0_match;
-    moved_by <= 4'(bc0_crossing - bx);
+    moved_by <= 4'(move_plain) + move_wrap;
   end
 
   always_ff @(posedge clk) begin

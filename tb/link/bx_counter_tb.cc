@@ -17,7 +17,7 @@ static const int ORBIT = 3564;
 static const int GAP = 3444;
 static const int LINKS = 5;
 static const int ORBIT_CYCLES = 3 * ORBIT;
-static const int WINDOW_HOLD = 4;
+static const int WINDOW_HOLD = 5;
 
 static int wrapped(long long value, int modulus) { return (int)((value % modulus + modulus) % modulus); }
 
@@ -304,9 +304,9 @@ struct Bench {
              dut->read_bx, dut->read_phase, dut->bx, dut->phase, want / 3, want % 3);
     }
     // each window is registered from the cycle before, with the offset reduced by one cycle, and an offset
-    // reaches the bounds three cycles after it is driven
-    const Offsets& bounds = offsets_at(c - 3);
-    const Offsets& next = offsets_at(c - 2);
+    // reaches the bounds four cycles after it is driven
+    const Offsets& bounds = offsets_at(c - 4);
+    const Offsets& next = offsets_at(c - 3);
     int position = window_position(c - 1);
     for (int l = 0; l < LINKS; l++) {
       // an offset change by other than whole crossings may mix old and new bounds for one cycle
