@@ -474,7 +474,8 @@ def main():
         top_names += [f"top.protocol.{path.stem}" for path in sorted((ROOT / "tests" / "cases" / "protocol").glob("*.case"))]
         top_wanted = wanted(*top_names, "selfcheck.top.bit", "selfcheck.top.latency", "selfcheck.top.launch",
                             "selfcheck.top.resume", "selfcheck.top.pairs_low", "selfcheck.top.after_busy",
-                            "selfcheck.top.repeat", "selfcheck.top.training", "selfcheck.top.shift")
+                            "selfcheck.top.repeat", "selfcheck.top.training", "selfcheck.top.shift",
+                            "selfcheck.top.gap_window")
         top_future = pool.submit(top_tests.build, BUILD, run, verilate, rtl_files, arguments.full) \
             if top_wanted else None
         builds = {build: pool.submit(build_unit, build) for build in UNIT_BUILDS
@@ -523,7 +524,8 @@ def main():
                                                              "selfcheck.top.latency", "selfcheck.top.launch",
                                                              "selfcheck.top.resume", "selfcheck.top.pairs_low",
                                                              "selfcheck.top.after_busy", "selfcheck.top.repeat",
-                                                             "selfcheck.top.training", "selfcheck.top.shift"))
+                                                             "selfcheck.top.training", "selfcheck.top.shift",
+                                                             "selfcheck.top.gap_window"))
 
     if arguments.only:
         results = [r for r in results if re.search(arguments.only, r.name)]

@@ -7,6 +7,7 @@ import sys
 
 UI_PS = 25000 / 14
 ORBIT = 3564
+LINKS = 5
 STATUS_BITS = {"busy": 0, "ready": 1, "error": 2, "link_ok": 3}
 
 
@@ -94,6 +95,85 @@ def read_pairs_low(directory):
     return windows
 
 
+def read_gap_windows(directory):
+    """Samples of the five gap windows at each change: time in ps, counter set, the window bits of links 0 to 4."""
+    samples = []
+    with open(f"{directory}/gap_windows.txt") as handle:
+        for number, text in enumerate(handle, 1):
+            parts = text.split()
+            if len(parts) != 4 or parts[2] not in ("0", "1") or len(parts[3]) != LINKS:
+                raise Failure(f"{directory}/gap_windows.txt:{number}: unreadable line")
+            samples.append((int(parts[0]), parts[2] == "1", parts[3][::-1].lower()))
+    return samples
+
+
+# A window opens once per orbit gap and stays open over the gap's 120 crossings.
+REOPEN_CROSSINGS = 3000
+OPEN_CROSSINGS = 100
+
+
+def gap_window_failures(samples, start, period, finished):
+    """Windows that open again within REOPEN_CROSSINGS of their close or close within OPEN_CROSSINGS of their opening.
+
+    Only a counter that stays set, with the core out of reset, is judged. A window open from the sample in which
+    the counter is set may close early, and every link must open its window at least once an orbit while the
+    counter stays set.
+    """
+    failures = []
+    opened = [None] * LINKS
+    closed = [None] * LINKS
+    partial = [False] * LINKS
+    since = [None] * LINKS
+    missed = [False] * LINKS
+    set_since = None
+    count = 0
+
+    def where(time):
+        n = (time - start) // period
+        return f"crossing {n} (orbit position {n % ORBIT})"
+
+    def none_opened(time):
+        for link in range(LINKS):
+            if since[link] is not None and not missed[link] and time - since[link] > (ORBIT + 130) * period:
+                failures.append(f"link {link} gap window not opened from {where(since[link])} to {where(time)}")
+                missed[link] = True
+
+    for time, counter_set, bits in samples:
+        none_opened(time)
+        if not counter_set:
+            set_since = None
+            opened = [None] * LINKS
+            closed = [None] * LINKS
+            since = [None] * LINKS
+            continue
+        first = set_since is None
+        if first:
+            set_since = time
+            since = [time] * LINKS
+        for link in range(LINKS):
+            bit = bits[link]
+            if bit not in "01":
+                failures.append(f"link {link} gap window unknown at {where(time)}")
+                continue
+            if bit == "1" and opened[link] is None:
+                if closed[link] is not None and time - closed[link] < REOPEN_CROSSINGS * period:
+                    failures.append(f"link {link} gap window opened again at {where(time)}, "
+                                    f"{(time - closed[link]) / period:.2f} crossings after it closed at "
+                                    f"{where(closed[link])}")
+                opened[link] = since[link] = time
+                partial[link] = first or time - set_since <= period
+            elif bit == "0" and opened[link] is not None:
+                if not partial[link] and time - opened[link] < OPEN_CROSSINGS * period:
+                    failures.append(f"link {link} gap window closed at {where(time)}, "
+                                    f"{(time - opened[link]) / period:.2f} crossings after it opened at "
+                                    f"{where(opened[link])}")
+                closed[link] = time
+                opened[link] = None
+                count += 1
+    none_opened(start + finished * period)
+    return failures, count
+
+
 def read_scenario(path):
     """The check lines of a scenario, already with the crossing numbers of this length."""
     checks = {"compare": [], "either": [], "alternative": [], "expect": [], "latency_max": None,
@@ -168,8 +248,11 @@ def check(arguments):
     def in_windows(n, windows):
         return any(first <= n <= last for first, last in windows)
 
+    window_failures, closed_windows = gap_window_failures(read_gap_windows(arguments.run), start, period, finished)
+    notes.append(f"{closed_windows} gap windows closed with the counter set")
+
     if not checks["frames"]:
-        failures = status_failures(checks, start, period, status)
+        failures = window_failures + status_failures(checks, start, period, status)
         return report(arguments, {"latency": None, "phase_bits": None, "compared": 0, "mismatches": 0,
                                   "mismatched": [], "failures": failures},
                       failures[0] if failures else f"{len(checks['expect'])} status expectations, no frames")
@@ -353,6 +436,7 @@ def check(arguments):
         notes.append(f"{len(sampled)} windows of tx reset or launch attempts, "
                      f"{sum(w[2] for w in windows)} samples of the output pairs")
 
+    failures += window_failures
     failures += status_failures(checks, start, period, status)
     for note in notes:
         print(f"  note: {note}")

@@ -160,6 +160,7 @@ module tb_top;
   // records
   string out_dir;
   int    received_file, sent_file, status_file, event_file, quiet_file;
+  int    window_file = 0;
   longint end_crossing;
 
   initial begin : records_open
@@ -172,7 +173,9 @@ module tb_top;
     status_file = $fopen({out_dir, "/status.txt"}, "w");
     event_file = $fopen({out_dir, "/events.txt"}, "w");
     quiet_file = $fopen({out_dir, "/pairs_low.txt"}, "w");
-    if (received_file == 0 || sent_file == 0 || status_file == 0 || event_file == 0 || quiet_file == 0) begin
+    window_file = $fopen({out_dir, "/gap_windows.txt"}, "w");
+    if (received_file == 0 || sent_file == 0 || status_file == 0 || event_file == 0 || quiet_file == 0 ||
+        window_file == 0) begin
       $display("FAIL tb_top: cannot write into %s", out_dir);
       $finish;
     end
@@ -261,6 +264,26 @@ module tb_top;
       quiet_open = 1'b0;
       quiet_record("closed");
     end
+  end
+
+  // gap windows of the links, with the counter set and the core out of reset
+  // The windows are taken on the falling core clock edge, half a cycle after the counter registers them, and
+  // a line is written at every change. The checker judges how often and how long each window opens.
+  logic                 window_counter_set;
+  logic [NUM_LINKS-1:0] window_last;
+
+  initial begin
+    window_counter_set = 1'b0;
+    window_last = '0;
+  end
+
+  always @(negedge dut.core_clk) begin : gap_windows
+    logic set;
+    set = dut.core_rst === 1'b0 && dut.bx_valid === 1'b1;
+    if (window_file != 0 && (set !== window_counter_set || (set && dut.gap_window !== window_last)))
+      $fdisplay(window_file, "%0d %0d %0d %b", $time, crossing, set, dut.gap_window);
+    window_counter_set = set;
+    window_last = dut.gap_window;
   end
 
   for (genvar l = 0; l < NUM_LINKS; l++) begin : record
@@ -481,6 +504,7 @@ module tb_top;
     if (quiet_open)
       quiet_record("open");
     $fclose(quiet_file);
+    $fclose(window_file);
     $fclose(received_file);
     $fclose(sent_file);
     $fclose(status_file);
@@ -651,6 +675,7 @@ module tb_top;
       $fflush(status_file);
       $fflush(event_file);
       $fflush(quiet_file);
+      $fflush(window_file);
       if ($time % 1000000000 == 0)
         $display("tb_top: %0d us, crossing %0d, status %b", $time / 1000000, crossing, status);
     end

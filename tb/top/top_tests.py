@@ -8,6 +8,7 @@ import sys
 import time
 
 import registers
+from check_top import OPEN_CROSSINGS
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent.parent
 CHECKER = ROOT / "tb" / "top" / "check_top.py"
@@ -630,6 +631,7 @@ def run_all(pool, build_dir, run, binary, error, tfmodel, cases, full, seed, wan
     results += self_checks(top_dir, done, run)
     results += restart_self_checks(top_dir, done, run, cases, length)
     results += window_self_checks(top_dir, done, run, cases, length)
+    results += gap_window_self_checks(top_dir, done, run)
     results += host_checks(build_dir, run)
     results += [item.result() if hasattr(item, "result") else item for item in protocol_runs]
     return results
@@ -816,6 +818,92 @@ def window_self_checks(top_dir, done, run, cases, length):
                           f"the frame of crossing {target} of {name} sent {shift} crossing later taken out: "
                           f"{'reported' if caught else 'not reported'}"))
     return results
+
+
+def gap_window_self_checks(top_dir, done, run):
+    """The checker refuses a gap window that opens again soon after it closed, and one that closes soon after it
+    opened, each planted in the window records of a run whose windows passed."""
+    bad_dir = top_dir / "selfcheck"
+    bad_dir.mkdir(exist_ok=True)
+
+    def first_window(samples):
+        """Opening and close of the first window of link 0 over a whole gap with the counter set."""
+        opening, level = None, "0"
+        for time, _, counter_set, bits in samples:
+            if counter_set != "1":
+                opening, level = None, "0"
+                continue
+            if bits[-1] == "1" and level == "0":
+                opening = time
+            elif bits[-1] == "0" and level == "1" and opening is not None and \
+                    time - opening > OPEN_CROSSINGS * period:
+                return opening, time
+            level = bits[-1]
+        return None
+
+    name = data = window = None
+    for candidate, candidate_data in sorted(done.items()):
+        if candidate_data is None:
+            continue
+        try:
+            failures = json.loads((candidate_data[0] / "result.json").read_text())["failures"]
+            start, period = (int(v) for v in
+                             (candidate_data[0] / "records" / "events.txt").read_text().split()[1:4:2])
+            samples = [text.split() for text in
+                       (candidate_data[0] / "records" / "gap_windows.txt").read_text().splitlines()]
+            samples = [(int(time), crossing, counter_set, bits) for time, crossing, counter_set, bits in samples]
+        except (OSError, ValueError, KeyError):
+            continue
+        window = first_window(samples)
+        if window and not any(" gap window " in failure for failure in failures):
+            name, data = candidate, candidate_data
+            break
+    if data is None:
+        return [Result("selfcheck.top.gap_window", "fail", "no finished run with a closed window of link 0 whose "
+                                                           "gap windows passed the checker")]
+    out, frames, alternative = data
+    opening, closing = window
+
+    def forced(first, last, value):
+        """The samples with link 0 held at VALUE from FIRST to before LAST."""
+        def at(time):
+            return next(sample for sample in reversed(samples) if sample[0] <= time)
+
+        def line(time, sample, bits):
+            return f"{time} {(time - start) // period} {sample[2]} {bits}"
+
+        lines = [line(sample[0], sample, sample[3]) for sample in samples if sample[0] < first]
+        lines.append(line(first, at(first), at(first)[3][:-1] + value))
+        lines += [line(sample[0], sample, sample[3][:-1] + value) for sample in samples if first < sample[0] < last]
+        lines.append(line(last, at(last), at(last)[3]))
+        lines += [line(sample[0], sample, sample[3]) for sample in samples if sample[0] > last]
+        return lines
+
+    outcomes = []
+    plants = (("reopen", closing + 200 * period, closing + 201 * period, "1", "opened again"),
+              ("short", opening + 50 * period, closing, "0", "crossings after it opened"))
+    for label, first, last, value, text in plants:
+        records = bad_dir / f"records_gap_{label}"
+        shutil.rmtree(records, ignore_errors=True)
+        shutil.copytree(out / "records", records)
+        (records / "gap_windows.txt").write_text("\n".join(forced(first, last, value)) + "\n")
+        result = bad_dir / f"gap_{label}.json"
+        command = [sys.executable, CHECKER, "--run", records, "--frames", frames, "--checks", out / "checks.txt",
+                   "--result", result]
+        if alternative:
+            command += ["--alternative", alternative]
+        run(command, result.with_suffix(".log"))
+        try:
+            failures = json.loads(result.read_text())["failures"]
+            outcomes.append(any(f.startswith("link 0 gap window") and text in f for f in failures))
+        except (OSError, ValueError, KeyError):
+            outcomes.append(None)
+    caught = outcomes == [True, True]
+    return [Result("selfcheck.top.gap_window", "pass" if caught else "fail",
+                   f"in {name}, link 0 open for one crossing 200 crossings after its window closed in crossing "
+                   f"{(closing - start) // period}: {'refused' if outcomes[0] else 'not refused'}; its window "
+                   f"closed 50 crossings after it opened in crossing {(opening - start) // period}: "
+                   f"{'refused' if outcomes[1] else 'not refused'}")]
 
 
 def seeded_result(name, runs):
