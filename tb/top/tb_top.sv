@@ -268,18 +268,23 @@ module tb_top;
 
   // gap windows of the links, with the counter set and the core out of reset
   // The windows are taken on the falling core clock edge, half a cycle after the counter registers them, and
-  // a line is written at every change. The checker judges how often and how long each window opens.
+  // a line is written at every change. The checker judges how often and how long each window opens. Nothing
+  // counts before the first core reset, because the counter starts from random values with its clock stopped.
   logic                 window_counter_set;
   logic [NUM_LINKS-1:0] window_last;
+  bit                   window_reset_seen;
 
   initial begin
     window_counter_set = 1'b0;
     window_last = '0;
+    window_reset_seen = 1'b0;
   end
 
   always @(negedge dut.core_clk) begin : gap_windows
     logic set;
-    set = dut.core_rst === 1'b0 && dut.bx_valid === 1'b1;
+    if ($time > 0 && dut.core_rst === 1'b1)
+      window_reset_seen = 1'b1;
+    set = window_reset_seen && dut.core_rst === 1'b0 && dut.bx_valid === 1'b1;
     if (window_file != 0 && (set !== window_counter_set || (set && dut.gap_window !== window_last)))
       $fdisplay(window_file, "%0d %0d %0d %b", $time, crossing, set, dut.gap_window);
     window_counter_set = set;
