@@ -81,7 +81,7 @@ Top-level testbench
 
 ``tb/top/tb_top.sv`` instantiates ``sector_processor`` with its reset values and the board around it: ``bx_clock_source`` for the crossing clock, bc0 and resync, five ``link_source`` models with per-link delay, per-pair skew, jitter and drift, a ``link_sink`` on the output pairs, two ``sram_model`` memories loaded with the table of ``tfmodel pttable``, a 125 MHz oscillator, and an ``rgmii_phy`` whose own clock runs 120 ppm slow and drifts by 40 ppm per ms between 90 and 150 ppm slow, so that it slides against the oscillator. The PHY model carries the frames of the register host below, and the board-address straps are 10 (``+board=N`` changes them). The time base starts crossing 0 at 10 ns, orbit position 0, with bc0 in every crossing of position 0, so ``bc0_preset`` 0 makes the local crossing number equal to the model's crossing index. The sources send line N of the model's ``links.txt`` in crossing N.
 
-Apart from the register host, which checks every reply as it comes, the testbench only drives and records. It writes every received output crossing with the time of its first bit, every frame sent with the time of its earliest first bit, every change of ``status`` and every scenario event. ``tb/top/check_top.py`` then judges the records.
+Apart from the register host, which checks every reply as it comes, the testbench only drives and records. It writes every received output crossing with the time of its first bit, every frame sent with the time of its earliest first bit, every change of ``status``, every change of the five gap windows and every scenario event. ``tb/top/check_top.py`` then judges the records.
 
 * Each output data frame with a good CRC is assigned to the latest input crossing N, at most 63 crossings back, whose orbit position modulo 256 equals its header. Its latency is the crossing of its first bit at the output pins less the crossing in which the earliest of the five input frames of N reached the input pins. All frames of the compared windows must show one latency, at most ``latency_max`` (20, the limit of the specification).
 * The first output bit must sit on one bit position of its crossing in every compared frame, so a launch that moves by one edge clock edge or by one crossing fails. The position, in bit periods from the crossing start, must lie in the ``launch_bits`` range. Interface (Link behaviour at the pins) puts the first bit 7 bit periods (12.5 ns) after the marker edge that starts the crossing, and in the testbench the marker rises on the crossing start, because the PLL models align their 0° outputs with the reference edge, so every scenario gives ``launch_bits 7 7``.
@@ -91,6 +91,7 @@ Apart from the register host, which checks every reply as it comes, the testbenc
 * In a ``resume`` window the output must first carry no data frame in some crossing (training, nothing or a bad CRC), which is the restart of the output, and then a data frame with a good CRC by the stated crossing. From that frame on, every input crossing of the window must equal the model at the latency of the line, one record with a good CRC in its output crossing.
 * ``pairs_low`` samples the eight output pairs twice per bit period while the tx word or marker domain is in reset or ``launch_ok`` is clear, which is while a launch attempt runs (Interface, Link behaviour at the pins). A sample in the first crossing of such a window is not judged, because the serializer reset follows the fall of ``launch_ok`` by one control cycle. Any high sample fails, and so do a first window that does not start at power-up and fewer sampled windows than the line names.
 * Status expectations name a signal (busy, ready, error, link_ok), a window and a level or an edge. An unknown status value fails.
+* In every scenario the gap window of each link must open once per orbit gap while the counter stays set. The windows are taken from ``gap_window`` of ``bx_counter`` on every falling core clock edge, and only while ``bx_valid`` is set and the core is out of reset, from the first core reset on, because the counter starts from random values before its clock runs. A window that opens again within 3,000 crossings of its close fails, and so does one that closes within 100 crossings of its opening, except a window that is open from the setting of the counter. A link whose window does not open for 3,694 crossings (an orbit and 130 crossings) while the counter stays set also fails, and so does a missing or unreadable record.
 
 * The host's verdict (below) must be a pass, and the PHY model must have seen no RGMII setup or hold violation and no frame with a bad FCS, preamble or error.
 
@@ -98,103 +99,122 @@ Apart from the register host, which checks every reply as it comes, the testbenc
 
 Scenarios are the files of ``tests/cases/top/``. ``tb/top/top_tests.py`` generates each scenario's stimulus with ``tfmodel gen``, applies its corrupted frames to ``links.txt`` and runs ``tfmodel run`` on the result, and, for a scenario with an absent link, runs the model once more with that link's fields replaced by ``T``. In an ``alternative`` window the output must equal that second model, and in an ``either`` window it may equal either, which covers the crossings at the edge of an event.
 
-================  ====  ===================================================================================
-Scenario          CI    Content
-================  ====  ===================================================================================
-``main``          yes   mixed load with bursts, links early in their crossing and one crossing apart, jitter
-                        and drift. Single dropped frames (CRC and crossing number, two in a row), training
-                        instead of the first two or three frames after two gaps, bc0 one crossing late in one
-                        orbit and early in a later one, a tx divider restart, then link 2 silent for 40
-                        crossings
-``late``          yes   every link late in its crossing and one crossing apart. Link 4 is then moved one
-                        crossing later in each of four orbit gaps (73.5 to 148.5 ns), so its frames come
-                        after their read time. Each output frame must equal the model with or without link 4,
-                        never a mix with an older crossing, and after the last step the model without it
-``tx_restart``    no    the tx divider restarted at each of the seven edge clock phases after the marker and
-                        at two release instants off the edge grid. Every restart raises busy, which must fall
-                        again before the next compare window
-``retrain``       yes   average load, link 1 silent for 60 crossings in running. Busy must rise and link_ok
-                        fall within 200 crossings, the output must equal the model without link 1 until the
-                        link has trained again in its gap windows, and the model with it from one orbit
-                        after the bound of 6 gap windows on, at the latency of ``main`` and ``late``
-``clock_loss``    no    the crossing clock interrupted by 1, 2, 3, 10 and 1000 missing edges and by a stop
-                        of 1 ms, 40 orbits apart (52 after the stop). One missing edge must change nothing.
-                        Every other case must raise busy and clear ready and link_ok within 100 crossings,
-                        run the full recovery and come back running, with frames equal to the model at the
-                        same latency and launch position. The sources send training only in the gap
-                        throughout, as the upstream boards of S1 (Design review) do
-``registers``     yes   the identity and address registers read through the PHY. The rgmii rx domain held
-                        until its hold ends by itself, then the sram, tx and core domains each held in reset
-                        through ``domain_hold`` in mid-traffic, a refused access while held, and the release
-                        followed at once by a burst of reads. Each domain's clock then held low in an access
-                        (R6, an SRAM word write for sram), which must end with a bus error from it, leave the
-                        domain refused until the domain's reset, never execute, and leave the next access its
-                        own data. Last, the crossing reference domain held over one bc0, which must count in
-                        ``bc0_missing_count`` while busy stays low and the frames equal the model. The output
-                        pairs must stay low from power-up until ``launch_ok``, while the tx domain is held,
-                        and through the reset and launch attempts after the tx clock stop (``pairs_low``)
-``recovery``      yes   while the links train, the memory test of both SRAMs over the first 1,024 addresses,
-                        clean, then with data bit 3 of SRAM A stuck at 1 and address bit 8 of SRAM B stuck at
-                        0 (R7), each of which must fail with its first address and bits, a test aborted by a
-                        mode write, the table loaded again through the broadcast window and read back from
-                        both SRAMs, a broadcast read refused, SRAM read trims and ``table_valid`` written. In
-                        running, one missing crossing clock edge, which must change nothing (S3), then two
-                        missing edges and the full recovery. The trims, ``table_valid`` and the table must be
-                        unchanged, ``recovery_cause`` must name the lock loss and clear on a write of 1, and
-                        the frames must equal the model at the same latency
-``links``         yes   the rx domain held and released with a burst, the rx word clock held low in a
-                        write of a playback entry (R6), every link trained again, four link spy entries read
-                        against the frames at the pins, then 16 frames of each link played from playback in
-                        every orbit. The output pins, and eight output spy entries read through the
-                        registers, must equal the model run on the played frames
-``tx_buffer``     yes   the tx word and marker domains held through ``domain_hold`` while the core writes on,
-                        for 100 and for 132 crossings at latency 20, then with ``latency`` written as 32, 33
-                        and 34 during a hold. After each hold every crossing must equal the model at the
-                        configured latency from the first frame on, through two orbit gaps for each longer
-                        latency, and ``output_status`` must show neither ``late`` nor an entry of another
-                        crossing
-``pt_missing``    yes   burst load, so that nearly every crossing has a track. ``mode`` 1 sets bit 8 of
-                        ``error_cause``, the core is held, and the bit, cleared by a write of 1, must still
-                        be clear 40 crossings later. After the release and ``mode`` 0 the frames must equal
-                        the model and the bit must clear
-``rx_reset``      yes   ``crc_error_limit`` 0 and a bad CRC on every frame of every link from orbit position
-                        1000 on, which every link must write as error entries while it stays aligned. The
-                        rx domain is held 60 crossings later and released, and the error counters of every
-                        link read at once must be 0
-``window``        yes   links 8 to 32 ns into their crossing with ``arrival_offset`` 127. The core held with
-                        bc0 moved to orbit position 3400 and ``bc0_preset`` 3400, then ``bc0_preset`` 3399 and
-                        ``arm`` with ``slack_margin`` 3, the core held again with ``bc0_preset`` 3400, and
-                        ``bc0_preset`` 3399 and ``arm`` with ``slack_margin`` 2. Across each following gap
-                        ``window_error_count`` must not count and no fault be set, busy must stay low from
-                        20 to 30 crossings after the counter is set, and the frames must equal the model,
-                        one crossing later while the counter is behind. The first two buffer laps after a
-                        core release and the crossings read twice after an ``arm`` are not compared
-                        here, and ``core_hold`` and ``bc0_behind`` compare them
-``bc0_behind``    yes   link 0 0.07 to 0.15 ns into its crossing and the others 5 to 18 ns, ``arrival_offset``
-                        127. A full recovery restarts the rx word clock on a phase at which link 0 records a
-                        slack of 11 cycles, which ``slack`` must show, and its armed bc0 sets the counter at
-                        orbit position 3400. ``bc0_preset`` 3399 and ``arm`` with ``slack_margin`` 3 then set
-                        it one crossing behind, and ``slack`` of link 0 must show 14 recorded and out of its
-                        window, with busy high and only link 0 named in ``status``. ``window_error_count`` must
-                        not count over the next two gaps on any link, ``late_count`` must not count and no
-                        late bit of ``error_cause`` be set. Every frame from the arm on is compared: at the
-                        plain latency up to the crossing that the output sends twice, that crossing at both
-                        latencies, and every later one one crossing later with no training, the frames after
-                        both gaps included. ``output_status`` must show no late entry, no entry of another
-                        crossing and no publish error after the second gap
-``core_hold``     yes   burst load, bc0 at orbit position 3400 with ``bc0_preset`` 3400, and the core held
-                        through ``domain_hold`` five times, with waits of 40, 80, 120, 160 and 240 crossings
-                        between the two writes. After each release busy must fall before the gap and stay low,
-                        and every frame from the first crossing read after busy has fallen must equal the
-                        model up to the next hold (``compare_after_busy``), the first two buffer laps
-                        included. ``late_count`` of every link is read as busy falls, a different link first
-                        each time, and must not have risen by the next hold
-``power_up``      yes   the five links silent from the start, eight seeds of random start values (below).
-                        Error must stay low and ``error_cause`` bit 8 clear after ready rises. No frames
-``rx_power_up``   yes   the same with four seeds. Every link's error counters and retrain count must read 0
-                        after the first release of the rx domain, and its state idle, or training once the
-                        crossing counter is set. No frames
-================  ====  ===================================================================================
+=========================  ====  ===================================================================================
+Scenario                   CI    Content
+=========================  ====  ===================================================================================
+``main``                   yes   mixed load with bursts, links early in their crossing and one crossing apart, jitter
+                                 and drift. Single dropped frames (CRC and crossing number, two in a row), training
+                                 instead of the first two or three frames after two gaps, bc0 one crossing late in one
+                                 orbit and early in a later one, a tx divider restart, then link 2 silent for 40
+                                 crossings
+``late``                   yes   every link late in its crossing and one crossing apart. Link 4 is then moved one
+                                 crossing later in each of four orbit gaps (73.5 to 148.5 ns), so its frames come
+                                 after their read time. Each output frame must equal the model with or without link 4,
+                                 never a mix with an older crossing, and after the last step the model without it
+``tx_restart``             no    the tx divider restarted at each of the seven edge clock phases after the marker and
+                                 at two release instants off the edge grid. Every restart raises busy, which must fall
+                                 again before the next compare window
+``retrain``                yes   average load, link 1 silent for 60 crossings in running. Busy must rise and link_ok
+                                 fall within 200 crossings, the output must equal the model without link 1 until the
+                                 link has trained again in its gap windows, and the model with it from one orbit
+                                 after the bound of 6 gap windows on, at the latency of ``main`` and ``late``
+``clock_loss``             no    the crossing clock interrupted by 1, 2, 3, 10 and 1000 missing edges and by a stop
+                                 of 1 ms, 40 orbits apart (52 after the stop). One missing edge must change nothing.
+                                 Every other case must raise busy and clear ready and link_ok within 100 crossings,
+                                 run the full recovery and come back running, with frames equal to the model at the
+                                 same latency and launch position. The sources send training only in the gap
+                                 throughout, as the upstream boards of S1 (Design review) do
+``registers``              yes   the identity and address registers read through the PHY. The rgmii rx domain held
+                                 until its hold ends by itself, then the sram, tx and core domains each held in reset
+                                 through ``domain_hold`` in mid-traffic, a refused access while held, and the release
+                                 followed at once by a burst of reads. Each domain's clock then held low in an access
+                                 (R6, an SRAM word write for sram), which must end with a bus error from it, leave the
+                                 domain refused until the domain's reset, never execute, and leave the next access its
+                                 own data. Last, the crossing reference domain held over one bc0, which must count in
+                                 ``bc0_missing_count`` while busy stays low and the frames equal the model. The output
+                                 pairs must stay low from power-up until ``launch_ok``, while the tx domain is held,
+                                 and through the reset and launch attempts after the tx clock stop (``pairs_low``)
+``recovery``               yes   while the links train, the memory test of both SRAMs over the first 1,024 addresses,
+                                 clean, then with data bit 3 of SRAM A stuck at 1 and address bit 8 of SRAM B stuck at
+                                 0 (R7), each of which must fail with its first address and bits, a test aborted by a
+                                 mode write, the table loaded again through the broadcast window and read back from
+                                 both SRAMs, a broadcast read refused, SRAM read trims and ``table_valid`` written. In
+                                 running, one missing crossing clock edge, which must change nothing (S3), then two
+                                 missing edges and the full recovery. The trims, ``table_valid`` and the table must be
+                                 unchanged, ``recovery_cause`` must name the lock loss and clear on a write of 1, and
+                                 the frames must equal the model at the same latency
+``links``                  yes   the rx domain held and released with a burst, the rx word clock held low in a
+                                 write of a playback entry (R6), every link trained again, four link spy entries read
+                                 against the frames at the pins, then 16 frames of each link played from playback in
+                                 every orbit. The output pins, and eight output spy entries read through the
+                                 registers, must equal the model run on the played frames
+``tx_buffer``              yes   the tx word and marker domains held through ``domain_hold`` while the core writes on,
+                                 for 100 and for 132 crossings at latency 20, then with ``latency`` written as 32, 33
+                                 and 34 during a hold. After each hold every crossing must equal the model at the
+                                 configured latency from the first frame on, through two orbit gaps for each longer
+                                 latency, and ``output_status`` must show neither ``late`` nor an entry of another
+                                 crossing
+``pt_missing``             yes   burst load, so that nearly every crossing has a track. ``mode`` 1 sets bit 8 of
+                                 ``error_cause``, the core is held, and the bit, cleared by a write of 1, must still
+                                 be clear 40 crossings later. After the release and ``mode`` 0 the frames must equal
+                                 the model and the bit must clear
+``rx_reset``               yes   ``crc_error_limit`` 0 and a bad CRC on every frame of every link from orbit position
+                                 1000 on, which every link must write as error entries while it stays aligned. The
+                                 rx domain is held 60 crossings later and released, and the error counters of every
+                                 link read at once must be 0
+``window``                 yes   links 8 to 32 ns into their crossing with ``arrival_offset`` 127. The core held with
+                                 bc0 moved to orbit position 3400 and ``bc0_preset`` 3400, then ``bc0_preset`` 3399 and
+                                 ``arm`` with ``slack_margin`` 3, the core held again with ``bc0_preset`` 3400, and
+                                 ``bc0_preset`` 3399 and ``arm`` with ``slack_margin`` 2. Across each following gap
+                                 ``window_error_count`` must not count and no fault be set, busy must stay low from
+                                 20 to 30 crossings after the counter is set, and the frames must equal the model,
+                                 one crossing later while the counter is behind. The first two buffer laps after a
+                                 core release and the crossings read twice after an ``arm`` are not compared
+                                 here, and ``core_hold`` and ``bc0_behind`` compare them
+``bc0_behind``             yes   link 0 0.07 to 0.15 ns into its crossing and the others 5 to 18 ns, ``arrival_offset``
+                                 127. A full recovery restarts the rx word clock on a phase at which link 0 records a
+                                 slack of 11 cycles, which ``slack`` must show, and its armed bc0 sets the counter at
+                                 orbit position 3400. ``bc0_preset`` 3399 and ``arm`` with ``slack_margin`` 3 then set
+                                 it one crossing behind, and ``slack`` of link 0 must show 14 recorded and out of its
+                                 window, with busy high and only link 0 named in ``status``. ``window_error_count`` must
+                                 not count over the next two gaps on any link, ``late_count`` must not count and no
+                                 late bit of ``error_cause`` be set. Every frame from the arm on is compared: at the
+                                 plain latency up to the crossing that the output sends twice, that crossing at both
+                                 latencies, and every later one one crossing later with no training, the frames after
+                                 both gaps included. ``output_status`` must show no late entry, no entry of another
+                                 crossing and no publish error after the second gap
+``bc0_behind_gap``         yes   burst load, links 4 to 32 ns into their crossing with ``arrival_offset`` 127, whose
+                                 slacks of 7 to 10 cycles at the bring-up ``slack`` must show. bc0 moved to orbit
+                                 position 3500 with ``bc0_preset`` 3500, then ``bc0_preset`` 3499 and ``arm`` with
+                                 ``slack_margin`` 3, so that the next bc0 loads the counter from 3501 back to 3500
+                                 inside the gap. Every link must record its slack again 3 cycles larger,
+                                 ``window_error_count`` and ``late_count`` must not count over the gap of the
+                                 setting and the next one, no late or error bit of ``error_cause`` be set and
+                                 ``output_status`` show no error. Every frame is compared, at the plain latency up
+                                 to the crossing that the output sends twice and one crossing later from it, the
+                                 first frames after the gap included
+``bc0_behind_gap_end``     yes   the same with bc0 at 3563 and ``bc0_preset`` 3562, so that the load in the first
+                                 crossing after the gap takes the counter from 0 back to 3563 and the counter passes
+                                 the end of the gap a second time
+``bc0_behind_after_gap``   yes   the same with bc0 at its reset position 0 and ``bc0_preset`` 3563, so that the load
+                                 in the second crossing after the gap takes the counter from 1 back to 0 while the
+                                 windows close
+``bc0_behind_before_gap``  yes   the same with bc0 at 3430 and ``bc0_preset`` 3429, so that the load 13 crossings
+                                 before the gap, where no new window offset is taken, takes the counter from 3431
+                                 back to 3430
+``core_hold``              yes   burst load, bc0 at orbit position 3400 with ``bc0_preset`` 3400, and the core held
+                                 through ``domain_hold`` five times, with waits of 40, 80, 120, 160 and 240 crossings
+                                 between the two writes. After each release busy must fall before the gap and stay low,
+                                 and every frame from the first crossing read after busy has fallen must equal the
+                                 model up to the next hold (``compare_after_busy``), the first two buffer laps
+                                 included. ``late_count`` of every link is read as busy falls, a different link first
+                                 each time, and must not have risen by the next hold
+``power_up``               yes   the five links silent from the start, eight seeds of random start values (below).
+                                 Error must stay low and ``error_cause`` bit 8 clear after ready rises. No frames
+``rx_power_up``            yes   the same with four seeds. Every link's error counters and retrain count must read 0
+                                 after the first release of the rx domain, and its state idle, or training once the
+                                 crossing counter is set. No frames
+=========================  ====  ===================================================================================
 
 The expectations rest on these sections.
 
@@ -248,6 +268,13 @@ crossings after it repeats a crossing number   numbers clears ``crossing_aligned
 every crossing read after busy has fallen      Specification, Clock domains and resets (core held alone) and
 after a core hold carries its stubs, and       Alignment buffers (an entry is late only when it was not written in
 ``late_count`` does not rise                   time)
+a gap window opens once per orbit gap and      Specification, Alignment buffers (the window is open while the
+stays open over it                             counter, taken ``arrival_offset`` core cycles back, lies in 3444 to
+                                               3563), and Interface, bc0 shifted by one crossing (no frame is lost)
+bc0 setting the counter one crossing behind    Interface, bc0 shifted by one crossing (an ``arm`` in running, reads
+anywhere in the orbit: slack 3 cycles larger,  one crossing after their frames, slack recorded again 3 cycles
+no window error, every crossing sent one       larger, no frame lost), and Specification, Crossing counter and bc0
+crossing later                                 (``bc0_preset`` names the orbit position of the bc0 crossing)
 =============================================  ======================================================================
 
 One missing edge leaves the PLL models locked, because they drop lock only when no reference edge has come for more than two periods (Simulation models, EHXPLLL), and the crossing clock monitor needs 256 silent control cycles. Nothing in the specification then starts a recovery, so the case must leave the output, the latency and the status unchanged. Whether a device PLL rides through one missing edge is not known here.
@@ -303,7 +330,7 @@ Every run starts the design with random values in the registers that have no res
 
 ``register CROSSING OP ...`` lines give the register accesses of a scenario, which the host makes through the PHY model one after the other in the order of their crossings, each once its crossing has come (Register host). ``playback LOAD WHEN SOURCE START COUNT`` loads the five links' frames of orbit positions START to START + COUNT − 1 of the orbit of SOURCE into their playback memories from crossing LOAD on, and enables playback at WHEN. The expected frames then come from the model run on links that carry those frames at those positions in every later orbit and training everywhere else, since a crossing that playback does not write has no stubs. ``output_spy WHEN START ENTRIES`` and ``link_spy WHEN LINK START ENTRIES`` start a capture at input crossing START (frame count START) of the orbit of WHEN and read the entries back 40 crossings after the last one, against the model's output frames or the frames sent on the link.
 
-``restart_tx`` holds the tx divider reset (``tx_div_reset`` of the top level) high for the hold time and releases it PHASE edge clock edges after the next marker edge, or at once for a negative PHASE. The testbench reaches inside the design there, because no port or register restarts the tx clocks alone yet, and for the windows of ``pairs_low``, which it takes from ``launch_ok``, ``tx_rst`` and ``marker_rst`` of the top level, because a register read cannot place the rise of ``launch_ok`` within a bit period. A link delay changed by exactly one crossing inside an orbit gap keeps the bit and word boundaries of the training pattern, and the link takes its frame count again from the first good frame after the gap, which is how ``late`` moves link 4 without losing its alignment.
+``restart_tx`` holds the tx divider reset (``tx_div_reset`` of the top level) high for the hold time and releases it PHASE edge clock edges after the next marker edge, or at once for a negative PHASE. The testbench reaches inside the design there, because no port or register restarts the tx clocks alone yet, for the windows of ``pairs_low``, which it takes from ``launch_ok``, ``tx_rst`` and ``marker_rst`` of the top level, because a register read cannot place the rise of ``launch_ok`` within a bit period, and for the gap windows, which it takes from ``gap_window``, ``bx_valid`` and ``core_rst`` of the top level, because only ``window_error_count`` shows a window from outside, and only where a data frame falls inside it. A link delay changed by exactly one crossing inside an orbit gap keeps the bit and word boundaries of the training pattern, and the link takes its frame count again from the first good frame after the gap, which is how ``late`` moves link 4 without losing its alignment.
 
 Bring-up
 ~~~~~~~~
@@ -403,6 +430,9 @@ Test                            Bad input and pass condition
                                  taken out at its shifted latency, and the checker must report that crossing
 ``selfcheck.top.training``      the training record of the first crossing of a ``training`` window replaced by the
                                  model frame of that crossing, which the checker must report
+``selfcheck.top.gap_window``    the gap window records of a run whose windows passed, first with link 0 open for
+                                 one crossing 200 crossings after its first whole window closed, then with that
+                                 window closed 50 crossings after it opened. The checker must refuse each
 ==============================  ========================================================================================
 
 Because each bad input is compared with the good one, a checker is shown to catch its fault also while the design fails other checks.
@@ -437,6 +467,10 @@ each unit instance                     about 12,000 crossings and the six cases 
 ``top.window``                         47,432 simulated, 5,133 compared                 not run
 ``top.bc0_behind``                     72,380 simulated, 11,345 compared                not run
 ``top.core_hold``                      52,400 simulated, 15,705 compared                not run
+``top.bc0_behind_gap``                 43,893 simulated, 11,719 compared                not run
+``top.bc0_behind_gap_end``             43,893 simulated, 11,719 compared                not run
+``top.bc0_behind_after_gap``           40,329 simulated, 8,155 compared                 not run
+``top.bc0_behind_before_gap``          43,893 simulated, 11,719 compared                not run
 ``top.power_up``                       9,000 simulated for each of 8 seeds              44,500 for each seed
 ``top.rx_power_up``                    9,000 simulated for each of 4 seeds              44,500 for each seed
 ``top.protocol.<case>``                until the case ends, at most 2,000,000           the same
@@ -448,6 +482,8 @@ The top-level part of CI is sized for four jobs, with the build ahead of it. In 
 The top-level part of CI is sized for four jobs, with the build ahead of it. In the run of Top-level results at CI length it took 922 s: 468 s for the build (266 s of Verilator, 202 s of compilation with four compile jobs) and about 450 s for the six scenarios, the 19 protocol cases and the checks. The scenarios take 177 to 270 s each and start longest first, and the protocol cases (3 to 55 s) fill the jobs behind them. About 32,000 crossings of every scenario with traffic are the bring-up up to ``up``. The power-up scenarios end 70 µs after ready rises at CI length, and with the links silent each of their runs takes about 5 s.
 
 ``bc0_behind`` and ``core_hold`` took 171 s and 169 s, run one after the other on one job, and the whole run with its build took 540 s. About eight orbits of the 72,380 crossings of ``bc0_behind`` are its full recovery and the training of the links after it.
+
+The four scenarios of a counter setting at the orbit gap (``bc0_behind_gap``, ``bc0_behind_gap_end``, ``bc0_behind_after_gap`` and ``bc0_behind_before_gap``) need no recovery and no core hold, because a bc0 moved together with ``bc0_preset`` keeps the counter. Each runs 2.3 to 3.3 orbits past ``up``, 40,329 to 43,893 crossings in all, and took 160 to 169 s in a run of all top-level tests with six jobs, beside the other scenarios.
 
 Verilator writes about 270 MB of C++ for ``tb_top``, half of it initial code that runs once. By default it groups the files into one unit per compile job, so with four jobs the build ended waiting for single units of 35 to 43 MB. ``top_tests.py`` therefore compiles the initial code with ``-O0`` and the model with ``-O2``, and groups each into 16 units. The builds below were measured beside other runs on the machine. The first row is ``python3 tests/run_tests.py --only '^top\.' --jobs 4 --compile-jobs 4`` on the tree before commit 6ff5a93, the second a ``make`` of that build's generated code with the new optimization levels in a copy of its folder, and the last the run of Top-level results at CI length on commit 6ff5a93, whose RTL differs from the first in three files of the control and sram domains.
 
@@ -534,6 +570,35 @@ Test                                Result  Time    Figures on commit d9c1b75
 ``selfcheck.top.training``          pass            a data frame in place of the training of crossing 67,538 of
                                                     ``bc0_behind`` reported
 ==================================  ======  ======  ====================================================================
+
+The four scenarios of a counter setting at the orbit gap were written against the loss of the first data frame after the gap when bc0 sets the counter one crossing behind inside the gap or in its last crossing, and three of them fail on the RTL of 0fc32f5, which commit 5ff628b still has. They were run on that RTL with the bench as it is now, with ``python3 tests/run_tests.py --only '^top\.(bc0_behind_gap|bc0_behind_gap_end|bc0_behind_after_gap|bc0_behind_before_gap|bc0_behind|window)$|^selfcheck\.top\.' --jobs 6 --compile-jobs 6``, and with every top-level test (``--only '^top\.|^selfcheck\.top\.'``), which gave ``49 passed, 3 failed, 3 skipped`` in 758 s, the three failures being these scenarios. Every link recorded slacks of 10, 10, 8, 7 and 7 cycles (links 0 to 4) at the bring-up and 13, 13, 11, 10 and 10 after the setting in all four, and ``late_count`` and ``output_status`` held in all four. The gap window check passed on every other scenario and seed.
+
+==================================  ======  ======  ====================================================================
+Test                                Result  Time    Figures on the RTL of 0fc32f5
+==================================  ======  ======  ====================================================================
+``top.bc0_behind_gap``              fail    164 s   11,719 compared, 1 differs: input crossing 39,204, the first after
+                                                    the gap of the setting, leaves with no track (track 0 00000000
+                                                    against f04eee73). ``window_error_count`` of every link rises by 1
+                                                    and ``error_cause`` reads 0x7000. Every window closes in the
+                                                    crossing of orbit position 2 after that gap, and in that of
+                                                    position 1 after the other gaps
+``top.bc0_behind_gap_end``          fail    169 s   11,719 compared, 1 differs: input crossing 39,204, the crossing of
+                                                    the load, leaves with no track (00000000 against b02f9751).
+                                                    ``window_error_count`` of every link rises by 1 and ``error_cause``
+                                                    reads 0x7000. The windows of links 0 and 1 close at orbit position
+                                                    0 and open again for one to two core cycles at position 1, which
+                                                    the gap window check refuses
+``top.bc0_behind_after_gap``        fail    160 s   8,155 compared, 1 differs: input crossing 35,640, the first after
+                                                    the gap, leaves with no track (00000000 against f02ef99e).
+                                                    ``window_error_count`` of links 2 to 4 rises by 1 and
+                                                    ``error_cause`` reads 0x7000. Their windows close at orbit position
+                                                    1 and open again for one to two core cycles at position 2, which
+                                                    the gap window check refuses
+``top.bc0_behind_before_gap``       pass    167 s   11,719 compared with no difference
+``selfcheck.top.gap_window``        pass            both planted windows of link 0 in ``bc0_behind`` refused
+==================================  ======  ======  ====================================================================
+
+Links 0 and 1 are not named in ``error_cause``, because their slack of 13 lies above ``slack_high`` and an error entry raises error only on a link that reads inside its slack window. The first version of the gap window check also found no window of any link in the first 5,704 crossings of ``power_up`` and ``rx_power_up`` with seed 4, where the core reset and ``bx_valid`` start released and set from their random values while the core clock does not yet run, so the check now starts at the first core reset.
 
 Release-length results
 ~~~~~~~~~~~~~~~~~~~~~~
