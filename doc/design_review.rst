@@ -21,7 +21,7 @@ The plan was reviewed against the requirements before design work, for ordinary 
      - A bc0 one crossing off (a glitch, or a relock sampling bc0 near its edge) re-set the crossing counter and moved every read by one crossing without any late entry.
      - serious
      - bc0 sets the counter only when armed (power-up, resync, recovery). In running it is compared, a mismatch is counted and raises busy, and the counter stays. Each link's write-to-read slack is recorded at alignment and checked in a two-sided window.
-     - ``bx_counter`` benches in ``tests/link/run.py``: bc0 one crossing early or late in running is counted and flagged with the counter unchanged, and two consecutive mismatches raise the recovery request. ``top.main`` shifts bc0 one crossing late and then early in running: the frames and the latency stay those of the model, and busy rises and falls as the specification gives.
+     - ``bx_counter`` benches in ``tests/link/run.py``: bc0 one crossing early or late in running is counted and flagged with the counter unchanged, and two consecutive mismatches raise the recovery request. ``top.main`` shifts bc0 one crossing late and then early in running: the frames and the latency stay those of the model, and busy rises and falls as the specification gives. A bc0 that sets the counter one crossing behind keeps every gap window over the training frames wherever it falls: ``top.bc0_behind_gap``, ``top.bc0_behind_gap_end``, ``top.bc0_behind_after_gap`` and ``top.bc0_behind_before_gap`` set it inside the gap, in its last crossing, in the second crossing after it and 13 crossings before it, with no window error and every frame equal to the model one crossing later, and the gap window check of every top-level scenario refuses a window that opens twice in one gap. ``bx_counter.move_sweep`` sets it one crossing behind and one ahead at every orbit position with the offsets moved as the top level moves them, and every window keeps its place in time.
    * - R3
      - Buffer slots indexed by a 4-bit crossing number replayed a frame 16 crossings old after a CRC drop, and the 120-crossing gap either replayed stale frames or sent every link back to training.
      - serious

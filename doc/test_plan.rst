@@ -478,8 +478,7 @@ each unit instance                     about 12,000 crossings and the six cases 
 
 ``main`` runs the same events at both lengths, and so does every scenario with ``short`` in its runs line, with ``up`` and its length at the release values. ``clock_loss`` does not fit in CI, because every one of its recoveries ends with the link training after the armed bc0, so its CI part is the one missing edge and the recovery from two missing edges in ``recovery``. A simulation is stopped as failed after its length in crossings divided by 50 seconds, and never before 2,400 s, which ends a hung run while a loaded machine (140 to 270 crossings per second in the runs below, 158 for ``clock_loss``) still finishes.
 
-The top-level part of CI is sized for four jobs, with the build ahead of it. In the run of Top-level results at CI length it took 922 s: 468 s for the build (266 s of Verilator, 202 s of compilation with four compile jobs) and about 450 s for the six scenarios, the 19 protocol cases and the checks. The scenarios take 177 to 270 s each and start longest first, and the protocol cases (3 to 55 s) fill the jobs behind them. About 32,000 crossings of every scenario are the bring-up up to ``up``, so every further scenario costs at least that much. ``tx_buffer`` adds one scenario of 57,424 crossings, which took 154 s alone and 201 s in a run of two jobs.
-The top-level part of CI is sized for four jobs, with the build ahead of it. In the run of Top-level results at CI length it took 922 s: 468 s for the build (266 s of Verilator, 202 s of compilation with four compile jobs) and about 450 s for the six scenarios, the 19 protocol cases and the checks. The scenarios take 177 to 270 s each and start longest first, and the protocol cases (3 to 55 s) fill the jobs behind them. About 32,000 crossings of every scenario with traffic are the bring-up up to ``up``. The power-up scenarios end 70 µs after ready rises at CI length, and with the links silent each of their runs takes about 5 s.
+The top-level part of CI is sized for four jobs, with the build ahead of it. In the run of Top-level results at CI length it took 922 s: 468 s for the build (266 s of Verilator, 202 s of compilation with four compile jobs) and about 450 s for the six scenarios, the 19 protocol cases and the checks. The scenarios take 177 to 270 s each and start longest first, and the protocol cases (3 to 55 s) fill the jobs behind them. About 32,000 crossings of every scenario with traffic are the bring-up up to ``up``, so every further scenario costs at least that much. ``tx_buffer`` adds one scenario of 57,424 crossings, which took 154 s alone and 201 s in a run of two jobs. The power-up scenarios end 70 µs after ready rises at CI length, and with the links silent each of their runs takes about 5 s.
 
 ``bc0_behind`` and ``core_hold`` took 171 s and 169 s, run one after the other on one job, and the whole run with its build took 540 s. About eight orbits of the 72,380 crossings of ``bc0_behind`` are its full recovery and the training of the links after it.
 
@@ -571,34 +570,19 @@ Test                                Result  Time    Figures on commit d9c1b75
                                                     ``bc0_behind`` reported
 ==================================  ======  ======  ====================================================================
 
-The four scenarios of a counter setting at the orbit gap were written against the loss of the first data frame after the gap when bc0 sets the counter one crossing behind inside the gap or in its last crossing, and three of them fail on the RTL of 0fc32f5, which commit 5ff628b still has. They were run on that RTL with the bench as it is now, with ``python3 tests/run_tests.py --only '^top\.(bc0_behind_gap|bc0_behind_gap_end|bc0_behind_after_gap|bc0_behind_before_gap|bc0_behind|window)$|^selfcheck\.top\.' --jobs 6 --compile-jobs 6``, and with every top-level test (``--only '^top\.|^selfcheck\.top\.'``), which gave ``49 passed, 3 failed, 3 skipped`` in 758 s, the three failures being these scenarios. Every link recorded slacks of 10, 10, 8, 7 and 7 cycles (links 0 to 4) at the bring-up and 13, 13, 11, 10 and 10 after the setting in all four, and ``late_count`` and ``output_status`` held in all four. The gap window check passed on every other scenario and seed.
+The four scenarios of a counter setting at the orbit gap and the gap window check were run with every top-level test on commit fae3f63 (``python3 tests/run_tests.py --only '^top\.|^selfcheck\.top\.' --jobs 6 --compile-jobs 6``), which gave ``52 passed, 0 failed, 3 skipped`` in 754 s beside four full-image place-and-route runs. Every link recorded slacks of 10, 10, 8, 7 and 7 cycles (links 0 to 4) at the bring-up and 13, 13, 11, 10 and 10 after the setting in all four, ``window_error_count`` and ``late_count`` did not count on any link, and the gap window check passed on every scenario and seed.
 
 ==================================  ======  ======  ====================================================================
-Test                                Result  Time    Figures on the RTL of 0fc32f5
+Test                                Result  Time    Figures on the RTL of fae3f63
 ==================================  ======  ======  ====================================================================
-``top.bc0_behind_gap``              fail    164 s   11,719 compared, 1 differs: input crossing 39,204, the first after
-                                                    the gap of the setting, leaves with no track (track 0 00000000
-                                                    against f04eee73). ``window_error_count`` of every link rises by 1
-                                                    and ``error_cause`` reads 0x7000. Every window closes in the
-                                                    crossing of orbit position 2 after that gap, and in that of
-                                                    position 1 after the other gaps
-``top.bc0_behind_gap_end``          fail    169 s   11,719 compared, 1 differs: input crossing 39,204, the crossing of
-                                                    the load, leaves with no track (00000000 against b02f9751).
-                                                    ``window_error_count`` of every link rises by 1 and ``error_cause``
-                                                    reads 0x7000. The windows of links 0 and 1 close at orbit position
-                                                    0 and open again for one to two core cycles at position 1, which
-                                                    the gap window check refuses
-``top.bc0_behind_after_gap``        fail    160 s   8,155 compared, 1 differs: input crossing 35,640, the first after
-                                                    the gap, leaves with no track (00000000 against f02ef99e).
-                                                    ``window_error_count`` of links 2 to 4 rises by 1 and
-                                                    ``error_cause`` reads 0x7000. Their windows close at orbit position
-                                                    1 and open again for one to two core cycles at position 2, which
-                                                    the gap window check refuses
-``top.bc0_behind_before_gap``       pass    167 s   11,719 compared with no difference
+``top.bc0_behind_gap``              pass    156 s   11,719 compared with no difference
+``top.bc0_behind_gap_end``          pass    172 s   11,719 compared with no difference
+``top.bc0_behind_after_gap``        pass    153 s   8,155 compared with no difference
+``top.bc0_behind_before_gap``       pass    162 s   11,719 compared with no difference
 ``selfcheck.top.gap_window``        pass            both planted windows of link 0 in ``bc0_behind`` refused
 ==================================  ======  ======  ====================================================================
 
-Links 0 and 1 are not named in ``error_cause``, because their slack of 13 lies above ``slack_high`` and an error entry raises error only on a link that reads inside its slack window. The first version of the gap window check also found no window of any link in the first 5,704 crossings of ``power_up`` and ``rx_power_up`` with seed 4, where the core reset and ``bx_valid`` start released and set from their random values while the core clock does not yet run, so the check now starts at the first core reset.
+The first version of the gap window check found no window of any link in the first 5,704 crossings of ``power_up`` and ``rx_power_up`` with seed 4, where the core reset and ``bx_valid`` start released and set from their random values while the core clock does not yet run, so the check starts at the first core reset.
 
 Release-length results
 ~~~~~~~~~~~~~~~~~~~~~~
