@@ -35,12 +35,20 @@ The image is placed with regions for its large units, so that each zone matcher 
      - 2 to 20
      - 2 to 93
      - the SRAM B port of the Pt lookup, beside banks 6 and 7
+   * - ``tx_launch``
+     - 2 to 12
+     - 17 to 21
+     - the launch decode's marker toggle, its word and sample clock samplers, the sample history and its pattern with the first control synchronizer, around the copy and sampler placed by site in X6 and X7 of row 20
+   * - ``sram_control``
+     - 2 to 40
+     - 2 to 21
+     - the target side of the sram domain's register bridge and the SRAM registers and maintenance, in the corner of the two SRAM ports
    * - ``tx_transfer``
      - 64 to 71
      - 23 to 29
      - the crossing number of the output link, its valid bit and their word clock samples, which the marker to word bound of 1.49 ns keeps within a few tiles of each other
 
-nextpnr does not time a path between two clocks, so a short crossing bound binds the placer only through a region or a site. The ``tx_transfer`` box lies where the placer put the transmitter on every seed of the bring-up image. Every other cell is free. The SRAM read registers and the launch decode of the output link are placed by site name (Clock and reset plan), and the I/O cells by the pin plan. The zone regions overlap by about ten columns and rows, because a table with disjoint quadrants did not converge in the static placer at the image's fill (``runs/floorplan_6a0b9ec/README.md``).
+nextpnr does not time a path between two clocks, so a short crossing bound binds the placer only through a region or a site. The ``tx_transfer`` box lies where the placer put the transmitter on every seed of the bring-up image. ``tx_launch`` keeps the 280 MHz sample domain beside its sampler, which the full image of fae3f63 spread over 75 to 81 columns, and ``sram_control`` keeps the register decode of the sram domain beside the bridge that feeds it, which the same image placed 60 columns apart (``runs/full_fae3f63/README.md``). Every other cell is free. The SRAM read registers and the launch decode of the output link are placed by site name (Clock and reset plan), and the I/O cells by the pin plan. The zone regions overlap by about ten columns and rows, because a table with disjoint quadrants did not converge in the static placer at the image's fill (``runs/floorplan_6a0b9ec/README.md``).
 
 Cell assignment
 ---------------
