@@ -91,7 +91,7 @@ Apart from the register host, which checks every reply as it comes, the testbenc
 * In a ``resume`` window the output must first carry no data frame in some crossing (training, nothing or a bad CRC), which is the restart of the output, and then a data frame with a good CRC by the stated crossing. From that frame on, every input crossing of the window must equal the model at the latency of the line, one record with a good CRC in its output crossing.
 * ``pairs_low`` samples the eight output pairs twice per bit period while the tx word or marker domain is in reset or ``launch_ok`` is clear, which is while a launch attempt runs (Interface, Link behaviour at the pins). A sample in the first crossing of such a window is not judged, because the serializer reset follows the fall of ``launch_ok`` by one control cycle. Any high sample fails, and so do a first window that does not start at power-up and fewer sampled windows than the line names.
 * Status expectations name a signal (busy, ready, error, link_ok), a window and a level or an edge. An unknown status value fails.
-* In every scenario the gap window of each link must open once per orbit gap while the counter stays set. The windows are taken from ``gap_window`` of ``bx_counter`` on every falling core clock edge, and only while ``bx_valid`` is set and the core is out of reset, from the first core reset on, because the counter starts from random values before its clock runs. A window that opens again within 3,000 crossings of its close fails, and so does one that closes within 100 crossings of its opening, except a window that is open from the setting of the counter. A link whose window does not open for 3,694 crossings (an orbit and 130 crossings) while the counter stays set also fails, and so does a missing or unreadable record.
+* In every scenario the gap window of each link must open once per orbit gap while the counter stays set. The windows are taken from ``gap_window`` of ``bx_counter`` on every falling core clock edge, and only while ``bx_valid`` is set and the core is out of reset, from the first core reset on, because the counter starts from random values before its clock runs. A window that opens again within 3,000 crossings of its close fails, and so does one that closes within 100 crossings of its opening, except a window that is open from the setting of the counter. A link whose window does not open for 3,694 crossings (an orbit and 130 crossings) while the counter stays set also fails, and so does a missing or unreadable record. A stop of the core clock longer than 100 ns ends the judged stretch at the last edge before it, because the counter cannot move without its clock and a reset asserted in the stop shows only when the clock returns.
 
 * The host's verdict (below) must be a pass, and the PHY model must have seen no RGMII setup or hold violation and no frame with a bad FCS, preamble or error.
 

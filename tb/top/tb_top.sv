@@ -270,18 +270,28 @@ module tb_top;
   // The windows are taken on the falling core clock edge, half a cycle after the counter registers them, and
   // a line is written at every change. The checker judges how often and how long each window opens. Nothing
   // counts before the first core reset, because the counter starts from random values with its clock stopped.
+  // A stop of the core clock ends the judged stretch at its last edge, because the counter cannot move
+  // without it and a reset asserted in the stop is seen only when the clock returns.
   logic                 window_counter_set;
   logic [NUM_LINKS-1:0] window_last;
   bit                   window_reset_seen;
+  time                  window_last_edge;
+  longint               window_last_crossing;
 
   initial begin
     window_counter_set = 1'b0;
     window_last = '0;
     window_reset_seen = 1'b0;
+    window_last_edge = 0;
+    window_last_crossing = 0;
   end
 
   always @(negedge dut.core_clk) begin : gap_windows
     logic set;
+    if (window_file != 0 && window_counter_set && window_last_edge != 0 && $time - window_last_edge > 100000) begin
+      $fdisplay(window_file, "%0d %0d %0d %b", window_last_edge, window_last_crossing, 0, window_last);
+      window_counter_set = 1'b0;
+    end
     if ($time > 0 && dut.core_rst === 1'b1)
       window_reset_seen = 1'b1;
     set = window_reset_seen && dut.core_rst === 1'b0 && dut.bx_valid === 1'b1;
@@ -289,6 +299,8 @@ module tb_top;
       $fdisplay(window_file, "%0d %0d %0d %b", $time, crossing, set, dut.gap_window);
     window_counter_set = set;
     window_last = dut.gap_window;
+    window_last_edge = $time;
+    window_last_crossing = crossing;
   end
 
   for (genvar l = 0; l < NUM_LINKS; l++) begin : record
