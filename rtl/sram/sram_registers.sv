@@ -99,6 +99,9 @@ module sram_registers #(
   logic read_test;
   logic request_q;
 
+  // taken from the registered flags, so that no decode feeds another
+  assign is_known = is_word || is_trim_load || is_mode || is_table_valid || is_check_errors || is_test;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       request_q         <= 1'b0;
@@ -109,7 +112,6 @@ module sram_registers #(
       is_table_valid    <= 1'b0;
       is_check_errors   <= 1'b0;
       is_test           <= 1'b0;
-      is_known          <= 1'b0;
       read_mode         <= 1'b0;
       read_check_errors <= 1'b0;
       read_test         <= 1'b0;
@@ -122,8 +124,6 @@ module sram_registers #(
       is_table_valid    <= address_table_valid;
       is_check_errors   <= address_check_errors;
       is_test           <= address_test;
-      is_known          <= address_word || address_trim_load || address_mode || address_table_valid
-                           || address_check_errors || address_test;
       read_mode         <= address_mode && !target_write;
       read_check_errors <= address_check_errors && !target_write;
       read_test         <= address_test && !target_write;
