@@ -18,9 +18,10 @@ if flow/stamp.py check "$out/stamp" -- "$json" "$lpf" flow/settings.mk flow/pnr.
 fi
 rm -f "$out/stamp"
 
+# the static placer's strict legalisation can fail to end, so a run that outlasts four hours fails
 start=$(date +%s)
 status=0
-nextpnr-ecp5 $device $options $timing --seed "$seed" --json "$json" --lpf "$lpf" --pre-place flow/floorplan.py \
+timeout 14400 nextpnr-ecp5 $device $options $timing --seed "$seed" --json "$json" --lpf "$lpf" --pre-place flow/floorplan.py \
   --report "$out/report.json" --textcfg "$out/$top.config" --write "$out/routed.json" \
   -l "$out/pnr.log" > "$out/stdout.txt" 2>&1 || status=$?
 echo "$(( $(date +%s) - start ))" > "$out/seconds"
