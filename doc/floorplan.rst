@@ -38,7 +38,7 @@ The image is placed with regions for its large units, so that each zone matcher 
    * - ``tx_launch``
      - 2 to 12
      - 17 to 21
-     - the launch decode's word and sample clock samplers of the marker toggle, the sample history and its pattern with the first control synchronizer, around the copy and sampler placed by site in X6 and X7 of row 20. The marker toggle itself is left out, because the strict legalisation of nextpnr 0.11.1 did not end on seed 7 with that flip-flop, fed by its own LUT, held in the region
+     - the launch decode's word and sample clock samplers of the marker toggle, the sample history and its pattern with the first control synchronizer, around the copy and sampler placed by site in X6 and X7 of row 20. The marker toggle itself is left out, because the strict legalisation of nextpnr 0.11.1 did not end on seed 7 with that flip-flop, fed by its own LUT, held in the region. Without it the legalisation still did not end on seed 19 of the bring-up image
    * - ``sram_control``
      - 2 to 40
      - 2 to 21
