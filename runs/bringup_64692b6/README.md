@@ -26,7 +26,7 @@ Synthesis gave 26,391 LUT4 counting a CCU2C as two, and `trim_carry.py` disconne
 | crossing check | | pass | pass | | pass |
 | edge clock bridge, banks 2 and 3 | | selected | selected | | selected |
 
-Seeds 1, 7 and 42 meet every clock with hold and pass the crossing and bridge checks, and ecppack packed the bitstream of seed 1 (874,015 bytes, not committed). On seed 19 the static placer's strict legalisation did not end: the run stood in it for 7 minutes, where the other seeds pass it in seconds, and was stopped, so the release script counts one failure.
+Seeds 1, 7 and 42 meet every clock with hold and pass the crossing and bridge checks, and ecppack packed the bitstream of seed 1 (874,015 bytes, not committed). On seed 19 the static placer's strict legalisation did not end: the run stood in it for 7 minutes, where the other seeds pass it in seconds, and was stopped, and a second run of the same seed ended at a limit of 2,400 s still in it, so the release script counts one failure.
 
 ```
 seed 1: timing met, bridge selected, nextpnr exit 0, 349 s
