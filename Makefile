@@ -63,7 +63,10 @@ else
 SYNTH_PARAMS :=
 endif
 
-# synthesis is redone when the content of its inputs changes, not their dates
+# synthesis is redone when the content of its inputs changes, not their dates;
+# abc hangs with a long TMPDIR and no terminal
+synth: export TMPDIR := /tmp
+synth: export TERM ?= xterm
 synth:
 	mkdir -p $(BUILD)/synth
 	if flow/stamp.py check $(BUILD)/synth/stamp -- $(RTL_FILES) rtl/files.f flow/settings.mk scripts/trim_carry.py $(wildcard rtl/tables/*.hex) -- $(SYNTH_PARAMS) && test -e $(BUILD)/synth/$(TOP).json; then \
@@ -91,10 +94,11 @@ protocol-cases:
 model:
 	$(MAKE) -C murphi model
 
-pnr:
+# place and route read the netlist of synth, so a clean checkout builds it first
+pnr: synth
 	flow/pnr.sh $(SEED)
 
-seeds:
+seeds: synth
 	printf '%s\n' $(SEED) $(SEEDS_EXTRA) | xargs -P 4 -I{} flow/pnr.sh {}
 
 release: seeds

@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: flow/pnr.sh SEED   (run from the repository root after make synth)
+# usage: flow/pnr.sh SEED   (run from the repository root after make synth; make pnr and make seeds run both)
 set -eu
 seed=$1
 build=${BUILD:-build}
@@ -10,6 +10,10 @@ out=$build/pnr/seed$seed
 device=$(make -s --no-print-directory -f flow/settings.mk -f flow/print.mk print-PNR_DEVICE)
 options=$(make -s --no-print-directory -f flow/settings.mk -f flow/print.mk print-PNR_OPTS)
 timing=$(make -s --no-print-directory -f flow/settings.mk -f flow/print.mk print-TIMING_OPTS)
+if [ ! -f "$json" ]; then
+  echo "seed $seed: no netlist $json, run make synth first" >&2
+  exit 1
+fi
 mkdir -p "$out"
 
 if flow/stamp.py check "$out/stamp" -- "$json" "$lpf" flow/settings.mk flow/pnr.sh flow/floorplan.py constraints/floorplan.csv -- "$seed"; then

@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: flow/release.sh   (after make seeds; run from the repository root)
+# usage: flow/release.sh   (after make seeds; run from the repository root; make release runs both)
 set -u
 build=${BUILD:-build}
 top=sector_processor
@@ -26,6 +26,17 @@ for seed in $committed $extra; do
   bridge=$?
   python3 scripts/placement_png.py "$out/routed.json" "$out/placement.png" > "$out/placement.txt" 2>&1
   echo "seed $seed: timing $( [ $timing -eq 0 ] && echo met || echo FAILED ), bridge $( [ $bridge -eq 0 ] && echo selected || echo FAILED ), nextpnr exit $(cat "$out/nextpnr_status"), $(cat "$out/seconds") s" | tee -a "$summary"
+  # every miss with its figure; a failed check that names none is shown by its last lines
+  if [ $timing -ne 0 ]; then
+    if grep -q '^FAIL ' "$out/timing.txt"; then
+      sed -n 's/^FAIL /  seed '"$seed"' miss: /p' "$out/timing.txt" | tee -a "$summary"
+    else
+      tail -n 3 "$out/timing.txt" | sed 's/^/  seed '"$seed"' timing check: /' | tee -a "$summary"
+    fi
+  fi
+  if [ $bridge -ne 0 ]; then
+    tail -n 3 "$out/bridge.txt" | sed 's/^/  seed '"$seed"' bridge check: /' | tee -a "$summary"
+  fi
   if [ "$seed" = "$committed" ]; then
     [ $timing -eq 0 ] || failures=$((failures + 1))
   elif [ $timing -eq 0 ]; then

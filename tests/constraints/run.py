@@ -19,6 +19,7 @@ CHECKS = {
     'bridge': 'check_bridge.py',
     'pnr_log': 'check_constraints.py',
     'timing': 'timing_check.py',
+    'flow': 'check_flow.py',
 }
 
 
@@ -167,7 +168,7 @@ def main():
     args = parser.parse_args()
 
     results = []
-    for check in ('pins', 'constraints'):
+    for check in ('pins', 'constraints', 'flow'):
         code, output = run_check(check, ROOT)
         results.append((f'tree {check}', code == 0, output))
 

@@ -27,8 +27,8 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 | `make fourstate` | four-state Icarus run of the bring-up image, outside CI |
 | `make model` | Murphi models of the register protocol (needs the Debian package rumur), outside CI |
 | `make synth pack` | synthesis and packing only, synthesis redone when its inputs change in content |
-| `make pnr` | place and route on the committed seed, skipped when its inputs are unchanged in content |
-| `make release` | all four seeds, timing, crossing and bridge checks, placement pictures, ecppack, the full-length tests and link benches, and the four-state run |
+| `make pnr` | synthesis, then place and route on the committed seed, each skipped when its inputs are unchanged in content |
+| `make release` | from a clean checkout: synthesis, all four seeds, timing, crossing and bridge checks with every miss and its figure in `build/release/summary.txt`, placement pictures, ecppack, the full-length tests and link benches, and the four-state run; it exits with an error while any of them fails |
 | `make bringup` | the bring-up image (`TRACK_FINDER=0`) on all four seeds with the same checks and ecppack, in `build/bringup` |
 | `make roads11` | the full image with 11 patterns on all four seeds, in `build/roads11` |
 | `flow/ooc.sh TOP MHZ OUT FILES` | one unit alone, out of context |
