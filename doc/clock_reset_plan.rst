@@ -580,8 +580,10 @@ Constraints and checks
      - every clock, same-clock hold and crossing of a routed report against ``clocks.csv`` and ``crossings.csv`` (Crossing check)
    * - ``python3 scripts/check_rgmii_capture.py NETLIST [--top MODULE]``
      - that each of the five RGMII receive pins (``rgmii_rxd[3:0]``, ``rgmii_rx_ctl``) reaches its IDDRX1F only through a DELAYG or DELAYF in a Yosys netlist, and that the RGMII receive budget of Interface timing budgets has a row for that delay cell with a figure marked assumed, a positive margin on each side equal to the data valid time less the larger of the assumed setup and hold, and the same margin in its Margins table, and that the Ethernet unit document names the cell. ``--netlist-only`` leaves the documents out
+   * - ``python3 scripts/check_flow.py ROOT``
+     - that ``make -n`` of ``release``, ``seeds``, ``pnr``, ``bringup`` and ``roads11`` in an empty build folder synthesizes before its first place and route, and that ``flow/pnr.sh`` without a netlist stops with its own message, runs no nextpnr and exits with an error
    * - ``python3 tests/constraints/run.py``
-     - all of the above on the tree, a routed build of ``tests/constraints/clock_top.sv`` on the planned pins, the RGMII capture check on a synthesis of the ``ethernet`` unit, which holds the receive I/O cells (about 5 s), and every must-fail case in ``tests/cases/constraints/`` and ``tests/cases/timing/``, ``rgmii_capture_direct.sv`` among them, whose pins reach their IDDRX1F cells without a delay cell. Its twin ``rgmii_capture_delayed.sv``, with a DELAYG on every pin, must pass, and must fail against the documents of ``rgmii_budget_wrong``, whose margin is not the one its figures give
+     - all of the above on the tree, a routed build of ``tests/constraints/clock_top.sv`` on the planned pins, the RGMII capture check on a synthesis of the ``ethernet`` unit, which holds the receive I/O cells (about 5 s), and every must-fail case in ``tests/cases/constraints/`` and ``tests/cases/timing/``, among them ``flow_seeds_without_synth`` (``seeds`` without its dependency on ``synth``) and ``flow_pnr_without_netlist_guard`` (``flow/pnr.sh`` without its netlist test), and ``rgmii_capture_direct.sv``, whose pins reach their IDDRX1F cells without a delay cell. Its twin ``rgmii_capture_delayed.sv``, with a DELAYG on every pin, must pass, and must fail against the documents of ``rgmii_budget_wrong``, whose margin is not the one its figures give
 
 Assumed figures and open points
 -------------------------------

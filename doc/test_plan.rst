@@ -647,7 +647,9 @@ every other group       pass     no X or Z after the release
 
 On the device every flip-flop starts from its initial value, so these X are 0 there. For CE# and WE# that is low, which selects the SRAM for a write until the first falling sram clock edge, so the first rising edge of the forwarded clock may take a write to address 0 at power-up, before any table is loaded. A reset or a start value of 1 on these registers would remove it. The full image was not run in Icarus, so its outputs are not checked here. The run is not part of CI, because the whole runner took more than two minutes of three processes and CI already takes longer than its 20-minute aim.
 
-To be read by Icarus at all, ``patterns_pkg`` gives the pattern windows and priorities as functions (``pat_lo``, ``pat_hi``, ``pat_priority``), since Icarus 13 accepts neither unpacked nor packed array parameters and gave zeros for a packed one without an error. ``TABLE_DIR`` is an untyped parameter, since Icarus does not pass a ``string`` parameter on to another one. Structure assignment patterns became member assignments or a concatenation in field order, and the variable indices followed by a member or part select in ``sector_processor`` and ``link_tx`` became generate indices or an intermediate signal. Icarus prints a warning for every constant select in an ``always_*`` process and makes the process sensitive to the whole vector, which changes no result.
+For the run of 6a1b2cd, ``patterns_pkg`` gave the pattern windows and priorities as functions (``pat_lo``, ``pat_hi``, ``pat_priority``), since Icarus 13 accepts neither unpacked nor packed array parameters and gave zeros for a packed one without an error. ``TABLE_DIR`` became an untyped parameter, since Icarus does not pass a ``string`` parameter on to another one, structure assignment patterns became member assignments or a concatenation in field order, and the variable indices followed by a member or part select in ``sector_processor`` and ``link_tx`` became generate indices or an intermediate signal. Icarus prints a warning for every constant select in an ``always_*`` process and makes the process sensitive to the whole vector, which changes no result.
+
+On the present RTL neither image builds in Icarus 13, so the run checks nothing. ``patterns_pkg`` gives the pattern tables as array parameters again, because their function form took Verilator to 15 GB per build, and ``match_stubs`` (``cand``) and ``zone_matcher`` (``zone_stubs``) assign structures with named assignment patterns in continuous assignments. Icarus 13 stops with a syntax error on those two assignments, and with them written member by member, tried on a scratch copy and not committed, on the three unpacked array parameters of ``patterns_pkg`` (``sorry: unpacked array parameters are not supported yet``). Every image reads both files. The run of f89e342 in ``make release`` (``runs/release_f89e342/README.md``) gave ``fourstate.bringup.build`` failed with 4 error lines, the first ``rtl/core/match_stubs.sv:186: syntax error``, the listed miss ``fourstate.full.build`` on the same lines and the four SRAM misses listed but not run (``0 passed, 6 failed``), so the run fails (README, Known issues, Release checks). The runner now also reports both planted self-checks as failed when the bring-up image does not build, which gives ``0 passed, 8 failed`` on the same RTL.
 
 Planned tests
 -------------

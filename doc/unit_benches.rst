@@ -291,7 +291,7 @@ release ``stuck_data``    ``sram``          as ``stuck_data`` over all words
 release ``stuck_a20``     ``sram``          as ``clean``, with A20 of SRAM A stuck at 0
 ========================  ================  ============================================================================
 
-The full test takes about an hour of Verilator time per run (209.7 ms of simulated time at about 60 µs a second), so CI runs it over the low 12 address bits. A stuck address bit above the tested range is invisible there, which is why CI plants A10 and the release run plants A20.
+The full test takes 26 to 48 minutes of Verilator time per run (209.7 ms of simulated time at 75 to 134 µs a second in the release runs below), so CI runs it over the low 12 address bits. A stuck address bit above the tested range is invisible there, which is why CI plants A10 and the release run plants A20.
 
 ======================  ==========================================================================================
 Group                   Checks
@@ -483,7 +483,7 @@ Listed miss                                 Cause
                                             the case as a limitation
 ==========================================  ==================================================================
 
-The release runs of the memory test over all 4,194,304 words of both SRAMs (``python3 tests/blocks/run.py --full --only '^sram\.(clean|stuck)'``) took 2,826 to 2,888 s each in Verilator, at about 75 µs of simulated time a second, and all 13 tests passed. A later run of ``clean`` and ``stuck_a20`` on changed maintenance logic passed again (2,705 and 2,674 s, 9 tests). Both runs preceded the last changes to ``pt_lookup`` and ``sram_maintenance``, which only the CI-length runs have seen.
+The release runs of the memory test over all 4,194,304 words of both SRAMs (``python3 tests/blocks/run.py --full --only '^sram\.(clean|stuck)'``) took 2,826 to 2,888 s each in Verilator, at about 75 µs of simulated time a second, and all 13 tests passed. A later run of ``clean`` and ``stuck_a20`` on changed maintenance logic passed again (2,705 and 2,674 s, 9 tests). ``make release`` of f89e342 ran ``clean``, ``stuck_data`` and ``stuck_a20`` again on the present maintenance logic, in 1,562 to 1,623 s each at about 130 µs of simulated time a second, and all 13 tests passed, 209.741 ms for the test of each run (``runs/release_f89e342/README.md``).
 
 ====================  =============================================================================================
 Run                   Result

@@ -11,6 +11,11 @@ mkdir -p "$build/release"
 : > "$summary"
 failures=0
 
+# the failed tests of a test log, each with its detail
+failed_tests() {
+  grep -E '^FAIL ' "$1" | cut -c1-300 | sed 's/^/  /' | tee -a "$summary"
+}
+
 # routed seeds
 met_extra=0
 for seed in $committed $extra; do
@@ -64,6 +69,7 @@ elif python3 tests/run_tests.py --full > "$build/release/tests.txt" 2>&1; then
   echo "full-length tests: $(tail -n 1 "$build/release/tests.txt")" | tee -a "$summary"
 else
   echo "full-length tests: FAILED ($(tail -n 1 "$build/release/tests.txt"))" | tee -a "$summary"
+  failed_tests "$build/release/tests.txt"
   failures=$((failures + 1))
 fi
 
@@ -72,6 +78,7 @@ if [ "${RELEASE_TESTS:-1}" != 0 ]; then
     echo "full-length link benches: $(tail -n 1 "$build/release/link_tests.txt")" | tee -a "$summary"
   else
     echo "full-length link benches: FAILED ($(tail -n 1 "$build/release/link_tests.txt"))" | tee -a "$summary"
+    failed_tests "$build/release/link_tests.txt"
     failures=$((failures + 1))
   fi
 fi
@@ -81,6 +88,7 @@ if [ "${RELEASE_TESTS:-1}" != 0 ]; then
     echo "four-state run: $(tail -n 1 "$build/release/fourstate.txt")" | tee -a "$summary"
   else
     echo "four-state run: FAILED ($(tail -n 1 "$build/release/fourstate.txt"))" | tee -a "$summary"
+    failed_tests "$build/release/fourstate.txt"
     failures=$((failures + 1))
   fi
 fi

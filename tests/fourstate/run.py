@@ -189,6 +189,9 @@ def main():
             code, seconds = future.result()
             judge(results, image, out / f"{image}.log", code, seconds)
 
+        if "bringup" in images and "bringup" not in binaries:
+            for name in ("selfcheck.fourstate.x_after_release", "selfcheck.fourstate.no_release"):
+                results.report(name, False, "cannot run, the bring-up image did not build")
         if "bringup" in binaries:
             code, _ = planted[1].result()
             run = parse(out / "bringup.bad1.log")

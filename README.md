@@ -37,20 +37,21 @@ Synthesis is followed by `scripts/trim_carry.py`, which disconnects the carry ou
 
 ## Status
 
-The figures below name their commit and run. The test figures come from `make ci` of commit 33b6ffb from a fresh clone with an empty HOME (CI8, 1,164 s, passed, with four place-and-route runs beside it), and from the runs named with each item. The RTL is that of 33b6ffb. The later commits change the floorplan and the time limit of `flow/pnr.sh` (64692b6), documents, run records and this file. The place-and-route figures come from `runs/bringup_64692b6/README.md` (bring-up image), `runs/full_64692b6/README.md` (full image with every unit) and `runs/floorplan_6a0b9ec/README.md` (floorplan on the RTL of a88f037). The runs before them are kept with their causes: `runs/bringup_fae3f63/README.md` and `runs/full_fae3f63/README.md` (window offsets moved with the counter), `runs/bringup_c791227/README.md` and `runs/full_c791227/README.md` (regions for the launch decode and the sram register decode), and those of 0fc32f5 in `runs/bringup_0fc32f5/README.md` and `runs/full_0fc32f5/README.md`.
+The figures below name their commit and run. The test figures come from `make ci` of commit 33b6ffb from a fresh clone with an empty HOME (CI8, 1,164 s, passed, with four place-and-route runs beside it), from `make release` of commit f89e342 from a fresh clone with an empty HOME (`runs/release_f89e342/README.md`, with CI9 of the same commit beside it), and from the runs named with each item. The RTL is that of 33b6ffb. The later commits change the floorplan and the time limit of `flow/pnr.sh` (64692b6), the order of the layout targets and the release summary (f89e342), the four-state runner's report when an image does not build, documents, run records and this file. The place-and-route figures come from `runs/bringup_64692b6/README.md` (bring-up image), `runs/full_64692b6/README.md` (full image with every unit) and `runs/floorplan_6a0b9ec/README.md` (floorplan on the RTL of a88f037). The runs before them are kept with their causes: `runs/bringup_fae3f63/README.md` and `runs/full_fae3f63/README.md` (window offsets moved with the counter), `runs/bringup_c791227/README.md` and `runs/full_c791227/README.md` (regions for the launch decode and the sram register decode), and those of 0fc32f5 in `runs/bringup_0fc32f5/README.md` and `runs/full_0fc32f5/README.md`.
 
 Met:
 
-* Pin and bank plan of 199 pins, checked against the package data, with the LPF generated from it. The constraint and crossing checks pass their cases, 33 of 33 as expected, the must-fail ones included (`tests/constraints/run.py`, CI8). The check of the RGMII receive capture finds a DELAYG on each of the five receive pins and a receive budget that derives its margin from figures marked assumed.
+* Pin and bank plan of 199 pins, checked against the package data, with the LPF generated from it. The constraint and crossing checks pass their cases, 33 of 33 as expected, the must-fail ones included (`tests/constraints/run.py`, CI8; 36 of 36 in CI9 with the check that every layout target synthesizes first, `scripts/check_flow.py`). The check of the RGMII receive capture finds a DELAYG on each of the five receive pins and a receive budget that derives its margin from figures marked assumed.
 * Model: efficiency 0.9584 and ghosts 0.00001 per muon at 7.03 stubs per crossing over 100,000 crossings (`doc/model.rst`). Model tests 200 passed. The Murphi models of the register protocol finish without error and catch their 17 planted rule bugs (`doc/register_protocol.rst`).
 * Every unit of the unit table is built: link receivers with spy and playback, converters, zone matchers, ghost cancellation, track builders, Pt lookup with the SRAM maintenance (word access, broadcast table load, memory test, read calibration, check nibble), output link with its spy, Ethernet MAC with ARP, MDIO and PHY reset, the UDP register protocol engine, the register fabric with a bridge into every domain, monitors, status and reset sequencer. `TRACK_FINDER=0` gives the bring-up image of the same top level and pins (`make bringup`).
 * The top-level bench drives the board through its real pins, register access included, over the RGMII PHY model. CI8: the 20 protocol cases pass through the PHY model, among them addresses above 0xFFFFFF answered with the bus error status, and `top.main` (19,756 crossings), `top.late` (17,673), `top.retrain` (26,449, a link lost and returned), `top.recovery` (2,402 after one and two missing crossing-clock edges, with the memory test, table load and trims), `top.registers` (6,568, stopped domain clocks, domain resets and bc0) and `top.links` (5,193, playback on all five links and both spies) compare every frame with the model with no difference, at latency 20 and first bit 7 at the earliest and latest arrival phase. `top.registers` also samples the output pairs from power-up and through every tx reset and launch attempt, all low. `top.tx_buffer` (23,365) sends every crossing after tx holds of 100 and 132 crossings and at latencies 32 to 34, `top.pt_missing` keeps `error_cause` bit 8 clear while the core is held, `top.power_up` keeps error low and bit 8 clear on eight seeds of random start values, `top.rx_reset` and `top.rx_power_up` read every link counter 0 after an rx reset, `top.window` counts no window error and loses no frame with the counter set again at another position (core hold with `bc0_preset` 3400, arm to 3399 with `slack_margin` 3 and 2), `top.bc0_behind` (11,345) keeps every data frame out of the windows of a link recorded again at 14 cycles after an arm one crossing behind and sends every crossing one crossing later without training, the crossing read twice with its stubs, `top.core_hold` (15,705) sends every crossing read after busy falls, the first two buffer laps included, after five core holds of 40 to 240 crossings, and `top.bc0_behind_gap`, `top.bc0_behind_gap_end`, `top.bc0_behind_after_gap` and `top.bc0_behind_before_gap` (8,155 to 11,719 each) set the counter one crossing behind inside the orbit gap, in its last crossing, in the second crossing after it and 13 crossings before it with no window error, no late entry and every frame equal to the model one crossing later. In every scenario each link's gap window opens once per orbit gap while the counter is set. The test runner gave 80 passed, 0 failed and 7 skipped (release length only, and the self-check of a checker key that no scenario uses) in 835 s.
 * Block benches of the new units (memory test and SRAM words, register bridge, spy and playback, Ethernet MAC): 120 passed and the 4 listed misses of the bridge alone (CI8). Link benches, with the sweep of every arrival phase and both word clock phases that shows each gap window over the training frames and no data frame, the alignment buffer through core holds, a read schedule moved back and stopped links, the output link through moves of the counter, the crossing counter moved one crossing behind and one ahead at every orbit position with every window kept in place (`bx_counter.move_sweep`) and the recorded slack moved with it: 153 passed and the four listed misses `gap_phase.training_time`, `link_tx.publish_missed.slots` and `link_tx.counter_late_change.outcome` and `.slots` (CI8). Pt lookup and table write benches: 144 passed, 0 failed (CI8). Model tests: 200 passed (CI8).
-* Memory test at release length over all 4,194,304 words of both SRAMs: clean in 209.7 ms, a stuck data bit and a stuck A20 each reported with their first address and failing bits (block bench `sram`, on the maintenance RTL before the pipelining of commit 6ff5a93, which ran at CI length only since, `doc/unit_benches.rst`).
+* Memory test at release length over all 4,194,304 words of both SRAMs: clean in 209.741 ms, a stuck data bit and a stuck A20 each found, in the block bench `sram` of `make release` of f89e342 (`runs/release_f89e342/README.md`).
 * The bc0 and resync sampling has 6.0 ns of setup and 11.9 ns of hold margin, sampled on the falling reference edge (`doc/budgets.rst`).
 * Planted faults: 6 of 6 active faults caught in CI8, two of them drawn into the Ethernet receive path and the SRAM maintenance, and one earlier draw shown equivalent stays listed (`tests/faults/faults.csv`).
-* CI time: `make ci` of CI8 took 1,164 s (19.4 min) from a fresh clone with an empty HOME, with four place-and-route runs on the same machine, inside the 20-minute aim with less than a minute to spare. CI6 of bcd72e1 took 1,148 s on the same kind of load, and CI5 of 069d428, before the four top-level scenarios of a counter setting at the gap, 1,043 s.
 * Bring-up image: closed and packed on seeds 1, 7 and 42 of commit 64692b6: every clock met with hold (worst 0.600 ns), the core clock at 128.32 to 135.12 MHz, the control clock at 134.55 to 142.11 MHz and the tx sample clock at 737.46 to 798.72 MHz, the crossing check and the edge clock bridge check pass, and ecppack packed the bitstream of seed 1 (`runs/bringup_64692b6/README.md`). Seed 19 did not finish placement (known issue 30). The runs of fae3f63 and c791227, with the regions of their commits, closed on all four seeds (`runs/bringup_fae3f63/README.md`, `runs/bringup_c791227/README.md`).
+
+* `make release` runs from a clean checkout to its summary: from a fresh clone with an empty HOME, commit f89e342 synthesized, placed and routed four seeds, ran every check, packed the bitstream and ran the full-length tests, link benches and four-state run in 11,464 s, and ended with an error for the misses of known issues 1, 5 and 6 (`runs/release_f89e342/README.md`).
 
 Open: see the known issues below.
 
@@ -58,12 +59,12 @@ Open: see the known issues below.
 
 Each entry gives what is missed or weak and why. Figures name their run.
 
-1. **Clocks of the full image not met.** With every unit in, the full image of 64692b6 reaches 108.15, 102.36, 105.22 and 101.04 MHz on the core on seeds 1, 7, 19 and 42 against 120 MHz, 107.77 to 119.55 MHz on the control clock against 125 MHz and 153.78 to 160.85 MHz on the sram clock against 160 MHz (met on seed 7 only), and meets the tx sample clock on every seed (711.24 MHz or more). Every crossing lies inside its bound, with the edge clock bridge selected on every seed (`runs/full_64692b6/README.md`). The sram clock, met on every seed of 0fc32f5, missed on all four seeds of fae3f63 and c791227 through the bridge's target address and the register decode, which the `sram_control` region and commit 33b6ffb shortened; the worst sram path of seed 1 now ends in the output cell of SRAM B's clock pin. The runs of d0ead4a to 64692b6, on nearly the same netlist, gave 87.83 to 108.92 MHz on the core, so the seeds spread by up to 20 MHz. The worst core and control paths are cross-device routes at 90% of the logic cells: the core reset from its bridge into the converters, the converters' table reads without an output register, the engine's receive buffer and the fabric's decode. Three attempts of different kinds have run on the full image: the zone matcher structure (the earlier out-of-context series and the octet merges of `runs/ooc/zone_matcher.md`, 145.6 MHz mean alone against the 160 MHz aim), the floorplan (119.70 MHz on seed 7 for the RTL of a88f037, from 110.61, `runs/floorplan_6a0b9ec/README.md`), and area (carry outputs trimmed after synthesis, link receivers 2,133 LUT4 sites smaller, octet merges 324 cells smaller per matcher). The best full-image figure is 119.70 MHz, and the cause is routing at the fill the units give (next item). A fourth kind, one more matcher cycle between the merge and the stub selection, needs a change of the latency table, which has no reserve, and was not made.
+1. **Clocks of the full image not met.** With every unit in, the full image of 64692b6 reaches 108.15, 102.36, 105.22 and 101.04 MHz on the core on seeds 1, 7, 19 and 42 against 120 MHz, 107.77 to 119.55 MHz on the control clock against 125 MHz and 153.78 to 160.85 MHz on the sram clock against 160 MHz (met on seed 7 only), and meets the tx sample clock on every seed (711.24 MHz or more). Every crossing lies inside its bound, with the edge clock bridge selected on every seed (`runs/full_64692b6/README.md`). `make release` of f89e342 from a clean checkout gave the same figures on every seed (`runs/release_f89e342/README.md`). The sram clock, met on every seed of 0fc32f5, missed on all four seeds of fae3f63 and c791227 through the bridge's target address and the register decode, which the `sram_control` region and commit 33b6ffb shortened; the worst sram path of seed 1 now ends in the output cell of SRAM B's clock pin. The runs of d0ead4a to 64692b6, on nearly the same netlist, gave 87.83 to 108.92 MHz on the core, so the seeds spread by up to 20 MHz. The worst core and control paths are cross-device routes at 90% of the logic cells: the core reset from its bridge into the converters, the converters' table reads without an output register, the engine's receive buffer and the fabric's decode. Three attempts of different kinds have run on the full image: the zone matcher structure (the earlier out-of-context series and the octet merges of `runs/ooc/zone_matcher.md`, 145.6 MHz mean alone against the 160 MHz aim), the floorplan (119.70 MHz on seed 7 for the RTL of a88f037, from 110.61, `runs/floorplan_6a0b9ec/README.md`), and area (carry outputs trimmed after synthesis, link receivers 2,133 LUT4 sites smaller, octet merges 324 cells smaller per matcher). The best full-image figure is 119.70 MHz, and the cause is routing at the fill the units give (next item). A fourth kind, one more matcher cycle between the merge and the stub selection, needs a change of the latency table, which has no reserve, and was not made.
 2. **Size above the estimates, full image at 90.8%.** The full image of fae3f63 packs into 75,985 of 83,640 logic cells against the aim of 75% (75,778 at 0fc32f5, 75,130 at d0ead4a). Four zone matchers take about 40,200 (estimate 22,000), the link receivers with spy and playback about 15,600 LUT4 sites (7,000), the register fabric about 3,700 LUT4 (inside the 1,500 of control and monitors), the Ethernet MAC and engine about 3,300 (3,500), and the SRAM maintenance about 1,300 on top of the lookup (1,400 for the whole controller). No function was cut to reach the aim.
 3. **Latency margin.** The latency of 20 crossings holds with no core cycle to spare, and the front end reads the latest link with 10.3 ns of margin at `read_offset` 19 (`doc/units/top.rst`).
 4. **Bring-up image margins.** On seeds 1, 7 and 42 of 64692b6 every clock is met. The closest figures are the tx marker to tx word transfer of seed 42 at 1.394 ns against 1.49 ns, the sram capture to sram transfer of seed 7 at 3.956 ns against 4.39 ns and the sram clock of seed 1 at 162.95 MHz (`runs/bringup_64692b6/README.md`). Earlier runs of the same sram domain missed the sram clock by 0.03 ns through the seven-level enable of the calibration's `cal_searching` flag in `sram_maintenance` (seed 1 of e239e2a) and the sram capture to sram transfer by 0.006 to 0.07 ns (seed 19 of e239e2a, seed 42 of 640ba55, seed 19 of 9645add), and the run of 73ec408 missed the core clock by 0.51 ns on two seeds before the offset register of ff6bf98, so another seed or a small change can miss again. nextpnr does not time the RGMII receive inputs through their delay cells.
-5. **Release checks.** Line coverage and the smoke test of the synthesized netlist are not built. The four-state Icarus run covers the bring-up image only and lists five misses: the SRAM address pins stay X until the first access and CE# and WE# until the sram clock first runs, because those I/O registers have no reset (the forwarded SRAM clock is held low until the domain is out of reset, so the SRAM never takes them). Icarus 13 cannot read the zone matcher and ghost cancellation (23 lines that index a packed array of structures with a loop variable and then select a member, and mixed drivers in `match_select`), so the full image has no four-state run.
-6. **Release-length runs.** `tests/run_tests.py --full --only '^top\.|^selfcheck\.top\.'` of bcd72e1 (RTL of fae3f63), beside the full-image runs, gave 40 passed, 1 failed and 14 skipped in 2,721 s: every top-level scenario that runs at that length compares every frame with the model with no difference (`top.clock_loss` 15,198 crossings, `top.retrain` 103,673, `top.late` 63,673, `top.main` 19,744, `top.tx_restart` 10,782, `top.recovery` 7,930, `top.registers` 6,568, `top.links` 5,193), and the 20 protocol cases pass. The failure was the gap window check of `top.clock_loss`, which found no window through the 1 ms stop of the crossing clock while the core clock stood still, and the bench of 3cf855e ends the judged stretch at such a stop; `top.clock_loss` at release length then passed on 3cf855e (2,823 s). The scenarios that run at CI length only (`bc0_behind` and its four variants at the gap, `core_hold`, `pt_missing`, `rx_reset`, `tx_buffer`, `window`) and the self-checks of the keys that only they use skip at that length. The unit and block benches and the link benches were not run at release length on these commits. The last release-length run of them, on d0ead4a, gave 133 passed and the four listed misses of the block benches, 416 passed and the listed miss `gap_phase.training_time` of the link benches (237 of 299 trainings over 6 gap windows), and stopped the eight zone matcher unit benches of 10 and 11 patterns at their limit of 3,600 s with no result. The full memory test was not rerun on the final commit (`doc/unit_benches.rst`).
+5. **Release checks.** Line coverage and the smoke test of the synthesized netlist are not built. The four-state Icarus run builds neither image on the present RTL, so it checks nothing and fails `make release` (`fourstate.bringup.build` in `runs/release_f89e342/README.md`): Icarus 13 stops with a syntax error on the named assignment patterns of two continuous assignments (`cand` in `match_stubs`, `zone_stubs` in `zone_matcher`), and with those written member by member, on the unpacked array parameters of `patterns_pkg`, which it does not support. Every image reads both files. The pattern tables in function form, which Icarus reads, took Verilator to 15 GB per build. Beyond these lines Icarus 13 cannot read the zone matcher and ghost cancellation (23 lines that index a packed array of structures with a loop variable and then select a member, and mixed drivers in `match_select`), so the full image is a listed miss of its own. When the bring-up image last ran in Icarus (6a1b2cd, `doc/test_plan.rst`), it listed the SRAM address pins X until the first access and CE# and WE# X until the sram clock first runs, because those I/O registers have no reset (the forwarded SRAM clock is held low until the domain is out of reset, so the SRAM never takes them).
+6. **Release-length runs.** In `make release` of f89e342 (`runs/release_f89e342/README.md`) the full-length tests gave 65 passed, 8 failed and 14 skipped in 6,838 s. The eight failures are the zone matcher unit benches of 10 and 11 patterns, whose two runs reached the runner's limit of 3,600 s with no result: at CI length one run compares 11,957 crossings per instance in 86 s, and the release length about 62 times as many in one process. Every top-level scenario that runs at that length compares every frame with the model with no difference (`top.clock_loss` 15,198 crossings, `top.retrain` 103,673, `top.late` 63,673, `top.main` 19,744, `top.tx_restart` 10,782, `top.recovery` 7,930, `top.registers` 6,568, `top.links` 5,193), the 20 protocol cases pass, the stub converters, ghost cancellation and track builders match the model on 745,361 to 747,772 crossings each, and the block benches give 133 passed and their four listed misses. The link benches at release length gave 468 passed and the four listed misses (`gap_phase.training_time`: 237 of 299 trainings over 6 gap windows). The scenarios that run at CI length only (`bc0_behind` and its four variants at the gap, `core_hold`, `pt_missing`, `rx_reset`, `tx_buffer`, `window`) and the self-checks of the keys that only they use skip at that length.
 7. **Bridge timeout resets its domain.** A write whose target clock stops after its request toggle reached the target would still execute when the clock returns, so the fabric now resets the domain on every bridge timeout, asserted at once and released on the domain's own clock (`doc/units/register_bus.rst`). At the top level `top.registers` and `top.links` show the write never executed. The bridge alone still executes it without a domain reset, which the block bench lists as four misses (`bridge.*.late_write_no_reset`). A slow target would reset its domain too, and in the core domain that re-arms the crossing counter.
 8. **Access in the first cycle after a reset.** The register path from the pins cannot reach the boundary of the interface document: the first read after a release write reaches the bus 82 control cycles later, so every read of `top.registers` was executed. The bridge's refusal until the release is seen is shown only by the block bench (`bridge.*.release`).
 9. **Link training time.** In the gap window sweep some links take 7 gap windows to train against the 6 of Link receiver, Training time (`gap_phase.training_time`, listed). The old and the new link receiver take exactly as long.
@@ -88,3 +89,4 @@ Each entry gives what is missed or weak and why. Figures name their run.
 28. **Reach of the new top-level tests.** The output pairs are sampled only in `top.registers`, so a relaunch after a recovery is not sampled. The part of `top.protocol.address-above-map` that writes a block across 0xFFFFFF passes also without the mend, because the wrapped word is the read-only `id`. `top.pt_missing` needs the burst load to find a track in the crossing before the hold, and the rx hold of `top.rx_reset` lasts about 63 crossings, one register round trip, instead of 20 to 40. `top.window` checks `error_cause` instead of the error pin. The latencies 32 to 34 are run at the top level in `top.tx_buffer` only. `top.bc0_behind` gets link 0's slack of 11 cycles from the word clock phase that a recovery with two missing crossing clock edges at one position gives, and reads that slack as a precondition; its `window_error_count` reads of links 3 and 4 land after the first gap, so those links are checked over the second gap only, since each register access takes about 67 crossings. The output sink model of the top-level bench takes a pair as realigned when data off the word boundary looks like the training pattern in two successive crossings, which `burst 32` hit, so `top.core_hold` and `top.bc0_behind` use other stimulus seeds and the model keeps the fault. No scenario uses the checker's `training` window since commit 0fc32f5, so `selfcheck.top.training` skips; it failed on its bad input when it was written. The four scenarios of a counter setting at the gap place the setting at five orbit positions with `bc0_behind`, all one crossing behind. Every other position is covered by the `bx_counter` bench alone, whose harness moves the offsets as the top level does rather than through the alignment buffers and the offset registers, and no scenario sets the counter one crossing ahead at the gap. `top.bc0_behind_before_gap` passes also without the mend, as the case of a setting before the gap that the mend must keep. The gap window check stops judging at a stop of the core clock longer than 100 ns, because the reset asserted in the stop is seen only when the clock returns.
 29. **Output link crossing number at a break.** After a break of the published crossing number that is not a move of the counter, the marker domain passes the breaking number on as valid once before its check clears the number, so one crossing is sent twice and the next one never before the training starts (`link_tx.publish_missed.slots`, listed, also before commit 0fc32f5). The core side takes every published number that does not follow the previous one as a move, so a number published twice by a counter that changed one core cycle late would give no training and no publish error (`link_tx.counter_late_change`, listed). `bx_counter` always changes the counter at the start of phase 0, so only a fault of the core side shows this, and a move flag taken from the bc0 load itself would remove it. The launch takes up a move four crossings after the counter, so after a move back the crossing sent twice is set by the latency and is not the one the buffers read twice (Interface, bc0 shifted by one crossing, and `doc/units/link_tx.rst`, Open points).
 30. **Placement that does not end.** With the `tx_launch` region the static placer's strict legalisation did not end on seed 19 of the bring-up image of 64692b6, nor on seed 7 of both images of 33b6ffb while the region held the marker toggle, and those runs were stopped after 7 to more than 20 minutes (`runs/bringup_64692b6/README.md`). Without the region or with the toggle left out, seed 7 of 33b6ffb placed and routed. The legaliser of nextpnr 0.11.1 looks for a site around a cell's present location, so a cell of a small region placed far from it may never be legalised. `flow/pnr.sh` now ends nextpnr after four hours, so such a seed fails instead of holding `make bringup` or `make release`, but it costs those four hours. A larger region with fewer clocks per tile, or site constraints for the sample domain as for its sampler, was not tried.
+31. **CI time.** `make ci` of CI9 (f89e342) took 1,455 s (24.3 min) from a fresh clone with an empty HOME, above the 20-minute aim, started beside the synthesis of a release run and then beside its four nextpnr runs on the same 15-core machine. CI8 of 33b6ffb took 1,164 s (19.4 min) beside four nextpnr runs. The Verilator builds of the top level, the block benches and the zone matchers take most of it. No run on an idle machine was made.
