@@ -51,7 +51,7 @@ Met:
 * Planted faults: 6 of 6 active faults caught in CI8, two of them drawn into the Ethernet receive path and the SRAM maintenance, and one earlier draw shown equivalent stays listed (`tests/faults/faults.csv`).
 * Bring-up image: closed and packed on seeds 1, 7 and 42 of commit 64692b6: every clock met with hold (worst 0.600 ns), the core clock at 128.32 to 135.12 MHz, the control clock at 134.55 to 142.11 MHz and the tx sample clock at 737.46 to 798.72 MHz, the crossing check and the edge clock bridge check pass, and ecppack packed the bitstream of seed 1 (`runs/bringup_64692b6/README.md`). Seed 19 did not finish placement (known issue 30). The runs of fae3f63 and c791227, with the regions of their commits, closed on all four seeds (`runs/bringup_fae3f63/README.md`, `runs/bringup_c791227/README.md`).
 
-* `make release` runs from a clean checkout to its summary: from a fresh clone with an empty HOME, commit f89e342 synthesized, placed and routed four seeds, ran every check, packed the bitstream and ran the full-length tests, link benches and four-state run in 11,464 s, and ended with an error for the misses of known issues 1, 5 and 6 (`runs/release_f89e342/README.md`).
+* `make release` runs from a clean checkout to its summary: from a fresh clone with an empty HOME, commit f89e342 synthesized, placed and routed four seeds, ran every check, packed the bitstream and ran the full-length tests, link benches and four-state run in 11,464 s, and ended with an error for the misses of known issues 1, 5 and 6 (`runs/release_f89e342/README.md`). `make release` of 7418f75 in the same checkout kept synthesis and place and route, whose inputs were unchanged, and gave the same four failures, each failed test named in its summary.
 
 Open: see the known issues below.
 
@@ -89,4 +89,4 @@ Each entry gives what is missed or weak and why. Figures name their run.
 28. **Reach of the new top-level tests.** The output pairs are sampled only in `top.registers`, so a relaunch after a recovery is not sampled. The part of `top.protocol.address-above-map` that writes a block across 0xFFFFFF passes also without the mend, because the wrapped word is the read-only `id`. `top.pt_missing` needs the burst load to find a track in the crossing before the hold, and the rx hold of `top.rx_reset` lasts about 63 crossings, one register round trip, instead of 20 to 40. `top.window` checks `error_cause` instead of the error pin. The latencies 32 to 34 are run at the top level in `top.tx_buffer` only. `top.bc0_behind` gets link 0's slack of 11 cycles from the word clock phase that a recovery with two missing crossing clock edges at one position gives, and reads that slack as a precondition; its `window_error_count` reads of links 3 and 4 land after the first gap, so those links are checked over the second gap only, since each register access takes about 67 crossings. The output sink model of the top-level bench takes a pair as realigned when data off the word boundary looks like the training pattern in two successive crossings, which `burst 32` hit, so `top.core_hold` and `top.bc0_behind` use other stimulus seeds and the model keeps the fault. No scenario uses the checker's `training` window since commit 0fc32f5, so `selfcheck.top.training` skips; it failed on its bad input when it was written. The four scenarios of a counter setting at the gap place the setting at five orbit positions with `bc0_behind`, all one crossing behind. Every other position is covered by the `bx_counter` bench alone, whose harness moves the offsets as the top level does rather than through the alignment buffers and the offset registers, and no scenario sets the counter one crossing ahead at the gap. `top.bc0_behind_before_gap` passes also without the mend, as the case of a setting before the gap that the mend must keep. The gap window check stops judging at a stop of the core clock longer than 100 ns, because the reset asserted in the stop is seen only when the clock returns.
 29. **Output link crossing number at a break.** After a break of the published crossing number that is not a move of the counter, the marker domain passes the breaking number on as valid once before its check clears the number, so one crossing is sent twice and the next one never before the training starts (`link_tx.publish_missed.slots`, listed, also before commit 0fc32f5). The core side takes every published number that does not follow the previous one as a move, so a number published twice by a counter that changed one core cycle late would give no training and no publish error (`link_tx.counter_late_change`, listed). `bx_counter` always changes the counter at the start of phase 0, so only a fault of the core side shows this, and a move flag taken from the bc0 load itself would remove it. The launch takes up a move four crossings after the counter, so after a move back the crossing sent twice is set by the latency and is not the one the buffers read twice (Interface, bc0 shifted by one crossing, and `doc/units/link_tx.rst`, Open points).
 30. **Placement that does not end.** With the `tx_launch` region the static placer's strict legalisation did not end on seed 19 of the bring-up image of 64692b6, nor on seed 7 of both images of 33b6ffb while the region held the marker toggle, and those runs were stopped after 7 to more than 20 minutes (`runs/bringup_64692b6/README.md`). Without the region or with the toggle left out, seed 7 of 33b6ffb placed and routed. The legaliser of nextpnr 0.11.1 looks for a site around a cell's present location, so a cell of a small region placed far from it may never be legalised. `flow/pnr.sh` now ends nextpnr after four hours, so such a seed fails instead of holding `make bringup` or `make release`, but it costs those four hours. A larger region with fewer clocks per tile, or site constraints for the sample domain as for its sampler, was not tried.
-31. **CI time.** `make ci` of CI9 (f89e342) took 1,455 s (24.3 min) from a fresh clone with an empty HOME, above the 20-minute aim, started beside the synthesis of a release run and then beside its four nextpnr runs on the same 15-core machine. CI8 of 33b6ffb took 1,164 s (19.4 min) beside four nextpnr runs. The Verilator builds of the top level, the block benches and the zone matchers take most of it. No run on an idle machine was made.
+31. **CI time.** `make ci` of CI9 (f89e342) took 1,455 s (24.3 min) from a fresh clone with an empty HOME, above the 20-minute aim, started beside the synthesis of a release run and then beside its four nextpnr runs on the same 15-core machine. CI10 of 7418f75 took 1,324 s (22.1 min) beside the full-length tests of a release run, and CI8 of 33b6ffb 1,164 s (19.4 min) beside four nextpnr runs. The Verilator builds of the top level, the block benches and the zone matchers take most of it. No run on an idle machine was made.

@@ -85,6 +85,25 @@ The other four are the listed SRAM misses, not run. The cause stands in `doc/tes
 
 `bash .ci/run` of f89e342 from a fresh clone with an empty HOME (CI9) passed in 1,455 s, started with the synthesis of this run and then beside its four nextpnr runs: test runner 80 passed, 0 failed, 7 skipped; link benches 153 passed and 4 listed misses; block benches 120 and 4 listed; SRAM benches 144; model tests 200; constraint checks 36 of 36 as expected; planted faults 6 of 6 caught.
 
+## The same release on 7418f75
+
+`make release` of 7418f75, which adds the failed test lines to the summary and the planted self-checks to the four-state report, ran in the same checkout after a `git pull`, with an empty HOME. Synthesis and the four seeds were kept, since their inputs are unchanged in content, and the checks, ecppack and every test ran again. It ended with exit status 2 after 7,321 s on the same four failures: the same clock figures, the full-length tests 65 passed, 8 failed and 14 skipped in 6,564 s (the same eight zone matcher time-outs, `top.clock_loss` 15,198 crossings again with no difference), the link benches 468 passed and the four listed misses, and the four-state run now `0 passed, 8 failed`. The summary ends:
+
+```
+full-length tests: FAILED (65 passed, 8 failed, 14 skipped)
+  FAIL unit.zone_matcher.p10.zone0  no result line (exit 124), see .../run_zone_matcher_p10.log
+  ...
+  FAIL unit.zone_matcher.p11.zone3  no result line (exit 124), see .../run_zone_matcher_p11.log
+full-length link benches: 468 passed, 4 failed
+four-state run: FAILED (0 passed, 8 failed)
+  FAIL fourstate.bringup.build  iverilog exit 7, 4 error lines, first: rtl/core/match_stubs.sv:186: syntax error
+  FAIL selfcheck.fourstate.x_after_release  cannot run, the bring-up image did not build
+  FAIL selfcheck.fourstate.no_release  cannot run, the bring-up image did not build
+release: 4 failures
+```
+
+`bash .ci/run` of 7418f75 from a fresh clone with an empty HOME (CI10) passed in 1,324 s beside the full-length tests of this run, with the figures of CI9.
+
 ## Not checked
 
 No bitstream was loaded on a board. The zone matcher unit benches have no release-length result, and the four-state run none at all.
