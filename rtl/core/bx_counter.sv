@@ -133,6 +133,43 @@ module bx_counter
     end
   end
 
+  // counter kept through a core reset
+  // It runs on from the marker while the core is held, so that the first load after the release
+  // moves the counter set before the reset, windows and slacks with it, as a load in running does.
+  // A marker out of its phase or a missing one ends it, because the count no longer names the
+  // crossing of before.
+  /* verilator lint_off PROCASSINIT */
+  logic [11:0] kept_bx = '0;
+  logic [1:0]  kept_phase = '0;
+  logic        kept_valid = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic [11:0] kept_bx_next;
+  logic        kept_load;
+  logic        kept_match;
+
+  assign kept_load = bc0_load && !rst;
+  assign kept_match = kept_bx == bc0_crossing;
+
+  always_comb begin
+    kept_bx_next = kept_bx;
+    if (kept_load)
+      kept_bx_next = bc0_crossing;
+    else if (kept_phase == 2'd2 && !marker)
+      kept_bx_next = kept_bx == 12'(LAST_BX) ? 12'd0 : kept_bx + 12'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    kept_bx <= kept_bx_next;
+    if (marker)
+      kept_phase <= 2'd2;
+    else
+      kept_phase <= kept_phase == 2'd2 ? 2'd0 : kept_phase + 2'd1;
+    if (kept_load)
+      kept_valid <= 1'b1;
+    else if (marker != (kept_phase == 2'd1))
+      kept_valid <= 1'b0;
+  end
+
   // arming, comparison and recovery request
   logic [1:0] mismatch_run;
   logic       phased;
@@ -230,11 +267,13 @@ module bx_counter
 
   // move of a set counter, in crossings modulo one buffer lap
   // The move is taken the short way round the orbit, and an orbit is 12 crossings modulo 16, so a move
-  // across the orbit wrap gets 4 or 12 more.
+  // across the orbit wrap gets 4 or 12 more. The kept counter equals the counter while it is set.
+  logic               counter_moves;
   logic signed [12:0] move_plain;
   logic [3:0]         move_wrap;
 
-  assign move_plain = 13'(bc0_crossing) - 13'(bx);
+  assign counter_moves = kept_valid && kept_load && !kept_match;
+  assign move_plain = 13'(bc0_crossing) - 13'(kept_bx);
 
   always_comb begin
     if (move_plain > 13'sd1781)
@@ -249,7 +288,7 @@ module bx_counter
     if (rst)
       counter_moved <= 1'b0;
     else
-      counter_moved <= bx_valid && bc0_load && !bc0_match;
+      counter_moved <= counter_moves;
     moved_by <= 4'(move_plain) + move_wrap;
   end
 
@@ -308,7 +347,8 @@ module bx_counter
 
   // The top level moves each offset with the counter, and the moved offset reaches the bounds above
   // WINDOW_HOLD cycles after the load, so until then the windows go on from the counter as it ran before
-  // the load. A window then stays in place at any orbit position of the load.
+  // the load, the kept counter after a core reset. A window then stays in place at any orbit position
+  // of the load.
   localparam int WINDOW_HOLD = 5;
 
   logic [11:0] window_bx;
@@ -317,22 +357,22 @@ module bx_counter
 
   always_comb begin
     window_bx_next = window_bx;
-    if (phase == 2'd2 && !marker)
+    if (kept_phase == 2'd2 && !marker)
       window_bx_next = window_bx == 12'(LAST_BX) ? 12'd0 : window_bx + 12'd1;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      window_bx <= '0;
+      window_bx <= kept_bx_next;
       window_hold <= '0;
-    end else if (bx_valid && bc0_load && !bc0_match) begin
+    end else if (counter_moves) begin
       window_bx <= window_bx_next;
       window_hold <= 3'(WINDOW_HOLD - 1);
     end else if (window_hold != '0) begin
       window_bx <= window_bx_next;
       window_hold <= window_hold - 3'd1;
     end else begin
-      window_bx <= bx_next;
+      window_bx <= kept_bx_next;
     end
   end
 

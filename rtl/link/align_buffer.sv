@@ -33,6 +33,8 @@ module align_buffer
   output logic [5:0]                    slack_recorded,
   output logic                          slack_valid,
   output logic                          slack_in_window,
+  output logic [5:0]                    offset_slack,
+  output logic                          offset_valid,
   output logic [15:0]                   late_count,
   output logic [15:0]                   error_entry_count,
   output logic [15:0]                   gap_write_count,
@@ -370,6 +372,31 @@ module align_buffer
             slack_error_count <= slack_error_count + 16'd1;
         end
       end
+    end
+  end
+
+  // slack that places the gap window
+  // It is recorded and moved with the slack above, but a core reset keeps it while the link stays
+  // aligned. The first load after the release is then a move of the counter set before it, and
+  // the window moves with the counter from that load on.
+  logic [5:0] offset_moved;
+
+  initial begin
+    offset_slack = '0;
+    offset_valid = 1'b0;
+  end
+
+  assign offset_moved = offset_slack >= move_cycles ? offset_slack - move_cycles : offset_slack - move_cycles + 6'd48;
+
+  always_ff @(posedge clk) begin
+    if (!aligned) begin
+      offset_valid <= 1'b0;
+    end else if (!read_valid) begin
+      if (counter_moved)
+        offset_slack <= offset_moved;
+    end else if (measuring && record_pending) begin
+      offset_slack <= measured;
+      offset_valid <= 1'b1;
     end
   end
 

@@ -287,6 +287,8 @@ module pt_lookup
   // Track 0 reads SRAM A and track 1 SRAM B in phase 2. Track 2 reads A in phase 3
   // on an even crossing and B on an odd one. The tag names the track, 3 a
   // maintenance read, and carries the check nibble that the word must hold.
+  // Address and tag follow the phase alone and matter only with a valid command,
+  // so lookups_on drives just the two valid bits.
   logic                  lookups_ready;
   logic                  lookups_on;
   logic [1:0]            cmd_valid;
@@ -317,10 +319,10 @@ module pt_lookup
       cmd_write = maint_write;
       cmd_addr  = maint_addr;
       cmd_tag   = {6'd3, 6'd3};
-    end else if (lookups_on && sram_phase == 2'd2) begin
-      cmd_valid = lookup_q.valid[1:0];
-    end else if (lookups_on && sram_phase == 2'd3) begin
-      cmd_valid   = {lookup_q.valid[2] && !track2_on_a, lookup_q.valid[2] && track2_on_a};
+    end else if (sram_phase == 2'd2) begin
+      cmd_valid = {2{lookups_on}} & lookup_q.valid[1:0];
+    end else if (sram_phase == 2'd3) begin
+      cmd_valid   = {2{lookups_on && lookup_q.valid[2]}} & {!track2_on_a, track2_on_a};
       cmd_addr    = {lookup_q.address[2], lookup_q.address[2]};
       cmd_tag     = {2{check_of(lookup_q.address[2]), 2'd2}};
     end

@@ -35,10 +35,12 @@ module sram_io #(
   // the I/O cells would have to arrive within half a cycle of the falling edge.
   // off from power-up, since an asynchronous reset that is high from the start acts
   // only from its first edge in simulation
+  // kept apart from the other port's copy, so each sits beside its own clock pin
   logic clock_on_q;
 
   initial clock_on_q = 1'b0;
 
+  (* keep *)
   always_ff @(posedge clk or posedge rst)
     if (rst)
       clock_on_q <= 1'b0;
@@ -75,9 +77,10 @@ module sram_io #(
     if (cmd_valid)
       addr_q <= cmd_addr;
 
-  // OE# changes only with the reset and stays in the fabric
+  // OE# changes only with the reset and stays in the fabric, one register per port
   logic oe_n_q;
 
+  (* keep *)
   always_ff @(negedge clk or posedge rst)
     if (rst)
       oe_n_q <= 1'b1;

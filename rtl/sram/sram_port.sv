@@ -55,6 +55,9 @@ module sram_port #(
   end
 
   // the address register in the I/O cell holds through idle cycles
+  // The keep attributes here and below stop synthesis from merging these registers with
+  // the other port's, which sit on another side of the die.
+  (* keep *)
   always_ff @(posedge clk) begin
     cmd_addr_q  <= cmd_addr;
     cmd_wdata_q <= cmd_wdata;
@@ -121,19 +124,24 @@ module sram_port #(
 
   // read pipeline, READ_CYCLES from the command to the read data in the sram domain
   // The last stage of the data is the register of sram_io beside the pads.
-  logic [READ_CYCLES-2:0]               read_pipe;
+  // the command register is the first stage
+  logic                                 read_issued;
+  logic [READ_CYCLES-2:1]               read_pipe;
   logic [READ_CYCLES-2:0][TAG_BITS-1:0] tag_pipe;
+
+  assign read_issued = cmd_valid_q && !cmd_write_q;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       read_pipe  <= '0;
       read_valid <= 1'b0;
     end else begin
-      read_pipe  <= {read_pipe[READ_CYCLES-3:0], cmd_valid && !cmd_write};
+      read_pipe  <= {read_pipe[READ_CYCLES-3:1], read_issued};
       read_valid <= read_pipe[READ_CYCLES-2];
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     tag_pipe <= {tag_pipe[READ_CYCLES-3:0], cmd_tag};
     read_tag <= tag_pipe[READ_CYCLES-2];
@@ -190,6 +198,7 @@ module sram_port #(
   logic [6:0] search_tap_q;
   logic       below_search_tap;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     trim_search_q <= trim_search;
     search_tap_q  <= search_tap;

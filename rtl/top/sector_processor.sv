@@ -323,16 +323,19 @@ module sector_processor
   logic                 phase_error;
 
   // gap window offsets
-  // A link left at AUTO_OFFSET places its window from its recorded slack, once there is one, and
-  // keeps its offset through a core reset while it stays aligned. The derived offset is negative,
-  // a window ahead of the counter, for a slack above read_offset - 7. A new offset is taken only
-  // where every window is closed, or every window open, whatever the offset, so that no window
-  // opens or closes twice.
+  // A link left at AUTO_OFFSET places its window from its recorded slack, once there is one. The
+  // buffer keeps that slack through a core reset while the link stays aligned, and moves it with
+  // the counter at the first load after the release as at any other load. The derived offset is
+  // negative, a window ahead of the counter, for a slack above read_offset - 7. A new offset is
+  // taken only where every window is closed, or every window open, whatever the offset, so that
+  // no window opens or closes twice.
   localparam logic [6:0] AUTO_OFFSET  = 7'd127;
   localparam logic [7:0] START_OFFSET = 8'd9;
   localparam int         WRITE_LEAD   = 7;
 
   logic [NUM_LINKS-1:0]      core_aligned;
+  logic [NUM_LINKS-1:0][5:0] offset_slack;
+  logic [NUM_LINKS-1:0]      offset_valid;
   logic                      offset_free;
   logic [NUM_LINKS-1:0][7:0] window_offset;
 
@@ -364,14 +367,14 @@ module sector_processor
       for (int link = 0; link < NUM_LINKS; link++)
         if (cfg_arrival_offset[link] != AUTO_OFFSET)
           window_offset[link] <= 8'(cfg_arrival_offset[link]);
-        else if (slack_valid[link])
-          window_offset[link] <= derived_offset(slack_recorded[link], cfg_read_offset);
+        else if (offset_valid[link])
+          window_offset[link] <= derived_offset(offset_slack[link], cfg_read_offset);
         else if (!core_aligned[link])
           window_offset[link] <= START_OFFSET;
     end else if (slack_moved) begin
       for (int link = 0; link < NUM_LINKS; link++)
-        if (cfg_arrival_offset[link] == AUTO_OFFSET && slack_valid[link])
-          window_offset[link] <= derived_offset(slack_recorded[link], cfg_read_offset);
+        if (cfg_arrival_offset[link] == AUTO_OFFSET && offset_valid[link])
+          window_offset[link] <= derived_offset(offset_slack[link], cfg_read_offset);
     end
   end
 
@@ -456,6 +459,8 @@ module sector_processor
     .slack_recorded,
     .slack_valid,
     .slack_in_window,
+    .offset_slack,
+    .offset_valid,
     .late_count,
     .error_entry_count,
     .gap_write_count,

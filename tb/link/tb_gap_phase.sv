@@ -270,8 +270,8 @@ module tb_gap_phase;
   logic                                      stub_strobe;
   logic [11:0]                               stub_bx;
   logic [NUM_LINKS-1:0]                      link_late, link_error, link_gap, link_gap_write, link_busy;
-  logic [NUM_LINKS-1:0]                      core_aligned, slack_valid, slack_in_window;
-  logic [NUM_LINKS-1:0][5:0]                 slack, slack_recorded;
+  logic [NUM_LINKS-1:0]                      core_aligned, slack_valid, slack_in_window, offset_valid;
+  logic [NUM_LINKS-1:0][5:0]                 slack, slack_recorded, offset_slack;
   logic [NUM_LINKS-1:0][15:0]                late_count, error_entry_count, gap_write_count, slack_error_count;
   logic [NUM_LINKS-1:0]                      aligned;
   logic [NUM_LINKS-1:0][2:0]                 link_state;
@@ -323,6 +323,8 @@ module tb_gap_phase;
     .slack_recorded      (slack_recorded),
     .slack_valid         (slack_valid),
     .slack_in_window     (slack_in_window),
+    .offset_slack        (offset_slack),
+    .offset_valid        (offset_valid),
     .late_count          (late_count),
     .error_entry_count   (error_entry_count),
     .gap_write_count     (gap_write_count),
@@ -387,14 +389,14 @@ module tb_gap_phase;
   always_ff @(posedge core_clk) begin
     if (offset_free) begin
       for (int l = 0; l < NUM_LINKS; l++)
-        if (slack_valid[l])
-          window_offset[l] <= placed_offset(slack_recorded[l]);
+        if (offset_valid[l])
+          window_offset[l] <= placed_offset(offset_slack[l]);
         else if (!core_aligned[l])
           window_offset[l] <= start_offset;
     end else if (slack_moved) begin
       for (int l = 0; l < NUM_LINKS; l++)
-        if (slack_valid[l])
-          window_offset[l] <= placed_offset(slack_recorded[l]);
+        if (offset_valid[l])
+          window_offset[l] <= placed_offset(offset_slack[l]);
     end
   end
 
