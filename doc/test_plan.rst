@@ -202,6 +202,19 @@ Scenario                   CI    Content
 ``bc0_behind_before_gap``  yes   the same with bc0 at 3430 and ``bc0_preset`` 3429, so that the load 13 crossings
                                  before the gap, where no new window offset is taken, takes the counter from 3431
                                  back to 3430
+``core_hold_gap``          yes   burst load and the links of ``bc0_behind_gap``, with ``slack_low`` 1 and
+                                 ``slack_high`` 24 on every link. bc0 moved to orbit position 3500 with ``bc0_preset``
+                                 3500, then ``bc0_preset`` 3499 and the core held through ``domain_hold`` from orbit
+                                 position 3300 to 3380, so that the bc0 at 3500 sets the counter one crossing behind
+                                 its setting before the hold. Every link must record its slack again 3 cycles larger
+                                 and busy must fall, ``window_error_count`` must not count over the gap of the setting
+                                 and the next one, no late or error bit of ``error_cause`` be set, ``late_count`` read
+                                 0 and ``output_status`` show no entry of another crossing and no publish error. The
+                                 frames are compared at the plain latency up to 100 crossings before the hold, and
+                                 one crossing later from the gap of the setting on, the first frames after the gap
+                                 included
+``core_hold_gap_end``      yes   the same with bc0 at 3563, ``bc0_preset`` 3562 and the core held from 3363 to 3443,
+                                 so that the setting falls in the last crossing of the gap
 ``core_hold``              yes   burst load, bc0 at orbit position 3400 with ``bc0_preset`` 3400, and the core held
                                  through ``domain_hold`` five times, with waits of 40, 80, 120, 160 and 240 crossings
                                  between the two writes. After each release busy must fall before the gap and stay low,
@@ -268,6 +281,10 @@ crossings after it repeats a crossing number   numbers clears ``crossing_aligned
 every crossing read after busy has fallen      Specification, Clock domains and resets (core held alone) and
 after a core hold carries its stubs, and       Alignment buffers (an entry is late only when it was not written in
 ``late_count`` does not rise                   time)
+a core hold whose bc0 sets the counter one     Specification, Clock domains and resets (core held alone, the slack
+crossing behind: slack 3 cycles larger, busy   recorded again) and Alignment buffers (a data frame inside the
+falls, no window error, every crossing one     window is an error entry), and Interface, bc0 shifted by one
+crossing later                                 crossing (counter behind, no frame is lost)
 a gap window opens once per orbit gap and      Specification, Alignment buffers (the window is open while the
 stays open over it                             counter, taken ``arrival_offset`` core cycles back, lies in 3444 to
                                                3563), and Interface, bc0 shifted by one crossing (no frame is lost)
@@ -471,6 +488,8 @@ each unit instance                     about 12,000 crossings and the six cases 
 ``top.bc0_behind_gap_end``             43,893 simulated, 11,719 compared                not run
 ``top.bc0_behind_after_gap``           40,329 simulated, 8,155 compared                 not run
 ``top.bc0_behind_before_gap``          43,893 simulated, 11,719 compared                not run
+``top.core_hold_gap``                  43,893 simulated, 11,475 compared                not run
+``top.core_hold_gap_end``              43,893 simulated, 11,535 compared                not run
 ``top.power_up``                       9,000 simulated for each of 8 seeds              44,500 for each seed
 ``top.rx_power_up``                    9,000 simulated for each of 4 seeds              44,500 for each seed
 ``top.protocol.<case>``                until the case ends, at most 2,000,000           the same
@@ -583,6 +602,20 @@ Test                                Result  Time    Figures on the RTL of fae3f6
 ==================================  ======  ======  ====================================================================
 
 The first version of the gap window check found no window of any link in the first 5,704 crossings of ``power_up`` and ``rx_power_up`` with seed 4, where the core reset and ``bx_valid`` start released and set from their random values while the core clock does not yet run, so the check starts at the first core reset.
+
+``core_hold_gap`` and ``core_hold_gap_end`` were run on the RTL of a2f34c5 with ``python3 tests/run_tests.py --only '^top\.(core_hold_gap|core_hold_gap_end|bc0_behind_gap|bc0_behind_gap_end|core_hold)$' --jobs 5 --compile-jobs 4``, which gave ``3 passed, 2 failed`` in 484 s, 250 s of it for the build. Both fail, and the RTL mend must turn them into passes. Each ``domain_hold`` write reaches the register bus about 35 crossings after the host starts it, so the core went into reset in orbit position 3300 (3363 in ``core_hold_gap_end``), and the counter was set again in crossing 3501 (crossing 0 of the next orbit). Every link recorded its slack again at 13, 13, 11, 10 and 10 cycles, inside its window, busy fell at the pins 6 (9) crossings into the next orbit, ``late_count`` read 0 on every link, and every crossing from 3444 on but one equalled the model one crossing later. Only the window checks (``window_error_count`` and the entry bits of ``error_cause``) and the frame of input crossing 0 fail.
+
+==================================  ======  ======  ====================================================================
+Test                                Result  Time    Figures on the RTL of a2f34c5
+==================================  ======  ======  ====================================================================
+``top.core_hold_gap``               fail    164 s   11,475 compared, 1 differs: input crossing 0 after the gap of the
+                                                    setting leaves with no track. ``window_error_count`` of every link
+                                                    rises by 1 over that gap and not over the next, and ``error_cause``
+                                                    reads 0x7c00
+``top.core_hold_gap_end``           fail    168 s   the same, with 11,535 compared
+==================================  ======  ======  ====================================================================
+
+Copies of both scenarios with the stimulus seeds 101 to 106, each run with the Verilator seed of the same number and not kept, failed on the same checks and on no other. A core hold in mid-traffic sets the late bit of ``output_status`` on this RTL, also in ``core_hold``, which passes, because the frames in flight when the core is held leave empty (Output link, TX buffer). The two scenarios therefore judge only the entry of another crossing and the publish error there.
 
 Release-length results
 ~~~~~~~~~~~~~~~~~~~~~~
