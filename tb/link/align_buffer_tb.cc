@@ -6,6 +6,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
+#include <functional>
 #include <map>
 #include <set>
 #include <string>
@@ -69,6 +70,8 @@ struct Write {
   long long global;
 };
 
+struct Bench;
+
 struct Case {
   std::string name;
   long long phase = 5000;
@@ -97,6 +100,12 @@ struct Case {
   // cycles with counter_moved high and moved_by, at the moves of a set counter
   std::map<long long, int> counter_moves;
   bool confirm_moves = false;
+
+  // the slack recorded after a core reset must equal the offset slack kept through it
+  bool confirm_offset = false;
+
+  // hand expectations, run with the outputs of the named core cycle
+  std::map<long long, std::function<void(Bench&, long long)>> at;
 
   int position(long long global) const { return (int)(((long long)base + global) % ORBIT); }
 
@@ -192,10 +201,23 @@ struct Bench {
 
   // recorded slack moved with the counter, held until the next arrival can be measured
   std::set<int> moved_choices;
-  long long moved_from = -1, moved_until = -1, unaligned_move = -10;
+  long long moved_from = -1, moved_until = -1, unaligned_move = -10, unrecorded_move = -10;
   bool confirm_pending = false;
   int aligned_moves = 0, confirmed = 0, last_recorded_seen = -1, slack_before_move = -1;
   long long moved_checks = 0;
+
+  // offset slack: equal to the recorded slack until a core reset, kept through it with its valid bit and moved
+  // with the counter, and equal again once the first measurement after the reset is recorded
+  enum OffsetMode { OFFSET_SYNCED, OFFSET_CAPTURE, OFFSET_KEPT, OFFSET_SETTLING };
+  OffsetMode offset_mode = OFFSET_KEPT;
+  int offset_kept = 0, offset_before = 0;
+  bool offset_kept_valid = false, offset_valid_before = false, offset_valid_seen = false;
+  long long offset_from = 0;
+  std::set<int> offset_allowed;
+  long long offset_synced_checks = 0, offset_kept_checks = 0;
+  int offset_moves = 0, offset_confirmed = 0, offset_holds = 0;
+  int noted = -1;
+  size_t hands = 0;
 
   // counters as ranges, the low end excludes uncertain events
   long long late_min = 0, late_max = 0, error_min = 0, error_max = 0;
@@ -533,7 +555,23 @@ struct Bench {
         aligned_moves++;
       } else if (!aligned_core) {
         unaligned_move = c;
+      } else {
+        unrecorded_move = c;
       }
+    }
+
+    // the kept offset slack moves with the counter while aligned and is given up when the alignment goes,
+    // each from the next cycle on
+    if (offset_mode == OFFSET_KEPT) {
+      if (move != test.counter_moves.end() && aligned_core && !core_reset(c)) {
+        offset_keep(c + 1, wrapped(offset_kept - 3 * move->second, LAP), offset_kept_valid);
+        offset_moves += offset_kept_valid;
+      }
+      if (!aligned_core && offset_kept_valid)
+        offset_keep(c + 1, offset_kept, false);
+      // the first arrival that the schedule can measure may record a new value
+      if (!arrived.empty() && read_valid(c) && !core_reset(c) && (aligned_core || near_aligned_change(c)))
+        offset_mode = OFFSET_SETTLING;
     }
 
     // a cycle without the schedule drops the measurements in flight, and the next one is recorded
@@ -578,6 +616,85 @@ struct Bench {
     dut->eval();
   }
 
+  void offset_keep(long long from, int value, bool valid) {
+    offset_before = offset_kept;
+    offset_valid_before = offset_kept_valid;
+    offset_kept = value;
+    offset_kept_valid = valid;
+    offset_from = from;
+  }
+
+  // values that a measurement in flight at cycle c may have left in the offset slack
+  void allow_recent(long long c) {
+    for (auto& m : measurements)
+      if (m.cycle >= c - 12 && m.known)
+        offset_allowed.insert(m.value);
+    offset_allowed.insert(recorded_choices.begin(), recorded_choices.end());
+  }
+
+  // the offset slack has no core reset, so it is judged in every cycle
+  void offset_check(long long c) {
+    bool reset = core_reset(c);
+    switch (offset_mode) {
+    case OFFSET_SYNCED:
+      offset_synced_checks++;
+      if (dut->offset_slack != dut->slack_recorded || dut->offset_valid != dut->slack_valid)
+        fail("offset", c, "offset_slack %d valid %d, slack_recorded %d valid %d", dut->offset_slack,
+             dut->offset_valid, dut->slack_recorded, dut->slack_valid);
+      // the edge that ends the first reset cycle can still record a measurement
+      if (reset) {
+        offset_allowed = {dut->offset_slack};
+        allow_recent(c);
+        offset_valid_seen = dut->offset_valid;
+        offset_mode = OFFSET_CAPTURE;
+      }
+      break;
+    case OFFSET_CAPTURE:
+      if (!offset_allowed.count(dut->offset_slack))
+        fail("offset", c, "offset_slack %d after the core reset, %d before it", dut->offset_slack,
+             *offset_allowed.begin());
+      if (dut->offset_valid < offset_valid_seen && !near_aligned_change(c))
+        fail("offset", c, "offset_valid cleared by the core reset");
+      offset_kept = offset_before = dut->offset_slack;
+      offset_kept_valid = offset_valid_before = dut->offset_valid;
+      offset_from = c;
+      offset_holds += offset_kept_valid;
+      offset_mode = OFFSET_KEPT;
+      break;
+    case OFFSET_KEPT: {
+      int value = c >= offset_from ? offset_kept : offset_before;
+      bool valid = c >= offset_from ? offset_kept_valid : offset_valid_before;
+      if (near_aligned_change(c))
+        break;
+      offset_kept_checks++;
+      if (dut->offset_valid != valid)
+        fail("offset", c, "offset_valid %d, expected %d%s", dut->offset_valid, valid,
+             reset ? " in the core reset" : "");
+      else if (valid && dut->offset_slack != value)
+        fail("offset", c, "offset_slack %d, expected %d kept%s", dut->offset_slack, value,
+             offset_moves ? " and moved with the counter" : "");
+      break;
+    }
+    case OFFSET_SETTLING:
+      if (reset) {
+        offset_allowed = {offset_kept};
+        allow_recent(c);
+        offset_valid_seen = false;
+        offset_mode = OFFSET_CAPTURE;
+      } else if (recorded && c > recorded_cycle + 12 && !near_aligned_change(c)) {
+        if (test.confirm_offset && offset_kept_valid) {
+          if (dut->slack_recorded != offset_kept)
+            fail("offset", c, "slack %d recorded after the core reset, the kept offset slack is %d",
+                 dut->slack_recorded, offset_kept);
+          else
+            offset_confirmed++;
+        }
+        offset_mode = OFFSET_SYNCED;
+      }
+      break;
+    }
+  }
+
   // counter value against its range, allowing the pipeline a dozen cycles
   void counter_check(const char* name, long long value, int index) {
     long long lowest = 0, highest = 0;
@@ -595,6 +712,13 @@ struct Bench {
   }
 
   void observe(long long c) {
+    offset_check(c);
+    auto hand = test.at.find(c);
+    if (hand != test.at.end()) {
+      hand->second(*this, c);
+      hands++;
+    }
+
     bool strobe = dut->strobe;
     u128 stubs = get72(dut->stubs);
     int bx = dut->bx;
@@ -733,6 +857,12 @@ struct Bench {
           fail("move", c, "slack_recorded %d valid %d after a move while not aligned, %d before it",
                dut->slack_recorded, dut->slack_valid, last_recorded_seen);
       }
+      // a move before the first slack recorded after a core reset leaves slack_valid low
+      if (c == unrecorded_move + 1) {
+        moved_checks++;
+        if (dut->slack_valid)
+          fail("move", c, "slack_valid high after a move with no slack recorded since the core reset");
+      }
       last_recorded_seen = dut->slack_recorded;
       counter_check("late_count", dut->late_count, 0);
       counter_check("error_entry_count", dut->error_entry_count, 2);
@@ -774,6 +904,13 @@ struct Bench {
       fail("move", core_edge, "no cycle judged the recorded slack after a counter move");
     if (test.confirm_moves && confirmed != aligned_moves)
       fail("move", core_edge, "%d of %d moves confirmed by the next recorded slack", confirmed, aligned_moves);
+    if (hands != test.at.size())
+      fail("case", core_edge, "%zu of %zu hand expectations run", hands, test.at.size());
+    if (offset_synced_checks == 0)
+      fail("offset", core_edge, "offset_slack never compared with slack_recorded");
+    if (test.confirm_offset && (offset_holds == 0 || offset_confirmed == 0))
+      fail("offset", core_edge, "%d core resets kept a valid offset slack, %d confirmed by the next recorded slack",
+           offset_holds, offset_confirmed);
   }
 };
 
@@ -1151,6 +1288,125 @@ static std::vector<Case> make_cases() {
     cases.push_back(c);
   }
 
+  // the offset slack recorded and moved with the recorded slack, and given up with the alignment
+  {
+    Case c = base_case("offset_slack_recorded", 5000, 2700);
+    c.crossings = 300;
+    long long move = start_global + 80, drop = start_global + 160, back = start_global + 200;
+    c.plan_writes(start_global, drop);
+    c.plan_writes(back, start_global + c.crossings);
+    c.aligned_at_word[c.word_of(drop)] = false;
+    c.aligned_at_word[c.word_of(back) - 2] = true;
+    c.move_counter(c.read_cycle(move, 0) + 1, 1);
+    for (long long g = start_global; g < start_global + c.crossings; g++)
+      if (g < move - 1 || (g > move + 20 && g < drop) || g > back + 30)
+        c.expect[g] = 'O';
+    c.at[3 * (start_global + 10)] = [](Bench& b, long long cycle) {
+      if (b.dut->offset_valid || b.dut->slack_valid)
+        b.fail("case", cycle, "offset_valid %d slack_valid %d before the alignment", b.dut->offset_valid,
+               b.dut->slack_valid);
+    };
+    c.at[c.read_cycle(move, 0) - 3] = [](Bench& b, long long cycle) {
+      b.noted = b.dut->offset_slack;
+      if (!b.dut->offset_valid || b.dut->offset_slack != b.dut->slack_recorded)
+        b.fail("case", cycle, "offset_slack %d valid %d not recorded with slack_recorded %d", b.dut->offset_slack,
+               b.dut->offset_valid, b.dut->slack_recorded);
+    };
+    c.at[c.read_cycle(move, 0) + 3] = [](Bench& b, long long cycle) {
+      if (!b.dut->offset_valid || b.dut->offset_slack != wrapped(b.noted + 3, LAP))
+        b.fail("case", cycle, "offset_slack %d valid %d after a move one crossing behind, %d before it",
+               b.dut->offset_slack, b.dut->offset_valid, b.noted);
+    };
+    c.at[c.read_cycle(drop + 20, 0)] = [](Bench& b, long long cycle) {
+      if (b.dut->offset_valid || b.dut->slack_valid)
+        b.fail("case", cycle, "offset_valid %d slack_valid %d while not aligned", b.dut->offset_valid,
+               b.dut->slack_valid);
+    };
+    c.at[c.read_cycle(back + 60, 0)] = [](Bench& b, long long cycle) {
+      if (!b.dut->offset_valid || b.dut->offset_slack != wrapped(b.noted + 3, LAP) ||
+          b.dut->slack_recorded != b.dut->offset_slack)
+        b.fail("case", cycle, "offset_slack %d valid %d after the new alignment, slack_recorded %d",
+               b.dut->offset_slack, b.dut->offset_valid, b.dut->slack_recorded);
+    };
+    cases.push_back(c);
+  }
+
+  // a core hold of 120 crossings with the link aligned and writing: the offset slack kept while the recorded
+  // slack clears, moved by a load after the release that moves the counter, and recorded again at that value
+  for (auto [suffix, back] : std::vector<std::pair<std::string, int>>{{"", 0}, {"_behind", 1}, {"_ahead", -1}}) {
+    Case c = base_case("offset_slack_core_hold" + suffix, 5000, 2800);
+    c.crossings = 140 + 120 + 2;
+    c.confirm_offset = true;
+    c.plan_writes(start_global, start_global + c.crossings);
+    long long from = c.read_cycle(start_global + 60, 0) + 1;
+    long long release = from + 3 * 120;
+    long long first_read = release + 3 * 2 - 1;
+    for (long long k = from; k < release; k++)
+      c.core_reset_cycles.insert(k);
+    c.read_stops.push_back({from + 1, first_read - 2});
+    if (back)
+      c.move_counter(first_read - 2, back);
+    for (long long g = start_global; g < start_global + c.crossings; g++)
+      c.expect[g] = 'O';
+    int moved = 3 * back;
+    c.at[from - 1] = [](Bench& b, long long cycle) {
+      b.noted = b.dut->offset_slack;
+      if (!b.dut->offset_valid || !b.dut->slack_valid || b.dut->offset_slack != b.dut->slack_recorded)
+        b.fail("case", cycle, "offset_slack %d valid %d before the hold, slack_recorded %d valid %d",
+               b.dut->offset_slack, b.dut->offset_valid, b.dut->slack_recorded, b.dut->slack_valid);
+    };
+    c.at[from + 30] = [](Bench& b, long long cycle) {
+      if (!b.dut->offset_valid || b.dut->offset_slack != b.noted || b.dut->slack_valid || b.dut->slack_recorded)
+        b.fail("case", cycle, "in the hold offset_slack %d valid %d (%d before it), slack_recorded %d valid %d",
+               b.dut->offset_slack, b.dut->offset_valid, b.noted, b.dut->slack_recorded, b.dut->slack_valid);
+    };
+    c.at[first_read + 1] = [moved](Bench& b, long long cycle) {
+      if (!b.dut->offset_valid || b.dut->offset_slack != wrapped(b.noted + moved, LAP) || b.dut->slack_valid)
+        b.fail("case", cycle, "after the release offset_slack %d valid %d, expected %d, slack_valid %d",
+               b.dut->offset_slack, b.dut->offset_valid, wrapped(b.noted + moved, LAP), b.dut->slack_valid);
+    };
+    c.at[release + 3 * 60] = [moved](Bench& b, long long cycle) {
+      if (!b.dut->slack_valid || b.dut->slack_recorded != wrapped(b.noted + moved, LAP) ||
+          b.dut->offset_slack != b.dut->slack_recorded || !b.dut->offset_valid)
+        b.fail("case", cycle, "slack_recorded %d valid %d and offset_slack %d valid %d, expected %d",
+               b.dut->slack_recorded, b.dut->slack_valid, b.dut->offset_slack, b.dut->offset_valid,
+               wrapped(b.noted + moved, LAP));
+    };
+    cases.push_back(c);
+  }
+
+  // the link out of alignment during a core hold: offset_valid falls in the reset and rises with the next
+  // recorded slack after the release
+  {
+    Case c = base_case("offset_slack_core_hold_unaligned", 5000, 2900);
+    c.crossings = 140 + 120 + 2;
+    long long drop = start_global + 90, back = start_global + 140;
+    c.plan_writes(start_global, drop);
+    c.plan_writes(back, start_global + c.crossings);
+    c.aligned_at_word[c.word_of(drop)] = false;
+    c.aligned_at_word[c.word_of(back) - 2] = true;
+    long long from = c.read_cycle(start_global + 60, 0) + 1;
+    long long release = from + 3 * 120;
+    long long first_read = release + 3 * 2 - 1;
+    for (long long k = from; k < release; k++)
+      c.core_reset_cycles.insert(k);
+    c.read_stops.push_back({from + 1, first_read - 2});
+    for (long long g = start_global; g < start_global + c.crossings; g++)
+      c.expect[g] = 'O';
+    for (long long cycle : {3 * (drop + 10), 3 * (back + 10), first_read + 1})
+      c.at[cycle] = [](Bench& b, long long cycle) {
+        if (b.dut->offset_valid || b.dut->slack_valid)
+          b.fail("case", cycle, "offset_valid %d slack_valid %d after the alignment was lost in the hold",
+                 b.dut->offset_valid, b.dut->slack_valid);
+      };
+    c.at[release + 3 * 60] = [](Bench& b, long long cycle) {
+      if (!b.dut->offset_valid || b.dut->offset_slack != b.dut->slack_recorded || !b.dut->slack_valid)
+        b.fail("case", cycle, "offset_slack %d valid %d not recorded with slack_recorded %d valid %d",
+               b.dut->offset_slack, b.dut->offset_valid, b.dut->slack_recorded, b.dut->slack_valid);
+    };
+    cases.push_back(c);
+  }
+
   // a link that stops while the core is held for more than an orbit, so its last entries carry the crossing
   // numbers that the reads reach again; they must be dropped, and the link writes again later
   for (bool aligned : {true, false}) {
@@ -1249,9 +1505,13 @@ int main(int argc, char** argv) {
            dut->slack, dut->slack_recorded, dut->slack_valid, dut->slack_in_window, dut->late_count,
            dut->error_entry_count, dut->gap_write_count, dut->slack_error_count);
     if (!c.counter_moves.empty())
-      printf("  %zu counter moves, %d while aligned, recorded slack moved from %d to %d, %d confirmed, judged in %lld "
+      printf("  %zu counter moves, %d with a slack recorded, which moved from %d to %d, %d confirmed, judged in %lld "
              "cycles\n", c.counter_moves.size(), bench.aligned_moves, bench.slack_before_move,
              bench.moved_choices.empty() ? -1 : *bench.moved_choices.begin(), bench.confirmed, bench.moved_checks);
+    printf("  offset slack %d valid %d, %lld cycles against slack_recorded, %lld against the kept value, %d kept "
+           "through a core reset, %d moved, %d confirmed\n", dut->offset_slack, dut->offset_valid,
+           bench.offset_synced_checks, bench.offset_kept_checks, bench.offset_holds, bench.offset_moves,
+           bench.offset_confirmed);
     for (auto& [kind, count] : bench.kinds)
       printf("  %d failures of kind %s\n", count, kind.c_str());
     printf("RESULT align_buffer.%s %s\n", c.name.c_str(), bench.failures ? "FAIL" : "PASS");

@@ -49,6 +49,10 @@ struct Case {
   std::set<long long> core_reset_cycles;
   std::set<long long> ref_reset_crossings;
   long long ref_glitch_crossing = -1;
+  int ref_glitch_ticks = 4;
+
+  // crossings of the time base in which the crossing reference clock has no edge
+  std::set<long long> ref_stop_crossings;
 
   // the bench acts as the top level: every offset moves by 3 cycles per crossing of a move, two cycles after
   // the load, and each window must stay where it lies without the move
@@ -76,10 +80,12 @@ struct Case {
   }
 };
 
-// a load that moves a set counter, from its marker cycle
+// a load that moves the kept count, from its marker cycle, with the position in cycles of that count, on which
+// the windows hold, in the marker cycle
 struct Move {
   long long cycle;
   int from, to, crossings, moved_by;
+  int held;
 };
 
 typedef std::array<int, LINKS> Offsets;
@@ -105,10 +111,14 @@ struct Bench {
   bool bc0_pin = false, resync_pin = false;
   long long marker_cycle = -1;
   long long load_cycle = -100;
-  long long loads = 0, resync_pulses = 0;
+  long long loads = 0, resync_pulses = 0, hands = 0;
   long long last_read_cycle = -1;
   int last_read_bx = -1;
   bool read_break = true;
+
+  // the count kept through a core reset, ended by a marker out of its phase or a missing one
+  bool kept_valid = false;
+  int kept = 0;
 
   // moves, and the counter as it would run without them
   std::map<long long, Move> moves;
@@ -146,8 +156,8 @@ struct Bench {
     const Move* hold = nullptr;
     for (; it != moves.end() && it->first < cycle; ++it)
       hold = &it->second;
-    if (hold && shown_position(hold->cycle) >= 0)
-      return wrapped(shown_position(hold->cycle) + cycle - hold->cycle, ORBIT_CYCLES);
+    if (hold)
+      return wrapped(hold->held + cycle - hold->cycle, ORBIT_CYCLES);
     return shown_position(cycle);
   }
 
@@ -202,9 +212,12 @@ struct Bench {
           settled_from = marker_cycle + 4;
           read_break = true;
         }
-        if (valid && counter != loaded) {
-          int crossings = wrapped(loaded - counter + ORBIT / 2, ORBIT) - ORBIT / 2;
-          moves[marker_cycle] = Move{marker_cycle, counter, loaded, crossings, wrapped(crossings, 16)};
+        // the kept count equals the counter while it is set, and stands for it through a core reset
+        bool moved = kept_valid && kept != loaded;
+        if (moved) {
+          int crossings = wrapped(loaded - kept + ORBIT / 2, ORBIT) - ORBIT / 2;
+          moves[marker_cycle] = Move{marker_cycle, kept, loaded, crossings, wrapped(crossings, 16),
+                                     3 * kept + phase_of(marker_cycle)};
           if (test.follow_moves) {
             // the top level takes the moved slack one cycle after counter_moved
             Offsets moved = offsets_at(marker_cycle);
@@ -213,12 +226,16 @@ struct Bench {
             offsets_from[marker_cycle + 3] = moved;
           }
         }
+        // the first window after a load from an unset counter comes two cycles later
         if (!valid) {
-          reference = loaded;
+          if (!moved)
+            reference = loaded;
           reference_from = marker_cycle + 2;
         }
         load_cycle = marker_cycle;
         counter = loaded;
+        kept = loaded;
+        kept_valid = true;
         valid = true;
         armed = false;
         loads++;
@@ -366,8 +383,10 @@ struct Bench {
         fail("busy", "busy %d, expected %d (set %d, mismatch %d, recovery %d)", dut->busy, busy, valid, mismatch,
              recovery);
       auto hand = test.at.find(crossing_of(c));
-      if (hand != test.at.end())
+      if (hand != test.at.end()) {
         hand->second(*this);
+        hands++;
+      }
     }
     resync_pulses += dut->resync_seen;
   }
@@ -394,16 +413,20 @@ struct Bench {
     dut->eval();
 
     for (tick = 0; tick < end_tick; tick++) {
-      // a glitch moves every later reference edge one core cycle later
+      // a glitch moves every later reference edge one core cycle later, or earlier with -4 ticks
       if (test.ref_glitch_crossing >= 0 && !glitched && tick == 12 * test.ref_glitch_crossing + 1) {
-        ref_shift = 4;
+        ref_shift = test.ref_glitch_ticks;
         glitched = true;
+        kept_valid = false;
         phase_known_from = cycle() + 12;
       }
       long long t = tick - ref_shift;
+      bool ref_stopped = test.ref_stop_crossings.count(t / 12) != 0;
       bool core_rise = tick % 4 == 0, core_fall = tick % 4 == 2;
-      bool ref_rise = t % 12 == 0, ref_fall = t % 12 == 6;
+      bool ref_rise = t % 12 == 0 && !ref_stopped, ref_fall = t % 12 == 6 && !ref_stopped;
       long long c = cycle();
+      if (ref_stopped && t % 12 == 0)
+        kept_valid = false;
 
       if (core_rise && c > 0) {
         observe(c - 1);
@@ -417,8 +440,11 @@ struct Bench {
           consecutive = 0;
           mismatch_count = missing_count = resync_count = 0;
           settled_from = 0;
-          if (!core_reset(c))
+          // the model follows a glitch that fell in the reset from the release on
+          if (!core_reset(c)) {
             phase_known_from = c + 4;
+            glitched = false;
+          }
         } else {
           bool arm_now = test.arm_at_cycle.count(c - 1) != 0;
           if (c - 1 == marker_cycle)
@@ -426,9 +452,13 @@ struct Bench {
           if (arm_now)
             arm();
         }
-        if (valid && phase_of(c) == 0 && !glitched) {
-          counter = (counter + 1) % ORBIT;
-          reference = (reference + 1) % ORBIT;
+        if (phase_of(c) == 0 && !glitched) {
+          if (valid)
+            counter = (counter + 1) % ORBIT;
+          if (valid || kept_valid)
+            reference = (reference + 1) % ORBIT;
+          if (kept_valid)
+            kept = (kept + 1) % ORBIT;
         }
       }
 
@@ -558,8 +588,8 @@ static std::vector<Case> make_cases() {
       b.expect(b.dut->armed && !b.dut->bx_valid && b.dut->busy && !b.dut->read_valid && b.dut->gap_window == 0,
                "case", "counter not armed, unset and busy before the first bc0");
     };
-    c.at[first + 2] = [preset](Bench& b) {
-      b.expect(!b.dut->armed && b.dut->bx_valid && !b.dut->busy && b.dut->bx == (preset + 2) % ORBIT, "case",
+    c.at[first + 3] = [preset](Bench& b) {
+      b.expect(!b.dut->armed && b.dut->bx_valid && !b.dut->busy && b.dut->bx == (preset + 3) % ORBIT, "case",
                "the first bc0 did not set the counter to bc0_preset + 1");
     };
     cases.push_back(c);
@@ -638,14 +668,15 @@ static std::vector<Case> make_cases() {
     c.at[first + ORBIT + 2] = [](Bench& b) {
       b.expect(!b.dut->armed && b.dut->bc0_mismatch_count == 0, "case", "bc0 after a resync did not disarm");
     };
-    c.at[first + 2 * ORBIT + 7 + 2] = [](Bench& b) {
-      b.expect(!b.dut->armed && b.dut->bc0_mismatch_count == 0 && b.dut->bx == 2, "case",
+    c.at[first + 2 * ORBIT + 7 + 3] = [](Bench& b) {
+      b.expect(!b.dut->armed && b.dut->bc0_mismatch_count == 0 && b.dut->bx == 3, "case",
                "bc0 moved by 7 after a resync did not set the counter");
     };
     cases.push_back(c);
   }
 
   // a core reset in running arms the counter, stops the schedule, and the next bc0 sets it, moved or not
+  // A moved bc0 moves the kept counter, so the bench moves the offsets and every window stays in place.
   for (int variant : {0, 1, 2}) {
     Case c;
     c.name = std::string("core_reset_") + (variant == 0 ? "same_bc0" : variant == 1 ? "moved_bc0" : "bc0_first_cycle");
@@ -654,8 +685,11 @@ static std::vector<Case> make_cases() {
     long long start = first + 1200;
     for (long long k = 3 * start; k < 3 * start + 7; k++)
       c.core_reset_cycles.insert(k);
-    if (variant == 1)
+    c.expected_moves = variant == 1;
+    if (variant == 1) {
       c.bc0_shift_from[first + ORBIT - 300] = -1;
+      c.follow_moves = true;
+    }
     if (variant == 2) {
       // the marker of the bc0 falls in the first cycle after the reset
       long long bc0_crossing = first + ORBIT;
@@ -672,6 +706,81 @@ static std::vector<Case> make_cases() {
     c.at[first + ORBIT + 3] = [variant](Bench& b) {
       b.expect(!b.dut->armed && b.dut->bx_valid && b.dut->bc0_mismatch_count == 0 && b.dut->bx == (variant == 1 ? 4 : 3),
                "case", "bc0 after the core reset did not set the counter");
+    };
+    cases.push_back(c);
+  }
+
+  // a core hold of 80 crossings released 120 crossings before the bc0 of the second orbit, with bc0_preset
+  // changed in the hold so that the load after it sets the counter `move` crossings off the kept count
+  auto core_hold = [](const std::string& name, int position, int move, const std::vector<int>& arrival) {
+    Case c;
+    c.name = name;
+    c.bc0_position = position;
+    c.preset = position;
+    c.base = wrapped(position - 500, ORBIT);
+    for (int l = 0; l < LINKS; l++)
+      c.arrival[l] = arrival[l];
+    long long load = c.next_at(0, position) + ORBIT;
+    for (long long k = 3 * (load - 200); k < 3 * (load - 120); k++)
+      c.core_reset_cycles.insert(k);
+    c.preset_from_cycle[3 * (load - 160)] = wrapped(position + move, ORBIT);
+    c.crossings = load + ORBIT + 300;
+    c.follow_moves = true;
+    c.expected_moves = 1;
+    c.at[load + 3] = [position, move](Bench& b) {
+      b.expect(!b.dut->armed && b.dut->bx_valid && b.dut->bx == wrapped(position + move + 3, ORBIT), "case",
+               "bc0 after the core hold did not set the counter to bc0_preset + 1");
+    };
+    return c;
+  };
+
+  // one crossing behind inside the gap and in its last crossing, and one ahead at the start of the gap, where
+  // the windows of offsets 3 to 7 open or close within the window hold
+  const std::vector<int> gap_offsets = {-31, -12, -1, 9, 40}, hold_offsets = {-1, 3, 5, 7, 40};
+  cases.push_back(core_hold("core_hold_behind_gap", 3500, -1, gap_offsets));
+  cases.push_back(core_hold("core_hold_behind_gap_end", 3563, -1, hold_offsets));
+  cases.push_back(core_hold("core_hold_ahead", 3443, 1, hold_offsets));
+
+  // a reference reset in the hold keeps the marker, and so the kept count
+  {
+    Case c = core_hold("core_hold_reference_reset", 3500, -1, gap_offsets);
+    long long load = c.next_at(0, 3500) + ORBIT;
+    for (long long k = load - 180; k < load - 170; k++)
+      c.ref_reset_crossings.insert(k);
+    cases.push_back(c);
+  }
+
+  // the marker stopped for five crossings in the hold, one cycle late or one cycle early from a crossing in it:
+  // the kept count ends, and the load after the hold sets the counter as at power-up
+  for (int variant : {0, 1, 2}) {
+    std::string name = variant == 0 ? "stopped" : variant == 1 ? "late" : "early";
+    Case c = core_hold("core_hold_marker_" + name, 3500, -1, gap_offsets);
+    long long load = c.next_at(0, 3500) + ORBIT;
+    if (variant == 0)
+      for (long long k = load - 170; k < load - 165; k++)
+        c.ref_stop_crossings.insert(k);
+    else
+      c.ref_glitch_crossing = load - 170;
+    c.ref_glitch_ticks = variant == 2 ? -4 : 4;
+    c.expected_moves = 0;
+    cases.push_back(c);
+  }
+
+  // a core hold before the counter was ever set leaves nothing kept, so the first bc0 is no move
+  {
+    Case c;
+    c.name = "core_reset_before_first_bc0";
+    c.preset = 1700;
+    c.base = 1000;
+    long long first = c.next_at(0, 1700);
+    for (long long k = 3 * (first - 400); k < 3 * (first - 300); k++)
+      c.core_reset_cycles.insert(k);
+    c.crossings = first + ORBIT + 300;
+    c.follow_moves = true;
+    c.expected_moves = 0;
+    c.at[first + 3] = [](Bench& b) {
+      b.expect(!b.dut->armed && b.dut->bx_valid && b.dut->bx == 1703, "case",
+               "the first bc0 after the core hold did not set the counter");
     };
     cases.push_back(c);
   }
@@ -834,6 +943,9 @@ int main(int argc, char** argv) {
     printf("case %s: %lld loads, bx %d valid %d armed %d, mismatches %d missing %d resyncs %d (pulses %lld)\n",
            c.name.c_str(), bench.loads, dut->bx, dut->bx_valid, dut->armed, dut->bc0_mismatch_count,
            dut->bc0_missing_count, dut->resync_count, bench.resync_pulses);
+    // a hand expectation that falls where the flags are not judged is never run, which fails the case
+    if (bench.hands != (long long)c.at.size())
+      bench.fail("case", "%lld of %zu hand expectations run", bench.hands, c.at.size());
     if (bench.resync_pulses != (long long)bench.resync_count)
       bench.fail("resync", "%lld resync_seen pulses for %lld resyncs", bench.resync_pulses, bench.resync_count);
     if (!bench.moves.empty() || c.expected_moves >= 0)
