@@ -283,7 +283,7 @@ Links and alignment buffers
      - core reset
      - the recorded slack is taken again at the first arrival after the link is aligned in the core view, and after every bc0 that sets the counter to another value
 
-With ``arrival_offset`` at 127 the gap window of a link runs 9 core cycles behind the counter until the link's slack is recorded, and ``read_offset`` − recorded slack − 7 cycles behind it from then on, ahead of it where that is negative (down to 35 cycles), which places it over the link's training frames at every arrival phase and at every slack recorded after the counter has been set one crossing behind. A link that stays aligned through a core reset keeps its offset until its slack is recorded again. Any other value is used as written.
+With ``arrival_offset`` at 127 the gap window of a link runs 9 core cycles behind the counter until the link's slack is recorded, and ``read_offset`` − recorded slack − 7 cycles behind it from then on, ahead of it where that is negative (down to 35 cycles), which places it over the link's training frames at every arrival phase and at every slack recorded after the counter has been set one crossing behind. A link that stays aligned through a core reset keeps the slack that places its window, and the first bc0 after the reset moves that slack and the window with the counter when it sets the counter to another value than before, so the window stays over the training frames from that bc0 on. Any other value is used as written.
 
 The reset values of the slack limits accept every arrival phase of links up to one crossing apart. A read schedule one crossing late is caught by ``slack_margin`` while the recorded slack stands, and once the slack has been recorded again only by limits set to the commissioning value of the link's recorded slack, less one and plus one (Specification, Write-to-read slack).
 
@@ -487,6 +487,8 @@ Armed bc0 one crossing late in recovery (counter behind)     reads one crossing 
 ===========================================================  ====================================================================================================
 
 The last case is the limit of the scheme. It needs a bc0 that reaches the board a crossing off, since the sampling itself has 6.0 ns of setup and 11.9 ns of hold margin in Interface timing budgets. An ``arm`` in running whose bc0 sets the counter one crossing behind has the same outcome. The crossing read last before the setting is read again after it, both reads with its stubs, and the output link sends without training the crossing that it launches when it takes up the setting twice, and every later crossing one crossing later, so the sorter receives one crossing twice. At ``latency`` 20 a bc0 that sets the counter to 3399 in place of 3400 has the buffers read crossing 3395 twice and the output send crossing 3385 twice (``top.bc0_behind``).
+
+The first bc0 after a core hold that sets the counter one crossing behind its setting before the hold moves the slacks and the gap windows in the same way, wherever it falls in the orbit, so every crossing that the output link sends once busy has fallen carries the stubs of every link, one crossing later than before the hold (``top.core_hold_gap``, ``top.core_hold_gap_end``).
 
 Configuration writes in running
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -119,7 +119,7 @@ The phase flags of ``bx_counter`` and ``pt_lookup`` and the measurement side of 
    * - crossing reference
      - bc0 and resync are not sampled. A bc0 inside the hold is counted in ``bc0_missing_count``, and is neither loaded nor counted as a mismatch. The core keeps its phase and tracks continue.
    * - core
-     - The counter is armed, so busy rises until the next bc0, and no crossing is read from the alignment buffers. The output link sends training until the counter is set again and its crossing number is valid, four crossings later, and ``publish_error`` stays clear. The links keep their alignment, their slack is recorded again, and busy drops once every link reads inside its slack window.
+     - The counter is armed, so busy rises until the next bc0, and no crossing is read from the alignment buffers. The output link sends training until the counter is set again and its crossing number is valid, four crossings later, and ``publish_error`` stays clear. The links keep their alignment, their slack is recorded again, and busy drops once every link reads inside its slack window. The gap windows lie over the training frames from the bc0 that sets the counter, also where that bc0 sets it to another value than before the hold.
    * - sram
      - Lookups stop and the tracks concerned leave with their Pt word missing, which raises error. The forwarded SRAM clocks stay low during the reset. After the release the trims are loaded again (3.2 µs) before lookups resume.
    * - rx word (with rx edge)
@@ -149,7 +149,7 @@ Each link writes its frames into a buffer of 16 entries in the rx word domain an
 
 A late or error entry on a link that reads inside its slack window raises error.
 
-Each link also has a gap window in which it runs its eye probe and masks its checks. The window is open while the local counter, taken ``arrival_offset`` core cycles back, lies in 3444 to 3563, and it reaches the link through a synchronizer. Frames that the link itself counts in the gap are never written. A data frame assembled while the window is open is written as an error entry and counted in ``window_error_count``, so the offset must place the window over the link's training frames as the link sees them. The link assembles a frame 2.7 to 3.7 crossings after the start of its arrival crossing (from the front-end lines of the table below), and the window reaches it about four core cycles after it leaves the counter. The Link receiver unit document derives the offset from the recorded slack as ``read_offset`` − ``slack_recorded`` − 7, which comes to about 2 to 11 core cycles over the arrival phases, and to as little as −3 cycles, a window ahead of the counter, after a bc0 has set the counter one crossing behind. At its reset value of 127 the register leaves the offset to the top level, which uses 9 until the link's slack is recorded and the derived value from then on, and keeps the offset of a link that stays aligned through a core reset. A new offset is taken up only while the counter is not set or lies where no offset can move a window edge (Top level, Window offsets), so the window follows a new recorded slack from the next gap, except that a window opening within twenty crossings of the bc0 that set the counter opens at the previous offset.
+Each link also has a gap window in which it runs its eye probe and masks its checks. The window is open while the local counter, taken ``arrival_offset`` core cycles back, lies in 3444 to 3563, and it reaches the link through a synchronizer. Frames that the link itself counts in the gap are never written. A data frame assembled while the window is open is written as an error entry and counted in ``window_error_count``, so the offset must place the window over the link's training frames as the link sees them. The link assembles a frame 2.7 to 3.7 crossings after the start of its arrival crossing (from the front-end lines of the table below), and the window reaches it about four core cycles after it leaves the counter. The Link receiver unit document derives the offset from the recorded slack as ``read_offset`` − ``slack_recorded`` − 7, which comes to about 2 to 11 core cycles over the arrival phases, and to as little as −3 cycles, a window ahead of the counter, after a bc0 has set the counter one crossing behind. At its reset value of 127 the register leaves the offset to the top level, which uses 9 until the link's slack is recorded and the derived value from then on. The slack that places the window is kept through a core reset while the link stays aligned, and the first bc0 after the reset moves it, and the window with it, as a bc0 that moves a set counter does, because the counter runs on as a copy while the core is held. A new offset is taken up only while the counter is not set or lies where no offset can move a window edge (Top level, Window offsets), so the window follows a new recorded slack from the next gap, except that a window opening within twenty crossings of the bc0 that set the counter opens at the previous offset.
 
 Note that the synchronizer (up to one word cycle) and the word clock phase, which moves the frame write by up to 10.7 ns from lock to lock, together take 23 of the 25 ns between two writes. The offset moves the window in steps of 8.33 ns, so an offset set for one lock can put a data frame at one end of the window after another lock. This is an open point of the link receiver.
 

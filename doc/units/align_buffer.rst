@@ -53,6 +53,8 @@ When a toggle arrives in the core, the buffer measures how many core cycles rema
 
 The first measurement after the link is aligned in the core view is recorded, and so is the first one after a cycle with ``read_valid`` low. ``bx_counter`` gives such a cycle at every bc0 load that moves the counter, which moves the slack of every link, and the measurements still in the pipeline then are dropped, since they were taken against the old schedule. Every later one must lie within ``slack_margin`` of the recorded value and inside ``slack_low`` to ``slack_high``. The first one is held against the window only. A measurement outside drops ``slack_in_window`` and adds one to ``slack_error_count``, and the next good one raises it again. The slack of a link moves by up to one cycle between measurements because of the synchronizer, and by up to one raw word (10.7 ns) from lock to lock. A read schedule one crossing off moves it by 3 cycles, which the reset ``slack_margin`` of 2 catches while the recorded slack stands. After a core reset, a recovery, a new alignment of the link or a bc0 load that moves the counter the slack is recorded again, and such a schedule is then caught only by a window set from the commissioning value to at most one cycle each side. At a load that moves the counter the recorded slack is also moved at once, in the cycle with ``read_valid`` low, by −3 cycles per crossing of ``moved_by``, modulo 48, so that the window offset placed from it is right for the new counter before the first arrival after the load. That arrival records the same value again while the link keeps its timing.
 
+A copy of the recorded slack, ``offset_slack`` with ``offset_valid``, places the gap window at the top level. It is recorded and moved exactly as the recorded slack, but a core reset keeps it. Only a link that is not aligned in the core view clears ``offset_valid``. After a core hold the first bc0, when it moves the counter, therefore moves the copy, and the window placed from it, before the first arrival after the hold.
+
 Ports
 -----
 
@@ -86,6 +88,8 @@ Port                     Dir    Clock     Function
 ``slack_recorded``       out    core      [5:0] recorded at alignment and after the read schedule moves
 ``slack_valid``          out    core      a slack is recorded
 ``slack_in_window``      out    core      the last measurement passed
+``offset_slack``         out    core      [5:0] recorded slack kept through a core reset, for the window offset
+``offset_valid``         out    core      ``offset_slack`` is recorded and the link is aligned
 ``late_count``           out    core      [15:0] late reads while aligned, saturating
 ``error_entry_count``    out    core      [15:0] error entries read, saturating
 ``gap_write_count``      out    core      [15:0] written slots read in the gap, saturating
@@ -108,7 +112,7 @@ stubs, crossing and error, rx to core   memory written in rx, read in      cover
 Resets
 ------
 
-A reset of the rx word domain clears the written toggles. The core sees toggles flip and takes them as arrivals of old entries, which the crossing check rejects and the 64-cycle drop removes. A core reset clears the refusals, the outputs, the counters and the recorded slack, but not the arrival flags, and the next measurement after the reset is recorded again. A read made in the reset or in the two cycles before it gives no strobe, since its strobe would fall in a cycle with ``rst`` high or in the first cycle after it, and a read in the first cycle after the reset gives its strobe two cycles later. The memories have no reset and start at zero after configuration.
+A reset of the rx word domain clears the written toggles. The core sees toggles flip and takes them as arrivals of old entries, which the crossing check rejects and the 64-cycle drop removes. A core reset clears the refusals, the outputs, the counters and the recorded slack, but not the arrival flags or ``offset_slack``, and the next measurement after the reset is recorded again. A read made in the reset or in the two cycles before it gives no strobe, since its strobe would fall in a cycle with ``rst`` high or in the first cycle after it, and a read in the first cycle after the reset gives its strobe two cycles later. The memories have no reset and start at zero after configuration.
 
 Resources and timing
 --------------------

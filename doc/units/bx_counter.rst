@@ -32,6 +32,8 @@ The read schedule runs ``read_offset`` core cycles behind the counter, so that `
 
 A bc0 load that moves a set counter raises ``counter_moved`` for one cycle, the cycle in which ``read_valid`` is low, with ``moved_by``, the new crossing less the old one modulo 16. The top level answers with offsets moved by 3 cycles per crossing of the move, which reach the window bounds five cycles after the load. For those five cycles the windows are taken from a copy of the counter that goes on as it would have run without the load, and from the fifth cycle on from the counter again. A window whose offset moves with the counter therefore keeps its place in time at any orbit position of the load, and a window whose offset stays the same moves with the counter five cycles after the load.
 
+A second copy of the counter (``kept_bx``) has no core reset. It follows the counter while the counter is set and runs on from the marker while the core is held, with a phase of its own. A marker outside phase 1, or phase 1 without a marker, ends it, and the next load starts it again. A set counter equals the copy, so every load of a set counter is compared as above. The first load after a core reset is compared with this copy, so a load that sets the counter to another value than the copy raises ``counter_moved`` and ``moved_by`` and keeps the windows on the copy for five cycles, exactly as a load that moves a set counter does. A load after power-up or after the copy has ended moves nothing.
+
 Ports
 -----
 
@@ -50,7 +52,7 @@ Port                          Dir    Clock         Function
 ``read_valid``                out    core          the read schedule is running
 ``read_bx``, ``read_phase``   out    core          read schedule
 ``gap_window[l]``             out    core          gap window of link ``l``, for the rx word domain through a synchronizer
-``counter_moved``             out    core          one-cycle pulse after a bc0 load that moved a set counter
+``counter_moved``             out    core          one-cycle pulse after a bc0 load that moved a set or kept counter
 ``moved_by``                  out    core          [3:0] crossings of that move, modulo 16
 ``bc0_mismatch``              out    core          last compared bc0 disagreed
 ``bc0_mismatch_event``        out    core          one crossing from the marker of a bc0 that disagreed
@@ -68,7 +70,7 @@ Static inputs come from registers held in the control domain. A change reaches t
 Resets
 ------
 
-A core reset clears the counter, ``bx_valid``, the counters and flags, stops the read schedule and the gap windows, and arms the counter. The next bc0 sets the counter again. A reset of the crossing reference domain clears the bc0 and resync samplers and nothing else.
+A core reset clears the counter, ``bx_valid``, the counters and flags, stops the read schedule and the gap windows, and arms the counter. The next bc0 sets the counter again, and it is a move when it differs from the kept copy. The copy and its phase start from zero at configuration. A reset of the crossing reference domain clears the bc0 and resync samplers and nothing else.
 
 Resources and timing
 --------------------

@@ -192,11 +192,13 @@ The slack window of 1 to 12 cycles is the one of the specification, which accept
 Window offsets
 --------------
 
-The gap window of a link must lie over its training frames as the link sees them, and that place moves with the arrival phase of the link by up to two crossings (Specification, Alignment buffers). A single reset value cannot serve every phase: with 9 cycles, the earliest links of the top-level testbench saw the first one or two data frames after every gap inside the window and wrote them as error entries. The top level therefore keeps one window offset per link. A link whose ``ARRIVAL_OFFSET`` is 127 starts at 9 cycles for its training, whose looks all lie between window positions 4 and 115, and after its slack is recorded takes ``READ_OFFSET`` − slack − 7 cycles, the setting that the link receiver document derives. A slack above ``READ_OFFSET`` − 7 (12 cycles) gives a negative offset, a window ahead of the counter, and ``bx_counter`` takes offsets down to −35 cycles, which covers every slack up to 24 at every ``read_offset``. A slack above 24 cycles is a read before its write and gives 9 cycles. Any other value is used as given. A link without a recorded slack returns to 9 cycles only when it is not aligned, so a link that stays aligned through a core reset keeps its offset until the slack is recorded again after the next bc0. ``pt_lookup`` gets ``STROBE_PHASE`` from the read offset, as described below, and ``bx_counter`` gets ``arm`` from ``counter_command``.
+The gap window of a link must lie over its training frames as the link sees them, and that place moves with the arrival phase of the link by up to two crossings (Specification, Alignment buffers). A single reset value cannot serve every phase: with 9 cycles, the earliest links of the top-level testbench saw the first one or two data frames after every gap inside the window and wrote them as error entries. The top level therefore keeps one window offset per link. A link whose ``ARRIVAL_OFFSET`` is 127 starts at 9 cycles for its training, whose looks all lie between window positions 4 and 115, and after its slack is recorded takes ``READ_OFFSET`` − slack − 7 cycles, the setting that the link receiver document derives. A slack above ``READ_OFFSET`` − 7 (12 cycles) gives a negative offset, a window ahead of the counter, and ``bx_counter`` takes offsets down to −35 cycles, which covers every slack up to 24 at every ``read_offset``. A slack above 24 cycles is a read before its write and gives 9 cycles. Any other value is used as given. The slack that places the window (``offset_slack`` of the alignment buffer) is recorded and moved with the recorded slack, but a core reset keeps it while the link stays aligned, so such a link keeps its offset through the reset. A link returns to 9 cycles only when it is not aligned. ``pt_lookup`` gets ``STROBE_PHASE`` from the read offset, as described below, and ``bx_counter`` gets ``arm`` from ``counter_command``.
 
 The offsets change only while the counter is not set, or while it lies in local crossings 44 to 3428 or 3488 to 3548. An offset from −35 to 127 cycles puts a window edge between 12 crossings before and 43 crossings after the gap edge, so in these ranges every window is closed, or every window is open, whatever the offset. A new offset reaches the windows five core cycles after the range is sampled, which keeps it inside the range. A slack recorded after a bc0 has set a counter that was not set therefore places the window from the next gap on. Only a gap that begins within twenty crossings of that bc0 opens its window at the previous offset, and closes it at the new one.
 
 A bc0 load that moves a set counter changes the offsets at once, wherever the counter lies. ``bx_counter`` flags the load (``counter_moved``, with ``moved_by``, the move in crossings modulo 16). In the next cycle every alignment buffer moves its recorded slack by −3 cycles per crossing of the move, modulo 48, and one cycle later every link at 127 with a recorded slack takes the offset derived from the moved slack. For the five cycles that this offset takes to reach the window bounds, ``bx_counter`` keeps the windows on the counter as it would have run without the load. Every window edge therefore stays where it was in time, inside the gap, at its edges and in its last crossing alike, and the slack recorded again at the next arrival equals the moved one. A link with a fixed offset keeps it, so its window moves with the counter. A moved slack above 24 cycles gives 9 cycles at once.
+
+A core reset clears the counter, but ``bx_counter`` keeps a copy of it that runs on from the crossing marker while the core is held. The first bc0 after the release that sets the counter to another value than that copy is a move in the same way, with the windows kept on the copy until the moved offsets reach them, so every window lies over the training frames from the setting on, wherever in the orbit the setting falls. A marker out of its phase or a missing one ends the copy, because its count then no longer names the crossings of the frames. The first load after that, like the first load after power-up, moves no slack, and the windows follow a slack recorded after it from the next gap on, as described above.
 
 With the counter set one crossing behind, the slack of every link is moved, and then recorded again, 3 cycles larger, 13 to 15 cycles on the earliest links, and their windows move ahead of the counter by 1 to 3 cycles. The window then lies over the training frames exactly as before the setting, one crossing later in the counter's view.
 

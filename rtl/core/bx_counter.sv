@@ -136,8 +136,8 @@ module bx_counter
   // counter kept through a core reset
   // It runs on from the marker while the core is held, so that the first load after the release
   // moves the counter set before the reset, windows and slacks with it, as a load in running does.
-  // A marker out of its phase or a missing one ends it, because the count no longer names the
-  // crossing of before.
+  // A marker out of its phase or a missing one ends it for the next core reset, because the count
+  // no longer names the crossing of before. A set counter equals the copy and is always compared.
   /* verilator lint_off PROCASSINIT */
   logic [11:0] kept_bx = '0;
   logic [1:0]  kept_phase = '0;
@@ -272,7 +272,7 @@ module bx_counter
   logic signed [12:0] move_plain;
   logic [3:0]         move_wrap;
 
-  assign counter_moves = kept_valid && kept_load && !kept_match;
+  assign counter_moves = (bx_valid || kept_valid) && kept_load && !kept_match;
   assign move_plain = 13'(bc0_crossing) - 13'(kept_bx);
 
   always_comb begin

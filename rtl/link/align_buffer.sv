@@ -394,7 +394,7 @@ module align_buffer
     end else if (!read_valid) begin
       if (counter_moved)
         offset_slack <= offset_moved;
-    end else if (measuring && record_pending) begin
+    end else if (measuring && record_pending && !rst) begin
       offset_slack <= measured;
       offset_valid <= 1'b1;
     end

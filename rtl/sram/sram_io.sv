@@ -78,10 +78,13 @@ module sram_io #(
       addr_q <= cmd_addr;
 
   // OE# changes only with the reset and stays in the fabric, one register per port
+  // It is taken on the rising edge, because the release of the sram reset then has a
+  // whole cycle to reach the register beside each port's pins. OE# is asynchronous at
+  // the SRAM.
   logic oe_n_q;
 
   (* keep *)
-  always_ff @(negedge clk or posedge rst)
+  always_ff @(posedge clk or posedge rst)
     if (rst)
       oe_n_q <= 1'b1;
     else
