@@ -99,6 +99,7 @@ struct Bench {
   long long tick = 0;
   int ref_shift = 0;
   bool glitched = false;
+  long long counted_crossing = -1;
 
   // model of the documented counter, as it stands during the current core cycle
   bool valid = false, armed = true, mismatch = false, recovery = false, phase_error = false;
@@ -212,12 +213,13 @@ struct Bench {
           settled_from = marker_cycle + 4;
           read_break = true;
         }
-        // the kept count equals the counter while it is set, and stands for it through a core reset
-        bool moved = kept_valid && kept != loaded;
+        // a set counter is always compared, and the kept count stands for it through a core reset only
+        int before = valid ? counter : kept;
+        bool moved = (valid || kept_valid) && before != loaded;
         if (moved) {
-          int crossings = wrapped(loaded - kept + ORBIT / 2, ORBIT) - ORBIT / 2;
-          moves[marker_cycle] = Move{marker_cycle, kept, loaded, crossings, wrapped(crossings, 16),
-                                     3 * kept + phase_of(marker_cycle)};
+          int crossings = wrapped(loaded - before + ORBIT / 2, ORBIT) - ORBIT / 2;
+          moves[marker_cycle] = Move{marker_cycle, before, loaded, crossings, wrapped(crossings, 16),
+                                     3 * before + phase_of(marker_cycle)};
           if (test.follow_moves) {
             // the top level takes the moved slack one cycle after counter_moved
             Offsets moved = offsets_at(marker_cycle);
@@ -310,15 +312,19 @@ struct Bench {
     }
 
     // the read schedule and the gap windows follow the counter as it is shown
-    int shown = 3 * dut->bx + dut->phase;
+    // The read is registered from the counter of the cycle before, which is not the shown counter less one
+    // cycle where a marker falls out of its phase.
     if (dut->read_valid) {
-      int want = ((shown - (test.read_offset == 0 ? 1 : test.read_offset)) % ORBIT_CYCLES + ORBIT_CYCLES) % ORBIT_CYCLES;
+      int before = shown_position(c - 1);
+      int want = wrapped(before + 1 - (test.read_offset == 0 ? 1 : test.read_offset), ORBIT_CYCLES);
       int got = 3 * dut->read_bx + dut->read_phase;
       if (!dut->bx_valid)
         fail("schedule", "read_valid without bx_valid");
+      else if (before < 0)
+        fail("schedule", "read_valid after a cycle without bx_valid");
       else if (got != want)
-        fail("schedule", "read of crossing %d phase %d with the counter at %d phase %d, expected %d phase %d",
-             dut->read_bx, dut->read_phase, dut->bx, dut->phase, want / 3, want % 3);
+        fail("schedule", "read of crossing %d phase %d with the counter at %d phase %d in the cycle before, "
+             "expected %d phase %d", dut->read_bx, dut->read_phase, before / 3, before % 3, want / 3, want % 3);
     }
     // each window is registered from the cycle before, with the offset reduced by one cycle, and an offset
     // reaches the bounds four cycles after it is driven
@@ -338,7 +344,7 @@ struct Bench {
     }
 
     // with the offsets moved as the top level moves them, every window lies where it lies without the moves
-    if (test.follow_moves && c >= reference_from && valid) {
+    if (test.follow_moves && c >= reference_from && valid && !glitched) {
       int window = 0;
       for (int l = 0; l < LINKS; l++) {
         bool want = in_gap(3 * reference + phase - test.arrival[l]);
@@ -452,7 +458,9 @@ struct Bench {
           if (arm_now)
             arm();
         }
-        if (phase_of(c) == 0 && !glitched) {
+        // a late edge starts the new grid inside a counted crossing, which must not be counted twice
+        if (phase_of(c) == 0 && crossing_of(c) != counted_crossing) {
+          counted_crossing = crossing_of(c);
           if (valid)
             counter = (counter + 1) % ORBIT;
           if (valid || kept_valid)
@@ -460,10 +468,15 @@ struct Bench {
           if (kept_valid)
             kept = (kept + 1) % ORBIT;
         }
+
+        // in running the model follows a glitch once the phase is known again
+        if (glitched && c >= phase_known_from && !core_reset(c))
+          glitched = false;
       }
 
       // the reference edge samples the pins, and the core sees it one core edge later
-      if (ref_rise && tick > 0) {
+      // A late glitch repeats the edge of its crossing while the clock is still high, which the counter never sees.
+      if (ref_rise && tick > 0 && !dut->ref_clk) {
         long long k = (tick - ref_shift) / 12;
         bool held = test.ref_reset_crossings.count(k - 1) != 0 || k < 2;
         bc0_sample = !held && bc0_pin;
@@ -895,6 +908,28 @@ static std::vector<Case> make_cases() {
     c.expected_moves = settings.size();
     c.crossings = place_settings(c, 24, settings, true, 4) + 300;
     c.groups = {{"windows", {"window", "reference"}}, {"flags", {}}};
+    cases.push_back(c);
+  }
+
+  // a reference edge one core cycle late or early while the counter runs ends the kept count, and a later
+  // load one crossing ahead at the start of the gap must still move the set counter with the windows held
+  for (int ticks : {4, -4}) {
+    Case c = moving_case(std::string("move_after_marker_") + (ticks > 0 ? "late" : "early"), 3000);
+    std::copy(hold_offsets.begin(), hold_offsets.end(), c.arrival);
+    c.ref_glitch_crossing = 200;
+    c.ref_glitch_ticks = ticks;
+    c.follow_moves = true;
+    c.expected_moves = 1;
+    long long load = place_settings(c, 300, {{3443, 1}}, false, 4);
+    c.crossings = load + 300;
+    c.at[220] = [](Bench& b) {
+      b.expect(b.dut->phase_error && b.dut->bx_valid && !b.dut->armed, "case",
+               "the marker out of phase did not set phase_error with the counter running");
+    };
+    c.at[load + 3] = [](Bench& b) {
+      b.expect(!b.dut->armed && b.dut->bx_valid && b.dut->bx == 3447, "case",
+               "the load after the marker out of phase did not move the counter to bc0_preset + 1");
+    };
     cases.push_back(c);
   }
 
