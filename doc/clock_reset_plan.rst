@@ -493,17 +493,20 @@ Every other pair of domains is asynchronous. The rx and tx PLLs share the crossi
 Crossing check
 --------------
 
-``python3 scripts/timing_check.py REPORT --require-all-clocks`` reads the report that ``flow/pnr.sh`` has nextpnr write with ``--detailed-timing-report``. For every routed net it takes the launch clock from the driver's event and the capture clock from each endpoint's event, and names both domains from the nets of ``clocks.csv``. The run fails on any of these:
+``python3 scripts/timing_check.py REPORT --require-all-clocks --routed ROUTED`` reads the report that ``flow/pnr.sh`` has nextpnr write with ``--detailed-timing-report``. For every routed net it takes the launch clock from the driver's event and the capture clock from each endpoint's event, and names both domains from the nets of ``clocks.csv``. The run fails on any of these:
 
 * a clock below its target, or with ``--require-all-clocks`` a clock of the table without a result,
 * a same-clock path faster than the hold requirement of 0.15 ns (assumed, skew within one clock tree included),
 * a pair of domains with a path and no row in ``crossings.csv``, or with a row of kind none,
 * a path over the maximum or under the minimum of its row,
-* a path into a delay line over one period of the clock that drives it.
+* a path into a delay line over one period of the clock that drives it,
+* a path into a falling-edge output register of ``falling_outputs.csv`` over half a period of its clock, a row of that table with no timed path, or, with ``--routed``, an I/O logic cell of the routed netlist with an inverted output clock that the table does not name.
 
 The report lists every clock, the worst same-clock hold per domain, every pair of domains with its path count and worst minimum and maximum, and the paths into delay lines by driving domain.
 
 nextpnr 0.11.1 times every input of an I/O logic cell against the cell's clock. The LOADN, MOVE and DIRECTION inputs of each read DELAYF therefore appear as paths from the sram clock to the sram capture clock, 28 on each seed of ``runs/pnr_seeds/README.md``, which are LOADN of the 14 data bits per SRAM that synthesis keeps (MOVE is constant there, because the top level ties the trims to zero). They are not crossings. They end in the delay line, which has no clock. It loads on a level of LOADN and steps on an edge of MOVE (ECP5 and ECP5-5G High-Speed I/O Interface, section on the input and output delays, as the cell models of ``sim/ecp5`` assume). They do not pass through the pad from the write data either. The write data leaves from fabric registers, which nextpnr does not time into the pad, and the input register takes its data from the delay line of its own cell. The check recognises exactly these endpoints, a LOADN, MOVE or DIRECTION port of a cell whose name ends in ``$IOL``, the suffix that nextpnr 0.11.1 gives the I/O logic cell it packs at a pad. It keeps them in the domain that drives them and holds them to one period of it (6.25 ns from the sram clock, 12.5 ns for the rx word clock into its own input cells). In ``sram_port`` LOADN and each MOVE level last at least two cycles, so that bound keeps them in order at every bit. Any other path between the sram clock and the sram capture clock still fails the check, one into the data input of the same I/O cell included.
+
+The SRAM address, CE# and WE# registers sit in the I/O cells and take their data on the falling edge (``CLKOMUX`` INV in the routed netlist), half a cycle after the rising edge that launches it. nextpnr 0.11.1 times the paths into them against the rising edge, a whole period, and reports them as met. ``constraints/falling_outputs.csv`` names these cells, and the check holds each path into them to half a period of the sram clock, 3.125 ns.
 
 ``tests/cases/timing/`` holds handmade fragments of a report, each with the outcome it must give (``reports/`` for the fragments). ``tests/constraints/run.py`` runs them with the other must-fail cases.
 
@@ -576,8 +579,8 @@ Constraints and checks
      - in addition, that nextpnr applied every ``FREQUENCY`` line and ignored no constraint
    * - ``python3 scripts/check_bridge.py CONFIG``
      - that banks 2 and 3 take ECLK0 from the bridge in a routed text configuration
-   * - ``python3 scripts/timing_check.py REPORT --require-all-clocks``
-     - every clock, same-clock hold and crossing of a routed report against ``clocks.csv`` and ``crossings.csv`` (Crossing check)
+   * - ``python3 scripts/timing_check.py REPORT --require-all-clocks --routed ROUTED``
+     - every clock, same-clock hold and crossing of a routed report against ``clocks.csv`` and ``crossings.csv``, and the falling-edge output registers of ``falling_outputs.csv`` (Crossing check)
    * - ``python3 scripts/check_rgmii_capture.py NETLIST [--top MODULE]``
      - that each of the five RGMII receive pins (``rgmii_rxd[3:0]``, ``rgmii_rx_ctl``) reaches its IDDRX1F only through a DELAYG or DELAYF in a Yosys netlist, and that the RGMII receive budget of Interface timing budgets has a row for that delay cell with a figure marked assumed, a positive margin on each side equal to the data valid time less the larger of the assumed setup and hold, and the same margin in its Margins table, and that the Ethernet unit document names the cell. ``--netlist-only`` leaves the documents out
    * - ``python3 scripts/check_flow.py ROOT``

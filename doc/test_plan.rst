@@ -603,7 +603,7 @@ Test                                Result  Time    Figures on the RTL of fae3f6
 
 The first version of the gap window check found no window of any link in the first 5,704 crossings of ``power_up`` and ``rx_power_up`` with seed 4, where the core reset and ``bx_valid`` start released and set from their random values while the core clock does not yet run, so the check starts at the first core reset.
 
-``core_hold_gap`` and ``core_hold_gap_end`` were run on the RTL of a2f34c5 with ``python3 tests/run_tests.py --only '^top\.(core_hold_gap|core_hold_gap_end|bc0_behind_gap|bc0_behind_gap_end|core_hold)$' --jobs 5 --compile-jobs 4``, which gave ``3 passed, 2 failed`` in 484 s, 250 s of it for the build. Both fail, and the RTL mend must turn them into passes. Each ``domain_hold`` write reaches the register bus about 35 crossings after the host starts it, so the core went into reset in orbit position 3300 (3363 in ``core_hold_gap_end``), and the counter was set again in crossing 3501 (crossing 0 of the next orbit). Every link recorded its slack again at 13, 13, 11, 10 and 10 cycles, inside its window, busy fell at the pins 6 (9) crossings into the next orbit, ``late_count`` read 0 on every link, and every crossing from 3444 on but one equalled the model one crossing later. Only the window checks (``window_error_count`` and the entry bits of ``error_cause``) and the frame of input crossing 0 fail.
+``core_hold_gap`` and ``core_hold_gap_end`` were run on the RTL of a2f34c5 with ``python3 tests/run_tests.py --only '^top\.(core_hold_gap|core_hold_gap_end|bc0_behind_gap|bc0_behind_gap_end|core_hold)$' --jobs 5 --compile-jobs 4``, which gave ``3 passed, 2 failed`` in 484 s, 250 s of it for the build. Each ``domain_hold`` write reaches the register bus about 35 crossings after the host starts it, so the core went into reset in orbit position 3300 (3363 in ``core_hold_gap_end``), and the counter was set again in crossing 3501 (crossing 0 of the next orbit). Every link recorded its slack again at 13, 13, 11, 10 and 10 cycles, inside its window, busy fell at the pins 6 (9) crossings into the next orbit, ``late_count`` read 0 on every link, and every crossing from 3444 on but one equalled the model one crossing later. Only the window checks (``window_error_count`` and the entry bits of ``error_cause``) and the frame of input crossing 0 fail.
 
 ==================================  ======  ======  ====================================================================
 Test                                Result  Time    Figures on the RTL of a2f34c5
@@ -616,6 +616,8 @@ Test                                Result  Time    Figures on the RTL of a2f34c
 ==================================  ======  ======  ====================================================================
 
 Copies of both scenarios with the stimulus seeds 101 to 106, each run with the Verilator seed of the same number and not kept, failed on the same checks and on no other. A core hold in mid-traffic sets the late bit of ``output_status`` on this RTL, also in ``core_hold``, which passes, because the frames in flight when the core is held leave empty (Output link, TX buffer). The two scenarios therefore judge only the entry of another crossing and the publish error there.
+
+On the RTL of 53ec67b, with the counter and the window slack kept through the core reset, both scenarios and the twelve copies with stimulus seeds 101 to 106 passed (``14 passed, 0 failed`` in 599 s with seven jobs, 172 to 190 s each). Every link recorded 13, 13, 11, 10 and 10 cycles again, and every crossing from 3444 on equalled the model one crossing later, input crossing 0 with its tracks. The run of every top-level scenario and its self-checks on commit 4da22b7 (``python3 tests/run_tests.py --only '^top\.|^selfcheck\.top\.' --jobs 4 --compile-jobs 4``) gave ``54 passed, 0 failed, 3 skipped`` in 1,143 s beside two place-and-route runs. The top-level bench builds the full image only, so the bring-up image was not run with these scenarios.
 
 Release-length results
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -25,7 +25,7 @@ for seed in $committed $extra; do
     failures=$((failures + 1))
     continue
   fi
-  python3 scripts/timing_check.py "$out/report.json" --require-all-clocks > "$out/timing.txt" 2>&1
+  python3 scripts/timing_check.py "$out/report.json" --require-all-clocks --routed "$out/routed.json" > "$out/timing.txt" 2>&1
   timing=$?
   python3 scripts/check_bridge.py "$out/$top.config" > "$out/bridge.txt" 2>&1
   bridge=$?

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 # usage: timing_check.py REPORT_JSON [--clocks constraints/clocks.csv] [--crossings constraints/crossings.csv]
+#        [--falling constraints/falling_outputs.csv] [--routed ROUTED_JSON]
 import argparse
 import csv
 import json
@@ -15,6 +16,18 @@ HOLD_NS = 0.15
 # drives them and are held to one period of it.
 DELAY_CONTROL_PORTS = ("LOADN", "MOVE", "DIRECTION")
 IO_LOGIC_SUFFIX = "$IOL"
+
+
+# Output registers of an I/O logic cell with an inverted clock take their data on the falling
+# edge, but nextpnr 0.11.1 times the paths into them against the rising edge of the same clock.
+FALLING_CLOCK = ("CLKOMUX", "INV")
+
+
+def falling_cells(routed):
+    module = next(iter(routed["modules"].values()))
+    return sorted(name for name, cell in module["cells"].items()
+                  if cell["type"] in ("IOLOGIC", "SIOLOGIC")
+                  and cell.get("parameters", {}).get(FALLING_CLOCK[0]) == FALLING_CLOCK[1])
 
 
 def is_delay_control(endpoint):
@@ -50,6 +63,8 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--clocks", default="constraints/clocks.csv")
     parser.add_argument("--crossings", default="constraints/crossings.csv")
+    parser.add_argument("--falling", default="constraints/falling_outputs.csv")
+    parser.add_argument("--routed")
     parser.add_argument("--require-all-clocks", action="store_true")
     args = parser.parse_args()
 
@@ -58,6 +73,9 @@ def main():
     crossings = {}
     for row in load_csv(args.crossings):
         crossings[(row["source"], row["destination"])] = row
+    falling = load_csv(args.falling)
+    if not falling:
+        sys.exit("no rows in %s" % args.falling)
     failures = []
 
     # setup per clock
@@ -86,6 +104,7 @@ def main():
     worst_hold = {}
     crossing_worst = {}
     delay_worst = {}
+    falling_worst = {}
     for net in nets:
         launch = domain_of(net["event"], clocks)
         if launch is None:
@@ -101,6 +120,13 @@ def main():
             capture = domain_of(endpoint["event"], clocks)
             if capture is None:
                 continue
+            rows = [row for row in falling if re.search(row["cell"], endpoint["cell"])]
+            if rows:
+                entry = falling_worst.setdefault(rows[0]["cell"], [-1e9, 0, "", rows[0]["domain"], set()])
+                entry[1] += 1
+                entry[4].add((launch, capture))
+                if high > entry[0]:
+                    entry[0], entry[2] = high, "%s.%s" % (endpoint["cell"], endpoint["port"])
             if capture == launch:
                 if low < worst_hold.get(launch, (1e9,))[0]:
                     worst_hold[launch] = (low, endpoint["cell"])
@@ -157,6 +183,35 @@ def main():
             verdict = "FAIL"
         print("%-40s %6d %8.3f %8s %s" % (launch + " -> delay line", count, high,
                                           "%.2f" % bound if bound else "-", verdict))
+
+    # falling-edge output registers, half a period from the rising edge that launches their data
+    print()
+    print("%-40s %6s %8s %8s" % ("falling-edge output", "paths", "max ns", "bound"))
+    for row in falling:
+        entry = falling_worst.get(row["cell"])
+        if entry is None:
+            failures.append("falling-edge output %s has no timed path" % row["cell"])
+            print("%-40s %6s %8s %8s FAIL" % (row["cell"], "-", "-", "-"))
+            continue
+        high, count, cell, domain, pairs = entry
+        period = period_ns(domain, clocks)
+        verdict = ""
+        if period is None or pairs != {(domain, domain)}:
+            failures.append("falling-edge output %s is not timed in the %s clock alone (%s)" %
+                            (row["cell"], domain, ", ".join("%s -> %s" % pair for pair in sorted(pairs))))
+            verdict = "FAIL"
+        elif high > period / 2:
+            failures.append("falling-edge output %s max %.3f ns over %.3f at %s" % (domain, high, period / 2, cell))
+            verdict = "FAIL"
+        print("%-40s %6d %8.3f %8s %s" % (domain + " -> " + row["note"].split(",")[0], count, high,
+                                          "%.3f" % (period / 2) if period else "-", verdict))
+    if args.routed:
+        patterns = [row["cell"] for row in falling]
+        for name in falling_cells(json.load(open(args.routed))):
+            if not any(re.search(pattern, name) for pattern in patterns):
+                failures.append("falling-edge output %s is not in %s" % (name, args.falling))
+    else:
+        print("falling-edge outputs taken from %s only, no routed netlist given" % args.falling)
 
     print()
     for failure in failures:

@@ -30,8 +30,12 @@ def run_check(check, root, extra=None):
     elif check == 'pnr_log':
         arguments = [str(root), '--pnr-log', str(extra)]
     elif check == 'timing':
-        arguments = [str(extra), '--clocks', str(root / 'constraints' / 'clocks.csv'),
-                     '--crossings', str(root / 'constraints' / 'crossings.csv')]
+        report, routed = extra
+        arguments = [str(report), '--clocks', str(root / 'constraints' / 'clocks.csv'),
+                     '--crossings', str(root / 'constraints' / 'crossings.csv'),
+                     '--falling', str(root / 'constraints' / 'falling_outputs.csv')]
+        if routed:
+            arguments += ['--routed', str(routed)]
     else:
         arguments = [str(root)]
     result = subprocess.run([sys.executable, str(script)] + arguments, capture_output=True, text=True, timeout=300)
@@ -72,7 +76,7 @@ def run_case(path):
             extra = ROOT / case['log']
             tree = ROOT
         elif case['check'] == 'timing':
-            extra = ROOT / case['report']
+            extra = (ROOT / case['report'], ROOT / case['routed'] if 'routed' in case else None)
             tree = ROOT
         else:
             copy_tree(tree)
