@@ -7,6 +7,7 @@ module sram_io #(
   input  logic        rst,
 
   // command of the next rising edge, registered here beside the pads
+  // cmd_write counts only with cmd_valid
   input  logic        cmd_valid,
   input  logic        cmd_write,
   input  logic [21:0] cmd_addr,
@@ -134,8 +135,8 @@ module sram_io #(
   endfunction
 
   logic [21:0] addr_near;
-  logic        ce_n_near;
-  logic        we_n_near;
+  logic        valid_near;
+  logic        write_near;
 
   for (genvar i = 0; i < 22; i++) begin : address
     (* keep *)
@@ -145,23 +146,24 @@ module sram_io #(
         addr_near[i] <= cmd_addr[i];
   end
 
-  // No reset, because synthesis drops the site of a register with an asynchronous set.
-  // The command is idle in the reset, and the forwarded clock starts only after it.
+  // The tile registers take the command as it comes, because nextpnr drops the site of
+  // a register whose data comes from a LUT of its own. CE# and WE# are formed after
+  // them. The command is idle in the reset, and the forwarded clock starts only after it.
   (* keep *)
   (* BEL = control_site(0) *)
   always_ff @(posedge clk)
-    ce_n_near <= !cmd_valid;
+    valid_near <= cmd_valid;
 
   (* keep *)
   (* BEL = control_site(1) *)
   always_ff @(posedge clk)
-    we_n_near <= !cmd_write;
+    write_near <= cmd_write;
 
   (* keep *)
   always_ff @(negedge clk) begin
     addr_q <= addr_near;
-    ce_n_q <= ce_n_near;
-    we_n_q <= we_n_near;
+    ce_n_q <= !valid_near;
+    we_n_q <= !(valid_near && write_near);
   end
 
   // OE# changes only with the reset and stays in the fabric, one register per port

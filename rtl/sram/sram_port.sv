@@ -100,7 +100,7 @@ module sram_port #(
     .capture_clk(capture_clk),
     .rst        (rst),
     .cmd_valid  (cmd_valid),
-    .cmd_write  (cmd_valid && cmd_write),
+    .cmd_write  (cmd_write),
     .cmd_addr   (cmd_addr),
     .dq_out     (dq_out_q),
     .dq_oe      (dq_oe_q),
