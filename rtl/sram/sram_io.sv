@@ -146,9 +146,11 @@ module sram_io #(
         addr_near[i] <= cmd_addr[i];
   end
 
-  // The tile registers take the command as it comes, because nextpnr drops the site of
-  // a register whose data comes from a LUT of its own. CE# and WE# are formed after
-  // them. The command is idle in the reset, and the forwarded clock starts only after it.
+  // The tile registers take the command as it comes, and the write flag loads with the
+  // command like the address. nextpnr packs a register whose data comes from a LUT of its
+  // own with that LUT, and the pair then ignores the register's site. CE# and WE# are
+  // formed after them. The command is idle in the reset, and the forwarded clock starts
+  // only after it.
   (* keep *)
   (* BEL = control_site(0) *)
   always_ff @(posedge clk)
@@ -157,7 +159,8 @@ module sram_io #(
   (* keep *)
   (* BEL = control_site(1) *)
   always_ff @(posedge clk)
-    write_near <= cmd_write;
+    if (cmd_valid)
+      write_near <= cmd_write;
 
   (* keep *)
   always_ff @(negedge clk) begin
