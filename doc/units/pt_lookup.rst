@@ -121,7 +121,7 @@ Note that the phase learning paths are captured on every edge, so the reference 
 SRAM port
 ---------
 
-A command given in cycle c is registered at the end of c, in the logic tile beside each address, CE# and WE# pad, and the address, CE# and WE# change in the I/O cells on the falling edge half a cycle later. The route between the two registers must fit in that half cycle, which the crossing check holds it to (Clock and reset plan, Crossing check), so the tile registers have fixed sites. The address registers load only with a command and hold through idle cycles. The SRAM clock leaves through an ODDRX1F in phase with the sram clock, so the SRAM takes the command on the sram edge one cycle after c, with half a cycle of setup and hold. ADV/LD# is held low, OE# is low outside reset and ZZ is low. An idle cycle deselects with CE# high. The forwarded clock runs only outside the sram reset, so the SRAM sees no edge while the address and control registers, which have no reset, still hold their power-up state. A reset routed to those registers would have half a cycle to reach the I/O cells from the reset synchronizer.
+A command given in cycle c is registered at the end of c, and the address, CE# and WE# change in the I/O cells on the falling edge half a cycle later. The SRAM clock leaves through an ODDRX1F in phase with the sram clock, so the SRAM takes the command on the sram edge one cycle after c, with half a cycle of setup and hold. ADV/LD# is held low, OE# is low outside reset and ZZ is low. An idle cycle deselects with CE# high. The forwarded clock runs only outside the sram reset, so the SRAM sees no edge while the address and control registers, which have no reset, still hold their power-up state. A reset routed to those registers would have half a cycle to reach the I/O cells from the reset synchronizer.
 
 Read data is taken in the I/O cell by the sram capture clock, ``CAPTURE_EDGE`` capture edges after the SRAM edge of the command, and registered in the sram domain at the next sram edge by ``dq_read_q`` beside the pad. ``read_valid``, ``read_tag`` and ``read_data`` therefore come ``CAPTURE_EDGE`` + 3 cycles after the command (5 cycles for the default 2).
 

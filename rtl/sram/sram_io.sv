@@ -6,8 +6,7 @@ module sram_io #(
   input  logic        capture_clk,
   input  logic        rst,
 
-  // command of the next rising edge, registered here beside the pads
-  // cmd_write counts only with cmd_valid
+  // taken on the falling edge of clk
   input  logic        cmd_valid,
   input  logic        cmd_write,
   input  logic [21:0] cmd_addr,
@@ -67,107 +66,16 @@ module sram_io #(
   (* syn_useioff *) logic        ce_n_q;
   (* syn_useioff *) logic        we_n_q;
 
-  // Their data comes from rising-edge registers in the logic tile beside each pad, so
-  // the half cycle between the two edges holds only that short route. nextpnr times
-  // the falling-edge I/O registers against the rising edge and would not pull these
-  // registers to the pads by itself. The address holds through idle cycles. The sites
-  // are nextpnr 0.11.1 names of the tiles beside the address, CE# and WE# pads of the
-  // pin table, outside the tx_launch region.
-  function automatic string address_site(input int index);
-    if (PORT == 0) begin
-      case (index)
-        0:       return "X4/Y2/SLICEA.FF0";
-        1:       return "X4/Y2/SLICEA.FF1";
-        2:       return "X6/Y2/SLICEA.FF0";
-        3:       return "X6/Y2/SLICEA.FF1";
-        4:       return "X9/Y2/SLICEA.FF0";
-        5:       return "X9/Y2/SLICEA.FF1";
-        6:       return "X11/Y2/SLICEA.FF0";
-        7:       return "X11/Y2/SLICEA.FF1";
-        8:       return "X13/Y2/SLICEA.FF0";
-        9:       return "X13/Y2/SLICEA.FF1";
-        10:      return "X15/Y2/SLICEA.FF0";
-        11:      return "X15/Y2/SLICEA.FF1";
-        12:      return "X18/Y2/SLICEA.FF0";
-        13:      return "X69/Y2/SLICEA.FF0";
-        14:      return "X69/Y2/SLICEA.FF1";
-        15:      return "X71/Y2/SLICEA.FF0";
-        16:      return "X71/Y2/SLICEA.FF1";
-        17:      return "X74/Y2/SLICEA.FF0";
-        18:      return "X74/Y2/SLICEA.FF1";
-        19:      return "X76/Y2/SLICEA.FF0";
-        20:      return "X76/Y2/SLICEA.FF1";
-        default: return "X78/Y2/SLICEA.FF0";
-      endcase
-    end else begin
-      case (index)
-        0:       return "X2/Y86/SLICEA.FF0";
-        1:       return "X2/Y86/SLICEA.FF1";
-        2:       return "X2/Y89/SLICEA.FF0";
-        3:       return "X2/Y89/SLICEA.FF1";
-        4:       return "X2/Y89/SLICEB.FF0";
-        5:       return "X2/Y89/SLICEB.FF1";
-        6:       return "X2/Y11/SLICEA.FF0";
-        7:       return "X2/Y11/SLICEA.FF1";
-        8:       return "X2/Y14/SLICEA.FF0";
-        9:       return "X2/Y14/SLICEA.FF1";
-        10:      return "X2/Y16/SLICEA.FF0";
-        11:      return "X2/Y16/SLICEA.FF1";
-        12:      return "X2/Y23/SLICEA.FF0";
-        13:      return "X2/Y23/SLICEA.FF1";
-        14:      return "X2/Y35/SLICEA.FF0";
-        15:      return "X2/Y35/SLICEA.FF1";
-        16:      return "X2/Y38/SLICEA.FF0";
-        17:      return "X2/Y38/SLICEA.FF1";
-        18:      return "X2/Y41/SLICEA.FF0";
-        19:      return "X2/Y41/SLICEA.FF1";
-        20:      return "X2/Y44/SLICEA.FF0";
-        default: return "X2/Y44/SLICEA.FF1";
-      endcase
-    end
-  endfunction
-
-  function automatic string control_site(input int index);
-    if (PORT == 0)
-      return index == 0 ? "X78/Y2/SLICEB.FF0" : "X78/Y2/SLICEB.FF1";
-    else
-      return index == 0 ? "X2/Y83/SLICEB.FF0" : "X2/Y83/SLICEB.FF1";
-  endfunction
-
-  logic [21:0] addr_near;
-  logic        valid_near;
-  logic        write_near;
-
-  for (genvar i = 0; i < 22; i++) begin : address
-    (* keep *)
-    (* BEL = address_site(i) *)
-    always_ff @(posedge clk)
-      if (cmd_valid)
-        addr_near[i] <= cmd_addr[i];
-  end
-
-  // The tile registers take the command as it comes, and the write flag loads with the
-  // command like the address. nextpnr packs a register whose data comes from a LUT of its
-  // own with that LUT, and the pair then ignores the register's site. CE# and WE# are
-  // formed after them. The command is idle in the reset, and the forwarded clock starts
-  // only after it.
-  (* keep *)
-  (* BEL = control_site(0) *)
-  always_ff @(posedge clk)
-    valid_near <= cmd_valid;
-
-  (* keep *)
-  (* BEL = control_site(1) *)
-  always_ff @(posedge clk)
-    if (cmd_valid)
-      write_near <= cmd_write;
-
   (* keep *)
   always_ff @(negedge clk) begin
-    addr_q <= addr_near;
-    ce_n_q <= !valid_near;
-    we_n_q <= !(valid_near && write_near);
+    ce_n_q <= !cmd_valid;
+    we_n_q <= !cmd_write;
   end
+
+  (* keep *)
+  always_ff @(negedge clk)
+    if (cmd_valid)
+      addr_q <= cmd_addr;
 
   // OE# changes only with the reset and stays in the fabric, one register per port
   // It is taken on the rising edge, because the release of the sram reset then has a

@@ -41,6 +41,7 @@ module sram_port #(
   // command register
   logic        cmd_valid_q;
   logic        cmd_write_q;
+  logic [21:0] cmd_addr_q;
   logic [17:0] cmd_wdata_q;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -53,11 +54,14 @@ module sram_port #(
     end
   end
 
+  // the address register in the I/O cell holds through idle cycles
   // The keep attributes here and below stop synthesis from merging these registers with
   // the other port's, which sit on another side of the die.
   (* keep *)
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    cmd_addr_q  <= cmd_addr;
     cmd_wdata_q <= cmd_wdata;
+  end
 
   // write data
   // The SRAM takes write data two clocks after the address. It goes out one cycle
@@ -99,9 +103,9 @@ module sram_port #(
     .clk        (clk),
     .capture_clk(capture_clk),
     .rst        (rst),
-    .cmd_valid  (cmd_valid),
-    .cmd_write  (cmd_write),
-    .cmd_addr   (cmd_addr),
+    .cmd_valid  (cmd_valid_q),
+    .cmd_write  (cmd_write_q),
+    .cmd_addr   (cmd_addr_q),
     .dq_out     (dq_out_q),
     .dq_oe      (dq_oe_q),
     .dq_read    (read_data),
@@ -214,14 +218,7 @@ module sram_port #(
     end
   end
 
-  // delay limit flags
-  // nextpnr times a CFLAG in the capture clock of its I/O cell, so each flag is registered
-  // alone, within the bound of the sram capture to sram transfer, and combined after that.
-  logic [17:0] limit_q;
-
-  always_ff @(posedge clk) begin
-    limit_q    <= limit;
-    trim_limit <= |limit_q;
-  end
+  always_ff @(posedge clk)
+    trim_limit <= |limit;
 
 endmodule
