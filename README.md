@@ -37,7 +37,7 @@ Synthesis is followed by `scripts/trim_carry.py`, which disconnects the carry ou
 
 ## Status
 
-The figures below name their commit and run. The test figures come from `make ci` of commit c388a52 from a fresh clone with an empty HOME (CI11, 1,423 s, passed, beside place-and-route runs), from `make ci` of a53a880 in the same way (CI12, 1,391 s, passed), from `make release` of commit f89e342 from a fresh clone with an empty HOME (`runs/release_f89e342/README.md`), and from the runs named with each item. The RTL is that of 4da22b7, which keeps the crossing counter and the slack that places each gap window through a core reset and gives each SRAM port its own registers. Commits c388a52 to a53a880 changed the SRAM I/O registers and commit cf9c193 returned them to those of 4da22b7, so CI11 and CI12 ran RTL that differs from it in `sram_io` and `sram_port` only. The place-and-route figures come from `runs/full_4da22b7/README.md` and `runs/bringup_4da22b7/README.md`, judged again with the check of the falling-edge I/O registers of cf9c193. The runs before them are kept with their causes: `runs/sram_pads_a53a880/README.md` and `runs/bringup_c388a52/README.md` (launch registers beside the SRAM pads, which gave no full-image layout), those of 64692b6, fae3f63, c791227 and 0fc32f5 in `runs/`, and `runs/floorplan_6a0b9ec/README.md` (floorplan on the RTL of a88f037).
+The figures below name their commit and run. The test figures come from `make ci` of commit cf9c193 from a fresh clone with an empty HOME (CI13, 1,332 s, passed, with the RTL of 4da22b7), from `make ci` of c388a52 and a53a880 in the same way (CI11, 1,423 s, and CI12, 1,391 s, both passed, beside place-and-route runs), from `make release` of commit f89e342 from a fresh clone with an empty HOME (`runs/release_f89e342/README.md`), and from the runs named with each item. The RTL is that of 4da22b7, which keeps the crossing counter and the slack that places each gap window through a core reset and gives each SRAM port its own registers. Commits c388a52 to a53a880 changed the SRAM I/O registers and commit cf9c193 returned them to those of 4da22b7, so CI11 and CI12 ran RTL that differs from it in `sram_io` and `sram_port` only. CI13 gave the same counts as CI12: constraints 38 of 38, Pt lookup and table write benches 144, model 200, link benches 179 and 4 listed misses, block benches 120 and 4 listed misses, the test runner 82 passed, 0 failed and 7 skipped in 886 s, and 6 of 6 planted faults caught. The place-and-route figures come from `runs/full_4da22b7/README.md` and `runs/bringup_4da22b7/README.md`, judged again with the check of the falling-edge I/O registers of cf9c193. The runs before them are kept with their causes: `runs/sram_pads_a53a880/README.md` and `runs/bringup_c388a52/README.md` (launch registers beside the SRAM pads, which gave no full-image layout), those of 64692b6, fae3f63, c791227 and 0fc32f5 in `runs/`, and `runs/floorplan_6a0b9ec/README.md` (floorplan on the RTL of a88f037).
 
 Met:
 
@@ -89,5 +89,5 @@ Each entry gives what is missed or weak and why. Figures name their run.
 28. **Reach of the new top-level tests.** The output pairs are sampled only in `top.registers`, so a relaunch after a recovery is not sampled. The part of `top.protocol.address-above-map` that writes a block across 0xFFFFFF passes also without the mend, because the wrapped word is the read-only `id`. `top.pt_missing` needs the burst load to find a track in the crossing before the hold, and the rx hold of `top.rx_reset` lasts about 63 crossings, one register round trip, instead of 20 to 40. `top.window` checks `error_cause` instead of the error pin. The latencies 32 to 34 are run at the top level in `top.tx_buffer` only. `top.bc0_behind` gets link 0's slack of 11 cycles from the word clock phase that a recovery with two missing crossing clock edges at one position gives, and reads that slack as a precondition; its `window_error_count` reads of links 3 and 4 land after the first gap, so those links are checked over the second gap only, since each register access takes about 67 crossings. The output sink model of the top-level bench takes a pair as realigned when data off the word boundary looks like the training pattern in two successive crossings, which `burst 32` hit, so `top.core_hold` and `top.bc0_behind` use other stimulus seeds and the model keeps the fault. No scenario uses the checker's `training` window since commit 0fc32f5, so `selfcheck.top.training` skips; it failed on its bad input when it was written. The four scenarios of a counter setting at the gap place the setting at five orbit positions with `bc0_behind`, all one crossing behind. Every other position is covered by the `bx_counter` bench alone, whose harness moves the offsets as the top level does rather than through the alignment buffers and the offset registers, and no scenario sets the counter one crossing ahead at the gap. `top.bc0_behind_before_gap` passes also without the mend, as the case of a setting before the gap that the mend must keep. The gap window check stops judging at a stop of the core clock longer than 100 ns, because the reset asserted in the stop is seen only when the clock returns. `top.core_hold_gap` and `top.core_hold_gap_end` run the full image only, since the top-level bench builds no other, and each runs one stimulus seed in CI. Copies with six more stimulus seeds each were run by hand on the RTL before and after the mend and are not kept (`doc/test_plan.rst`).
 29. **Output link crossing number at a break.** After a break of the published crossing number that is not a move of the counter, the marker domain passes the breaking number on as valid once before its check clears the number, so one crossing is sent twice and the next one never before the training starts (`link_tx.publish_missed.slots`, listed, also before commit 0fc32f5). The core side takes every published number that does not follow the previous one as a move, so a number published twice by a counter that changed one core cycle late would give no training and no publish error (`link_tx.counter_late_change`, listed). `bx_counter` always changes the counter at the start of phase 0, so only a fault of the core side shows this, and a move flag taken from the bc0 load itself would remove it. The launch takes up a move four crossings after the counter, so after a move back the crossing sent twice is set by the latency and is not the one the buffers read twice (Interface, bc0 shifted by one crossing, and `doc/units/link_tx.rst`, Open points).
 30. **Placement that does not end.** With the `tx_launch` region the static placer's strict legalisation did not end on seed 19 of the bring-up image of 64692b6, nor on seed 7 of both images of 33b6ffb while the region held the marker toggle, and those runs were stopped after 7 to more than 20 minutes (`runs/bringup_64692b6/README.md`). Without the region or with the toggle left out, seed 7 of 33b6ffb placed and routed. The legaliser of nextpnr 0.11.1 looks for a site around a cell's present location, so a cell of a small region placed far from it may never be legalised. `flow/pnr.sh` now ends nextpnr after four hours, so such a seed fails instead of holding `make bringup` or `make release`, but it costs those four hours. A larger region with fewer clocks per tile, or site constraints for the sample domain as for its sampler, was not tried. The same happened on seed 19 of an exploratory full-image run of 0a88b7c (stopped after 38 minutes, `runs/full_4da22b7/README.md`), on seed 19 of the bring-up image of 7e6f2c1, and on all four seeds of the full image of c388a52, which stood in strict legalisation for an hour and were stopped, where the full image of 4da22b7, 36 flip-flops smaller, had left it in seconds on every seed.
-31. **CI time.** `make ci` took 1,423 s (23.7 min) for CI11 of c388a52 and 1,391 s (23.2 min) for CI12 of a53a880, each from a fresh clone with an empty HOME beside place-and-route runs on the same 15-core machine, above the 20-minute aim. CI8 of 33b6ffb took 1,164 s beside four nextpnr runs. The Verilator builds of the top level, the block benches and the zone matchers take most of it, and the two `core_hold_gap` scenarios add about 350 s of simulation. No run on an idle machine was made.
+31. **CI time.** `make ci` took 1,423 s (23.7 min) for CI11 of c388a52, 1,391 s (23.2 min) for CI12 of a53a880 and 1,332 s (22.2 min) for CI13 of cf9c193, each from a fresh clone with an empty HOME beside place-and-route runs on the same 15-core machine, above the 20-minute aim. CI8 of 33b6ffb took 1,164 s beside four nextpnr runs. The Verilator builds of the top level, the block benches and the zone matchers take most of it, and the two `core_hold_gap` scenarios add about 350 s of simulation. No run on an idle machine was made.
 32. **SRAM address, CE# and WE# half a cycle.** The address, CE# and WE# registers of each SRAM sit in the I/O cells and take their data on the falling edge, half a cycle after the rising-edge command registers, so that they change half a cycle before the forwarded clock edge (`doc/budgets.rst`). nextpnr 0.11.1 times these paths against the rising edge and reported them met. The crossing check holds them to half a period (3.125 ns) since commit 7e6f2c1 (`constraints/falling_outputs.csv`, Clock and reset plan, Crossing check), and on every seed of both images of 4da22b7 they take 4.6 to 5.5 ns into the registers of SRAM B and 3.8 to 4.5 ns into those of SRAM A, because the command registers sit with the lookup logic, up to 78 rows from SRAM B's pads. The same reading gives 5.646 ns on seed 1 of `make release` of f89e342, so no earlier image met the sram clock at the SRAM pins either. Launch registers at fixed sites beside each pad (7e6f2c1 to a53a880) brought the address paths to 1.3 ns in the bring-up image, but a register packed with the LUT that feeds it loses its site, which left WE# of SRAM B at 4.6 to 5.5 ns, and the full image with the address sites did not place: nextpnr aborted on an assertion at the start of the annealing refinement on every seed tried (`runs/sram_pads_a53a880/README.md`). Commit cf9c193 therefore keeps the I/O registers of 4da22b7. A write flag of its own per port in the maintenance, with the sites of a53a880, still left WE# of SRAM B at 4.54 ns on seed 1 of the bring-up image. Not tried: a floorplan region per pad group for the command registers, and a register stage that would move the SRAM command by one cycle and change the lookup schedule.
